@@ -1,0 +1,63 @@
+module snoop_filter
+  import sf_pkg::*;
+(
+  input  logic                 core_clk,
+  input  logic                 core_rst_n,
+  input  logic                 reg_clk,
+  input  logic                 reg_rst_n,
+
+  input  logic                 rc0_req_valid,
+  output logic                 rc0_req_ready,
+  input  logic [REQ_W-1:0]     rc0_req_data,
+  output logic                 rc0_cpl_valid,
+  output logic [31:0]          rc0_cpl_data,
+  input  logic                 rc0_cpl_credit,
+  input  logic                 rc1_req_valid,
+  output logic                 rc1_req_ready,
+  input  logic [REQ_W-1:0]     rc1_req_data,
+  output logic                 rc1_cpl_valid,
+  output logic [31:0]          rc1_cpl_data,
+  input  logic                 rc1_cpl_credit,
+  input  logic                 rc2_req_valid,
+  output logic                 rc2_req_ready,
+  input  logic [REQ_W-1:0]     rc2_req_data,
+  output logic                 rc2_cpl_valid,
+  output logic [31:0]          rc2_cpl_data,
+  input  logic                 rc2_cpl_credit,
+  input  logic                 rc3_req_valid,
+  output logic                 rc3_req_ready,
+  input  logic [REQ_W-1:0]     rc3_req_data,
+  output logic                 rc3_cpl_valid,
+  output logic [31:0]          rc3_cpl_data,
+  input  logic                 rc3_cpl_credit,
+
+  input  logic                 fab_in_valid,
+  output logic                 fab_in_ready,
+  input  logic [FAB_IN_W-1:0]  fab_in_data,
+  output logic                 fab_snp_valid,
+  output logic [FAB_OUT_W-1:0] fab_snp_data,
+  input  logic                 fab_snp_credit,
+  input  logic                 fab_snp_rsp_credit,
+  output logic                 fab_mem_valid,
+  output logic [FAB_OUT_W-1:0] fab_mem_data,
+  input  logic                 fab_mem_credit,
+
+  output logic                 ioc_binv_valid,
+  input  logic                 ioc_binv_ready,
+  output logic [BINV_W-1:0]    ioc_binv_data,
+  input  logic                 ioc_done_valid,
+  input  logic [DTAG_W-1:0]    ioc_done_data,
+
+  input  logic                 reg_req,
+  output logic                 reg_ack,
+  input  logic                 reg_write,
+  input  logic [REG_ADDR_W-1:0] reg_addr,
+  input  logic [31:0]          reg_wdata,
+  output logic [31:0]          reg_rdata,
+
+  input  logic                 scan_en,
+  input  logic                 test_mode,
+  input  logic [CHAINS-1:0]    scan_in,
+  output logic [CHAINS-1:0]    scan_out
+);
+endmodule
