@@ -3,11 +3,80 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 4
 
+# restricted kit, built at run time from the installed platform
+KIT_SOURCE ?= $(FLOW_HOME)/platforms/asap7
+KIT := $(BUILD)/kit/asap7
+KIT_MANIFEST := $(KIT)/manifest.sha256
+STAMP = tclsh scripts/content_stamp.tcl
+
+# sources, package first
+RTL_COMMON := rtl/sf_pkg.sv rtl/clock_gate.sv rtl/sync_cell.sv rtl/reset_sync.sv \
+	rtl/presence_ram.sv rtl/lru_ram.sv
+SLICE_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/slice_*.sv)) rtl/filter_slice.sv
+TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top_*.sv)) rtl/snoop_filter.sv
+
+# synthesis libraries: RVT and LVT at the slow corner, then the memories
+SYNTH_LIB_DIR := $(KIT)/lib/NLDM
+SYNTH_LIBS := $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+	$(firstword $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
+	$(SYNTH_LIB_DIR)/fakeram_256x64.lib $(SYNTH_LIB_DIR)/fakeram7_64x28.lib
+# DFFHQx4 has no scan twin; scan flops and clock gates come from the layout and the RTL
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*
+
+# the slice's timing view, once its layout has written one; until then it is a black box
+SLICE_SYNTH_LIB ?= $(wildcard $(BUILD)/filter_slice/views/filter_slice_SS.lib)
+
 include tools/tools.mk
 -include model/Makefile.inc
 -include flow/filter_slice.mk
 -include flow/snoop_filter.mk
 
-.PHONY: help
+.PHONY: help kit synth-slice synth-top synth vt-report FORCE
+FORCE:
+
 help:
-	@echo "targets: kit synth-slice synth-top model test signoff handoff"
+	@echo "targets:"
+	@echo "  kit          restricted ASAP7 platform without SLVT in $(KIT)"
+	@echo "  synth-slice  synthesis of filter_slice into $(BUILD)/filter_slice/synth"
+	@echo "  synth-top    synthesis of snoop_filter, the slices as black boxes or views"
+	@echo "  synth        both levels"
+	@echo "  vt-report    instances per Vt flavour at each level; fails on SLVT"
+	@echo "  model test signoff handoff, and the layout targets of flow/*.mk"
+	@echo "A stage is redone only when the content of its inputs changes."
+
+# kit
+kit: $(KIT_MANIFEST)
+
+$(BUILD)/kit/inputs.sha: FORCE
+	@$(STAMP) $@ scripts/make_kit.tcl $(KIT_SOURCE)
+
+$(KIT_MANIFEST): $(BUILD)/kit/inputs.sha
+	tclsh scripts/make_kit.tcl $(KIT_SOURCE) $(KIT)
+
+# synthesis
+synth: synth-slice synth-top
+synth-slice: $(BUILD)/filter_slice/synth/filter_slice.v
+synth-top: $(BUILD)/snoop_filter/synth/snoop_filter.v
+
+$(BUILD)/filter_slice/synth/inputs.sha: $(KIT_MANIFEST) FORCE
+	@$(STAMP) $@ -text "$(SYNTH_VERSION) $(SYNTH_DONT_USE) $(notdir $(SYNTH_LIBS))" \
+		$(KIT_MANIFEST) $(SYNTH_SCRIPT) constraints/filter_slice.sdc $(SLICE_RTL)
+
+$(BUILD)/filter_slice/synth/filter_slice.v: $(BUILD)/filter_slice/synth/inputs.sha
+	$(call synthesize,filter_slice,$(SLICE_RTL),constraints/filter_slice.sdc,none,)
+	@cat $(@D)/stats.txt
+
+$(BUILD)/snoop_filter/synth/inputs.sha: $(KIT_MANIFEST) FORCE
+	@$(STAMP) $@ -text "$(SYNTH_VERSION) $(SYNTH_DONT_USE) $(notdir $(SYNTH_LIBS))" \
+		$(KIT_MANIFEST) $(SYNTH_SCRIPT) constraints/snoop_filter.sdc $(TOP_RTL) $(SLICE_SYNTH_LIB)
+
+$(BUILD)/snoop_filter/synth/snoop_filter.v: $(BUILD)/snoop_filter/synth/inputs.sha
+	$(call synthesize,snoop_filter,$(TOP_RTL),constraints/snoop_filter.sdc,filter_slice,$(SLICE_SYNTH_LIB))
+	@cat $(@D)/stats.txt
+
+# Vt flavours of every netlist and layout that is built; later stages add theirs
+VT_INPUTS += $(wildcard $(BUILD)/filter_slice/synth/filter_slice.v $(BUILD)/snoop_filter/synth/snoop_filter.v)
+
+vt-report:
+	@test -n "$(strip $(VT_INPUTS))" || { echo "vt-report: nothing built yet"; exit 1; }
+	tclsh scripts/vt_report.tcl $(VT_INPUTS)
