@@ -1,0 +1,100 @@
+module top_ioc_port
+  import sf_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // from the half arbiters
+  input  logic [1:0]             binv_valid,
+  input  logic [2*(SLICE_W+SBINV_W)-1:0] binv_data,
+  output logic [1:0]             binv_credit,
+
+  // back-invalidate port
+  output logic                   ioc_binv_valid,
+  input  logic                   ioc_binv_ready,
+  output logic [BINV_W-1:0]      ioc_binv_data,
+
+  // done port, routed to the slices
+  input  logic                   ioc_done_valid,
+  input  logic [DTAG_W-1:0]      ioc_done_data,
+  output logic [SLICES-1:0]      idone_valid,
+  output logic [ENTRY_W-1:0]     idone_entry
+);
+
+  localparam int BIN_W = SLICE_W + SBINV_W;
+
+  logic [1:0] head_valid;
+  logic [BIN_W-1:0] head [2];
+  logic [1:0] grant;
+  logic [BIN_W-1:0] pick;
+  logic load;
+  logic [BINV_W-1:0] word;
+  logic done_valid_q;
+  logic [DTAG_W-1:0] done_data_q;
+  logic [1:0] unused_full;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    top_skid #(
+      .WIDTH(BIN_W)
+    ) u_binv_fifo (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .in_valid(binv_valid[h]),
+      .in_data(binv_data[h*BIN_W +: BIN_W]),
+      .out_valid(head_valid[h]),
+      .out_data(head[h]),
+      .out_take(grant[h]),
+      .full(unused_full[h]),
+      .credit(binv_credit[h])
+    );
+  end
+
+  // the port register moves on when it is empty or taken in this cycle
+  assign load = !ioc_binv_valid || ioc_binv_ready;
+
+  top_arb #(
+    .N(2),
+    .USE_CREDIT(1'b0)
+  ) u_arb (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(head_valid),
+    .enable(load),
+    .credit_return(1'b0),
+    .grant(grant)
+  );
+
+  assign pick = grant[1] ? head[1] : head[0];
+  assign word = {2'b00, pick[SBINV_ID_LSB +: SNOOP_ID_W] & {SNOOP_ID_W{pick[SBINV_FWD_BIT]}}, pick[SBINV_FWD_BIT], pick[SBINV_W +: SLICE_W], pick[SBINV_ENTRY_LSB +: ENTRY_W], pick[SLINE_W-1:0], pick[SBINV_W +: SLICE_W]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ioc_binv_valid <= 1'b0;
+      ioc_binv_data <= '0;
+    end else if (load) begin
+      ioc_binv_valid <= |grant;
+      if (|grant) begin
+        ioc_binv_data <= word;
+      end
+    end
+  end
+
+  // dones
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid_q <= 1'b0;
+      done_data_q <= '0;
+    end else begin
+      done_valid_q <= ioc_done_valid;
+      done_data_q <= ioc_done_data;
+    end
+  end
+
+  for (genvar j = 0; j < SLICES; j++) begin : g_done
+    assign idone_valid[j] = done_valid_q && (done_data_q[ENTRY_W +: SLICE_W] == SLICE_W'(j));
+  end
+  assign idone_entry = done_data_q[ENTRY_W-1:0];
+
+endmodule

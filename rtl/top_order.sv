@@ -1,0 +1,46 @@
+module top_order
+  import sf_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [3:0]            sent_write,
+  input  logic [4*STREAM_W-1:0] sent_stream,
+  input  logic [3:0]            done_write,
+  input  logic [4*STREAM_W-1:0] done_stream,
+  output logic [63:0]           stream_busy
+);
+
+  localparam int STREAMS = 64;
+  localparam int COUNT_W = 9;
+
+  logic [COUNT_W-1:0] count_q [STREAMS];
+  logic [3:0] sent_hit [STREAMS];
+  logic [3:0] done_hit [STREAMS];
+
+  // snooped writes sent and not yet completed, per stream
+  for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+    logic [COUNT_W-1:0] count_next;
+
+    for (genvar p = 0; p < 4; p++) begin : g_port
+      assign sent_hit[s][p] = sent_write[p] && (sent_stream[p*STREAM_W +: STREAM_W] == STREAM_W'(s));
+      assign done_hit[s][p] = done_write[p] && (done_stream[p*STREAM_W +: STREAM_W] == STREAM_W'(s));
+    end
+
+    assign count_next = count_q[s]
+                      + COUNT_W'(sent_hit[s][0]) + COUNT_W'(sent_hit[s][1])
+                      + COUNT_W'(sent_hit[s][2]) + COUNT_W'(sent_hit[s][3])
+                      - COUNT_W'(done_hit[s][0]) - COUNT_W'(done_hit[s][1])
+                      - COUNT_W'(done_hit[s][2]) - COUNT_W'(done_hit[s][3]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_q[s] <= '0;
+        stream_busy[s] <= 1'b0;
+      end else begin
+        count_q[s] <= count_next;
+        stream_busy[s] <= (count_next != '0);
+      end
+    end
+  end
+
+endmodule
