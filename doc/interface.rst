@@ -257,13 +257,13 @@ Snoop channel
      - line address
    * - 48:40
      - tag: slice in bits 48:46, pending entry in bits 45:40
-     - 0
+     - snoop identifier, bits 8:0
    * - 49
      - write: the request that caused the snoop is a write
+     - snoop identifier, bit 9
+   * - 51:50
      - 0
-   * - 51:40
-     -
-     - snoop identifier of the fabric snoop answered
+     - snoop identifier, bits 11:10
    * - 94:52
      - 0
      - 0
@@ -312,7 +312,8 @@ Normal operation
 ----------------
 
 Each slice holds a presence array of 256 sets by 8 ways and a pending
-table of 32 entries. A way is invalid, pending or valid, and carries a
+table of 32 entries (the depth set in the specification, section on
+sizing). A way is invalid, pending or valid, and carries a
 parity bit over its tag and state. A pending entry is one of three kinds:
 a miss entry, which waits for a snoop-done; a victim entry, which waits for
 the I/O cache's done of an eviction; and a forward entry, which waits for
@@ -328,7 +329,7 @@ address.
    * - snooped request finds
      - outcome
    * - a valid way with good parity holds the line
-     - completion with result 0; the way becomes most recently used
+     - completion with result 0; the way becomes the most recently used
    * - a matching pending entry, or a pending way holding the line
      - the request waits in the slice and is looked up again after that entry closes
    * - no match, and a way can be allocated
@@ -343,7 +344,7 @@ pending. An invalid such way is taken first (the lowest numbered). Else the
 victim is the way that the pseudo-LRU tree points to if it is valid,
 enabled and of good parity, or the lowest numbered way that is. The
 victim's line gets a back-invalidate (bit 49 is 0), and a victim entry
-opens for it. A miss opens its entries only while at least two entries of
+opens for it. An allocated way becomes the most recently used. A miss opens its entries only while at least two entries of
 the table then stay free, so that a fabric snoop never waits for a
 snoop-done.
 
@@ -406,8 +407,8 @@ bit included.
 Registers
 ---------
 
-Registers are 32 bits wide, at word addresses on `reg_addr`. Bits that a
-table does not name read 0 and ignore writes. A register port transfer is
+Registers are 32 bits wide, at word addresses on `reg_addr`. Bits and
+addresses that the table does not name read 0 and ignore writes. A register port transfer is
 four-phase: the master sets `reg_write`, `reg_addr` and `reg_wdata` and
 then raises `reg_req`; the filter performs the access and raises `reg_ack`
 with `reg_rdata` valid; the master lowers `reg_req`; the filter lowers
@@ -424,7 +425,7 @@ stays stable while `reg_ack` is 1.
      - access
    * - 0
      - STATUS
-     - 0: the slices have finished initializing
+     - 0: the slices have finished initializing; since `reg_ack` is withheld until then, a read returns 1
      - 0
      - read
    * - 1
@@ -473,7 +474,10 @@ A reset of either domain holds both halves of the register bridge in reset
 until each half has seen the other enter and leave reset. A transfer in
 progress when either reset is asserted is abandoned, and `reg_ack` falls.
 If `reg_req` is still 1 once both halves have left reset (and the slices
-have initialized), the transfer is performed again from the start.
+have initialized), the transfer is performed again from the start. A write
+can therefore take effect twice. For PERR_LOG and ERR_INJECT this can
+clear a log taken in between or arm a second injection, so software
+reads them back after a reset of `reg_rst_n` alone.
 
 Test
 ----
