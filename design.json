@@ -1,0 +1,54 @@
+{
+  "top": "snoop_filter",
+  "files": [
+    "rtl/sf_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/presence_ram.sv",
+    "rtl/lru_ram.sv",
+    "rtl/slice_*.sv",
+    "rtl/filter_slice.sv",
+    "rtl/top_*.sv",
+    "rtl/snoop_filter.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "reg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "sf_tb",
+    "files": [
+      "tb/sf_random.sv",
+      "tb/sf_ref_model.sv",
+      "tb/rc_agent.sv",
+      "tb/fab_agent.sv",
+      "tb/ioc_agent.sv",
+      "tb/reg_driver.sv",
+      "tb/sf_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/",
+  "macros": ["fakeram_256x64", "fakeram7_64x28", "filter_slice"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/snoop_filter/config.mk",
+    "sdc": ["constraints/snoop_filter.sdc"]
+  },
+  "goal": {"figure": "bench_lookups_per_cycle", "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "GRLIB VHDL IP library, DDR2 AHB interface (ddr2spax_ahb), request and done toggles and Gray-coded read counter",
+      "GRLIB VHDL IP library, AMBA test package, bus access procedures"
+    ]
+  }
+}

@@ -1,0 +1,195 @@
+include = "signoff/snoop_filter.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/snoop_filter/synth/snoop_filter.v"
+def = "build/snoop_filter/final/snoop_filter.def"
+gds = "build/snoop_filter/final/snoop_filter.gds"
+
+# the restricted kit: RVT and LVT only, so an SLVT cell finds no timing view
+[[corner]]
+name = "SS"
+lib = [
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz",
+]
+
+[[corner]]
+name = "TT"
+lib = [
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz",
+]
+
+[[corner]]
+name = "FF"
+lib = [
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+  "build/kit/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz",
+]
+
+[[macro]]
+name = "filter_slice"
+lef = "build/filter_slice/views/filter_slice.lef"
+gds = "build/filter_slice/final/filter_slice.gds"
+lib = { slow = "build/filter_slice/views/filter_slice_SS.lib", typical = "build/filter_slice/views/filter_slice_TT.lib", fast = "build/filter_slice/views/filter_slice_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/snoop_filter.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/snoop_filter.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the top's eight chains stitched after the floorplan, so the RTL's scan ports carry nothing before"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode passes each reset around its synchronizer straight to the registers, driven by the tester"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through two-flop reset synchronizers, and clear only synchronizer chains besides"
+
+# register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_side.req_toggle", "u_reg_side.reg_up", "u_reg_side.core_up_seen"]
+reason = "request toggle and the register half's reset handshake, each through a two-flop synchronizer into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.done_toggle", "u_reg_core.core_up", "u_reg_core.reg_up_seen", "u_reg_core.perr_gray"]
+reason = "done toggle, the core half's reset handshake and the Gray-coded parity-error counts, each through a two-flop synchronizer into the register clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_side.req_write", "u_reg_side.req_addr", "u_reg_side.req_wdata"]
+reason = "held from the request toggle until the next request, and sampled by the core only after the synchronized toggle has arrived"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.rdata"]
+reason = "held from the done toggle until the next request, and sampled by the register half only after the synchronized toggle has arrived"
+
+# reserved fields
+[[allow]]
+what = "unread_input"
+names = [
+  "rc*_req_data[94]",
+  "rc*_req_data[95]",
+  "fab_in_data[52]",
+  "fab_in_data[53]",
+  "fab_in_data[54]",
+  "fab_in_data[55]",
+  "fab_in_data[56]",
+  "fab_in_data[57]",
+  "fab_in_data[58]",
+  "fab_in_data[59]",
+  "fab_in_data[60]",
+  "fab_in_data[61]",
+  "fab_in_data[62]",
+]
+reason = "reserved or ignored fields of the root requests and fabric inbound messages, which the interface specification says are ignored"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "rc*_cpl_data[23]",
+  "rc*_cpl_data[24]",
+  "rc*_cpl_data[25]",
+  "rc*_cpl_data[26]",
+  "rc*_cpl_data[27]",
+  "rc*_cpl_data[28]",
+  "rc*_cpl_data[29]",
+  "rc*_cpl_data[30]",
+  "rc*_cpl_data[31]",
+  "fab_snp_data[52]",
+  "fab_snp_data[53]",
+  "fab_snp_data[54]",
+  "fab_snp_data[55]",
+  "fab_snp_data[56]",
+  "fab_snp_data[57]",
+  "fab_snp_data[58]",
+  "fab_snp_data[59]",
+  "fab_snp_data[60]",
+  "fab_snp_data[61]",
+  "fab_snp_data[62]",
+  "fab_snp_data[63]",
+  "fab_snp_data[64]",
+  "fab_snp_data[65]",
+  "fab_snp_data[66]",
+  "fab_snp_data[67]",
+  "fab_snp_data[68]",
+  "fab_snp_data[69]",
+  "fab_snp_data[70]",
+  "fab_snp_data[71]",
+  "fab_snp_data[72]",
+  "fab_snp_data[73]",
+  "fab_snp_data[74]",
+  "fab_snp_data[75]",
+  "fab_snp_data[76]",
+  "fab_snp_data[77]",
+  "fab_snp_data[78]",
+  "fab_snp_data[79]",
+  "fab_snp_data[80]",
+  "fab_snp_data[81]",
+  "fab_snp_data[82]",
+  "fab_snp_data[83]",
+  "fab_snp_data[84]",
+  "fab_snp_data[85]",
+  "fab_snp_data[86]",
+  "fab_snp_data[87]",
+  "fab_snp_data[88]",
+  "fab_snp_data[89]",
+  "fab_snp_data[90]",
+  "fab_snp_data[91]",
+  "fab_snp_data[92]",
+  "fab_snp_data[93]",
+  "fab_snp_data[94]",
+  "ioc_binv_data[62]",
+  "ioc_binv_data[63]",
+]
+reason = "reserved fields of completions, snoop-channel messages and back-invalidates, which the interface specification says are driven 0"
