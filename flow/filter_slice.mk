@@ -1,0 +1,84 @@
+SLICE_CONFIG := $(CURDIR)/flow/filter_slice/config.mk
+SLICE_NETLIST ?= $(CURDIR)/$(BUILD)/filter_slice/synth/filter_slice.v
+SLICE_SDC ?= $(CURDIR)/constraints/filter_slice.sdc
+SLICE_WORK ?= $(CURDIR)/$(BUILD)/filter_slice/flow
+SLICE_VIEWS ?= $(CURDIR)/$(BUILD)/filter_slice/views
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/filter_slice/base
+SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/filter_slice/base
+SLICE_SETTINGS ?= $(SLICE_CONFIG)
+SLICE_CHECKED ?= $(SLICE_RESULTS)/3_place.odb
+PICTURE_EXE ?= openroad
+
+# DFFHQx4 has no scan twin, and the scan flops must stay sizable
+SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+
+SLICE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
+	SYNTH_NETLIST_FILES=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) SLICE_SDC_FILE=$(SLICE_SDC) \
+	DONT_USE_CELLS="$(SLICE_DONT_USE)" NUM_CORES=$(THREADS) \
+	PLATFORM_DIR=$(CURDIR)/$(KIT) \
+	-o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+
+SLICE_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+	3_3_place_gp 3_4_place_resized 3_place
+
+.PHONY: floorplan-slice place-slice slice-defs slice-timing slice-views slice-pictures \
+	check-floorplan check-floorplan-cases clean-slice
+
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+floorplan-slice: $(KIT_MANIFEST) $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(SLICE_FLOW) floorplan
+
+place-slice: $(KIT_MANIFEST) $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(SLICE_FLOW) place
+	$(MAKE) --no-print-directory slice-defs slice-timing check-floorplan
+
+slice-defs:
+	$(SLICE_FLOW) $(addsuffix .odb.def,$(SLICE_STAGES))
+
+# placed timing at each corner, one session a corner, from the committed SDC
+slice-timing:
+	$(SLICE_FLOW) run CORNERS= CORNER=WC SLICE_CORNER=SS \
+		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/report_timing.tcl RUN_LOG_NAME_STEM=3_timing_SS
+
+# functional views for the top, from the SDC without its set_driving_cell
+# lines, whose cell would otherwise be counted into every arc
+slice-views:
+	mkdir -p $(SLICE_VIEWS)
+	{ echo "set scan_held 1"; awk '/\\$$/ { line = line substr($$0, 1, length($$0) - 1); next } \
+		{ line = line $$0; if (line !~ /^[ \t]*set_driving_cell/) print line; line = "" }' \
+		$(SLICE_SDC); } > $(SLICE_VIEWS)/filter_slice_views.sdc
+	$(SLICE_FLOW) run CORNERS= CORNER=WC SLICE_CORNER=SS SLICE_VIEWS=$(SLICE_VIEWS) \
+		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/views.tcl RUN_LOG_NAME_STEM=views_SS
+	$(SLICE_FLOW) run CORNERS= CORNER=TC SLICE_CORNER=TT SLICE_VIEWS=$(SLICE_VIEWS) \
+		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/views.tcl RUN_LOG_NAME_STEM=views_TT
+	$(SLICE_FLOW) run CORNERS= CORNER=BC SLICE_CORNER=FF SLICE_VIEWS=$(SLICE_VIEWS) \
+		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/views.tcl RUN_LOG_NAME_STEM=views_FF
+
+slice-pictures:
+	QT_QPA_PLATFORM=offscreen $(SLICE_FLOW) run OPENROAD_EXE=$(PICTURE_EXE) \
+		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/pictures.tcl RUN_LOG_NAME_STEM=pictures
+
+check-floorplan:
+	$(SLICE_FLOW) run SLICE_CHECKED=$(SLICE_CHECKED) SLICE_SETTINGS=$(SLICE_SETTINGS) \
+		RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# each case must make the check fail
+check-floorplan-cases:
+	@for settings in tests/cases/check_floorplan/*.mk; do \
+		if $(MAKE) --no-print-directory check-floorplan SLICE_SETTINGS=$(CURDIR)/$$settings \
+			> $(SLICE_WORK)/case_$$(basename $$settings .mk).log 2>&1; then \
+			echo "$$settings: check passed, should have failed"; exit 1; \
+		else \
+			echo "$$settings: check failed as it should"; \
+		fi; \
+	done
+
+clean-slice:
+	rm -rf $(SLICE_WORK)

@@ -1,0 +1,69 @@
+export DESIGN_NAME = filter_slice
+export PLATFORM = asap7
+export SLICE_HOOKS = $(dir $(DESIGN_CONFIG))
+
+# libraries
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLICE_SCAN_MASTER = SDFH
+
+# floorplan
+# Outline from the first synthesis: macros 4 x 702.2 + 87.8 = 2,896.6 um2,
+# cells after the scan swap and hold buffers about 3,400 um2, so
+# (2,896.6 + 3,400) / 0.52 = 12,109 um2. The width follows the top's slice
+# columns (121 um of core, 2,244 sites); 371 rows of 0.27 um give 100.17 um.
+# The die adds 0.216 um at the sides and 0.27 um below, so that only the M6
+# straps reach its edge, and 1.08 um above, which keeps the M5 pins clear
+# of the grid.
+export DIE_AREA = 0 0 121.608 101.52
+export CORE_AREA = 0.216 0.27 121.392 100.44
+export SLICE_UTILIZATION = 52
+export FOOTPRINT_TCL = $(SLICE_HOOKS)pins.tcl
+export SLICE_PIN_LAYER_H = M4
+export SLICE_PIN_LAYER_V = M5
+
+# macros
+# Rows stop 2 um from each macro to keep its M4 pin edge clear. The hold
+# buffers of the macro inputs (about five an input) go in the channels.
+export MACRO_PLACEMENT_TCL = $(SLICE_HOOKS)macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# power grid
+export PDN_TCL = $(SLICE_HOOKS)pdn.tcl
+
+# scan
+export POST_PDN_TCL = $(SLICE_HOOKS)scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_HOOKS)scan_stitch.tcl
+export SLICE_SCAN_CHAINS = 4
+export SLICE_SCAN_EXCLUDE = *.stage1* *.stage2*
+export SLICE_SCAN_BUFFER = BUFx2_ASAP7_75t_R
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# clock tree
+# SRAM clock pins join the register tree after the build, and the slice's
+# share of the insertion budget is 250 ps.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 20
+export PRE_CTS_TCL = $(SLICE_HOOKS)cts_pre.tcl
+export POST_CTS_TCL = $(SLICE_HOOKS)cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
