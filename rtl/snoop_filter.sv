@@ -99,20 +99,18 @@ module snoop_filter
   logic [63:0] stream_busy;
 
   // no-snoop path
-  logic [3:0] ns_valid;
+  logic [3:0] ns_offer;
   logic [4*FAB_OUT_W-1:0] ns_data;
-  logic [3:0] ns_credit;
-  logic [3:0] ns_sent;
+  logic mem_credit_q;
   logic [3:0] ns_cpl_full;
   logic [3:0] ns_cpl_push;
   logic [NS_CPL_W-1:0] ns_cpl_data [4];
-  logic [3:0] ns_cpl_offer;
 
   // completions
   logic [3:0] cpl_offer [SLICES];
   logic [SLICES*SCPL_W-1:0] cpl_data;
-  logic [4*(SLICES+1)-1:0] cpl_request;
-  logic [3:0] port_cpl_credit;
+  logic [SLICES-1:0] cpl_port_offer [4];
+  logic [4*SLICES-1:0] cpl_take;
 
   // fabric inbound and I/O cache dones
   logic [SLICES-1:0] fsnp_valid;
@@ -258,9 +256,10 @@ module snoop_filter
       .all_sent_write(all_sent_write),
       .all_sent_stream(all_sent_stream),
       .stream_busy(stream_busy),
-      .ns_valid(ns_valid[p]),
+      .ns_offer(ns_offer[p]),
       .ns_data(ns_data[p*FAB_OUT_W +: FAB_OUT_W]),
-      .ns_credit(ns_credit[p]),
+      .all_ns_offer(ns_offer),
+      .mem_credit(mem_credit_q),
       .ns_cpl_full(ns_cpl_full[p]),
       .ns_cpl_push(ns_cpl_push[p]),
       .ns_cpl_data(ns_cpl_data[p])
@@ -281,11 +280,9 @@ module snoop_filter
   top_mem_port u_mem_port (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .scan_en(scan_en),
-    .ns_valid(ns_valid),
+    .ns_offer(ns_offer),
     .ns_data(ns_data),
-    .ns_credit(ns_credit),
-    .ns_sent(ns_sent),
+    .credit_q(mem_credit_q),
     .fab_mem_valid(fab_mem_valid),
     .fab_mem_data(fab_mem_data),
     .fab_mem_credit(fab_mem_credit)
@@ -294,13 +291,11 @@ module snoop_filter
   // completions, 8 to 4 by root port
   for (genvar j = 0; j < SLICES; j++) begin : g_cpl_slice
     for (genvar p = 0; p < 4; p++) begin : g_cpl_port
-      assign cpl_request[p*(SLICES+1) + j] = cpl_offer[j][p];
+      assign cpl_port_offer[p][j] = cpl_offer[j][p];
     end
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_cpl
-    assign cpl_request[p*(SLICES+1) + SLICES] = ns_cpl_offer[p];
-
     top_cpl_port u_cpl_port (
       .clk(core_clk),
       .rst_n(core_rst_sync_n),
@@ -308,14 +303,12 @@ module snoop_filter
       .cpl_valid(rc_cpl_valid[p]),
       .cpl_data(rc_cpl_data[p]),
       .cpl_credit(rc_cpl_credit[p]),
-      .credit_q(port_cpl_credit[p]),
-      .slice_offer(cpl_request[p*(SLICES+1) +: SLICES]),
+      .take_q(cpl_take[p*SLICES +: SLICES]),
+      .slice_offer(cpl_port_offer[p]),
       .slice_data(cpl_data),
       .ns_push(ns_cpl_push[p]),
       .ns_data(ns_cpl_data[p]),
-      .ns_sent(ns_sent[p]),
       .ns_full(ns_cpl_full[p]),
-      .ns_offer(ns_cpl_offer[p]),
       .done_write_q(done_write[p]),
       .done_stream_q(done_stream[p*STREAM_W +: STREAM_W])
     );
@@ -386,8 +379,7 @@ module snoop_filter
       .binv_out_valid(binv_out_valid[j]),
       .binv_out_data(binv_out_data[j*SBINV_W +: SBINV_W]),
       .binv_take(binv_take[j]),
-      .cpl_request(cpl_request),
-      .port_cpl_credit(port_cpl_credit),
+      .port_take(cpl_take),
       .cpl_offer(cpl_offer[j]),
       .cpl_out_data(cpl_data[j*SCPL_W +: SCPL_W])
     );

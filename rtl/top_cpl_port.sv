@@ -9,7 +9,7 @@ module top_cpl_port
   output logic                    cpl_valid,
   output logic [31:0]             cpl_data,
   input  logic                    cpl_credit,
-  output logic                    credit_q,
+  output logic [SLICES-1:0]       take_q,
 
   // slice completions for this port
   input  logic [SLICES-1:0]       slice_offer,
@@ -18,9 +18,7 @@ module top_cpl_port
   // no-snoop completions
   input  logic                    ns_push,
   input  logic [RTAG_W+STREAM_W:0] ns_data,
-  input  logic                    ns_sent,
   output logic                    ns_full,
-  output logic                    ns_offer,
 
   // completed snooped writes
   output logic                    done_write_q,
@@ -31,13 +29,13 @@ module top_cpl_port
 
   logic ns_valid;
   logic [NS_W-1:0] ns_head;
-  logic [2:0] ns_sent_q;
+  logic credit_q;
   logic [SLICES:0] grant;
   logic [SCPL_W-1:0] picked;
   logic [31:0] word;
   logic unused_credit;
 
-  // no-snoop completions wait until their memory request has gone out
+  // no-snoop completions, written when the memory request is sent
   top_skid #(
     .WIDTH(NS_W),
     .DEPTH(4),
@@ -55,16 +53,14 @@ module top_cpl_port
     .credit(unused_credit)
   );
 
-  assign ns_offer = ns_valid && (ns_sent_q != 3'd0);
-
-  // the slices keep copies of this arbiter
+  // a slice taken in the last cycle still shows that completion until its fifo moves on
   top_arb #(
     .N(SLICES + 1),
     .CREDITS(0)
   ) u_arb (
     .clk(clk),
     .rst_n(rst_n),
-    .request({ns_offer, slice_offer}),
+    .request({ns_valid, slice_offer & ~take_q}),
     .enable(1'b1),
     .credit_return(credit_q),
     .grant(grant)
@@ -89,20 +85,19 @@ module top_cpl_port
     if (!rst_n) begin
       credit_q <= 1'b0;
       cpl_valid <= 1'b0;
-      cpl_data <= '0;
+      take_q <= '0;
       done_write_q <= 1'b0;
-      done_stream_q <= '0;
-      ns_sent_q <= '0;
     end else begin
       credit_q <= cpl_credit;
       cpl_valid <= |grant;
-      if (|grant) begin
-        cpl_data <= word;
-      end
+      take_q <= grant[SLICES-1:0];
       done_write_q <= (|grant[SLICES-1:0]) && picked[SCPL_WRITE_BIT];
-      done_stream_q <= picked[SCPL_STREAM_LSB +: STREAM_W];
-      ns_sent_q <= ns_sent_q + 3'(ns_sent) - 3'(grant[SLICES]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cpl_data <= word;
+    done_stream_q <= picked[SCPL_STREAM_LSB +: STREAM_W];
   end
 
 endmodule

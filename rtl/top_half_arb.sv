@@ -50,9 +50,7 @@ module top_half_arb
   end
 
   always_ff @(posedge clk) begin
-    if (|in_take) begin
-      out_data <= {SLICE_W'(HALF * 4) | SLICE_W'(index), picked};
-    end
+    out_data <= {SLICE_W'(HALF * 4) | SLICE_W'(index), picked};
   end
 
 endmodule

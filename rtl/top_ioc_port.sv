@@ -72,12 +72,14 @@ module top_ioc_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ioc_binv_valid <= 1'b0;
-      ioc_binv_data <= '0;
     end else if (load) begin
       ioc_binv_valid <= |grant;
-      if (|grant) begin
-        ioc_binv_data <= word;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      ioc_binv_data <= word;
     end
   end
 
@@ -85,11 +87,13 @@ module top_ioc_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_valid_q <= 1'b0;
-      done_data_q <= '0;
     end else begin
       done_valid_q <= ioc_done_valid;
-      done_data_q <= ioc_done_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    done_data_q <= ioc_done_data;
   end
 
   for (genvar j = 0; j < SLICES; j++) begin : g_done

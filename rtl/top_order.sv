@@ -26,11 +26,15 @@ module top_order
       assign done_hit[s][p] = done_write[p] && (done_stream[p*STREAM_W +: STREAM_W] == STREAM_W'(s));
     end
 
-    assign count_next = count_q[s]
-                      + COUNT_W'(sent_hit[s][0]) + COUNT_W'(sent_hit[s][1])
-                      + COUNT_W'(sent_hit[s][2]) + COUNT_W'(sent_hit[s][3])
-                      - COUNT_W'(done_hit[s][0]) - COUNT_W'(done_hit[s][1])
-                      - COUNT_W'(done_hit[s][2]) - COUNT_W'(done_hit[s][3]);
+    logic [2:0] sent_count;
+    logic [2:0] done_count;
+    logic [3:0] change;
+
+    // at most four sends and four completions a cycle
+    assign sent_count = 3'(sent_hit[s][0]) + 3'(sent_hit[s][1]) + 3'(sent_hit[s][2]) + 3'(sent_hit[s][3]);
+    assign done_count = 3'(done_hit[s][0]) + 3'(done_hit[s][1]) + 3'(done_hit[s][2]) + 3'(done_hit[s][3]);
+    assign change = 4'(sent_count) - 4'(done_count);
+    assign count_next = count_q[s] + {{(COUNT_W-4){change[3]}}, change};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -43,9 +43,10 @@ module top_root_port
   input  logic [63:0]          stream_busy,
 
   // no-snoop requests
-  output logic                 ns_valid,
+  output logic                 ns_offer,
   output logic [FAB_OUT_W-1:0] ns_data,
-  input  logic                 ns_credit,
+  input  logic [3:0]           all_ns_offer,
+  input  logic                 mem_credit,
   input  logic                 ns_cpl_full,
   output logic                 ns_cpl_push,
   output logic [RTAG_W+STREAM_W:0] ns_cpl_data
@@ -79,7 +80,7 @@ module top_root_port
   logic blocked;
   logic needs_order;
   logic clear_q;
-  logic [1:0] ns_credit_q;
+  logic [3:0] mem_grant;
   logic ns_go;
   logic [SLICES-1:0] grant [SLICES];
   logic xbar_go;
@@ -150,9 +151,22 @@ module top_root_port
   assign blocked = stream_busy[head_stream] || sent_write || older_write;
   assign needs_order = head_valid && head_no_snoop && head_write && !head_relaxed;
 
-  // no-snoop path
-  assign ns_go = head_valid && head_no_snoop && (!head_write || head_relaxed || clear_q) && (ns_credit_q != 2'd0) && !ns_cpl_full;
-  assign ns_valid = ns_go;
+  // no-snoop path, with a copy of the memory channel's arbiter
+  assign ns_offer = head_valid && head_no_snoop && (!head_write || head_relaxed || clear_q) && !ns_cpl_full;
+
+  top_arb #(
+    .N(4),
+    .CREDITS(0)
+  ) u_mem_arb (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(all_ns_offer),
+    .enable(1'b1),
+    .credit_return(mem_credit),
+    .grant(mem_grant)
+  );
+
+  assign ns_go = mem_grant[PORT];
   assign ns_data = {PORT_W'(PORT), head[REQ_ATTR_LSB+REQ_ATTR_W-1:0]};
   assign ns_cpl_push = ns_go;
   assign ns_cpl_data = {head_write, head_stream, head[REQ_TAG_LSB +: RTAG_W]};
@@ -268,7 +282,6 @@ module top_root_port
       clear_q <= 1'b0;
       sent_write_q <= 1'b0;
       sent_stream_q <= '0;
-      ns_credit_q <= 2'd2;
     end else begin
       wait_q <= needs_order && blocked;
       wait_stream_q <= head_stream;
@@ -276,7 +289,6 @@ module top_root_port
       clear_q <= needs_order && !blocked && !pop;
       sent_write_q <= xbar_go && head_write;
       sent_stream_q <= head_stream;
-      ns_credit_q <= ns_credit_q + 2'(ns_credit) - 2'(ns_go);
     end
   end
 

@@ -57,8 +57,7 @@ module top_slice_side
   input  logic                    binv_take,
 
   // to the completion ports
-  input  logic [4*(SLICES+1)-1:0] cpl_request,
-  input  logic [3:0]              port_cpl_credit,
+  input  logic [4*SLICES-1:0]     port_take,
   output logic [3:0]              cpl_offer,
   output logic [SCPL_W-1:0]       cpl_out_data
 );
@@ -67,7 +66,7 @@ module top_slice_side
   logic [3:0] grant;
   logic [SREQ_W-1:0] picked;
   logic cpl_out_valid;
-  logic [3:0] cpl_grant;
+  logic [3:0] cpl_take;
   logic [3:0] unused_full;
 
   // request arbiter, copied in every root port
@@ -116,18 +115,10 @@ module top_slice_side
   end
 
   always_ff @(posedge clk) begin
-    if (|grant) begin
-      req_data <= picked;
-    end
-    if (fsnp_in_valid) begin
-      fsnp_data <= fsnp_in_data;
-    end
-    if (sdone_in_valid) begin
-      sdone_entry <= sdone_in_entry;
-    end
-    if (idone_in_valid) begin
-      idone_entry <= idone_in_entry;
-    end
+    req_data <= picked;
+    fsnp_data <= fsnp_in_data;
+    sdone_entry <= sdone_in_entry;
+    idone_entry <= idone_in_entry;
   end
 
   // output fifos, passed through while empty
@@ -186,30 +177,14 @@ module top_slice_side
     .in_data(slice_cpl_data),
     .out_valid(cpl_out_valid),
     .out_data(cpl_out_data),
-    .out_take(|cpl_grant),
+    .out_take(|cpl_take),
     .full(unused_full[3]),
     .credit(cpl_credit)
   );
 
   for (genvar p = 0; p < 4; p++) begin : g_cpl
-    logic [SLICES:0] port_grant;
-
     assign cpl_offer[p] = cpl_out_valid && (cpl_out_data[SCPL_PORT_LSB +: PORT_W] == PORT_W'(p));
-
-    // copy of the completion port's arbiter
-    top_arb #(
-      .N(SLICES + 1),
-      .CREDITS(0)
-    ) u_cpl_arb (
-      .clk(clk),
-      .rst_n(rst_n),
-      .request(cpl_request[p*(SLICES+1) +: SLICES+1]),
-      .enable(1'b1),
-      .credit_return(port_cpl_credit[p]),
-      .grant(port_grant)
-    );
-
-    assign cpl_grant[p] = port_grant[SLICE];
+    assign cpl_take[p] = port_take[p*SLICES + SLICE];
   end
 
 endmodule

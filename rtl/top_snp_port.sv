@@ -107,17 +107,15 @@ module top_snp_port
       snp_credit_q <= 1'b0;
       rsp_credit_q <= 1'b0;
       fab_snp_valid <= 1'b0;
-      fab_snp_data <= '0;
     end else begin
       snp_credit_q <= fab_snp_credit;
       rsp_credit_q <= fab_snp_rsp_credit;
       fab_snp_valid <= (|ans_grant) || (|snp_grant);
-      if (|ans_grant) begin
-        fab_snp_data <= answer_word;
-      end else if (|snp_grant) begin
-        fab_snp_data <= snoop_word;
-      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    fab_snp_data <= (|ans_grant) ? answer_word : snoop_word;
   end
 
 endmodule
