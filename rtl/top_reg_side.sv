@@ -63,7 +63,8 @@ module top_reg_side
     end
   end
 
-  // crossings
+  // request and done toggles with held words, after the reference DDR2 AHB interface,
+  // section on clock domain crossing
   sync_cell u_done_sync (
     .clk(clk),
     .rst_n(port_rst_n),

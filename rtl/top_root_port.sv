@@ -60,6 +60,9 @@ module top_root_port
   logic [3:0] valid_q;
   logic [15:0] older_q [4];
   logic [3:0] hold_q;
+  logic [3:0] arriving_match;
+  logic [3:0] hold_stored;
+  logic [3:0] hold_arriving;
   logic [1:0] rd_q;
   logic [1:0] wr_q;
   logic [2:0] count_q;
@@ -253,22 +256,32 @@ module top_root_port
     end
   end
 
-  // younger requests of a stream that a no-snoop write waits for are held
+  // younger requests of a stream that a no-snoop write waits for are held; the port's
+  // valid only picks between the stored and the arriving request, to keep it off the compares
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      arriving_match[p] = (p != PORT) && all_wait[p] && (all_wait_stream[p*STREAM_W +: STREAM_W] == req_data[REQ_STREAM_LSB +: STREAM_W]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      hold_stored[i] = 1'b0;
+      hold_arriving[i] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        if ((p != PORT) && all_wait[p] && (all_wait_stream[p*STREAM_W +: STREAM_W] == storage[i][REQ_STREAM_LSB +: STREAM_W]) && !all_wait_older[p*16 + PORT*4 + i]) begin
+          hold_stored[i] = 1'b1;
+        end
+        if (arriving_match[p] && !all_wait_older[p*16 + PORT*4 + i]) begin
+          hold_arriving[i] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_q <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        logic [STREAM_W-1:0] stream;
-        logic hold;
-        stream = (write && (wr_q == 2'(i))) ? req_data[REQ_STREAM_LSB +: STREAM_W] : storage[i][REQ_STREAM_LSB +: STREAM_W];
-        hold = 1'b0;
-        for (int p = 0; p < 4; p++) begin
-          if ((p != PORT) && all_wait[p] && (all_wait_stream[p*STREAM_W +: STREAM_W] == stream) && !all_wait_older[p*16 + PORT*4 + i]) begin
-            hold = 1'b1;
-          end
-        end
-        hold_q[i] <= hold;
+        hold_q[i] <= (write && (wr_q == 2'(i))) ? hold_arriving[i] : hold_stored[i];
       end
     end
   end
