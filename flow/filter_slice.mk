@@ -21,7 +21,7 @@ SLICE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) 
 SLICE_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
 	3_3_place_gp 3_4_place_resized 3_place
 
-.PHONY: floorplan-slice place-slice slice-defs slice-timing slice-views slice-pictures \
+.PHONY: floorplan-slice place-slice slice-defs slice-timing slice-congestion slice-views slice-pictures \
 	check-floorplan check-floorplan-cases clean-slice
 
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
@@ -46,6 +46,9 @@ slice-defs:
 slice-timing:
 	$(SLICE_FLOW) run CORNERS= CORNER=WC SLICE_CORNER=SS \
 		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/report_timing.tcl RUN_LOG_NAME_STEM=3_timing_SS
+
+slice-congestion:
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/filter_slice/congestion.tcl RUN_LOG_NAME_STEM=3_congestion
 
 # functional views for the top, from the SDC without its set_driving_cell
 # lines, whose cell would otherwise be counted into every arc

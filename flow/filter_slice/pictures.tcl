@@ -5,28 +5,28 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/3_place.odb.def
 
-set picture_dir $::env(REPORTS_DIR)
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
-gui::set_display_controls "Layers/M5" visible false
-gui::set_display_controls "Layers/M6" visible false
-save_image -resolution 0.08 $picture_dir/3_place.png
-
-# scan flops and macros only, with the chains' ports
-gui::set_display_controls "Layers/*" visible false
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] } {
-    gui::highlight_inst [$inst getName] 0
-  }
+# the cells' kinds come from Liberty
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
 }
-save_image -resolution 0.08 $picture_dir/3_place_scan.png
-gui::clear_highlights -1
 
-# estimated routing demand
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -resolution 0.08 $picture_dir/3_place_congestion.png
+proc draw_placement { folder } {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Layers/M4" visible true
+  save_image -resolution 0.06 $folder/3_place.png
+
+  # flops and macros only
+  gui::set_display_controls "Instances/*" visible false
+  gui::set_display_controls "Instances/StdCells/Sequential" visible true
+  gui::set_display_controls "Instances/Macro" visible true
+  save_image -resolution 0.06 $folder/3_place_flops.png
+
+  # estimated routing demand from the placement
+  gui::set_display_controls "Instances/*" visible false
+  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+  save_image -resolution 0.06 $folder/3_place_rudy.png
+}
+
+gui::show "draw_placement $::env(REPORTS_DIR)" false
