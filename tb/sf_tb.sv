@@ -1,0 +1,1340 @@
+module sf_tb;
+
+  import sf_pkg::*;
+  import sf_random_pkg::*;
+  import sf_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // run selection
+  string  test_name;
+  int     seed;
+  real    period_ns;
+  real    reg_period_ns = 10.0;
+  longint max_cycles;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  // root ports
+  logic              rc_req_valid[4];
+  logic              rc_req_ready[4];
+  logic [REQ_W-1:0]  rc_req_data[4];
+  logic              rc_cpl_valid[4];
+  logic [31:0]       rc_cpl_data[4];
+  logic              rc_cpl_credit[4];
+
+  // fabric
+  logic                 fab_in_valid;
+  logic                 fab_in_ready;
+  logic [FAB_IN_W-1:0]  fab_in_data;
+  logic                 fab_snp_valid;
+  logic [FAB_OUT_W-1:0] fab_snp_data;
+  logic                 fab_snp_credit;
+  logic                 fab_snp_rsp_credit;
+  logic                 fab_mem_valid;
+  logic [FAB_OUT_W-1:0] fab_mem_data;
+  logic                 fab_mem_credit;
+
+  // I/O cache
+  logic              ioc_binv_valid;
+  logic              ioc_binv_ready;
+  logic [BINV_W-1:0] ioc_binv_data;
+  logic              ioc_done_valid;
+  logic [DTAG_W-1:0] ioc_done_data;
+
+  // register port
+  logic                  reg_req;
+  logic                  reg_ack;
+  logic                  reg_write;
+  logic [REG_ADDR_W-1:0] reg_addr;
+  logic [31:0]           reg_wdata;
+  logic [31:0]           reg_rdata;
+
+  // test
+  logic              scan_en = 1'b0;
+  logic              test_mode = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
+
+  snoop_filter dut (
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .reg_clk            (reg_clk),
+    .reg_rst_n          (reg_rst_n),
+    .rc0_req_valid      (rc_req_valid[0]),
+    .rc0_req_ready      (rc_req_ready[0]),
+    .rc0_req_data       (rc_req_data[0]),
+    .rc0_cpl_valid      (rc_cpl_valid[0]),
+    .rc0_cpl_data       (rc_cpl_data[0]),
+    .rc0_cpl_credit     (rc_cpl_credit[0]),
+    .rc1_req_valid      (rc_req_valid[1]),
+    .rc1_req_ready      (rc_req_ready[1]),
+    .rc1_req_data       (rc_req_data[1]),
+    .rc1_cpl_valid      (rc_cpl_valid[1]),
+    .rc1_cpl_data       (rc_cpl_data[1]),
+    .rc1_cpl_credit     (rc_cpl_credit[1]),
+    .rc2_req_valid      (rc_req_valid[2]),
+    .rc2_req_ready      (rc_req_ready[2]),
+    .rc2_req_data       (rc_req_data[2]),
+    .rc2_cpl_valid      (rc_cpl_valid[2]),
+    .rc2_cpl_data       (rc_cpl_data[2]),
+    .rc2_cpl_credit     (rc_cpl_credit[2]),
+    .rc3_req_valid      (rc_req_valid[3]),
+    .rc3_req_ready      (rc_req_ready[3]),
+    .rc3_req_data       (rc_req_data[3]),
+    .rc3_cpl_valid      (rc_cpl_valid[3]),
+    .rc3_cpl_data       (rc_cpl_data[3]),
+    .rc3_cpl_credit     (rc_cpl_credit[3]),
+    .fab_in_valid       (fab_in_valid),
+    .fab_in_ready       (fab_in_ready),
+    .fab_in_data        (fab_in_data),
+    .fab_snp_valid      (fab_snp_valid),
+    .fab_snp_data       (fab_snp_data),
+    .fab_snp_credit     (fab_snp_credit),
+    .fab_snp_rsp_credit (fab_snp_rsp_credit),
+    .fab_mem_valid      (fab_mem_valid),
+    .fab_mem_data       (fab_mem_data),
+    .fab_mem_credit     (fab_mem_credit),
+    .ioc_binv_valid     (ioc_binv_valid),
+    .ioc_binv_ready     (ioc_binv_ready),
+    .ioc_binv_data      (ioc_binv_data),
+    .ioc_done_valid     (ioc_done_valid),
+    .ioc_done_data      (ioc_done_data),
+    .reg_req            (reg_req),
+    .reg_ack            (reg_ack),
+    .reg_write          (reg_write),
+    .reg_addr           (reg_addr),
+    .reg_wdata          (reg_wdata),
+    .reg_rdata          (reg_rdata),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // neighbours
+  rc_agent #(.PORT(0)) u_rc0 (
+    .clk(core_clk), .rst_n(core_rst_n),
+    .req_valid(rc_req_valid[0]), .req_ready(rc_req_ready[0]), .req_data(rc_req_data[0]),
+    .cpl_valid(rc_cpl_valid[0]), .cpl_data(rc_cpl_data[0]), .cpl_credit(rc_cpl_credit[0])
+  );
+
+  rc_agent #(.PORT(1)) u_rc1 (
+    .clk(core_clk), .rst_n(core_rst_n),
+    .req_valid(rc_req_valid[1]), .req_ready(rc_req_ready[1]), .req_data(rc_req_data[1]),
+    .cpl_valid(rc_cpl_valid[1]), .cpl_data(rc_cpl_data[1]), .cpl_credit(rc_cpl_credit[1])
+  );
+
+  rc_agent #(.PORT(2)) u_rc2 (
+    .clk(core_clk), .rst_n(core_rst_n),
+    .req_valid(rc_req_valid[2]), .req_ready(rc_req_ready[2]), .req_data(rc_req_data[2]),
+    .cpl_valid(rc_cpl_valid[2]), .cpl_data(rc_cpl_data[2]), .cpl_credit(rc_cpl_credit[2])
+  );
+
+  rc_agent #(.PORT(3)) u_rc3 (
+    .clk(core_clk), .rst_n(core_rst_n),
+    .req_valid(rc_req_valid[3]), .req_ready(rc_req_ready[3]), .req_data(rc_req_data[3]),
+    .cpl_valid(rc_cpl_valid[3]), .cpl_data(rc_cpl_data[3]), .cpl_credit(rc_cpl_credit[3])
+  );
+
+  fab_agent u_fab (
+    .clk(core_clk), .rst_n(core_rst_n),
+    .in_valid(fab_in_valid), .in_ready(fab_in_ready), .in_data(fab_in_data),
+    .snp_valid(fab_snp_valid), .snp_data(fab_snp_data),
+    .snp_credit(fab_snp_credit), .snp_rsp_credit(fab_snp_rsp_credit),
+    .mem_valid(fab_mem_valid), .mem_data(fab_mem_data), .mem_credit(fab_mem_credit)
+  );
+
+  ioc_agent u_ioc (
+    .clk(core_clk), .rst_n(core_rst_n),
+    .binv_valid(ioc_binv_valid), .binv_ready(ioc_binv_ready), .binv_data(ioc_binv_data),
+    .done_valid(ioc_done_valid), .done_data(ioc_done_data)
+  );
+
+  reg_driver u_reg (
+    .clk(reg_clk), .req(reg_req), .ack(reg_ack), .write(reg_write),
+    .addr(reg_addr), .wdata(reg_wdata), .rdata(reg_rdata)
+  );
+
+  sf_ref_model model;
+  sf_random rng;
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    int phase_seed;
+    if (!$value$plusargs("seed=%d", phase_seed)) phase_seed = 1;
+    #(0.37 + (phase_seed % 17) * 0.41);
+    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // scoreboard state
+  longint cycle;
+  bit     core_reset_event;
+  int     core_reset_edges;
+  longint since_core_release;
+  bit     core_open;
+  int     snp_credits;
+  int     rsp_credits;
+  int     mem_credits;
+  int     cpl_credits[4];
+  logic              binv_valid_last;
+  logic              binv_ready_last;
+  logic [BINV_W-1:0] binv_data_last;
+  bit     completed[int];
+  int     results[int];
+
+  // workload window
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_lookups;
+  longint window_misses;
+
+  always @(negedge core_rst_n) core_reset_event = 1'b1;
+
+  function automatic bit is_high(logic value);
+    return value === 1'b1;
+  endfunction
+
+  function automatic void check_quiet(string phase);
+    for (int p = 0; p < 4; p++) begin
+      if (is_high(rc_req_ready[p])) model.error($sformatf("rc%0d_req_ready is 1 %s", p, phase));
+      if (is_high(rc_cpl_valid[p])) model.error($sformatf("rc%0d_cpl_valid is 1 %s", p, phase));
+    end
+    if (is_high(fab_in_ready)) model.error($sformatf("fab_in_ready is 1 %s", phase));
+    if (is_high(fab_snp_valid)) model.error($sformatf("fab_snp_valid is 1 %s", phase));
+    if (is_high(fab_mem_valid)) model.error($sformatf("fab_mem_valid is 1 %s", phase));
+    if (is_high(ioc_binv_valid)) model.error($sformatf("ioc_binv_valid is 1 %s", phase));
+  endfunction
+
+  function automatic void check_known();
+    for (int p = 0; p < 4; p++)
+      if ($isunknown({rc_req_ready[p], rc_cpl_valid[p]})) model.error($sformatf("rc%0d control output unknown", p));
+    if ($isunknown({fab_in_ready, fab_snp_valid, fab_mem_valid, ioc_binv_valid}))
+      model.error("fabric or I/O cache control output unknown");
+  endfunction
+
+  // credits taken by the filter; a pulse sampled at this edge can be used only later
+  function automatic int take_credit(int counter, string channel);
+    if (counter <= 0) begin
+      model.error($sformatf("%s message sent without a credit", channel));
+      return counter;
+    end
+    return counter - 1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    cycle++;
+    model.now = cycle;
+
+    if (core_reset_event) begin
+      model.reset();
+      snp_credits = 0;
+      rsp_credits = 0;
+      mem_credits = 0;
+      for (int p = 0; p < 4; p++) cpl_credits[p] = 0;
+      core_reset_event = 1'b0;
+      core_reset_edges = 0;
+      since_core_release = 0;
+      binv_valid_last = 1'b0;
+    end
+
+    if (core_rst_n !== 1'b1) begin
+      core_reset_edges++;
+      since_core_release = 0;
+      core_open = 1'b0;
+      if (core_reset_edges > 1) check_quiet("while core_rst_n is asserted");
+    end else begin
+      since_core_release++;
+      core_reset_edges = 0;
+      if (since_core_release <= longint'(INIT_CYCLES)) begin
+        check_quiet($sformatf("%0d cycles after core_rst_n ended, during initialization", since_core_release));
+      end else begin
+        core_open = 1'b1;
+        check_known();
+
+        // outputs, decided before this edge
+        for (int p = 0; p < 4; p++)
+          if (is_high(rc_cpl_valid[p])) begin
+            cpl_credits[p] = take_credit(cpl_credits[p], $sformatf("rc%0d completion", p));
+            model.completion_seen(p, rc_cpl_data[p]);
+            completed[p * 16384 + int'(rc_cpl_data[p][13:0])] = 1'b1;
+            results[p * 16384 + int'(rc_cpl_data[p][13:0])] = int'(rc_cpl_data[p][15:14]);
+            if (cycle >= window_start && cycle < window_end && rc_cpl_data[p][15:14] == 2'd0) window_lookups++;
+          end
+        if (is_high(fab_mem_valid)) begin
+          mem_credits = take_credit(mem_credits, "memory request");
+          model.memory_seen(fab_mem_data);
+        end
+        if (is_high(ioc_binv_valid) && is_high(ioc_binv_ready)) begin
+          model.binv_seen(ioc_binv_data);
+          if (cycle >= window_start && cycle < window_end && ioc_binv_data[49]) window_lookups++;
+        end
+        if (is_high(binv_valid_last) && !is_high(binv_ready_last) &&
+            (!is_high(ioc_binv_valid) || ioc_binv_data !== binv_data_last))
+          model.error("back-invalidate withdrawn or changed while ioc_binv_ready was 0");
+        if (is_high(fab_snp_valid)) begin
+          if (fab_snp_data[95]) begin
+            rsp_credits = take_credit(rsp_credits, "answer");
+            model.answer_seen(fab_snp_data);
+          end else begin
+            snp_credits = take_credit(snp_credits, "filter snoop");
+            model.filter_snoop_seen(fab_snp_data);
+            if (cycle >= window_start && cycle < window_end) window_misses++;
+          end
+          if (cycle >= window_start && cycle < window_end) window_lookups++;
+        end
+
+        // messages delivered to the filter at this edge
+        if (is_high(fab_in_valid) && is_high(fab_in_ready)) begin
+          if (fab_in_data[63]) model.snoop_done_delivered(int'(fab_in_data[DTAG_W-1:0]));
+          else model.snoop_accepted(fab_in_data);
+        end
+        if (is_high(ioc_done_valid)) model.ioc_done_delivered(int'(ioc_done_data));
+        for (int p = 0; p < 4; p++)
+          if (is_high(rc_req_valid[p]) && is_high(rc_req_ready[p])) model.request_accepted(p, rc_req_data[p]);
+      end
+
+      // credit pulses, counted from the end of reset on
+      if (is_high(fab_snp_credit)) snp_credits++;
+      if (is_high(fab_snp_rsp_credit)) rsp_credits++;
+      if (is_high(fab_mem_credit)) mem_credits++;
+      for (int p = 0; p < 4; p++) if (is_high(rc_cpl_credit[p])) cpl_credits[p]++;
+      if (snp_credits > 15 || rsp_credits > 15 || mem_credits > 15)
+        model.error("bench granted more than 15 fabric credits");
+    end
+
+    binv_valid_last = ioc_binv_valid;
+    binv_ready_last = ioc_binv_ready;
+    binv_data_last = ioc_binv_data;
+
+    if (cycle > max_cycles) begin
+      model.error($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
+      finish_run();
+    end
+  end
+
+  // register port monitor
+  logic        reg_ack_last;
+  logic [31:0] reg_rdata_last;
+  int          reg_reset_edges;
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n !== 1'b1) reg_reset_edges++;
+    else reg_reset_edges = 0;
+    if (reg_ack === 1'b1 && reg_ack_last !== 1'b1) begin
+      if (!core_open) model.error("reg_ack raised while the core is in reset or initializing");
+      if (reg_rst_n !== 1'b1) model.error("reg_ack raised while reg_rst_n is asserted");
+      if (reg_req !== 1'b1) model.error("reg_ack raised without reg_req");
+    end
+    if (reg_reset_edges > 2 && reg_ack === 1'b1) model.error("reg_ack is 1 while reg_rst_n is asserted");
+    if (reg_ack === 1'b1 && reg_ack_last === 1'b1 && reg_rdata !== reg_rdata_last && reg_req === 1'b1)
+      model.error("reg_rdata changed while reg_ack was 1");
+    reg_ack_last = reg_ack;
+    reg_rdata_last = reg_rdata;
+  end
+
+  // helpers
+  int next_tag[4];
+  int next_snoop_id;
+
+  function automatic logic [LINE_W-1:0] make_line(int slice, int set, int tag);
+    return {29'(tag), 8'(set), 3'(slice)};
+  endfunction
+
+  function automatic int issue(int port, logic [LINE_W-1:0] line, bit write, bit nosnoop = 1'b0,
+                               bit relaxed = 1'b0, int stream = 0);
+    logic [REQ_W-1:0] data;
+    int tag;
+    tag = next_tag[port];
+    next_tag[port] = (next_tag[port] + 1) % (1 << RTAG_W);
+    data = '0;
+    data[ADDR_W-1:0] = {line, 6'(rng.next())};
+    data[REQ_STREAM_LSB+STREAM_W-1:REQ_STREAM_LSB] = 6'(stream);
+    data[REQ_WRITE_BIT] = write;
+    data[REQ_NOSNOOP_BIT] = nosnoop;
+    data[REQ_RELAXED_BIT] = relaxed;
+    data[REQ_TAG_LSB+RTAG_W-1:REQ_TAG_LSB] = 14'(tag);
+    data[REQ_ATTR_LSB+REQ_ATTR_W-1:REQ_ATTR_LSB] = 25'(rng.next());
+    completed.delete(port * 16384 + tag);
+    case (port)
+      0: u_rc0.push(data);
+      1: u_rc1.push(data);
+      2: u_rc2.push(data);
+      default: u_rc3.push(data);
+    endcase
+    return tag;
+  endfunction
+
+  function automatic int snoop(logic [LINE_W-1:0] line);
+    int id;
+    id = next_snoop_id;
+    while (model.snoop_outstanding(id)) id = (id + 1) % 4096;
+    next_snoop_id = (id + 1) % 4096;
+    u_fab.push({1'b0, 11'(rng.next()), 12'(id), line});
+    return id;
+  endfunction
+
+  function automatic bit agents_idle();
+    return u_rc0.pending() == 0 && u_rc1.pending() == 0 && u_rc2.pending() == 0 && u_rc3.pending() == 0 &&
+           u_fab.pending() == 0 && u_ioc.pending() == 0;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_idle(int timeout = 4000, string what = "traffic");
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+    end while (!(model.idle() && agents_idle()) && waited < timeout);
+    if (!(model.idle() && agents_idle()))
+      model.error($sformatf("%s did not drain within %0d cycles", what, timeout));
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_done(int port, int tag, int timeout = 2000);
+    int waited;
+    waited = 0;
+    while (!completed.exists(port * 16384 + tag) && waited < timeout) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!completed.exists(port * 16384 + tag))
+      model.error($sformatf("rc%0d tag %0d did not complete within %0d cycles", port, tag, timeout));
+  endtask
+
+  task automatic expect_result(int port, int tag, int result);
+    wait_done(port, tag);
+    if (completed.exists(port * 16384 + tag) && results[port * 16384 + tag] != result)
+      model.error($sformatf("rc%0d tag %0d completed with result %0d, expected %0d", port, tag,
+                            results[port * 16384 + tag], result));
+  endtask
+
+  // one request at a time, waiting for its completion
+  task automatic single(int port, logic [LINE_W-1:0] line, bit write = 1'b0, int result = -1);
+    int tag;
+    tag = issue(port, line, write);
+    if (result >= 0) expect_result(port, tag, result);
+    else wait_done(port, tag);
+    wait_idle(2000, "single request");
+  endtask
+
+  task automatic wait_filter_snoop(logic [LINE_W-1:0] line, output int tag, input int timeout = 500);
+    int waited;
+    bit found;
+    waited = 0;
+    found = 1'b0;
+    tag = -1;
+    while (!found && waited < timeout) begin
+      int index;
+      index = -1;
+      foreach (u_fab.seen[i]) if (index < 0 && u_fab.seen[i].line == line) index = i;
+      if (index >= 0) begin
+        found = 1'b1;
+        tag = int'(u_fab.seen[index].tag);
+        u_fab.seen.delete(index);
+      end else begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end
+    if (!found) model.error($sformatf("no filter snoop for line 0x%0h within %0d cycles", line, timeout));
+  endtask
+
+  task automatic wait_snoop_resolved(int id, int timeout = 500);
+    int waited;
+    waited = 0;
+    wait_cycles(2);
+    while (model.snoop_outstanding(id) && waited < timeout) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (model.snoop_outstanding(id))
+      model.error($sformatf("fabric snoop id %0d not answered or forwarded within %0d cycles", id, timeout));
+  endtask
+
+  // register access through the driver, mirrored into the model
+  task automatic reg_set(int address, logic [31:0] data);
+    u_reg.reg_write(5'(address), data);
+    model.register_written(address, data);
+  endtask
+
+  task automatic reg_check(int address);
+    logic [31:0] expected;
+    logic [31:0] data;
+    if (model.register_expected(address, expected)) begin
+      u_reg.reg_comp(5'(address), expected, data);
+    end else begin
+      u_reg.reg_quiet(5'(address), data);
+    end
+  endtask
+
+  task automatic wait_reg_settle();
+    // error counts cross to reg_clk as Gray code: give them a few register cycles
+    repeat (4) @(posedge reg_clk);
+  endtask
+
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    u_reg.reg_init();
+    repeat (3) @(posedge reg_clk);
+    #(1.3);
+    reg_rst_n = 1'b1;
+    @(posedge core_clk);
+    #(0.2);
+    core_rst_n = 1'b1;
+    wait_cycles(INIT_CYCLES + 40);
+    reg_check(0);
+  endtask
+
+  task automatic finish_run();
+    model.final_check();
+    if (!u_reg.tp) model.error("register port checks failed");
+    $display("summary: %0d completions (results %0d/%0d/%0d/%0d), %0d memory requests, %0d filter snoops, %0d answers, %0d victims, %0d forwards, %0d register transfers",
+             model.count_completions, model.count_results[0], model.count_results[1], model.count_results[2],
+             model.count_results[3], model.count_memory, model.count_filter_snoops, model.count_answers,
+             model.count_victims, model.count_forwards, u_reg.transfers);
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // random traffic on every port
+
+  bit traffic_on;
+  logic [LINE_W-1:0] pool[$];
+  int nosnoop_percent = 25;
+  int write_percent = 40;
+  int streams = 4;
+  int request_percent = 60;
+  int snoop_percent = 25;
+
+  task automatic build_pool(int slices, int sets_per_slice, int tags_per_set, int set_base = 0);
+    pool.delete();
+    for (int s = 0; s < slices; s++)
+      for (int set = 0; set < sets_per_slice; set++)
+        for (int t = 0; t < tags_per_set; t++)
+          pool.push_back(make_line((s * 3) % 8, set_base + set * 37, 1000 + t));
+  endtask
+
+  task automatic port_traffic(int port);
+    int tag;
+    bit nosnoop;
+    while (traffic_on) begin
+      @(posedge core_clk);
+      if (rng.chance(32'(request_percent)) && agents_queue(port) < 3) begin
+        nosnoop = rng.chance(32'(nosnoop_percent));
+        tag = issue(port, pool[rng.range(0, pool.size() - 1)], rng.chance(32'(write_percent)), nosnoop,
+                    rng.chance(50), int'(rng.range(0, streams - 1)));
+      end
+    end
+  endtask
+
+  task automatic snoop_traffic();
+    int id;
+    while (traffic_on) begin
+      @(posedge core_clk);
+      if (rng.chance(32'(snoop_percent)) && u_fab.inbound.size() < 3) id = snoop(pool[rng.range(0, pool.size() - 1)]);
+    end
+  endtask
+
+  function automatic int agents_queue(int port);
+    case (port)
+      0: return u_rc0.queue.size();
+      1: return u_rc1.queue.size();
+      2: return u_rc2.queue.size();
+      default: return u_rc3.queue.size();
+    endcase
+  endfunction
+
+  task automatic run_traffic(int cycles);
+    traffic_on = 1'b1;
+    fork
+      port_traffic(0);
+      port_traffic(1);
+      port_traffic(2);
+      port_traffic(3);
+      snoop_traffic();
+      begin
+        wait_cycles(cycles);
+        traffic_on = 1'b0;
+      end
+    join
+  endtask
+
+  task automatic set_random_delays();
+    u_fab.done_delay_min = 1;
+    u_fab.done_delay_max = 30;
+    u_ioc.done_delay_min = 1;
+    u_ioc.done_delay_max = 25;
+    u_ioc.ready_percent = 70;
+    u_fab.snp_credit_percent = 70;
+    u_fab.rsp_credit_percent = 70;
+    u_fab.mem_credit_percent = 70;
+    u_rc0.credit_percent = 70;
+    u_rc1.credit_percent = 70;
+    u_rc2.credit_percent = 70;
+    u_rc3.credit_percent = 70;
+    u_rc0.idle_percent = 20;
+    u_rc1.idle_percent = 20;
+    u_rc2.idle_percent = 20;
+    u_rc3.idle_percent = 20;
+    u_fab.snoop_idle_percent = 20;
+  endtask
+
+  // directed collisions: snoop-done races, same-set bypass, LRU word, held victims, forward entries
+
+  task automatic fill_set(int slice, int set, int first_tag, int count = WAYS);
+    for (int w = 0; w < count; w++) single(w % 4, make_line(slice, set, first_tag + w), 1'b0, 1);
+  endtask
+
+  task automatic done_race(logic [LINE_W-1:0] line, int offset, bit use_snoop, int port);
+    int tag;
+    int req_tag;
+    int id;
+    u_fab.auto_done = 1'b0;
+    req_tag = issue(port, line, 1'b1);
+    wait_filter_snoop(line, tag);
+    wait_cycles(3);
+    u_fab.push({1'b1, 54'd0, 9'(tag)});
+    if (use_snoop) begin
+      // the snoop follows the done on the same channel, offset cycles later
+      if (offset > 1) wait_cycles(offset - 1);
+      id = snoop(line);
+    end else begin
+      wait_cycles(offset);
+      req_tag = issue((port + 1) % 4, line, 1'b0);
+    end
+    u_fab.auto_done = 1'b1;
+    wait_idle(1000, "snoop-done race");
+    if (!use_snoop) expect_result((port + 1) % 4, req_tag, 0);
+  endtask
+
+  task automatic test_collide();
+    logic [LINE_W-1:0] victim;
+    logic [LINE_W-1:0] line;
+    int tags[3];
+    int id;
+    int id2;
+    int tag;
+
+    $display("collide: snoop-done followed by a fabric snoop or a request to the line");
+    for (int offset = 1; offset <= 4; offset++) done_race(make_line(1, 10 + offset, 100), offset, 1'b1, offset % 4);
+    for (int offset = 0; offset <= 4; offset++) done_race(make_line(2, 10 + offset, 100), offset, 1'b0, offset % 4);
+
+    $display("collide: back-to-back lookups to two sets of one LRU word");
+    fill_set(3, 8, 200);
+    fill_set(3, 9, 300);
+    tags[0] = issue(0, make_line(3, 8, 200), 1'b0);
+    tags[1] = issue(1, make_line(3, 9, 300), 1'b0);
+    wait_idle(1000, "LRU word hits");
+    tags[0] = issue(0, make_line(3, 8, 205), 1'b0);
+    tags[1] = issue(0, make_line(3, 9, 306), 1'b0);
+    tags[2] = issue(0, make_line(3, 8, 203), 1'b0);
+    wait_idle(1000, "LRU word hits");
+    single(2, make_line(3, 8, 250));
+    single(2, make_line(3, 9, 350));
+    single(3, make_line(3, 8, 251));
+    single(3, make_line(3, 9, 351));
+
+    $display("collide: three lookups to one set in a row");
+    fill_set(3, 12, 400);
+    for (int i = 0; i < 3; i++) tags[i] = issue(1, make_line(3, 12, 404 + i), 1'b0);
+    wait_idle(1000, "three hits");
+    single(1, make_line(3, 12, 450));
+    single(1, make_line(3, 12, 451));
+    for (int i = 0; i < 3; i++) tags[i] = issue(2, make_line(4, 20, 500 + i), i == 1);
+    wait_idle(1000, "three misses");
+    for (int i = 0; i < 3; i++) tags[i] = issue(3, make_line(4, 20, 500 + i), 1'b0);
+    wait_idle(1000, "three hits after misses");
+    for (int i = 0; i < 3; i++) expect_result(3, tags[i], 0);
+    id = snoop(make_line(4, 20, 501));
+    tags[0] = issue(0, make_line(4, 20, 503), 1'b0);
+    tags[1] = issue(0, make_line(4, 20, 500), 1'b0);
+    tags[2] = issue(0, make_line(4, 20, 501), 1'b0);
+    wait_idle(1000, "snoop and two requests in one set");
+
+    $display("collide: victim snooped and read while its back-invalidate is held");
+    fill_set(5, 30, 600);
+    u_ioc.ready_hold = 1'b1;
+    wait_cycles(4);
+    line = make_line(5, 30, 650);
+    tags[0] = issue(0, line, 1'b0);
+    wait_filter_snoop(line, tag);
+    if (model.expected_victims.size() != 1) begin
+      model.error("no victim predicted for the allocation into a full set");
+      u_ioc.ready_hold = 1'b0;
+    end else begin
+      victim = model.expected_victims[0].line;
+      id = snoop(victim);
+      tags[1] = issue(1, victim, 1'b0);
+      tags[2] = issue(2, victim, 1'b1);
+      wait_cycles(80);
+      if (!model.snoop_outstanding(id)) $display("note: victim snoop resolved while the back-invalidate was held");
+      if (completed.exists(16384 + tags[1]))
+        model.error("read of the victim line completed while its back-invalidate was held");
+      u_ioc.ready_hold = 1'b0;
+      wait_idle(2000, "held victim");
+    end
+
+    $display("collide: fabric snoop hit opens a forward entry; requests wait and snoops go behind it");
+    u_ioc.done_delay_min = 40;
+    u_ioc.done_delay_max = 40;
+    line = make_line(6, 40, 700);
+    single(0, line, 1'b0, 1);
+    id = snoop(line);
+    while (model.snoop_outstanding(id)) @(posedge core_clk);
+    tags[0] = issue(1, line, 1'b0);
+    id2 = snoop(line);
+    wait_snoop_resolved(id2, 60);
+    wait_cycles(10);
+    if (completed.exists(16384 + tags[0])) model.error("request to a line with an open forward entry did not wait");
+    wait_idle(2000, "forward entry");
+    expect_result(1, tags[0], 1);
+    u_ioc.done_delay_min = 2;
+    u_ioc.done_delay_max = 10;
+
+    $display("collide: snoop-done and hits in flight in one set");
+    fill_set(7, 60, 800, 6);
+    u_fab.done_delay_min = 1;
+    u_fab.done_delay_max = 1;
+    tags[0] = issue(0, make_line(7, 60, 820), 1'b0);
+    tags[1] = issue(0, make_line(7, 60, 801), 1'b0);
+    tags[2] = issue(0, make_line(7, 60, 821), 1'b1);
+    wait_idle(1000, "misses and hit in one set");
+    for (int i = 0; i < 3; i++) tags[i] = issue(1, make_line(7, 60, i == 1 ? 801 : 820 + i / 2), 1'b0);
+    wait_idle(1000, "hits after misses");
+    for (int i = 0; i < 3; i++) expect_result(1, tags[i], 0);
+    u_fab.done_delay_min = 2;
+    u_fab.done_delay_max = 12;
+  endtask
+
+  // table and credits: one slice's table filled, a full set, withheld snoop credits
+
+  task automatic test_table();
+    int ids[$];
+    int id;
+    int tag;
+    int port3_tags[$];
+    logic [LINE_W-1:0] valid_lines[$];
+
+    for (int i = 0; i < 8; i++) begin
+      valid_lines.push_back(make_line(6, 100 + i, 900));
+      single(i % 4, valid_lines[i], 1'b0, 1);
+    end
+
+    $display("table: slice 6 with snoop-dones held, its table and one set filled");
+    u_fab.done_hold_slices = 8'h40;
+    for (int i = 0; i < 44; i++) tag = issue(i % 3, make_line(6, i < 9 ? 50 : 60 + i, 950 + i), 1'(i % 2));
+    for (int i = 0; i < 6; i++) port3_tags.push_back(issue(3, make_line(7, 70 + i, 960), 1'b0));
+    wait_cycles(200);
+    for (int i = 0; i < 8; i++) ids.push_back(snoop(valid_lines[i]));
+    for (int i = 0; i < 4; i++) ids.push_back(snoop(make_line(6, i < 2 ? 50 : 60 + i + 10, 950 + (i < 2 ? i : i + 10))));
+    for (int i = 0; i < 4; i++) ids.push_back(snoop(make_line(6, 150 + i, 999)));
+    foreach (ids[i]) wait_snoop_resolved(ids[i], 300);
+    foreach (port3_tags[i]) wait_done(3, port3_tags[i], 300);
+    u_fab.done_hold_slices = '0;
+    wait_idle(3000, "full table");
+    ids.delete();
+
+    $display("table: snoop credits withheld while fabric snoops arrive");
+    u_fab.snp_credit_hold = 1'b1;
+    for (int i = 0; i < 24; i++) tag = issue(i % 4, make_line(i % 8, 120 + i, 1100), 1'b0);
+    wait_cycles(100);
+    for (int i = 0; i < 8; i++) ids.push_back(snoop(make_line(i % 8, 120 + i, 1100)));
+    for (int i = 0; i < 8; i++) ids.push_back(snoop(make_line(i % 8, 180 + i, 1101)));
+    for (int i = 0; i < 2; i++) ids.push_back(snoop(make_line(6, 101 + i, 900)));
+    foreach (ids[i]) wait_snoop_resolved(ids[i], 300);
+    u_fab.snp_credit_hold = 1'b0;
+    wait_idle(3000, "withheld snoop credits");
+  endtask
+
+  // ordering of no-snoop requests against older snooped writes of their stream
+
+  task automatic block_slice(int slice);
+    u_fab.done_hold_slices = 8'(1 << slice);
+    for (int i = 0; i < 44; i++) void'(issue(2 + i % 2, make_line(slice, 10 + i, 1200), 1'b0, 1'b0, 1'b0, 9));
+    wait_cycles(150);
+  endtask
+
+  task automatic test_order();
+    int snooped;
+    int held;
+    int free_read;
+    int free_write;
+    int other;
+    int waited;
+
+    $display("order: snooped write in the slice, no-snoop requests of its stream on other ports");
+    u_fab.done_hold_slices = 8'h04;
+    snooped = issue(0, make_line(2, 200, 1300), 1'b1, 1'b0, 1'b0, 5);
+    wait_cycles(20);
+    free_read = issue(2, make_line(0, 1, 1), 1'b0, 1'b1, 1'b0, 5);
+    free_write = issue(3, make_line(0, 2, 1), 1'b1, 1'b1, 1'b1, 5);
+    wait_cycles(2);
+    held = issue(1, make_line(0, 3, 1), 1'b1, 1'b1, 1'b0, 5);
+    wait_cycles(2);
+    other = issue(2, make_line(0, 4, 1), 1'b1, 1'b1, 1'b0, 6);
+    wait_done(2, free_read, 40);
+    wait_done(3, free_write, 40);
+    wait_done(2, other, 40);
+    wait_cycles(100);
+    if (completed.exists(16384 + held)) model.error("no-snoop write completed before the older snooped write of its stream");
+    u_fab.done_hold_slices = '0;
+    wait_idle(2000, "ordering with the snooped write in the slice");
+
+    $display("order: snooped write held in its port FIFO behind a full slice, relaxed ordering clear");
+    block_slice(2);
+    snooped = issue(0, make_line(2, 210, 1301), 1'b1, 1'b0, 1'b0, 5);
+    wait_cycles(1);
+    held = issue(1, make_line(0, 5, 1), 1'b1, 1'b1, 1'b0, 5);
+    wait_cycles(150);
+    if (completed.exists(16384 + held)) model.error("no-snoop write completed while an older snooped write of its stream waited");
+    u_fab.done_hold_slices = '0;
+    wait_idle(3000, "ordering with the snooped write in its FIFO");
+
+    $display("order: the same with relaxed ordering set, and requests accepted in one cycle");
+    block_slice(2);
+    snooped = issue(0, make_line(2, 220, 1302), 1'b1, 1'b0, 1'b0, 5);
+    wait_cycles(1);
+    free_write = issue(1, make_line(0, 6, 1), 1'b1, 1'b1, 1'b1, 5);
+    wait_done(1, free_write, 60);
+    if (completed.exists(snooped)) model.error("snooped write completed although its slice is blocked");
+    snooped = issue(0, make_line(2, 221, 1302), 1'b1, 1'b0, 1'b0, 7);
+    other = issue(1, make_line(0, 7, 1), 1'b1, 1'b1, 1'b0, 7);
+    u_fab.done_hold_slices = '0;
+    wait_idle(3000, "relaxed ordering");
+
+    $display("order: random streams with a busy slice");
+    streams = 2;
+    nosnoop_percent = 60;
+    write_percent = 70;
+    build_pool(8, 2, 6);
+    set_random_delays();
+    run_traffic(1500);
+    wait_idle(4000, "ordering traffic");
+    waited = 0;
+  endtask
+
+  // parity: injection for victim, invalidate and rewrite cases, result 2, ignored register writes
+
+  task automatic test_parity();
+    int id;
+    int tag;
+
+    $display("parity: registers after reset");
+    for (int a = 0; a < 32; a++) reg_check(a);
+
+    $display("parity: victim choice skips the way with bad parity");
+    reg_set(3, 32'h1);
+    single(0, make_line(0, 50, 1), 1'b0, 1);
+    reg_check(3);
+    for (int w = 1; w < WAYS; w++) single(w % 4, make_line(0, 50, 1 + w), 1'b0, 1);
+    single(1, make_line(0, 50, 20), 1'b0, 1);
+    single(2, make_line(0, 50, 21), 1'b1, 1);
+    id = snoop(make_line(0, 50, 4));
+    wait_snoop_resolved(id);
+    id = snoop(make_line(0, 50, 99));
+    wait_snoop_resolved(id);
+    id = snoop(make_line(0, 50, 1));
+    wait_snoop_resolved(id);
+    wait_idle(1000, "parity victim");
+    wait_reg_settle();
+    reg_check(8);
+    reg_check(16);
+
+    $display("parity: bad way never invalidated");
+    reg_set(16, 32'h8000_0000);
+    reg_check(16);
+    single(0, make_line(0, 60, 1), 1'b0, 1);
+    reg_set(3, 32'h1);
+    single(1, make_line(0, 60, 2), 1'b0, 1);
+    for (int i = 0; i < 3; i++) begin
+      id = snoop(make_line(0, 60, 2));
+      wait_snoop_resolved(id);
+      wait_idle(1000, "snoop to the bad way");
+    end
+    id = snoop(make_line(0, 60, 50));
+    wait_snoop_resolved(id);
+    wait_idle(1000, "snoop to a set with a bad way");
+    single(2, make_line(0, 60, 3), 1'b0, 1);
+    wait_reg_settle();
+    reg_check(8);
+    reg_check(16);
+
+    $display("parity: the other way of a presence word is written back as read");
+    reg_set(3, 32'h2);
+    single(0, make_line(1, 70, 1), 1'b0, 1);
+    single(1, make_line(1, 70, 2), 1'b1, 1);
+    single(2, make_line(1, 70, 2), 1'b0, 0);
+    id = snoop(make_line(1, 70, 2));
+    wait_snoop_resolved(id);
+    single(3, make_line(1, 70, 3), 1'b0, 1);
+    id = snoop(make_line(1, 70, 77));
+    wait_snoop_resolved(id);
+    wait_idle(1000, "rewrite case");
+    wait_reg_settle();
+    reg_check(9);
+    reg_check(17);
+
+    $display("parity: every way disabled but one with bad parity gives result 2");
+    reg_set(3, 32'h4);
+    single(0, make_line(2, 80, 1), 1'b0, 1);
+    reg_set(2, 32'hfe);
+    reg_check(2);
+    single(1, make_line(2, 80, 2), 1'b0, 2);
+    single(2, make_line(2, 80, 2), 1'b1, 2);
+    id = snoop(make_line(2, 80, 2));
+    wait_snoop_resolved(id);
+    single(3, make_line(2, 81, 2), 1'b0, 1);
+    single(3, make_line(2, 81, 3), 1'b0, 1);
+
+    $display("parity: WAY_DISABLE all ones is ignored");
+    reg_set(2, 32'hff);
+    reg_check(2);
+    single(0, make_line(2, 82, 2), 1'b0, 1);
+    reg_set(2, 32'h0);
+    reg_check(2);
+
+    $display("parity: allocation disabled");
+    reg_set(1, 32'h0);
+    reg_check(1);
+    single(1, make_line(3, 90, 1), 1'b0, 2);
+    single(1, make_line(3, 90, 1), 1'b0, 2);
+    reg_set(1, 32'h1);
+    reg_check(1);
+    single(1, make_line(3, 90, 1), 1'b0, 1);
+    single(1, make_line(3, 90, 1), 1'b0, 0);
+
+    $display("parity: unmapped addresses and read-only registers ignore writes");
+    reg_set(0, 32'h0);
+    reg_set(5, 32'hffff_ffff);
+    reg_set(9, 32'h55);
+    reg_set(30, 32'h1234);
+    wait_reg_settle();
+    for (int a = 0; a < 32; a++) reg_check(a);
+  endtask
+
+  // sustained workload: hits and answered fabric snoops at every slot, a few misses
+
+  int finished;
+
+  // hits in slice order from every port, one miss in sixteen requests
+  task automatic workload_port(int port);
+    int j;
+    int misses;
+    int hot;
+    j = 0;
+    misses = 0;
+    while (cycle < window_end + 200) begin
+      @(posedge core_clk);
+      while (agents_queue(port) < 4) begin
+        if (j % 16 == 15) begin
+          void'(issue(port, make_line((j + 2 * port) % 8, 64 + misses % 64, 100 + port * 1000 + misses / 64),
+                      j % 3 == 0, 1'b0, 1'b0, port));
+          misses++;
+        end else begin
+          hot = (j + 2 * port + 8 * ((j / 8) % 64)) % 512;
+          void'(issue(port, make_line(hot % 8, (hot / 8) % 16, 1 + hot / 128), j % 3 == 0, 1'b0, 1'b0, port));
+        end
+        j++;
+      end
+    end
+    finished++;
+  endtask
+
+  // every request a miss, spread over all slices
+  task automatic misspath_port(int port);
+    int j;
+    j = 0;
+    while (cycle < window_end + 100) begin
+      @(posedge core_clk);
+      while (agents_queue(port) < 4) begin
+        void'(issue(port, make_line((j * 4 + port) % 8, (j / 2) % 256, 5000 + port * 100 + j / 512), 1'(j % 2),
+                    1'b0, 1'b0, port));
+        j++;
+      end
+    end
+    finished++;
+  endtask
+
+  task automatic test_workload();
+    longint phase_start;
+    real rate;
+
+    u_fab.done_delay_min = 2;
+    u_fab.done_delay_max = 4;
+    u_ioc.done_delay_min = 2;
+    u_ioc.done_delay_max = 4;
+
+    // warm 512 lines: slices 0-7, sets 0-15, four tags
+    for (int i = 0; i < 512; i++) begin
+      void'(issue(i % 4, make_line(i % 8, (i / 8) % 16, 1 + i / 128), 1'b0));
+      if (i % 64 == 63) wait_cycles(30);
+    end
+    wait_idle(4000, "workload warm-up");
+
+    phase_start = cycle;
+    window_start = phase_start + 1000;
+    window_end = window_start + 4096;
+    finished = 0;
+    for (int p = 0; p < 4; p++)
+      fork
+        automatic int port = p;
+        workload_port(port);
+      join_none
+    fork
+      begin
+        int k;
+        k = 0;
+        while (cycle < window_end + 200) begin
+          @(posedge core_clk);
+          while (u_fab.inbound.size() < 4) begin
+            void'(snoop(make_line(k % 8, 200 + (k / 8) % 50, 7)));
+            k++;
+          end
+        end
+        finished++;
+      end
+    join_none
+    while (finished < 5) @(posedge core_clk);
+    wait_idle(4000, "workload");
+    rate = real'(window_lookups) / real'(window_end - window_start);
+    $display("workload: %0d lookups (%0d misses) in %0d cycles from cycle %0d", window_lookups, window_misses,
+             window_end - window_start, window_start);
+    $display("FIGURE lookups_per_cycle %0.3f", rate);
+  endtask
+
+  // miss path at the snoop channel's bound
+
+  task automatic test_misspath();
+    longint start;
+    longint misses_before;
+    real rate;
+    u_fab.done_delay_min = 1;
+    u_fab.done_delay_max = 3;
+    u_ioc.done_delay_min = 1;
+    u_ioc.done_delay_max = 3;
+    window_start = cycle + 300;
+    window_end = window_start + 2048;
+    finished = 0;
+    for (int p = 0; p < 4; p++)
+      fork
+        automatic int port = p;
+        misspath_port(port);
+      join_none
+    while (finished < 4) @(posedge core_clk);
+    wait_idle(4000, "miss path");
+    rate = real'(window_misses) / real'(window_end - window_start);
+    $display("misspath: %0d filter snoops in %0d cycles", window_misses, window_end - window_start);
+    $display("FIGURE misses_per_cycle %0.3f", rate);
+    if (rate > 1.0) model.error("more than one filter snoop a cycle");
+  endtask
+
+  // latency without contention, arrivals in both slot phases
+
+  task automatic test_latency();
+    int tag;
+    int count;
+    model.measure_latency = 1'b1;
+    count = 0;
+    for (int i = 0; i < 24; i++) begin
+      tag = issue(i % 4, make_line(i % 8, 3 + i, 7000 + i), 1'(i % 2));
+      wait_done(i % 4, tag);
+      wait_idle(500, "latency probe");
+      wait_cycles(i % 3);
+      tag = issue((i + 1) % 4, make_line(0, 0, i), 1'(i % 2), 1'b1, i % 3 == 0, i);
+      wait_done((i + 1) % 4, tag);
+      wait_idle(500, "latency probe");
+      wait_cycles(1 + i % 2);
+    end
+    $display("latency: largest %0d cycles to fab_snp_valid, %0d to fab_mem_valid, arrivals %0d even and %0d odd",
+             model.snoop_latency_max, model.memory_latency_max, model.latency_parity_seen[0],
+             model.latency_parity_seen[1]);
+    if (model.latency_parity_seen[0] == 0 || model.latency_parity_seen[1] == 0)
+      model.error("latency probes did not arrive in both slot phases");
+    $display("FIGURE latency_cycles %0d",
+             model.snoop_latency_max > model.memory_latency_max ? model.snoop_latency_max : model.memory_latency_max);
+  endtask
+
+  // core reset alone in mid-traffic, and short pulses
+
+  task automatic first_cycle_access(output int tags[4]);
+    // every port and the register port try in the first cycle after the reset ends
+    for (int p = 0; p < 4; p++) tags[p] = issue(p, make_line(p, 33, 1400 + p), 1'b0);
+    void'(snoop(make_line(5, 33, 1400)));
+  endtask
+
+  task automatic core_pulse(real width);
+    realtime phase;
+    phase = real'(rng.range(0, 9999)) / 1000.0;
+    #(phase);
+    core_rst_n = 1'b0;
+    #(width);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic test_core_reset();
+    logic [LINE_W-1:0] earlier_lines[$];
+    int tags[4];
+    logic [31:0] data;
+
+    $display("core_reset: traffic with pending and valid lines, then core_rst_n for 20 cycles");
+    build_pool(4, 2, 6);
+    set_random_delays();
+    reg_set(2, 32'h01);
+    fork
+      run_traffic(800);
+      begin
+        wait_cycles(300);
+        u_fab.done_hold_slices = 8'h08;
+        wait_cycles(400);
+        foreach (pool[i]) if (model.line_tracked(pool[i])) earlier_lines.push_back(pool[i]);
+        for (int i = 0; i < 3; i++) earlier_lines.push_back(make_line(3, 77, 1500 + i));
+        for (int i = 0; i < 3; i++) void'(issue(i, make_line(3, 77, 1500 + i), 1'b0));
+        wait_cycles(60);
+        fork
+          begin
+            logic [31:0] unused;
+            u_reg.reg_quiet(5'd2, unused);
+          end
+        join_none
+        wait_cycles(3);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        u_fab.done_hold_slices = '0;
+        wait_cycles(20);
+        #(0.3);
+        core_rst_n = 1'b1;
+        first_cycle_access(tags);
+      end
+    join
+    model.register_written(2, 32'h0);
+    wait_idle(4000, "traffic after the core reset");
+    $display("core_reset: %0d lines valid or pending before the reset looked up again", earlier_lines.size());
+    foreach (earlier_lines[i]) begin
+      void'(issue(i % 4, earlier_lines[i], 1'b0));
+      if (i % 8 == 7) wait_idle(2000, "lookups after the core reset");
+    end
+    wait_idle(2000, "lookups after the core reset");
+    reg_check(2);
+
+    $display("core_reset: register access in the first cycle after the reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(5);
+    @(posedge reg_clk);
+    #(1.0);
+    core_rst_n = 1'b1;
+    u_reg.reg_write(5'd2, 32'h0f, 1'b1);
+    model.register_written(2, 32'h0f);
+    reg_check(2);
+    wait_idle(2000, "after the register access");
+
+    $display("core_reset: short pulse after a completed write");
+    reg_set(1, 32'h0);
+    reg_check(1);
+    core_pulse(real'(rng.range(200, 9000)) / 1000.0);
+    wait_cycles(INIT_CYCLES + 40);
+    reg_check(1);
+    reg_check(2);
+    single(0, make_line(4, 44, 1), 1'b0, 1);
+
+    $display("core_reset: short pulse during a write");
+    fork
+      reg_set(2, 32'h3c);
+      begin
+        wait (reg_req === 1'b1);
+        #(real'(rng.range(0, 20000)) / 1000.0);
+        core_pulse(real'(rng.range(200, 9000)) / 1000.0);
+      end
+    join
+    reg_check(2);
+    reg_check(1);
+
+    $display("core_reset: short pulses in mid-traffic");
+    fork
+      run_traffic(1200);
+      begin
+        wait_cycles(500);
+        core_pulse(real'(rng.range(200, 9000)) / 1000.0);
+        model.register_written(2, 32'h0);
+      end
+    join
+    wait_idle(4000, "traffic after the pulses");
+    reg_check(2);
+  endtask
+
+  // register port reset alone
+
+  task automatic reg_pulse(real width);
+    realtime phase;
+    phase = real'(rng.range(0, 9999)) / 1000.0;
+    #(phase);
+    reg_rst_n = 1'b0;
+    #(width);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic test_reg_reset();
+    logic [31:0] data;
+
+    build_pool(8, 2, 5);
+    set_random_delays();
+    reg_set(2, 32'h80);
+    reg_set(1, 32'h1);
+
+    $display("reg_reset: reg_rst_n for three register cycles in mid-traffic, during a read");
+    fork
+      run_traffic(1500);
+      begin
+        wait_cycles(400);
+        fork
+          reg_check(2);
+          begin
+            wait (reg_req === 1'b1);
+            #(3.0);
+            reg_rst_n = 1'b0;
+            repeat (3) @(posedge reg_clk);
+            #(3.0);
+            reg_rst_n = 1'b1;
+          end
+        join
+        reg_check(1);
+        reg_check(2);
+
+        $display("reg_reset: access in the first cycle after reg_rst_n ends");
+        @(posedge reg_clk);
+        #(1.0);
+        reg_rst_n = 1'b0;
+        repeat (2) @(posedge reg_clk);
+        #(1.0);
+        reg_rst_n = 1'b1;
+        u_reg.reg_write(5'd2, 32'h40, 1'b1);
+        model.register_written(2, 32'h40);
+        reg_check(2);
+        reg_check(1);
+
+        $display("reg_reset: short pulse during a write in mid-traffic");
+        fork
+          reg_set(2, 32'h20);
+          begin
+            wait (reg_req === 1'b1);
+            #(real'(rng.range(0, 20000)) / 1000.0);
+            reg_pulse(real'(rng.range(200, 9000)) / 1000.0);
+          end
+        join
+        reg_check(2);
+      end
+    join
+    wait_idle(4000, "traffic across the register reset");
+    reg_check(2);
+
+    $display("reg_reset: short pulse after a completed ERR_INJECT write");
+    reg_set(2, 32'h0);
+    reg_set(3, 32'h02);
+    single(0, make_line(1, 99, 1), 1'b0, 1);
+    reg_check(3);
+    reg_pulse(real'(rng.range(200, 9000)) / 1000.0);
+    repeat (12) @(posedge reg_clk);
+    reg_check(3);
+    single(1, make_line(1, 98, 1), 1'b0, 1);
+    wait_reg_settle();
+    reg_check(9);
+    reg_check(17);
+
+    $display("reg_reset: short pulse after a completed WAY_DISABLE write");
+    reg_set(2, 32'h11);
+    reg_pulse(real'(rng.range(200, 9000)) / 1000.0);
+    repeat (12) @(posedge reg_clk);
+    reg_check(2);
+    reg_set(2, 32'h00);
+    reg_check(2);
+  endtask
+
+  task automatic test_random(bit stress);
+    if (stress) build_pool(3, 2, 10);
+    else build_pool(8, 3, 9);
+    set_random_delays();
+    if (stress) begin
+      request_percent = 80;
+      snoop_percent = 40;
+      nosnoop_percent = 20;
+    end
+    fork
+      run_traffic(stress ? 2500 : 3500);
+      if (stress)
+        begin
+          wait_cycles(600);
+          u_fab.snp_credit_hold = 1'b1;
+          wait_cycles(200);
+          u_fab.snp_credit_hold = 1'b0;
+          wait_cycles(300);
+          u_ioc.ready_hold = 1'b1;
+          wait_cycles(150);
+          u_ioc.ready_hold = 1'b0;
+          wait_cycles(300);
+          u_fab.done_hold_slices = 8'h03;
+          wait_cycles(200);
+          u_fab.done_hold_slices = 8'h00;
+        end
+    join
+    wait_idle(6000, "random traffic");
+    for (int a = 0; a < 4; a++) reg_check(a);
+  endtask
+
+  // run
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 60000;
+    rng = new(32'(seed));
+    model = new();
+    u_rc0.seed(32'(seed));
+    u_rc1.seed(32'(seed));
+    u_rc2.seed(32'(seed));
+    u_rc3.seed(32'(seed));
+    u_fab.seed(32'(seed));
+    u_ioc.seed(32'(seed));
+    next_snoop_id = 0;
+    for (int p = 0; p < 4; p++) next_tag[p] = 0;
+    $display("test %s, seed %0d, core clock %0.3f ns, register clock %0.1f ns", test_name, seed, period_ns,
+             reg_period_ns);
+
+    start_up();
+    case (test_name)
+      "collide": test_collide();
+      "table": test_table();
+      "order": test_order();
+      "parity": test_parity();
+      "workload": test_workload();
+      "misspath": test_misspath();
+      "latency": test_latency();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "stress": test_random(1'b1);
+      default: test_random(1'b0);
+    endcase
+    wait_idle(4000, "end of run");
+    finish_run();
+  end
+
+endmodule
