@@ -74,6 +74,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the four chains stitched after the floorplan, so the RTL's scan ports carry nothing before"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's reset comes synchronized from the top, so there is no synchronizer for test mode to bypass; the port stays for the test interface that every slice shares"
+
 # port budgets of the slice, derived in constraints/filter_slice.sdc: 700 ps of the
 # 1176 ps period lie outside, between the top's register beside the slice and the pin
 [[timing.port]]

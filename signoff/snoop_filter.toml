@@ -96,13 +96,13 @@ reason = "both resets are asserted asynchronously and released through two-flop 
 # register bridge
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_side.req_toggle", "u_reg_side.reg_up", "u_reg_side.core_up_seen"]
-reason = "request toggle and the register half's reset handshake, each through a two-flop synchronizer into the core clock"
+from = ["u_reg_side.req_toggle", "u_reg_side.reg_up", "u_reg_side.u_core_up_sync.stage2"]
+reason = "request toggle, the register half's reset handshake and its echo of the core half's, each through a two-flop synchronizer into the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_core.done_toggle", "u_reg_core.core_up", "u_reg_core.reg_up_seen", "u_reg_core.perr_gray"]
-reason = "done toggle, the core half's reset handshake and the Gray-coded parity-error counts, each through a two-flop synchronizer into the register clock"
+from = ["u_reg_core.done_toggle", "u_reg_core.core_up", "u_reg_core.u_reg_up_sync.stage2", "u_reg_core.perr_gray"]
+reason = "done toggle, the core half's reset handshake, its echo of the register half's, and the Gray-coded parity-error counts, each through a two-flop synchronizer into the register clock"
 
 [[crossing]]
 scheme = "qualified"
@@ -114,7 +114,7 @@ scheme = "qualified"
 from = ["u_reg_core.rdata"]
 reason = "held from the done toggle until the next request, and sampled by the register half only after the synchronized toggle has arrived"
 
-# reserved fields
+# reserved and unused input bits
 [[allow]]
 what = "unread_input"
 names = [
@@ -132,64 +132,33 @@ names = [
   "fab_in_data[61]",
   "fab_in_data[62]",
 ]
-reason = "reserved or ignored fields of the root requests and fabric inbound messages, which the interface specification says are ignored"
+reason = "reserved bits of the root requests and ignored bits of fabric inbound messages, which the interface specification says are ignored"
 
 [[allow]]
-what = "constant_output"
+what = "unread_input"
 names = [
-  "rc*_cpl_data[23]",
-  "rc*_cpl_data[24]",
-  "rc*_cpl_data[25]",
-  "rc*_cpl_data[26]",
-  "rc*_cpl_data[27]",
-  "rc*_cpl_data[28]",
-  "rc*_cpl_data[29]",
-  "rc*_cpl_data[30]",
-  "rc*_cpl_data[31]",
-  "fab_snp_data[52]",
-  "fab_snp_data[53]",
-  "fab_snp_data[54]",
-  "fab_snp_data[55]",
-  "fab_snp_data[56]",
-  "fab_snp_data[57]",
-  "fab_snp_data[58]",
-  "fab_snp_data[59]",
-  "fab_snp_data[60]",
-  "fab_snp_data[61]",
-  "fab_snp_data[62]",
-  "fab_snp_data[63]",
-  "fab_snp_data[64]",
-  "fab_snp_data[65]",
-  "fab_snp_data[66]",
-  "fab_snp_data[67]",
-  "fab_snp_data[68]",
-  "fab_snp_data[69]",
-  "fab_snp_data[70]",
-  "fab_snp_data[71]",
-  "fab_snp_data[72]",
-  "fab_snp_data[73]",
-  "fab_snp_data[74]",
-  "fab_snp_data[75]",
-  "fab_snp_data[76]",
-  "fab_snp_data[77]",
-  "fab_snp_data[78]",
-  "fab_snp_data[79]",
-  "fab_snp_data[80]",
-  "fab_snp_data[81]",
-  "fab_snp_data[82]",
-  "fab_snp_data[83]",
-  "fab_snp_data[84]",
-  "fab_snp_data[85]",
-  "fab_snp_data[86]",
-  "fab_snp_data[87]",
-  "fab_snp_data[88]",
-  "fab_snp_data[89]",
-  "fab_snp_data[90]",
-  "fab_snp_data[91]",
-  "fab_snp_data[92]",
-  "fab_snp_data[93]",
-  "fab_snp_data[94]",
-  "ioc_binv_data[62]",
-  "ioc_binv_data[63]",
+  "reg_wdata[8]",
+  "reg_wdata[9]",
+  "reg_wdata[10]",
+  "reg_wdata[11]",
+  "reg_wdata[12]",
+  "reg_wdata[13]",
+  "reg_wdata[14]",
+  "reg_wdata[15]",
+  "reg_wdata[16]",
+  "reg_wdata[17]",
+  "reg_wdata[18]",
+  "reg_wdata[19]",
+  "reg_wdata[20]",
+  "reg_wdata[21]",
+  "reg_wdata[22]",
+  "reg_wdata[23]",
+  "reg_wdata[24]",
+  "reg_wdata[25]",
+  "reg_wdata[26]",
+  "reg_wdata[27]",
+  "reg_wdata[28]",
+  "reg_wdata[29]",
+  "reg_wdata[30]",
 ]
-reason = "reserved fields of completions, snoop-channel messages and back-invalidates, which the interface specification says are driven 0"
+reason = "write data bits that no register holds (CTRL, WAY_DISABLE, ERR_INJECT and the PERR_LOG clear use bits 7 to 0 and 31), so writes to them are ignored"
