@@ -14,12 +14,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sf_tb",
@@ -33,17 +49,38 @@
       "tb/sf_tb.sv"
     ],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=misspath",
+      "+test=latency",
+      "+test=collide",
+      "+test=table",
+      "+test=order",
+      "+test=parity",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=random +seed=1",
+      "+test=stress +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/",
-  "macros": ["fakeram_256x64", "fakeram7_64x28", "filter_slice"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x28",
+    "filter_slice"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/snoop_filter/config.mk",
-    "sdc": ["constraints/snoop_filter.sdc"]
+    "sdc": [
+      "constraints/snoop_filter.sdc"
+    ]
   },
-  "goal": {"figure": "bench_lookups_per_cycle", "claimed": null},
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [

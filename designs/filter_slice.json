@@ -12,9 +12,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "sf_tb",
     "files": [
@@ -30,16 +38,39 @@
     ],
     "inc": [],
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=misspath",
+      "+test=latency",
+      "+test=collide",
+      "+test=table",
+      "+test=order",
+      "+test=parity",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=random +seed=1",
+      "+test=stress +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/",
-  "macros": ["fakeram_256x64", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/filter_slice/config.mk",
-    "sdc": ["constraints/filter_slice.sdc"]
+    "sdc": [
+      "constraints/filter_slice.sdc"
+    ]
   },
-  "goal": {"figure": "period_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
