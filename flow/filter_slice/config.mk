@@ -14,22 +14,22 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# Outline from the first synthesis: macros 4 x 702.2 + 87.8 = 2,896.6 um2,
-# cells after the scan swap and hold buffers about 3,400 um2, so
-# (2,896.6 + 3,400) / 0.52 = 12,109 um2. The width follows the top's slice
-# columns (121 um of core, 2,244 sites); 371 rows of 0.27 um give 100.17 um.
-# The die adds 0.216 um at the sides and 0.27 um below, so that only the M6
-# straps reach its edge, and 1.08 um above, which keeps the M5 pins clear
-# of the grid.
-export DIE_AREA = 0 0 121.608 101.52
-export CORE_AREA = 0.216 0.27 121.392 100.44
+# outline from the first synthesis: 19,961 cells of 3,026 um2, 5,006 flops
+# whose scan swap adds 365 um2, and placement's buffers and taps bring the
+# cells to 3,670 um2. With the macros' 2,897 um2 that is 6,567 um2, which at
+# 52% needs 12,629 um2 of core: 121.176 um (2,244 sites, the top's slice
+# column) by 104.22 um (386 rows). The die adds 0.216 um at the sides and
+# 0.27 um below, so that only the M6 straps reach its edge, and 1.08 um above,
+# which keeps the M5 pins clear of the grid.
+export DIE_AREA = 0 0 121.608 105.57
+export CORE_AREA = 0.216 0.27 121.392 104.49
 export FOOTPRINT_TCL = $(SLICE_HOOKS)pins.tcl
 export SLICE_PIN_LAYER_H = M4
 export SLICE_PIN_LAYER_V = M5
 
 # macros
-# Rows stop 2 um from each macro to keep its M4 pin edge clear. The hold
-# buffers of the macro inputs (about five an input) go in the channels.
+# rows stop 2 um from each macro to keep its M4 pin edge clear, and the hold
+# buffers of the macro inputs (about five an input) go in the channels
 export MACRO_PLACEMENT_TCL = $(SLICE_HOOKS)macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -52,8 +52,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
 # clock tree
-# SRAM clock pins join the register tree after the build, and the slice's
-# share of the insertion budget is 250 ps.
+# the SRAM clock pins join the register tree after the build, and the
+# slice's share of the insertion budget is 250 ps
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20
