@@ -74,8 +74,8 @@ set_output_delay {*}$core -max [expr {$scan_share * $core_period}] [get_ports {s
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # resets
-# Both resets are asserted asynchronously and reach only their synchronizers' clear pins, so
-# each gets a bound of one core period instead of a port budget, and no hold check.
+# Both resets are asserted asynchronously and released through synchronizers, so each gets a
+# bound of one core period instead of a port budget, and no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # asynchronous assertion has no hold relation to either clock
 set_false_path -hold -from [get_ports core_rst_n]
