@@ -1,0 +1,69 @@
+# top level layout: floorplan, power grid and placement of snoop_filter
+
+SF_DIR := $(CURDIR)/flow/snoop_filter
+SF_WORK := $(CURDIR)/$(BUILD)/snoop_filter/layout
+SF_RESULTS := $(SF_WORK)/results/asap7/snoop_filter/base
+SF_REPORTS := $(SF_WORK)/reports/asap7/snoop_filter/base
+
+TOP_NETLIST ?= $(CURDIR)/$(BUILD)/snoop_filter/synth/snoop_filter.v
+TOP_SDC ?= $(CURDIR)/constraints/snoop_filter.sdc
+SLICE_VIEWS ?= $(CURDIR)/$(BUILD)/filter_slice/views
+SLICE_LEF ?= $(SLICE_VIEWS)/filter_slice.lef
+SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/filter_slice_SS.lib
+SLICE_FAST_LIB ?= $(SLICE_VIEWS)/filter_slice_FF.lib
+
+# the flow's own make; a stage is redone when the content of its inputs changes, and the
+# copied netlist is held so that a later call does not redo every stage
+SF_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(SF_DIR)/config.mk WORK_HOME=$(SF_WORK) \
+  NUM_CORES=$(THREADS) PLATFORM_DIR=$(CURDIR)/$(KIT) \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) \
+  SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB)
+SF_HOLD = -o $(SF_RESULTS)/1_2_yosys.v -o $(SF_RESULTS)/1_2_yosys.sdc
+
+SF_PICTURE_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(SLICE_LEF)
+
+.PHONY: top-floorplan top-place top-reports top-picture top-clean
+
+top-floorplan: $(SF_RESULTS)/2_floorplan.odb
+top-place: $(SF_RESULTS)/3_place.odb
+top-reports: $(SF_REPORTS)/top_place_timing.rpt
+
+$(SF_WORK)/inputs.sha: $(KIT_MANIFEST) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(KIT_MANIFEST) $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(SLICE_SLOW_LIB) \
+		$(SLICE_FAST_LIB)
+
+$(SF_WORK)/floorplan.sha: $(SF_WORK)/inputs.sha FORCE
+	@$(STAMP) $@ -text "$(THREADS)" $< $(SF_DIR)/config.mk $(SF_DIR)/layout.tcl \
+		$(SF_DIR)/floorplan.tcl $(SF_DIR)/pins.tcl $(SF_DIR)/pdn.tcl
+
+$(SF_RESULTS)/1_synth.odb: $(SF_WORK)/inputs.sha
+	rm -rf $(SF_WORK)/results $(SF_WORK)/logs $(SF_WORK)/reports $(SF_WORK)/objects
+	$(SF_FLOW) synth
+
+$(SF_RESULTS)/2_floorplan.odb: $(SF_WORK)/floorplan.sha $(SF_RESULTS)/1_synth.odb
+	$(SF_FLOW) clean_floorplan clean_place
+	$(SF_FLOW) $(SF_HOLD) floorplan
+	$(SF_FLOW) $(SF_HOLD) 2_floorplan.odb.def
+
+$(SF_RESULTS)/3_place.odb: $(SF_RESULTS)/2_floorplan.odb
+	$(SF_FLOW) clean_place
+	$(SF_FLOW) $(SF_HOLD) place
+	$(SF_FLOW) $(SF_HOLD) 3_3_place_gp.odb.def 3_place.odb.def
+
+$(SF_REPORTS)/top_place_timing.rpt: $(SF_RESULTS)/3_place.odb $(SF_DIR)/place_report.tcl \
+		$(SF_DIR)/layout.tcl
+	$(SF_FLOW) $(SF_HOLD) run RUN_SCRIPT=$(SF_DIR)/place_report.tcl RUN_LOG_NAME_STEM=top_place_report
+
+# placed top for the README, at 800 px
+top-picture: doc/images/snoop_filter_placed.png
+
+doc/images/snoop_filter_placed.png: $(SF_RESULTS)/3_place.odb $(SF_DIR)/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_LEFS="$(SF_PICTURE_LEFS)" PICTURE_DEF=$(SF_RESULTS)/3_place.odb.def PICTURE_GRID=0 \
+		PICTURE_WIDTH=800 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit $(SF_DIR)/picture.tcl
+
+top-clean:
+	rm -rf $(SF_WORK)

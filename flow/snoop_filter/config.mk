@@ -1,0 +1,48 @@
+export DESIGN_NAME = snoop_filter
+export DESIGN_NICKNAME = snoop_filter
+export PLATFORM = asap7
+export ASAP7_USE_VT = RVT LVT
+
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+
+# slice abstract
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
+export ADDITIONAL_LIBS = $(SLICE_SLOW_LIB)
+
+# outline
+# The band between the two rows of slices is sized by its horizontal tracks. About 1,030
+# wires run along it at the middle cut: root FIFO heads 380, completions 208, ordering
+# state 112, one half's snoop and answer streams 98, back-invalidates 60, register fields
+# 69, the fabric snoop head 53, grants and credits 56. A um of band has 25.9 M2, 20.8 M4
+# and 13.1 M6 tracks clear of the M6 straps. Counting M2 at half for pin access and
+# keeping the global router's 75 %, 35 tracks a um are left, and at 55 % of them for the
+# buses the band needs 1,030 / (0.55 x 35) = 53 um, taken as 196 rows (52.92 um).
+export SLICE_CHANNEL = 10.0
+export BAND_ROWS = 196
+export EDGE_MARGIN = 4.05
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(SLICE_LEF))
+OUTLINE := $(shell awk -v w=$(word 1,$(SLICE_SIZE)) -v h=$(word 2,$(SLICE_SIZE)) \
+  -v c=$(SLICE_CHANNEL) -v b=$(BAND_ROWS) -v m=$(EDGE_MARGIN) 'BEGIN { \
+  x = 4 * w + 3 * c; y = 2 * h + b * 0.27; \
+  printf "%.3f %.3f %.3f %.3f", m + x, m + y, x + 2 * m, y + 2 * m }')
+export CORE_AREA = $(EDGE_MARGIN) $(EDGE_MARGIN) $(wordlist 1,2,$(OUTLINE))
+export DIE_AREA = 0 0 $(wordlist 3,4,$(OUTLINE))
+
+# floorplan
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M7
+
+# Rows are kept out of the 10 um channels, which carry only wires and would be too
+# narrow for a tap; a 2 um strip along each slice's pin edge is left for pin access.
+export MACRO_ROWS_HALO_X = 6
+export MACRO_ROWS_HALO_Y = 2
+
+# power grid
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
