@@ -67,11 +67,21 @@ set_output_delay {*}$reg -max 5000 $register_out
 set_output_delay {*}$reg -min 0 $register_out
 
 # test
-set test_in [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -max [expr {$scan_share * $core_period}] $test_in
-set_input_delay {*}$core -min 0 $test_in
+set_input_delay {*}$core -max [expr {$scan_share * $core_period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max [expr {$scan_share * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set test_controls [get_ports {scan_en test_mode}]
+if {[info exists scan_held] && $scan_held} {
+    set_input_delay {*}$core -max [expr {$scan_share * $core_period}] $test_controls
+    set_input_delay {*}$core -min 0 $test_controls
+} else {
+    # The test controls are static and reach registers of both clocks, so where they are left
+    # free they get the asynchronous inputs' bound instead of a core clock budget.
+    set_max_delay $core_period -ignore_clock_latency -from $test_controls
+    # static test controls have no hold relation to either clock
+    set_false_path -hold -from $test_controls
+}
 
 # resets
 # Both resets are asserted asynchronously and released through synchronizers, so each gets a
