@@ -124,6 +124,26 @@ foreach macro $macros {
 }
 verdict [expr { $intruders == 0 }] "macro keep-outs" "$intruders cells inside a macro's halo"
 
+# lower density in front of each presence macro's pin face
+set faced 0
+foreach macro $macros {
+  if { [[$macro getMaster] getName] != "fakeram_256x64" } {
+    continue
+  }
+  set box [$macro getBBox]
+  set face_x [expr { [$macro getOrient] == "MY" ? [$box xMax] : [$box xMin] }]
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    set near [expr { min(abs([$area xMin] - $face_x), abs([$area xMax] - $face_x)) }]
+    if { $near < [ord::microns_to_dbu 3.0] && [$area yMin] < [$box yMax] && [$area yMax] > [$box yMin]
+         && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] <= 50 } {
+      incr faced
+      break
+    }
+  }
+}
+verdict [expr { $faced == 4 }] "pin face density" "$faced of 4 presence macros with a partial blockage of 50% or less on the pin face"
+
 # macros: presence row on the far edge in facing pairs, LRU above it
 proc by_x { a b } {
   return [expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] }]
@@ -344,8 +364,8 @@ while { [llength $pending] } {
   }
   set widest [expr { max($widest, $fanout) }]
 }
-verdict [expr { $enable_loads >= [llength $scan_flops] && $widest <= 64 }] "scan enable tree" \
-  "$enable_loads enable pins, widest net $widest loads (64 at most)"
+verdict [expr { $enable_loads >= [llength $scan_flops] && $widest <= 32 }] "scan enable tree" \
+  "$enable_loads enable pins, widest net $widest loads (32 at most)"
 
 puts "$failures checks failed"
 if { $failures } {

@@ -33,6 +33,8 @@ export SLICE_PIN_LAYER_V = M5
 export MACRO_PLACEMENT_TCL = $(SLICE_HOOKS)macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+export SLICE_PIN_FACE = 2.6 6
+export SLICE_PIN_FACE_DENSITY = 40
 
 # power grid
 export PDN_TCL = $(SLICE_HOOKS)pdn.tcl
@@ -44,6 +46,8 @@ export SLICE_SCAN_MASTER = SDFH
 export SLICE_SCAN_CHAINS = 4
 export SLICE_SCAN_EXCLUDE = *.stage1* *.stage2*
 export SLICE_SCAN_BUFFER = BUFx2_ASAP7_75t_R
+export SLICE_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export SLICE_SCAN_ENABLE_FANOUT = 32
 
 # placement
 export PLACE_DENSITY = 0.60

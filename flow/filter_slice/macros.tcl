@@ -64,3 +64,24 @@ set lru [lindex $lru 0]
 set lru_x [expr { $x2 - [[$lru getMaster] getWidth] / 2 }]
 set lru_y [expr { $y0 + [[[lindex $presence 0] getMaster] getHeight] + [ord::microns_to_dbu 8.0] }]
 place_on_grid $lru $lru_x $lru_y R0
+
+# The M4 pins leave each presence macro through the first microns of its
+# channel, so cells there are held to a lower density (hold buffers still
+# fit). The strip starts past the row ends' endcaps, which must stay outside
+# any blockage, and the LRU macro gets none because the tap column beside it
+# would fall inside.
+lassign $::env(SLICE_PIN_FACE) face_from face_to
+set face_from [ord::microns_to_dbu $face_from]
+set face_to [ord::microns_to_dbu $face_to]
+foreach macro $presence {
+  set box [$macro getBBox]
+  if { [$macro getOrient] == "MY" } {
+    set x0 [expr { [$box xMax] + $face_from }]
+    set x1 [expr { [$box xMax] + $face_to }]
+  } else {
+    set x0 [expr { [$box xMin] - $face_to }]
+    set x1 [expr { [$box xMin] - $face_from }]
+  }
+  set face [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  $face setMaxDensity $::env(SLICE_PIN_FACE_DENSITY)
+}

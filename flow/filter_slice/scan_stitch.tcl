@@ -142,7 +142,12 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
   port_buffer $scan_in [$scan_in getNet] $net
 
+  set length 0
+  set previous [center [lindex [$scan_in getBPins] 0]]
   foreach inst $order {
+    lassign [center $inst] x y
+    set length [expr { $length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1]) }]
+    set previous [list $x $y]
     [$inst findITerm SI] connect $net
     set output [$inst findITerm QN]
     set net [$output getNet]
@@ -170,5 +175,100 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     port_buffer $scan_out $net $port_net
   }
   remove_unloaded $tied
-  puts "scan chain $chain: [llength $order] flops, scan_in\[$chain\] to scan_out\[$chain\]"
+  puts "scan chain $chain: [llength $order] flops, [ord::dbu_to_microns $length] um from scan_in\[$chain\] to the last flop"
 }
+
+# Scan enable tree: leaves of at most SLICE_SCAN_ENABLE_FANOUT enable pins
+# grouped by place, and branches over the leaves. It replaces the buffers
+# that timing-driven placement hung on the port.
+proc is_buffer { inst } {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc enable_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_buffer $inst] } {
+      set output [[$inst findITerm Y] getNet]
+      lappend sinks {*}[enable_sinks $output]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# groups of at most size items {x y object}: stripes by x, runs by y
+proc group_by_place { items size } {
+  set count [llength $items]
+  set stripes [expr { max(1, int(ceil(sqrt(double($count) / $size)))) }]
+  set per_stripe [expr { int(ceil(double($count) / $stripes)) }]
+  set items [lsort -integer -index 0 $items]
+  set groups {}
+  for { set first 0 } { $first < $count } { incr first $per_stripe } {
+    set stripe [lsort -integer -index 1 [lrange $items $first [expr { $first + $per_stripe - 1 }]]]
+    for { set start 0 } { $start < [llength $stripe] } { incr start $size } {
+      lappend groups [lrange $stripe $start [expr { $start + $size - 1 }]]
+    }
+  }
+  return $groups
+}
+
+proc drive_groups { groups kind driven_pin } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SLICE_SCAN_ENABLE_BUFFER)]
+  set drivers {}
+  set index 0
+  foreach group $groups {
+    set name "scan_enable_${kind}_[incr index]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach item $group {
+      lassign $item item_x item_y object
+      set x [expr { $x + $item_x }]
+      set y [expr { $y + $item_y }]
+      if { $driven_pin eq "" } {
+        $object connect $net
+      } else {
+        [$object findITerm $driven_pin] connect $net
+      }
+    }
+    set x [expr { $x / [llength $group] }]
+    set y [expr { $y / [llength $group] }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend drivers [list $x $y $buffer]
+  }
+  return $drivers
+}
+
+set root [[$block findBTerm scan_en] getNet]
+set port_loads [lmap iterm [$root getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+if { [llength $port_loads] == 1 && [is_buffer [[lindex $port_loads 0] getInst]] } {
+  set root [[[lindex $port_loads 0] getInst] findITerm Y]
+  set root [$root getNet]
+}
+set sinks {}
+foreach iterm [enable_sinks $root] {
+  $iterm disconnect
+  set box [$iterm getBBox]
+  lappend sinks [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] $iterm]
+}
+set leaves [drive_groups [group_by_place $sinks $::env(SLICE_SCAN_ENABLE_FANOUT)] leaf ""]
+set level $leaves
+if { [llength $leaves] > $::env(SLICE_SCAN_ENABLE_FANOUT) } {
+  set level [drive_groups [group_by_place $leaves 16] branch A]
+}
+foreach driver $level {
+  [[lindex $driver 2] findITerm A] connect $root
+}
+puts "scan enable: [llength $sinks] pins, [llength $leaves] leaf buffers, [llength $level] on the port"
