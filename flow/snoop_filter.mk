@@ -23,7 +23,7 @@ SF_HOLD = -o $(SF_RESULTS)/1_2_yosys.v -o $(SF_RESULTS)/1_2_yosys.sdc
 SF_PICTURE_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(SLICE_LEF)
 
-.PHONY: top-floorplan top-place top-reports top-picture top-clean
+.PHONY: top-floorplan top-place top-reports top-picture top-bumps top-ir top-clean
 
 top-floorplan: $(SF_RESULTS)/2_floorplan.odb
 top-place: $(SF_RESULTS)/3_place.odb
@@ -67,3 +67,17 @@ doc/images/snoop_filter_placed.png: $(SF_RESULTS)/3_place.odb $(SF_DIR)/picture.
 
 top-clean:
 	rm -rf $(SF_WORK)
+
+# feed points of the supply bumps, for the sign-off's drop analysis
+top-bumps: $(SF_RESULTS)/2_floorplan.odb $(SF_DIR)/bumps.tcl
+	$(SF_FLOW) $(SF_HOLD) run RUN_SCRIPT=$(SF_DIR)/bumps.tcl RUN_LOG_NAME_STEM=top_bumps \
+		BUMPS_FILE=$(SF_DIR)/power_sources.toml BUMPS_VOLTAGE=0.63
+
+# static drop from the bumps, the slices taken at their macros' power and their logic's
+# estimate
+SLICE_CELLS ?= $(or $(shell awk '$$1 == "cells" { print $$2 }' \
+  $(BUILD)/filter_slice/synth/stats.txt 2>/dev/null),24000)
+
+top-ir: top-bumps $(SF_RESULTS)/3_place.odb $(SF_DIR)/ir_report.tcl
+	$(SF_FLOW) $(SF_HOLD) run RUN_SCRIPT=$(SF_DIR)/ir_report.tcl RUN_LOG_NAME_STEM=top_ir \
+		SLICE_CELLS=$(SLICE_CELLS)

@@ -9,9 +9,13 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 
-# top mesh, over the band and the slices
-# Each net has a 1.6 um strap every 10.8 um on M8 and M9, so a 16 um bump pad covers
-# at least one strap of its own net in either direction.
+# top mesh over the band and the slices
+# Each net has a 1.6 um M9 strap every 10.8 um, so a 16 um bump pad covers at least one
+# strap of its own net, and an M8 strap on the same pitch. The drop to M6 is made by a
+# narrow M7 strap under each M9 strap rather than by stacked vias from M9, whose 1.6 um
+# landings on every M6 strap would close three times as many of the M7 tracks that the
+# top's signals use to cross the slices.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 
@@ -19,16 +23,13 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
-# The kit's default via arrays break the cut spacing of V6 to V8: hold every cut of
-# these stacks to the V8 pitch.
-add_pdn_connect -grid top -layers {M6 M9} -cut_pitch 0.114
+# The kit's default via arrays break the cut spacing of V6 (45 nm) and the wire rules
+# of V8: their cuts are held to pitches that keep it.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# slices: the mesh drops onto each slice's M6 straps
-# A macro grid takes the layers between its connections from the core grid, so the
-# M8 straps over the slices are drawn here.
+# slices: the M7 straps land on each slice's M6 straps
 define_pdn_grid -macro -cells filter_slice -name slices -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid slices -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114
-add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
