@@ -86,12 +86,10 @@ module snoop_filter
 
   // ordering
   logic [15:0] all_slot_valid;
+  logic [15:0] all_slot_ordered_write;
   logic [15:0] all_slot_snooped_write;
   logic [16*STREAM_W-1:0] all_slot_stream;
   logic [15:0] all_slot_popped;
-  logic [3:0] all_wait;
-  logic [4*STREAM_W-1:0] all_wait_stream;
-  logic [63:0] all_wait_older;
   logic [3:0] all_sent_write;
   logic [4*STREAM_W-1:0] all_sent_stream;
   logic [3:0] done_write;
@@ -238,21 +236,17 @@ module snoop_filter
       .all_offer(all_offer),
       .req_credit(req_credit_q),
       .slot_valid(all_slot_valid[p*4 +: 4]),
+      .slot_ordered_write(all_slot_ordered_write[p*4 +: 4]),
       .slot_snooped_write(all_slot_snooped_write[p*4 +: 4]),
       .slot_stream(all_slot_stream[p*4*STREAM_W +: 4*STREAM_W]),
       .slot_popped(all_slot_popped[p*4 +: 4]),
-      .wait_q(all_wait[p]),
-      .wait_stream_q(all_wait_stream[p*STREAM_W +: STREAM_W]),
-      .wait_older_q(all_wait_older[p*16 +: 16]),
       .sent_write_q(all_sent_write[p]),
       .sent_stream_q(all_sent_stream[p*STREAM_W +: STREAM_W]),
       .all_slot_valid(all_slot_valid),
+      .all_slot_ordered_write(all_slot_ordered_write),
       .all_slot_snooped_write(all_slot_snooped_write),
       .all_slot_stream(all_slot_stream),
       .all_slot_popped(all_slot_popped),
-      .all_wait(all_wait),
-      .all_wait_stream(all_wait_stream),
-      .all_wait_older(all_wait_older),
       .all_sent_write(all_sent_write),
       .all_sent_stream(all_sent_stream),
       .stream_busy(stream_busy),

@@ -27,9 +27,14 @@ module top_ioc_port
   logic [1:0] head_valid;
   logic [BIN_W-1:0] head [2];
   logic [1:0] grant;
+  logic granted;
   logic [BIN_W-1:0] pick;
-  logic load;
   logic [BINV_W-1:0] word;
+  logic spare_valid_q;
+  logic [BINV_W-1:0] spare_q;
+  logic spare_clk;
+  logic load;
+  logic port_clk;
   logic done_valid_q;
   logic [DTAG_W-1:0] done_data_q;
   logic [1:0] unused_full;
@@ -51,9 +56,8 @@ module top_ioc_port
     );
   end
 
-  // the port register moves on when it is empty or taken in this cycle
-  assign load = !ioc_binv_valid || ioc_binv_ready;
-
+  // picks wait only for the spare entry, so a picked message goes to the port register, or to
+  // the spare entry while the port register holds
   top_arb #(
     .N(2),
     .USE_CREDIT(1'b0)
@@ -61,25 +65,52 @@ module top_ioc_port
     .clk(clk),
     .rst_n(rst_n),
     .request(head_valid),
-    .enable(load),
+    .enable(!spare_valid_q),
     .credit_return(1'b0),
     .grant(grant)
   );
 
+  assign granted = |grant;
   assign pick = grant[1] ? head[1] : head[0];
   assign word = {2'b00, pick[SBINV_ID_LSB +: SNOOP_ID_W] & {SNOOP_ID_W{pick[SBINV_FWD_BIT]}}, pick[SBINV_FWD_BIT], pick[SBINV_W +: SLICE_W], pick[SBINV_ENTRY_LSB +: ENTRY_W], pick[SLINE_W-1:0], pick[SBINV_W +: SLICE_W]};
+
+  // spare entry
+  clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(granted),
+    .test_enable(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_q <= word;
+  end
+
+  // port register
+  // ready reaches only this register's enable and the spare's valid bit, because a sender that
+  // holds its data until taken must see the transfer at the same edge
+  assign load = !ioc_binv_valid || ioc_binv_ready;
+
+  clock_gate u_port_gate (
+    .clk(clk),
+    .enable(load && (spare_valid_q || granted)),
+    .test_enable(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    ioc_binv_data <= spare_valid_q ? spare_q : word;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ioc_binv_valid <= 1'b0;
-    end else if (load) begin
-      ioc_binv_valid <= |grant;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load) begin
-      ioc_binv_data <= word;
+      spare_valid_q <= 1'b0;
+    end else begin
+      if (load) begin
+        ioc_binv_valid <= spare_valid_q || granted;
+      end
+      spare_valid_q <= !load && (spare_valid_q || granted);
     end
   end
 

@@ -21,23 +21,19 @@ module top_root_port
 
   // ordering state of this port
   output logic [3:0]           slot_valid,
+  output logic [3:0]           slot_ordered_write,
   output logic [3:0]           slot_snooped_write,
   output logic [4*STREAM_W-1:0] slot_stream,
   output logic [3:0]           slot_popped,
-  output logic                 wait_q,
-  output logic [STREAM_W-1:0]  wait_stream_q,
-  output logic [15:0]          wait_older_q,
   output logic                 sent_write_q,
   output logic [STREAM_W-1:0]  sent_stream_q,
 
   // ordering state of all ports
   input  logic [15:0]          all_slot_valid,
+  input  logic [15:0]          all_slot_ordered_write,
   input  logic [15:0]          all_slot_snooped_write,
   input  logic [16*STREAM_W-1:0] all_slot_stream,
   input  logic [15:0]          all_slot_popped,
-  input  logic [3:0]           all_wait,
-  input  logic [4*STREAM_W-1:0] all_wait_stream,
-  input  logic [63:0]          all_wait_older,
   input  logic [3:0]           all_sent_write,
   input  logic [4*STREAM_W-1:0] all_sent_stream,
   input  logic [63:0]          stream_busy,
@@ -53,42 +49,45 @@ module top_root_port
 );
 
   localparam int STORE_W = REQ_ATTR_LSB + REQ_ATTR_W;
-  localparam logic [15:0] OWN_SLOTS = 16'hf << (4 * PORT);
+  localparam int OTHERS = 12;
 
   logic [STORE_W-1:0] storage [4];
   logic [3:0] entry_clk;
   logic [3:0] valid_q;
-  logic [15:0] older_q [4];
-  logic [3:0] hold_q;
-  logic [3:0] arriving_match;
-  logic [3:0] hold_stored;
-  logic [3:0] hold_arriving;
+  logic [OTHERS-1:0] older_q [4];
   logic [1:0] rd_q;
   logic [1:0] wr_q;
   logic [2:0] count_q;
   logic ready_q;
   logic write;
 
+  logic [OTHERS-1:0] other_valid;
+  logic [OTHERS-1:0] other_ordered_write;
+  logic [OTHERS-1:0] other_snooped_write;
+  logic [OTHERS-1:0] other_popped;
+  logic [STREAM_W-1:0] other_stream [OTHERS];
+  logic [3:0] slot_held;
+  logic [3:0] slot_older_write;
+
   logic [STORE_W-1:0] head;
   logic head_valid;
   logic head_no_snoop;
   logic head_write;
   logic head_relaxed;
+  logic head_ordered;
   logic [STREAM_W-1:0] head_stream;
   logic [SLICE_W-1:0] head_slice;
-  logic [15:0] head_older;
 
-  logic older_write;
+  logic held;
   logic sent_write;
   logic blocked;
-  logic needs_order;
-  logic clear_q;
   logic [3:0] mem_grant;
   logic ns_go;
   logic [SLICES-1:0] grant [SLICES];
   logic xbar_go;
   logic pop;
   logic unused_reserved;
+  logic unused_own;
 
   assign write = req_valid && ready_q;
   assign unused_reserved = ^req_data[REQ_W-1:STORE_W];
@@ -118,9 +117,9 @@ module top_root_port
   assign head_no_snoop = head[REQ_NOSNOOP_BIT];
   assign head_write = head[REQ_WRITE_BIT];
   assign head_relaxed = head[REQ_RELAXED_BIT];
+  assign head_ordered = head_no_snoop && head_write && !head_relaxed;
   assign head_stream = head[REQ_STREAM_LSB +: STREAM_W];
   assign head_slice = head[6 +: SLICE_W];
-  assign head_older = older_q[rd_q];
 
   assign head_sreq[SREQ_TAG_LSB-1:0] = head[ADDR_W-1:9];
   assign head_sreq[SREQ_TAG_LSB +: RTAG_W] = head[REQ_TAG_LSB +: RTAG_W];
@@ -130,19 +129,45 @@ module top_root_port
 
   // exported slot state
   for (genvar i = 0; i < 4; i++) begin : g_slot
+    assign slot_ordered_write[i] = valid_q[i] && storage[i][REQ_NOSNOOP_BIT] && storage[i][REQ_WRITE_BIT] && !storage[i][REQ_RELAXED_BIT];
     assign slot_snooped_write[i] = valid_q[i] && !storage[i][REQ_NOSNOOP_BIT] && storage[i][REQ_WRITE_BIT];
     assign slot_stream[i*STREAM_W +: STREAM_W] = storage[i][REQ_STREAM_LSB +: STREAM_W];
   end
   assign slot_valid = valid_q;
 
-  // ordering: older snooped writes in other fifos, sent ones not yet counted, counted ones
+  // slots of the other three fifos
+  for (genvar q = 0; q < 3; q++) begin : g_other
+    localparam int P = (q < PORT) ? q : q + 1;
+
+    for (genvar i = 0; i < 4; i++) begin : g_slot
+      assign other_valid[q*4 + i] = all_slot_valid[P*4 + i];
+      assign other_ordered_write[q*4 + i] = all_slot_ordered_write[P*4 + i];
+      assign other_snooped_write[q*4 + i] = all_slot_snooped_write[P*4 + i];
+      assign other_popped[q*4 + i] = all_slot_popped[P*4 + i];
+      assign other_stream[q*4 + i] = all_slot_stream[(P*4 + i)*STREAM_W +: STREAM_W];
+    end
+  end
+
+  assign unused_own = ^{all_slot_valid[PORT*4 +: 4], all_slot_ordered_write[PORT*4 +: 4], all_slot_snooped_write[PORT*4 +: 4],
+                        all_slot_popped[PORT*4 +: 4], all_slot_stream[PORT*4*STREAM_W +: 4*STREAM_W]};
+
+  // older ordered and snooped writes of the same stream in the other fifos, found for every
+  // slot so that only the head pick follows the compares
   always_comb begin
-    older_write = 1'b0;
-    for (int s = 0; s < 16; s++) begin
-      if (head_older[s] && all_slot_snooped_write[s] && (all_slot_stream[s*STREAM_W +: STREAM_W] == head_stream)) begin
-        older_write = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      slot_held[i] = 1'b0;
+      slot_older_write[i] = 1'b0;
+      for (int o = 0; o < OTHERS; o++) begin
+        if (older_q[i][o] && (other_stream[o] == storage[i][REQ_STREAM_LSB +: STREAM_W])) begin
+          slot_held[i] = slot_held[i] || other_ordered_write[o];
+          slot_older_write[i] = slot_older_write[i] || other_snooped_write[o];
+        end
       end
     end
+  end
+
+  // snooped writes that left a fifo in the last cycle and are not counted yet
+  always_comb begin
     sent_write = 1'b0;
     for (int p = 0; p < 4; p++) begin
       if (all_sent_write[p] && (all_sent_stream[p*STREAM_W +: STREAM_W] == head_stream)) begin
@@ -151,11 +176,11 @@ module top_root_port
     end
   end
 
-  assign blocked = stream_busy[head_stream] || sent_write || older_write;
-  assign needs_order = head_valid && head_no_snoop && head_write && !head_relaxed;
+  assign held = slot_held[rd_q];
+  assign blocked = stream_busy[head_stream] || sent_write || slot_older_write[rd_q];
 
   // no-snoop path, with a copy of the memory channel's arbiter
-  assign ns_offer = head_valid && head_no_snoop && (!head_write || head_relaxed || clear_q) && !ns_cpl_full;
+  assign ns_offer = head_valid && head_no_snoop && !ns_cpl_full && !(head_ordered && (held || blocked));
 
   top_arb #(
     .N(4),
@@ -176,7 +201,7 @@ module top_root_port
 
   // snooped path: copies of the slices' arbiters decide the pop here
   for (genvar j = 0; j < SLICES; j++) begin : g_offer
-    assign offer[j] = head_valid && !head_no_snoop && !hold_q[rd_q] && (head_slice == SLICE_W'(j));
+    assign offer[j] = head_valid && !head_no_snoop && !held && (head_slice == SLICE_W'(j));
   end
 
   for (genvar j = 0; j < SLICES; j++) begin : g_copy
@@ -240,6 +265,7 @@ module top_root_port
   end
 
   // acceptance order: each entry records the other fifos' entries that were already there
+  // (a popped slot's bit clears a cycle late, while that slot's valid bit is already off)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
@@ -248,58 +274,20 @@ module top_root_port
     end else begin
       for (int i = 0; i < 4; i++) begin
         if (write && (wr_q == 2'(i))) begin
-          older_q[i] <= all_slot_valid & ~OWN_SLOTS;
+          older_q[i] <= other_valid;
         end else begin
-          older_q[i] <= older_q[i] & ~all_slot_popped;
+          older_q[i] <= older_q[i] & ~other_popped;
         end
       end
     end
   end
 
-  // younger requests of a stream that a no-snoop write waits for are held; the port's
-  // valid only picks between the stored and the arriving request, to keep it off the compares
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      arriving_match[p] = (p != PORT) && all_wait[p] && (all_wait_stream[p*STREAM_W +: STREAM_W] == req_data[REQ_STREAM_LSB +: STREAM_W]);
-    end
-    for (int i = 0; i < 4; i++) begin
-      hold_stored[i] = 1'b0;
-      hold_arriving[i] = 1'b0;
-      for (int p = 0; p < 4; p++) begin
-        if ((p != PORT) && all_wait[p] && (all_wait_stream[p*STREAM_W +: STREAM_W] == storage[i][REQ_STREAM_LSB +: STREAM_W]) && !all_wait_older[p*16 + PORT*4 + i]) begin
-          hold_stored[i] = 1'b1;
-        end
-        if (arriving_match[p] && !all_wait_older[p*16 + PORT*4 + i]) begin
-          hold_arriving[i] = 1'b1;
-        end
-      end
-    end
-  end
-
+  // sent snooped writes, counted by the tracker in the next cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_q <= '0;
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        hold_q[i] <= (write && (wr_q == 2'(i))) ? hold_arriving[i] : hold_stored[i];
-      end
-    end
-  end
-
-  // waiting state, seen by the other ports one cycle later
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wait_q <= 1'b0;
-      wait_stream_q <= '0;
-      wait_older_q <= '0;
-      clear_q <= 1'b0;
       sent_write_q <= 1'b0;
       sent_stream_q <= '0;
     end else begin
-      wait_q <= needs_order && blocked;
-      wait_stream_q <= head_stream;
-      wait_older_q <= head_older;
-      clear_q <= needs_order && !blocked && !pop;
       sent_write_q <= xbar_go && head_write;
       sent_stream_q <= head_stream;
     end
