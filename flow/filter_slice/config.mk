@@ -64,8 +64,8 @@ export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(SLICE_HOOKS)cts_pre.tcl
 export POST_CTS_TCL = $(SLICE_HOOKS)cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold inside a slice reads 4 to 6 ps worse in flat timing than alone, so 8 ps
-# of margin (in ps, as the libraries). A trial tree needed 1,897 hold buffers
+# hold inside a slice reads 4 to 6 ps worse in flat timing than alone, so the
+# margin is 8 ps (the libraries' unit). A trial tree needed 1,897 hold buffers
 # with it, most on the macro inputs, and 2,742 with 15 ps, the difference on
 # the scan links.
 export HOLD_SLACK_MARGIN = 8

@@ -3,7 +3,25 @@ proc pin_center { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# register-tree leaves: nets from a clock buffer straight to flops
+# true when a clock net reaches the port through buffers alone
+proc ungated { net } {
+  while { [llength [$net getBTerms]] == 0 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+# register-tree leaves: nets from a clock buffer straight to flops, not
+# behind a clock gate
 set leaves {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![string match "$::env(SLICE_SCAN_MASTER)*" [[$inst getMaster] getName]] } {
@@ -11,14 +29,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set net [[$inst findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+    if { [$iterm isOutputSignal] && ![dict exists $leaves $net]
+         && [string match BUF* [[[$iterm getInst] getMaster] getName]] && [ungated $net] } {
       dict set leaves $net [pin_center $iterm]
     }
   }
 }
 
 # each SRAM on the nearest leaf
-foreach {inst root} $::slice_macro_clocks {
+foreach inst $::slice_macros {
   set clock_pin [$inst findITerm clk]
   lassign [pin_center $clock_pin] x y
   set nearest ""

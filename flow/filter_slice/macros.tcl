@@ -32,10 +32,10 @@ proc place_on_grid { inst x y orient } {
     ([ord::dbu_to_microns [$box xMax]], [ord::dbu_to_microns [$box yMax]])"
 }
 
-# presence macros along the far (south) edge, pins on the left edge in R0.
-# Pairs face each other across a logic channel: MY R0 | MY R0, with the
-# middle two back to back and the outer two flush with the core, because
-# a gap narrower than 14 um would hold rows without taps.
+# presence macros along the far (south) edge, whose pins lie on the left edge
+# in R0. The pairs face each other across a logic channel (MY R0, MY R0), the
+# middle two back to back and the outer two flush with the core, because a
+# gap narrower than 14 um would hold rows without taps.
 set presence [instances_of fakeram_256x64]
 if { [llength $presence] != 4 } {
   error "expected 4 fakeram_256x64, found [llength $presence]"
@@ -55,7 +55,7 @@ place_on_grid [lindex $presence 2] $x2 $y0 MY
 place_on_grid [lindex $presence 3] $x3 $y0 R0
 puts "logic channels [ord::dbu_to_microns $channel] um wide"
 
-# LRU macro above the middle pair, between the presence row and the pins
+# LRU macro above the middle pair, 8 um clear of the presence row
 set lru [instances_of fakeram7_64x28]
 if { [llength $lru] != 1 } {
   error "expected 1 fakeram7_64x28, found [llength $lru]"
@@ -65,7 +65,7 @@ set lru_x [expr { $x2 - [[$lru getMaster] getWidth] / 2 }]
 set lru_y [expr { $y0 + [[[lindex $presence 0] getMaster] getHeight] + [ord::microns_to_dbu 8.0] }]
 place_on_grid $lru $lru_x $lru_y R0
 
-# The M4 pins leave each presence macro through the first microns of its
+# the M4 pins leave each presence macro through the first microns of its
 # channel, so cells there are held to a lower density (hold buffers still
 # fit). The strip starts past the row ends' endcaps, which must stay outside
 # any blockage, and the LRU macro gets none because the tap column beside it
@@ -76,12 +76,13 @@ set face_to [ord::microns_to_dbu $face_to]
 foreach macro $presence {
   set box [$macro getBBox]
   if { [$macro getOrient] == "MY" } {
-    set x0 [expr { [$box xMax] + $face_from }]
-    set x1 [expr { [$box xMax] + $face_to }]
+    set near_x [expr { [$box xMax] + $face_from }]
+    set far_x [expr { [$box xMax] + $face_to }]
   } else {
-    set x0 [expr { [$box xMin] - $face_to }]
-    set x1 [expr { [$box xMin] - $face_from }]
+    set near_x [expr { [$box xMin] - $face_from }]
+    set far_x [expr { [$box xMin] - $face_to }]
   }
-  set face [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  set face [odb::dbBlockage_create $block [expr { min($near_x, $far_x) }] [$box yMin] \
+    [expr { max($near_x, $far_x) }] [$box yMax]]
   $face setMaxDensity $::env(SLICE_PIN_FACE_DENSITY)
 }

@@ -4,8 +4,8 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# cell rails, M5 columns and M6 rows; the M6 rows are the block's supply
-# pins, where the top's grid lands
+# cell rails, M5 columns and M6 rows, the rows being the supply pins on
+# which the top's grid lands
 define_pdn_grid -name slice -voltage_domains CORE -pins M6
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -15,7 +15,7 @@ add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
 
-# macro supply rails are M4 rows: the slice's M5 columns cross them
+# the macros' M4 supply rows meet the slice's M5 columns
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isBlock] } {
