@@ -101,6 +101,24 @@ verdict [expr { abs($utilization - 52.0) <= 3.0 }] utilization \
   [format "%.1f%% of %.0f um2 (%d cells, %d macros), 52 +- 3 wanted" $utilization \
     [um2 [expr { [$core dx] * [$core dy] }]] [llength $cells] [llength $macros]]
 
+# every supply pin on its net, and each grid in one piece
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL" } {
+      incr floating
+    }
+  }
+}
+set grid_ok 1
+foreach net {VDD VSS} {
+  if { [catch { check_power_grid -net $net } connected] || !$connected } {
+    set grid_ok 0
+  }
+}
+verdict [expr { $floating == 0 && $grid_ok }] "supply connection" \
+  "$floating supply pins off their net, grids [expr { $grid_ok ? "connected" : "broken" }]"
+
 # keep-outs around the macros
 set halo_x [setting MACRO_ROWS_HALO_X]
 set halo_y [setting MACRO_ROWS_HALO_Y]

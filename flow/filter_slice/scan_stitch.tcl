@@ -272,3 +272,5 @@ foreach driver $level {
   [[lindex $driver 2] findITerm A] connect $root
 }
 puts "scan enable: [llength $sinks] pins, [llength $leaves] leaf buffers, [llength $level] on the port"
+
+global_connect

@@ -43,6 +43,9 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# new instances miss the grid's supply rules until connected again
+global_connect
+
 puts "scan swap: $swapped flops to $::env(SLICE_SCAN_MASTER), [llength $kept] kept"
 foreach item $kept {
   puts "  kept $item"
