@@ -142,6 +142,11 @@ foreach macro $macros {
 }
 verdict [expr { $intruders == 0 }] "macro keep-outs" "$intruders cells inside a macro's halo"
 
+# the fakerams' pins lie on their west edge in R0
+proc pin_side { macro } {
+  return [expr { [$macro getOrient] in {MY R180 MYR90 R270} ? "east" : "west" }]
+}
+
 # lower density in front of each presence macro's pin face
 set faced 0
 foreach macro $macros {
@@ -149,7 +154,7 @@ foreach macro $macros {
     continue
   }
   set box [$macro getBBox]
-  set face_x [expr { [$macro getOrient] == "MY" ? [$box xMax] : [$box xMin] }]
+  set face_x [expr { [pin_side $macro] == "east" ? [$box xMax] : [$box xMin] }]
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]
     set near [expr { min(abs([$area xMin] - $face_x), abs([$area xMax] - $face_x)) }]
@@ -176,13 +181,15 @@ foreach macro $macros {
 }
 set presence [lsort -command by_x $presence]
 set orients [lmap macro $presence { $macro getOrient }]
-set row_ok [expr { [llength $presence] == 4 && $orients == {MY R0 MY R0} }]
+set sides [lmap macro $presence { pin_side $macro }]
+set row_ok [expr { [llength $presence] == 4 && $sides == {east west east west} }]
 foreach macro $presence {
   if { [[$macro getBBox] yMin] != [$core yMin] } {
     set row_ok 0
   }
 }
-verdict $row_ok "presence row" "orientations west to east $orients, MY R0 MY R0 on the core's south edge wanted"
+verdict $row_ok "presence row" \
+  "pins face $sides ($orients) west to east, east west east west on the core's south edge wanted"
 set flush_ok [expr { [llength $presence] == 4
   && [[lindex $presence 0] getBBox] ne "" && [[[lindex $presence 0] getBBox] xMin] == [$core xMin]
   && [$core xMax] - [[[lindex $presence 3] getBBox] xMax] < [$site getWidth] }]
@@ -195,7 +202,7 @@ for { set i 1 } { $i < [llength $presence] } { incr i } {
   }
 }
 verdict $flush_ok "macro gaps" "gaps $gaps um: each under one site or 14 um and more, outer macros flush"
-set lru_ok [expr { [llength $lru] == 1 && [[lindex $lru 0] getOrient] in {R0 MY}
+set lru_ok [expr { [llength $lru] == 1 && [[lindex $lru 0] getOrient] in {R0 MY MX R180}
   && [[[lindex $lru 0] getBBox] yMin] >= [[[lindex $presence 0] getBBox] yMax] }]
 verdict $lru_ok "lru macro" "between the presence row and the pin edge, pins on a side edge"
 set grid_ok 1

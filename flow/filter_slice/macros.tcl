@@ -33,9 +33,11 @@ proc place_on_grid { inst x y orient } {
 }
 
 # presence macros along the far (south) edge, whose pins lie on the left edge
-# in R0. The pairs face each other across a logic channel (MY R0, MY R0), the
-# middle two back to back and the outer two flush with the core, because a
-# gap narrower than 14 um would hold rows without taps.
+# in R0 with the read data lowest. The pairs face each other across a logic
+# channel (R180 MX, R180 MX), which turns the read data to the top, next to
+# the compare logic. The middle two stand back to back and the outer two
+# flush with the core, because a gap narrower than 14 um would hold rows
+# without taps.
 set presence [instances_of fakeram_256x64]
 if { [llength $presence] != 4 } {
   error "expected 4 fakeram_256x64, found [llength $presence]"
@@ -49,10 +51,10 @@ set x1 [expr { $x0 + $ram_width + $channel }]
 set x2 [expr { $x1 + $ram_step }]
 set x3 [expr { [$core xMax] - $ram_width }]
 set y0 [$core yMin]
-place_on_grid [lindex $presence 0] $x0 $y0 MY
-place_on_grid [lindex $presence 1] $x1 $y0 R0
-place_on_grid [lindex $presence 2] $x2 $y0 MY
-place_on_grid [lindex $presence 3] $x3 $y0 R0
+place_on_grid [lindex $presence 0] $x0 $y0 R180
+place_on_grid [lindex $presence 1] $x1 $y0 MX
+place_on_grid [lindex $presence 2] $x2 $y0 R180
+place_on_grid [lindex $presence 3] $x3 $y0 MX
 puts "logic channels [ord::dbu_to_microns $channel] um wide"
 
 # LRU macro above the middle pair, 8 um clear of the presence row
@@ -75,7 +77,7 @@ set face_from [ord::microns_to_dbu $face_from]
 set face_to [ord::microns_to_dbu $face_to]
 foreach macro $presence {
   set box [$macro getBBox]
-  if { [$macro getOrient] == "MY" } {
+  if { [$macro getOrient] in {MY R180} } {
     set near_x [expr { [$box xMax] + $face_from }]
     set far_x [expr { [$box xMax] + $face_to }]
   } else {
