@@ -17,8 +17,9 @@ TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top_*.sv)) rtl/snoop_filter.sv
 
 # synthesis libraries: RVT and LVT at the slow corner, then the memories
 SYNTH_LIB_DIR := $(KIT)/lib/NLDM
-SYNTH_LIBS := $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
-	$(firstword $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
+SYNTH_LIB_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
+	OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+SYNTH_LIBS := $(foreach vt,RVT LVT,$(addprefix $(SYNTH_LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(SYNTH_LIB_GROUPS)))) \
 	$(SYNTH_LIB_DIR)/fakeram_256x64.lib $(SYNTH_LIB_DIR)/fakeram7_64x28.lib
 # DFFHQx4 has no scan twin; scan flops and clock gates come from the layout and the RTL
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*
