@@ -79,5 +79,10 @@ set handle_area [open $out/area.rpt r]
 regexp {area\s+([\d.]+)} [read $handle_area] -> area
 close $handle_area
 puts $handle [format "%-12s %.1f um2" area $area]
-puts $handle [format "%-12s %.1f ps" setup_slack [worst_slack -max]]
+set slack [worst_slack -max]
+if {$slack > 1e29} {
+    puts $handle [format "%-12s %s" setup_slack "no timed path"]
+} else {
+    puts $handle [format "%-12s %.1f ps" setup_slack $slack]
+}
 close $handle
