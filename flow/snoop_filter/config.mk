@@ -46,3 +46,6 @@ export MACRO_ROWS_HALO_Y = 2
 
 # power grid
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_trunk.tcl
