@@ -294,7 +294,9 @@ package sf_ref_pkg;
       sets[key] = entry;
     endfunction
 
+    // lookups already in flight lose their prediction: requests accepted together may be looked up in any order
     function void make_uncertain(int key);
+      foreach (reqs[k]) if (reqs[k].set_key == key) reqs[k].role = ROLE_NONE;
       sets[key].uncertain = 1'b1;
       if (sets[key].bad) perr_exact[key / SETS] = 1'b0;
     endfunction
@@ -671,7 +673,26 @@ package sf_ref_pkg;
         if (id != 0) error($sformatf("victim back-invalidate for line 0x%0h carries snoop id %0d", line, id));
         index = -1;
         foreach (expected_victims[i]) if (index < 0 && expected_victims[i].line == line) index = i;
-        if (index >= 0) begin
+        if (index < 0)
+          foreach (expected_victims[i]) if (index < 0 && expected_victims[i].set_key == key) index = i;
+        if (index >= 0 && expected_victims[index].line != line) begin
+          // another victim than the pseudo-LRU one: report it, then follow the filter's choice
+          error($sformatf("victim back-invalidate for line 0x%0h, expected line 0x%0h of set %0d in slice %0d", line,
+                          expected_victims[index].line, key % SETS, key / SETS));
+          begin
+            logic [LINE_W-1:0] expected_line;
+            bit was;
+            expected_line = expected_victims[index].line;
+            expected_victims.delete(index);
+            was = covered(expected_line);
+            lines[expected_line].unknown_victims--;
+            lines[expected_line].valid = 1'b1;
+            cover_update(expected_line, was);
+          end
+          make_uncertain(key);
+          make_invalid(line);
+          add_entry(line);
+        end else if (index >= 0) begin
           expected_victims.delete(index);
           lines[line].unknown_victims--;
           lines[line].entries++;
@@ -772,6 +793,17 @@ package sf_ref_pkg;
 
     function bit line_tracked(logic [LINE_W-1:0] line);
       return lines.exists(line) && lines[line].valid;
+    endfunction
+
+    function string describe();
+      string text;
+      text = $sformatf("%0d requests, %0d fabric snoops, %0d filter snoops, %0d back-invalidates, %0d expected victims open",
+                       reqs.size(), snoops.size(), misses.size(), binvs.size(), expected_victims.size());
+      foreach (misses[i])
+        if (i < 4) text = {text, $sformatf("; filter snoop tag 0x%0h line 0x%0h done %0d", misses[i].tag, misses[i].line, misses[i].done)};
+      foreach (binvs[tag]) text = {text, $sformatf("; back-invalidate tag 0x%0h line 0x%0h", tag, binvs[tag].line)};
+      foreach (expected_victims[i]) text = {text, $sformatf("; expected victim line 0x%0h", expected_victims[i].line)};
+      return text;
     endfunction
 
     function void final_check();

@@ -20,14 +20,17 @@ rtl/slice_update.sv
 rtl/filter_slice.sv
 rtl/top_arb.sv
 rtl/top_cpl_port.sv
+rtl/top_credit.sv
 rtl/top_fabric_in.sv
 rtl/top_half_arb.sv
 rtl/top_ioc_port.sv
 rtl/top_mem_port.sv
 rtl/top_order.sv
+rtl/top_out_fifo.sv
 rtl/top_reg_core.sv
 rtl/top_reg_side.sv
 rtl/top_root_port.sv
+rtl/top_rr.sv
 rtl/top_skid.sv
 rtl/top_slice_side.sv
 rtl/top_snp_port.sv

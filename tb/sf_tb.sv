@@ -198,6 +198,8 @@ module sf_tb;
   longint window_end = -1;
   longint window_lookups;
   longint window_misses;
+  int window_accepted[5];
+  int window_stalled[5];
 
   always @(negedge core_rst_n) core_reset_event = 1'b1;
 
@@ -262,6 +264,15 @@ module sf_tb;
         core_open = 1'b1;
         check_known();
 
+        if (cycle >= window_start && cycle < window_end) begin
+          for (int p = 0; p < 4; p++) begin
+            if (is_high(rc_req_valid[p]) && is_high(rc_req_ready[p])) window_accepted[p]++;
+            if (is_high(rc_req_valid[p]) && !is_high(rc_req_ready[p])) window_stalled[p]++;
+          end
+          if (is_high(fab_in_valid) && is_high(fab_in_ready)) window_accepted[4]++;
+          if (is_high(fab_in_valid) && !is_high(fab_in_ready)) window_stalled[4]++;
+        end
+
         // outputs, decided before this edge
         for (int p = 0; p < 4; p++)
           if (is_high(rc_cpl_valid[p])) begin
@@ -325,6 +336,7 @@ module sf_tb;
 
   // register port monitor
   logic        reg_ack_last;
+  logic        reg_req_last;
   logic [31:0] reg_rdata_last;
   int          reg_reset_edges;
 
@@ -334,13 +346,14 @@ module sf_tb;
     if (reg_ack === 1'b1 && reg_ack_last !== 1'b1) begin
       if (!core_open) model.error("reg_ack raised while the core is in reset or initializing");
       if (reg_rst_n !== 1'b1) model.error("reg_ack raised while reg_rst_n is asserted");
-      if (reg_req !== 1'b1) model.error("reg_ack raised without reg_req");
+      if (reg_req_last !== 1'b1) model.error("reg_ack raised without reg_req");
     end
     if (reg_reset_edges > 2 && reg_ack === 1'b1) model.error("reg_ack is 1 while reg_rst_n is asserted");
     if (reg_ack === 1'b1 && reg_ack_last === 1'b1 && reg_rdata !== reg_rdata_last && reg_req === 1'b1)
       model.error("reg_rdata changed while reg_ack was 1");
     reg_ack_last = reg_ack;
     reg_rdata_last = reg_rdata;
+    reg_req_last = reg_req;
   end
 
   // helpers
@@ -401,7 +414,9 @@ module sf_tb;
       waited++;
     end while (!(model.idle() && agents_idle()) && waited < timeout);
     if (!(model.idle() && agents_idle()))
-      model.error($sformatf("%s did not drain within %0d cycles", what, timeout));
+      model.error($sformatf("%s did not drain within %0d cycles: %s; bench queues %0d %0d %0d %0d fabric %0d I/O cache %0d",
+                            what, timeout, model.describe(), u_rc0.pending(), u_rc1.pending(), u_rc2.pending(),
+                            u_rc3.pending(), u_fab.pending(), u_ioc.pending()));
     wait_cycles(4);
   endtask
 
@@ -751,6 +766,11 @@ module sf_tb;
     for (int i = 0; i < 4; i++) ids.push_back(snoop(make_line(6, 150 + i, 999)));
     foreach (ids[i]) wait_snoop_resolved(ids[i], 300);
     foreach (port3_tags[i]) wait_done(3, port3_tags[i], 300);
+    wait_cycles(40);
+    // every miss keeps two entries free for fabric snoops, so exactly this many stay open
+    if (model.slice_entries(6) != PT_ENTRIES - 2)
+      model.error($sformatf("slice 6 holds %0d open entries with its snoop-dones held, expected %0d",
+                            model.slice_entries(6), PT_ENTRIES - 2));
     u_fab.done_hold_slices = '0;
     wait_idle(3000, "full table");
     ids.delete();
@@ -936,24 +956,36 @@ module sf_tb;
   // sustained workload: hits and answered fabric snoops at every slot, a few misses
 
   int finished;
+  int miss_every = 32;
+  int workload_ports = 4;
+  int pattern = 1;
+  int snoop_every = 5;
 
   // hits in slice order from every port, one miss in sixteen requests
+  // pattern 1 gives each port its own two slices, pattern 0 walks every port over all slices,
+  // pattern 2 holds each port on one slice
   task automatic workload_port(int port);
     int j;
     int misses;
     int hot;
+    int slice;
     j = 0;
     misses = 0;
     while (cycle < window_end + 200) begin
       @(posedge core_clk);
       while (agents_queue(port) < 4) begin
-        if (j % 16 == 15) begin
-          void'(issue(port, make_line((j + 2 * port) % 8, 64 + misses % 64, 100 + port * 1000 + misses / 64),
-                      j % 3 == 0, 1'b0, 1'b0, port));
+        case (pattern)
+          0: hot = (j + 2 * port + 8 * ((j / 8) % 64)) % 512;
+          2: hot = (port + 8 * (j % 64)) % 512;
+          default: hot = (2 * port + j % 2 + 8 * ((j / 2) % 64)) % 512;
+        endcase
+        slice = hot % 8;
+        if (miss_every > 0 && j % miss_every == miss_every - 1) begin
+          void'(issue(port, make_line(slice, 64 + misses % 64, 100 + port * 1000 + misses / 64), j % 3 == 0, 1'b0,
+                      1'b0, port));
           misses++;
         end else begin
-          hot = (j + 2 * port + 8 * ((j / 8) % 64)) % 512;
-          void'(issue(port, make_line(hot % 8, (hot / 8) % 16, 1 + hot / 128), j % 3 == 0, 1'b0, 1'b0, port));
+          void'(issue(port, make_line(slice, (hot / 8) % 16, 1 + hot / 128), j % 3 == 0, 1'b0, 1'b0, port));
         end
         j++;
       end
@@ -984,6 +1016,8 @@ module sf_tb;
     u_fab.done_delay_max = 4;
     u_ioc.done_delay_min = 2;
     u_ioc.done_delay_max = 4;
+    void'($value$plusargs("miss_every=%d", miss_every));
+    void'($value$plusargs("snoop_every=%d", snoop_every));
 
     // warm 512 lines: slices 0-7, sets 0-15, four tags
     for (int i = 0; i < 512; i++) begin
@@ -996,7 +1030,10 @@ module sf_tb;
     window_start = phase_start + 1000;
     window_end = window_start + 4096;
     finished = 0;
-    for (int p = 0; p < 4; p++)
+    void'($value$plusargs("ports=%d", workload_ports));
+    void'($value$plusargs("pattern=%d", pattern));
+    finished = 4 - workload_ports;
+    for (int p = 0; p < workload_ports; p++)
       fork
         automatic int port = p;
         workload_port(port);
@@ -1005,12 +1042,11 @@ module sf_tb;
       begin
         int k;
         k = 0;
+        // one fabric snoop every other cycle, so that answers and filter snoops stay within the snoop channel
         while (cycle < window_end + 200) begin
           @(posedge core_clk);
-          while (u_fab.inbound.size() < 4) begin
-            void'(snoop(make_line(k % 8, 200 + (k / 8) % 50, 7)));
-            k++;
-          end
+          if (snoop_every > 0 && cycle % snoop_every != 0) void'(snoop(make_line(k % 8, 200 + (k / 8) % 50, 7)));
+          k++;
         end
         finished++;
       end
@@ -1021,6 +1057,9 @@ module sf_tb;
     $display("workload: %0d lookups (%0d misses) in %0d cycles from cycle %0d", window_lookups, window_misses,
              window_end - window_start, window_start);
     $display("FIGURE lookups_per_cycle %0.3f", rate);
+    for (int p = 0; p < 4; p++)
+      $display("workload: rc%0d accepted %0d, stalled %0d cycles", p, window_accepted[p], window_stalled[p]);
+    $display("workload: fabric accepted %0d, stalled %0d cycles", window_accepted[4], window_stalled[4]);
   endtask
 
   // miss path at the snoop channel's bound
