@@ -159,13 +159,13 @@ module snoop_filter
   logic [SLICES-1:0] binv_take;
   logic [1:0] snp_half_valid;
   logic [2*SNP_HALF_W-1:0] snp_half_data;
-  logic [1:0] snp_half_credit;
+  logic [1:0] snp_half_accept;
   logic [1:0] ans_half_valid;
   logic [2*ANS_HALF_W-1:0] ans_half_data;
-  logic [1:0] ans_half_credit;
+  logic [1:0] ans_half_accept;
   logic [1:0] binv_half_valid;
   logic [2*BINV_HALF_W-1:0] binv_half_data;
-  logic [1:0] binv_half_credit;
+  logic [1:0] binv_half_accept;
 
   // registers
   logic req_toggle;
@@ -297,8 +297,8 @@ module snoop_filter
       .cpl_valid(rc_cpl_valid[p]),
       .cpl_data(rc_cpl_data[p]),
       .cpl_credit(rc_cpl_credit[p]),
-      .take_q(cpl_take[p*SLICES +: SLICES]),
       .slice_offer(cpl_port_offer[p]),
+      .take(cpl_take[p*SLICES +: SLICES]),
       .slice_data(cpl_data),
       .ns_push(ns_cpl_push[p]),
       .ns_data(ns_cpl_data[p]),
@@ -379,7 +379,8 @@ module snoop_filter
     );
   end
 
-  // first output stage, one arbiter per half of the band and class
+  // output arbiters, 4 to 1 in each half of the band and 2 to 1 at the port, in one cycle
+  // from the registered heads beside the slices
   for (genvar h = 0; h < 2; h++) begin : g_half
     top_half_arb #(
       .WIDTH(SFSN_W),
@@ -390,7 +391,7 @@ module snoop_filter
       .in_valid(snp_out_valid[h*4 +: 4]),
       .in_data(snp_out_data[h*4*SFSN_W +: 4*SFSN_W]),
       .in_take(snp_take[h*4 +: 4]),
-      .credit_return(snp_half_credit[h]),
+      .accept(snp_half_accept[h]),
       .out_valid(snp_half_valid[h]),
       .out_data(snp_half_data[h*SNP_HALF_W +: SNP_HALF_W])
     );
@@ -404,7 +405,7 @@ module snoop_filter
       .in_valid(ans_out_valid[h*4 +: 4]),
       .in_data(ans_out_data[h*4*SSNP_W +: 4*SSNP_W]),
       .in_take(ans_take[h*4 +: 4]),
-      .credit_return(ans_half_credit[h]),
+      .accept(ans_half_accept[h]),
       .out_valid(ans_half_valid[h]),
       .out_data(ans_half_data[h*ANS_HALF_W +: ANS_HALF_W])
     );
@@ -418,7 +419,7 @@ module snoop_filter
       .in_valid(binv_out_valid[h*4 +: 4]),
       .in_data(binv_out_data[h*4*SBINV_W +: 4*SBINV_W]),
       .in_take(binv_take[h*4 +: 4]),
-      .credit_return(binv_half_credit[h]),
+      .accept(binv_half_accept[h]),
       .out_valid(binv_half_valid[h]),
       .out_data(binv_half_data[h*BINV_HALF_W +: BINV_HALF_W])
     );
@@ -428,13 +429,12 @@ module snoop_filter
   top_snp_port u_snp_port (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .scan_en(scan_en),
     .snp_valid(snp_half_valid),
     .snp_data(snp_half_data),
-    .snp_credit(snp_half_credit),
+    .snp_accept(snp_half_accept),
     .ans_valid(ans_half_valid),
     .ans_data(ans_half_data),
-    .ans_credit(ans_half_credit),
+    .ans_accept(ans_half_accept),
     .fab_snp_valid(fab_snp_valid),
     .fab_snp_data(fab_snp_data),
     .fab_snp_credit(fab_snp_credit),
@@ -448,7 +448,7 @@ module snoop_filter
     .scan_en(scan_en),
     .binv_valid(binv_half_valid),
     .binv_data(binv_half_data),
-    .binv_credit(binv_half_credit),
+    .binv_accept(binv_half_accept),
     .ioc_binv_valid(ioc_binv_valid),
     .ioc_binv_ready(ioc_binv_ready),
     .ioc_binv_data(ioc_binv_data),

@@ -1,8 +1,7 @@
-module top_arb
-  import sf_pkg::*;
-#(
+module top_arb #(
   parameter int N = 4,
   parameter int CREDITS = 0,
+  parameter int MAX_CREDITS = 15,
   parameter bit USE_CREDIT = 1'b1
 ) (
   input  logic         clk,
@@ -10,43 +9,44 @@ module top_arb
   input  logic [N-1:0] request,
   input  logic         enable,
   input  logic         credit_return,
+  output logic [N-1:0] pick,
   output logic [N-1:0] grant
 );
 
-  logic [N-1:0] first_q;
-  logic [N-1:0] upper;
-  logic [N-1:0] upper_pick;
-  logic [N-1:0] any_pick;
-  logic [N-1:0] pick;
-  logic [CREDIT_W-1:0] credit_q;
   logic credit_ok;
   logic granted;
 
-  // round robin: search from the input after the last winner
-  assign upper = request & ~(first_q - N'(1));
-  assign upper_pick = upper & (~upper + N'(1));
-  assign any_pick = request & (~request + N'(1));
-  assign pick = (|upper) ? upper_pick : any_pick;
+  top_rr #(
+    .N(N)
+  ) u_rr (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(request),
+    .advance(granted),
+    .pick(pick)
+  );
 
-  assign credit_ok = !USE_CREDIT || (credit_q != '0);
+  // data follows the pick, so only the valid bits wait for enable and credit
   assign grant = (enable && credit_ok) ? pick : '0;
   assign granted = |grant;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_q <= N'(1);
-    end else if (granted) begin
-      first_q <= {grant[N-2:0], grant[N-1]};
-    end
-  end
-
   // credits
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_q <= CREDIT_W'(CREDITS);
-    end else if (USE_CREDIT) begin
-      credit_q <= credit_q + CREDIT_W'(credit_return) - CREDIT_W'(granted);
-    end
+  if (USE_CREDIT) begin : g_credit
+    top_credit #(
+      .INIT(CREDITS),
+      .MAX(MAX_CREDITS)
+    ) u_credit (
+      .clk(clk),
+      .rst_n(rst_n),
+      .credit_return(credit_return),
+      .spend(granted),
+      .available(credit_ok)
+    );
+  end else begin : g_free
+    logic unused_credit;
+
+    assign credit_ok = 1'b1;
+    assign unused_credit = credit_return;
   end
 
 endmodule

@@ -9,10 +9,10 @@ module top_cpl_port
   output logic                    cpl_valid,
   output logic [31:0]             cpl_data,
   input  logic                    cpl_credit,
-  output logic [SLICES-1:0]       take_q,
 
-  // slice completions for this port
+  // slice completions for this port, the requests registered beside each slice
   input  logic [SLICES-1:0]       slice_offer,
+  output logic [SLICES-1:0]       take,
   input  logic [SLICES*SCPL_W-1:0] slice_data,
 
   // no-snoop completions
@@ -30,6 +30,7 @@ module top_cpl_port
   logic ns_valid;
   logic [NS_W-1:0] ns_head;
   logic credit_q;
+  logic [SLICES:0] pick;
   logic [SLICES:0] grant;
   logic [SCPL_W-1:0] picked;
   logic [31:0] word;
@@ -53,27 +54,29 @@ module top_cpl_port
     .credit(unused_credit)
   );
 
-  // a slice taken in the last cycle still shows that completion until its fifo moves on
   top_arb #(
     .N(SLICES + 1),
     .CREDITS(0)
   ) u_arb (
     .clk(clk),
     .rst_n(rst_n),
-    .request({ns_valid, slice_offer & ~take_q}),
+    .request({ns_valid, slice_offer}),
     .enable(1'b1),
     .credit_return(credit_q),
+    .pick(pick),
     .grant(grant)
   );
+
+  assign take = grant[SLICES-1:0];
 
   always_comb begin
     picked = '0;
     for (int j = 0; j < SLICES; j++) begin
-      if (grant[j]) begin
+      if (pick[j]) begin
         picked = picked | slice_data[j*SCPL_W +: SCPL_W];
       end
     end
-    if (grant[SLICES]) begin
+    if (pick[SLICES]) begin
       picked = {2'b00, ns_head[NS_W-1], ns_head[RTAG_W +: STREAM_W], RESULT_MEMORY, ns_head[RTAG_W-1:0]};
     end
   end
@@ -85,12 +88,10 @@ module top_cpl_port
     if (!rst_n) begin
       credit_q <= 1'b0;
       cpl_valid <= 1'b0;
-      take_q <= '0;
       done_write_q <= 1'b0;
     end else begin
       credit_q <= cpl_credit;
       cpl_valid <= |grant;
-      take_q <= grant[SLICES-1:0];
       done_write_q <= (|grant[SLICES-1:0]) && picked[SCPL_WRITE_BIT];
     end
   end

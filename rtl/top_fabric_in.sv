@@ -27,10 +27,11 @@ module top_fabric_in
   logic [STORE_W-1:0] storage [4];
   logic [3:0] entry_clk;
   logic [3:0] valid_q;
-  logic [1:0] rd_q;
-  logic [1:0] wr_q;
-  logic [2:0] count_q;
+  logic [3:0] rd_q;
+  logic [3:0] wr_q;
   logic write;
+  logic [3:0] kept;
+  logic three;
   logic [STORE_W-1:0] head;
   logic head_valid;
   logic head_done;
@@ -41,7 +42,7 @@ module top_fabric_in
   logic queue_valid;
   logic [QUEUE_W-1:0] queue_head;
   logic [SLICE_W-1:0] target;
-  logic [2:0] credit_q [SLICES];
+  logic [SLICES-1:0] credit_ok;
   logic send;
   logic unused_credit;
 
@@ -51,7 +52,7 @@ module top_fabric_in
   for (genvar i = 0; i < 4; i++) begin : g_entry
     clock_gate u_gate (
       .clk(clk),
-      .enable(write && (wr_q == 2'(i))),
+      .enable(write && wr_q[i]),
       .test_enable(scan_en),
       .gated_clk(entry_clk[i])
     );
@@ -65,8 +66,16 @@ module top_fabric_in
     assign storage[i] = entry_q;
   end
 
-  assign head = storage[rd_q];
-  assign head_valid = valid_q[rd_q];
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (rd_q[i]) begin
+        head = head | storage[i];
+      end
+    end
+  end
+
+  assign head_valid = |(valid_q & rd_q);
   assign head_done = head[STORE_W-1];
   assign done_slice = head[ENTRY_W +: SLICE_W];
 
@@ -96,38 +105,47 @@ module top_fabric_in
   );
 
   assign target = queue_head[SSNP_W +: SLICE_W];
-  assign send = queue_valid && (credit_q[target] != 3'd0);
+  assign send = queue_valid && credit_ok[target];
 
   for (genvar j = 0; j < SLICES; j++) begin : g_snoop
     assign fsnp_valid[j] = send && (target == SLICE_W'(j));
   end
   assign fsnp_data = queue_head[SSNP_W-1:0];
 
+  // slice snoop queue credits
+  for (genvar j = 0; j < SLICES; j++) begin : g_credit
+    top_credit #(
+      .INIT(SLICE_SNP_DEPTH),
+      .MAX(SLICE_SNP_DEPTH)
+    ) u_credit (
+      .clk(clk),
+      .rst_n(rst_n),
+      .credit_return(fsnp_credit[j]),
+      .spend(fsnp_valid[j]),
+      .available(credit_ok[j])
+    );
+  end
+
+  // pointers, valid bits and ready, with the port pins kept to the last gates; ready counts
+  // the entries before this cycle's pop, so it does not wait for the slice credits
+  assign kept = valid_q & ~(pop ? rd_q : 4'b0000);
+  assign three = (valid_q[0] && valid_q[1] && (valid_q[2] || valid_q[3])) || (valid_q[2] && valid_q[3] && (valid_q[0] || valid_q[1]));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
-      rd_q <= '0;
-      wr_q <= '0;
-      count_q <= '0;
+      rd_q <= 4'b0001;
+      wr_q <= 4'b0001;
       fab_in_ready <= 1'b0;
-      for (int j = 0; j < SLICES; j++) begin
-        credit_q[j] <= 3'(SLICE_SNP_DEPTH);
-      end
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        if (write && (wr_q == 2'(i))) begin
-          valid_q[i] <= 1'b1;
-        end else if (pop && (rd_q == 2'(i))) begin
-          valid_q[i] <= 1'b0;
-        end
+      valid_q <= kept | (write ? wr_q : 4'b0000);
+      if (pop) begin
+        rd_q <= {rd_q[2:0], rd_q[3]};
       end
-      rd_q <= rd_q + 2'(pop);
-      wr_q <= wr_q + 2'(write);
-      count_q <= count_q + 3'(write) - 3'(pop);
-      fab_in_ready <= open && ((count_q + 3'(write)) <= 3'd3);
-      for (int j = 0; j < SLICES; j++) begin
-        credit_q[j] <= credit_q[j] + 3'(fsnp_credit[j]) - 3'(fsnp_valid[j]);
+      if (write) begin
+        wr_q <= {wr_q[2:0], wr_q[3]};
       end
+      fab_in_ready <= open && (write ? !three : !(&valid_q));
     end
   end
 

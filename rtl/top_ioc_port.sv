@@ -5,10 +5,10 @@ module top_ioc_port
   input  logic                   rst_n,
   input  logic                   scan_en,
 
-  // from the half arbiters
+  // picks of the two halves
   input  logic [1:0]             binv_valid,
   input  logic [2*(SLICE_W+SBINV_W)-1:0] binv_data,
-  output logic [1:0]             binv_credit,
+  output logic [1:0]             binv_accept,
 
   // back-invalidate port
   output logic                   ioc_binv_valid,
@@ -24,8 +24,7 @@ module top_ioc_port
 
   localparam int BIN_W = SLICE_W + SBINV_W;
 
-  logic [1:0] head_valid;
-  logic [BIN_W-1:0] head [2];
+  logic [1:0] pick_half;
   logic [1:0] grant;
   logic granted;
   logic [BIN_W-1:0] pick;
@@ -37,24 +36,6 @@ module top_ioc_port
   logic port_clk;
   logic done_valid_q;
   logic [DTAG_W-1:0] done_data_q;
-  logic [1:0] unused_full;
-
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    top_skid #(
-      .WIDTH(BIN_W)
-    ) u_binv_fifo (
-      .clk(clk),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .in_valid(binv_valid[h]),
-      .in_data(binv_data[h*BIN_W +: BIN_W]),
-      .out_valid(head_valid[h]),
-      .out_data(head[h]),
-      .out_take(grant[h]),
-      .full(unused_full[h]),
-      .credit(binv_credit[h])
-    );
-  end
 
   // picks wait only for the spare entry, so a picked message goes to the port register, or to
   // the spare entry while the port register holds
@@ -64,14 +45,16 @@ module top_ioc_port
   ) u_arb (
     .clk(clk),
     .rst_n(rst_n),
-    .request(head_valid),
+    .request(binv_valid),
     .enable(!spare_valid_q),
     .credit_return(1'b0),
+    .pick(pick_half),
     .grant(grant)
   );
 
   assign granted = |grant;
-  assign pick = grant[1] ? head[1] : head[0];
+  assign pick = ({BIN_W{pick_half[1]}} & binv_data[BIN_W +: BIN_W]) | ({BIN_W{pick_half[0]}} & binv_data[0 +: BIN_W]);
+  assign binv_accept = grant;
   assign word = {2'b00, pick[SBINV_ID_LSB +: SNOOP_ID_W] & {SNOOP_ID_W{pick[SBINV_FWD_BIT]}}, pick[SBINV_FWD_BIT], pick[SBINV_W +: SLICE_W], pick[SBINV_ENTRY_LSB +: ENTRY_W], pick[SLINE_W-1:0], pick[SBINV_W +: SLICE_W]};
 
   // spare entry

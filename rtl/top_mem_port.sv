@@ -15,6 +15,7 @@ module top_mem_port
   input  logic                   fab_mem_credit
 );
 
+  logic [3:0] choice;
   logic [3:0] grant;
   logic [FAB_OUT_W-1:0] pick;
 
@@ -28,13 +29,14 @@ module top_mem_port
     .request(ns_offer),
     .enable(1'b1),
     .credit_return(credit_q),
+    .pick(choice),
     .grant(grant)
   );
 
   always_comb begin
     pick = '0;
     for (int p = 0; p < 4; p++) begin
-      if (grant[p]) begin
+      if (choice[p]) begin
         pick = pick | ns_data[p*FAB_OUT_W +: FAB_OUT_W];
       end
     end

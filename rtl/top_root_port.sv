@@ -55,11 +55,14 @@ module top_root_port
   logic [3:0] entry_clk;
   logic [3:0] valid_q;
   logic [OTHERS-1:0] older_q [4];
-  logic [1:0] rd_q;
-  logic [1:0] wr_q;
-  logic [2:0] count_q;
+  logic [3:0] rd_q;
+  logic [3:0] wr_q;
   logic ready_q;
   logic write;
+  logic [3:0] kept;
+  logic three;
+  logic [SLICES-1:0] target_q [4];
+  logic [SLICES-1:0] arriving_target;
 
   logic [OTHERS-1:0] other_valid;
   logic [OTHERS-1:0] other_ordered_write;
@@ -76,12 +79,12 @@ module top_root_port
   logic head_relaxed;
   logic head_ordered;
   logic [STREAM_W-1:0] head_stream;
-  logic [SLICE_W-1:0] head_slice;
 
   logic held;
   logic sent_write;
   logic blocked;
   logic [3:0] mem_grant;
+  logic [3:0] unused_mem_pick;
   logic ns_go;
   logic [SLICES-1:0] grant [SLICES];
   logic xbar_go;
@@ -97,29 +100,39 @@ module top_root_port
   for (genvar i = 0; i < 4; i++) begin : g_entry
     clock_gate u_gate (
       .clk(clk),
-      .enable(write && (wr_q == 2'(i))),
+      .enable(write && wr_q[i]),
       .test_enable(scan_en),
       .gated_clk(entry_clk[i])
     );
 
     logic [STORE_W-1:0] entry_q;
+    logic [SLICES-1:0] entry_target_q;
 
     always_ff @(posedge entry_clk[i]) begin
       entry_q <= req_data[STORE_W-1:0];
+      entry_target_q <= arriving_target;
     end
 
     assign storage[i] = entry_q;
+    assign target_q[i] = entry_target_q;
   end
 
   // head
-  assign head = storage[rd_q];
-  assign head_valid = valid_q[rd_q];
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (rd_q[i]) begin
+        head = head | storage[i];
+      end
+    end
+  end
+
+  assign head_valid = |(valid_q & rd_q);
   assign head_no_snoop = head[REQ_NOSNOOP_BIT];
   assign head_write = head[REQ_WRITE_BIT];
   assign head_relaxed = head[REQ_RELAXED_BIT];
   assign head_ordered = head_no_snoop && head_write && !head_relaxed;
   assign head_stream = head[REQ_STREAM_LSB +: STREAM_W];
-  assign head_slice = head[6 +: SLICE_W];
 
   assign head_sreq[SREQ_TAG_LSB-1:0] = head[ADDR_W-1:9];
   assign head_sreq[SREQ_TAG_LSB +: RTAG_W] = head[REQ_TAG_LSB +: RTAG_W];
@@ -176,8 +189,8 @@ module top_root_port
     end
   end
 
-  assign held = slot_held[rd_q];
-  assign blocked = stream_busy[head_stream] || sent_write || slot_older_write[rd_q];
+  assign held = |(slot_held & rd_q);
+  assign blocked = stream_busy[head_stream] || sent_write || (|(slot_older_write & rd_q));
 
   // no-snoop path, with a copy of the memory channel's arbiter
   assign ns_offer = head_valid && head_no_snoop && !ns_cpl_full && !(head_ordered && (held || blocked));
@@ -191,6 +204,7 @@ module top_root_port
     .request(all_ns_offer),
     .enable(1'b1),
     .credit_return(mem_credit),
+    .pick(unused_mem_pick),
     .grant(mem_grant)
   );
 
@@ -199,14 +213,24 @@ module top_root_port
   assign ns_cpl_push = ns_go;
   assign ns_cpl_data = {head_write, head_stream, head[REQ_TAG_LSB +: RTAG_W]};
 
-  // snooped path: copies of the slices' arbiters decide the pop here
+  // snooped path: the target slice is decoded as the request arrives, and copies of the
+  // slices' arbiters decide the pop here
   for (genvar j = 0; j < SLICES; j++) begin : g_offer
-    assign offer[j] = head_valid && !head_no_snoop && !held && (head_slice == SLICE_W'(j));
+    logic [3:0] slot_offer;
+
+    assign arriving_target[j] = !req_data[REQ_NOSNOOP_BIT] && (req_data[6 +: SLICE_W] == SLICE_W'(j));
+
+    for (genvar i = 0; i < 4; i++) begin : g_slot
+      assign slot_offer[i] = rd_q[i] && valid_q[i] && target_q[i][j] && !slot_held[i];
+    end
+
+    assign offer[j] = |slot_offer;
   end
 
   for (genvar j = 0; j < SLICES; j++) begin : g_copy
     logic [3:0] request;
     logic [3:0] slice_grant;
+    logic [3:0] unused_pick;
 
     for (genvar p = 0; p < 4; p++) begin : g_request
       assign request[p] = all_offer[p*SLICES + j];
@@ -214,13 +238,15 @@ module top_root_port
 
     top_arb #(
       .N(4),
-      .CREDITS(SLICE_REQ_DEPTH)
+      .CREDITS(SLICE_REQ_DEPTH),
+      .MAX_CREDITS(SLICE_REQ_DEPTH)
     ) u_arb (
       .clk(clk),
       .rst_n(rst_n),
       .request(request),
       .enable(1'b1),
       .credit_return(req_credit[j]),
+      .pick(unused_pick),
       .grant(slice_grant)
     );
 
@@ -239,28 +265,30 @@ module top_root_port
   assign pop = ns_go || xbar_go;
 
   // pointers, valid bits and ready
+  // the port pins reach only the write pointer, the valid bits, the entry enables and the
+  // last mux of ready; ready counts the entries before this cycle's pop, so it does not wait
+  // for the crossbar
+  assign kept = valid_q & ~(pop ? rd_q : 4'b0000);
+  assign three = (valid_q[0] && valid_q[1] && (valid_q[2] || valid_q[3])) || (valid_q[2] && valid_q[3] && (valid_q[0] || valid_q[1]));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
-      rd_q <= '0;
-      wr_q <= '0;
-      count_q <= '0;
+      rd_q <= 4'b0001;
+      wr_q <= 4'b0001;
       ready_q <= 1'b0;
       slot_popped <= '0;
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        if (write && (wr_q == 2'(i))) begin
-          valid_q[i] <= 1'b1;
-        end else if (pop && (rd_q == 2'(i))) begin
-          valid_q[i] <= 1'b0;
-        end
+      valid_q <= kept | (write ? wr_q : 4'b0000);
+      if (pop) begin
+        rd_q <= {rd_q[2:0], rd_q[3]};
       end
-      rd_q <= rd_q + 2'(pop);
-      wr_q <= wr_q + 2'(write);
-      count_q <= count_q + 3'(write) - 3'(pop);
+      if (write) begin
+        wr_q <= {wr_q[2:0], wr_q[3]};
+      end
       // one slot stays free for the request that may arrive while ready is seen
-      ready_q <= open && ((count_q + 3'(write)) <= 3'd3);
-      slot_popped <= pop ? (4'b1 << rd_q) : 4'b0;
+      ready_q <= open && (write ? !three : !(&valid_q));
+      slot_popped <= pop ? rd_q : 4'b0000;
     end
   end
 
@@ -273,7 +301,7 @@ module top_root_port
       end
     end else begin
       for (int i = 0; i < 4; i++) begin
-        if (write && (wr_q == 2'(i))) begin
+        if (write && wr_q[i]) begin
           older_q[i] <= other_valid;
         end else begin
           older_q[i] <= older_q[i] & ~other_popped;

@@ -15,32 +15,42 @@ module top_skid #(
   output logic             credit
 );
 
-  localparam int PTR_W = $clog2(DEPTH);
-
   logic [WIDTH-1:0] entries [DEPTH];
   logic [DEPTH-1:0] entry_clk;
-  logic [PTR_W-1:0] rd_q;
-  logic [PTR_W-1:0] wr_q;
-  logic [PTR_W:0] count_q;
-  logic empty;
+  logic [DEPTH-1:0] valid_q;
+  logic [DEPTH-1:0] rd_q;
+  logic [DEPTH-1:0] wr_q;
+  logic [DEPTH-1:0] valid_next;
+  logic [WIDTH-1:0] head;
+  logic empty_q;
+  logic full_q;
   logic bypass_take;
   logic push;
   logic pop;
 
-  assign empty = (count_q == '0);
-  assign full = (count_q == (PTR_W+1)'(DEPTH));
-  assign bypass_take = BYPASS && empty && out_take;
+  // one-hot pointers and registered empty and full flags
+  assign bypass_take = BYPASS && empty_q && out_take;
   assign push = in_valid && !bypass_take;
-  assign pop = out_take && !empty;
+  assign pop = out_take && !empty_q;
+  assign full = full_q;
 
-  assign out_valid = !empty || (BYPASS && in_valid);
-  assign out_data = (BYPASS && empty) ? in_data : entries[rd_q];
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (rd_q[i]) begin
+        head = head | entries[i];
+      end
+    end
+  end
+
+  assign out_valid = !empty_q || (BYPASS && in_valid);
+  assign out_data = (BYPASS && empty_q) ? in_data : head;
 
   // storage
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     clock_gate u_gate (
       .clk(clk),
-      .enable(push && (wr_q == PTR_W'(i))),
+      .enable(push && wr_q[i]),
       .test_enable(scan_en),
       .gated_clk(entry_clk[i])
     );
@@ -54,16 +64,26 @@ module top_skid #(
     assign entries[i] = entry_q;
   end
 
+  assign valid_next = (valid_q & ~(pop ? rd_q : '0)) | (push ? wr_q : '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_q <= '0;
-      wr_q <= '0;
-      count_q <= '0;
+      valid_q <= '0;
+      rd_q <= DEPTH'(1);
+      wr_q <= DEPTH'(1);
+      empty_q <= 1'b1;
+      full_q <= 1'b0;
       credit <= 1'b0;
     end else begin
-      rd_q <= rd_q + PTR_W'(pop);
-      wr_q <= wr_q + PTR_W'(push);
-      count_q <= count_q + (PTR_W+1)'(push) - (PTR_W+1)'(pop);
+      valid_q <= valid_next;
+      if (pop) begin
+        rd_q <= {rd_q[DEPTH-2:0], rd_q[DEPTH-1]};
+      end
+      if (push) begin
+        wr_q <= {wr_q[DEPTH-2:0], wr_q[DEPTH-1]};
+      end
+      empty_q <= !(|valid_next);
+      full_q <= &valid_next;
       credit <= out_take;
     end
   end

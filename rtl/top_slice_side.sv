@@ -45,7 +45,7 @@ module top_slice_side
   input  logic [SCPL_W-1:0]       slice_cpl_data,
   output logic                    cpl_credit,
 
-  // to the half arbiters
+  // heads towards the half arbiters
   output logic                    snp_out_valid,
   output logic [SFSN_W-1:0]       snp_out_data,
   input  logic                    snp_take,
@@ -56,18 +56,18 @@ module top_slice_side
   output logic [SBINV_W-1:0]      binv_out_data,
   input  logic                    binv_take,
 
-  // to the completion ports
+  // head towards the completion ports
   input  logic [4*SLICES-1:0]     port_take,
   output logic [3:0]              cpl_offer,
   output logic [SCPL_W-1:0]       cpl_out_data
 );
 
   logic [3:0] request;
+  logic [3:0] pick;
   logic [3:0] grant;
   logic [SREQ_W-1:0] picked;
-  logic cpl_out_valid;
+  logic [3:0] cpl_port;
   logic [3:0] cpl_take;
-  logic [3:0] unused_full;
 
   // request arbiter, copied in every root port
   for (genvar p = 0; p < 4; p++) begin : g_request
@@ -76,20 +76,22 @@ module top_slice_side
 
   top_arb #(
     .N(4),
-    .CREDITS(SLICE_REQ_DEPTH)
+    .CREDITS(SLICE_REQ_DEPTH),
+    .MAX_CREDITS(SLICE_REQ_DEPTH)
   ) u_req_arb (
     .clk(clk),
     .rst_n(rst_n),
     .request(request),
     .enable(1'b1),
     .credit_return(req_credit_q),
+    .pick(pick),
     .grant(grant)
   );
 
   always_comb begin
     picked = '0;
     for (int p = 0; p < 4; p++) begin
-      if (grant[p]) begin
+      if (pick[p]) begin
         picked = picked | all_sreq[p*SREQ_W +: SREQ_W];
       end
     end
@@ -121,70 +123,72 @@ module top_slice_side
     idone_entry <= idone_in_entry;
   end
 
-  // output fifos, passed through while empty
-  top_skid #(
+  // output fifos, written straight from the slice pins
+  top_out_fifo #(
     .WIDTH(SFSN_W)
   ) u_snp_fifo (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_valid(slice_snp_valid),
+    .in_key(1'b1),
     .in_data(slice_snp_data),
-    .out_valid(snp_out_valid),
+    .credit(snp_credit),
+    .request(snp_out_valid),
     .out_data(snp_out_data),
-    .out_take(snp_take),
-    .full(unused_full[0]),
-    .credit(snp_credit)
+    .take(snp_take)
   );
 
-  top_skid #(
+  top_out_fifo #(
     .WIDTH(SSNP_W)
   ) u_ans_fifo (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_valid(slice_ans_valid),
+    .in_key(1'b1),
     .in_data(slice_ans_data),
-    .out_valid(ans_out_valid),
+    .credit(ans_credit),
+    .request(ans_out_valid),
     .out_data(ans_out_data),
-    .out_take(ans_take),
-    .full(unused_full[1]),
-    .credit(ans_credit)
+    .take(ans_take)
   );
 
-  top_skid #(
+  top_out_fifo #(
     .WIDTH(SBINV_W)
   ) u_binv_fifo (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_valid(slice_binv_valid),
+    .in_key(1'b1),
     .in_data(slice_binv_data),
-    .out_valid(binv_out_valid),
+    .credit(binv_credit),
+    .request(binv_out_valid),
     .out_data(binv_out_data),
-    .out_take(binv_take),
-    .full(unused_full[2]),
-    .credit(binv_credit)
+    .take(binv_take)
   );
 
-  top_skid #(
-    .WIDTH(SCPL_W)
+  // completions keep one request bit per root port
+  for (genvar p = 0; p < 4; p++) begin : g_cpl
+    assign cpl_port[p] = (slice_cpl_data[SCPL_PORT_LSB +: PORT_W] == PORT_W'(p));
+    assign cpl_take[p] = port_take[p*SLICES + SLICE];
+  end
+
+  top_out_fifo #(
+    .WIDTH(SCPL_W),
+    .KEYS(4)
   ) u_cpl_fifo (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_valid(slice_cpl_valid),
+    .in_key(cpl_port),
     .in_data(slice_cpl_data),
-    .out_valid(cpl_out_valid),
+    .credit(cpl_credit),
+    .request(cpl_offer),
     .out_data(cpl_out_data),
-    .out_take(|cpl_take),
-    .full(unused_full[3]),
-    .credit(cpl_credit)
+    .take(|cpl_take)
   );
-
-  for (genvar p = 0; p < 4; p++) begin : g_cpl
-    assign cpl_offer[p] = cpl_out_valid && (cpl_out_data[SCPL_PORT_LSB +: PORT_W] == PORT_W'(p));
-    assign cpl_take[p] = port_take[p*SLICES + SLICE];
-  end
 
 endmodule
