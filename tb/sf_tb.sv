@@ -1,11 +1,11 @@
 module sf_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import sf_pkg::*;
   import sf_random_pkg::*;
   import sf_ref_pkg::*;
-
-  timeunit 1ns;
-  timeprecision 1ps;
 
   // run selection
   string  test_name;
