@@ -59,7 +59,11 @@ module filter_slice
   logic rst_n;
 
   assign clk = core_clk;
-  assign rst_n = core_rst_n;
+
+  // the top's synchronized reset, registered once more at the slice edge
+  always_ff @(posedge clk) begin
+    rst_n <= core_rst_n;
+  end
 
   // chains are stitched in the layout
   assign scan_out = '0;
@@ -161,6 +165,8 @@ module filter_slice
   logic snp_leave;
   logic prefer_snoop;
   logic cpl_room;
+  logic cpl_room_two;
+  logic update_waiting;
   logic ans_room;
   logic [OUT_COUNT_W-1:0] cpl_count;
   logic [OUT_COUNT_W-1:0] ans_count;
@@ -259,7 +265,8 @@ module filter_slice
   logic req_ok;
   logic snp_ok;
 
-  assign req_ok = req_cand_valid && cpl_room;
+  // a request leaves the last completion slot to a waiting update
+  assign req_ok = req_cand_valid && (update_waiting ? cpl_room_two : cpl_room);
   assign snp_ok = snp_cand_valid && ans_room;
   assign snp_grant = phase_w && snp_ok && (!req_ok || prefer_snoop);
   assign req_grant = phase_w && req_ok && !snp_grant;
@@ -731,6 +738,8 @@ module filter_slice
   end
 
   assign cpl_room = ({1'b0, cpl_count} + {1'b0, cpl_reserved}) < (OUT_COUNT_W + 1)'(OUT_DEPTH);
+  assign cpl_room_two = ({1'b0, cpl_count} + {1'b0, cpl_reserved}) < (OUT_COUNT_W + 1)'(OUT_DEPTH - 1);
+  assign update_waiting = |(pt_open & pt_miss & pt_done);
   assign ans_room = ({1'b0, ans_count} + {1'b0, ans_reserved}) < (OUT_COUNT_W + 1)'(OUT_DEPTH);
 
   // back-invalidates in decision order

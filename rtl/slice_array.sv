@@ -47,6 +47,9 @@ module slice_array
   logic [PMACROS-1:0] pin_we;
   logic [PMACROS-1:0][SET_W-1:0] pin_addr;
   logic [PMACROS-1:0][PWORD_W-1:0] pin_wdata;
+  logic [PMACROS-1:0] pin_update;
+  logic pin_zero;
+  logic [PWORD_W-1:0] update_word;
   logic lru_ce;
   logic lru_we;
   logic [SET_W-3:0] lru_addr;
@@ -87,27 +90,42 @@ module slice_array
   always_ff @(posedge clk) begin
     if (init_active) begin
       pin_addr <= {PMACROS{init_set}};
-      pin_wdata <= '0;
+      pin_update <= '0;
+      pin_zero <= 1'b1;
       lru_addr <= init_set[SET_W-3:0];
-      lru_wdata <= '0;
     end else if (phase_w) begin
       pin_addr <= {PMACROS{rd_set}};
+      pin_zero <= 1'b0;
     end else begin
       for (int m = 0; m < PMACROS; m++) begin
+        pin_update[m] <= !(pw_valid && (pw_macro == 2'(m)));
         if (pw_valid && (pw_macro == 2'(m))) begin
           pin_addr[m] <= pw_set;
-          pin_wdata[m] <= pw_word;
         end else if (uw_valid && (uw_macro == 2'(m))) begin
           pin_addr[m] <= uw_set;
-          pin_wdata[m] <= uw_word;
         end else begin
           pin_addr[m] <= ur_set;
         end
       end
       lru_addr <= lw_addr;
-      lru_wdata <= lw_word;
+      pin_zero <= 1'b0;
     end
   end
+
+  // write data: the decision's words are held through the write slot
+  slice_gated_reg #(.W(PWORD_W)) u_update_word (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(uw_valid && !phase_w),
+    .d(uw_word),
+    .q(update_word)
+  );
+
+  for (genvar m = 0; m < PMACROS; m++) begin : g_wdata
+    assign pin_wdata[m] = pin_zero ? '0 : (pin_update[m] ? update_word : pw_word);
+  end
+
+  assign lru_wdata = pin_zero ? '0 : lw_word;
 
   // macros
   for (genvar m = 0; m < PMACROS; m++) begin : g_presence
