@@ -174,6 +174,8 @@ module top_reg_core
           log_way_q[s] <= perr_way[s*WAY_W +: WAY_W];
         end else if (clear_log[s]) begin
           log_valid_q[s] <= 1'b0;
+          log_set_q[s] <= '0;
+          log_way_q[s] <= '0;
         end
       end
     end
