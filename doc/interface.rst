@@ -308,11 +308,18 @@ back-invalidate, with the tag in `ioc_done_data`, in any order.
 Back-invalidates for one line are sent in the order in which the filter
 decided them.
 
+A completion with result 0 or 1 and a back-invalidate of the same line
+that was decided after it are not ordered at the ports, because they leave
+on different channels: the back-invalidate can reach the I/O cache before
+the completion reaches its root port. The I/O cache must therefore apply a
+back-invalidate to a fill of that line that is still to come, so that it
+never holds a line after its back-invalidate.
+
 Normal operation
 ----------------
 
 Each slice holds a presence array of 256 sets by 8 ways and a pending
-table of 32 entries (the depth set in the specification, section on
+table of 41 entries (the depth set in the specification, section on
 sizing). A way is invalid, pending or valid, and carries a
 parity bit over its tag and state. A pending entry is one of three kinds:
 a miss entry, which waits for a snoop-done; a victim entry, which waits for

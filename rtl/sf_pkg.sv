@@ -14,8 +14,8 @@ package sf_pkg;
   // a slice sees the line address without its slice bits
   localparam int SLINE_W = TAG_W + SET_W;
 
-  // pending table, the sizing parameter (16 to 48 accepted)
-  localparam int PT_DEPTH = 32;
+  // pending table, the sizing parameter (16 to 48 accepted), set from the first synthesis
+  localparam int PT_DEPTH = 41;
   localparam int ENTRY_W = 6;
 
   // presence word: two ways of tag, state and parity
