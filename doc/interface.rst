@@ -474,6 +474,11 @@ writes every presence word (every way invalid, parity good) and every LRU
 word, which takes 256 cycles. Until then no port accepts a transfer,
 `reg_ack` is not raised, and STATUS bit 0 reads 0.
 
+Both resets may fall and rise at any time. Each is synchronized to its own
+clock, so it takes effect two cycles of that clock after the pin falls and
+must stay low for at least three cycles with the clock running. A shorter
+pulse may be missed.
+
 `reg_rst_n` resets only the register port's half of the bridge. It does
 not change any register, queue or traffic in the core domain.
 
