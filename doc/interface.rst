@@ -302,7 +302,8 @@ I/O cache
      - 0
 
 The I/O cache drops the line on a back-invalidate and answers the fabric
-itself for a forwarded snoop. It must accept back-invalidates without
+itself for a forwarded snoop. It drops a line only on a back-invalidate,
+since the filter has no port for evictions. It must accept back-invalidates without
 waiting on the filter, and it returns exactly one done for each
 back-invalidate, with the tag in `ioc_done_data`, in any order.
 Back-invalidates for one line are sent in the order in which the filter
@@ -355,7 +356,8 @@ opens for it. An allocated way becomes the most recently used. A miss opens its 
 the table then stay free, so that a fabric snoop never waits for a
 snoop-done.
 
-A fabric snoop is looked up in the slice of its address.
+A fabric snoop is looked up in the slice of its address. The first row
+that applies decides its outcome.
 
 .. list-table::
    :header-rows: 1
@@ -366,19 +368,22 @@ A fabric snoop is looked up in the slice of its address.
      - the way becomes invalid, a forward entry opens, and a back-invalidate (bit 49 is 1) is sent
    * - a matching victim or forward entry
      - a forward entry opens and a back-invalidate is sent, behind the earlier one
+   * - a way of its set has bad parity
+     - a forward entry opens and a back-invalidate is sent; no way changes
+   * - a matching miss entry whose snoop-done has arrived
+     - the snoop waits until that entry closes and is looked up again
    * - a matching miss entry whose snoop-done has not arrived
      - answer at once
-   * - a matching miss entry whose snoop-done has arrived
-     - the snoop waits until that entry closes, a few cycles, and is looked up again
-   * - no match, and a way of its set has bad parity
-     - a forward entry opens and a back-invalidate is sent; no way changes
    * - no match
      - answer at once
    * - a case that needs an entry, and the table is full
      - the snoop waits until an entry closes
 
 A snoop-done closes its miss entry: the way becomes valid (or nothing is
-written for a miss without a way) and the completion is sent. An I/O cache
+written for a miss without a way) and the completion is sent. While a
+victim or forward entry of the same line is open, that write and the
+completion wait for it to close, so that a back-invalidate still on its way
+to the I/O cache cannot remove the new copy. An I/O cache
 done closes its victim or forward entry. A snoop-done or done whose tag
 names no open entry of the expected kind is ignored.
 
