@@ -95,6 +95,7 @@ module slice_array
       lru_addr <= init_set[SET_W-3:0];
     end else if (phase_w) begin
       pin_addr <= {PMACROS{rd_set}};
+      lru_addr <= rd_set[SET_W-1:2];
       pin_zero <= 1'b0;
     end else begin
       for (int m = 0; m < PMACROS; m++) begin
