@@ -50,16 +50,11 @@ module slice_lookup_queue
   logic [DEPTH-1:0] free;
   logic [DEPTH-1:0] ready;
   logic [DEPTH-1:0] fill;
-  logic [DEPTH-1:0] eligible;
-  logic [DEPTH-1:0] upper;
-  logic [DEPTH-1:0] upper_grant;
-  logic [DEPTH-1:0] any_grant;
+  logic [DEPTH-1:0][DEPTH-1:0] older;
+  logic [DEPTH-1:0] oldest;
   logic [DEPTH-1:0] pick;
-  logic [SLOT_W-1:0] upper_index;
-  logic [SLOT_W-1:0] any_index;
-  logic upper_found;
-  logic any_found;
-  logic [SLOT_W-1:0] last;
+  logic [SLOT_W-1:0] pick_index;
+  logic ready_any;
   logic [WIDTH-1:0] stored;
   logic any_close;
   logic ret_close;
@@ -77,32 +72,28 @@ module slice_lookup_queue
     .found()
   );
 
-  // round robin from the slot after the last issue
-  assign eligible = ready | (fill & {DEPTH{in_valid}});
-
+  // oldest ready lookup first, so that requests of one port and stream are looked up in their order;
+  // a new lookup goes straight to issue only when nothing older is ready
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      upper[i] = eligible[i] && (SLOT_W'(i) > last);
+      oldest[i] = ready[i] && !(|(ready & older[i]));
     end
   end
 
-  slice_first_one #(.N(DEPTH)) u_upper (
-    .request(upper),
-    .grant(upper_grant),
-    .index(upper_index),
-    .found(upper_found)
-  );
+  assign ready_any = |ready;
+  assign pick = ready_any ? oldest : (fill & {DEPTH{in_valid}});
+  assign cand_valid = ready_any || (in_valid && |fill);
 
-  slice_first_one #(.N(DEPTH)) u_any (
-    .request(eligible),
-    .grant(any_grant),
-    .index(any_index),
-    .found(any_found)
-  );
+  always_comb begin
+    pick_index = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (pick[i]) begin
+        pick_index = pick_index | SLOT_W'(i);
+      end
+    end
+  end
 
-  assign pick = upper_found ? upper_grant : any_grant;
-  assign cand_slot = upper_found ? upper_index : any_index;
-  assign cand_valid = any_found;
+  assign cand_slot = pick_index;
 
   slice_onehot_mux #(.N(DEPTH), .W(WIDTH)) u_read (
     .select(pick),
@@ -110,7 +101,7 @@ module slice_lookup_queue
     .out(stored)
   );
 
-  assign cand_data = (in_valid && |(pick & fill)) ? in_data : stored;
+  assign cand_data = ready_any ? stored : in_data;
 
   // storage
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
@@ -133,7 +124,6 @@ module slice_lookup_queue
         state[i] <= FREE;
         wait_entry[i] <= '0;
       end
-      last <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
         if (state[i] == WAIT_ENTRY) begin
@@ -160,8 +150,22 @@ module slice_lookup_queue
           endcase
         end
       end
-      if (grant) begin
-        last <= cand_slot;
+    end
+  end
+
+  // age matrix: older[i][j] is 1 while slot j holds a lookup that arrived before slot i's
+  for (genvar i = 0; i < DEPTH; i++) begin : g_age
+    for (genvar j = 0; j < DEPTH; j++) begin : g_pair
+      if (i == j) begin : g_self
+        assign older[i][j] = 1'b0;
+      end else begin : g_other
+        always_ff @(posedge clk) begin
+          if (in_valid && fill[i]) begin
+            older[i][j] <= 1'b1;
+          end else if (in_valid && fill[j]) begin
+            older[i][j] <= 1'b0;
+          end
+        end
       end
     end
   end
