@@ -191,7 +191,6 @@ module filter_slice
   logic [ENTRY_W-1:0] ret_entry;
   logic close_a_valid;
   logic [ENTRY_W-1:0] close_a_entry;
-  logic close_b_valid;
 
   // pending table signals
   logic [PT_DEPTH-1:0] pt_open;
@@ -219,6 +218,8 @@ module filter_slice
   logic [ENTRY_W-1:0] sent_entry;
 
   // lookup queues
+  // an I/O cache done wakes the lookups that wait on its entry without checking that the entry is
+  // open, because the table check is too late for the queue state; a needless wake only looks up again
   slice_lookup_queue #(.DEPTH(SLICE_REQ_DEPTH), .WIDTH(SREQ_W)) u_req_queue (
     .clk(clk),
     .rst_n(rst_n),
@@ -235,7 +236,7 @@ module filter_slice
     .ret_entry(ret_entry),
     .close_a_valid(close_a_valid),
     .close_a_entry(close_a_entry),
-    .close_b_valid(close_b_valid),
+    .close_b_valid(idone_valid_q),
     .close_b_entry(idone_entry_q),
     .leave(req_leave)
   );
@@ -256,7 +257,7 @@ module filter_slice
     .ret_entry(ret_entry),
     .close_a_valid(close_a_valid),
     .close_a_entry(close_a_entry),
-    .close_b_valid(close_b_valid),
+    .close_b_valid(idone_valid_q),
     .close_b_entry(idone_entry_q),
     .leave(snp_leave)
   );
@@ -607,7 +608,6 @@ module filter_slice
     .sdone_entry(sdone_entry_q),
     .idone_valid(idone_valid_q),
     .idone_entry(idone_entry_q),
-    .idone_close(close_b_valid),
     .update_close(close_a_valid),
     .update_entry(close_a_entry),
     .cam_line(b_line),

@@ -29,7 +29,6 @@ module slice_pending_table
   input  logic [ENTRY_W-1:0]                  sdone_entry,
   input  logic                                idone_valid,
   input  logic [ENTRY_W-1:0]                  idone_entry,
-  output logic                                idone_close,
 
   // miss entry closed by its presence update
   input  logic                                update_close,
@@ -124,7 +123,5 @@ module slice_pending_table
     assign forward[e] = (kind[e] == KIND_FORWARD);
     assign cam_match[e] = (line[e] == cam_line);
   end
-
-  assign idone_close = |idone_hit;
 
 endmodule
