@@ -39,6 +39,13 @@ place-slice: $(KIT_MANIFEST) $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_y
 	$(SLICE_FLOW) place
 	$(MAKE) --no-print-directory slice-defs slice-timing check-floorplan
 
+# placement up to the stitched scan chains, with that stage's DEF and netlist
+.PHONY: global-place-slice
+global-place-slice: $(KIT_MANIFEST) $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+	rm -f $(SLICE_RESULTS)/3_3_place_gp.odb.def $(SLICE_RESULTS)/3_3_place_gp.odb.v
+	$(SLICE_FLOW) $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SLICE_FLOW) 3_3_place_gp.odb.def 3_3_place_gp.odb.v
+
 slice-defs:
 	$(SLICE_FLOW) $(addsuffix .odb.def,$(SLICE_STAGES))
 
