@@ -42,6 +42,7 @@ help:
 	@echo "  synth-top    synthesis of snoop_filter, the slices as black boxes or views"
 	@echo "  synth        both levels"
 	@echo "  vt-report    instances per Vt flavour at each level; fails on SLVT"
+	@echo "  ci           the checks of every landing, stopping at the first failure"
 	@echo "  model test signoff handoff, and the layout targets of flow/*.mk"
 	@echo "A stage is redone only when the content of its inputs changes."
 
@@ -81,3 +82,52 @@ VT_INPUTS += $(wildcard $(BUILD)/filter_slice/synth/filter_slice.v $(BUILD)/snoo
 vt-report:
 	@test -n "$(strip $(VT_INPUTS))" || { echo "vt-report: nothing built yet"; exit 1; }
 	tclsh scripts/vt_report.tcl $(VT_INPUTS)
+
+# continuous integration: each step in its own make call, stopping at the
+# first failure unless CI_KEEP_GOING is set, with a count of steps at the end
+CI_OUT = $(BUILD)/ci
+# mutants join the checks once the testbench passes
+CI_CHECKS ?= lock,design,bench
+CI_STEPS ?= kit ci-function-filter_slice ci-function-snoop_filter synth-slice ci-place-slice \
+	equiv-slice slice-views synth-top ci-early-filter_slice ci-early-snoop_filter \
+	check-floorplan check-floorplan-cases
+
+.PHONY: ci ci-place-slice
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; start=$$SECONDS; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "== $$step passed in $$((SECONDS - start)) s"; \
+		else \
+			failed=$$((failed + 1)); echo "== $$step FAILED in $$((SECONDS - start)) s"; \
+			test -n "$(CI_KEEP_GOING)" || break; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# function checks of one level; pending rows make OPEN, --only makes PARTIAL
+ci-function-%:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$*.function \
+		2>&1 | tee $(CI_OUT)/$*.function.log
+	@tail -n 1 $(CI_OUT)/$*.function.log | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
+
+# constraints and taps of one level before routing
+ci-early-filter_slice: CI_EARLY = $(SLICE_RESULTS)/3_place.odb.def
+ci-early-snoop_filter: CI_EARLY = $(BUILD)/snoop_filter/synth/snoop_filter.v
+ci-early-%:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/$*.toml -j $(THREADS) --early $(CI_EARLY) --out $(CI_OUT)/$*.early \
+		2>&1 | tee $(CI_OUT)/$*.early.log
+	@tail -n 1 $(CI_OUT)/$*.early.log | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
+
+# the slice placed, then its constraints, timing set-up, legality and supplies
+ci-place-slice: global-place-slice
+	rm -f $(SLICE_RESULTS)/3_place.odb.def
+	$(SLICE_FLOW) place
+	$(SLICE_FLOW) 3_place.odb.def
+	$(SLICE_FLOW) run CI_PLACED=$(SLICE_RESULTS)/3_place.odb \
+		RUN_SCRIPT=$(CURDIR)/scripts/ci_placed.tcl RUN_LOG_NAME_STEM=ci_placed
