@@ -479,10 +479,10 @@ writes every presence word (every way invalid, parity good) and every LRU
 word, which takes 256 cycles. Until then no port accepts a transfer,
 `reg_ack` is not raised, and STATUS bit 0 reads 0.
 
-Both resets may fall and rise at any time. Each is synchronized to its own
-clock, so it takes effect two cycles of that clock after the pin falls and
-must stay low for at least three cycles with the clock running. A shorter
-pulse may be missed.
+Both resets may fall and rise at any time, and a pulse of any length is
+taken. The logic behind a reset is held from the first edge of its clock
+after the pin falls, and leaves reset on the second edge after the pin
+rises.
 
 `reg_rst_n` resets only the register port's half of the bridge. It does
 not change any register, queue or traffic in the core domain.

@@ -10,16 +10,19 @@ module reset_sync (
   logic test_mode_n;
   logic pin_pass;
 
-  // the raw reset is sampled like any asynchronous input, so it reaches only this chain;
-  // the core logic resets synchronously two cycles after the pin falls
-  always_ff @(posedge clk) begin
-    stage1 <= rst_n;
-    stage2 <= stage1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
   end
 
   // test bypass: test mode hands the pin straight to the registers for scan capture.
   // built from cells so that a 0 on test_mode blocks the pin structurally; a synthesized
-  // mux kept a consensus term through which the raw reset still reached every register
+  // mux kept a consensus term through which the raw reset reached every register
   INVx1_ASAP7_75t_R u_test_mode_n (
     .A(test_mode),
     .Y(test_mode_n)
