@@ -37,6 +37,11 @@ module ioc_agent
     rng = new(value * 7 + 401);
   endfunction
 
+  // a done that answers no back-invalidate, sent at the next free cycle
+  function void push_done(logic [DTAG_W-1:0] tag);
+    dones.push_back('{tag: tag, due: now});
+  endfunction
+
   function int pending();
     return dones.size();
   endfunction

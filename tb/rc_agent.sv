@@ -29,6 +29,8 @@ module rc_agent
 
   int credits_owed;
   int sent;
+  int grant_delay = 0;
+  int since_reset;
 
   initial begin
     rng = new(32'(PORT) + 101);
@@ -72,9 +74,11 @@ module rc_agent
     if (!rst_n) begin
       cpl_credit <= 1'b0;
       credits_owed = initial_credits;
+      since_reset = 0;
     end else begin
+      since_reset++;
       if (cpl_valid === 1'b1) credits_owed++;
-      if (credits_owed > 0 && !credit_hold && credit_rng.chance(32'(credit_percent))) begin
+      if (credits_owed > 0 && !credit_hold && since_reset > grant_delay && credit_rng.chance(32'(credit_percent))) begin
         cpl_credit <= 1'b1;
         credits_owed--;
       end else begin

@@ -2,7 +2,6 @@ package sf_ref_pkg;
 
   import sf_pkg::*;
 
-  localparam int PT_ENTRIES = 32;
   localparam int INIT_CYCLES = 256;
 
   typedef enum logic [1:0] {
@@ -19,6 +18,8 @@ package sf_ref_pkg;
     longint           mem_time;
     role_t            role;
     int               set_key;
+    int               blocker;
+    longint           blocker_accepted;
   } request_t;
 
   typedef struct {
@@ -100,6 +101,23 @@ package sf_ref_pkg;
     logic [31:0]          perr_log[SLICES];
     bit                   perr_exact[SLICES];
 
+    // dones that the bench sends on purpose with a tag of no open entry of their kind
+    int spurious_snoop_dones;
+    int spurious_ioc_dones;
+    int ignored_dones;
+    int ignored_ioc_dones;
+    int dropped_requests;
+    int dropped_snoops;
+    int dropped_filter_snoops;
+    int dropped_binvs;
+
+    // accepted and closed, for the end-of-run totals
+    int count_accepted[4];
+    int count_snoops_accepted;
+    int count_dones;
+    int count_ioc_dones;
+    int count_held_checks;
+
     // figures
     bit     measure_latency;
     longint snoop_latency_max;
@@ -128,6 +146,10 @@ package sf_ref_pkg;
 
     // neighbours and filter state are cleared together by the core reset
     function void reset();
+      dropped_requests += reqs.size();
+      dropped_snoops += snoops.size();
+      foreach (misses[i]) if (!misses[i].done) dropped_filter_snoops++;
+      dropped_binvs += binvs.size();
       reqs.delete();
       lines.delete();
       misses.delete();
@@ -135,6 +157,8 @@ package sf_ref_pkg;
       snoops.delete();
       sets.delete();
       expected_victims.delete();
+      spurious_snoop_dones = 0;
+      spurious_ioc_dones = 0;
       alloc_enable = 1'b1;
       way_disable = '0;
       inject_armed = '0;
@@ -210,6 +234,11 @@ package sf_ref_pkg;
     function bit tag_in_use(int tag);
       if (binvs.exists(tag)) return 1'b1;
       foreach (misses[i]) if (misses[i].tag == tag && !misses[i].done) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function bit open_miss_tag(int tag);
+      foreach (misses[i]) if (misses[i].tag == tag) return 1'b1;
       return 1'b0;
     endfunction
 
@@ -344,6 +373,44 @@ package sf_ref_pkg;
       sets[key].port_in_flight = request.port;
     endfunction
 
+    static function bit ordered_write(logic [REQ_W-1:0] data);
+      return data[REQ_NOSNOOP_BIT] && data[REQ_WRITE_BIT] && !data[REQ_RELAXED_BIT];
+    endfunction
+
+    // a request is surely at its FIFO head once every older request of its port has left observably
+    function bit at_head(int key);
+      foreach (reqs[k])
+        if (reqs[k].port == reqs[key].port && reqs[k].accepted < reqs[key].accepted &&
+            !(reqs[k].data[REQ_NOSNOOP_BIT] && reqs[k].mem_sent))
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function bit older_snooped_write_open(int key);
+      foreach (reqs[k])
+        if (!reqs[k].data[REQ_NOSNOOP_BIT] && reqs[k].data[REQ_WRITE_BIT] && reqs[k].accepted < reqs[key].accepted &&
+            reqs[k].data[REQ_STREAM_LSB+STREAM_W-1:REQ_STREAM_LSB] ==
+            reqs[key].data[REQ_STREAM_LSB+STREAM_W-1:REQ_STREAM_LSB])
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // a younger request of the stream on another port gives no sign of life while the ordered write waits
+    function void check_held(int key, string what);
+      int w;
+      // nested tests: a read of a missing key would add it
+      if (!reqs.exists(key)) return;
+      w = reqs[key].blocker;
+      if (w < 0) return;
+      if (!reqs.exists(w)) return;
+      if (reqs[w].accepted != reqs[key].blocker_accepted || reqs[w].mem_sent) return;
+      if (older_snooped_write_open(w))
+        error($sformatf("rc%0d tag %0d of stream %0d: %s while the older no-snoop write rc%0d tag %0d waits at its FIFO head",
+                        reqs[key].port, key % (1 << RTAG_W),
+                        reqs[key].data[REQ_STREAM_LSB+STREAM_W-1:REQ_STREAM_LSB], what, reqs[w].port,
+                        w % (1 << RTAG_W)));
+    endfunction
+
     function void request_accepted(int port, logic [REQ_W-1:0] data);
       request_t request;
       int key;
@@ -361,6 +428,18 @@ package sf_ref_pkg;
       request.mem_time = 0;
       request.role = ROLE_NONE;
       request.set_key = -1;
+      request.blocker = -1;
+      request.blocker_accepted = 0;
+      count_accepted[port]++;
+      if (!data[REQ_NOSNOOP_BIT] || data[REQ_WRITE_BIT] && !data[REQ_RELAXED_BIT])
+        foreach (reqs[w])
+          if (request.blocker < 0 && reqs[w].port != port && ordered_write(reqs[w].data) && !reqs[w].mem_sent &&
+              reqs[w].data[REQ_STREAM_LSB+STREAM_W-1:REQ_STREAM_LSB] == data[REQ_STREAM_LSB+STREAM_W-1:REQ_STREAM_LSB] &&
+              reqs[w].accepted < now && at_head(w)) begin
+            request.blocker = w;
+            request.blocker_accepted = reqs[w].accepted;
+            count_held_checks++;
+          end
       if (!data[REQ_NOSNOOP_BIT]) begin
         line = data[ADDR_W-1:6];
         lines[line].outstanding++;
@@ -373,6 +452,7 @@ package sf_ref_pkg;
       int id;
       int key;
       logic [LINE_W-1:0] line;
+      count_snoops_accepted++;
       id = int'(data[51:40]);
       line = data[LINE_W-1:0];
       if (snoops.exists(id)) begin
@@ -411,8 +491,14 @@ package sf_ref_pkg;
       logic [LINE_W-1:0] line;
       index = -1;
       foreach (misses[i]) if (index < 0 && misses[i].tag == tag && !misses[i].done) index = i;
+      count_dones++;
       if (index < 0) begin
-        error($sformatf("snoop-done for tag 0x%0h which has no open filter snoop", tag));
+        if (spurious_snoop_dones > 0) begin
+          spurious_snoop_dones--;
+          ignored_dones++;
+        end else begin
+          error($sformatf("snoop-done for tag 0x%0h which has no open filter snoop", tag));
+        end
         return;
       end
       line = misses[index].line;
@@ -430,8 +516,14 @@ package sf_ref_pkg;
 
     function void ioc_done_delivered(int tag);
       logic [LINE_W-1:0] line;
+      count_ioc_dones++;
       if (!binvs.exists(tag)) begin
-        error($sformatf("I/O cache done for tag 0x%0h which has no open back-invalidate", tag));
+        if (spurious_ioc_dones > 0) begin
+          spurious_ioc_dones--;
+          ignored_ioc_dones++;
+        end else begin
+          error($sformatf("I/O cache done for tag 0x%0h which has no open back-invalidate", tag));
+        end
         return;
       end
       line = binvs[tag].line;
@@ -451,6 +543,7 @@ package sf_ref_pkg;
         error($sformatf("rc%0d completion for tag %0d that is not outstanding", port, data[13:0]));
         return;
       end
+      check_held(key, "completion");
       request = reqs[key];
       result = int'(data[15:14]);
       count_results[result]++;
@@ -515,6 +608,7 @@ package sf_ref_pkg;
         error($sformatf("memory request 0x%0h matches no outstanding no-snoop request of rc%0d", data, port));
         return;
       end
+      check_held(key, "memory request");
       request = reqs[key];
       stream = request.data[REQ_STREAM_LSB+STREAM_W-1:REQ_STREAM_LSB];
       foreach (reqs[k])
@@ -586,6 +680,18 @@ package sf_ref_pkg;
       if (!lines.exists(line) || lines[line].outstanding <= open_misses(line))
         error($sformatf("filter snoop for line 0x%0h without a waiting snooped request", line));
       if (!sets.exists(key)) sets[key] = '{default: 0};
+      begin
+        int only;
+        int count;
+        count = 0;
+        only = -1;
+        foreach (reqs[k])
+          if (!reqs[k].data[REQ_NOSNOOP_BIT] && reqs[k].data[ADDR_W-1:6] == line) begin
+            count++;
+            only = k;
+          end
+        if (count == 1) check_held(only, "filter snoop");
+      end
 
       miss.line = line;
       miss.tag = tag;
@@ -644,8 +750,8 @@ package sf_ref_pkg;
 
       misses.push_back(miss);
       lines[line].undone_misses++;
-      if (slice_entries(slice) > PT_ENTRIES)
-        error($sformatf("slice %0d holds more than %0d open entries", slice, PT_ENTRIES));
+      if (slice_entries(slice) > PT_DEPTH)
+        error($sformatf("slice %0d holds more than %0d open entries", slice, PT_DEPTH));
     endfunction
 
     function void binv_seen(logic [BINV_W-1:0] data);
@@ -735,8 +841,8 @@ package sf_ref_pkg;
         add_entry(line);
       end
       binvs[tag] = '{line: line, forward: data[49]};
-      if (slice_entries(slice_of(line)) > PT_ENTRIES)
-        error($sformatf("slice %0d holds more than %0d open entries", slice_of(line), PT_ENTRIES));
+      if (slice_entries(slice_of(line)) > PT_DEPTH)
+        error($sformatf("slice %0d holds more than %0d open entries", slice_of(line), PT_DEPTH));
     endfunction
 
     // registers
@@ -781,6 +887,13 @@ package sf_ref_pkg;
     function bit snooped_idle();
       foreach (reqs[k]) if (!reqs[k].data[REQ_NOSNOOP_BIT]) return 1'b0;
       return snoops.size() == 0 && misses.size() == 0 && binvs.size() == 0;
+    endfunction
+
+    function int outstanding_on(int port);
+      int count;
+      count = 0;
+      foreach (reqs[k]) if (reqs[k].port == port) count++;
+      return count;
     endfunction
 
     function bit request_outstanding(int port, int tag);

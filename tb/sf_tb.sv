@@ -9,6 +9,7 @@ module sf_tb;
 
   // run selection
   string  test_name;
+  int     grant_delay;
   int     seed;
   real    period_ns;
   real    reg_period_ns = 10.0;
@@ -516,13 +517,53 @@ module sf_tb;
     reg_check(0);
   endtask
 
+  // every transfer seen at the ports is accounted for once
+  function automatic void check_totals();
+    int accepted;
+    int sent[4];
+    sent = '{u_rc0.sent, u_rc1.sent, u_rc2.sent, u_rc3.sent};
+    accepted = 0;
+    for (int p = 0; p < 4; p++) begin
+      accepted += model.count_accepted[p];
+      if (sent[p] != model.count_accepted[p])
+        model.error($sformatf("rc%0d sent %0d requests, the monitor saw %0d", p, sent[p], model.count_accepted[p]));
+    end
+    if (accepted != model.count_completions + model.dropped_requests)
+      model.error($sformatf("%0d requests accepted, %0d completions and %0d dropped by core resets", accepted,
+                            model.count_completions, model.dropped_requests));
+    if (model.dropped_requests == 0 && model.count_memory != model.count_results[3])
+      model.error($sformatf("%0d memory requests for %0d no-snoop completions", model.count_memory,
+                            model.count_results[3]));
+    if (u_fab.sent_snoops != model.count_snoops_accepted || u_fab.sent_dones != model.count_dones)
+      model.error($sformatf("fabric sent %0d snoops and %0d snoop-dones, the monitor saw %0d and %0d",
+                            u_fab.sent_snoops, u_fab.sent_dones, model.count_snoops_accepted, model.count_dones));
+    if (model.count_snoops_accepted != model.count_answers + model.count_forwards + model.dropped_snoops)
+      model.error($sformatf("%0d fabric snoops accepted, %0d answered, %0d forwarded, %0d dropped",
+                            model.count_snoops_accepted, model.count_answers, model.count_forwards,
+                            model.dropped_snoops));
+    if (model.count_filter_snoops != model.count_dones - model.ignored_dones + model.dropped_filter_snoops)
+      model.error($sformatf("%0d filter snoops, %0d snoop-dones (%0d ignored), %0d dropped", model.count_filter_snoops,
+                            model.count_dones, model.ignored_dones, model.dropped_filter_snoops));
+    if (u_ioc.accepted != model.count_victims + model.count_forwards ||
+        u_ioc.accepted != model.count_ioc_dones - model.ignored_ioc_dones + model.dropped_binvs)
+      model.error($sformatf("I/O cache took %0d back-invalidates, %0d victims and %0d forwards seen, %0d dones (%0d ignored), %0d dropped",
+                            u_ioc.accepted, model.count_victims, model.count_forwards, model.count_ioc_dones,
+                            model.ignored_ioc_dones, model.dropped_binvs));
+    if (model.spurious_snoop_dones != 0 || model.spurious_ioc_dones != 0)
+      model.error($sformatf("%0d snoop-dones and %0d I/O cache dones sent without a tag were not delivered",
+                            model.spurious_snoop_dones, model.spurious_ioc_dones));
+  endfunction
+
   task automatic finish_run();
     model.final_check();
+    check_totals();
     if (!u_reg.tp) model.error("register port checks failed");
     $display("summary: %0d completions (results %0d/%0d/%0d/%0d), %0d memory requests, %0d filter snoops, %0d answers, %0d victims, %0d forwards, %0d register transfers",
              model.count_completions, model.count_results[0], model.count_results[1], model.count_results[2],
              model.count_results[3], model.count_memory, model.count_filter_snoops, model.count_answers,
              model.count_victims, model.count_forwards, u_reg.transfers);
+    $display("summary: %0d dones without an entry ignored, %0d held-request checks", model.ignored_dones + model.ignored_ioc_dones,
+             model.count_held_checks);
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0) $display("BENCH PASS");
     else begin
@@ -595,6 +636,13 @@ module sf_tb;
     join
   endtask
 
+  function automatic void set_cpl_hold(logic [3:0] hold);
+    u_rc0.credit_hold = hold[0];
+    u_rc1.credit_hold = hold[1];
+    u_rc2.credit_hold = hold[2];
+    u_rc3.credit_hold = hold[3];
+  endfunction
+
   task automatic set_random_delays();
     u_fab.done_delay_min = 1;
     u_fab.done_delay_max = 30;
@@ -650,6 +698,9 @@ module sf_tb;
     int id;
     int id2;
     int tag;
+    int credits[4];
+    int forwards_before;
+    int done_before[4];
 
     $display("collide: snoop-done followed by a fabric snoop or a request to the line");
     for (int offset = 1; offset <= 4; offset++) done_race(make_line(1, 10 + offset, 100), offset, 1'b1, offset % 4);
@@ -717,6 +768,11 @@ module sf_tb;
     single(0, line, 1'b0, 1);
     id = snoop(line);
     while (model.snoop_outstanding(id)) @(posedge core_clk);
+    // a snoop-done that names the forward entry must leave it open
+    foreach (model.binvs[t]) if (model.binvs[t].line == line) tag = t;
+    model.spurious_snoop_dones++;
+    u_fab.push({1'b1, 54'd0, 9'(tag)});
+    wait_cycles(4);
     tags[0] = issue(1, line, 1'b0);
     id2 = snoop(line);
     wait_snoop_resolved(id2, 60);
@@ -726,6 +782,70 @@ module sf_tb;
     expect_result(1, tags[0], 1);
     u_ioc.done_delay_min = 2;
     u_ioc.done_delay_max = 10;
+
+    $display("collide: dones that name no open entry of their kind are ignored");
+    u_fab.auto_done = 1'b0;
+    line = make_line(5, 90, 1700);
+    tags[0] = issue(2, line, 1'b0);
+    wait_filter_snoop(line, tag);
+    model.spurious_ioc_dones += 3;
+    u_ioc.push_done(9'(tag));
+    u_ioc.push_done({3'd5, 6'(PT_DEPTH < 64 ? PT_DEPTH : 0)});
+    u_ioc.push_done({3'd1, 6'd0});
+    model.spurious_snoop_dones += 2;
+    u_fab.push({1'b1, 54'd0, 3'd5, 6'd63});
+    u_fab.push({1'b1, 54'd0, 3'd2, 6'd0});
+    wait_cycles(30);
+    if (completed.exists(2 * 16384 + tags[0])) model.error("request completed before its snoop-done");
+    id = snoop(line);
+    wait_snoop_resolved(id);
+    u_fab.push({1'b1, 54'd0, 9'(tag)});
+    u_fab.auto_done = 1'b1;
+    expect_result(2, tags[0], 1);
+    wait_idle(1000, "dones without an entry");
+    single(3, line, 1'b0, 0);
+
+    $display("collide: back-invalidates overtake completions that wait for credits");
+    // every credit that the bench granted is used, and no more
+    set_cpl_hold(4'hf);
+    wait_cycles(4);
+    for (int p = 0; p < 4; p++) begin
+      credits[p] = cpl_credits[p];
+      done_before[p] = model.count_accepted[p] - model.outstanding_on(p);
+      for (int i = 0; i < credits[p] + 2; i++) void'(issue(p, make_line(0, 0, 3000 + i), 1'b0, 1'b1, 1'b0, p));
+    end
+    wait_cycles(200);
+    for (int p = 0; p < 4; p++)
+      if (model.count_accepted[p] - model.outstanding_on(p) - done_before[p] != credits[p])
+        model.error($sformatf("rc%0d sent %0d completions while it held %0d credits", p,
+                              model.count_accepted[p] - model.outstanding_on(p) - done_before[p], credits[p]));
+    set_cpl_hold(4'h0);
+    wait_idle(1000, "completions after the credit check");
+    u_rc1.credit_hold = 1'b1;
+    wait_cycles(4);
+    credits[1] = cpl_credits[1];
+    for (int i = 0; i < credits[1]; i++) void'(issue(1, make_line(0, 0, 3100 + i), 1'b0, 1'b1));
+    wait_cycles(100);
+    line = make_line(6, 91, 1710);
+    victim = make_line(7, 91, 1711);
+    tag = issue(0, victim, 1'b0);
+    expect_result(0, tag, 1);
+    tags[0] = issue(1, line, 1'b1);
+    tags[1] = issue(1, victim, 1'b0);
+    wait_cycles(60);
+    forwards_before = model.count_forwards;
+    id = snoop(line);
+    id2 = snoop(victim);
+    wait_snoop_resolved(id, 200);
+    wait_snoop_resolved(id2, 200);
+    wait_cycles(20);
+    $display("collide: %0d forwards sent ahead of their lines' completions", model.count_forwards - forwards_before);
+    if (completed.exists(16384 + tags[0]) || completed.exists(16384 + tags[1]))
+      model.error("completion sent on rc1 while its credits were withheld");
+    set_cpl_hold(4'h0);
+    wait_idle(1000, "completions behind their back-invalidates");
+    expect_result(1, tags[0], 1);
+    expect_result(1, tags[1], 0);
 
     $display("collide: snoop-done and hits in flight in one set");
     fill_set(7, 60, 800, 6);
@@ -749,6 +869,7 @@ module sf_tb;
     int id;
     int tag;
     int port3_tags[$];
+    int free_entry;
     logic [LINE_W-1:0] valid_lines[$];
 
     for (int i = 0; i < 8; i++) begin
@@ -758,7 +879,7 @@ module sf_tb;
 
     $display("table: slice 6 with snoop-dones held, its table and one set filled");
     u_fab.done_hold_slices = 8'h40;
-    for (int i = 0; i < 44; i++) tag = issue(i % 3, make_line(6, i < 9 ? 50 : 60 + i, 950 + i), 1'(i % 2));
+    for (int i = 0; i < PT_DEPTH + 6; i++) tag = issue(i % 3, make_line(6, i < 9 ? 50 : 60 + i, 950 + i), 1'(i % 2));
     for (int i = 0; i < 6; i++) port3_tags.push_back(issue(3, make_line(7, 70 + i, 960), 1'b0));
     wait_cycles(200);
     for (int i = 0; i < 8; i++) ids.push_back(snoop(valid_lines[i]));
@@ -768,9 +889,22 @@ module sf_tb;
     foreach (port3_tags[i]) wait_done(3, port3_tags[i], 300);
     wait_cycles(40);
     // every miss keeps two entries free for fabric snoops, so exactly this many stay open
-    if (model.slice_entries(6) != PT_ENTRIES - 2)
+    if (model.slice_entries(6) != PT_DEPTH - 2)
       model.error($sformatf("slice 6 holds %0d open entries with its snoop-dones held, expected %0d",
-                            model.slice_entries(6), PT_ENTRIES - 2));
+                            model.slice_entries(6), PT_DEPTH - 2));
+    // dones past the table's last entry and for a free entry are ignored while the table is full
+    model.spurious_snoop_dones += 2;
+    u_fab.push({1'b1, 54'd0, 3'd6, 6'd63});
+    free_entry = 0;
+    while (model.tag_in_use({3'd6, 6'(free_entry)}) || model.open_miss_tag({3'd6, 6'(free_entry)})) free_entry++;
+    u_fab.push({1'b1, 54'd0, 3'd6, 6'(free_entry)});
+    model.spurious_ioc_dones += 2;
+    u_ioc.push_done({3'd6, 6'(PT_DEPTH < 64 ? PT_DEPTH : 0)});
+    u_ioc.push_done({3'd6, 6'd62});
+    wait_cycles(40);
+    if (model.slice_entries(6) != PT_DEPTH - 2)
+      model.error($sformatf("slice 6 holds %0d open entries after dones without an entry, expected %0d",
+                            model.slice_entries(6), PT_DEPTH - 2));
     u_fab.done_hold_slices = '0;
     wait_idle(3000, "full table");
     ids.delete();
@@ -791,7 +925,7 @@ module sf_tb;
 
   task automatic block_slice(int slice);
     u_fab.done_hold_slices = 8'(1 << slice);
-    for (int i = 0; i < 44; i++) void'(issue(2 + i % 2, make_line(slice, 10 + i, 1200), 1'b0, 1'b0, 1'b0, 9));
+    for (int i = 0; i < PT_DEPTH + 3; i++) void'(issue(2 + i % 2, make_line(slice, 10 + i, 1200), 1'b0, 1'b0, 1'b0, 9));
     wait_cycles(150);
   endtask
 
@@ -802,6 +936,10 @@ module sf_tb;
     int free_write;
     int other;
     int waited;
+    int tag;
+    int held_checks;
+    int younger[5];
+    int younger_port[5] = '{2, 3, 0, 2, 3};
 
     $display("order: snooped write in the slice, no-snoop requests of its stream on other ports");
     u_fab.done_hold_slices = 8'h04;
@@ -820,6 +958,31 @@ module sf_tb;
     if (completed.exists(16384 + held)) model.error("no-snoop write completed before the older snooped write of its stream");
     u_fab.done_hold_slices = '0;
     wait_idle(2000, "ordering with the snooped write in the slice");
+
+    $display("order: younger requests of the stream on other ports held behind the waiting no-snoop write");
+    single(3, make_line(5, 7, 1320), 1'b0, 1);
+    held_checks = model.count_held_checks;
+    u_fab.done_hold_slices = 8'h04;
+    snooped = issue(0, make_line(2, 201, 1300), 1'b1, 1'b0, 1'b0, 11);
+    wait_filter_snoop(make_line(2, 201, 1300), tag);
+    held = issue(1, make_line(0, 8, 1), 1'b1, 1'b1, 1'b0, 11);
+    wait_cycles(3);
+    younger[0] = issue(2, make_line(3, 5, 1310), 1'b0, 1'b0, 1'b0, 11);
+    younger[1] = issue(3, make_line(5, 7, 1320), 1'b0, 1'b0, 1'b0, 11);
+    younger[2] = issue(0, make_line(4, 6, 1311), 1'b1, 1'b0, 1'b0, 11);
+    wait_cycles(2);
+    younger[3] = issue(2, make_line(0, 9, 1), 1'b1, 1'b1, 1'b0, 11);
+    younger[4] = issue(3, make_line(0, 10, 1), 1'b1, 1'b1, 1'b1, 12);
+    wait_cycles(80);
+    foreach (younger[i])
+      if (i < 4 && completed.exists(younger_port[i] * 16384 + younger[i]))
+        model.error($sformatf("rc%0d tag %0d of stream 11 completed while an older no-snoop write waited",
+                              younger_port[i], younger[i]));
+    if (completed.exists(16384 + held)) model.error("no-snoop write completed before the older snooped write of its stream");
+    u_fab.done_hold_slices = '0;
+    wait_idle(2000, "requests held behind the no-snoop write");
+    if (model.count_held_checks < held_checks + 4)
+      model.error($sformatf("only %0d outputs of held requests were checked", model.count_held_checks - held_checks));
 
     $display("order: snooped write held in its port FIFO behind a full slice, relaxed ordering clear");
     block_slice(2);
@@ -944,6 +1107,40 @@ module sf_tb;
     single(1, make_line(3, 90, 1), 1'b0, 1);
     single(1, make_line(3, 90, 1), 1'b0, 0);
 
+    $display("parity: injection, count and log in every slice");
+    for (int slice = 0; slice < SLICES; slice++) reg_set(16 + slice, 32'h8000_0000);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      reg_set(3, 32'(1 << slice));
+      single(slice % 4, make_line(slice, 140, 1), 1'b0, 1);
+      reg_check(3);
+      single((slice + 1) % 4, make_line(slice, 140, 2), 1'b0, 1);
+      wait_reg_settle();
+      reg_check(8 + slice);
+      reg_check(16 + slice);
+      reg_set(16 + slice, 32'h7fff_ffff);
+      reg_check(16 + slice);
+      reg_set(16 + slice, 32'h8000_0000);
+      reg_check(16 + slice);
+      id = snoop(make_line(slice, 140, 1));
+      wait_snoop_resolved(id);
+      wait_idle(1000, "snoop to an injected way");
+      wait_reg_settle();
+      reg_check(8 + slice);
+      reg_check(16 + slice);
+    end
+
+    $display("parity: allocation skips disabled ways");
+    reg_set(2, 32'h5a);
+    reg_check(2);
+    for (int i = 0; i < 5; i++) single(i % 4, make_line(4, 150, 1 + i), 1'(i % 2), 1);
+    reg_set(2, 32'ha5);
+    reg_check(2);
+    for (int i = 0; i < 5; i++) single(i % 4, make_line(4, 150, 11 + i), 1'b0, 1);
+    reg_set(2, 32'h80);
+    for (int i = 0; i < 8; i++) single(i % 4, make_line(4, 150, 1 + i), 1'b0);
+    reg_set(2, 32'h0);
+    reg_check(2);
+
     $display("parity: unmapped addresses and read-only registers ignore writes");
     reg_set(0, 32'h0);
     reg_set(5, 32'hffff_ffff);
@@ -1009,7 +1206,6 @@ module sf_tb;
   endtask
 
   task automatic test_workload();
-    longint phase_start;
     real rate;
 
     u_fab.done_delay_min = 2;
@@ -1026,12 +1222,30 @@ module sf_tb;
     end
     wait_idle(4000, "workload warm-up");
 
+    void'($value$plusargs("ports=%d", workload_ports));
+    void'($value$plusargs("pattern=%d", pattern));
+
+    // each root port keeps to its own two slices, so no port's FIFO head waits for a busy slice
+    workload_window(rate);
+    $display("FIGURE lookups_per_cycle %0.3f", rate);
+
+    // every port walks all eight slices on consecutive lines, so heads meet at busy slices
+    pattern = 0;
+    workload_window(rate);
+    $display("FIGURE lookups_per_cycle_all_slices %0.3f", rate);
+  endtask
+
+  task automatic workload_window_run();
+    longint phase_start;
     phase_start = cycle;
     window_start = phase_start + 1000;
     window_end = window_start + 4096;
-    finished = 0;
-    void'($value$plusargs("ports=%d", workload_ports));
-    void'($value$plusargs("pattern=%d", pattern));
+    window_lookups = 0;
+    window_misses = 0;
+    for (int i = 0; i < 5; i++) begin
+      window_accepted[i] = 0;
+      window_stalled[i] = 0;
+    end
     finished = 4 - workload_ports;
     for (int p = 0; p < workload_ports; p++)
       fork
@@ -1053,13 +1267,16 @@ module sf_tb;
     join_none
     while (finished < 5) @(posedge core_clk);
     wait_idle(4000, "workload");
-    rate = real'(window_lookups) / real'(window_end - window_start);
-    $display("workload: %0d lookups (%0d misses) in %0d cycles from cycle %0d", window_lookups, window_misses,
-             window_end - window_start, window_start);
-    $display("FIGURE lookups_per_cycle %0.3f", rate);
+    $display("workload: pattern %0d, %0d lookups (%0d misses) in %0d cycles from cycle %0d", pattern, window_lookups,
+             window_misses, window_end - window_start, window_start);
     for (int p = 0; p < 4; p++)
       $display("workload: rc%0d accepted %0d, stalled %0d cycles", p, window_accepted[p], window_stalled[p]);
     $display("workload: fabric accepted %0d, stalled %0d cycles", window_accepted[4], window_stalled[4]);
+  endtask
+
+  task automatic workload_window(output real rate);
+    workload_window_run();
+    rate = real'(window_lookups) / real'(window_end - window_start);
   endtask
 
   // miss path at the snoop channel's bound
@@ -1220,6 +1437,22 @@ module sf_tb;
     join
     wait_idle(4000, "traffic after the pulses");
     reg_check(2);
+
+    $display("core_reset: core_rst_n again during initialization");
+    reg_set(1, 32'h0);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(4);
+    core_rst_n = 1'b1;
+    wait_cycles(int'(rng.range(20, INIT_CYCLES - 20)));
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(3);
+    #(0.3);
+    core_rst_n = 1'b1;
+    wait_cycles(INIT_CYCLES + 40);
+    for (int a = 0; a < 4; a++) reg_check(a);
+    for (int p = 0; p < 4; p++) single(p, make_line(2 * p, 46, 1), 1'b0, 1);
   endtask
 
   // register port reset alone
@@ -1319,25 +1552,37 @@ module sf_tb;
       nosnoop_percent = 20;
     end
     fork
-      run_traffic(stress ? 2500 : 3500);
+      run_traffic(stress ? 4000 : 3500);
       if (stress)
         begin
+          // every credit channel and the I/O cache port withheld in turn
           wait_cycles(600);
           u_fab.snp_credit_hold = 1'b1;
           wait_cycles(200);
           u_fab.snp_credit_hold = 1'b0;
-          wait_cycles(300);
+          wait_cycles(200);
           u_ioc.ready_hold = 1'b1;
-          wait_cycles(150);
+          wait_cycles(600);
           u_ioc.ready_hold = 1'b0;
-          wait_cycles(300);
+          wait_cycles(200);
           u_fab.done_hold_slices = 8'h03;
           wait_cycles(200);
           u_fab.done_hold_slices = 8'h00;
+          u_fab.rsp_credit_hold = 1'b1;
+          wait_cycles(200);
+          u_fab.rsp_credit_hold = 1'b0;
+          u_fab.mem_credit_hold = 1'b1;
+          wait_cycles(200);
+          u_fab.mem_credit_hold = 1'b0;
+          for (int p = 0; p < 4; p++) begin
+            set_cpl_hold(4'(1 << p));
+            wait_cycles(150);
+          end
+          set_cpl_hold(4'h0);
         end
     join
     wait_idle(6000, "random traffic");
-    for (int a = 0; a < 4; a++) reg_check(a);
+    for (int a = 0; a < 32; a++) reg_check(a);
   endtask
 
   // run
@@ -1347,6 +1592,12 @@ module sf_tb;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 60000;
     rng = new(32'(seed));
     model = new();
+    if ($value$plusargs("grant_delay=%d", grant_delay)) begin
+      u_rc0.grant_delay = grant_delay;
+      u_rc1.grant_delay = grant_delay;
+      u_rc2.grant_delay = grant_delay;
+      u_rc3.grant_delay = grant_delay;
+    end
     u_rc0.seed(32'(seed));
     u_rc1.seed(32'(seed));
     u_rc2.seed(32'(seed));
