@@ -361,11 +361,11 @@ for { set chain 0 } { $chain < 4 } { incr chain } {
   incr chained $length
 }
 set spread [expr { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] }]
-set about [expr { [tcl::mathfunc::min {*}$lengths] >= 700 && [tcl::mathfunc::max {*}$lengths] <= 1300 }]
+set about [expr { [tcl::mathfunc::min {*}$lengths] >= 1200 && [tcl::mathfunc::max {*}$lengths] <= 1600 }]
 verdict [expr { [llength $chain_faults] == 0 }] "scan chain paths" \
   "each from scan_in to scan_out on one clock, no synchronizer [lrange $chain_faults 0 3]"
 verdict [expr { $chained == [llength $scan_flops] && $spread <= 1 && $about }] "scan chain lengths" \
-  "$lengths flops ($chained of [llength $scan_flops] scan flops), 700 to 1,300 each and balanced wanted"
+  "$lengths flops ($chained of [llength $scan_flops] scan flops), 1,200 to 1,600 each and balanced wanted"
 
 # scan enable reaches every SE pin through a buffer tree
 set enable_loads 0

@@ -14,15 +14,19 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# outline from the first synthesis: 19,961 cells of 3,026 um2, 5,006 flops
-# whose scan swap adds 365 um2, and placement's buffers and taps bring the
-# cells to 3,670 um2. With the macros' 2,897 um2 that is 6,567 um2, which at
-# 52% needs 12,629 um2 of core: 121.176 um (2,244 sites, the top's slice
-# column) by 104.22 um (386 rows). The die adds 0.216 um at the sides and
-# 0.27 um below, so that only the M6 straps reach its edge, and 1.08 um above,
-# which keeps the M5 pins clear of the grid.
-export DIE_AREA = 0 0 121.608 105.57
-export CORE_AREA = 0.216 0.27 121.392 104.49
+# Outline for a pending table of 41 entries. Synthesis gives 22,473 cells of
+# 3,518 um2 besides the macros, 5,541 of them flops. At 32 entries placement
+# took 3,026 um2 to 3,657 (scan swap, buffers and taps, a factor of 1.21),
+# so placement is taken at 4,252 um2. With the macros' 2,897 um2 that is
+# 7,149 um2, which at 52% needs 13,748 um2 of core. The height stays at 386
+# rows (104.22 um) and the width grows to 131.976 um (2,444 sites). The top,
+# four slices and three 10 um channels wide and two slices and the 52.92 um
+# band high, then measures 567.7 by 272.2 um (2.09:1, against 1.93:1 at 32
+# entries); a 2:1 die would need the slice 2.5 um taller. The die adds
+# 0.216 um at the sides and 0.27 um below, so that only the M6 straps reach
+# its edge, and 1.08 um above, which keeps the M5 pins clear of the grid.
+export DIE_AREA = 0 0 132.408 105.57
+export CORE_AREA = 0.216 0.27 132.192 104.49
 export FOOTPRINT_TCL = $(SLICE_HOOKS)pins.tcl
 export SLICE_PIN_LAYER_H = M4
 export SLICE_PIN_LAYER_V = M5
@@ -33,6 +37,7 @@ export SLICE_PIN_LAYER_V = M5
 export MACRO_PLACEMENT_TCL = $(SLICE_HOOKS)macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+export POST_TAPCELL_TCL = $(SLICE_HOOKS)pin_face.tcl
 export SLICE_PIN_FACE = 2.6 6
 export SLICE_PIN_FACE_DENSITY = 40
 

@@ -66,25 +66,3 @@ set lru [lindex $lru 0]
 set lru_x [expr { $x2 - [[$lru getMaster] getWidth] / 2 }]
 set lru_y [expr { $y0 + [[[lindex $presence 0] getMaster] getHeight] + [ord::microns_to_dbu 8.0] }]
 place_on_grid $lru $lru_x $lru_y R0
-
-# the M4 pins leave each presence macro through the first microns of its
-# channel, so cells there are held to a lower density (hold buffers still
-# fit). The strip starts past the row ends' endcaps, which must stay outside
-# any blockage, and the LRU macro gets none because the tap column beside it
-# would fall inside.
-lassign $::env(SLICE_PIN_FACE) face_from face_to
-set face_from [ord::microns_to_dbu $face_from]
-set face_to [ord::microns_to_dbu $face_to]
-foreach macro $presence {
-  set box [$macro getBBox]
-  if { [$macro getOrient] in {MY R180} } {
-    set near_x [expr { [$box xMax] + $face_from }]
-    set far_x [expr { [$box xMax] + $face_to }]
-  } else {
-    set near_x [expr { [$box xMin] - $face_from }]
-    set far_x [expr { [$box xMin] - $face_to }]
-  }
-  set face [odb::dbBlockage_create $block [expr { min($near_x, $far_x) }] [$box yMin] \
-    [expr { max($near_x, $far_x) }] [$box yMax]]
-  $face setMaxDensity $::env(SLICE_PIN_FACE_DENSITY)
-}

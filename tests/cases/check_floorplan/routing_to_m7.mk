@@ -12,29 +12,34 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export SLICE_SCAN_MASTER = SDFH
 
 # floorplan
-# Outline from the first synthesis: macros 4 x 702.2 + 87.8 = 2,896.6 um2,
-# cells after the scan swap and hold buffers about 3,400 um2, so
-# (2,896.6 + 3,400) / 0.52 = 12,109 um2. The width follows the top's slice
-# columns (121 um of core, 2,244 sites); 371 rows of 0.27 um give 100.17 um.
-# The die adds 0.216 um at the sides and 0.27 um below, so that only the M6
-# straps reach its edge, and 1.08 um above, which keeps the M5 pins clear
-# of the grid.
-export DIE_AREA = 0 0 121.608 101.52
-export CORE_AREA = 0.216 0.27 121.392 100.44
-export SLICE_UTILIZATION = 52
+# Outline for a pending table of 41 entries. Synthesis gives 22,473 cells of
+# 3,518 um2 besides the macros, 5,541 of them flops. At 32 entries placement
+# took 3,026 um2 to 3,657 (scan swap, buffers and taps, a factor of 1.21),
+# so placement is taken at 4,252 um2. With the macros' 2,897 um2 that is
+# 7,149 um2, which at 52% needs 13,748 um2 of core. The height stays at 386
+# rows (104.22 um) and the width grows to 131.976 um (2,444 sites). The top,
+# four slices and three 10 um channels wide and two slices and the 52.92 um
+# band high, then measures 567.7 by 272.2 um (2.09:1, against 1.93:1 at 32
+# entries); a 2:1 die would need the slice 2.5 um taller. The die adds
+# 0.216 um at the sides and 0.27 um below, so that only the M6 straps reach
+# its edge, and 1.08 um above, which keeps the M5 pins clear of the grid.
+export DIE_AREA = 0 0 132.408 105.57
+export CORE_AREA = 0.216 0.27 132.192 104.49
 export FOOTPRINT_TCL = $(SLICE_HOOKS)pins.tcl
 export SLICE_PIN_LAYER_H = M4
 export SLICE_PIN_LAYER_V = M5
 
 # macros
-# Rows stop 2 um from each macro to keep its M4 pin edge clear. The hold
-# buffers of the macro inputs (about five an input) go in the channels.
+# rows stop 2 um from each macro to keep its M4 pin edge clear, and the hold
+# buffers of the macro inputs (about five an input) go in the channels
 export MACRO_PLACEMENT_TCL = $(SLICE_HOOKS)macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+export POST_TAPCELL_TCL = $(SLICE_HOOKS)pin_face.tcl
+export SLICE_PIN_FACE = 2.6 6
+export SLICE_PIN_FACE_DENSITY = 40
 
 # power grid
 export PDN_TCL = $(SLICE_HOOKS)pdn.tcl
@@ -42,9 +47,12 @@ export PDN_TCL = $(SLICE_HOOKS)pdn.tcl
 # scan
 export POST_PDN_TCL = $(SLICE_HOOKS)scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_HOOKS)scan_stitch.tcl
+export SLICE_SCAN_MASTER = SDFH
 export SLICE_SCAN_CHAINS = 4
 export SLICE_SCAN_EXCLUDE = *.stage1* *.stage2*
 export SLICE_SCAN_BUFFER = BUFx2_ASAP7_75t_R
+export SLICE_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export SLICE_SCAN_ENABLE_FANOUT = 32
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -53,15 +61,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
 # clock tree
-# SRAM clock pins join the register tree after the build, and the slice's
-# share of the insertion budget is 250 ps.
+# the SRAM clock pins join the register tree after the build, and the
+# slice's share of the insertion budget is 250 ps
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(SLICE_HOOKS)cts_pre.tcl
 export POST_CTS_TCL = $(SLICE_HOOKS)cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+# hold inside a slice reads 4 to 6 ps worse in flat timing than alone, so the
+# margin is 8 ps (the libraries' unit). A trial tree needed 1,897 hold buffers
+# with it, most on the macro inputs, and 2,742 with 15 ps, the difference on
+# the scan links.
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing
