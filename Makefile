@@ -31,6 +31,7 @@ include tools/tools.mk
 -include model/Makefile.inc
 -include flow/filter_slice.mk
 -include flow/snoop_filter.mk
+-include scripts/sim_checks.mk
 
 .PHONY: help kit synth-slice synth-top synth vt-report FORCE
 FORCE:
