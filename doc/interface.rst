@@ -149,6 +149,8 @@ Handshakes
 
 A valid/ready transfer happens in each cycle in which both are 1 at the
 clock edge. The sender must hold its data while valid is 1 and ready is 0.
+A data output is undefined while its valid is 0, and can be unknown in
+simulation after a reset.
 `rcN_req_ready` and `fab_in_ready` are registered, and they are 0 while
 `core_rst_n` is asserted and until the slices have finished initializing.
 
