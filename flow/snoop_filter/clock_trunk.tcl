@@ -4,9 +4,10 @@ source [file join [file dirname [info script]] layout.tcl]
 # core_clk enters on the west edge at the band's middle. A spine runs east to the middle
 # of the band, splits to the middle of each half and again to a tap at each slice column,
 # so that every tap is the same 460 um of wire and five buffers from the pin. Each tap
-# drives the two slices of its column and the top's registers nearest to it; the tree
-# builder then grows a tree under each tap only, balanced against the slices' own
-# insertion delay, and leaves the trunk as it is.
+# drives the clock pins of the two slices of its column and one root buffer for the top's
+# registers nearest to it. The tree builder grows a tree under each root only and leaves
+# the trunk and the slices' pins as they are; after the build the roots are delayed to the
+# slices' mean insertion delay.
 # The trunk's few buffers are LVT, which takes about a fifth off each stage at the slow
 # corner for a negligible leakage.
 set ::clock_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
@@ -79,7 +80,15 @@ foreach column {0 1 2 3} branch [list $west_net $west_net $east_net $east_net] {
   lappend tap_nets [clock_buffer clk_tap_$column [lindex $taps $column] $trunk_y $branch]
 }
 
-# every load of the pin moves to the tap of its column, split at the channels' middles
+# a root for the top's registers beside each tap
+set root_nets {}
+foreach column {0 1 2 3} tap_net $tap_nets {
+  lappend root_nets [clock_buffer clk_root_$column [expr {[lindex $taps $column] + 2.0}] \
+    $trunk_y $tap_net]
+}
+
+# Slice clock pins go straight to the tap of their column, every other load of the pin to
+# that column's root, split at the channels' middles.
 foreach iterm $loads {
   set inst [$iterm getInst]
   set box [$inst getBBox]
@@ -93,25 +102,34 @@ foreach iterm $loads {
     }
   }
   $iterm disconnect
-  $iterm connect [lindex $tap_nets $column]
+  if { [[$inst getMaster] isBlock] } {
+    $iterm connect [lindex $tap_nets $column]
+  } else {
+    $iterm connect [lindex $root_nets $column]
+  }
 }
 global_connect
 
-# nets the tree builder grows: the taps, the nets behind clock gates, and reg_clk
-set tree_nets [lmap net $tap_nets {$net getName}]
+# Trees behind the clock gates are built first, so that the roots' trees see their delay
+# and balance the ungated registers against them; the roots and reg_clk follow in the
+# flow's own step.
+set gated_nets {}
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     set gated [[$inst findITerm GCLK] getNet]
     if { $gated != "NULL" } {
-      lappend tree_nets [$gated getName]
+      lappend gated_nets [$gated getName]
     }
   }
 }
-lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
 set_dont_touch [get_nets [lrange $::trunk_nets 0 end-4]]
-
 set_wire_rc -clock -layer M5
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R \
-  BUFx4_ASAP7_75t_R} -sink_clustering_size 20 -sink_clustering_max_diameter 40]
-utl::info FLW 971 [format "core_clk trunk: %d buffers, taps at %s, %d nets for the tree" \
-  [llength $::trunk_nets] [join [lmap x $taps {format %.1f $x}] " "] [llength $tree_nets]]
+set tree_args [list -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R} \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40]
+clock_tree_synthesis -clk_nets $gated_nets {*}$tree_args
+
+set tree_nets [lmap net $root_nets {$net getName}]
+lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets {*}$tree_args]
+utl::info FLW 971 [format "core_clk trunk: %d buffers, taps at %s, %d gated nets" \
+  [llength $::trunk_nets] [join [lmap x $taps {format %.1f $x}] " "] [llength $gated_nets]]

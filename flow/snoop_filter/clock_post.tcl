@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] layout.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_balance
+
+# top registers to the slices' mean insertion
+# Each column's root is delayed by buffers while that brings its registers' mean arrival
+# nearer to the slices' mean: the clock pin's arrival plus the view's clock tree path.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set target [slice_mean_arrival]
+foreach column {0 1 2 3} {
+  set added 0
+  set mean [column_mean_arrival $column]
+  while { $added < 16 && $mean < $target } {
+    delay_root $column $delay_master
+    estimate_parasitics -placement
+    set later [column_mean_arrival $column]
+    if { $later - $target > $target - $mean } {
+      remove_delay $column
+      estimate_parasitics -placement
+      break
+    }
+    incr added
+    set mean $later
+  }
+  utl::info FLW 975 [format "column %d: %d delay buffers, registers at %.1f ps, slices at %.1f ps" \
+    $column $added $mean $target]
+}
+report_clock_balance
+
+# port budgets count from the built tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
