@@ -668,7 +668,7 @@ package sf_ref_pkg;
       line = data[LINE_W-1:0];
       slice = slice_of(line);
       key = set_key_of(line);
-      if (data[94:52] != 0) error($sformatf("filter snoop 0x%0h has nonzero bits 94:52", data));
+      if (data[94:50] != 0) error($sformatf("filter snoop 0x%0h has nonzero bits 94:50", data));
       if ((tag >> ENTRY_W) != slice)
         error($sformatf("filter snoop for line 0x%0h carries tag 0x%0h of another slice", line, tag));
       if (tag_in_use(tag))

@@ -1228,6 +1228,8 @@ module sf_tb;
     // each root port keeps to its own two slices, so no port's FIFO head waits for a busy slice
     workload_window(rate);
     $display("FIGURE lookups_per_cycle %0.3f", rate);
+    // a floor well under the four a cycle of eight slices, to catch a stalled slot or arbiter
+    if (rate < 3.0) model.error("fewer than three lookups a cycle with each port on its own slices");
 
     // every port walks all eight slices on consecutive lines, so heads meet at busy slices
     pattern = 0;
@@ -1303,6 +1305,8 @@ module sf_tb;
     $display("misspath: %0d filter snoops in %0d cycles", window_misses, window_end - window_start);
     $display("FIGURE misses_per_cycle %0.3f", rate);
     if (rate > 1.0) model.error("more than one filter snoop a cycle");
+    // far below the bound only when the miss path stalls
+    if (rate < 0.75) model.error("miss path below three filter snoops in four cycles");
   endtask
 
   // latency without contention, arrivals in both slot phases
@@ -1329,6 +1333,8 @@ module sf_tb;
       model.error("latency probes did not arrive in both slot phases");
     $display("FIGURE latency_cycles %0d",
              model.snoop_latency_max > model.memory_latency_max ? model.snoop_latency_max : model.memory_latency_max);
+    if (model.snoop_latency_max > 11) model.error("filter snoop later than 11 cycles after acceptance");
+    if (model.memory_latency_max > 6) model.error("memory request later than 6 cycles after acceptance");
   endtask
 
   // core reset alone in mid-traffic, and short pulses
