@@ -1,4 +1,4 @@
-# top level layout: floorplan, power grid and placement of snoop_filter
+# top level layout of snoop_filter, from the floorplan to the merged GDS
 
 SF_DIR := $(CURDIR)/flow/snoop_filter
 SF_WORK := $(CURDIR)/$(BUILD)/snoop_filter/layout
@@ -11,22 +11,28 @@ SLICE_VIEWS ?= $(CURDIR)/$(BUILD)/filter_slice/views
 SLICE_LEF ?= $(SLICE_VIEWS)/filter_slice.lef
 SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/filter_slice_SS.lib
 SLICE_FAST_LIB ?= $(SLICE_VIEWS)/filter_slice_FF.lib
+SLICE_GDS ?= $(CURDIR)/$(BUILD)/filter_slice/final/filter_slice.gds
+SF_FINAL := $(CURDIR)/$(BUILD)/snoop_filter/final
 
 # the flow's own make; a stage is redone when the content of its inputs changes, and the
 # copied netlist is held so that a later call does not redo every stage
 SF_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(SF_DIR)/config.mk WORK_HOME=$(SF_WORK) \
   NUM_CORES=$(THREADS) PLATFORM_DIR=$(CURDIR)/$(KIT) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) \
-  SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB)
+  SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) SLICE_GDS=$(SLICE_GDS)
 SF_HOLD = -o $(SF_RESULTS)/1_2_yosys.v -o $(SF_RESULTS)/1_2_yosys.sdc
 
 SF_PICTURE_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(SLICE_LEF)
 
-.PHONY: top-floorplan top-place top-reports top-picture top-bumps top-ir top-clean
+.PHONY: top-floorplan top-place top-cts top-route top-final top-reports top-clock top-picture \
+	top-bumps top-ir top-clean
 
 top-floorplan: $(SF_RESULTS)/2_floorplan.odb
 top-place: $(SF_RESULTS)/3_place.odb
+top-cts: $(SF_RESULTS)/4_cts.odb
+top-route: $(SF_RESULTS)/5_route.odb
+top-final: $(SF_FINAL)/snoop_filter.def $(SF_FINAL)/snoop_filter.gds
 top-reports: $(SF_REPORTS)/top_place_timing.rpt
 
 $(SF_WORK)/inputs.sha: $(KIT_MANIFEST) FORCE
@@ -51,6 +57,35 @@ $(SF_RESULTS)/3_place.odb: $(SF_RESULTS)/2_floorplan.odb
 	$(SF_FLOW) clean_place
 	$(SF_FLOW) $(SF_HOLD) place
 	$(SF_FLOW) $(SF_HOLD) 3_3_place_gp.odb.def 3_place.odb.def
+
+$(SF_RESULTS)/4_cts.odb: $(SF_RESULTS)/3_place.odb $(SF_DIR)/clock_trunk.tcl \
+		$(SF_DIR)/clock_post.tcl $(SF_DIR)/clock_balance.tcl
+	$(SF_FLOW) clean_cts
+	$(SF_FLOW) $(SF_HOLD) cts
+	$(SF_FLOW) $(SF_HOLD) 4_cts.odb.def
+
+$(SF_RESULTS)/5_route.odb: $(SF_RESULTS)/4_cts.odb
+	$(SF_FLOW) clean_route
+	$(SF_FLOW) $(SF_HOLD) route
+	$(SF_FLOW) $(SF_HOLD) 5_1_grt.odb.def 5_route.odb.def
+
+# the slice's GDS is merged as it stands, so a missing one stops the stream
+$(SF_RESULTS)/6_final.gds: $(SF_RESULTS)/5_route.odb $(SF_DIR)/final_pre.tcl $(SLICE_GDS)
+	$(SF_FLOW) clean_finish
+	$(SF_FLOW) $(SF_HOLD) finish
+
+$(SF_FINAL)/snoop_filter.def: $(SF_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(SF_RESULTS)/6_final.def $@
+
+$(SF_FINAL)/snoop_filter.gds: $(SF_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# core_clk insertion and skew over the top's registers and the slices' views
+top-clock: $(SF_RESULTS)/4_cts.odb
+	$(SF_FLOW) $(SF_HOLD) run RUN_SCRIPT=$(SF_DIR)/clock_report.tcl RUN_LOG_NAME_STEM=top_clock \
+		CLOCK_STAGE=$(or $(CLOCK_STAGE),4_cts)
 
 $(SF_REPORTS)/top_place_timing.rpt: $(SF_RESULTS)/3_place.odb $(SF_DIR)/place_report.tcl \
 		$(SF_DIR)/layout.tcl

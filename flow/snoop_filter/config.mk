@@ -48,4 +48,21 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
 # clock tree
+# The trunk is built by hand and the tree builder grows only the roots' trees. Port budgets
+# follow the tree, so the SDC is read again once it stands, ahead of timing repair.
 export PRE_CTS_TCL = $(DESIGN_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE = $(TOP_SDC)
+export HOLD_SLACK_MARGIN = 8
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+# Signals stay on M2 to M7 and cross the slices, whose obstructions cover M1 to M6, on M7
+# alone. M8 and M9 carry only the grid.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_pre.tcl
+export ADDITIONAL_GDS = $(SLICE_GDS)
