@@ -1,4 +1,4 @@
-include = "signoff/snoop_filter.limits.toml"
+include = ["signoff/snoop_filter.limits.toml", "flow/snoop_filter/power_sources.toml"]
 design = "design.json"
 
 [files]
