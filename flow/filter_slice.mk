@@ -3,6 +3,7 @@ SLICE_NETLIST ?= $(CURDIR)/$(BUILD)/filter_slice/synth/filter_slice.v
 SLICE_SDC ?= $(CURDIR)/constraints/filter_slice.sdc
 SLICE_WORK ?= $(CURDIR)/$(BUILD)/filter_slice/flow
 SLICE_VIEWS ?= $(CURDIR)/$(BUILD)/filter_slice/views
+SLICE_FINAL ?= $(CURDIR)/$(BUILD)/filter_slice/final
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/filter_slice/base
 SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/filter_slice/base
 SLICE_SETTINGS ?= $(SLICE_CONFIG)
@@ -20,9 +21,11 @@ SLICE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) 
 
 SLICE_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
 	3_3_place_gp 3_4_place_resized 3_place
+SLICE_ROUTE_STAGES = 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: floorplan-slice place-slice slice-defs slice-timing slice-congestion slice-views slice-pictures \
-	check-floorplan check-floorplan-cases clean-slice
+.PHONY: floorplan-slice place-slice cts-slice route-slice final-slice layout-slice \
+	slice-defs slice-timing slice-congestion slice-stage-reports slice-views slice-pictures \
+	slice-routed-picture check-floorplan check-floorplan-cases clean-slice
 
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
 	mkdir -p $(@D)
@@ -38,6 +41,27 @@ floorplan-slice: $(KIT_MANIFEST) $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1
 place-slice: $(KIT_MANIFEST) $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(SLICE_FLOW) place
 	$(MAKE) --no-print-directory slice-defs slice-timing check-floorplan
+
+cts-slice: place-slice
+	$(SLICE_FLOW) cts
+	$(SLICE_FLOW) 4_1_cts.odb.def
+
+route-slice: cts-slice
+	$(SLICE_FLOW) route
+	$(SLICE_FLOW) $(addsuffix .odb.def,$(SLICE_ROUTE_STAGES))
+
+# metal fill, final report and the merged GDS, copied where sign-off reads
+# them when they changed, so that a sign-off run can read them meanwhile
+final-slice: route-slice
+	$(SLICE_FLOW) finish
+	mkdir -p $(SLICE_FINAL)
+	for kind in odb def gds v; do \
+		cmp -s $(SLICE_RESULTS)/6_final.$$kind $(SLICE_FINAL)/filter_slice.$$kind || \
+			cp $(SLICE_RESULTS)/6_final.$$kind $(SLICE_FINAL)/filter_slice.$$kind; \
+	done
+
+layout-slice: slice-views
+	$(MAKE) --no-print-directory slice-stage-reports slice-routed-picture
 
 # placement up to the stitched scan chains, with that stage's DEF and netlist
 .PHONY: global-place-slice
@@ -57,23 +81,32 @@ slice-timing:
 slice-congestion:
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/filter_slice/congestion.tcl RUN_LOG_NAME_STEM=3_congestion
 
-# functional views for the top, from the SDC without its set_driving_cell
-# lines, whose cell would otherwise be counted into every arc
-slice-views:
+# views for the top from the routed slice, one session a corner, from SDCs
+# without their set_driving_cell lines, whose cell would otherwise be counted
+# into every arc
+SLICE_VIEW_SDC = { echo "set ::clock_tree_built 1"; echo "$(1)"; awk '/\\$$/ { line = line substr($$0, 1, length($$0) - 1); next } \
+	{ line = line $$0; if (line !~ /^[ \t]*set_driving_cell/) print line; line = "" }' $(2); }
+SLICE_VIEW_RUN = $(SLICE_FLOW) run CORNERS= CORNER=$(1) SLICE_CORNER=$(2) SLICE_VIEWS=$(SLICE_VIEWS) \
+	SLICE_VIEW_MODE=$(3) RUN_SCRIPT=$(CURDIR)/flow/filter_slice/views.tcl RUN_LOG_NAME_STEM=views_$(3)_$(2)
+
+slice-views: final-slice
 	mkdir -p $(SLICE_VIEWS)
-	{ echo "set scan_held 1"; awk '/\\$$/ { line = line substr($$0, 1, length($$0) - 1); next } \
-		{ line = line $$0; if (line !~ /^[ \t]*set_driving_cell/) print line; line = "" }' \
-		$(SLICE_SDC); } > $(SLICE_VIEWS)/filter_slice_views.sdc
-	$(SLICE_FLOW) run CORNERS= CORNER=WC SLICE_CORNER=SS SLICE_VIEWS=$(SLICE_VIEWS) \
-		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/views.tcl RUN_LOG_NAME_STEM=views_SS
-	$(SLICE_FLOW) run CORNERS= CORNER=TC SLICE_CORNER=TT SLICE_VIEWS=$(SLICE_VIEWS) \
-		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/views.tcl RUN_LOG_NAME_STEM=views_TT
-	$(SLICE_FLOW) run CORNERS= CORNER=BC SLICE_CORNER=FF SLICE_VIEWS=$(SLICE_VIEWS) \
-		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/views.tcl RUN_LOG_NAME_STEM=views_FF
+	$(call SLICE_VIEW_SDC,set scan_held 1,$(SLICE_SDC)) > $(SLICE_VIEWS)/filter_slice_func.sdc
+	$(call SLICE_VIEW_SDC,,$(CURDIR)/constraints/filter_slice.shift.sdc) > $(SLICE_VIEWS)/filter_slice_shift.sdc
+	$(call SLICE_VIEW_RUN,WC,SS,func)
+	$(call SLICE_VIEW_RUN,TC,TT,func)
+	$(call SLICE_VIEW_RUN,BC,FF,func)
+	$(call SLICE_VIEW_RUN,WC,SS,shift)
+	$(call SLICE_VIEW_RUN,BC,FF,shift)
 
 slice-pictures:
 	QT_QPA_PLATFORM=offscreen $(SLICE_FLOW) run OPENROAD_EXE=$(PICTURE_EXE) \
 		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/pictures.tcl RUN_LOG_NAME_STEM=pictures
+
+# the routed slice, about 600 pixels wide, for the documents
+slice-routed-picture:
+	QT_QPA_PLATFORM=offscreen $(SLICE_FLOW) run OPENROAD_EXE=$(PICTURE_EXE) SLICE_PICTURE=$(CURDIR)/doc/images/filter_slice_routed.png \
+		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/picture_routed.tcl RUN_LOG_NAME_STEM=picture_routed
 
 check-floorplan:
 	$(SLICE_FLOW) run SLICE_CHECKED=$(SLICE_CHECKED) SLICE_SETTINGS=$(SLICE_SETTINGS) \
@@ -92,3 +125,12 @@ check-floorplan-cases:
 
 clean-slice:
 	rm -rf $(SLICE_WORK)
+
+# setup, hold and the clock tree at both corners, one report a stage
+slice-stage-reports:
+	$(SLICE_FLOW) run SLICE_STAGE=4_1_cts SLICE_PARASITICS=placement \
+		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/report_stage.tcl RUN_LOG_NAME_STEM=stage_4_1_cts
+	$(SLICE_FLOW) run SLICE_STAGE=5_1_grt SLICE_PARASITICS=global_routing \
+		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/report_stage.tcl RUN_LOG_NAME_STEM=stage_5_1_grt
+	$(SLICE_FLOW) run SLICE_STAGE=6_final SLICE_PARASITICS=extracted \
+		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/report_stage.tcl RUN_LOG_NAME_STEM=stage_6_final

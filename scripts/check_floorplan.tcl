@@ -193,15 +193,20 @@ verdict $row_ok "presence row" \
 set flush_ok [expr { [llength $presence] == 4
   && [[lindex $presence 0] getBBox] ne "" && [[[lindex $presence 0] getBBox] xMin] == [$core xMin]
   && [$core xMax] - [[[lindex $presence 3] getBBox] xMax] < [$site getWidth] }]
+# a gap within both halos holds no rows, and one of 14 um gets its taps,
+# while the two macros' M4 obstructions keep their spacing
 set gaps {}
+set m4_spacing [[[[ord::get_db] getTech] findLayer M4] getSpacing]
 for { set i 1 } { $i < [llength $presence] } { incr i } {
   set gap [expr { [[[lindex $presence $i] getBBox] xMin] - [[[lindex $presence $i-1] getBBox] xMax] }]
   lappend gaps [um $gap]
-  if { $gap >= [$site getWidth] && $gap < [ord::microns_to_dbu 14.0] } {
+  if { ($gap >= [ord::microns_to_dbu [expr { 2 * $halo_x }]] && $gap < [ord::microns_to_dbu 14.0])
+       || $gap < $m4_spacing } {
     set flush_ok 0
   }
 }
-verdict $flush_ok "macro gaps" "gaps $gaps um: each under one site or 14 um and more, outer macros flush"
+verdict $flush_ok "macro gaps" \
+  "gaps $gaps um: each from the M4 spacing to twice the halo, or 14 um and more, outer macros flush"
 set lru_ok [expr { [llength $lru] == 1 && [[lindex $lru 0] getOrient] in {R0 MY MX R180}
   && [[[lindex $lru 0] getBBox] yMin] >= [[[lindex $presence 0] getBBox] yMax] }]
 verdict $lru_ok "lru macro" "between the presence row and the pin edge, pins on a side edge"

@@ -36,7 +36,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# each SRAM on the nearest leaf
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the
+# input of the nearest leaf buffer, so that it is clocked with the registers
+# and not at the far end of a leaf's wire. The buffer is the tree's largest,
+# because an SRAM clock pin loads about 25 fF.
+set sram_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set block [ord::get_db_block]
+set serial 0
 foreach inst $::slice_macros {
   set clock_pin [$inst findITerm clk]
   lassign [pin_center $clock_pin] x y
@@ -49,9 +55,26 @@ foreach inst $::slice_macros {
       set best $distance
     }
   }
-  $clock_pin connect $nearest
-  puts "[$inst getName] clocked from [$nearest getName], [ord::dbu_to_microns $best] um away"
+  set leaf_buffer ""
+  foreach iterm [$nearest getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set name "sram_clock_[incr serial]"
+  set buffer [odb::dbInst_create $block $sram_buffer "${name}_buffer"]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  set outward [ord::microns_to_dbu [expr { [$inst getOrient] in {MY R180} ? 3.0 : -3.0 }]]
+  $buffer setLocation [expr { $x + $outward }] $y
+  $buffer setPlacementStatus PLACED
+  puts "[$inst getName] clocked by [$buffer getName] from [[[$leaf_buffer findITerm A] getNet] getName],\
+    beside leaf [$leaf_buffer getName] [ord::dbu_to_microns $best] um away"
 }
+global_connect
 
 # port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1

@@ -25,6 +25,27 @@ proc place_on_grid { inst x y orient } {
   set y [expr { [$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height }]
   $inst setOrient $orient
   $inst setLocation $x $y
+
+  # the router reaches an M4 pin only along a track, so the macro steps up
+  # by rows until its pins lie on the M4 grid
+  set tech [[ord::get_db] getTech]
+  set tracks [lsort -integer -unique [[[ord::get_db_block] findTrackGrid [$tech findLayer M4]] getGridY]]
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] == "SIGNAL" } {
+      break
+    }
+  }
+  for { set step 0 } { $step < 16 } { incr step } {
+    set pin [$iterm getBBox]
+    if { [lsearch -sorted -integer $tracks [expr { ([$pin yMin] + [$pin yMax]) / 2 }]] >= 0 } {
+      break
+    }
+    set y [expr { $y + $row_height }]
+    $inst setLocation $x $y
+  }
+  if { $step == 16 } {
+    error "[$inst getName]: no row puts its pins on the M4 tracks"
+  }
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts "[$inst getName] [[$inst getMaster] getName] $orient\
@@ -45,6 +66,12 @@ if { [llength $presence] != 4 } {
 set site_width [$site getWidth]
 set ram_width [[[lindex $presence 0] getMaster] getWidth]
 set ram_step [expr { (($ram_width + $site_width - 1) / $site_width) * $site_width }]
+
+# the back-to-back pair keeps the M4 spacing between the two obstructions
+set m4_spacing [[[[ord::get_db] getTech] findLayer M4] getSpacing]
+if { $ram_step - $ram_width < $m4_spacing } {
+  incr ram_step $site_width
+}
 set channel [expr { ([$core dx] - 2 * $ram_step - 2 * $ram_width) / 2 }]
 set x0 [$core xMin]
 set x1 [expr { $x0 + $ram_width + $channel }]

@@ -227,7 +227,7 @@ proc drive_groups { groups kind driven_pin } {
   set index 0
   foreach group $groups {
     set name "scan_enable_${kind}_[incr index]"
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $master "${name}_buffer"]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm Y] connect $net
     set x 0

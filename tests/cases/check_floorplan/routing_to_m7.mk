@@ -18,15 +18,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # 3,518 um2 besides the macros, 5,541 of them flops. At 32 entries placement
 # took 3,026 um2 to 3,657 (scan swap, buffers and taps, a factor of 1.21),
 # so placement is taken at 4,252 um2. With the macros' 2,897 um2 that is
-# 7,149 um2, which at 52% needs 13,748 um2 of core. The height stays at 386
-# rows (104.22 um) and the width grows to 131.976 um (2,444 sites). The top,
-# four slices and three 10 um channels wide and two slices and the 52.92 um
-# band high, then measures 567.7 by 272.2 um (2.09:1, against 1.93:1 at 32
-# entries); a 2:1 die would need the slice 2.5 um taller. The die adds
-# 0.216 um at the sides and 0.27 um below, so that only the M6 straps reach
-# its edge, and 1.08 um above, which keeps the M5 pins clear of the grid.
+# 7,149 um2, which at 52% needs 13,748 um2 of core. The width grows to
+# 131.976 um (2,444 sites) and the die keeps its height. The top, four slices
+# and three 10 um channels wide and two slices and the 52.92 um band high,
+# then measures 567.7 by 272.2 um (2.09:1, against 1.93:1 at 32 entries); a
+# 2:1 die would need the slice 2.5 um taller. The core starts 1.08 um up,
+# the lowest row at which the presence macros' M4 pins fall on their tracks,
+# which leaves 383 rows (103.41 um) and 51.7% at placement. The die adds
+# 0.216 um at the sides, so that only the M6 straps reach its edge, and
+# 1.08 um above, which keeps the M5 pins clear of the grid.
 export DIE_AREA = 0 0 132.408 105.57
-export CORE_AREA = 0.216 0.27 132.192 104.49
+export CORE_AREA = 0.216 1.08 132.192 104.49
 export FOOTPRINT_TCL = $(SLICE_HOOKS)pins.tcl
 export SLICE_PIN_LAYER_H = M4
 export SLICE_PIN_LAYER_V = M5
@@ -63,7 +65,7 @@ export TNS_END_PERCENT = 100
 # clock tree
 # the SRAM clock pins join the register tree after the build, and the
 # slice's share of the insertion budget is 250 ps
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(SLICE_HOOKS)cts_pre.tcl
