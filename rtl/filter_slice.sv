@@ -55,6 +55,14 @@ module filter_slice
   localparam int OUT_DEPTH = 4;
   localparam int OUT_COUNT_W = $clog2(OUT_DEPTH + 1);
 
+  // entries kept free for forwards when a miss opens
+  localparam int RESERVE = 2;
+
+  // a miss with its victim must be able to open in an empty table, and entry numbers must fit their field
+  if (PT_DEPTH < 2 + RESERVE || PT_DEPTH > 2 ** ENTRY_W) begin : g_depth_check
+    $error("PT_DEPTH %0d is outside %0d to %0d", PT_DEPTH, 2 + RESERVE, 2 ** ENTRY_W);
+  end
+
   logic clk;
   logic rst_n;
 
@@ -199,6 +207,9 @@ module filter_slice
   logic [PT_DEPTH-1:0] pt_done;
   logic [PT_DEPTH-1:0] pt_unsent;
   logic [PT_DEPTH-1:0] pt_has_way;
+  logic [PT_DEPTH-1:0] pt_blocked;
+  logic block_valid;
+  logic [ENTRY_W-1:0] block_entry;
   logic [PT_DEPTH-1:0][WAY_W-1:0] pt_way;
   logic [PT_DEPTH-1:0][SLINE_W-1:0] pt_line;
   logic [PT_DEPTH-1:0][INFO_W-1:0] pt_info;
@@ -375,11 +386,14 @@ module filter_slice
     .pt_miss(pt_miss),
     .pt_done(pt_done),
     .pt_has_way(pt_has_way),
+    .pt_blocked(pt_blocked),
     .pt_way(pt_way),
     .pt_line(pt_line),
     .pt_info(pt_info),
     .dec_pwe(dec_pwe),
     .dec_macro(dec_macro),
+    .block_valid(block_valid),
+    .block_entry(block_entry),
     .rdata(rdata),
     .read_valid(ur_valid),
     .read_macro(ur_macro),
@@ -422,11 +436,11 @@ module filter_slice
   logic [PT_DEPTH-1:0] r_pt_match;
   logic [ENTRY_W-1:0] r_free_low;
   logic [ENTRY_W-1:0] r_free_high;
-  logic r_free_ge1;
-  logic r_free_ge3;
-  logic r_free_ge4;
+  logic r_free_forward;
+  logic r_free_miss;
+  logic r_free_victim;
 
-  slice_compare u_compare (
+  slice_compare #(.RESERVE(RESERVE)) u_compare (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -439,7 +453,6 @@ module filter_slice
     .u_set(u_set),
     .s5_step(phase_r && b_valid),
     .s5_tag(b_line[SLINE_W-1:SET_W]),
-    .s5_set_low(b_line[1:0]),
     .s4_way(s4_way),
     .s4_good(s4_good),
     .s4_lru(s4_lru),
@@ -474,9 +487,9 @@ module filter_slice
     .r_pt_match(r_pt_match),
     .r_free_low(r_free_low),
     .r_free_high(r_free_high),
-    .r_free_ge1(r_free_ge1),
-    .r_free_ge3(r_free_ge3),
-    .r_free_ge4(r_free_ge4)
+    .r_free_forward(r_free_forward),
+    .r_free_miss(r_free_miss),
+    .r_free_victim(r_free_victim)
   );
 
   // decision stage
@@ -526,9 +539,9 @@ module filter_slice
     .r_pt_match(r_pt_match),
     .r_free_low(r_free_low),
     .r_free_high(r_free_high),
-    .r_free_ge1(r_free_ge1),
-    .r_free_ge3(r_free_ge3),
-    .r_free_ge4(r_free_ge4),
+    .r_free_forward(r_free_forward),
+    .r_free_miss(r_free_miss),
+    .r_free_victim(r_free_victim),
     .s4_way(s4_way),
     .pt_open(pt_open),
     .pt_miss(pt_miss),
@@ -562,6 +575,8 @@ module filter_slice
     .open_b_valid(open_b_valid),
     .open_b_entry(open_b_entry),
     .open_b_line(open_b_line),
+    .block_valid(block_valid),
+    .block_entry(block_entry),
     .binv_push(binv_push),
     .binv_entry(binv_entry),
     .snp_send(dec_snp_send),
@@ -602,6 +617,8 @@ module filter_slice
     .open_b_valid(open_b_valid),
     .open_b_entry(open_b_entry),
     .open_b_line(open_b_line),
+    .block_valid(block_valid),
+    .block_entry(block_entry),
     .sent_valid(sent_valid),
     .sent_entry(sent_entry),
     .sdone_valid(sdone_valid_q),
@@ -618,6 +635,7 @@ module filter_slice
     .done(pt_done),
     .unsent(pt_unsent),
     .has_way(pt_has_way),
+    .blocked(pt_blocked),
     .way(pt_way),
     .line(pt_line),
     .info(pt_info)
@@ -739,7 +757,7 @@ module filter_slice
 
   assign cpl_room = ({1'b0, cpl_count} + {1'b0, cpl_reserved}) < (OUT_COUNT_W + 1)'(OUT_DEPTH);
   assign cpl_room_two = ({1'b0, cpl_count} + {1'b0, cpl_reserved}) < (OUT_COUNT_W + 1)'(OUT_DEPTH - 1);
-  assign update_waiting = |(pt_open & pt_miss & pt_done);
+  assign update_waiting = |(pt_open & pt_miss & pt_done & ~pt_blocked);
   assign ans_room = ({1'b0, ans_count} + {1'b0, ans_reserved}) < (OUT_COUNT_W + 1)'(OUT_DEPTH);
 
   // back-invalidates in decision order

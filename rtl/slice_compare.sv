@@ -1,6 +1,8 @@
 module slice_compare
   import sf_pkg::*;
-(
+#(
+  parameter int RESERVE = 2
+) (
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              scan_en,
@@ -17,7 +19,6 @@ module slice_compare
   // compare stage
   input  logic                              s5_step,
   input  logic [TAG_W-1:0]                  s5_tag,
-  input  logic [1:0]                        s5_set_low,
   input  logic [WAYS-1:0][WAY_BITS-1:0]     s4_way,
   input  logic [WAYS-1:0]                   s4_good,
   input  logic [LWORD_W-1:0]                s4_lru,
@@ -54,9 +55,9 @@ module slice_compare
   output logic [PT_DEPTH-1:0]               r_pt_match,
   output logic [ENTRY_W-1:0]                r_free_low,
   output logic [ENTRY_W-1:0]                r_free_high,
-  output logic                              r_free_ge1,
-  output logic                              r_free_ge3,
-  output logic                              r_free_ge4
+  output logic                              r_free_forward,
+  output logic                              r_free_miss,
+  output logic                              r_free_victim
 );
 
   localparam int PT_IDX_W = $clog2(PT_DEPTH);
@@ -112,7 +113,13 @@ module slice_compare
     end
   end
 
-  assign set_low = s5_set_low;
+  // own copy of the set's low bits, away from the table compare's load on the lookup line
+  always_ff @(posedge clk) begin
+    if (s4_step) begin
+      set_low <= s4_set[1:0];
+    end
+  end
+
   assign tag = s5_tag;
 
   // same-set bypass: the previous decision, then the update in flight
@@ -217,9 +224,9 @@ module slice_compare
       r_usable <= 1'b0;
       r_sel_dec <= '0;
       r_sel_update <= '0;
-      r_free_ge1 <= 1'b0;
-      r_free_ge3 <= 1'b0;
-      r_free_ge4 <= 1'b0;
+      r_free_forward <= 1'b0;
+      r_free_miss <= 1'b0;
+      r_free_victim <= 1'b0;
     end else if (s5_step) begin
       r_hit <= |hit;
       r_hit_pending <= |hit_pending;
@@ -230,9 +237,9 @@ module slice_compare
       r_usable <= |(enabled & good);
       r_sel_dec <= sel_dec;
       r_sel_update <= sel_update;
-      r_free_ge1 <= (free_count >= PT_COUNT_W'(1));
-      r_free_ge3 <= (free_count >= PT_COUNT_W'(3));
-      r_free_ge4 <= (free_count >= PT_COUNT_W'(4));
+      r_free_forward <= (free_count >= PT_COUNT_W'(1));
+      r_free_miss <= (free_count >= PT_COUNT_W'(1 + RESERVE));
+      r_free_victim <= (free_count >= PT_COUNT_W'(2 + RESERVE));
     end
   end
 

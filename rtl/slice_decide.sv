@@ -37,9 +37,9 @@ module slice_decide
   input  logic [PT_DEPTH-1:0]               r_pt_match,
   input  logic [ENTRY_W-1:0]                r_free_low,
   input  logic [ENTRY_W-1:0]                r_free_high,
-  input  logic                              r_free_ge1,
-  input  logic                              r_free_ge3,
-  input  logic                              r_free_ge4,
+  input  logic                              r_free_forward,
+  input  logic                              r_free_miss,
+  input  logic                              r_free_victim,
   input  logic [WAYS-1:0][WAY_BITS-1:0]     s4_way,
 
   // live pending table, with this cycle's corrections already in it
@@ -83,6 +83,10 @@ module slice_decide
   output logic [ENTRY_W-1:0]                open_b_entry,
   output logic [SLINE_W-1:0]                open_b_line,
 
+  // miss entry of the line held back by a forward that opens
+  output logic                              block_valid,
+  output logic [ENTRY_W-1:0]                block_entry,
+
   // messages
   output logic                              binv_push,
   output logic [ENTRY_W-1:0]                binv_entry,
@@ -115,9 +119,11 @@ module slice_decide
   logic [PT_DEPTH-1:0] live_done_miss;
   logic [PT_IDX_W-1:0] live_index;
   logic [PT_IDX_W-1:0] done_index;
+  logic [PT_DEPTH-1:0] live_miss;
+  logic [PT_IDX_W-1:0] miss_index;
   logic live_any;
   logic done_any;
-  logic miss_open_any;
+  logic miss_any;
   logic other_any;
 
   // outcomes
@@ -126,6 +132,7 @@ module slice_decide
   logic req_wait_any;
   logic req_no_way;
   logic req_alloc;
+  logic snp_needs_entry;
   logic snp_wait_entry;
   logic snp_answer;
   logic snp_forward;
@@ -157,8 +164,9 @@ module slice_decide
 
   // pending table match, corrected with the live state
   assign live = r_pt_match & pt_open;
-  assign live_done_miss = live & pt_miss & pt_done;
-  assign miss_open_any = |(live & pt_miss & ~pt_done);
+  assign live_miss = live & pt_miss;
+  assign live_done_miss = live_miss & pt_done;
+  assign miss_any = |live_miss;
   assign other_any = |(live & ~pt_miss);
 
   slice_first_one #(.N(PT_DEPTH)) u_live (
@@ -175,6 +183,16 @@ module slice_decide
     .found(done_any)
   );
 
+  // a line has at most one miss entry, so its index is the or of the matches
+  always_comb begin
+    miss_index = '0;
+    for (int e = 0; e < PT_DEPTH; e++) begin
+      if (live_miss[e]) begin
+        miss_index = miss_index | PT_IDX_W'(e);
+      end
+    end
+  end
+
   // requests
   assign can_alloc = alloc_enable && r_usable && (r_invalid_ok || r_tree_ok || r_valid_ok);
   assign need_victim = !r_invalid_ok;
@@ -182,16 +200,17 @@ module slice_decide
 
   assign req_wait_entry = live_any;
   assign req_hit = !live_any && r_hit;
-  assign req_no_way = !live_any && !r_hit && !r_hit_pending && !(alloc_enable && r_usable) && r_free_ge3;
-  assign req_alloc = !live_any && !r_hit && !r_hit_pending && can_alloc && (need_victim ? r_free_ge4 : r_free_ge3);
+  assign req_no_way = !live_any && !r_hit && !r_hit_pending && !(alloc_enable && r_usable) && r_free_miss;
+  assign req_alloc = !live_any && !r_hit && !r_hit_pending && can_alloc && (need_victim ? r_free_victim : r_free_miss);
   assign req_wait_any = !req_wait_entry && !req_hit && !req_no_way && !req_alloc;
 
-  // fabric snoops
-  assign snp_wait_entry = done_any;
-  assign snp_answer = !done_any && (miss_open_any || (!other_any && !r_hit && !r_bad));
-  assign snp_forward = !done_any && !miss_open_any && (other_any || r_hit || r_bad) && r_free_ge1;
-  assign snp_invalidate = snp_forward && !other_any && r_hit;
-  assign snp_wait_any = !snp_wait_entry && !snp_answer && !snp_forward;
+  // fabric snoops: a hit, a victim or forward of the line, or a bad way forwards ahead of any miss entry
+  assign snp_needs_entry = r_hit || other_any || r_bad;
+  assign snp_forward = snp_needs_entry && r_free_forward;
+  assign snp_invalidate = snp_forward && r_hit;
+  assign snp_wait_entry = !snp_needs_entry && done_any;
+  assign snp_answer = !snp_needs_entry && !done_any;
+  assign snp_wait_any = snp_needs_entry && !r_free_forward;
 
   // presence write: new pending way, or an invalidated way
   assign write_way = s6_snoop ? snp_invalidate : req_alloc;
@@ -281,12 +300,16 @@ module slice_decide
   assign open_a_line = s6_line;
   assign open_a_has_way = req_alloc;
   assign open_a_way = victim_way;
-  assign open_a_info = s6_info;
+  assign open_a_info = s6_snoop ? INFO_W'({miss_any, block_entry, s6_info[SNOOP_ID_W-1:0]}) : s6_info;
   assign open_a_unsent = !snp_room;
 
   assign open_b_valid = step && !s6_snoop && req_alloc && need_victim;
   assign open_b_entry = r_free_high;
   assign open_b_line = {victim_tag, set};
+
+  // the miss entry's presence write and completion wait for the forward's done
+  assign block_valid = step && s6_snoop && snp_forward && miss_any;
+  assign block_entry = ENTRY_W'(miss_index);
 
   // messages
   assign binv_push = open_b_valid || (step && s6_snoop && snp_forward);

@@ -57,6 +57,7 @@ module slice_lookup_queue
   logic ready_any;
   logic [WIDTH-1:0] stored;
   logic any_close;
+  logic close_before;
   logic ret_close;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_flags
@@ -118,6 +119,15 @@ module slice_lookup_queue
   assign any_close = close_a_valid || close_b_valid;
   assign ret_close = (close_a_valid && (close_a_entry == ret_entry)) || (close_b_valid && (close_b_entry == ret_entry));
 
+  // the free count of a decision is taken a cycle early, so a close in that cycle must also wake
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_before <= 1'b0;
+    end else begin
+      close_before <= any_close;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
@@ -145,7 +155,7 @@ module slice_lookup_queue
           case (ret_action)
             ACT_LEAVE: state[i] <= FREE;
             ACT_WAIT_ENTRY: state[i] <= ret_close ? READY : WAIT_ENTRY;
-            ACT_WAIT_ANY: state[i] <= any_close ? READY : WAIT_ANY;
+            ACT_WAIT_ANY: state[i] <= (any_close || close_before) ? READY : WAIT_ANY;
             default: state[i] <= READY;
           endcase
         end

@@ -16,13 +16,16 @@ module slice_update
   input  logic [PT_DEPTH-1:0]               pt_miss,
   input  logic [PT_DEPTH-1:0]               pt_done,
   input  logic [PT_DEPTH-1:0]               pt_has_way,
+  input  logic [PT_DEPTH-1:0]               pt_blocked,
   input  logic [PT_DEPTH-1:0][WAY_W-1:0]    pt_way,
   input  logic [PT_DEPTH-1:0][SLINE_W-1:0]  pt_line,
   input  logic [PT_DEPTH-1:0][INFO_W-1:0]   pt_info,
 
-  // lookup write of the next write slot
+  // lookup write of the next write slot, and a forward that holds back a miss entry
   input  logic                              dec_pwe,
   input  logic [1:0]                        dec_macro,
+  input  logic                              block_valid,
+  input  logic [ENTRY_W-1:0]                block_entry,
 
   // read data of the write-slot read
   input  logic [PMACROS-1:0][PWORD_W-1:0]   rdata,
@@ -77,6 +80,7 @@ module slice_update
   logic [WAY_BITS-1:0] old_way;
   logic bad;
   logic cancel;
+  logic stop;
   logic [TAG_W-1:0] u_tag;
 
   // macros written in the next write slot cannot be read in it
@@ -89,7 +93,7 @@ module slice_update
   // done miss entries, lowest first
   always_comb begin
     for (int e = 0; e < PT_DEPTH; e++) begin
-      candidate[e] = pt_open[e] && pt_miss[e] && pt_done[e] && !(u_valid && (u_entry == ENTRY_W'(e))) && !(pt_has_way[e] && busy[pt_way[e][WAY_W-1:1]]);
+      candidate[e] = pt_open[e] && pt_miss[e] && pt_done[e] && !pt_blocked[e] && !(u_valid && (u_entry == ENTRY_W'(e))) && !(pt_has_way[e] && busy[pt_way[e][WAY_W-1:1]]);
       fields[e] = {pt_line[e], pt_info[e], pt_has_way[e], pt_way[e]};
     end
   end
@@ -145,12 +149,21 @@ module slice_update
     end
   end
 
+  // a forward of the line decided while the update is in flight stops it before its write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop <= 1'b0;
+    end else begin
+      stop <= u_valid && block_valid && (block_entry == u_entry);
+    end
+  end
+
   // merge: the other way goes back as read
   assign word = rdata[u_way[WAY_W-1:1]];
   assign old_way = u_way[0] ? word[PWORD_W-1:WAY_BITS] : word[WAY_BITS-1:0];
   assign bad = ^old_way;
   assign cancel = dec_pwe && (dec_macro == u_way[WAY_W-1:1]);
-  assign u_effective = u_valid && u_has_way && !cancel && !bad;
+  assign u_effective = u_valid && u_has_way && !cancel && !stop && !bad;
 
   assign write_valid = phase_r && u_effective;
   assign write_macro = u_way[WAY_W-1:1];
@@ -158,7 +171,7 @@ module slice_update
   assign write_word = u_way[0] ? {u_value, word[WAY_BITS-1:0]} : {word[PWORD_W-1:WAY_BITS], u_value};
 
   // a bad-parity way is never rewritten, the entry still closes
-  assign close_valid = phase_r && u_valid && !(u_has_way && cancel);
+  assign close_valid = phase_r && u_valid && !(u_has_way && cancel) && !stop;
   assign close_entry = u_entry;
   assign release_room = phase_r && u_valid;
   assign cpl_push = close_valid;
