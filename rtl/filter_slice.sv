@@ -54,6 +54,8 @@ module filter_slice
   localparam int INFO_WRITE = SREQ_WRITE_BIT - SLINE_W;
   localparam int OUT_DEPTH = 4;
   localparam int OUT_COUNT_W = $clog2(OUT_DEPTH + 1);
+  localparam int CPL_DEPTH = 6;
+  localparam int CPL_COUNT_W = $clog2(CPL_DEPTH + 1);
 
   // entries kept free for forwards when a miss opens
   localparam int RESERVE = 2;
@@ -176,9 +178,9 @@ module filter_slice
   logic cpl_room_two;
   logic update_waiting;
   logic ans_room;
-  logic [OUT_COUNT_W-1:0] cpl_count;
+  logic [CPL_COUNT_W-1:0] cpl_count;
   logic [OUT_COUNT_W-1:0] ans_count;
-  logic [OUT_COUNT_W-1:0] cpl_reserved;
+  logic [CPL_COUNT_W-1:0] cpl_reserved;
   logic [OUT_COUNT_W-1:0] ans_reserved;
 
   logic a_valid;
@@ -716,7 +718,7 @@ module filter_slice
   logic cpl_send;
   logic cpl_available;
 
-  slice_out_fifo #(.DEPTH(OUT_DEPTH), .WIDTH(SCPL_W)) u_cpl_fifo (
+  slice_out_fifo #(.DEPTH(CPL_DEPTH), .WIDTH(SCPL_W)) u_cpl_fifo (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -750,13 +752,13 @@ module filter_slice
       cpl_reserved <= '0;
       ans_reserved <= '0;
     end else begin
-      cpl_reserved <= cpl_reserved + OUT_COUNT_W'(req_grant) + OUT_COUNT_W'(u_start) - OUT_COUNT_W'(req_decided) - OUT_COUNT_W'(u_release);
+      cpl_reserved <= cpl_reserved + CPL_COUNT_W'(req_grant) + CPL_COUNT_W'(u_start) - CPL_COUNT_W'(req_decided) - CPL_COUNT_W'(u_release);
       ans_reserved <= ans_reserved + OUT_COUNT_W'(snp_grant) - OUT_COUNT_W'(snp_decided);
     end
   end
 
-  assign cpl_room = ({1'b0, cpl_count} + {1'b0, cpl_reserved}) < (OUT_COUNT_W + 1)'(OUT_DEPTH);
-  assign cpl_room_two = ({1'b0, cpl_count} + {1'b0, cpl_reserved}) < (OUT_COUNT_W + 1)'(OUT_DEPTH - 1);
+  assign cpl_room = ({1'b0, cpl_count} + {1'b0, cpl_reserved}) < (CPL_COUNT_W + 1)'(CPL_DEPTH);
+  assign cpl_room_two = ({1'b0, cpl_count} + {1'b0, cpl_reserved}) < (CPL_COUNT_W + 1)'(CPL_DEPTH - 1);
   assign update_waiting = |(pt_open & pt_miss & pt_done & ~pt_blocked);
   assign ans_room = ({1'b0, ans_count} + {1'b0, ans_reserved}) < (OUT_COUNT_W + 1)'(OUT_DEPTH);
 
