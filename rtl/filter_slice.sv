@@ -622,7 +622,7 @@ module filter_slice
     .block_valid(block_valid),
     .block_entry(block_entry),
     .sent_valid(sent_valid),
-    .sent_entry(sent_entry),
+    .sent_select(unsent_pick),
     .sdone_valid(sdone_valid_q),
     .sdone_entry(sdone_entry_q),
     .idone_valid(idone_valid_q),

@@ -26,7 +26,7 @@ module slice_pending_table
 
   // filter snoop sent from its entry
   input  logic                                sent_valid,
-  input  logic [ENTRY_W-1:0]                  sent_entry,
+  input  logic [PT_DEPTH-1:0]                 sent_select,
 
   // snoop-done and i/o cache done
   input  logic                                sdone_valid,
@@ -137,7 +137,7 @@ module slice_pending_table
           if (sdone_valid && (sdone_entry == ENTRY_W'(e)) && open[e] && (kind[e] == KIND_MISS) && !unsent[e]) begin
             done[e] <= 1'b1;
           end
-          if (sent_valid && (sent_entry == ENTRY_W'(e))) begin
+          if (sent_valid && sent_select[e]) begin
             unsent[e] <= 1'b0;
           end
         end
