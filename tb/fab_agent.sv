@@ -121,7 +121,9 @@ module fab_agent
     end
   end
 
-  // credits of the three outbound classes
+  // credits of the three outbound classes, first driven on the second edge after reset
+  int credit_wait;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snp_credit <= 1'b0;
@@ -130,22 +132,24 @@ module fab_agent
       snp_owed = initial_snp_credits;
       rsp_owed = initial_rsp_credits;
       mem_owed = initial_mem_credits;
+      credit_wait = 0;
     end else begin
+      credit_wait++;
       if (snp_valid === 1'b1 && !snp_data[95]) snp_owed++;
       if (snp_valid === 1'b1 && snp_data[95]) rsp_owed++;
       if (mem_valid === 1'b1) mem_owed++;
       snp_credit <= 1'b0;
       snp_rsp_credit <= 1'b0;
       mem_credit <= 1'b0;
-      if (snp_owed > 0 && !snp_credit_hold && credit_rng.chance(32'(snp_credit_percent))) begin
+      if (credit_wait > 1 && snp_owed > 0 && !snp_credit_hold && credit_rng.chance(32'(snp_credit_percent))) begin
         snp_credit <= 1'b1;
         snp_owed--;
       end
-      if (rsp_owed > 0 && !rsp_credit_hold && credit_rng.chance(32'(rsp_credit_percent))) begin
+      if (credit_wait > 1 && rsp_owed > 0 && !rsp_credit_hold && credit_rng.chance(32'(rsp_credit_percent))) begin
         snp_rsp_credit <= 1'b1;
         rsp_owed--;
       end
-      if (mem_owed > 0 && !mem_credit_hold && credit_rng.chance(32'(mem_credit_percent))) begin
+      if (credit_wait > 1 && mem_owed > 0 && !mem_credit_hold && credit_rng.chance(32'(mem_credit_percent))) begin
         mem_credit <= 1'b1;
         mem_owed--;
       end
