@@ -12,8 +12,8 @@ proc draw_picture {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Nets/Power" visible $::env(PICTURE_GRID)
   gui::set_display_controls "Nets/Ground" visible $::env(PICTURE_GRID)
-  gui::set_display_controls "Nets/Signal" visible false
-  gui::set_display_controls "Nets/Clock" visible false
+  gui::set_display_controls "Nets/Signal" visible $::env(PICTURE_NETS)
+  gui::set_display_controls "Nets/Clock" visible $::env(PICTURE_NETS)
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Misc/Instances/Names" visible true
