@@ -25,8 +25,8 @@ SF_HOLD = -o $(SF_RESULTS)/1_2_yosys.v -o $(SF_RESULTS)/1_2_yosys.sdc
 SF_PICTURE_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(SLICE_LEF)
 
-.PHONY: top-floorplan top-place top-cts top-route top-final top-reports top-clock top-picture \
-	top-bumps top-ir top-clean
+.PHONY: top-floorplan top-place top-cts top-route top-final top-reports top-clock \
+	top-clock-flat top-picture top-bumps top-ir top-clean
 
 top-floorplan: $(SF_RESULTS)/2_floorplan.odb
 top-place: $(SF_RESULTS)/3_place.odb
@@ -87,17 +87,34 @@ top-clock: $(SF_RESULTS)/4_cts.odb
 	$(SF_FLOW) $(SF_HOLD) run RUN_SCRIPT=$(SF_DIR)/clock_report.tcl RUN_LOG_NAME_STEM=top_clock \
 		CLOCK_STAGE=$(or $(CLOCK_STAGE),4_cts)
 
+# the same measured flat over both levels' routed netlists and parasitics, by default
+# the slice's sign-off netlist and extraction
+SLICE_SIGNOFF ?= $(BUILD)/filter_slice/signoff_r1
+SLICE_FINAL_NETLIST ?= $(SLICE_SIGNOFF)/layout/final.v
+SLICE_FINAL_SPEF ?= $(SLICE_SIGNOFF)/parasitics/SS.spef
+TOP_FINAL_NETLIST ?= $(SF_RESULTS)/6_final.v
+TOP_FINAL_SPEF ?= $(SF_RESULTS)/6_final.spef
+FLAT_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard \
+  $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_[RL]VT_SS_*.lib*)) \
+  $(KIT)/lib/NLDM/fakeram_256x64.lib $(KIT)/lib/NLDM/fakeram7_64x28.lib
+
+top-clock-flat: $(SF_RESULTS)/6_final.gds
+	FLAT_LIBS="$(FLAT_LIBS)" FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+		FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) FLAT_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
+		FLAT_SLICE_SPEF=$(SLICE_FINAL_SPEF) \
+		sta -no_splash -exit $(SF_DIR)/clock_flat.tcl 2>&1 | tee $(SF_REPORTS)/top_clock_flat.rpt
+
 $(SF_REPORTS)/top_place_timing.rpt: $(SF_RESULTS)/3_place.odb $(SF_DIR)/place_report.tcl \
 		$(SF_DIR)/layout.tcl
 	$(SF_FLOW) $(SF_HOLD) run RUN_SCRIPT=$(SF_DIR)/place_report.tcl RUN_LOG_NAME_STEM=top_place_report
 
-# placed top for the README, at 800 px
-top-picture: doc/images/snoop_filter_placed.png
+# routed top for the README, at 800 px
+top-picture: doc/images/snoop_filter_routed.png
 
-doc/images/snoop_filter_placed.png: $(SF_RESULTS)/3_place.odb $(SF_DIR)/picture.tcl
+doc/images/snoop_filter_routed.png: $(SF_RESULTS)/6_final.gds $(SF_DIR)/picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_LEFS="$(SF_PICTURE_LEFS)" PICTURE_DEF=$(SF_RESULTS)/3_place.odb.def PICTURE_GRID=0 \
-		PICTURE_WIDTH=800 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_LEFS="$(SF_PICTURE_LEFS)" PICTURE_DEF=$(SF_RESULTS)/6_final.def PICTURE_GRID=0 \
+		PICTURE_NETS=1 PICTURE_WIDTH=800 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit $(SF_DIR)/picture.tcl
 
 top-clean:

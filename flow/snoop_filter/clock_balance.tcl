@@ -2,14 +2,15 @@
 # Times are in the libraries' ps, at the slow corner. A slice counts as its clock pin's
 # arrival plus the clock tree path of its slow view, which is its own insertion delay.
 
-proc slice_insertion {} {
-  if { [info exists ::slice_insertion] } {
-    return $::slice_insertion
+# the rising clock tree path of the slow view as {slews delays}
+proc insertion_table {} {
+  if { [info exists ::insertion_table] } {
+    return $::insertion_table
   }
   set stream [open $::env(SLICE_SLOW_LIB)]
   set text [read $stream]
   close $stream
-  set ::slice_insertion 0.0
+  set ::insertion_table {{0} {0}}
   set start [string first {pin("core_clk")} $text]
   if { $start < 0 } {
     set start [string first {pin(core_clk)} $text]
@@ -17,11 +18,38 @@ proc slice_insertion {} {
   set end [string first "pin(" $text [expr {$start + 10}]]
   set pin_text [string range $text $start $end]
   set arc [string first max_clock_tree_path $pin_text]
-  if { $start >= 0 && $arc >= 0 } {
-    regexp {values\s*\(\s*"([-0-9.eE]+)"} [string range $pin_text $arc end] -> value
-    set ::slice_insertion $value
+  if { $start < 0 || $arc < 0 } {
+    return $::insertion_table
   }
-  return $::slice_insertion
+  regexp {cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]*)"} \
+    [string range $pin_text $arc end] -> template values
+  set delays [split [string map {" " ""} $values] ,]
+  set slews 0
+  if { [llength $delays] > 1 } {
+    set table [string first "lu_table_template($template)" $text]
+    set index_start [string first "index_1" $text $table]
+    regexp {"([^"]*)"} [string range $text $index_start [expr {$index_start + 200}]] -> index
+    set slews [split [string map {" " ""} $index] ,]
+  }
+  set ::insertion_table [list $slews $delays]
+  return $::insertion_table
+}
+
+# the slice's own insertion delay at a clock slew on its pin
+proc slice_insertion {slew} {
+  lassign [insertion_table] slews delays
+  if { [llength $delays] == 1 || $slew <= [lindex $slews 0] } {
+    return [lindex $delays 0]
+  }
+  for {set i 1} {$i < [llength $slews]} {incr i} {
+    if { $slew <= [lindex $slews $i] || $i == [llength $slews] - 1 } {
+      set x0 [lindex $slews [expr {$i - 1}]]
+      set x1 [lindex $slews $i]
+      set y0 [lindex $delays [expr {$i - 1}]]
+      set y1 [lindex $delays $i]
+      return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+  }
 }
 
 proc pin_arrival {pin} {
@@ -87,13 +115,16 @@ proc slice_arrivals {} {
   set found {}
   dict for {index inst} [slice_instances] {
     set pin [get_pins [$inst getName]/core_clk]
-    dict set found [$inst getName] [expr {[pin_arrival $pin] + [slice_insertion]}]
+    set insertion [slice_insertion [get_property $pin slew_max_rise]]
+    dict set found [$inst getName] [list [pin_arrival $pin] $insertion]
   }
   return $found
 }
 
 proc slice_mean_arrival {} {
-  set times [dict values [slice_arrivals]]
+  set times [lmap {pin insertion} [concat {*}[dict values [slice_arrivals]]] {
+    expr {$pin + $insertion}
+  }]
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
@@ -113,7 +144,7 @@ proc delay_root {column master} {
   $inst setOrient [$root getOrient]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   set tap_name [$tap_net getName]
   unset_dont_touch [get_nets $tap_name]
@@ -121,7 +152,7 @@ proc delay_root {column master} {
   [$inst findITerm A] connect $tap_net
   [$inst findITerm Y] connect $net
   $input connect $net
-  set_dont_touch [get_nets [list $tap_name $name]]
+  set_dont_touch [get_nets [list $tap_name ${name}_net]]
   global_connect
 }
 
@@ -156,10 +187,12 @@ proc report_clock_balance {} {
     utl::info FLW 976 [format "column %d: %d registers, %.1f to %.1f ps" $column \
       [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
-  dict for {name time} [slice_arrivals] {
+  dict for {name arrival} [slice_arrivals] {
+    lassign $arrival pin insertion
+    set time [expr {$pin + $insertion}]
     lappend all $time
     utl::info FLW 977 [format "%s: pin %.1f ps, with its %.1f ps of insertion %.1f ps" $name \
-      [expr {$time - [slice_insertion]}] [slice_insertion] $time]
+      $pin $insertion $time]
   }
   set least [tcl::mathfunc::min {*}$all]
   set most [tcl::mathfunc::max {*}$all]

@@ -40,11 +40,12 @@ proc clock_buffer {name x y input} {
   $inst setOrient [$row getOrient]
   $inst setLocation $x $row_y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # A net named as its driver is read back from SPEF without its loads' wires.
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
-  lappend ::trunk_nets $name
+  lappend ::trunk_nets ${name}_net
   return $net
 }
 
