@@ -47,6 +47,12 @@ export MACRO_ROWS_HALO_Y = 2
 # power grid
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
+# placement
+# The band's cells fill a fifth of it. At the kit's 0.60 they packed at the middle cut,
+# whose horizontal tracks then ran 0.6 % over the global router's capacity (401 gcell
+# edges over); at 0.45 they spread and 14 edges remained, with the same slack.
+export PLACE_DENSITY = 0.45
+
 # clock tree
 # The trunk is built by hand and the tree builder grows only the roots' trees. Port budgets
 # follow the tree, so the SDC is read again once it stands, ahead of timing repair.
