@@ -4,19 +4,22 @@ Design review
 Before design work began, the plan was checked against the requirements by
 working concrete cases through it. Each finding (DR-1 to DR-12) came with a
 failing case, and the plan was changed to remove it. A second review of the
-message protocol and the slice pipeline added six cases (SR-1 to SR-6),
-which are settled in the specification. The covering runs belong to the
-message model, the pipeline model and the top-level testbench. None of them
-has run yet, so every run below is planned.
+message protocol and the slice pipeline, made by reading the plan, added
+six cases (SR-1 to SR-6). The protocol models then found further rules,
+listed here as MF-1 to MF-7. Every row gives the fix as built and the run
+that covers it. Testbench runs are named by their ``+test`` plusarg, model
+cases by their label in the Protocol models document, and layout and
+synthesis runs by their make target. All eleven testbench runs pass on the
+present RTL, and both model runs end without error.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 30 7 33 24
 
    * - label
      - failing case
      - severity
-     - fix
+     - fix or reason for none
      - covering run
    * - DR-1
      - A snoop-done closes the entry of line X in the decision stage while a
@@ -26,204 +29,259 @@ has run yet, so every run below is planned.
        no longer exists. Two lookups to different sets of one LRU word both
        read the word before either writes it, and one touch is lost.
      - high
-     - The decision stage corrects the pending-table match with the changes
-       made in the cycle before it, and an LRU write merges its own 7 bits
-       into the newest copy of the word. SR-3 and SR-4 widen both fixes.
-     - Pipeline model (planned). Directed collision run (planned) with a
-       snoop-done followed in the next slot by a fabric snoop and by a
-       request to the same line, and back-to-back lookups to two sets of one
-       LRU word.
+     - Fixed. The table match is made against the live table and masked
+       with the live state at the decision, and an LRU write merges its own
+       7 bits into the newest copy of the word. SR-3 and SR-4 widened both
+       fixes.
+     - Pipeline model cases P1 and P3. ``collide`` run (snoop-done followed
+       by a fabric snoop or a request at offsets 0 to 4, back-to-back
+       lookups to two sets of one LRU word).
    * - DR-2
      - A victim's back-invalidate waits in the slice. A fabric snoop to the
        victim line misses and is answered "not present", and a DMA read of
        it snoops only the cores and returns stale data.
      - high
-     - Each victim opens a victim entry that closes on the I/O cache's done.
-       A fabric snoop that matches it is forwarded behind the
-       back-invalidate, a request that matches it waits, and the table depth
-       counts victim entries.
-     - Message model (planned). Victim hold run (planned), which snoops and
-       reads a victim line while ``ioc_binv_ready`` is held low.
+     - Fixed. Each victim opens a victim entry that closes on the I/O
+       cache's done. A fabric snoop that matches it is forwarded behind the
+       back-invalidate, and a request that matches it waits.
+     - Message model case M4. ``collide`` run (victim snooped and read
+       while ``ioc_binv_ready`` is held at 0).
    * - DR-3
      - A snooped write of stream 5 on one port waits behind a lost
        arbitration. A later no-snoop write of stream 5 on another port finds
        no outstanding write and reaches the memory channel first.
      - high
-     - Every FIFO entry records the acceptance order against the other
-       FIFOs. A no-snoop write without relaxed ordering waits while an older
+     - Fixed. Every FIFO entry records the older entries of the other
+       FIFOs at acceptance. An ordered no-snoop write waits while an older
        snooped write of its stream is in a FIFO or outstanding, and younger
-       requests of the stream on other ports are held meanwhile.
-     - Ordering run (planned) with two ports on one stream and a slice held
-       busy, relaxed ordering 0 and 1.
+       requests of the stream are held meanwhile.
+     - ``order`` run (two ports on one stream with a slice held busy,
+       relaxed ordering 0 and 1, requests accepted in one cycle).
    * - DR-4
      - The filter's own snoops use every snoop channel credit. A fabric
        snoop from the home then needs an answer that has no credit, and no
        credit ever returns.
      - high
-     - Answers have their own credit class and go ahead of filter snoops.
-       Unsent filter snoops wait in their pending entries, so the pipeline
-       never waits for a snoop credit, and the fabric sinks answers without
-       waiting on any request.
-     - Message model (planned). Credit starvation run (planned), which
-       withholds snoop credits while fabric snoops arrive.
+     - Fixed. Answers have their own credit class and go ahead of filter
+       snoops. Unsent filter snoops wait in their entries, so the pipeline
+       never waits for a snoop credit.
+     - Message model case M1. ``table`` run (snoop credits withheld while
+       fabric snoops arrive). ``stress`` run (each credit channel withheld
+       in turn).
    * - DR-5
      - The throughput figure counted lookup slots only. Snoop-done updates,
-       fabric snoops and retried requests need slots as well, so four ports
-       with 10% misses ask for 4.4 slots a cycle against 4.0, and misses are
-       also bounded by the snoop channel.
+       fabric snoops and retried requests need slots as well, and misses
+       are also bounded by the snoop channel.
      - high
-     - Updates without a lookup use write slots only. Each channel's bound is
-       stated, a lookup is counted when a read slot serves a request or a
-       fabric snoop, and the throughput workload keeps misses within the
-       snoop channel's bound.
-     - Workload run measuring ``lookups_per_cycle`` (planned). Miss-path run
-       against its bound of one a cycle (planned).
+     - Fixed. Updates use write slots only, each channel's bound is stated,
+       and the workload keeps misses within the snoop channel's bound.
+     - ``workload`` run (4.000 lookups a cycle, 3.653 when every port
+       walks all slices). ``misspath`` run (1.000 filter snoops a cycle).
    * - DR-6
      - With every entry of one slice open, the next miss stops the slice.
        The snoop-done that would free an entry sits behind it in the common
        path and, at the head of the fabric FIFO, stops the snoop-dones of the
        other seven slices too.
      - high
-     - Snoop-dones take their own queue and path and are always accepted. A
-       request that cannot allocate waits in the slice's request queue,
-       which pushes back on the root-port path only.
-     - Message model (planned). Full-table run (planned), which fills one
-       slice's table and every way of one set.
+     - Fixed. A snoop-done at the fabric FIFO head goes straight to its
+       slice, which always accepts it, and a request that cannot allocate
+       waits in its slice's request queue. A snoop-done behind a fabric
+       snoop that waits for the top's snoop queue still waits with it, for
+       a bounded time, because that queue drains without snoop-dones.
+     - Message model. ``table`` run (one slice's table filled with its
+       snoop-dones held, one set filled).
    * - DR-7
      - The macros keep their contents through ``core_rst_n``. After a core
        reset a way still reads pending with no entry behind it, so a
-       reissued request waits forever, and after power-up the words are
+       repeated request waits forever, and after power-up the words are
        unknown. The kit's macro model also ORs written data into the array.
      - high
-     - Each slice writes every presence and LRU word after a core reset
-       before any port accepts a transfer, and the project simulates both
-       macros with its own models.
-     - Core reset run (planned), which resets in mid-traffic and then looks
-       up lines that were pending and valid. Four-state reset simulation
-       (planned).
+     - Fixed. Each slice writes every presence and LRU word after a core
+       reset before any port accepts a transfer, and the project simulates
+       both macros with its own models.
+     - ``core_reset`` run (reset in mid-traffic, then lookups of lines that
+       were pending and valid). ``xcheck`` (four-state start-up of the
+       top).
    * - DR-8
      - A flipped tag bit turns line A into A' with bad parity. The LRU picks
        that way as victim and the back-invalidate goes to A', so the I/O
        cache keeps A untracked. A write of the other way of the word could
        also recompute the parity and hide the error.
      - high
-     - Hardware never allocates, invalidates or rewrites a way of bad
-       parity, and every presence write puts the other way back exactly as
-       it was read.
-     - Parity injection runs (planned) through the macro model, one for each
-       of the three cases.
+     - Fixed. Hardware never allocates, invalidates or rewrites a way of
+       bad parity, and every presence write puts the other way back as it
+       was read.
+     - ``parity`` run (victim choice, a bad way never invalidated, the
+       other way written back, in every slice).
    * - DR-9
      - After a finished write both bridge toggles are 1. A short
        ``core_rst_n`` clears the core half, which leaves reset before the
        ``reg_clk`` half clears its toggle, so the last write is performed
        again. ``reg_rst_n`` alone does the same.
      - medium
-     - A reset of either domain holds both halves in reset until each has
-       seen the other enter and leave reset, through a request and
-       acknowledge pair of synchronizers.
-     - Register reset run (planned), which pulses each reset for less than a
-       ``reg_clk`` period at random phase during transfers and makes an
-       access in the first cycle after each reset ends.
+     - Fixed. A reset of either domain holds both halves in reset until
+       each has seen the other enter and leave reset.
+     - ``reg_reset`` run. ``core_reset`` run (short pulses after and
+       during a write).
    * - DR-10
      - A 36 um band offers about 1,530 horizontal tracks after the global
        router's reduction, and the data buses crossing its middle need
        1,344.
      - high
-     - Snoops, answers and back-invalidates are arbitrated 4 to 1 in each
-       half of the band before the port, which removes about 480 wires from
-       the middle. The band is sized by tracks to about 53 um, about 2,250
-       tracks against about 1,030 needed.
-     - Top-level global route with its congestion map (planned). Floorplan
-       check of the band height (planned).
+     - Fixed. Snoops, answers and back-invalidates are picked 4 to 1 in
+       each half of the band before the port, and the band is 196 rows
+       (52.92 um), about 1,850 tracks against about 1,030 needed.
+     - ``top-place`` (no gcell of the band over capacity, worst cut at 86%
+       of the raw tracks, with a provisional slice view). ``top-route``.
    * - DR-11
      - At 112 by 100 um and 52% a slice has 2,927 um2 for cells after its
        macros, so 20,000 gates beside 4,000 scan flops would average below
        the smallest two-input gate.
      - medium
-     - The slice is planned at 121 by 100 um and the die at 522 by 261 um,
-       both redone from the first synthesis.
-     - First synthesis cell area and placed slice utilization (planned).
+     - Fixed. The slice is 132.4 by 105.6 um, set from the synthesis at 41
+       entries, and the die 567.7 by 272.2 um.
+     - ``synth-slice``. ``check-floorplan``.
    * - DR-12
      - A request that reaches its slice in a write slot waits one cycle
        more, so the worst uncontended latency is 10 cycles, not 9, and the
        margin to the limit of 11 is one cycle.
      - medium
-     - The specification states 10 and how it is counted, and no stage may
-       be added to the path.
-     - Latency run measuring ``latency_cycles`` (planned), with requests
-       reaching their slice in both phases.
+     - Fixed. The specification states 10 and how it is counted. The top
+       now picks in one cycle from registered heads, which keeps the path
+       at 10 although the slice has registered macro pins.
+     - ``latency`` run (largest ``latency_cycles`` 10, arrivals in both
+       phases).
    * - SR-1
-     - A fabric snoop hits and is forwarded, but the way stays valid while
-       the I/O cache drops the line. A request in that window completes as
-       held by the I/O cache. If misses have taken every entry, a fabric
-       snoop that hits has no entry and waits for a snoop-done that the
-       fabric holds back until its snoop is answered.
+     - A fabric snoop hits a line that the I/O cache holds dirty. If the
+       way stays valid until the I/O cache's done, a DMA read completes as
+       held while a core is about to own the line. If the way is
+       invalidated at once, a second fabric snoop is answered "not present"
+       while the I/O cache still holds the data.
      - high
-     - The way is invalidated at the lookup and a forward entry opens.
-       Requests that match it wait and fabric snoops that match it are
-       forwarded behind it. A miss opens its entries only while two entries
-       stay free afterwards, and a forward without a free entry waits in
-       the snoop queue for an I/O cache done.
-     - Message model (planned). Forwarding run (planned), with a fabric
-       snoop hit followed by a request and a second fabric snoop to the same
-       line, while misses fill the table.
+     - Fixed. The way is invalidated at the lookup and a forward entry
+       opens, closed by the I/O cache's done. Requests that match it wait
+       and fabric snoops that match it are forwarded behind it. A miss
+       opens its entries only while two stay free, and a forward without a
+       free entry waits in the snoop queue.
+     - Message model. ``collide`` run (fabric snoop hit, then a request and
+       a second fabric snoop to the line). ``table`` run.
    * - SR-2
-     - A snoop-done closes its entry only when the presence write is made. A
-       fabric snoop that arrives in between matches a miss entry, is
-       answered "not present" and misses the line that the I/O cache now
-       holds.
+     - A snoop-done must wait for a write slot in which its macro is free,
+       and meanwhile a fabric snoop to the same line finds the way still
+       pending, is answered "not present", and the core takes the line that
+       the I/O cache is about to hold.
      - high
-     - The snoop-done marks the entry done in the next cycle, and the entry
-       stays until the presence write. A fabric snoop or request that
-       matches a done entry waits until it closes and is looked up again,
-       so it finds the valid way.
-     - Pipeline model (planned). Directed collision run (planned), with a
-       fabric snoop and a request to the line in each slot after its
-       snoop-done.
+     - Fixed. The snoop-done marks its entry done the cycle after it
+       arrives, the entry stays until the presence write, and a lookup that
+       matches a done entry waits and is looked up again.
+     - Message model case M2. Pipeline model case P1. ``collide`` run
+       (snoop-done followed by a fabric snoop at offsets 1 to 4 and by a
+       request at offsets 0 to 4).
    * - SR-3
-     - The match correction covers only the previous lookup's decision. A
-       done mark, an I/O cache done or a close by a presence write in the
-       compare cycle is missed, so a lookup waits for an entry that has
-       closed, or is answered for an entry that has just been marked done.
+     - The table match is corrected only for the previous decision. A
+       victim entry opened after the match was taken, or a close by a
+       snoop-done in between, is then missed, so a fabric snoop is answered for
+       a victim still held, or a request waits for a close that has already
+       happened.
      - high
-     - The decision stage corrects the match with every change to the table
-       written in the compare cycle, by any source. The table is held in
-       flip-flops, so nothing older can be missed.
-     - Pipeline model (planned). Directed collision run (planned), with each
-       kind of table change made in the compare cycle of a matching lookup.
+     - Fixed. The table is in flip-flops and matched live in the compare
+       stage, and the decision masks the match with the live state, which
+       holds every change from every source. No entry opens between the
+       match and the decision.
+     - Pipeline model cases P1 and P6. ``collide`` run.
    * - SR-4
-     - The bypass holds only the previous write. With writes two cycles
-       after the decision, the lookup two slots earlier and a snoop-done
-       update are not yet in the macro, so a read-modify-write puts back an
-       old way and loses a pending to valid change or an allocation.
+     - The bypass holds one write, but two earlier lookups are unwritten
+       when a third reads. Two misses in one set allocate the same invalid
+       way, a line is lost from the filter, and an LRU write undoes an
+       older one.
      - high
-     - The bypass holds every write decided but not yet read back, from two
-       earlier lookups and from snoop-done updates, newest first, as whole
-       presence words and as merged LRU words.
-     - Pipeline model (planned). Same-word run (planned), with back-to-back
-       lookups and snoop-done updates to the two ways of one word and to
-       four sets of one LRU word.
+     - Fixed. Writes land in the first write slot after the decision. The
+       read data stage merges the write made in its slot and the compare
+       stage takes the previous decision and the update in flight, newest
+       first, for presence and LRU words.
+     - Pipeline model cases P2, P3 and P5. ``collide`` run (three lookups
+       to one set in a row, four sets of one LRU word, snoop-done and hits
+       in flight in one set).
    * - SR-5
-     - After ``core_rst_n`` a neighbour still holds a message or credits
-       from before the reset. A snoop-done arrives for an entry that no
-       longer exists, or a credit counter restored to its full value
-       overruns a receiver that still holds old messages.
+     - After a core reset in mid-traffic an old snoop-done completes a new
+       miss that took the same entry, a line still held by the I/O cache
+       is answered "not present", and credits granted during
+       initialization are lost.
      - medium
-     - The root complexes, fabric stop and I/O cache are reset with the
-       core. Every credit counter resets to 0, the receivers grant their
-       credits as pulses after the reset, and pulses during initialization
-       are counted.
-     - Core reset run (planned), which resets in mid-traffic, grants credits
-       during initialization and makes an access in the first cycle after
-       initialization ends.
+     - Fixed. The root complexes, fabric stop and I/O cache are reset with
+       the core, every credit counter resets to 0, and pulses during
+       initialization are counted. The first pulse counted is the one
+       sampled on the third edge after ``core_rst_n`` rises, one edge later
+       than the interface document states.
+     - ``core_reset`` run (reset in mid-traffic, credits during
+       initialization, access in the first cycle after the reset).
    * - SR-6
-     - With allocation disabled, every way disabled, or no enabled way of
-       good parity in the set, a miss finds no way and waits forever. A
-       WAY_DISABLE write of all ones leaves no way at all.
+     - With seven ways disabled and a parity error on the eighth, or with
+       all eight disabled, a snooped miss has no way and nothing can free
+       one, so it never completes and DMA stops.
      - high
-     - Such a miss opens a miss entry without a way, snoops the cores and
-       completes with result 2 without writing the array. A WAY_DISABLE
-       write with all eight bits set is ignored.
-     - No-allocation run (planned), with CTRL bit 0 cleared, an all-ones
-       WAY_DISABLE write, and a set whose ways all carry injected parity
-       errors.
+     - Fixed. Such a miss opens a miss entry without a way, snoops the
+       cores and completes with result 2 without writing the array. A
+       WAY_DISABLE write with all eight bits set is ignored.
+     - ``parity`` run (one enabled way with bad parity, all-ones
+       WAY_DISABLE, allocation disabled). Message model.
+   * - MF-1
+     - A request for A allocates a way that later takes a parity error. A
+       second request for A misses and opens a new miss entry, and a fabric
+       snoop for A is answered "not present" while the I/O cache still
+       holds A from the first request.
+     - high
+     - Fixed. A fabric snoop to a set with a bad way is forwarded ahead of a
+       matching miss entry whose snoop-done has not arrived.
+     - Message model case M5. The scoreboard flags such an answer in every
+       run. Directed testbench case planned.
+   * - MF-2
+     - In the case of MF-1, the snoop-done arrives before the I/O cache
+       takes the forward's back-invalidate, which then removes the new
+       copy, and a later request completes as held.
+     - high
+     - Fixed. The forward sets the blocked flag of the line's miss entry,
+       whose presence write and completion wait until the last such
+       forward closes.
+     - Message model case M6. Directed testbench case planned.
+   * - MF-3
+     - A request decides to wait for any close in the cycle in which the
+       only open entries close, and sleeps with an empty table.
+     - high
+     - Fixed. A close at the decision edge or the edge before wakes a
+       lookup that decides to wait for any entry.
+     - Pipeline model case P6. ``table`` run (not timed to the cycle).
+   * - MF-4
+     - A snoop-done update writes its held word while a lookup of the same
+       set writes the same word, and one of them carries a stale copy.
+     - high
+     - Fixed. An update never reads a macro that a lookup writes in that
+       slot, is cancelled and retried when a later decision writes its
+       macro, and is taken from the bypass by the next lookup.
+     - Pipeline model cases P4 and P5. ``collide`` run (snoop-done and
+       hits in flight in one set).
+   * - MF-5
+     - A table of three entries with a reserve of two can never open a miss
+       with a victim, and the request waits forever.
+     - medium
+     - Fixed. Elaboration of the slice fails unless ``PT_DEPTH`` is at
+       least two plus the reserve.
+     - Message model case M7. The elaboration check, in every synthesis and
+       simulation of the slice.
+   * - MF-6
+     - Without a reserve, misses fill the table and a fabric snoop that
+       needs a forward entry waits for a snoop-done that the fabric holds
+       until that snoop is answered.
+     - high
+     - None needed. Two entries are kept free by every miss, and the model
+       shows one is enough.
+     - Message model case M8. ``table`` run (table filled with its
+       snoop-dones held, every fabric snoop forwarded or answered).
+   * - MF-7
+     - A done miss entry waits for write slots in which lookups do not
+       write its macro, and a run of lookups that all write that macro
+       delays it. The models check only that every run can end.
+     - low
+     - Still open. No bound has been shown, and no fix is made, because
+       the delay needs a sustained run of allocations to one macro.
+     - Planned.

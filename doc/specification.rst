@@ -12,7 +12,9 @@ tracker, the output arbiters and the register port. It runs at 850 MHz
 (1.176 ns) on ASAP7 with RVT and LVT cells only, and is planned at about
 209,000 cells and 40 SRAM macros. What is seen at the ports and registers
 is specified in the Snoop filter interface document, which this
-specification does not repeat.
+specification does not repeat. The protocol checks are described in the
+Protocol models document and the findings of the reviews in the Design
+review document.
 
 Addresses and memories
 ----------------------
@@ -61,7 +63,7 @@ set. Each way is laid out as follows.
    * - 28:0
      - tag (slice line bits 36:8)
    * - 30:29
-     - state (0 invalid, 1 pending, 2 valid, 3 never written)
+     - state (0 invalid, 1 pending, 2 valid, 3 is never written)
    * - 31
      - parity, the XOR of bits 30:0, so that a good way has even parity over all 32 bits
 
@@ -119,20 +121,21 @@ matches its line against all open entries.
    * - miss
      - a snooped request that misses (with or without a way)
      - its presence write after the snoop-done, or the completion alone when it has no way
-     - line, way if any, the request's tag, port, stream and write bit, a done flag, whether the filter snoop has been sent
+     - line, way if any, the request's tag, port, stream and write bit, a done flag, an unsent flag for its filter snoop, a blocked flag
    * - victim
      - the allocation that evicts a valid line
      - the I/O cache's done of the victim's back-invalidate
-     - line, whether the back-invalidate has been sent
+     - line
    * - forward
      - a fabric snoop that hits, matches a victim or forward entry, or finds a bad-parity way in its set
      - the I/O cache's done of the forwarded snoop
-     - line, snoop identifier, whether the back-invalidate has been sent
+     - line, snoop identifier, the number of a miss entry of the same line that it holds back, if any
 
 An entry's number is its tag on the fabric and at the I/O cache (with the
-slice number above it). A filter snoop or back-invalidate that cannot be
-sent at once waits in its entry, so the lookup pipeline never waits for an
-output credit after its decision. Back-invalidates leave a slice in the
+slice number above it). A filter snoop that cannot be sent at once waits in
+its entry, and a back-invalidate waits in the slice's queue of entry
+numbers, so the lookup pipeline never waits for an output credit after its
+decision. Back-invalidates leave a slice in the
 order in which their entries were opened, kept by a queue of entry numbers
 that is as deep as the table. Because all back-invalidates for one line come
 from one slice, they reach the I/O cache in the order they were decided.
@@ -143,10 +146,12 @@ with a victim therefore needs four free entries and a miss without one needs
 three. The reserve is kept for forward entries. A fabric snoop that needs an
 entry must never wait for a snoop-done, because the fabric may be holding
 that snoop-done until its own snoop has been answered. With the reserve, a
-full table always holds at least one forward entry, and forward entries
+full table always holds at least two victim or forward entries, and these
 close on I/O cache dones, which never wait on the filter. A forward that
-finds no free entry waits at the head of the slice's snoop queue. The
-deadlock argument needs a reserve of one entry, and two are kept.
+finds no free entry waits in the slice's snoop queue until any entry closes.
+The message model shows that a reserve of one entry is needed. Two are kept,
+and the table depth must be at least two plus the reserve, which an
+elaboration check of the slice enforces.
 
 A snoop-done marks its miss entry done in the cycle after it reaches the
 slice. The entry stays open until its presence write (pending to valid) has
@@ -156,18 +161,29 @@ is never answered "not present" for a line that the I/O cache now holds. The
 completion of a miss (result 1, or result 2 for a miss without a way) is
 sent when the entry closes.
 
+A fabric snoop to a set that holds a way of bad parity is forwarded even
+when it matches a miss entry whose snoop-done has not arrived, as the row
+order of the interface document requires. The forward then opens beside
+that miss entry, records its number and sets its blocked flag. The presence
+write and completion of a blocked entry wait, so that the forward's
+back-invalidate cannot remove the copy that the snoop-done has just
+granted. The flag clears when the last forward that holds the entry closes.
+Both rules come from counterexamples of the message model.
+
 Slice micro-architecture
 ------------------------
 
-After initialization a phase bit alternates every cycle between a read slot
-and a write slot. A lookup (a request or a fabric snoop) reads all four
-presence macros and the LRU macro, and it may issue its read only in a read
-slot. Its writes (at most one presence macro and the LRU macro) are made in
-a later write slot. A slice therefore takes one lookup every two cycles.
+After initialization a phase bit alternates every cycle, so that the
+macros take a read slot and a write slot in turn. A slot is named by the
+edge at which the macros capture their pins, and the pin registers are
+loaded one edge earlier. A lookup (a request or a fabric snoop) reads all
+four presence macros and the LRU macro in a read slot. Its writes (at most
+one presence macro and the LRU macro) are made in the first write slot after
+its decision. A slice therefore takes one lookup every two cycles.
 
-The table counts cycles from the clock edge that accepts a request at its
-root port (edge 0), and cycle N is the cycle that ends with edge N. Each
-row names the register that the edge loads.
+The table counts edges from the clock edge that accepts a request at its
+root port (edge 0). Each row names the register that the edge loads for a
+snooped request that meets no contention.
 
 .. list-table::
    :header-rows: 1
@@ -175,140 +191,156 @@ row names the register that the edge loads.
    * - edge
      - register loaded
    * - 0
-     - root-port input FIFO entry
+     - root-port input FIFO entry, with the target slice decoded from the arriving address
    * - 1
-     - crossbar register beside the target slice (round-robin choice among the FIFO heads)
+     - request register beside the target slice (round-robin choice among the root FIFO heads)
    * - 2
-     - slice input register and request queue entry
+     - slice input register
    * - 3
-     - macro address and enables, in a read slot (edge 4 if edge 3 ends a write slot)
+     - macro address and enable registers of a read slot (edge 4 when edge 3 does not precede a read slot)
    * - 4
-     - macro read data
+     - macro read (the macros' own output registers)
    * - 5
-     - compare results (eight-way tag compare with the same-set bypass, parity check, pending-table match)
+     - read data stage: words merged with the write made in the same write slot, parity of every way, set matches for the bypass
    * - 6
-     - decision results (slice output register, pending entries, write data)
+     - compare stage: bypass multiplexers, eight tag compares with their state decode, hit and victim encoders, pending-table line compare, free-entry count
    * - 7
-     - top-side slice FIFO
+     - decision stage: write record, pending-table changes, queue outcome and the slice output registers
    * - 8
-     - half-band arbiter register (4 to 1)
+     - top-side FIFO head beside the slice
    * - 9
-     - snoop channel output register (2 to 1), after which ``fab_snp_valid`` is 1
+     - snoop channel output register, after the half-band and port arbitration made in one cycle
 
-A snooped request that misses is therefore on ``fab_snp_*`` 9 cycles after
-the edge that accepted it, or 10 cycles when it reaches its slice in a write
-slot, against the limit of 11. The latency is counted this way, from the
-accepting edge to the edge that loads the output register. A testbench that
-samples both ports at the same clock edges sees ``fab_snp_valid`` at the
-following edge and must subtract one. The margin is one cycle, so no stage
-may be added to this path. Uncontended means that the slice's queues are
-empty, the request matches no entry, and every credit on the path is
-available. A no-snoop request passes the ordering check at its FIFO head,
-the memory channel's round-robin choice and the output register, and
-reaches ``fab_mem_*`` in about four cycles.
-
-The compare stage (cycle 5) is the critical stage of the slice. It holds
-the bypass data multiplexers, eight 29-bit tag compares with their state
-decode, eight 32-bit parity checks, and the match of the line against every
-pending entry. The bypass selects are computed from the set addresses in
-cycle 4 and registered, so only the data multiplexers remain in cycle 5.
-Hit, victim and allocation choices, the corrected table match and the
-write data are made in the decision stage (cycle 6). Nothing else may be
-added to the compare stage.
-
-Updates that come without a lookup never take a read slot. A snoop-done's
-update (pending to valid) reads the one presence macro that it changes in a
-write slot in which no lookup writes that macro, builds the new word in the
-next cycle, and writes it in the following write slot. If the lookup write
-of that slot goes to the same macro, the update is dropped and started
-again later. An I/O cache done changes no array word. Lookups decide in
-write-slot cycles and updates build their words in read-slot cycles, so the
-two never decide in the same cycle.
+The compare stage is the critical stage of the slice. Parity and the set
+matches of the bypass are computed a stage earlier, so the compare stage
+holds only the bypass multiplexers, the compares and the encoders. The
+corrected table match, the hit, victim and allocation choices and the write
+data are made in the decision stage. The first synthesis put the worst
+path into the compare stage and the queue state, and the present RTL meets
+the clock at the synthesis estimate with 7.3 ps to spare (see Sizing). That
+figure rests on the typical-only macro view and is an estimate.
 
 Same-set bypass
 ~~~~~~~~~~~~~~~
 
-A lookup reads its word at edge 3, uses it in the compare stage (cycle 5)
-and builds its write data from it in the decision stage (cycle 6). Every
-write to that word that the read missed, and that was decided before the
-use, is taken from the bypass, the newest first. The table follows one
-lookup L and the lookups that issued in the read slots before it, each
-writing in the write slot two cycles after its decision.
+A lookup L reads its words at edge 4 and decides at edge 7. Every write
+that its read missed and that was decided before its decision is taken from
+the bypass. Decisions come every two cycles and each is written two edges
+after it, so two earlier lookups can be unwritten at L's read.
 
 .. list-table::
    :header-rows: 1
 
    * - lookup
      - read
-     - compare
      - decision
      - write
      - seen by L
    * - L-3
-     - -3
-     - -1
-     - 0
-     - 2
+     - -2
+     - 1
+     - 3
      - in the macro before L's read
    * - L-2
-     - -1
-     - 1
-     - 2
-     - 4
-     - from the bypass (written after L's read)
-   * - L-1
-     - 1
-     - 3
-     - 4
-     - 6
-     - from the bypass (decided after L's read)
-   * - L
+     - 0
      - 3
      - 5
-     - 6
-     - 8
+     - merged in the read data stage, from the write pins of that slot
+   * - L-1
+     - 2
+     - 5
+     - 7
+     - from the held decision record, in the compare stage
+   * - L
+     - 4
+     - 7
+     - 9
      -
 
-Two earlier lookups are therefore in flight, together with any snoop-done
-update whose word was built after L's read or written after it. A lookup's
-write is held from its decision until the last lookup that missed it has
-made its decision, four cycles in all. The compare stage takes the writes
-decided up to cycle 4, and the decision stage takes, in addition, an update
-built in cycle 5. A presence write always carries a whole, correctly built
-word (the writer took every older write from the bypass), so the newest
-write to a word replaces the older ones. An LRU write instead merges its own
-set's 7 bits into the newest copy of the word, because four sets share it.
+A snoop-done update that writes in the slot of edge 5 is merged in the read
+data stage like L-2, and one that writes at edge 7 is taken in the compare
+stage from the update's own registers. A presence write always carries a
+whole, correctly built word, so the newest write to a word replaces the
+older ones. An LRU write instead merges its own set's 7 bits into the
+newest copy of the word, because four sets share it. The selects are
+registered with the compare results, so the decision stage builds the other
+way of the word and the victim's tag from the same sources.
 
 Pending-table match
 ~~~~~~~~~~~~~~~~~~~
 
-The pending table is held in flip-flops. In cycle 5 the lookup's line is
-matched against the table as it stands in that cycle, and the match vector
-is registered. In cycle 6 the decision corrects it with every change written
-at the end of cycle 5 by any source: an entry opened by a decision, a done
-mark from a snoop-done, a close by an I/O cache done, and a close by a
-presence write. Nothing written earlier can be missed, because the live
-table already holds it. A change written at the end of the decision cycle
-itself is ordered after the lookup.
+The pending table is held in flip-flops. In the compare stage (cycle 6) the
+lookup's line is compared with every entry of the live table, which already
+holds the entries opened by the previous decision at edge 5, and the match
+vector is registered. In the decision stage it is masked with the live open
+bits and read together with the live kind and done bits, so every close and
+done mark written at edge 6 is taken into account. No entry can open at
+edge 6, because decisions are made only at every other edge. Changes written
+at edge 7 are ordered after the lookup.
+
+A lookup that decides to wait for one entry is made ready at once if that
+entry closes at its decision edge. A lookup that waits for any entry (a
+full set or too few free entries) takes its free count from the compare
+stage, so it is made ready if any entry closes at its decision edge or at
+the edge before. The I/O cache's done wakes waiting lookups from the
+slice's input register, in the cycle in which its entry closes. It does not
+check that the entry is open, because that check is too late for the queue
+state. A needless wake costs one more lookup, which waits again.
+
+Snoop-done updates
+~~~~~~~~~~~~~~~~~~
+
+Updates without a lookup never take a read slot. A snoop-done marks its
+miss entry done one cycle after it reaches the slice. In a cycle before a
+write slot, the update unit picks the lowest numbered done miss entry that
+is not blocked and whose macro is not written in that slot, and starts it
+only with room for its completion. It reads that one presence macro in the
+write slot, builds the new word in the next cycle and writes it in the
+following write slot, closing the entry at that edge. If a decision made
+meanwhile writes the same macro in that slot, the update is cancelled and
+the entry is picked again later. A forward of the line decided meanwhile
+stops it in the same way. If the way that the update would make valid has
+bad parity, nothing is written, the entry closes and the request completes
+with result 1. An entry without a way closes without a write and completes
+with result 2. An I/O cache done changes no array word.
+
+Lookups decide in the cycles that load the pins of a read slot, and updates
+build their words in the cycles that load the pins of a write slot, so the
+two never decide in the same cycle, and the bypass covers the gap between
+them.
 
 Queues and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The request queue has ``SLICE_REQ_DEPTH`` (8) entries and holds requests
 that wait as well as new ones. A request leaves it when it completes as a
-hit or opens its miss entry, and the slice then pulses ``req_credit``. A
-waiting request is looked up again once the entry it matched closes, or,
-if it waited for a free way or free entries, once any entry closes. Waiting
-requests are taken in any order. The snoop queue has ``SLICE_SNP_DEPTH``
-(4) entries and is served in order, and ``fsnp_credit`` pulses when its head
-leaves. When both queues have a lookup ready, read slots go to them in turn.
-A lookup is issued only if the output that its decision may need is free
-(a completion credit for a request, an answer credit for a fabric snoop),
-so the pipeline never stops after the read. Snoop-dones and I/O cache dones
-are always accepted through a single register.
+hit or opens its miss entry, and the slice then pulses ``req_credit``. The
+snoop queue has ``SLICE_SNP_DEPTH`` (4) entries, and ``fsnp_credit`` pulses
+when a snoop leaves it. Each queue starts its oldest ready lookup, chosen
+by an age matrix (56 flops for the request queue, 12 for the snoop queue).
+Round robin over the slots had let a later request of one port and stream
+be looked up before an earlier one, which changed the pseudo-LRU order and
+so the next victim. A new lookup is started straight from the input
+register when nothing older is ready. When both queues have a lookup ready,
+read slots go to them in turn.
 
-The slice's outputs use credits for the top-side FIFOs. The slice counters
-reset to ``TOP_SLICE_FIFO_DEPTH`` (2), and the top pulses ``snp_credit``,
+A lookup is started only if the output that its decision may need is free,
+so the pipeline never stops after the read. A fabric snoop needs room in the
+four-entry answer FIFO. A request needs room in the six-entry completion
+FIFO, counted together with the lookups in flight and an update that has
+started, and while a done miss entry waits for its update, requests leave
+the last slot free so that hits cannot starve updates. With four entries
+and the top returning two credits per round trip, the FIFO held one or two
+completions most of the time, and the slices that received the workload's
+misses left about 4% of their read slots idle. Six entries cost about 200
+cells and raised the workload run from 3.836 to 4.000 lookups a cycle.
+
+A filter snoop is sent from the decision when a snoop credit is held, or
+else later from its entry, the lowest numbered unsent entry first.
+Back-invalidates leave in the order of a FIFO of entry numbers as deep as
+the table. Snoop-dones and I/O cache dones are always accepted through a
+single register. The slice's output counters reset to
+``TOP_SLICE_FIFO_DEPTH`` (2), and the top pulses ``snp_credit``,
 ``ans_credit``, ``binv_credit`` or ``cpl_credit`` when an entry of the
 matching FIFO frees.
 
@@ -439,77 +471,105 @@ constants of the project package).
 Top level
 ---------
 
-Input FIFOs
-~~~~~~~~~~~
+Input FIFOs and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each root port has a FIFO of four 96-bit entries, and the fabric inbound
-port one of four 64-bit entries. The fabric
-FIFO's head is sorted every cycle by bit 63 into a snoop queue and a
-snoop-done register. The head never stalls, because ``fab_in_ready`` is
-withheld while the snoop queue's free entries do not cover every message
-already accepted, so a snoop-done is never held behind a fabric snoop.
-Snoop-dones go straight to the slice named by tag bits 8:6, which always
-accepts them, and I/O cache dones go the same way by bits 8:6 of
-``ioc_done_data``.
-
-Crossbar
-~~~~~~~~
+Each root port has a FIFO of four entries, which stores bits 93:0 of the
+request and the target slice decoded as the request arrives. The fabric
+inbound port has a FIFO of four entries that stores the kind bit, the snoop
+identifier and the line address. Both use one-hot read and write pointers
+and a valid bit per entry, and their ready output is registered and
+computed from the valid bits before the cycle's pop, so that it does not
+wait for the crossbar. A port pin meets at most a few gates (pointer,
+valid bits and the entry clock enables) before its first flop.
 
 The crossbar has five sources (the four root FIFO heads for snooped
-requests and the fabric snoop queue's head) and eight destinations. Each
-slice has its own round-robin arbiter and register, placed beside the
-slice, and counts its credits from ``SLICE_REQ_DEPTH`` (requests) and
-``SLICE_SNP_DEPTH`` (snoops). A head has one target slice, so it can be
-granted by one arbiter only. No-snoop requests go from the FIFO heads to
+requests and the fabric snoop queue) and eight destinations. Each slice
+has its own round-robin arbiter over the four root heads, with a request
+credit counter that resets to ``SLICE_REQ_DEPTH``, and its own register
+beside the slice. Every root port holds copies of the eight slice arbiters
+and of the memory channel's arbiter, so that it decides its own pop without
+waiting for a grant from across the band. A head has one target slice and
+is granted by one arbiter only.
+
+The fabric FIFO's head is sorted by kind. A snoop-done leaves at once to
+the register beside the slice named by tag bits 8:6, which always accepts
+it. A fabric snoop moves into a snoop queue of four entries, whose head goes
+to its slice while that slice's snoop credit (reset to ``SLICE_SNP_DEPTH``)
+allows. A fabric snoop that finds the snoop queue full stays at the FIFO
+head, and a snoop-done behind it waits with it. The snoop queue drains
+without any snoop-done, because a slice answers or forwards a snoop, or
+holds it for an entry that closes on its own, so the wait is bounded. I/O
+cache dones are registered at the east end and go to the slice named by
+bits 8:6 of ``ioc_done_data``. No-snoop requests go from the FIFO heads to
 the memory channel in round robin while ``fab_mem_credit`` allows, and get
 their completion (result 3) once sent.
+
+Credit counters at the top are thermometer codes, so that a send sees a
+flop instead of an adder. A counter holds at most 15 credits.
 
 Ordering tracker
 ~~~~~~~~~~~~~~~~
 
-The tracker keeps, for each of the 64 streams, the number of snooped writes
-that have left their FIFO and whose completion has not yet been sent on
-their port. Each counter is 9 bits, because a slice can hold at most its
-request queue, its miss entries and about four messages in registers, fewer
-than 512 requests in the whole filter at the largest accepted table depth.
-A stream can gain four and lose four in one cycle.
+The tracker keeps, for each of the 64 streams, a 9-bit count of the
+snooped writes that have left their FIFO and whose completion has not yet
+been sent on their port. A stream can gain four and lose four in one cycle.
+A write that left in the previous cycle and is not counted yet is checked
+directly, so that the count has no gap.
 
 Acceptance order between FIFOs is kept exactly. At acceptance, each entry
-records, for each of the other three FIFOs, that FIFO's write pointer and
-whether it then held any entry. The flag clears when that FIFO's read
-pointer reaches the recorded value and stays clear, so the entries from the
-read pointer up to the recorded pointer are exactly those accepted before,
-however often the pointers wrap. Requests accepted in the same cycle on
-different ports are not ordered.
+records which of the other three FIFOs' twelve entries were then valid,
+and each bit clears when its entry pops. The recorded entries are exactly
+those accepted before, however the pointers wrap. Requests accepted in the
+same cycle on different ports are not ordered. The compares against these
+records are made for every entry, so that only the head pick follows them.
 
-A no-snoop write with relaxed ordering 0 waits at its FIFO head while an
-older snooped write of its stream is in another FIFO or its stream's count
-is not zero. The count may include younger writes that left their FIFO
-earlier, which only makes the wait longer. While it waits, the heads of the
-other FIFOs that belong to its stream and were accepted after it are held.
-A write waits only for older writes and holds only younger requests, so the
-waits follow acceptance order and cannot form a cycle. The count must not
-include writes still in a FIFO, because a younger held write would then
-keep it from reaching zero.
+A snooped request or a no-snoop write with relaxed ordering 0 is held at
+its head while an older no-snoop write of its stream with relaxed ordering
+0 is still in another FIFO. No-snoop reads and relaxed writes are never
+held. A no-snoop write with relaxed ordering
+0 waits at its head while an older snooped write of its stream is in
+another FIFO or its stream's count is not zero. The count may include
+younger writes that left their FIFO earlier, which only makes the wait
+longer. A write waits only for older writes and holds only younger
+requests, so the waits follow acceptance order and cannot form a cycle. The
+count must not include writes still in a FIFO, because a younger held write
+would then keep it from reaching zero.
 
 Output arbiters
 ~~~~~~~~~~~~~~~
 
 Each slice output (snoop, answer, back-invalidate, completion) enters a
-two-entry FIFO on the top side. Slices 0 to 3 lie in the west half of the
-band and slices 4 to 7 in the east half. In each half a 4-to-1 round-robin
-arbiter per message class (snoop, answer, back-invalidate) fills one
-register per class. At the snoop channel port a 2-to-1 stage sends one
-message a cycle, an answer when a ``fab_snp_rsp_credit`` is held, else a
-filter snoop when a ``fab_snp_credit`` is held. Answers and filter snoops
-keep separate registers all the way, so a snoop that waits for a credit
-never holds an answer back. Back-invalidates take the 2-to-1 stage at the
-east end to ``ioc_binv_*``.
+two-entry FIFO beside the slice, whose depth is the slice's credit reset
+value. The head and its request bits (one per destination) are flops
+written straight from the slice pins. A taken head moves on in the next
+cycle and withdraws its request meanwhile, so a grant only has to reach a
+flop. The FIFO pulses the slice's credit when its head is taken.
 
-Completions are routed by the root port field. Each port has an arbiter
-over the eight slices' completion FIFO heads and its own no-snoop
-completions, sends one completion a cycle while it holds a
-``rcN_cpl_credit``, and tells the ordering tracker when a snooped write has
+Slices 0 to 3 lie in the west half of the band and slices 4 to 7 in the
+east half. For snoops, answers and back-invalidates, a 4-to-1 round-robin
+pick in each half and the 2-to-1 choice at the port are made in one cycle
+from the registered heads, into the port's output register. This keeps two
+stages after the slice pins on the snoop path. At the snoop channel an
+answer goes first when a ``fab_snp_rsp_credit`` is held, else a filter
+snoop when a ``fab_snp_credit`` is held, and the two classes keep separate
+FIFOs and picks, so a snoop that waits for a credit never holds an answer
+back.
+
+Back-invalidates take the 2-to-1 choice at the east end into the
+``ioc_binv_*`` output register, beside which a spare entry holds one
+message. The picks depend only on the spare's registered valid bit.
+``ioc_binv_ready`` reaches the output register's clock-gate enable and the
+spare's valid bit through one or two gates, because the sender of a
+valid/ready handshake must see the transfer at the same edge as the
+receiver. This is the one input that is not registered at the boundary.
+One back-invalidate is sent a cycle while ready stays 1, and none is lost
+or repeated when it falls.
+
+Completions are routed by their root port field. Each port has an arbiter
+over the eight slices' completion heads and a queue of four no-snoop
+completions. It sends one completion a cycle while it holds a
+``rcN_cpl_credit`` and tells the ordering tracker when a snooped write has
 completed.
 
 Register bridge and registers
@@ -544,6 +604,29 @@ from its own bit. STATUS bit 0 is the AND of the slices' ``init_done``.
 Each ``perr_valid`` pulse adds one to the slice's 8-bit count and fills its
 log if the log is empty.
 
+Latency
+-------
+
+A snooped request that misses without contention loads the snoop channel's
+output register at edge 9 after the edge that accepted it, or at edge 10
+when edge 3 does not precede a read slot, against the limit of 11. The
+latency is counted from the accepting edge to the edge that loads the
+output register. A testbench that samples both ports at the same edges sees
+``fab_snp_valid`` at the following edge and must subtract one. Without
+contention means that the slice's queues are empty, the request matches no
+entry, and every credit on the path is available. The margin is one cycle,
+so no stage may be added to this path.
+
+A no-snoop request passes the ordering check at its FIFO head and the
+memory channel's round-robin choice in the cycle after acceptance, and
+loads the ``fab_mem_*`` output register at edge 1, so a testbench sees it
+two edges after acceptance. A completion from a slice reaches its root
+port's output register two edges after the slice's output register.
+
+The latency run measures both paths, with requests arriving in both slot
+phases, and reports at most 10 cycles to ``fab_snp_valid`` and 1 to
+``fab_mem_valid`` in this counting.
+
 Rates
 -----
 
@@ -568,18 +651,34 @@ Rates
      - 1 a cycle on each root port
 
 A lookup needs a read slot and a slice has one every two cycles, so a slice
-takes 0.5 lookups a cycle and the eight slices take 4. Consecutive lines go
-to consecutive slices, so four ports sending interleaved addresses at one
-request a cycle give each slice 0.5 lookups a cycle, which fills every slot.
-Only hits and fabric snoops that miss can run at that rate. Each miss needs
-a filter snoop on the snoop channel and brings back a snoop-done on the
-fabric inbound port, so misses and answers together are bounded by one a
-cycle, and so are fabric snoops and snoop-dones. A snoop-done's update uses
-write slots only. A lookup is counted when a slice uses a read slot for a
-request or a fabric snoop. The workload run therefore sends interleaved
-snooped requests that hit, with fabric snoops, keeps misses within the
-snoop channel's bound, and must measure 4.0 lookups a cycle. A second run
-measures the miss path against its bound of one a cycle.
+takes 0.5 lookups a cycle and the eight slices take 4. Only hits and fabric
+snoops that are answered can run at that rate. Each miss needs a filter
+snoop on the snoop channel and brings back a snoop-done on the fabric
+inbound port, so misses and answers together are bounded by one a cycle,
+and so are fabric snoops and snoop-dones. A snoop-done's update uses write
+slots only. A lookup is counted when a slice uses a read slot for a request
+or a fabric snoop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - traffic
+     - result
+   * - workload run
+     - snooped requests that hit, one miss in 32, a fabric snoop in four cycles out of five, each root port on its own two slices
+     - 4.000 lookups a cycle (every read slot used)
+   * - workload run, second window
+     - the same, with every port walking all eight slices on consecutive lines
+     - 3.653 lookups a cycle
+   * - miss-path run
+     - every request a miss, spread over all slices
+     - 1.000 filter snoops a cycle
+
+The second window falls short of 4 because a root FIFO head that waits for
+a busy slice's credit holds the requests behind it, which could go to idle
+slices. This head-of-line blocking at the root-port FIFOs is a known
+weakness of the design (see Known weaknesses).
 
 Clocks, resets and test
 -----------------------
@@ -589,47 +688,58 @@ crossings are the register bridge and the Gray-coded error counts, each
 bounded to one core period with hold not checked. Synchronizers are used
 only through ``sync_cell`` and ``reset_sync``.
 
-A reset of one domain alone has the effect given in the interface
-document, section Resets. Inside, ``core_rst_n`` is asserted asynchronously
-into ``reset_sync`` at the top, and the synchronized reset drives the top's
-core logic and every slice's ``core_rst_n``. Core logic uses it as a
-synchronous reset, because ASAP7's scan flop has no asynchronous reset. The
-root complexes, fabric stop and I/O cache are reset together with the core,
-so no message for the filter is in flight when the reset ends and every
-credit counter starts at 0. Receivers grant their credits as pulses after
-the reset, and pulses that arrive during initialization are counted.
-``reg_rst_n`` resets only the ``reg_clk`` half of the bridge. In test mode
-the reset synchronizers pass their reset input straight through, so the
-reset is controlled from the pin during scan capture.
+Each reset pin enters a ``reset_sync`` at the top. The pin clears both of
+its stages asynchronously, and the first stage samples a constant 1 once
+the pin has risen, so assertion is immediate and release is synchronized to
+the second edge after the pin rises. The synchronized ``core_rst_n`` drives
+the top's core logic, which uses it as a synchronous reset because ASAP7's
+scan flop has no asynchronous clear, and every slice's ``core_rst_n``, which
+each slice registers once more at its edge. The top's credit registers
+therefore leave reset with the second edge, and the first credit pulse that
+they count is the one sampled on the third edge after the pin rises.
+
+In test mode the synchronizer passes the pin straight to its output, so the
+reset is controlled from the pin during scan capture. The bypass is built
+from an INV, an OR2 and an OA21 cell. As a synthesized multiplexer it had
+gained a consensus term, through which the raw reset reached 2,561
+registers in functional mode, and case analysis on ``test_mode`` does not
+cut that term. With the cells the crossings check passes on the synthesized
+top.
+
+The root complexes, fabric stop and I/O cache are reset together with the
+core, so no message for the filter is in flight when the reset ends, the
+I/O cache holds no line, and every credit counter starts at 0. Receivers
+grant their credits as pulses after the reset, and pulses that arrive
+during initialization are counted. ``reg_rst_n`` resets only the
+``reg_clk`` half of the bridge.
 
 Scan is full. Every flop except the synchronizers' is a scan flop (SDFH),
-and chains are stitched by location after the first global placement.
+and chains are stitched by location after global placement. A chain holds
+flops of one clock only, so one of the top's chains carries the
+``reg_clk`` half of the bridge. Both clocks run at 100 MHz in shift mode.
+Wide enabled register banks (pending entries, queue storage and FIFO
+storage) are clocked through the ``clock_gate`` wrapper around the kit's
+ICG cell, whose test enable is ``scan_en`` so that every gated flop shifts.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - chains
-     - flops (estimate)
+     - flops (synthesis)
      - chain length
    * - each slice
      - 4 (``scan_in[4S+3:4S]``)
-     - about 4,500, most of them in the pending table (about 70 an entry)
-     - about 1,100
+     - 5,541 at the outline's synthesis, 5,695 now
+     - about 1,385 at the outline, about 1,425 now
    * - top
      - 8 (``scan_in[39:32]``)
-     - about 7,700, most in the FIFOs and the registers beside the slices
-     - about 1,000
+     - 9,223
+     - about 1,150
    * - filter
      - 40
-     - about 44,000
+     - about 54,800
      -
-
-A chain holds flops of one clock only, so one of the top's chains carries
-the ``reg_clk`` half of the bridge. Both clocks run at 100 MHz in shift
-mode. Wide enabled register banks (pending entries, queue storage and FIFO
-storage) are clocked through the ``clock_gate`` wrapper around the kit's
-ICG cell, whose test enable is ``scan_en`` so that every gated flop shifts.
 
 Partitions and floorplan
 ------------------------
@@ -637,37 +747,31 @@ Partitions and floorplan
 ``filter_slice`` is hardened once and placed eight times. ``snoop_filter``
 is flat top logic with the slices as blocks.
 
-The die is planned at 522 by 261 um. Four slices stand along the south edge
-and four along the north edge, and the top logic runs east to west in a band
-between the two rows. Slice S sits in column S/2 (rounded down, from the
-west) and in the south row when S is even. The north row is mirrored about
-the x axis, so every slice has its pin edge against the band.
+The slice die is 132.4 by 105.6 um (13,978 um2). Its outline was set for a
+table of 41 entries from the synthesis of 22,473 cells, of which 3,518 um2
+are cells besides the macros. Placement at 32 entries had grown the cell
+area by a factor of 1.21 (scan swap, buffers and taps), so 4,252 um2 are
+taken for placed cells, which with the 2,897 um2 of macros need 13,748 um2
+of core at 52%. The height was kept and the width grown, and the core of
+383 rows (103.41 um, starting at the lowest row on which the presence
+macros' M4 pins meet their tracks) comes to 51.7% by this estimate. The slice was
+widened rather than made taller to keep the top die near 2:1. The four
+presence macros stand along the far edge in pairs whose pin edges face a
+logic channel, turned so that read data leaves at the top of each macro,
+and the LRU macro lies above them. The present slice has 6% more cells than
+the synthesis that the outline was set from.
 
-.. list-table::
-   :header-rows: 1
+The die is four slices and three 10 um channels wide and two slices and a
+band of 196 rows (52.92 um) high, with a margin of 4.05 um on each side,
+which gives 567.7 by 272.2 um (2.09:1). Slice S sits in column S/2 (rounded
+down, from the west) and in the south row when S is even. The north row is
+mirrored about the x axis, so every slice has its pin edge against the band.
 
-   * - direction
-     - sum
-   * - east to west
-     - 4 um edge + 4 slices of 121 um + 3 channels of 10 um + 4 um edge = 522 um
-   * - south to north
-     - 4 um edge + 100 um slice + 53 um band + 100 um slice + 4 um edge = 261 um
-
-A slice is 121 by 100 um (12,100 um2). At 52% utilization it holds
-6,292 um2 of macros and cells, which leaves about 3,400 um2 for cells after
-the 2,897 um2 of macros. That is about 0.14 um2 a cell for 24,000 cells,
-including about 4,500 scan flops at 0.36 um2. These figures are redone from
-the first synthesis. The four presence macros stand in a row along the far
-edge, in mirrored pairs whose pin edges face a common logic channel, so
-that read data reaches the compare stage in a short distance. The LRU macro
-and the pending table lie between the macros and the pin edge.
-
-The band is sized by its horizontal tracks, not by its cells. Per um of
-height it offers about 22.2 M2 tracks (seven per 270 nm row, less the
-follow-pin rail), 20.8 M4 tracks and 13.7 M6 tracks (after a pair of
-0.288 um power straps every 5.4 um). The global router keeps 75% of them,
-about 42.5 tracks per um, so the 53 um band has about 2,250 tracks. The
-buses that cross the middle of the band need about 1,030 of them.
+The band is sized by its horizontal tracks, not by its cells. A um of band
+offers 25.9 M2, 20.8 M4 and 13.1 M6 tracks clear of the M6 straps. With M2
+counted at half for pin access and 75% kept by the global router, 35 tracks
+a um remain, about 1,850 in the band. The buses that cross its middle need
+about 1,030 of them (56%).
 
 .. list-table::
    :header-rows: 1
@@ -680,9 +784,9 @@ buses that cross the middle of the band need about 1,030 of them.
      - 53
    * - completions of the eight slices to the root-port arbiters
      - 208
-   * - snoop and answer registers of one half
+   * - snoop and answer streams of one half
      - 98
-   * - back-invalidate register of the west half
+   * - back-invalidates of the west half
      - 60
    * - ordering tracker (streams and write flags of the FIFO entries)
      - 112
@@ -693,25 +797,18 @@ buses that cross the middle of the band need about 1,030 of them.
    * - total
      - 1,036
 
-That is 46% of the tracks, which leaves room for the band's own local nets
-and for detours. Before the 4-to-1 arbitration in each half, the snoop,
-answer and back-invalidate buses of four slices crossed the middle and the
-36 um band then planned had about 1,530 tracks. The band's 17,000 cells
-need about 3,700 um2 (about 7,700 flops at 0.36 um2 and 9,300 other cells),
-a seventh of its 27,000 um2.
+Placed with a provisional slice view, the band had no gcell over capacity
+and its worst cut used 86% of the raw horizontal tracks.
 
-Channels between slices are 10 um, within the 12 um allowed. Each root
-port's FIFO and completion arbiter sit in the band above the south slice in
-its column, and its pins lie on the south edge in that column and cross the
-slice on M7. The fabric logic (inbound FIFO, snoop and memory channel
-ports, ordering tracker) lies in the middle of the band with its pins on
-the north edge, the I/O cache logic at the east end with its pins on the
-east edge at the band's height, and the register bridge and registers at
-the west end beside the clock, reset, register port and scan pins.
-
-Each slice has 345 signal pins (147 in, 198 out) on its 121 um band edge,
-with the clock pin at the middle of that edge. On M5 alone they would use
-one track in seven.
+Each root port's FIFO and completion arbiter sit in the band above the
+south slice in its column, and its pins lie on the south edge in that
+column and cross the slice on M7. The fabric logic (inbound FIFO, snoop
+and memory channel ports, ordering tracker) lies in the middle of the band
+with its pins on the north edge, the I/O cache logic at the east end with
+its pins on the east edge at the band's height, and the register bridge
+and registers at the west end beside the clock, reset, register port and
+scan pins. Each slice has 345 signal pins on its band edge, with the clock
+pin at the middle of that edge.
 
 .. list-table::
    :header-rows: 1
@@ -723,66 +820,118 @@ one track in seven.
      - M1 to M6
      - M1 and M2 follow-pin rails and M5 and M6 straps, with the M6 straps as the slice's supply pins
    * - top
-     - M1 to M7, crossing the slices on M7 only
-     - M8 and M9 grid, dropping to each slice's M6 straps
+     - M2 to M7, crossing the slices on M7 only
+     - M8 and M9 grid, dropping to each slice's M6 straps through M7 straps
 
 The static IR drop budget of 3% a rail (18.9 mV at 0.63 V) is split as
-1.0% (6.3 mV) inside a slice and 2.0% (12.6 mV) from the top's feed points
-to the slice pins, because the two drops add. The analysis takes 3 mW for
-each 256x64 macro and 1 mW for each 64x28, 13 mW a slice (about 21 mA).
+1.0% inside a slice and 2.0% from the top's bumps to the slice pins. The
+analysis takes 3 mW for each 256x64 macro and 1 mW for each 64x28, 13 mW a
+slice. On the placed top, with supply bumps in a 37.8 um checkerboard, the
+drop from the bumps is 0.66% on VDD and 0.79% on VSS at the slow corner.
+These figures rest on the assumed macro power and are estimates.
 
 Clock tree
 ----------
 
 Insertion delay must stay within 600 ps from the ``core_clk`` pin to every
 flop and macro, and skew within 100 ps. ``core_clk`` enters on the west
-edge at the band's height. A balanced trunk in the band drives four taps at
-the slice column centres (64.5, 195.5, 326.5 and 457.5 um from the west
-edge), and each tap feeds the clock pins of the slice above and the slice
-below, 26.5 um away. The trunk is budgeted at 300 ps to its farthest tap,
-with the nearer taps delayed to match, and a slice's own tree at 250 ps.
-The 550 ps sum leaves 50 ps for the stubs between tap and slice pin. The
-top's own flops are balanced to the slices' mean insertion delay. The SRAM
-clock pins are part of each slice's register tree, not a separate macro
-tree.
+edge at the band's height. A trunk built by hand in the band runs to the
+middle, splits into a branch for each half and ends in a tap at each slice
+column, so that every tap sees the same 460 um and five LVT buffers. Each
+tap feeds the clock pins of the slice above and the slice below. The tree
+builder grows only the trees under the taps, behind the clock gates and on
+``reg_clk``, and the top's own flops are balanced to the slices' mean
+insertion delay. The SRAM clock pins hang on ungated leaves of each slice's
+register tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget
+     - slow corner, as built
+   * - trunk to the taps
+     - 300 ps
+     - 255 to 263 ps (placed top, provisional slice view)
+   * - slice tree
+     - 250 ps
+     - 211 to 241 ps (routed slice)
 
 Sizing
 ------
 
-The plan is 24,000 cells a slice and 17,000 at the top, 209,000 in all. The
-pending-table depth (``PT_DEPTH``) is the sizing parameter, 32 planned and
-16 to 48 accepted. An entry costs about 150 cells (about 70 flops, a 37-bit
-comparator and its write logic), so the accepted range moves a slice by
-about 2,400 cells either way and the filter by about 19,000. The depth is
-set after the first synthesis to come nearest the planned total. Note that
-the flop estimates above already make the top's 17,000 cells tight.
+The plan is about 209,000 cells in all. The pending-table depth
+(``PT_DEPTH``, 16 to 48 accepted) is the sizing parameter, and it was set
+from the first synthesis at the slow corner to come nearest that total.
 
-First synthesis
-~~~~~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
+
+   * - ``PT_DEPTH``
+     - slice cells (first synthesis at SS)
+     - filter cells with the top at 28,541
+   * - 32
+     - 19,155
+     - 181,781
+   * - 36
+     - 21,250
+     - 198,541
+   * - 38
+     - 21,842
+     - 203,277
+   * - 40
+     - 22,194
+     - 206,093
+   * - 41
+     - 22,379
+     - 207,573
+   * - 42
+     - 22,767
+     - 210,677
+   * - 44
+     - 23,506
+     - 216,589
+   * - 48
+     - 26,994
+     - 244,493
+
+Depth 41 gives 207,573 cells, the nearest to 209,000, and is set in the
+project package. The top's 28,541 cells (9,223 flops) come from the
+synthesis of the top with the slice outputs registered beside each slice.
+The plan had 17,000 cells at the top and 24,000 a slice. Since then the
+rules of the protocol models, the six-entry completion FIFO and the age
+matrices have been added to the slice.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - planned cells
-     - synthesized cells
+     - run
+     - cells
      - flops
-     - area (um2)
-   * - ``filter_slice`` (``PT_DEPTH`` 32)
-     - 24,000
-     - to be filled from the first synthesis run
-     - to be filled from the first synthesis run
-     - to be filled from the first synthesis run
+     - cell area
+     - worst setup slack
+   * - ``filter_slice`` (41 entries)
+     - synthesis of the slice as it stands, SS
+     - 23,803
+     - 5,695
+     - 6,497 um2 with macros
+     - +7.3 ps
    * - ``snoop_filter`` top logic
-     - 17,000
-     - to be filled from the first synthesis run
-     - to be filled from the first synthesis run
-     - to be filled from the first synthesis run
+     - synthesis of the top, SS
+     - 28,541
+     - 9,223
+     -
+     -
    * - whole filter
-     - 209,000
-     - to be filled from the first synthesis run
-     - to be filled from the first synthesis run
-     - to be filled from the first synthesis run
+     - eight slices and the top
+     - 218,965
+     - about 54,800
+     -
+     -
+
+The filter now exceeds the plan's 209,000 cells by about 5%. The slack
+rests on the typical-only macro view and is an estimate.
 
 Timing budgets
 --------------
@@ -805,15 +954,87 @@ delays carry a 10% derate where other cells carry 5%. The typical view
 gives 218 ps from clock to read data and 50 ps of setup on the address and
 enable pins, or about 240 ps and 55 ps derated. Every figure for a path
 through a macro rests on that view and is an estimate, including the read
-data path into the cycle 4 register and the address path in cycle 3.
+data path into the read data stage and the address path from the pin
+registers.
+
+Protocol models
+---------------
+
+The message protocol and the slice pipeline were checked with two Murphi
+models, described in the Protocol models document. Both ran to completion
+without error at the smallest size at which requests collide (2,884,702
+states for the message model and 8,325,975 for the pipeline model). The
+models fixed these rules, and the RTL follows each of them.
+
+- A fabric snoop to a set with a way of bad parity is forwarded ahead of a
+  matching miss entry whose snoop-done has not arrived.
+- The presence write and completion of a done miss entry wait while a
+  victim or forward entry of the same line is open.
+- A lookup that decides to wait in the cycle in which an entry closes is
+  woken by that close.
+- A snoop-done update never writes a stale word over a lookup's write to
+  the same word, and the bypass covers an update written beside a decision
+  to the same set.
+- ``PT_DEPTH`` is at least two plus the reserve.
+- Writes land in the first write slot after the decision.
+
+The models also show that a reserve of one entry is needed, and they do
+not bound how long a done miss entry waits for its update while lookups
+keep writing its macro. The models are not connected to the RTL. Each of
+their counterexamples is a directed case for the testbench, and the design
+review document lists which ones are covered.
 
 Verification
 ------------
 
-The message protocol and the slice pipeline are to be checked with two
-Murphi models before the slice RTL is complete, and what they find is to be
-added to this specification. A SystemVerilog reference model, written from
-this specification and the interface document, drives the scoreboard of the
-top-level testbench. Both models and the testbench are planned. The
-findings of the plan's review and their covering runs are listed in the
-design review document.
+A SystemVerilog reference model, written from this specification and the
+interface document, drives the scoreboard of the top-level testbench,
+which checks every port and register transfer in every run. The slice is
+tested in place in the top. The runs are selected by plusarg.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - ``+test=workload``
+     - sustained hits with fabric snoops and a few misses, measuring ``lookups_per_cycle``
+   * - ``+test=misspath``
+     - every request a miss, measuring ``misses_per_cycle``
+   * - ``+test=latency``
+     - single requests in both slot phases, measuring ``latency_cycles``
+   * - ``+test=collide``
+     - snoop-done races, same-set and same-word bursts, held victims, forward entries, dones without an entry, withheld completion credits
+   * - ``+test=table``
+     - one slice's table filled with snoop-dones held, a full set, withheld snoop credits
+   * - ``+test=order``
+     - stream ordering across ports with a busy slice, relaxed ordering clear and set
+   * - ``+test=parity``
+     - parity injection, victim choice, result 2, ignored WAY_DISABLE writes, error counts and logs in every slice
+   * - ``+test=core_reset``
+     - core reset in mid-traffic, short pulses, access in the first cycle after the reset, reset during initialization
+   * - ``+test=reg_reset``
+     - register-port reset during transfers and traffic
+   * - ``+test=random +seed=1``
+     - random traffic with random delays
+   * - ``+test=stress +seed=2``
+     - dense random traffic with every credit channel and the I/O cache port withheld in turn
+
+All eleven runs pass on the present RTL. The four-state check (``xcheck``)
+runs the top from unknown state and checks that its control outputs are
+known after reset and through initialization. The findings of the reviews
+and their covering runs are listed in the design review document.
+
+Known weaknesses
+----------------
+
+- Head-of-line blocking at the root-port FIFOs. A head that waits for a
+  busy slice holds the requests behind it, which limits the workload to
+  3.653 lookups a cycle when every port walks all eight slices.
+- The single fabric snoop queue at the top blocks in the same way, and a
+  snoop-done behind a fabric snoop that waits for that queue waits with it.
+- ``ioc_binv_ready`` reaches the output register's enable through one or
+  two gates instead of a flop, as the handshake requires.
+- The time a done miss entry waits for its update is not bounded by any
+  check.
+- The filter is about 5% above the planned cell count.
