@@ -160,8 +160,8 @@ and each send uses one. The receiver returns a credit by driving its
 credit input to 1 for one cycle, one pulse for each credit. Every credit
 counter resets to zero, so after `core_rst_n` ends the receiver grants its
 initial credits as pulses. The filter counts a pulse that it samples on the
-second rising edge of `core_clk` after `core_rst_n` rises or later, so a
-receiver drives its first pulse after the first edge. Credits that arrive
+third rising edge of `core_clk` after `core_rst_n` rises or later, so a
+receiver drives its first pulse after the second edge. Credits that arrive
 while the filter is initializing are counted. A counter holds at most 15 credits, and a
 receiver must never have more than 15 outstanding.
 

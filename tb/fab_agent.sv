@@ -121,7 +121,7 @@ module fab_agent
     end
   end
 
-  // credits of the three outbound classes, first driven on the second edge after reset
+  // credits of the three outbound classes, first driven after the second edge after reset
   int credit_wait;
 
   always @(posedge clk or negedge rst_n) begin
@@ -141,15 +141,15 @@ module fab_agent
       snp_credit <= 1'b0;
       snp_rsp_credit <= 1'b0;
       mem_credit <= 1'b0;
-      if (credit_wait > 1 && snp_owed > 0 && !snp_credit_hold && credit_rng.chance(32'(snp_credit_percent))) begin
+      if (credit_wait > 2 && snp_owed > 0 && !snp_credit_hold && credit_rng.chance(32'(snp_credit_percent))) begin
         snp_credit <= 1'b1;
         snp_owed--;
       end
-      if (credit_wait > 1 && rsp_owed > 0 && !rsp_credit_hold && credit_rng.chance(32'(rsp_credit_percent))) begin
+      if (credit_wait > 2 && rsp_owed > 0 && !rsp_credit_hold && credit_rng.chance(32'(rsp_credit_percent))) begin
         snp_rsp_credit <= 1'b1;
         rsp_owed--;
       end
-      if (credit_wait > 1 && mem_owed > 0 && !mem_credit_hold && credit_rng.chance(32'(mem_credit_percent))) begin
+      if (credit_wait > 2 && mem_owed > 0 && !mem_credit_hold && credit_rng.chance(32'(mem_credit_percent))) begin
         mem_credit <= 1'b1;
         mem_owed--;
       end

@@ -29,7 +29,7 @@ module rc_agent
 
   int credits_owed;
   int sent;
-  int grant_delay = 1;
+  int grant_delay = 2;
   int since_reset;
 
   initial begin
@@ -69,7 +69,7 @@ module rc_agent
     end
   end
 
-  // completion credits: the initial grant as pulses from the second edge after reset, then one back for each completion
+  // completion credits: the initial grant as pulses from the third edge after reset, then one back for each completion
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cpl_credit <= 1'b0;
