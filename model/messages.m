@@ -203,30 +203,17 @@ end;
 
 function snoop_outcome(x: line_t): outcome_t;
 begin
-  for e: entry_t do
-    if table[e].kind = miss & table[e].done & table[e].tag = x then return o_wait; endif;
-  endfor;
-  for e: entry_t do
-    if (table[e].kind = victim | table[e].kind = forward) & table[e].tag = x then
-      if free_entries() >= 1 then return o_forward; endif;
-      return o_wait;
-    endif;
-  endfor;
-  -- a bad way may hold the line under an older grant, so it wins over a miss entry
-  if exists e: entry_t do table[e].kind = miss & table[e].tag = x end then
-    if !any_bad_way() then return o_answer; endif;
-    if free_entries() >= 1 then return o_forward; endif;
-    return o_wait;
-  endif;
   for w: way_t do
-    if way_holds(w, x) then
-      assert ways[w].state = valid "pending way without its miss entry";
+    if way_holds(w, x) & ways[w].state = valid then
       if free_entries() >= 1 then return o_forward_invalidate; endif;
       return o_wait;
     endif;
   endfor;
-  if any_bad_way() then
+  if binv_open(x) | any_bad_way() then
     if free_entries() >= 1 then return o_forward; endif;
+    return o_wait;
+  endif;
+  if exists e: entry_t do table[e].kind = miss & table[e].done & table[e].tag = x end then
     return o_wait;
   endif;
   return o_answer;
@@ -623,7 +610,7 @@ begin
   endif;
   x := table[e].tag;
   if earlier_open(e, false) then error "back-invalidates for one line out of order"; endif;
-  if home_blocks & exists f: entry_t do table[f].kind = miss & table[f].done & table[f].tag = x end then
+  if home_blocks & granted(x) then
     error "back-invalidate after the grant of a newer miss of the line";
   endif;
   holds[x] := false;

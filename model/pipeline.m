@@ -128,6 +128,11 @@ begin
   return e.kind != free & e.set = s & e.tag = t;
 end;
 
+function forward_open(tb: table_t; s: set_t; t: tag_t): boolean;
+begin
+  return exists i: entry_t do matches(tb[i], s, t) & tb[i].kind != miss end;
+end;
+
 function free_count(tb: table_t): 0..ENTRIES;
 var n: 0..ENTRIES;
 begin
@@ -269,22 +274,20 @@ begin
       endif;
     endif;
   else
-    if exists i: entry_t do matches(tb[i], l.set, l.tag) & tb[i].kind = miss & tb[i].done end then
+    found := false;
+    for w: way_t do
+      if holds(word[w], l.tag) & word[w].state = valid then v := w; found := true; endif;
+    endfor;
+    if found then
+      forwarding := true;
+    elsif (exists i: entry_t do matches(tb[i], l.set, l.tag) & tb[i].kind != miss end) |
+          (exists w: way_t do word[w].bad end) then
+      forwarding := true;
+    elsif exists i: entry_t do matches(tb[i], l.set, l.tag) & tb[i].kind = miss & tb[i].done end then
       wait := true;
-    elsif exists i: entry_t do matches(tb[i], l.set, l.tag) & tb[i].kind != miss end then
-      forwarding := true;
-    elsif exists i: entry_t do matches(tb[i], l.set, l.tag) end then
-      forwarding := exists w: way_t do word[w].bad end;
-    elsif exists w: way_t do holds(word[w], l.tag) end then
-      for w: way_t do
-        if holds(word[w], l.tag) then
-          assert word[w].state = valid "pending way without its miss entry";
-          v := w;
-        endif;
-      endfor;
-      forwarding := true;
     else
-      forwarding := exists w: way_t do word[w].bad end;
+      assert (exists i: entry_t do matches(tb[i], l.set, l.tag) end) |
+             !(exists w: way_t do holds(word[w], l.tag) end) "pending way without its miss entry";
     endif;
     if forwarding then
       if free_count(tb) >= 1 then
@@ -459,7 +462,9 @@ begin
 
     -- snoop-done update: write the held word, or start with a read
     started := false;
-    if update.state = u_holding & !busy & !(deciding & deciding_set = update.set) then
+    -- a done miss entry writes and completes only after the forwards of its line have closed
+    if update.state = u_holding & !busy & !(deciding & deciding_set = update.set) &
+       !forward_open(table, update.set, table[update.entry].tag) then
       word := update.word;
       assert words_equal(word, model_presence[update.set]) "update holds a stale word";
       if !word[update.way].bad then
@@ -481,7 +486,8 @@ begin
       started := true;
     endif;
     for e: entry_t do
-      if !started & update.state = u_idle & table[e].kind = miss & table[e].done then
+      if !started & update.state = u_idle & table[e].kind = miss & table[e].done &
+         !forward_open(table, table[e].set, table[e].tag) then
         started := true;
         if table[e].has_way then
           if !busy then
