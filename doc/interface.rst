@@ -384,10 +384,11 @@ that applies decides its outcome.
      - the snoop waits until an entry closes
 
 A snoop-done closes its miss entry: the way becomes valid (or nothing is
-written for a miss without a way) and the completion is sent. While a
-victim or forward entry of the same line is open, that write and the
-completion wait for it to close, so that a back-invalidate still on its way
-to the I/O cache cannot remove the new copy. An I/O cache
+written for a miss without a way) and the completion is sent. A miss entry
+beside which a forward entry of the same line opened (through the
+bad-parity row) ends differently: on its snoop-done its way becomes invalid
+and the completion carries result 2, because that back-invalidate can reach
+the I/O cache before or after the fill. An I/O cache
 done closes its victim or forward entry. A snoop-done or done whose tag
 names no open entry of the expected kind is ignored.
 
