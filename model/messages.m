@@ -34,6 +34,7 @@ type
     has_way: boolean;
     way: way_t;
     done: boolean;
+    tainted: boolean;
     sent: boolean;
     received: boolean;
     request: request_t;
@@ -92,6 +93,7 @@ var
   binv_entry: entry_t;
 
   holds: array[line_t] of boolean;
+  drop_fill: array[line_t] of boolean;
   requests_left: 0..REQUEST_BUDGET;
   snoops_left: 0..SNOOP_BUDGET;
 
@@ -162,7 +164,7 @@ end;
 function granted(x: line_t): boolean;
 begin
   return exists e: entry_t do
-    table[e].kind = miss & table[e].done & table[e].has_way & table[e].tag = x
+    table[e].kind = miss & table[e].done & table[e].has_way & !table[e].tainted & table[e].tag = x
   end;
 end;
 
@@ -233,6 +235,7 @@ begin
   undefine table[e].has_way;
   undefine table[e].way;
   undefine table[e].done;
+  undefine table[e].tainted;
   undefine table[e].sent;
   undefine table[e].received;
   undefine table[e].request;
@@ -245,6 +248,11 @@ begin
   table[e].tag := x;
   table[e].sent := false;
   table[e].received := false;
+  if k = forward then
+    for f: entry_t do
+      if table[f].kind = miss & table[f].tag = x then table[f].tainted := true; endif;
+    endfor;
+  endif;
   order[order_count] := e;
   order_count := order_count + 1;
 end;
@@ -329,7 +337,7 @@ begin
   home_blocks := blocks;
   binv_valid := false;
   undefine binv_entry;
-  for x: line_t do holds[x] := false; endfor;
+  for x: line_t do holds[x] := false; drop_fill[x] := false; endfor;
 end;
 endruleset;
 
@@ -393,6 +401,7 @@ begin
   table[e].kind := miss;
   table[e].tag := x;
   table[e].done := false;
+  table[e].tainted := false;
   table[e].sent := false;
   table[e].request := r;
   if with_way then
@@ -422,6 +431,7 @@ begin
   table[e].kind := miss;
   table[e].tag := x;
   table[e].done := false;
+  table[e].tainted := false;
   table[e].sent := false;
   table[e].request := r;
   table[e].has_way := true;
@@ -562,10 +572,11 @@ end;
 
 -- presence write closes a done miss entry
 
--- the completion waits for a forward of its line, so the i/o cache drops the old copy first
+-- a forward of the line beside the miss can reach the i/o cache after the fill, so a tainted
+-- entry frees its way and completes with result 2
 ruleset e: entry_t do
 rule "presence write"
-  table[e].kind = miss & table[e].done & !binv_open(table[e].tag)
+  table[e].kind = miss & table[e].done
 ==>
 var x: line_t; r: request_t;
 begin
@@ -574,10 +585,16 @@ begin
   if table[e].has_way then
     if !ways[table[e].way].bad then
       assert ways[table[e].way].state = pending & ways[table[e].way].tag = x "pending way lost";
-      ways[table[e].way].state := valid;
+      if table[e].tainted then
+        ways[table[e].way].state := invalid;
+        undefine ways[table[e].way].tag;
+      else
+        ways[table[e].way].state := valid;
+      endif;
     endif;
-    holds[x] := true;
+    if !table[e].tainted then holds[x] := !drop_fill[x]; endif;
   endif;
+  drop_fill[x] := false;
   assert requests[r].state = r_missed & requests[r].tag = x "completion for the wrong request";
   requests[r].state := r_idle;
   undefine requests[r].tag;
@@ -614,6 +631,9 @@ begin
     error "back-invalidate after the grant of a newer miss of the line";
   endif;
   holds[x] := false;
+  if exists r: request_t do requests[r].state = r_missed & requests[r].tag = x end then
+    drop_fill[x] := true;
+  endif;
   if table[e].kind = forward then
     if snoops[table[e].snoop].state != s_forwarded then error "forwarded snoop answered twice"; endif;
     snoops[table[e].snoop].state := s_idle;

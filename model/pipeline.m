@@ -33,6 +33,7 @@ type
     has_way: boolean;
     way: way_t;
     done: boolean;
+    tainted: boolean;
   end;
   table_t: array[entry_t] of entry_rec;
 
@@ -116,6 +117,7 @@ begin
   undefine e.has_way;
   undefine e.way;
   undefine e.done;
+  undefine e.tainted;
 end;
 
 function holds(w: way_rec; t: tag_t): boolean;
@@ -126,11 +128,6 @@ end;
 function matches(e: entry_rec; s: set_t; t: tag_t): boolean;
 begin
   return e.kind != free & e.set = s & e.tag = t;
-end;
-
-function forward_open(tb: table_t; s: set_t; t: tag_t): boolean;
-begin
-  return exists i: entry_t do matches(tb[i], s, t) & tb[i].kind != miss end;
 end;
 
 function free_count(tb: table_t): 0..ENTRIES;
@@ -173,7 +170,7 @@ begin
     (a.kind != free ->
       (a.set = b.set & a.tag = b.tag & a.has_way = b.has_way &
        (a.has_way -> a.way = b.way) &
-       (a.kind = miss -> a.done = b.done)));
+       (a.kind = miss -> (a.done = b.done & a.tainted = b.tainted))));
 end;
 
 function tables_equal(a: table_t; b: table_t): boolean;
@@ -234,7 +231,7 @@ begin
       if free_count(tb) >= 1 + RESERVE then
         e := first_free(tb);
         tb[e].kind := miss; tb[e].set := l.set; tb[e].tag := l.tag;
-        tb[e].has_way := false; tb[e].done := false;
+        tb[e].has_way := false; tb[e].done := false; tb[e].tainted := false;
       else
         wait := true;
       endif;
@@ -259,7 +256,7 @@ begin
         endif;
         e := first_free(tb);
         tb[e].kind := miss; tb[e].set := l.set; tb[e].tag := l.tag;
-        tb[e].has_way := true; tb[e].way := v; tb[e].done := false;
+        tb[e].has_way := true; tb[e].way := v; tb[e].done := false; tb[e].tainted := false;
         word[v].state := pending;
         word[v].tag := l.tag;
         if inject then
@@ -291,6 +288,9 @@ begin
     endif;
     if forwarding then
       if free_count(tb) >= 1 then
+        for i: entry_t do
+          if matches(tb[i], l.set, l.tag) & tb[i].kind = miss then tb[i].tainted := true; endif;
+        endfor;
         e := first_free(tb);
         tb[e].kind := forward; tb[e].set := l.set; tb[e].tag := l.tag;
         tb[e].has_way := false;
@@ -462,14 +462,18 @@ begin
 
     -- snoop-done update: write the held word, or start with a read
     started := false;
-    -- a done miss entry writes and completes only after the forwards of its line have closed
-    if update.state = u_holding & !busy & !(deciding & deciding_set = update.set) &
-       !forward_open(table, update.set, table[update.entry].tag) then
+    if update.state = u_holding & !busy & !(deciding & deciding_set = update.set) then
       word := update.word;
       assert words_equal(word, model_presence[update.set]) "update holds a stale word";
       if !word[update.way].bad then
         assert word[update.way].state = pending "update of a way that is not pending";
-        word[update.way].state := valid;
+        -- a forward opened beside the miss, so its way is freed
+        if table[update.entry].tainted then
+          word[update.way].state := invalid;
+          undefine word[update.way].tag;
+        else
+          word[update.way].state := valid;
+        endif;
         presence[update.set] := word;
         presence_applied.valid := true;
         presence_applied.set := update.set;
@@ -486,8 +490,7 @@ begin
       started := true;
     endif;
     for e: entry_t do
-      if !started & update.state = u_idle & table[e].kind = miss & table[e].done &
-         !forward_open(table, table[e].set, table[e].tag) then
+      if !started & update.state = u_idle & table[e].kind = miss & table[e].done then
         started := true;
         if table[e].has_way then
           if !busy then
