@@ -59,7 +59,7 @@ $(SF_RESULTS)/3_place.odb: $(SF_RESULTS)/2_floorplan.odb
 	$(SF_FLOW) $(SF_HOLD) 3_3_place_gp.odb.def 3_place.odb.def
 
 $(SF_RESULTS)/4_cts.odb: $(SF_RESULTS)/3_place.odb $(SF_DIR)/clock_trunk.tcl \
-		$(SF_DIR)/clock_post.tcl $(SF_DIR)/clock_balance.tcl
+		$(SF_DIR)/clock_post.tcl $(SF_DIR)/clock_balance.tcl $(SF_DIR)/port_buffers.tcl
 	$(SF_FLOW) clean_cts
 	$(SF_FLOW) $(SF_HOLD) cts
 	$(SF_FLOW) $(SF_HOLD) 4_cts.odb.def
