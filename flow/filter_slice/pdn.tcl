@@ -5,11 +5,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell rails, M5 columns and M6 rows, the rows being the supply pins on
-# which the top's grid lands
+# which the top's grid lands. The M5 columns stand 2.7 um apart, because at
+# 5.4 um the LRU macro, which meets only three of them, dropped 1.04% (1.0%
+# allowed) while the rest of the slice stayed under 0.3%.
 define_pdn_grid -name slice -voltage_domains CORE -pins M6
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}

@@ -169,7 +169,13 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     $input disconnect
     $input connect $net
   } else {
+    # A tie net can carry the port's name and feed other logic too (a
+    # register held at 0). Once the port leaves it, it is renamed, or the
+    # netlist would drive the port from both the tie cell and the chain.
     $scan_out disconnect
+    if { $tied != "NULL" && [$tied getName] eq [$scan_out getName] } {
+      $tied rename "scan_out_${chain}_tied"
+    }
     set port_net [odb::dbNet_create $block "scan_out_$chain"]
     $scan_out connect $port_net
     port_buffer $scan_out $net $port_net
