@@ -50,7 +50,8 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 # placement
 # The band's cells fill a fifth of it. At the kit's 0.60 they packed at the middle cut,
 # whose horizontal tracks then ran 0.6 % over the global router's capacity (401 gcell
-# edges over); at 0.45 they spread and 14 edges remained, with the same slack.
+# edges over); at 0.45 they spread and 14 to 90 edges remained from run to run, each
+# with free tracks left, at the same slack.
 export PLACE_DENSITY = 0.45
 
 # clock tree
