@@ -57,7 +57,9 @@ export SLICE_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 export SLICE_SCAN_ENABLE_FANOUT = 32
 
 # placement
-export PLACE_DENSITY = 0.60
+# at 0.60 the logic gathered in the middle of the slice, where global routing
+# overflowed by a track on some twenty edges
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
@@ -79,5 +81,6 @@ export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing
+export FASTROUTE_TCL = $(SLICE_HOOKS)fastroute.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
