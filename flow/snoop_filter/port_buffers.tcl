@@ -1,6 +1,7 @@
 # a buffer at every port that switches
-# Repair may take out a port buffer that costs slack, which leaves the port's net on logic.
-# Each data port without a buffer of its own gets one here, held by dont_touch.
+# Repair takes out port buffers that cost slack, which leaves the port's net on logic.
+# Each data port without a buffer of its own gets one here, and every port buffer is held
+# by dont_touch through the later repairs.
 set port_buffer [get_lib_cells */BUFx2_ASAP7_75t_R]
 set clock_ports [list core_clk reg_clk]
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -11,8 +12,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
   set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-  if { [llength $cells] == 0 || ([llength $cells] == 1 && [string match BUF* [lindex $cells 0]])
-       || [string match TIE* [lindex $cells 0]] } {
+  if { [llength $cells] == 0 || [string match TIE* [lindex $cells 0]] } {
+    continue
+  }
+  if { [llength $cells] == 1 && [string match BUF* [lindex $cells 0]] } {
+    [[lindex [$net getITerms] 0] getInst] setDoNotTouch 1
     continue
   }
   if { [$bterm getIoType] == "OUTPUT" && [llength $cells] != 1 } {
