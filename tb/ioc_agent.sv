@@ -24,6 +24,7 @@ module ioc_agent
   // knobs
   int ready_percent = 100;
   bit ready_hold = 1'b0;
+  bit done_hold = 1'b0;
   int done_delay_min = 2;
   int done_delay_max = 10;
 
@@ -63,7 +64,8 @@ module ioc_agent
       end
       binv_ready <= !ready_hold && rng.chance(32'(ready_percent));
       pick = -1;
-      foreach (dones[i]) if (dones[i].due <= now && (pick < 0 || rng.chance(30))) pick = i;
+      if (!done_hold)
+        foreach (dones[i]) if (dones[i].due <= now && (pick < 0 || rng.chance(30))) pick = i;
       if (pick >= 0) begin
         done_valid <= 1'b1;
         done_data <= dones[pick].tag;

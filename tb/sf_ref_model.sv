@@ -29,6 +29,8 @@ package sf_ref_pkg;
     longint cover_since;
     longint cover_end;
     longint valid_end;
+    longint valid_since;
+    bit     unsure;
     int     outstanding;
     longint request_end;
     int     undone_misses;
@@ -47,6 +49,7 @@ package sf_ref_pkg;
   typedef struct {
     logic [LINE_W-1:0] line;
     bit                forward;
+    longint            seen;
   } binv_t;
 
   typedef struct {
@@ -198,7 +201,9 @@ package sf_ref_pkg;
     function void make_valid(logic [LINE_W-1:0] line);
       bit was;
       was = covered(line);
+      if (!lines[line].valid) lines[line].valid_since = now;
       lines[line].valid = 1'b1;
+      lines[line].unsure = 1'b0;
       cover_update(line, was);
     endfunction
 
@@ -584,6 +589,11 @@ package sf_ref_pkg;
                               misses[index].has_way ? 1 : 2));
             if (request.role == ROLE_HIT)
               error($sformatf("rc%0d tag %0d result %0d for line 0x%0h, expected a hit", port, data[13:0], result, line));
+            // the write and completion of a done miss wait for every victim or forward entry of its line
+            foreach (binvs[tag])
+              if (binvs[tag].line == line && binvs[tag].seen < misses[index].done_time)
+                error($sformatf("rc%0d tag %0d line 0x%0h completed before the I/O cache's done of back-invalidate tag 0x%0h, open since cycle %0d when the snoop-done arrived at cycle %0d",
+                                port, data[13:0], line, tag, binvs[tag].seen, misses[index].done_time));
             misses.delete(index);
           end
         end
@@ -647,10 +657,10 @@ package sf_ref_pkg;
       if (covered(line) && lines[line].cover_since < snoop.accepted)
         error($sformatf("fabric snoop id %0d for line 0x%0h answered not present, but the line is tracked since cycle %0d and the snoop was accepted at cycle %0d",
                         id, line, lines[line].cover_since, snoop.accepted));
-      else if (sets[key].bad && sets[key].bad_since < snoop.accepted &&
-               !(lines[line].outstanding > 0 || lines[line].request_end >= snoop.accepted))
-        error($sformatf("fabric snoop id %0d for line 0x%0h answered not present, but its set holds a way with bad parity",
-                        id, line));
+      // a set with a bad way forwards every snoop, even one that matches a miss entry without its snoop-done
+      else if (sets[key].bad && sets[key].bad_since < snoop.accepted)
+        error($sformatf("fabric snoop id %0d for line 0x%0h answered not present, but its set holds a way with bad parity since cycle %0d",
+                        id, line, sets[key].bad_since));
       snoop_resolved(id);
     endfunction
 
@@ -673,8 +683,10 @@ package sf_ref_pkg;
         error($sformatf("filter snoop for line 0x%0h carries tag 0x%0h of another slice", line, tag));
       if (tag_in_use(tag))
         error($sformatf("filter snoop for line 0x%0h reuses tag 0x%0h of an open entry", line, tag));
-      if (covered(line))
+      // in a set with a bad way a forward can be decided behind a miss entry whose filter snoop is still unsent
+      if (covered(line) && !(sets.exists(key) && sets[key].bad && (!lines[line].valid || lines[line].unsure)))
         error($sformatf("filter snoop for line 0x%0h which is tracked or has an open back-invalidate", line));
+      if (lines.exists(line) && lines[line].unsure) make_invalid(line);
       if (lines.exists(line) && lines[line].undone_misses > 0)
         error($sformatf("second filter snoop for line 0x%0h before the first one's snoop-done", line));
       if (!lines.exists(line) || lines[line].outstanding <= open_misses(line))
@@ -760,7 +772,9 @@ package sf_ref_pkg;
       int id;
       int index;
       int victim;
+      longint snoop_time;
       logic [LINE_W-1:0] line;
+      snoop_time = -1;
       tag = int'(data[48:40]);
       line = data[LINE_W-1:0];
       id = int'(data[61:50]);
@@ -829,9 +843,15 @@ package sf_ref_pkg;
           if (!(covered(line) || lines[line].cover_end >= snoops[id].accepted ||
                 sets[key].bad && sets[key].bad_since <= now))
             error($sformatf("fabric snoop id %0d for line 0x%0h forwarded although the line is not tracked", id, line));
+          snoop_time = snoops[id].accepted;
           snoop_resolved(id);
         end
-        if (lines.exists(line) && lines[line].valid) begin
+        // in a set with a bad way a snoop accepted before the grant can be forwarded ahead of it, and the grant
+        // then stands, or after it, and the grant is invalidated
+        if (lines.exists(line) && lines[line].valid && sets[key].bad && snoop_time >= 0 &&
+            lines[line].valid_since > snoop_time) begin
+          lines[line].unsure = 1'b1;
+        end else if (lines.exists(line) && lines[line].valid) begin
           make_invalid(line);
           if (!sets[key].uncertain)
             for (int w = 0; w < WAYS; w++)
@@ -840,7 +860,7 @@ package sf_ref_pkg;
         end
         add_entry(line);
       end
-      binvs[tag] = '{line: line, forward: data[49]};
+      binvs[tag] = '{line: line, forward: data[49], seen: now};
       if (slice_entries(slice_of(line)) > PT_DEPTH)
         error($sformatf("slice %0d holds more than %0d open entries", slice_of(line), PT_DEPTH));
     endfunction

@@ -193,6 +193,18 @@ module sf_tb;
   logic [BINV_W-1:0] binv_data_last;
   bit     completed[int];
   int     results[int];
+  longint completed_at[int];
+  longint ioc_done_at[int];
+
+  typedef struct {
+    longint            cycle;
+    int                tag;
+    logic [LINE_W-1:0] line;
+    bit                forward;
+    int                id;
+  } binv_record_t;
+
+  binv_record_t binv_log[$];
 
   // workload window
   longint window_start = -1;
@@ -281,6 +293,7 @@ module sf_tb;
             model.completion_seen(p, rc_cpl_data[p]);
             completed[p * 16384 + int'(rc_cpl_data[p][13:0])] = 1'b1;
             results[p * 16384 + int'(rc_cpl_data[p][13:0])] = int'(rc_cpl_data[p][15:14]);
+            completed_at[p * 16384 + int'(rc_cpl_data[p][13:0])] = cycle;
             if (cycle >= window_start && cycle < window_end && rc_cpl_data[p][15:14] == 2'd0) window_lookups++;
           end
         if (is_high(fab_mem_valid)) begin
@@ -289,6 +302,9 @@ module sf_tb;
         end
         if (is_high(ioc_binv_valid) && is_high(ioc_binv_ready)) begin
           model.binv_seen(ioc_binv_data);
+          binv_log.push_back('{cycle: cycle, tag: int'(ioc_binv_data[48:40]), line: ioc_binv_data[LINE_W-1:0],
+                               forward: ioc_binv_data[49], id: int'(ioc_binv_data[61:50])});
+          if (binv_log.size() > 512) void'(binv_log.pop_front());
           if (cycle >= window_start && cycle < window_end && ioc_binv_data[49]) window_lookups++;
         end
         if (is_high(binv_valid_last) && !is_high(binv_ready_last) &&
@@ -311,7 +327,10 @@ module sf_tb;
           if (fab_in_data[63]) model.snoop_done_delivered(int'(fab_in_data[DTAG_W-1:0]));
           else model.snoop_accepted(fab_in_data);
         end
-        if (is_high(ioc_done_valid)) model.ioc_done_delivered(int'(ioc_done_data));
+        if (is_high(ioc_done_valid)) begin
+          model.ioc_done_delivered(int'(ioc_done_data));
+          ioc_done_at[int'(ioc_done_data)] = cycle;
+        end
         for (int p = 0; p < 4; p++)
           if (is_high(rc_req_valid[p]) && is_high(rc_req_ready[p])) model.request_accepted(p, rc_req_data[p]);
       end
@@ -448,6 +467,11 @@ module sf_tb;
     wait_idle(2000, "single request");
   endtask
 
+  // filter snoops of earlier requests for a line are dropped before a new request is followed
+  function automatic void forget_filter_snoops(logic [LINE_W-1:0] line);
+    for (int i = u_fab.seen.size() - 1; i >= 0; i--) if (u_fab.seen[i].line == line) u_fab.seen.delete(i);
+  endfunction
+
   task automatic wait_filter_snoop(logic [LINE_W-1:0] line, output int tag, input int timeout = 500);
     int waited;
     bit found;
@@ -481,6 +505,54 @@ module sf_tb;
     if (model.snoop_outstanding(id))
       model.error($sformatf("fabric snoop id %0d not answered or forwarded within %0d cycles", id, timeout));
   endtask
+
+  // newest back-invalidate that forwarded a fabric snoop, -1 if none
+  function automatic int forward_index(int id, logic [LINE_W-1:0] line);
+    int index;
+    index = -1;
+    foreach (binv_log[i]) if (binv_log[i].forward && binv_log[i].id == id && binv_log[i].line == line) index = i;
+    return index;
+  endfunction
+
+  function automatic void expect_forwarded(int id, logic [LINE_W-1:0] line, string label);
+    if (forward_index(id, line) < 0)
+      model.error($sformatf("%s: fabric snoop id %0d for line 0x%0h was not forwarded", label, id, line));
+  endfunction
+
+  task automatic wait_forward(int id, logic [LINE_W-1:0] line, input int timeout = 300);
+    int waited;
+    waited = 0;
+    while (forward_index(id, line) < 0 && waited < timeout) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    expect_forwarded(id, line, "forward wait");
+  endtask
+
+  // back-invalidates of one line since a cycle, in the order the I/O cache took them
+  function automatic string binv_order(logic [LINE_W-1:0] line, longint since, output binv_record_t found[$]);
+    string text;
+    found.delete();
+    text = "";
+    foreach (binv_log[i])
+      if (binv_log[i].line == line && binv_log[i].cycle >= since) begin
+        found.push_back(binv_log[i]);
+        text = {text, binv_log[i].forward ? $sformatf(" forward id %0d", binv_log[i].id) : " victim"};
+      end
+    return text;
+  endfunction
+
+  // a completion that must follow the I/O cache's done of a given back-invalidate
+  function automatic void expect_after_done(int port, int request_tag, binv_record_t binv, string label);
+    int key;
+    key = port * 16384 + request_tag;
+    if (!completed_at.exists(key) || !ioc_done_at.exists(binv.tag) || ioc_done_at[binv.tag] <= binv.cycle)
+      model.error($sformatf("%s: completion of rc%0d tag %0d or the done of back-invalidate tag 0x%0h not seen", label,
+                            port, request_tag, binv.tag));
+    else if (completed_at[key] <= ioc_done_at[binv.tag])
+      model.error($sformatf("%s: rc%0d tag %0d completed at cycle %0d, not after the I/O cache's done of back-invalidate tag 0x%0h at cycle %0d",
+                            label, port, request_tag, completed_at[key], binv.tag, ioc_done_at[binv.tag]));
+  endfunction
 
   // register access through the driver, mirrored into the model
   task automatic reg_set(int address, logic [31:0] data);
@@ -669,6 +741,8 @@ module sf_tb;
     for (int w = 0; w < count; w++) single(w % 4, make_line(slice, set, first_tag + w), 1'b0, 1);
   endtask
 
+  // message model case M2 and pipeline model case P1: a snoop-done reaches the slice in each cycle around the
+  // compare stage of a fabric snoop or request for its line, which must see the grant
   task automatic done_race(logic [LINE_W-1:0] line, int offset, bit use_snoop, int port);
     int tag;
     int req_tag;
@@ -688,7 +762,8 @@ module sf_tb;
     end
     u_fab.auto_done = 1'b1;
     wait_idle(1000, "snoop-done race");
-    if (!use_snoop) expect_result((port + 1) % 4, req_tag, 0);
+    if (use_snoop) expect_forwarded(id, line, "snoop-done race");
+    else expect_result((port + 1) % 4, req_tag, 0);
   endtask
 
   task automatic test_collide();
@@ -706,6 +781,7 @@ module sf_tb;
     for (int offset = 1; offset <= 4; offset++) done_race(make_line(1, 10 + offset, 100), offset, 1'b1, offset % 4);
     for (int offset = 0; offset <= 4; offset++) done_race(make_line(2, 10 + offset, 100), offset, 1'b0, offset % 4);
 
+    // pipeline model case P3
     $display("collide: back-to-back lookups to two sets of one LRU word");
     fill_set(3, 8, 200);
     fill_set(3, 9, 300);
@@ -721,6 +797,7 @@ module sf_tb;
     single(3, make_line(3, 8, 251));
     single(3, make_line(3, 9, 351));
 
+    // pipeline model case P2
     $display("collide: three lookups to one set in a row");
     fill_set(3, 12, 400);
     for (int i = 0; i < 3; i++) tags[i] = issue(1, make_line(3, 12, 404 + i), 1'b0);
@@ -860,9 +937,196 @@ module sf_tb;
     for (int i = 0; i < 3; i++) expect_result(1, tags[i], 0);
     u_fab.done_delay_min = 2;
     u_fab.done_delay_max = 12;
+
+    $display("collide: snoop-done updates against allocations in one set, in both phases");
+    update_sweep();
+    $display("collide: requests woken by the close of a forward entry around their decision");
+    wake_sweep();
+    $display("collide: misses woken from a full table around their decision");
+    table_wake_sweep();
+    $display("collide: victim held at the I/O cache port, only way 0 allocatable");
+    victim_held_case();
+  endtask
+
+  // pipeline model cases P4 and P5: a snoop-done update meets an allocation in the same set, decided before,
+  // with or after the update, in both slot phases; the updated line must then hit
+  task automatic update_sweep();
+    logic [LINE_W-1:0] a;
+    logic [LINE_W-1:0] c;
+    int tag;
+    int tag_c;
+    int ra;
+    int rc;
+    for (int offset = -4; offset <= 9; offset++) begin
+      a = make_line(1, 104 + offset, 3000);
+      c = make_line(1, 104 + offset, 3001);
+      u_fab.auto_done = 1'b0;
+      ra = issue(0, a, 1'b0);
+      wait_filter_snoop(a, tag);
+      wait_cycles(3);
+      if (offset < 0) begin
+        rc = issue(1, c, 1'b0);
+        wait_cycles(-offset);
+        u_fab.push({1'b1, 54'd0, 9'(tag)});
+      end else begin
+        u_fab.push({1'b1, 54'd0, 9'(tag)});
+        wait_cycles(offset);
+        rc = issue(1, c, 1'b0);
+      end
+      wait_filter_snoop(c, tag_c);
+      u_fab.push({1'b1, 54'd0, 9'(tag_c)});
+      u_fab.auto_done = 1'b1;
+      wait_idle(1000, "snoop-done update against an allocation");
+      expect_result(0, ra, 1);
+      expect_result(1, rc, 1);
+      single(2, a, 1'b0, 0);
+      single(3, c, 1'b0, 0);
+    end
+  endtask
+
+  // pipeline model case P6, matching entry: a request that waits for the forward entry of its line is woken by
+  // the I/O cache's done, also when the close falls in the cycle of its decision
+  task automatic wake_sweep();
+    logic [LINE_W-1:0] line;
+    int id;
+    int r;
+    // two I/O cache delays, so that the close meets the decision in both slot phases
+    for (int n = 0; n < 24; n++) begin
+      int k;
+      k = 2 + n % 12;
+      u_ioc.done_delay_min = 12 + n / 12;
+      u_ioc.done_delay_max = 12 + n / 12;
+      line = make_line(2, 150 + n, 3100);
+      single(k % 4, line, 1'b0, 1);
+      id = snoop(line);
+      wait_forward(id, line);
+      wait_cycles(k);
+      r = issue((k + 1) % 4, line, 1'b0);
+      wait_done((k + 1) % 4, r, 300);
+      expect_result((k + 1) % 4, r, 1);
+      wait_idle(1000, "request behind a forward entry");
+    end
+    u_ioc.done_delay_min = 2;
+    u_ioc.done_delay_max = 10;
+  endtask
+
+  // pipeline model case P6, full table: a miss that waits for a free entry is woken by the I/O cache's done that
+  // closes a forward entry, also when the close falls in the cycle of its decision
+  task automatic table_wake_sweep();
+    int held[$];
+    int tag;
+    int id;
+    int r;
+    logic [LINE_W-1:0] line;
+    for (int n = 0; n < 24; n++) single(n % 4, make_line(0, 200 + n, 3200), 1'b0, 1);
+    u_fab.auto_done = 1'b0;
+    for (int i = 0; i < PT_DEPTH - 3; i++) void'(issue(i % 4, make_line(0, 150 + i, 3200), 1'b0));
+    for (int i = 0; i < PT_DEPTH - 3; i++) begin
+      wait_filter_snoop(make_line(0, 150 + i, 3200), tag);
+      held.push_back(tag);
+    end
+    wait_cycles(10);
+    // three entries free: a forward leaves two, too few for a miss
+    if (model.slice_entries(0) != PT_DEPTH - 3)
+      model.error($sformatf("slice 0 holds %0d open entries, expected %0d", model.slice_entries(0), PT_DEPTH - 3));
+    for (int n = 0; n < 24; n++) begin
+      int k;
+      k = 2 + n % 12;
+      u_ioc.done_delay_min = 12 + n / 12;
+      u_ioc.done_delay_max = 12 + n / 12;
+      line = make_line(0, 200 + n, 3200);
+      id = snoop(line);
+      wait_forward(id, line);
+      wait_cycles(k);
+      r = issue(n % 4, make_line(0, 226 + n, 3200), 1'b0);
+      wait_filter_snoop(make_line(0, 226 + n, 3200), tag, 300);
+      if (tag >= 0) u_fab.push({1'b1, 54'd0, 9'(tag)});
+      expect_result(n % 4, r, 1);
+      wait_cycles(4);
+    end
+    foreach (held[i]) u_fab.push({1'b1, 54'd0, 9'(held[i])});
+    u_fab.auto_done = 1'b1;
+    u_ioc.done_delay_min = 2;
+    u_ioc.done_delay_max = 10;
+    wait_idle(3000, "misses after the full table");
+  endtask
+
+  // message model cases M4 and M3 (victim, then forward): with only way 0 allocatable a request for B evicts A,
+  // a fabric snoop for A goes behind the victim's back-invalidate and a request for A waits for the victim's done
+  task automatic victim_held_case();
+    logic [LINE_W-1:0] a;
+    logic [LINE_W-1:0] b;
+    binv_record_t order[$];
+    string text;
+    longint start;
+    int tag;
+    int id;
+    int ra;
+    int rb;
+    a = make_line(2, 240, 3300);
+    b = make_line(2, 240, 3301);
+    reg_set(2, 32'hfe);
+    single(0, a, 1'b0, 1);
+    u_ioc.ready_hold = 1'b1;
+    wait_cycles(4);
+    start = cycle;
+    rb = issue(1, b, 1'b0);
+    wait_filter_snoop(b, tag);
+    id = snoop(a);
+    ra = issue(2, a, 1'b0);
+    wait_cycles(60);
+    if (!model.snoop_outstanding(id))
+      model.error("fabric snoop for an evicted line resolved while the I/O cache port was held");
+    if (completed.exists(2 * 16384 + ra))
+      model.error("request for an evicted line completed while its back-invalidate was held");
+    u_ioc.ready_hold = 1'b0;
+    wait_idle(2000, "victim held at the I/O cache port");
+    expect_result(1, rb, 1);
+    expect_result(2, ra, 1);
+    text = binv_order(a, start, order);
+    if (order.size() < 2 || order[0].forward || !order[1].forward || order[1].id != id)
+      model.error($sformatf("back-invalidates for the evicted line:%s; expected victim, forward id %0d", text, id));
+    else
+      expect_after_done(2, ra, order[0], "request behind a victim entry");
+    reg_set(2, 32'h0);
+    reg_check(2);
   endtask
 
   // table and credits: one slice's table filled, a full set, withheld snoop credits
+
+  // message model case M1: the filter's last snoop credit is held by the filter snoop for A, and the fabric
+  // withholds its snoop-done until its own fabric snoop for A is answered on the answer class
+  task automatic answer_credit_case();
+    logic [LINE_W-1:0] a;
+    int k;
+    int tag;
+    int id;
+    int r;
+    int answers;
+    u_fab.snp_credit_hold = 1'b1;
+    wait_cycles(8);
+    k = 0;
+    while (snp_credits > 1 && k < 20) begin
+      single(k % 4, make_line(4, 200 + k, 3400), 1'b0, 1);
+      k++;
+    end
+    if (snp_credits != 1) model.error($sformatf("filter holds %0d snoop credits, expected 1", snp_credits));
+    u_fab.auto_done = 1'b0;
+    a = make_line(4, 240, 3400);
+    r = issue(0, a, 1'b0);
+    wait_filter_snoop(a, tag);
+    answers = model.count_answers;
+    id = snoop(a);
+    wait_snoop_resolved(id, 200);
+    if (model.count_answers != answers + 1 || snp_credits != 0)
+      model.error($sformatf("fabric snoop for a line with an unsent snoop-done: %0d answers, %0d snoop credits left",
+                            model.count_answers - answers, snp_credits));
+    u_fab.push({1'b1, 54'd0, 9'(tag)});
+    u_fab.auto_done = 1'b1;
+    u_fab.snp_credit_hold = 1'b0;
+    expect_result(0, r, 1);
+    wait_idle(1000, "answer with the snoop credits taken");
+  endtask
 
   task automatic test_table();
     int ids[$];
@@ -919,6 +1183,9 @@ module sf_tb;
     foreach (ids[i]) wait_snoop_resolved(ids[i], 300);
     u_fab.snp_credit_hold = 1'b0;
     wait_idle(3000, "withheld snoop credits");
+
+    $display("table: answer on its own class while the last snoop credit waits for a snoop-done");
+    answer_credit_case();
   endtask
 
   // ordering of no-snoop requests against older snooped writes of their stream
@@ -1148,6 +1415,105 @@ module sf_tb;
     reg_set(30, 32'h1234);
     wait_reg_settle();
     for (int a = 0; a < 32; a++) reg_check(a);
+
+    $display("parity: two forwards of one line leave in order");
+    forward_order_case();
+    $display("parity: snoop to a set with a bad way beside a new miss entry, done held");
+    bad_way_forward_case(6, 1'b0);
+    $display("parity: the same with the back-invalidate held at the port");
+    bad_way_forward_case(7, 1'b1);
+    $display("parity: full table with a bad way and withheld snoop-dones");
+    full_table_bad_set_case();
+  endtask
+
+  // message model case M3: with a bad way in the set, two fabric snoops for A held at the I/O cache port leave in
+  // the order of the snoops
+  task automatic forward_order_case();
+    logic [LINE_W-1:0] a;
+    binv_record_t order[$];
+    string text;
+    longint start;
+    int id;
+    int id2;
+    reg_set(3, 32'h40);
+    single(0, make_line(6, 170, 1), 1'b0, 1);
+    a = make_line(6, 170, 5);
+    u_ioc.ready_hold = 1'b1;
+    wait_cycles(4);
+    start = cycle;
+    id = snoop(a);
+    id2 = snoop(a);
+    wait_cycles(40);
+    u_ioc.ready_hold = 1'b0;
+    wait_snoop_resolved(id);
+    wait_snoop_resolved(id2);
+    wait_idle(1000, "two forwards of one line");
+    text = binv_order(a, start, order);
+    if (order.size() != 2 || !order[0].forward || order[0].id != id || !order[1].forward || order[1].id != id2)
+      model.error($sformatf("back-invalidates for line 0x%0h:%s; expected forward id %0d, forward id %0d", a, text, id,
+                            id2));
+  endtask
+
+  // message model cases M5 and M6: way 0 holds A with bad parity after its snoop-done, a second request for A
+  // opens a new miss entry, and a fabric snoop for A before that snoop-done is forwarded (M5); the fabric then
+  // sends the snoop-done while the forward's back-invalidate is held at the port or its done is held, and the
+  // completion must follow that done (M6)
+  task automatic bad_way_forward_case(int slice, bit hold_port);
+    logic [LINE_W-1:0] a;
+    int tag;
+    int id;
+    int r;
+    int index;
+    a = make_line(slice, 172, 1);
+    reg_set(3, 32'(1 << slice));
+    single(0, a, 1'b0, 1);
+    reg_check(3);
+    u_fab.auto_done = 1'b0;
+    forget_filter_snoops(a);
+    r = issue(1, a, 1'b0);
+    wait_filter_snoop(a, tag);
+    if (hold_port) u_ioc.ready_hold = 1'b1;
+    else u_ioc.done_hold = 1'b1;
+    id = snoop(a);
+    if (hold_port) begin
+      wait_cycles(40);
+      if (!model.snoop_outstanding(id)) model.error("fabric snoop resolved while the I/O cache port was held");
+    end else begin
+      wait_forward(id, a, 200);
+    end
+    u_fab.push({1'b1, 54'd0, 9'(tag)});
+    wait_cycles(60);
+    if (completed.exists(16384 + r))
+      model.error($sformatf("rc1 tag %0d completed while the forward of its line was open", r));
+    u_ioc.ready_hold = 1'b0;
+    u_ioc.done_hold = 1'b0;
+    u_fab.auto_done = 1'b1;
+    expect_result(1, r, 1);
+    wait_idle(1000, "miss behind a forward of its line");
+    index = forward_index(id, a);
+    if (index < 0) expect_forwarded(id, a, "snoop to a set with a bad way");
+    else expect_after_done(1, r, binv_log[index], "miss behind a forward of its line");
+    single(2, a, 1'b0, 0);
+  endtask
+
+  // message model case M8: a set with a bad way, misses until the table stops allocating, and a fabric snoop for
+  // every missing line while the snoop-dones are withheld; every snoop must be forwarded or answered
+  task automatic full_table_bad_set_case();
+    logic [LINE_W-1:0] lines[$];
+    int ids[$];
+    reg_set(3, 32'h20);
+    single(0, make_line(5, 180, 1), 1'b0, 1);
+    u_fab.done_hold_slices = 8'h20;
+    for (int i = 0; i < PT_DEPTH + 4; i++) begin
+      lines.push_back(i < WAYS - 1 ? make_line(5, 180, 10 + i) : make_line(5, 181 + i, 10));
+      void'(issue(i % 4, lines[i], 1'(i % 2)));
+    end
+    wait_cycles(200);
+    foreach (lines[i]) ids.push_back(snoop(lines[i]));
+    foreach (ids[i]) wait_snoop_resolved(ids[i], 400);
+    for (int i = 0; i < WAYS - 1; i++) expect_forwarded(ids[i], lines[i], "snoop to a full table's set with a bad way");
+    u_fab.done_hold_slices = '0;
+    wait_idle(4000, "full table with a bad way");
   endtask
 
   // sustained workload: hits and answered fabric snoops at every slot, a few misses
@@ -1615,6 +1981,8 @@ module sf_tb;
     $display("test %s, seed %0d, core clock %0.3f ns, register clock %0.1f ns", test_name, seed, period_ns,
              reg_period_ns);
 
+    // message model case M7: a miss with its victim must open in an empty table beside the reserve of two
+    if (PT_DEPTH < 4) model.error($sformatf("pending table of %0d entries is below 2 plus the reserve", PT_DEPTH));
     start_up();
     case (test_name)
       "collide": test_collide();
