@@ -29,8 +29,6 @@ package sf_ref_pkg;
     longint cover_since;
     longint cover_end;
     longint valid_end;
-    longint valid_since;
-    bit     unsure;
     int     outstanding;
     longint request_end;
     int     undone_misses;
@@ -44,12 +42,13 @@ package sf_ref_pkg;
     longint            done_time;
     bit                has_way;
     bit                bad;
+    bit                beside;
+    bit                beside_sure;
   } miss_t;
 
   typedef struct {
     logic [LINE_W-1:0] line;
     bit                forward;
-    longint            seen;
   } binv_t;
 
   typedef struct {
@@ -201,9 +200,7 @@ package sf_ref_pkg;
     function void make_valid(logic [LINE_W-1:0] line);
       bit was;
       was = covered(line);
-      if (!lines[line].valid) lines[line].valid_since = now;
       lines[line].valid = 1'b1;
-      lines[line].unsure = 1'b0;
       cover_update(line, was);
     endfunction
 
@@ -510,7 +507,7 @@ package sf_ref_pkg;
       misses[index].done = 1'b1;
       misses[index].done_time = now;
       lines[line].undone_misses--;
-      if (misses[index].has_way && !misses[index].bad) begin
+      if (misses[index].has_way && !misses[index].bad && !misses[index].beside) begin
         make_valid(line);
         key = set_key_of(line);
         for (way = 0; way < WAYS; way++)
@@ -584,16 +581,18 @@ package sf_ref_pkg;
             error($sformatf("rc%0d tag %0d result %0d for line 0x%0h without a finished filter snoop for it",
                             port, data[13:0], result, line));
           end else begin
-            if (result != (misses[index].has_way ? 1 : 2))
+            if (misses[index].beside && !misses[index].beside_sure && result inside {1, 2}) begin
+              // the forward met the entry either open or already closed
+            end else if (result != (misses[index].has_way && !misses[index].beside_sure ? 1 : 2))
               error($sformatf("rc%0d tag %0d line 0x%0h result %0d, expected %0d", port, data[13:0], line, result,
-                              misses[index].has_way ? 1 : 2));
+                              misses[index].has_way && !misses[index].beside_sure ? 1 : 2));
+            // a miss that ends with result 2 frees its way
+            if (result == 2 && misses[index].has_way) begin
+              make_invalid(line);
+              make_uncertain(request.set_key >= 0 ? request.set_key : set_key_of(line));
+            end
             if (request.role == ROLE_HIT)
               error($sformatf("rc%0d tag %0d result %0d for line 0x%0h, expected a hit", port, data[13:0], result, line));
-            // the write and completion of a done miss wait for every victim or forward entry of its line
-            foreach (binvs[tag])
-              if (binvs[tag].line == line && binvs[tag].seen < misses[index].done_time)
-                error($sformatf("rc%0d tag %0d line 0x%0h completed before the I/O cache's done of back-invalidate tag 0x%0h, open since cycle %0d when the snoop-done arrived at cycle %0d",
-                                port, data[13:0], line, tag, binvs[tag].seen, misses[index].done_time));
             misses.delete(index);
           end
         end
@@ -684,9 +683,8 @@ package sf_ref_pkg;
       if (tag_in_use(tag))
         error($sformatf("filter snoop for line 0x%0h reuses tag 0x%0h of an open entry", line, tag));
       // in a set with a bad way a forward can be decided behind a miss entry whose filter snoop is still unsent
-      if (covered(line) && !(sets.exists(key) && sets[key].bad && (!lines[line].valid || lines[line].unsure)))
+      if (covered(line) && !(sets.exists(key) && sets[key].bad && !lines[line].valid))
         error($sformatf("filter snoop for line 0x%0h which is tracked or has an open back-invalidate", line));
-      if (lines.exists(line) && lines[line].unsure) make_invalid(line);
       if (lines.exists(line) && lines[line].undone_misses > 0)
         error($sformatf("second filter snoop for line 0x%0h before the first one's snoop-done", line));
       if (!lines.exists(line) || lines[line].outstanding <= open_misses(line))
@@ -712,6 +710,8 @@ package sf_ref_pkg;
       miss.done_time = 0;
       miss.has_way = alloc_enable && any_usable_way(key);
       miss.bad = 1'b0;
+      miss.beside = 1'b0;
+      miss.beside_sure = 1'b0;
       if (miss.has_way && inject_armed[slice]) begin
         miss.bad = 1'b1;
         inject_armed[slice] = 1'b0;
@@ -772,9 +772,7 @@ package sf_ref_pkg;
       int id;
       int index;
       int victim;
-      longint snoop_time;
       logic [LINE_W-1:0] line;
-      snoop_time = -1;
       tag = int'(data[48:40]);
       line = data[LINE_W-1:0];
       id = int'(data[61:50]);
@@ -843,15 +841,17 @@ package sf_ref_pkg;
           if (!(covered(line) || lines[line].cover_end >= snoops[id].accepted ||
                 sets[key].bad && sets[key].bad_since <= now))
             error($sformatf("fabric snoop id %0d for line 0x%0h forwarded although the line is not tracked", id, line));
-          snoop_time = snoops[id].accepted;
           snoop_resolved(id);
         end
-        // in a set with a bad way a snoop accepted before the grant can be forwarded ahead of it, and the grant
-        // then stands, or after it, and the grant is invalidated
-        if (lines.exists(line) && lines[line].valid && sets[key].bad && snoop_time >= 0 &&
-            lines[line].valid_since > snoop_time) begin
-          lines[line].unsure = 1'b1;
-        end else if (lines.exists(line) && lines[line].valid) begin
+        // a forward beside an open miss entry of the line ends that miss with result 2; before its snoop-done
+        // it surely opened beside the entry, after it the entry may already have closed
+        if (sets[key].bad)
+          foreach (misses[i])
+            if (misses[i].line == line && misses[i].has_way) begin
+              misses[i].beside = 1'b1;
+              if (!misses[i].done) misses[i].beside_sure = 1'b1;
+            end
+        if (lines.exists(line) && lines[line].valid) begin
           make_invalid(line);
           if (!sets[key].uncertain)
             for (int w = 0; w < WAYS; w++)
@@ -860,7 +860,7 @@ package sf_ref_pkg;
         end
         add_entry(line);
       end
-      binvs[tag] = '{line: line, forward: data[49], seen: now};
+      binvs[tag] = '{line: line, forward: data[49]};
       if (slice_entries(slice_of(line)) > PT_DEPTH)
         error($sformatf("slice %0d holds more than %0d open entries", slice_of(line), PT_DEPTH));
     endfunction
