@@ -255,7 +255,11 @@ proc excluded { name } {
 }
 
 proc is_buffer { inst } {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc is_inverter { inst } {
+  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc clock_root { inst } {
@@ -372,12 +376,14 @@ verdict [expr { [llength $chain_faults] == 0 }] "scan chain paths" \
 verdict [expr { $chained == [llength $scan_flops] && $spread <= 1 && $about }] "scan chain lengths" \
   "$lengths flops ($chained of [llength $scan_flops] scan flops), 1,200 to 1,600 each and balanced wanted"
 
-# scan enable reaches every SE pin through a buffer tree
+# scan enable reaches every SE pin through a buffer tree, each pin with
+# scan_en's own polarity
 set enable_loads 0
+set inverted_loads 0
 set widest 0
-set pending [list [[$block findBTerm scan_en] getNet]]
+set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
 while { [llength $pending] } {
-  set net [lindex $pending 0]
+  lassign [lindex $pending 0] net inverted
   set pending [lrange $pending 1 end]
   set fanout 0
   foreach iterm [$net getITerms] {
@@ -387,15 +393,17 @@ while { [llength $pending] } {
     incr fanout
     set inst [$iterm getInst]
     if { [is_buffer $inst] } {
-      lappend pending [[$inst findITerm Y] getNet]
+      lappend pending [list [[$inst findITerm Y] getNet] [expr { $inverted ^ [is_inverter $inst] }]]
     } elseif { [[$iterm getMTerm] getName] in {SE} } {
       incr enable_loads
+      incr inverted_loads $inverted
     }
   }
   set widest [expr { max($widest, $fanout) }]
 }
-verdict [expr { $enable_loads >= [llength $scan_flops] && $widest <= 32 }] "scan enable tree" \
-  "$enable_loads enable pins, widest net $widest loads (32 at most)"
+verdict [expr { $enable_loads >= [llength $scan_flops] && $widest <= 32 && $inverted_loads == 0 }] \
+  "scan enable tree" \
+  "$enable_loads enable pins, $inverted_loads of them inverted, widest net $widest loads (32 at most)"
 
 puts "$failures checks failed"
 if { $failures } {

@@ -188,10 +188,16 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
 # grouped by place, and branches over the leaves. It replaces the buffers
 # that timing-driven placement hung on the port.
 proc is_buffer { inst } {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
-proc enable_sinks { net } {
+proc is_inverter { inst } {
+  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+# Placement may have split the enable net with inverter pairs, so the walk
+# keeps the polarity: every enable pin must see scan_en itself.
+proc enable_sinks { net { inverted 0 } } {
   set sinks {}
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
@@ -200,9 +206,11 @@ proc enable_sinks { net } {
     set inst [$iterm getInst]
     if { [is_buffer $inst] } {
       set output [[$inst findITerm Y] getNet]
-      lappend sinks {*}[enable_sinks $output]
+      lappend sinks {*}[enable_sinks $output [expr { $inverted ^ [is_inverter $inst] }]]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
+    } elseif { $inverted } {
+      error "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName] inverted"
     } else {
       lappend sinks $iterm
     }
@@ -259,7 +267,8 @@ proc drive_groups { groups kind driven_pin } {
 
 set root [[$block findBTerm scan_en] getNet]
 set port_loads [lmap iterm [$root getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
-if { [llength $port_loads] == 1 && [is_buffer [[lindex $port_loads 0] getInst]] } {
+if { [llength $port_loads] == 1 && [is_buffer [[lindex $port_loads 0] getInst]]
+     && ![is_inverter [[lindex $port_loads 0] getInst]] } {
   set root [[[lindex $port_loads 0] getInst] findITerm Y]
   set root [$root getNet]
 }
