@@ -14,6 +14,7 @@ switch $::env(SLICE_PARASITICS) {
   }
   global_routing {
     source $::env(FASTROUTE_TCL)
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
     global_route -allow_congestion
     estimate_parasitics -global_routing
   }

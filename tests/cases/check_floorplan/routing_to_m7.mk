@@ -82,5 +82,6 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # routing
 export FASTROUTE_TCL = $(SLICE_HOOKS)fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_HOOKS)grt_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
