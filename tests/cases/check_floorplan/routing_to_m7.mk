@@ -24,9 +24,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # then measures 567.7 by 272.2 um (2.09:1, against 1.93:1 at 32 entries); a
 # 2:1 die would need the slice 2.5 um taller. The core starts 1.08 um up,
 # the lowest row at which the presence macros' M4 pins fall on their tracks,
-# which leaves 383 rows (103.41 um) and 51.7% at placement. The die adds
-# 0.216 um at the sides, so that only the M6 straps reach its edge, and
-# 1.08 um above, which keeps the M5 pins clear of the grid.
+# which leaves 383 rows (103.41 um). The die adds 0.216 um at the sides, so
+# that only the M6 straps reach its edge, and 1.08 um above, which keeps the
+# M5 pins clear of the grid. The later RTL, at 23,803 cells of 3,670 um2 and
+# 5,695 flops, places at 52.8% in this outline.
 export DIE_AREA = 0 0 132.408 105.57
 export CORE_AREA = 0.216 1.08 132.192 104.49
 export FOOTPRINT_TCL = $(SLICE_HOOKS)pins.tcl
