@@ -1,0 +1,425 @@
+Runs
+====
+
+The table holds the runs of the snoop filter that decided something, in the
+order in which they were made, all on 2026-12-20. A run is named by its
+folder under ``build/``, or by the folder's own name for the synthesis
+sweep and the crossings probes. The commit is the one that took up the
+run's outcome. The records beside this file give the cause, the fix and
+the figures before and after for each group of runs.
+
+Setup slack (WNS and TNS) is at the slow corner, and the worst hold slack
+is at the fast corner for a routed layout and at the slow corner with ideal
+clocks for a placed one. Top layout rows give the slack that the layout
+reports after the clock tree (at CTS), because the routed top is timed by
+the sign-off run. Overflow counts the global router's overflowed
+gcell edges (for the top placements, gcells over capacity). DRC counts the
+detailed router's violations at the end of routing, or the sign-off deck's
+markers where the sign-off ran it. Every slice slack marked (e) passes
+through an SRAM macro and rests on the macros' typical-only timing view, so
+it is an estimate. For synthesis, model and simulation runs the area column holds
+the run's main result instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - time
+     - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area, utilization
+     - commit
+   * - 16:20
+     - ``slice-layout/real1``
+     - slice, 32 entries
+     - placed
+     - +87.9 (e)
+     - 0
+     - +23.3
+     - n/a
+     - n/a
+     - 54.1% of 12,138 um2 core
+     - ``76b5052``
+   * - 16:20
+     - ``top_layout/run1``
+     - top, stand-in slice
+     - placed
+     - +74.6
+     - 0
+     - n/a
+     - 0 in the band
+     - n/a
+     - band cut 86%
+     - ``ab7f8a9``
+   * - 16:22
+     - ``top_layout/run2_guides``
+     - top, stand-in slice
+     - placed
+     - +10.7
+     - 0
+     - n/a
+     - 2,045 gcells
+     - n/a
+     - n/a
+     - dropped
+   * - 16:26
+     - ``slice-layout/real4``
+     - slice, 32 entries
+     - placed
+     - +55.3 (e)
+     - 0
+     - +16.1
+     - n/a
+     - n/a
+     - 52.0% of 12,629 um2 core
+     - ``76b5052``
+   * - 16:27
+     - ``slice-layout/real5``
+     - slice, 32 entries
+     - placed
+     - +56.4 (e)
+     - 0
+     - +16.0
+     - 1 track
+     - n/a
+     - 51.9%
+     - ``e71f6de``
+   * - 16:30
+     - ``slice-layout/flip``
+     - slice, 32 entries
+     - placed
+     - +78.1 (e)
+     - 0
+     - +16.6
+     - 0
+     - n/a
+     - 51.9%
+     - ``db82987``
+   * - 16:40
+     - ``model/seed``, M5 and M6 copies
+     - slice protocol
+     - model check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - errors at 80,274 and 331,640 states
+     - ``7c4b795``
+   * - before 16:47
+     - top placement before the boundary registers (not kept)
+     - top
+     - placed
+     - -93.6
+     - -966
+     - n/a
+     - n/a
+     - n/a
+     - 28,944 cells
+     - ``655f271``
+   * - 16:47
+     - ``top_fix2/b``
+     - top
+     - placed
+     - +37.6
+     - 0
+     - n/a
+     - 122 gcells
+     - n/a
+     - 28,541 cells, band cut 96.2%
+     - ``655f271``
+   * - 16:51
+     - ``d32`` to ``d48``
+     - slice
+     - synthesis
+     - -120.0 to +4.6 (e)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19,155 to 26,994 cells
+     - ``c042df1``
+   * - 16:54
+     - ``setup/probe_top_3``
+     - top
+     - synthesis, crossings
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - crossings fail
+     - ``39371c8``
+   * - 16:58
+     - ``xprobe``
+     - top
+     - synthesis, crossings
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - crossings 10 of 10
+     - ``39371c8``
+   * - 17:10
+     - ``xprobe2``
+     - top
+     - synthesis, crossings
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - crossings 10 of 10
+     - ``6076423``
+   * - 17:18
+     - ``top_cts/route1``
+     - top
+     - routed
+     - n/a
+     - n/a
+     - n/a
+     - 36
+     - 0
+     - 109,063 um2 cells
+     - ``adc1000``
+   * - 17:34, 17:51
+     - ``slice_r3`` base and ``f2``
+     - top with slices
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3.836 to 4.000 lookups a cycle
+     - ``81baa7e``
+   * - 17:36
+     - ``filter_slice/logs/layout``
+     - slice, 41 entries
+     - routed
+     - +35.2 (e)
+     - 0
+     - +7.1
+     - 1
+     - 0
+     - 51.7% of 13,648 um2 core
+     - ``d30ba87``
+   * - 17:40
+     - ``top_cts/real1``
+     - top
+     - routed
+     - +41.3 at CTS
+     - 0
+     - +10.1 at CTS
+     - 401
+     - 0
+     - 118,282 um2 cells
+     - ``31df702``
+   * - 17:54
+     - ``filter_slice/signoff_r1``
+     - slice, 41 entries
+     - sign-off, FAIL
+     - +55.6 (e)
+     - 0
+     - +6.8
+     - n/a
+     - 0
+     - 53.3%, 26,883 cells
+     - ``ab68632``
+   * - 17:54
+     - ``top_cts/real2``
+     - top, density 0.45
+     - routed
+     - +18.5 at CTS
+     - 0
+     - +11.2 at CTS
+     - 19
+     - 0
+     - 118,310 um2 cells
+     - ``31df702``
+   * - 17:57
+     - ``filter_slice/logs/layout2``
+     - slice, 41 entries
+     - routed
+     - +56.7 (e)
+     - 0
+     - +8.3
+     - 23
+     - 0
+     - 52.9%
+     - ``778ad86``
+   * - 18:01
+     - ``modelorder``, M9 and M10
+     - slice protocol
+     - model check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - errors at 70,079 and 344,126 states
+     - ``87fdd63``
+   * - 18:06
+     - ``top_cts/so_timing``
+     - top
+     - timing sign-off, FAIL
+     - +95.5
+     - 0
+     - +11.9
+     - n/a
+     - n/a
+     - n/a
+     - ``6f56b3b``
+   * - 18:07
+     - ``model``
+     - slice protocol
+     - model check, pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,389,877 and 8,949,670 states
+     - ``6b3e02a``
+   * - 18:08
+     - ``top_cts/real4``
+     - top
+     - routed
+     - +41.2 at CTS
+     - 0
+     - +8.2 at CTS
+     - 136
+     - 0
+     - 118,136 um2 cells
+     - ``01330e4``
+   * - 18:08
+     - ``snoop_filter/signoff_r1``
+     - top
+     - sign-off, running
+     - not yet written
+     - not yet written
+     - not yet written
+     - n/a
+     - not yet run
+     - 567.7 by 272.2 um die
+     - open
+   * - 18:08
+     - ``model/seed/any_fill``, M11
+     - slice protocol
+     - model check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - error at 396,848 states
+     - open
+   * - 18:10
+     - ``filter_slice/signoff_ir``
+     - slice, 41 entries
+     - IR drop only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drop 0.75%
+     - ``ab68632``
+   * - 18:16
+     - ``filter_slice/logs/layout3``
+     - slice, 41 entries
+     - routed
+     - +77.9 (e)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 52.8%, 27,889 cells
+     - ``778ad86``
+   * - 18:22
+     - ``filter_slice/signoff_r2``
+     - slice, 41 entries
+     - sign-off, stopped
+     - passes (e)
+     - 0
+     - passes
+     - n/a
+     - not run
+     - 52.8%
+     - ``79e7297``
+   * - 18:28
+     - ``tb3``
+     - top with slices
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - parity run fails, 10 of 11 pass
+     - open
+   * - 18:35
+     - ``filter_slice/logs/layout4``
+     - slice, 41 entries
+     - routed
+     - +80.3 (e)
+     - 0
+     - +9.1
+     - 1
+     - 0
+     - 52.8%, 27,888 cells
+     - ``79e7297``
+   * - 18:40
+     - ``filter_slice/signoff_r3``
+     - slice, 41 entries
+     - sign-off, stopped
+     - +88.2 (e)
+     - 0
+     - +8.1
+     - n/a
+     - not run
+     - 52.8%
+     - none
+   * - 18:44
+     - ``filter_slice/logs/layout5``
+     - slice, 41 entries
+     - routed
+     - +26.4 at global route (e)
+     - 0
+     - +10.2 at global route
+     - 0
+     - 0
+     - 52.8%, 27,888 cells
+     - ``b4809e5``
+   * - 18:47
+     - ``filter_slice/signoff_r4``
+     - slice, 41 entries
+     - sign-off, running
+     - not yet run
+     - not yet run
+     - not yet run
+     - n/a
+     - not yet run
+     - 23,792 synthesized cells
+     - open
+
+The records:
+
+- ``slice_placement.rst``, the first slice placement and its outline
+- ``top_placement.rst``, the first top placement and the boundary registers
+- ``table_depth.rst``, the pending-table depth at the first synthesis
+- ``reset_crossings.rst``, the crossings probe on the synthesized top
+- ``completion_fifo.rst``, the workload throughput trace
+- ``protocol_models.rst``, the model counterexamples that changed the interface
+- ``slice_routed.rst``, the routed slice and its sign-off runs
+- ``top_routed.rst``, the routed top and its sign-off runs
+
+No run has passed sign-off at either level yet, so ``runs/signoff.csv``,
+which the sign-off's record check compares against, has not been written.
+The record check errors at both levels until a passing run is recorded.
