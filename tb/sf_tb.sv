@@ -360,10 +360,14 @@ module sf_tb;
   logic [31:0] reg_rdata_last;
   int          reg_reset_edges;
 
+  // from a random start reg_ack is judged only once the register reset has acted
+  bit          reg_reset_acted;
+
   always @(posedge reg_clk) begin
     if (reg_rst_n !== 1'b1) reg_reset_edges++;
     else reg_reset_edges = 0;
-    if (reg_ack === 1'b1 && reg_ack_last !== 1'b1) begin
+    if (reg_reset_edges > 2) reg_reset_acted = 1'b1;
+    if (reg_reset_acted && reg_ack === 1'b1 && reg_ack_last !== 1'b1) begin
       if (!core_open) model.error("reg_ack raised while the core is in reset or initializing");
       if (reg_rst_n !== 1'b1) model.error("reg_ack raised while reg_rst_n is asserted");
       if (reg_req_last !== 1'b1) model.error("reg_ack raised without reg_req");
