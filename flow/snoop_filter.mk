@@ -42,7 +42,8 @@ $(SF_WORK)/inputs.sha: $(KIT_MANIFEST) FORCE
 
 $(SF_WORK)/floorplan.sha: $(SF_WORK)/inputs.sha FORCE
 	@$(STAMP) $@ -text "$(THREADS)" $< $(SF_DIR)/config.mk $(SF_DIR)/layout.tcl \
-		$(SF_DIR)/floorplan.tcl $(SF_DIR)/pins.tcl $(SF_DIR)/pdn.tcl
+		$(SF_DIR)/floorplan.tcl $(SF_DIR)/pins.tcl $(SF_DIR)/pdn.tcl $(SF_DIR)/scan_swap.tcl \
+		$(SF_DIR)/scan_stitch.tcl
 
 $(SF_RESULTS)/1_synth.odb: $(SF_WORK)/inputs.sha
 	rm -rf $(SF_WORK)/results $(SF_WORK)/logs $(SF_WORK)/reports $(SF_WORK)/objects

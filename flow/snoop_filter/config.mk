@@ -47,12 +47,20 @@ export MACRO_ROWS_HALO_Y = 2
 # power grid
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
+# scan
+# The top's flops are swapped to scan flops after the grid and stitched by place after the
+# first global placement into the chains above the slices' 32.
+export POST_PDN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export TOP_SCAN_FIRST_CHAIN = 32
+export TOP_SCAN_CHAINS = 8
+
 # placement
 # The band's cells fill a fifth of it. At the kit's 0.60 they packed at the middle cut,
-# whose horizontal tracks then ran 0.6 % over the global router's capacity (401 gcell
-# edges over); at 0.45 they spread and 14 to 90 edges remained from run to run, each
-# with free tracks left, at the same slack.
-export PLACE_DENSITY = 0.45
+# whose horizontal tracks then ran over the global router's capacity (401 gcell edges
+# before scan). With the scan flops and chains, 0.45 left 1,057 edges over and 0.35 left
+# 285, each with free tracks, and detailed routing ended clean.
+export PLACE_DENSITY = 0.35
 
 # clock tree
 # The trunk is built by hand and the tree builder grows only the roots' trees. Port budgets
