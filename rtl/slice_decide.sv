@@ -238,8 +238,14 @@ module slice_decide
     new_tree[0] = ~touch_way[2];
     new_tree[1 + touch_way[2]] = ~touch_way[1];
     new_tree[3 + touch_way[2:1]] = ~touch_way[0];
+    // constant selects, because a variable part-select on the left comes back from synthesis as a
+    // select of the 7-bit tree at a negative offset, which the simulator returns as all zeros
     new_lword = r_lru;
-    new_lword[set[1:0]*LRU_BITS +: LRU_BITS] = new_tree;
+    for (int k = 0; k < LWORD_W / LRU_BITS; k++) begin
+      if (set[1:0] == 2'(k)) begin
+        new_lword[k*LRU_BITS +: LRU_BITS] = new_tree;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
