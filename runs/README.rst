@@ -400,13 +400,13 @@ the run's main result instead.
    * - 18:47
      - ``filter_slice/signoff_r4``
      - slice, 41 entries
-     - sign-off, running
-     - not yet run
-     - not yet run
-     - not yet run
+     - sign-off, FAIL
+     - +62.4 (e)
+     - 0
+     - +6.6
      - n/a
-     - not yet run
-     - 23,792 synthesized cells
+     - 0
+     - 54.4%, 27,850 cells
      - open
 
 The records:

@@ -111,6 +111,9 @@ the present RTL, run ``tb3``::
    fail run/test=parity: BENCH FAIL, after: ERROR cycle 18160: rc1 tag 18
    line 0xd66 result 1, expected 2
 
+The sign-off run of the routed slice, ``filter_slice/signoff_r4``, fails
+its bench, coverage and mutants items on the same line.
+
 The models are not connected to the RTL. The pipeline model does not bound
 how long a done miss entry waits for its update while lookups keep writing
 its macro.

@@ -146,17 +146,38 @@ the macros item, and the bench, coverage, mutants, gate-level simulation,
 RTL comparison, routing, power, IR drop, DRC, clocks and SDC items were
 not run. The folders of ``signoff_r2`` and ``signoff_r3`` have since been removed,
 and their figures here come from their logs and from the timing reports of
-``signoff_r3`` read before the removal. ``filter_slice/signoff_r4`` was
-started on ``layout5`` and had passed lock, placement, grid, size,
-structure and design when this record was written. Its other items are not
-yet run.
+``signoff_r3`` read before the removal. Fourth sign-off run
+-------------------
+
+``filter_slice/signoff_r4`` ran on ``layout5`` and failed on function
+alone. Every physical and timing item passed: setup slack +62.4 ps at SS,
++230.9 ps at TT and +281.0 ps at FF, hold +14.9 ps at SS and +6.6 ps at FF,
+0 DRC markers, 0 router violations, IR drop 0.75%, 54.4% utilization by the
+sign-off's count, 29.5 mW at TT (25.4 mW in the macros, an estimate),
+equivalence and the RTL comparison (one of 17,616 compare points,
+``u_compare.r_free_victim``, rests on 20,000 random cycles instead of a
+proof). The failing items::
+
+   fail run/test=parity: BENCH FAIL, after: ERROR cycle 18160: rc1 tag 18 line 0xd66
+        result 1, expected 2
+   error run: run test=parity of sf_tb does not pass ...            (coverage)
+   error run: with no mutant on, run test=parity of sf_tb does not pass on the RTL as
+        Yosys reads it ...                                            (mutants)
+   fail synth/test=workload: ... ERROR cycle 5: reg_ack raised while the core is in
+        reset or initializing          (0 of 22 gate-level runs pass)
+
+The parity run fails because the RTL does not yet end a tainted miss with
+result 2 (see ``protocol_models.rst``), and coverage and mutants stop on
+the same run, so whether the collide run still fails under Yosys is not
+known from this run. The gate-level failure is unchanged since
+``signoff_r1`` and not diagnosed.
 
 Not yet checked
 ---------------
 
-No slice sign-off run has passed. DRC of the routed slice was last passed
-by ``signoff_r1`` on ``layout``. IR drop after the M5 columns comes from a
-run of that item alone. Gate-level simulation and the mutants item have
+No slice sign-off run has passed. The layout of ``layout5`` passes every
+physical and timing item of ``signoff_r4``, and the slice waits on the RTL
+for the tainted-miss rule and on the gate-level failure. Gate-level simulation and the mutants item have
 failed on every run that reached them. Equivalence compares the netlists
 with ``scan_en`` at 0 only, and LVS traces metal to the cells' pins with
 the SRAMs as black boxes, because the kit has no LVS deck.
