@@ -209,9 +209,9 @@ module filter_slice
   logic [PT_DEPTH-1:0] pt_done;
   logic [PT_DEPTH-1:0] pt_unsent;
   logic [PT_DEPTH-1:0] pt_has_way;
-  logic [PT_DEPTH-1:0] pt_blocked;
-  logic block_valid;
-  logic [ENTRY_W-1:0] block_entry;
+  logic [PT_DEPTH-1:0] pt_tainted;
+  logic taint_valid;
+  logic [ENTRY_W-1:0] taint_entry;
   logic [PT_DEPTH-1:0][WAY_W-1:0] pt_way;
   logic [PT_DEPTH-1:0][SLINE_W-1:0] pt_line;
   logic [PT_DEPTH-1:0][INFO_W-1:0] pt_info;
@@ -388,14 +388,14 @@ module filter_slice
     .pt_miss(pt_miss),
     .pt_done(pt_done),
     .pt_has_way(pt_has_way),
-    .pt_blocked(pt_blocked),
+    .pt_tainted(pt_tainted),
     .pt_way(pt_way),
     .pt_line(pt_line),
     .pt_info(pt_info),
     .dec_pwe(dec_pwe),
     .dec_macro(dec_macro),
-    .block_valid(block_valid),
-    .block_entry(block_entry),
+    .taint_valid(taint_valid),
+    .taint_entry(taint_entry),
     .rdata(rdata),
     .read_valid(ur_valid),
     .read_macro(ur_macro),
@@ -577,8 +577,8 @@ module filter_slice
     .open_b_valid(open_b_valid),
     .open_b_entry(open_b_entry),
     .open_b_line(open_b_line),
-    .block_valid(block_valid),
-    .block_entry(block_entry),
+    .taint_valid(taint_valid),
+    .taint_entry(taint_entry),
     .binv_push(binv_push),
     .binv_entry(binv_entry),
     .snp_send(dec_snp_send),
@@ -619,8 +619,8 @@ module filter_slice
     .open_b_valid(open_b_valid),
     .open_b_entry(open_b_entry),
     .open_b_line(open_b_line),
-    .block_valid(block_valid),
-    .block_entry(block_entry),
+    .taint_valid(taint_valid),
+    .taint_entry(taint_entry),
     .sent_valid(sent_valid),
     .sent_select(unsent_pick),
     .sdone_valid(sdone_valid_q),
@@ -637,7 +637,7 @@ module filter_slice
     .done(pt_done),
     .unsent(pt_unsent),
     .has_way(pt_has_way),
-    .blocked(pt_blocked),
+    .tainted(pt_tainted),
     .way(pt_way),
     .line(pt_line),
     .info(pt_info)
@@ -759,7 +759,7 @@ module filter_slice
 
   assign cpl_room = ({1'b0, cpl_count} + {1'b0, cpl_reserved}) < (CPL_COUNT_W + 1)'(CPL_DEPTH);
   assign cpl_room_two = ({1'b0, cpl_count} + {1'b0, cpl_reserved}) < (CPL_COUNT_W + 1)'(CPL_DEPTH - 1);
-  assign update_waiting = |(pt_open & pt_miss & pt_done & ~pt_blocked);
+  assign update_waiting = |(pt_open & pt_miss & pt_done);
   assign ans_room = ({1'b0, ans_count} + {1'b0, ans_reserved}) < (OUT_COUNT_W + 1)'(OUT_DEPTH);
 
   // back-invalidates in decision order

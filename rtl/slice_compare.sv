@@ -132,7 +132,7 @@ module slice_compare
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     assign tag_pre[w] = (s4_way[w][TAG_W-1:0] == tag);
     assign tag_match[w] = sel_dec[w] ? tag_dec : (sel_update[w] ? tag_update : tag_pre[w]);
-    assign state[w] = sel_dec[w] ? dec_value[TAG_W+1:TAG_W] : (sel_update[w] ? WAY_VALID : s4_way[w][TAG_W+1:TAG_W]);
+    assign state[w] = sel_dec[w] ? dec_value[TAG_W+1:TAG_W] : (sel_update[w] ? u_value[TAG_W+1:TAG_W] : s4_way[w][TAG_W+1:TAG_W]);
     assign good[w] = sel_dec[w] ? dec_good : (sel_update[w] | s4_good[w]);
     assign enabled[w] = ~way_disable[w];
     assign valid[w] = (state[w] == WAY_VALID);

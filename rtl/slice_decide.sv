@@ -83,9 +83,9 @@ module slice_decide
   output logic [ENTRY_W-1:0]                open_b_entry,
   output logic [SLINE_W-1:0]                open_b_line,
 
-  // miss entry of the line held back by a forward that opens
-  output logic                              block_valid,
-  output logic [ENTRY_W-1:0]                block_entry,
+  // miss entry of the line that a forward opens beside
+  output logic                              taint_valid,
+  output logic [ENTRY_W-1:0]                taint_entry,
 
   // messages
   output logic                              binv_push,
@@ -306,16 +306,17 @@ module slice_decide
   assign open_a_line = s6_line;
   assign open_a_has_way = req_alloc;
   assign open_a_way = victim_way;
-  assign open_a_info = s6_snoop ? INFO_W'({miss_any, block_entry, s6_info[SNOOP_ID_W-1:0]}) : s6_info;
+  assign open_a_info = s6_snoop ? INFO_W'(s6_info[SNOOP_ID_W-1:0]) : s6_info;
   assign open_a_unsent = !snp_room;
 
   assign open_b_valid = step && !s6_snoop && req_alloc && need_victim;
   assign open_b_entry = r_free_high;
   assign open_b_line = {victim_tag, set};
 
-  // the miss entry's presence write and completion wait for the forward's done
-  assign block_valid = step && s6_snoop && snp_forward && miss_any;
-  assign block_entry = ENTRY_W'(miss_index);
+  // the miss entry then completes with result 2 and leaves its way invalid, because the forward's
+  // back-invalidate can reach the i/o cache before or after the fill
+  assign taint_valid = step && s6_snoop && snp_forward && miss_any;
+  assign taint_entry = ENTRY_W'(miss_index);
 
   // messages
   assign binv_push = open_b_valid || (step && s6_snoop && snp_forward);

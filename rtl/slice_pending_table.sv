@@ -20,9 +20,9 @@ module slice_pending_table
   input  logic [ENTRY_W-1:0]                  open_b_entry,
   input  logic [SLINE_W-1:0]                  open_b_line,
 
-  // miss entry held back by the forward of open_a, also kept in the forward's info
-  input  logic                                block_valid,
-  input  logic [ENTRY_W-1:0]                  block_entry,
+  // miss entry of the line that a forward opens beside
+  input  logic                                taint_valid,
+  input  logic [ENTRY_W-1:0]                  taint_entry,
 
   // filter snoop sent from its entry
   input  logic                                sent_valid,
@@ -49,7 +49,7 @@ module slice_pending_table
   output logic [PT_DEPTH-1:0]                 done,
   output logic [PT_DEPTH-1:0]                 unsent,
   output logic [PT_DEPTH-1:0]                 has_way,
-  output logic [PT_DEPTH-1:0]                 blocked,
+  output logic [PT_DEPTH-1:0]                 tainted,
   output logic [PT_DEPTH-1:0][WAY_W-1:0]      way,
   output logic [PT_DEPTH-1:0][SLINE_W-1:0]    line,
   output logic [PT_DEPTH-1:0][INFO_W-1:0]     info
@@ -59,25 +59,12 @@ module slice_pending_table
   localparam logic [1:0] KIND_VICTIM = 2'd1;
   localparam logic [1:0] KIND_FORWARD = 2'd2;
   localparam int PAYLOAD_W = SLINE_W + INFO_W + 1 + WAY_W;
-  localparam int HOLD_LSB = SNOOP_ID_W;
 
   logic [PT_DEPTH-1:0][1:0] kind;
   logic [PT_DEPTH-1:0] open_a_hit;
   logic [PT_DEPTH-1:0] open_b_hit;
   logic [PT_DEPTH-1:0] idone_hit;
   logic [PT_DEPTH-1:0] close;
-  logic [PT_DEPTH-1:0] idone_select;
-  logic [PT_DEPTH-1:0][ENTRY_W:0] hold_fields;
-  logic [PT_DEPTH-1:0] same_hold;
-  logic [PT_DEPTH-1:0] hold_bits;
-  logic [ENTRY_W:0] closing;
-  logic closing_valid;
-  logic [ENTRY_W-1:0] closing_entry;
-  logic [PT_DEPTH-1:0] same_entry;
-  logic check_valid;
-  logic [ENTRY_W-1:0] check_entry;
-  logic check_reblocked;
-  logic release_valid;
 
   for (genvar e = 0; e < PT_DEPTH; e++) begin : g_entry
     logic [PAYLOAD_W-1:0] payload_d;
@@ -111,12 +98,12 @@ module slice_pending_table
         kind[e] <= KIND_MISS;
         done[e] <= 1'b0;
         unsent[e] <= 1'b0;
-        blocked[e] <= 1'b0;
+        tainted[e] <= 1'b0;
       end else begin
-        if (block_valid && (block_entry == ENTRY_W'(e))) begin
-          blocked[e] <= 1'b1;
-        end else if ((release_valid && (check_entry == ENTRY_W'(e))) || open_a_hit[e] || open_b_hit[e]) begin
-          blocked[e] <= 1'b0;
+        if (taint_valid && (taint_entry == ENTRY_W'(e))) begin
+          tainted[e] <= 1'b1;
+        end else if (open_a_hit[e]) begin
+          tainted[e] <= 1'b0;
         end
 
         if (open_a_hit[e]) begin
@@ -144,46 +131,9 @@ module slice_pending_table
       end
     end
 
-    assign idone_select[e] = idone_valid && (idone_entry == ENTRY_W'(e));
-    assign hold_fields[e] = {forward[e] && info[e][HOLD_LSB + ENTRY_W], info[e][HOLD_LSB +: ENTRY_W]};
-    assign hold_bits[e] = hold_fields[e][ENTRY_W];
     assign miss[e] = (kind[e] == KIND_MISS);
     assign forward[e] = (kind[e] == KIND_FORWARD);
     assign cam_match[e] = (line[e] == cam_line);
   end
-
-  // a forward that closes frees its miss entry unless another open forward holds it too
-  slice_onehot_mux #(.N(PT_DEPTH), .W(ENTRY_W + 1)) u_closing (
-    .select(idone_select),
-    .data(hold_fields),
-    .out(closing)
-  );
-
-  // the search for other holders is spread over the two cycles after the close, because it is rare
-  // and wide; a forward that opens in the first of them is covered by check_reblocked instead
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      closing_valid <= 1'b0;
-      check_valid <= 1'b0;
-    end else begin
-      closing_valid <= (|idone_hit) && closing[ENTRY_W];
-      check_valid <= closing_valid;
-    end
-  end
-
-  always_comb begin
-    for (int e = 0; e < PT_DEPTH; e++) begin
-      same_entry[e] = (hold_fields[e][ENTRY_W-1:0] == closing_entry);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    closing_entry <= closing[ENTRY_W-1:0];
-    check_entry <= closing_entry;
-    check_reblocked <= block_valid && (block_entry == closing_entry);
-    same_hold <= same_entry & open & hold_bits;
-  end
-
-  assign release_valid = check_valid && !check_reblocked && !(|(same_hold & open));
 
 endmodule

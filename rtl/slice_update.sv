@@ -16,16 +16,16 @@ module slice_update
   input  logic [PT_DEPTH-1:0]               pt_miss,
   input  logic [PT_DEPTH-1:0]               pt_done,
   input  logic [PT_DEPTH-1:0]               pt_has_way,
-  input  logic [PT_DEPTH-1:0]               pt_blocked,
+  input  logic [PT_DEPTH-1:0]               pt_tainted,
   input  logic [PT_DEPTH-1:0][WAY_W-1:0]    pt_way,
   input  logic [PT_DEPTH-1:0][SLINE_W-1:0]  pt_line,
   input  logic [PT_DEPTH-1:0][INFO_W-1:0]   pt_info,
 
-  // lookup write of the next write slot, and a forward that holds back a miss entry
+  // lookup write of the next write slot, and a forward that taints a miss entry
   input  logic                              dec_pwe,
   input  logic [1:0]                        dec_macro,
-  input  logic                              block_valid,
-  input  logic [ENTRY_W-1:0]                block_entry,
+  input  logic                              taint_valid,
+  input  logic [ENTRY_W-1:0]                taint_entry,
 
   // read data of the write-slot read
   input  logic [PMACROS-1:0][PWORD_W-1:0]   rdata,
@@ -67,8 +67,8 @@ module slice_update
   logic [PT_DEPTH-1:0] pick;
   logic [PT_IDX_W-1:0] pick_index;
   logic pick_found;
-  logic [PT_DEPTH-1:0][FIELDS_W-1:0] fields;
-  logic [FIELDS_W-1:0] picked;
+  logic [PT_DEPTH-1:0][FIELDS_W:0] fields;
+  logic [FIELDS_W:0] picked;
   logic [SET_W-1:0] picked_set;
   logic picked_has_way;
   logic [WAY_W-1:0] picked_way;
@@ -80,7 +80,8 @@ module slice_update
   logic [WAY_BITS-1:0] old_way;
   logic bad;
   logic cancel;
-  logic stop;
+  logic u_tainted;
+  logic [1:0] u_state;
   logic [TAG_W-1:0] u_tag;
 
   // macros written in the next write slot cannot be read in it
@@ -93,8 +94,8 @@ module slice_update
   // done miss entries, lowest first
   always_comb begin
     for (int e = 0; e < PT_DEPTH; e++) begin
-      candidate[e] = pt_open[e] && pt_miss[e] && pt_done[e] && !pt_blocked[e] && !(u_valid && (u_entry == ENTRY_W'(e))) && !(pt_has_way[e] && busy[pt_way[e][WAY_W-1:1]]);
-      fields[e] = {pt_line[e], pt_info[e], pt_has_way[e], pt_way[e]};
+      candidate[e] = pt_open[e] && pt_miss[e] && pt_done[e] && !(u_valid && (u_entry == ENTRY_W'(e))) && !(pt_has_way[e] && busy[pt_way[e][WAY_W-1:1]]);
+      fields[e] = {pt_tainted[e], pt_line[e], pt_info[e], pt_has_way[e], pt_way[e]};
     end
   end
 
@@ -105,7 +106,7 @@ module slice_update
     .found(pick_found)
   );
 
-  slice_onehot_mux #(.N(PT_DEPTH), .W(FIELDS_W)) u_fields (
+  slice_onehot_mux #(.N(PT_DEPTH), .W(FIELDS_W + 1)) u_fields (
     .select(pick),
     .data(fields),
     .out(picked)
@@ -141,7 +142,9 @@ module slice_update
 
   assign u_set = u_line[SET_W-1:0];
   assign u_tag = u_line[SLINE_W-1:SET_W];
-  assign u_value = {^{u_tag, WAY_VALID}, WAY_VALID, u_tag};
+  // a tainted way is written invalid with its tag kept, because an invalid way's tag is never compared
+  assign u_state = u_tainted ? WAY_INVALID : WAY_VALID;
+  assign u_value = {^{u_tag, u_state}, u_state, u_tag};
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -149,12 +152,12 @@ module slice_update
     end
   end
 
-  // a forward of the line decided while the update is in flight stops it before its write
+  // a forward of the line decided while the update is in flight still turns its write to invalid
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stop <= 1'b0;
-    end else begin
-      stop <= u_valid && block_valid && (block_entry == u_entry);
+    if (start) begin
+      u_tainted <= picked[FIELDS_W];
+    end else if (taint_valid && (taint_entry == u_entry)) begin
+      u_tainted <= 1'b1;
     end
   end
 
@@ -163,7 +166,7 @@ module slice_update
   assign old_way = u_way[0] ? word[PWORD_W-1:WAY_BITS] : word[WAY_BITS-1:0];
   assign bad = ^old_way;
   assign cancel = dec_pwe && (dec_macro == u_way[WAY_W-1:1]);
-  assign u_effective = u_valid && u_has_way && !cancel && !stop && !bad;
+  assign u_effective = u_valid && u_has_way && !cancel && !bad;
 
   assign write_valid = phase_r && u_effective;
   assign write_macro = u_way[WAY_W-1:1];
@@ -171,10 +174,10 @@ module slice_update
   assign write_word = u_way[0] ? {u_value, word[WAY_BITS-1:0]} : {word[PWORD_W-1:WAY_BITS], u_value};
 
   // a bad-parity way is never rewritten, the entry still closes
-  assign close_valid = phase_r && u_valid && !(u_has_way && cancel) && !stop;
+  assign close_valid = phase_r && u_valid && !(u_has_way && cancel);
   assign close_entry = u_entry;
   assign release_room = phase_r && u_valid;
   assign cpl_push = close_valid;
-  assign cpl_data = {u_info[INFO_PORT +: PORT_W], u_info[INFO_WRITE], u_info[INFO_STREAM +: STREAM_W], u_has_way ? RESULT_ALLOCATED : RESULT_NOT_ALLOCATED, u_info[RTAG_W-1:0]};
+  assign cpl_data = {u_info[INFO_PORT +: PORT_W], u_info[INFO_WRITE], u_info[INFO_STREAM +: STREAM_W], u_has_way && !u_tainted ? RESULT_ALLOCATED : RESULT_NOT_ALLOCATED, u_info[RTAG_W-1:0]};
 
 endmodule
