@@ -27,9 +27,10 @@ SLICE_ROUTE_STAGES = 5_1_grt 5_2_route 5_3_fillcell
 	slice-defs slice-timing slice-congestion slice-stage-reports slice-views slice-pictures \
 	slice-routed-picture check-floorplan check-floorplan-cases clean-slice
 
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
+# the synthesis rule's own target, so that its content stamp decides
+$(SLICE_RESULTS)/1_2_yosys.v: $(BUILD)/filter_slice/synth/filter_slice.v
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 $(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
 	mkdir -p $(@D)
