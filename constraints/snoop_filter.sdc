@@ -66,11 +66,21 @@ set register_out [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg -max 5000 $register_out
 set_output_delay {*}$reg -min 0 $register_out
 
-# test
-set_input_delay {*}$core -max [expr {$scan_share * $core_period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max [expr {$scan_share * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# test: chain 39 holds the register port's flops, every other chain core clock flops
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max [expr {$scan_share * $core_period}] $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max [expr {$scan_share * $core_period}] $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$reg -max [expr {$scan_share * $reg_period}] [get_ports {scan_in[39]}]
+set_input_delay {*}$reg -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$reg -max [expr {$scan_share * $reg_period}] [get_ports {scan_out[39]}]
+set_output_delay {*}$reg -min 0 [get_ports {scan_out[39]}]
 set test_controls [get_ports {scan_en test_mode}]
 if {[info exists scan_held] && $scan_held} {
     set_input_delay {*}$core -max [expr {$scan_share * $core_period}] $test_controls

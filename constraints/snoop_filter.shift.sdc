@@ -31,18 +31,24 @@ set core [at_mean_arrival core_clk]
 set reg [at_mean_arrival reg_clk]
 
 # core clock ports at the tester's share of the period
-set core_in [get_ports {rc*_req_valid rc*_req_data[*] rc*_cpl_credit fab_in_valid fab_in_data[*] fab_snp_credit fab_snp_rsp_credit fab_mem_credit ioc_binv_ready ioc_done_valid ioc_done_data[*] scan_en test_mode scan_in[*]}]
+set core_in [get_ports {rc*_req_valid rc*_req_data[*] rc*_cpl_credit fab_in_valid fab_in_data[*] fab_snp_credit fab_snp_rsp_credit fab_mem_credit ioc_binv_ready ioc_done_valid ioc_done_data[*] scan_en test_mode}]
+for {set chain 0} {$chain < 39} {incr chain} {
+    lappend core_in [get_ports "scan_in\\[$chain\\]"]
+}
 set_input_delay {*}$core -max $outside_max $core_in
 set_input_delay {*}$core -min 0 $core_in
-set core_out [get_ports {rc*_req_ready rc*_cpl_valid rc*_cpl_data[*] fab_in_ready fab_snp_valid fab_snp_data[*] fab_mem_valid fab_mem_data[*] ioc_binv_valid ioc_binv_data[*] scan_out[*]}]
+set core_out [get_ports {rc*_req_ready rc*_cpl_valid rc*_cpl_data[*] fab_in_ready fab_snp_valid fab_snp_data[*] fab_mem_valid fab_mem_data[*] ioc_binv_valid ioc_binv_data[*]}]
+for {set chain 0} {$chain < 39} {incr chain} {
+    lappend core_out [get_ports "scan_out\\[$chain\\]"]
+}
 set_output_delay {*}$core -max $outside_max $core_out
 set_output_delay {*}$core -min 0 $core_out
 
-# register port
-set register_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+# register port, with chain 39 of the register port's flops
+set register_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[39]}]
 set_input_delay {*}$reg -max $outside_max $register_in
 set_input_delay {*}$reg -min 0 $register_in
-set register_out [get_ports {reg_ack reg_rdata[*]}]
+set register_out [get_ports {reg_ack reg_rdata[*] scan_out[39]}]
 set_output_delay {*}$reg -max $outside_max $register_out
 set_output_delay {*}$reg -min 0 $register_out
 

@@ -484,10 +484,11 @@ writes every presence word (every way invalid, parity good) and every LRU
 word, which takes 256 cycles. Until then no port accepts a transfer,
 `reg_ack` is not raised, and STATUS bit 0 reads 0.
 
-Both resets may fall and rise at any time, and a pulse of any length is
-taken. The logic behind a reset is held from the first edge of its clock
-after the pin falls, and leaves reset on the second edge after the pin
-rises.
+Both resets may fall and rise at any time. Each is sampled by a
+synchronizer of its own clock, so the logic behind it is held from the third
+edge of that clock after the pin falls and leaves reset on the third edge
+after the pin rises. A reset must stay low for at least three cycles of its
+clock with the clock running; a shorter pulse may be missed.
 
 `reg_rst_n` resets only the register port's half of the bridge. It does
 not change any register, queue or traffic in the core domain.

@@ -27,10 +27,11 @@ SLICE_ROUTE_STAGES = 5_1_grt 5_2_route 5_3_fillcell
 	slice-defs slice-timing slice-congestion slice-stage-reports slice-views slice-pictures \
 	slice-routed-picture check-floorplan check-floorplan-cases clean-slice
 
-# the synthesis rule's own target, so that its content stamp decides
+# the synthesis rule's own target, so that its content stamp decides; the flow is
+# called with -o on the netlist, so a new netlist clears the stages built from the old one
 $(SLICE_RESULTS)/1_2_yosys.v: $(BUILD)/filter_slice/synth/filter_slice.v
 	mkdir -p $(@D)
-	cmp -s $< $@ || cp $< $@
+	cmp -s $< $@ || { find $(@D) -maxdepth 1 -type f ! -name '1_2_yosys.*' -delete; cp $< $@; }
 
 $(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
 	mkdir -p $(@D)

@@ -10,14 +10,11 @@ module reset_sync (
   logic test_mode_n;
   logic pin_pass;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // the pin is sampled like any asynchronous input, so it reaches only this chain: a clear
+  // pin here would carry it on to every register and slice pin behind the synchronizer
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n;
+    stage2 <= stage1;
   end
 
   // test bypass: test mode hands the pin straight to the registers for scan capture.
