@@ -33,13 +33,13 @@ set reg [at_mean_arrival reg_clk]
 # core clock ports at the tester's share of the period
 set core_in [get_ports {rc*_req_valid rc*_req_data[*] rc*_cpl_credit fab_in_valid fab_in_data[*] fab_snp_credit fab_snp_rsp_credit fab_mem_credit ioc_binv_ready ioc_done_valid ioc_done_data[*] scan_en test_mode}]
 for {set chain 0} {$chain < 39} {incr chain} {
-    lappend core_in [get_ports "scan_in\\[$chain\\]"]
+    lappend core_in [get_ports "scan_in\[$chain\]"]
 }
 set_input_delay {*}$core -max $outside_max $core_in
 set_input_delay {*}$core -min 0 $core_in
 set core_out [get_ports {rc*_req_ready rc*_cpl_valid rc*_cpl_data[*] fab_in_ready fab_snp_valid fab_snp_data[*] fab_mem_valid fab_mem_data[*] ioc_binv_valid ioc_binv_data[*]}]
 for {set chain 0} {$chain < 39} {incr chain} {
-    lappend core_out [get_ports "scan_out\\[$chain\\]"]
+    lappend core_out [get_ports "scan_out\[$chain\]"]
 }
 set_output_delay {*}$core -max $outside_max $core_out
 set_output_delay {*}$core -min 0 $core_out
