@@ -79,6 +79,7 @@ $(BUILD)/snoop_filter/synth/snoop_filter.v: $(BUILD)/snoop_filter/synth/inputs.s
 
 # Vt flavours of every netlist and layout that is built; later stages add theirs
 VT_INPUTS += $(wildcard $(BUILD)/filter_slice/synth/filter_slice.v $(BUILD)/snoop_filter/synth/snoop_filter.v)
+VT_INPUTS += $(wildcard $(BUILD)/filter_slice/final/filter_slice.def $(BUILD)/snoop_filter/final/snoop_filter.def)
 
 vt-report:
 	@test -n "$(strip $(VT_INPUTS))" || { echo "vt-report: nothing built yet"; exit 1; }
