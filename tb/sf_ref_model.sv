@@ -4,6 +4,9 @@ package sf_ref_pkg;
 
   localparam int INIT_CYCLES = 256;
 
+  // a lone fabric snoop to a set with a bad way is decided well within this many cycles of its acceptance
+  localparam int FORWARD_DECIDED_CYCLES = 24;
+
   typedef enum logic [1:0] {
     ROLE_NONE,
     ROLE_HIT,
@@ -44,6 +47,7 @@ package sf_ref_pkg;
     bit                bad;
     bit                beside;
     bit                beside_sure;
+    longint            forward_accepted;
   } miss_t;
 
   typedef struct {
@@ -464,6 +468,17 @@ package sf_ref_pkg;
       key = set_key_of(line);
       if (!sets.exists(key)) sets[key] = '{default: 0};
       count_parity(key);
+
+      // a forward through the bad-parity row beside an open miss entry of the line; it is known to be decided
+      // before the snoop-done only when nothing could hold the snoop back
+      if (sets[key].bad && sets[key].bad_since < now)
+        foreach (misses[i])
+          if (misses[i].line == line && misses[i].has_way && !misses[i].done) begin
+            misses[i].beside = 1'b1;
+            if (snoops.size() == 0 && slice_entries(slice_of(line)) < PT_DEPTH && misses[i].forward_accepted < 0)
+              misses[i].forward_accepted = now;
+          end
+
       snoops[id] = '{line: line, accepted: now, counted: 1'b0};
       if (!sets[key].uncertain) begin
         if (sets[key].snoops_in_flight > 0 || sets[key].misses_in_flight > 0 || sets[key].hits_in_flight > 0 ||
@@ -507,12 +522,20 @@ package sf_ref_pkg;
       misses[index].done = 1'b1;
       misses[index].done_time = now;
       lines[line].undone_misses--;
-      if (misses[index].has_way && !misses[index].bad && !misses[index].beside) begin
+      if (misses[index].forward_accepted >= 0 && now - misses[index].forward_accepted >= FORWARD_DECIDED_CYCLES)
+        misses[index].beside_sure = 1'b1;
+      if (misses[index].has_way && !misses[index].bad && !misses[index].beside_sure) begin
         make_valid(line);
         key = set_key_of(line);
         for (way = 0; way < WAYS; way++)
           if (sets[key].way_state[way] == M_PENDING && sets[key].way_line[way] == line && !sets[key].way_bad[way])
             put_way_state(key, way, M_VALID);
+      end else if (misses[index].has_way && !misses[index].bad) begin
+        // a tainted update writes its way invalid
+        key = set_key_of(line);
+        for (way = 0; way < WAYS; way++)
+          if (sets[key].way_state[way] == M_PENDING && sets[key].way_line[way] == line && !sets[key].way_bad[way])
+            put_way_state(key, way, M_INVALID);
       end
     endfunction
 
@@ -712,6 +735,11 @@ package sf_ref_pkg;
       miss.bad = 1'b0;
       miss.beside = 1'b0;
       miss.beside_sure = 1'b0;
+      miss.forward_accepted = -1;
+      // a fabric snoop of the line still unresolved may be forwarded beside the new entry or before it opened
+      if (sets[key].bad)
+        foreach (snoops[id])
+          if (snoops[id].line == line && sets[key].bad_since < snoops[id].accepted) miss.beside = 1'b1;
       if (miss.has_way && inject_armed[slice]) begin
         miss.bad = 1'b1;
         inject_armed[slice] = 1'b0;

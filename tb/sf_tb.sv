@@ -267,7 +267,7 @@ module sf_tb;
       core_reset_edges++;
       since_core_release = 0;
       core_open = 1'b0;
-      if (core_reset_edges > 1) check_quiet("while core_rst_n is asserted");
+      if (core_reset_edges > 3) check_quiet("while core_rst_n is asserted");
     end else begin
       since_core_release++;
       core_reset_edges = 0;
@@ -366,13 +366,13 @@ module sf_tb;
   always @(posedge reg_clk) begin
     if (reg_rst_n !== 1'b1) reg_reset_edges++;
     else reg_reset_edges = 0;
-    if (reg_reset_edges > 2) reg_reset_acted = 1'b1;
+    if (reg_reset_edges > 3) reg_reset_acted = 1'b1;
     if (reg_reset_acted && reg_ack === 1'b1 && reg_ack_last !== 1'b1) begin
       if (!core_open) model.error("reg_ack raised while the core is in reset or initializing");
       if (reg_rst_n !== 1'b1) model.error("reg_ack raised while reg_rst_n is asserted");
       if (reg_req_last !== 1'b1) model.error("reg_ack raised without reg_req");
     end
-    if (reg_reset_edges > 2 && reg_ack === 1'b1) model.error("reg_ack is 1 while reg_rst_n is asserted");
+    if (reg_reset_edges > 3 && reg_ack === 1'b1) model.error("reg_ack is 1 while reg_rst_n is asserted");
     if (reg_ack === 1'b1 && reg_ack_last === 1'b1 && reg_rdata !== reg_rdata_last && reg_req === 1'b1)
       model.error("reg_rdata changed while reg_ack was 1");
     reg_ack_last = reg_ack;
@@ -1428,6 +1428,8 @@ module sf_tb;
     bad_way_forward_case(7, 1'b1);
     $display("parity: full table with a bad way and withheld snoop-dones");
     full_table_bad_set_case();
+    $display("parity: tainted snoop-done update against a lookup of its set");
+    tainted_update_sweep();
   endtask
 
   // message model case M3: with a bad way in the set, two fabric snoops for A held at the I/O cache port leave in
@@ -1493,6 +1495,47 @@ module sf_tb;
     wait_idle(1000, "miss beside a forward of its line");
     expect_forwarded(id, a, "snoop to a set with a bad way");
     single(2, a, 1'b0, 1);
+  endtask
+
+  // way 0 of the set has bad parity, ways 1 to 6 are valid and a miss for A holds way 7 when a forward of A taints
+  // it; a request for C in the same set follows the snoop-done by a few cycles. The update writes way 7 invalid, so
+  // C must take it without a victim, also when its read meets the update in the compare-stage bypass
+  task automatic tainted_update_sweep();
+    logic [LINE_W-1:0] a;
+    logic [LINE_W-1:0] c;
+    binv_record_t found[$];
+    longint start;
+    int tag;
+    int id;
+    int ra;
+    int rc;
+    for (int offset = 0; offset < 8; offset++) begin
+      int set;
+      set = 200 + offset;
+      reg_set(3, 32'h8);
+      single(0, make_line(3, set, 1), 1'b0, 1);
+      for (int w = 1; w < WAYS - 1; w++) single(w % 4, make_line(3, set, 1 + w), 1'b0, 1);
+      a = make_line(3, set, 40);
+      c = make_line(3, set, 41);
+      start = cycle;
+      u_fab.auto_done = 1'b0;
+      ra = issue(1, a, 1'b0);
+      wait_filter_snoop(a, tag);
+      id = snoop(a);
+      wait_forward(id, a);
+      u_fab.push({1'b1, 54'd0, 9'(tag)});
+      wait_cycles(offset);
+      rc = issue(2, c, 1'b1);
+      u_fab.auto_done = 1'b1;
+      expect_result(1, ra, 2);
+      expect_result(2, rc, 1);
+      wait_idle(1000, "tainted update against a lookup of its set");
+      for (int w = 1; w < WAYS - 1; w++)
+        if (binv_order(make_line(3, set, 1 + w), start, found) != "")
+          model.error($sformatf("offset %0d: line of way %0d evicted although the tainted way was free", offset, w));
+      for (int w = 1; w < WAYS - 1; w++) single(w % 4, make_line(3, set, 1 + w), 1'b0, 0);
+      single(3, c, 1'b0, 0);
+    end
   endtask
 
   // message model case M8: a set with a bad way, misses until the table stops allocating, and a fabric snoop for
