@@ -44,7 +44,11 @@ help:
 	@echo "  synth        both levels"
 	@echo "  vt-report    instances per Vt flavour at each level; fails on SLVT"
 	@echo "  ci           the checks of every landing, stopping at the first failure"
-	@echo "  model test signoff handoff, and the layout targets of flow/*.mk"
+	@echo "  layout       both levels from the RTL to GDS, the slice first"
+	@echo "  signoff      layout, the sign-off command on each level, own checks, hand-off"
+	@echo "  own-checks   floorplan, Vt, four-state, scan shift and flat clock checks"
+	@echo "  handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
+	@echo "  model        the protocol models (outside CI)"
 	@echo "A stage is redone only when the content of its inputs changes."
 
 # kit
@@ -133,3 +137,61 @@ ci-place-slice: global-place-slice
 	$(SLICE_FLOW) 3_place.odb.def
 	$(SLICE_FLOW) run CI_PLACED=$(SLICE_RESULTS)/3_place.odb \
 		RUN_SCRIPT=$(CURDIR)/scripts/ci_placed.tcl RUN_LOG_NAME_STEM=ci_placed
+
+# every level from the RTL to GDS: the slice first, since the top reads its views and GDS
+.PHONY: layout signoff signoff-slice signoff-top own-checks handoff
+SIGNOFF_THREADS ?= 8
+SIGNOFF_OUT = $(BUILD)/signoff
+
+layout: synth-slice
+	$(MAKE) --no-print-directory layout-slice
+	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory top-final
+
+# the sign-off command on each level, then the project's own checks; a failure of one
+# does not hide the others, and the exit status reports any
+signoff: layout
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
+signoff-slice:
+	signoff run signoff/filter_slice.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/filter_slice
+
+signoff-top:
+	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/snoop_filter
+
+own-checks:
+	@status=0; \
+	for check in check-floorplan check-floorplan-cases vt-report xcheck xcheck-cases scan-shift \
+		scan-shift-cases top-clock-flat; do \
+		echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=snoop_filter || status=1; \
+	exit $$status
+
+# hand-off views of each level: GDS, LEF, Liberty, netlist, SPEF and SDC
+HANDOFF = $(BUILD)/handoff
+
+handoff:
+	mkdir -p $(HANDOFF)/filter_slice $(HANDOFF)/snoop_filter
+	cp $(BUILD)/filter_slice/final/filter_slice.gds $(BUILD)/filter_slice/final/filter_slice.v \
+		$(BUILD)/filter_slice/views/filter_slice.lef $(BUILD)/filter_slice/views/filter_slice_*.lib \
+		constraints/filter_slice.func.sdc constraints/filter_slice.shift.sdc \
+		$(HANDOFF)/filter_slice/
+	for corner in SS TT FF; do \
+		cp $(SIGNOFF_OUT)/filter_slice/parasitics/$$corner.spef \
+			$(HANDOFF)/filter_slice/filter_slice_$$corner.spef || exit 1; \
+		cp $(SIGNOFF_OUT)/snoop_filter/parasitics/$$corner.spef \
+			$(HANDOFF)/snoop_filter/snoop_filter_$$corner.spef || exit 1; \
+	done
+	cp $(BUILD)/snoop_filter/final/snoop_filter.gds $(BUILD)/snoop_filter/final/snoop_filter.def \
+		$(SIGNOFF_OUT)/snoop_filter/layout/final.v \
+		constraints/snoop_filter.func.sdc constraints/snoop_filter.shift.sdc \
+		constraints/snoop_filter.sdc $(HANDOFF)/snoop_filter/
+	cp scripts/make_kit.tcl $(HANDOFF)/
+	tclsh scripts/vt_report.tcl $(VT_INPUTS) > $(HANDOFF)/vt_report.txt
+	@echo "hand-off views in $(HANDOFF)"
