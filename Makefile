@@ -92,11 +92,13 @@ vt-report:
 # continuous integration: each step in its own make call, stopping at the
 # first failure unless CI_KEEP_GOING is set, with a count of steps at the end
 CI_OUT = $(BUILD)/ci
-# mutants join the checks once the testbench passes
+# coverage and mutants run at the top, whose bench drives every module of both levels;
+# the top's early check takes the slice as a black box, since its views need a routed slice
 CI_CHECKS ?= lock,design,bench
+CI_TOP_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS ?= kit ci-function-filter_slice ci-function-snoop_filter synth-slice ci-place-slice \
-	equiv-slice slice-views synth-top ci-early-filter_slice ci-early-snoop_filter \
-	check-floorplan check-floorplan-cases
+	equiv-slice synth-top ci-early-filter_slice ci-early-snoop_filter \
+	check-floorplan check-floorplan-cases xcheck xcheck-cases
 
 .PHONY: ci ci-place-slice
 
@@ -115,6 +117,7 @@ ci:
 	test $$failed -eq 0
 
 # function checks of one level; pending rows make OPEN, --only makes PARTIAL
+ci-function-snoop_filter: CI_CHECKS = $(CI_TOP_CHECKS)
 ci-function-%:
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$*.function \
