@@ -16,3 +16,4 @@ synthesize = mkdir -p $(BUILD)/$(1)/synth && \
 	SYNTH_THREADS=$(THREADS) $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth/synth.log 2>&1 || \
 	{ tail -n 30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
 include tools/equiv.mk
+include tools/flat_timing.mk
