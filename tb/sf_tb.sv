@@ -712,6 +712,15 @@ module sf_tb;
     join
   endtask
 
+  function automatic void set_credit_percent(int port, int percent);
+    case (port)
+      0: u_rc0.credit_percent = percent;
+      1: u_rc1.credit_percent = percent;
+      2: u_rc2.credit_percent = percent;
+      default: u_rc3.credit_percent = percent;
+    endcase
+  endfunction
+
   function automatic void set_cpl_hold(logic [3:0] hold);
     u_rc0.credit_hold = hold[0];
     u_rc1.credit_hold = hold[1];
@@ -780,6 +789,7 @@ module sf_tb;
     int credits[4];
     int forwards_before;
     int done_before[4];
+    int credit_percent;
 
     $display("collide: snoop-done followed by a fabric snoop or a request to the line");
     for (int offset = 1; offset <= 4; offset++) done_race(make_line(1, 10 + offset, 100), offset, 1'b1, offset % 4);
@@ -886,14 +896,24 @@ module sf_tb;
     wait_idle(1000, "dones without an entry");
     single(3, line, 1'b0, 0);
 
+    $display("collide: no-snoop completions on few credits, returned while others are spent");
+    // one port at a time, so that its completions outrun the credits it returns
+    credit_percent = u_rc0.credit_percent;
+    for (int p = 0; p < 4; p++) begin
+      set_credit_percent(p, 30);
+      for (int i = 0; i < 40; i++) void'(issue(p, make_line(p, 1, 3050 + i), 1'b0, 1'b1, 1'b0, p));
+      wait_idle(2000, "completions on few credits");
+      set_credit_percent(p, credit_percent);
+    end
+
     $display("collide: back-invalidates overtake completions that wait for credits");
-    // every credit that the bench granted is used, and no more
+    // every credit that the bench granted is used, and no more; the rest fill the no-snoop completion queues
     set_cpl_hold(4'hf);
     wait_cycles(4);
     for (int p = 0; p < 4; p++) begin
       credits[p] = cpl_credits[p];
       done_before[p] = model.count_accepted[p] - model.outstanding_on(p);
-      for (int i = 0; i < credits[p] + 2; i++) void'(issue(p, make_line(0, 0, 3000 + i), 1'b0, 1'b1, 1'b0, p));
+      for (int i = 0; i < credits[p] + 6; i++) void'(issue(p, make_line(0, 0, 3000 + i), 1'b0, 1'b1, 1'b0, p));
     end
     wait_cycles(200);
     for (int p = 0; p < 4; p++)
@@ -942,6 +962,8 @@ module sf_tb;
     u_fab.done_delay_min = 2;
     u_fab.done_delay_max = 12;
 
+    $display("collide: victims of every set of an LRU word in every slice");
+    lru_walk();
     $display("collide: snoop-done updates against allocations in one set, in both phases");
     update_sweep();
     $display("collide: requests woken by the close of a forward entry around their decision");
@@ -950,6 +972,17 @@ module sf_tb;
     table_wake_sweep();
     $display("collide: victim held at the I/O cache port, only way 0 allocatable");
     victim_held_case();
+  endtask
+
+  // a full set, a hit on one way and four misses, so that the victims follow the tree through both values of its
+  // nodes; the four sets share one LRU word
+  task automatic lru_walk();
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int q = 0; q < 4; q++) begin
+        fill_set(slice, 252 + q, 3500);
+        single(slice % 4, make_line(slice, 252 + q, 3500 + (slice + q) % WAYS), 1'b0, 0);
+        for (int k = 0; k < 4; k++) single((q + k) % 4, make_line(slice, 252 + q, 3520 + k), 1'(k % 2), 1);
+      end
   endtask
 
   // pipeline model cases P4 and P5: a snoop-done update meets an allocation in the same set, decided before,
@@ -1190,6 +1223,34 @@ module sf_tb;
 
     $display("table: answer on its own class while the last snoop credit waits for a snoop-done");
     answer_credit_case();
+
+    $display("table: slice 7 with every entry open and snoop credits withheld, then released");
+    unsent_full_case();
+  endtask
+
+  // misses leave two entries, and two forwards take them; the misses' snoops that found no credit are sent from
+  // the table once credits return
+  task automatic unsent_full_case();
+    logic [LINE_W-1:0] valid_lines[2];
+    int ids[2];
+    for (int i = 0; i < 2; i++) begin
+      valid_lines[i] = make_line(7, 130 + i, 1700);
+      single(i, valid_lines[i], 1'b0, 1);
+    end
+    u_fab.done_hold_slices = 8'h80;
+    u_fab.snp_credit_hold = 1'b1;
+    for (int i = 0; i < PT_DEPTH - 2; i++) void'(issue(i % 4, make_line(7, 140 + i, 1700), 1'(i % 2)));
+    wait_cycles(200);
+    u_ioc.done_hold = 1'b1;
+    for (int i = 0; i < 2; i++) ids[i] = snoop(valid_lines[i]);
+    for (int i = 0; i < 2; i++) wait_snoop_resolved(ids[i], 300);
+    u_fab.snp_credit_hold = 1'b0;
+    wait_cycles(200);
+    if (model.slice_entries(7) != PT_DEPTH)
+      model.error($sformatf("slice 7 holds %0d open entries, expected %0d", model.slice_entries(7), PT_DEPTH));
+    u_fab.done_hold_slices = '0;
+    u_ioc.done_hold = 1'b0;
+    wait_idle(4000, "slice 7 after its full table");
   endtask
 
   // ordering of no-snoop requests against older snooped writes of their stream
@@ -1198,6 +1259,33 @@ module sf_tb;
     u_fab.done_hold_slices = 8'(1 << slice);
     for (int i = 0; i < PT_DEPTH + 3; i++) void'(issue(2 + i % 2, make_line(slice, 10 + i, 1200), 1'b0, 1'b0, 1'b0, 9));
     wait_cycles(150);
+  endtask
+
+  // the no-snoop write waits while the writes are held in slice 1, and leaves soon after the last completes
+  task automatic stream_sweep();
+    int writes[2];
+    int ns;
+    longint last;
+    for (int stream = 0; stream < 64; stream++) begin
+      u_fab.done_hold_slices = 8'h02;
+      for (int i = 0; i < 2; i++)
+        writes[i] = issue(i, make_line(1, stream * 2 + i, 1400 + stream), 1'b1, 1'b0, 1'b0, stream);
+      wait_cycles(30);
+      ns = issue(2, make_line(0, 40, 1), 1'b1, 1'b1, 1'b0, stream);
+      wait_cycles(30);
+      if (completed.exists(2 * 16384 + ns))
+        model.error($sformatf("no-snoop write of stream %0d completed before the older snooped writes", stream));
+      u_fab.done_hold_slices = '0;
+      wait_done(2, ns, 400);
+      wait_idle(1000, "stream sweep");
+      last = 0;
+      for (int i = 0; i < 2; i++)
+        if (completed_at.exists(i * 16384 + writes[i]) && completed_at[i * 16384 + writes[i]] > last)
+          last = completed_at[i * 16384 + writes[i]];
+      if (completed_at.exists(2 * 16384 + ns) && completed_at[2 * 16384 + ns] > last + 30)
+        model.error($sformatf("no-snoop write of stream %0d completed %0d cycles after the last older snooped write",
+                              stream, completed_at[2 * 16384 + ns] - last));
+    end
   endtask
 
   task automatic test_order();
@@ -1276,6 +1364,9 @@ module sf_tb;
     other = issue(1, make_line(0, 7, 1), 1'b1, 1'b1, 1'b0, 7);
     u_fab.done_hold_slices = '0;
     wait_idle(3000, "relaxed ordering");
+
+    $display("order: every stream, two snooped writes ahead of a no-snoop write");
+    stream_sweep();
 
     $display("order: random streams with a busy slice");
     streams = 2;
@@ -1420,6 +1511,9 @@ module sf_tb;
     wait_reg_settle();
     for (int a = 0; a < 32; a++) reg_check(a);
 
+    $display("parity: lowest bad way and first logged set in every slice");
+    bad_way_log_case();
+
     $display("parity: two forwards of one line leave in order");
     forward_order_case();
     $display("parity: snoop to a set with a bad way beside a new miss entry, done held");
@@ -1430,6 +1524,38 @@ module sf_tb;
     full_table_bad_set_case();
     $display("parity: tainted snoop-done update against a lookup of its set");
     tainted_update_sweep();
+  endtask
+
+  // set 244 has valid ways below its lowest bad way and a second bad way above it, set 245 a bad way 0; the log
+  // keeps the first of two lookups until it is cleared
+  task automatic bad_way_log_case();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int lowest;
+      lowest = (slice + 3) % WAYS;
+      for (int w = 0; w < lowest; w++) single(w % 4, make_line(slice, 244, 10 + w), 1'b0, 1);
+      for (int w = lowest; w < lowest + 2 && w < WAYS; w++) begin
+        reg_set(3, 32'(1 << slice));
+        single(w % 4, make_line(slice, 244, 10 + w), 1'b0, 1);
+      end
+      reg_set(3, 32'(1 << slice));
+      single(slice % 4, make_line(slice, 245, 10), 1'b0, 1);
+      reg_check(3);
+      if (!model.perr_exact[slice]) model.error($sformatf("parity log of slice %0d is not predicted", slice));
+
+      reg_set(16 + slice, 32'h8000_0000);
+      single(slice % 4, make_line(slice, 244, 60), 1'b0, 1);
+      wait_reg_settle();
+      reg_check(8 + slice);
+      reg_check(16 + slice);
+      single((slice + 1) % 4, make_line(slice, 245, 61), 1'b0, 1);
+      wait_reg_settle();
+      reg_check(8 + slice);
+      reg_check(16 + slice);
+      reg_set(16 + slice, 32'h8000_0000);
+      single((slice + 2) % 4, make_line(slice, 245, 62), 1'b0, 1);
+      wait_reg_settle();
+      reg_check(16 + slice);
+    end
   endtask
 
   // message model case M3: with a bad way in the set, two fabric snoops for A held at the I/O cache port leave in
@@ -1866,6 +1992,17 @@ module sf_tb;
     core_rst_n = 1'b1;
     wait_cycles(INIT_CYCLES + 40);
     for (int a = 0; a < 4; a++) reg_check(a);
+
+    $display("core_reset: first lookups of every slice from all four ports at once");
+    u_rc0.idle_percent = 0;
+    u_rc1.idle_percent = 0;
+    u_rc2.idle_percent = 0;
+    u_rc3.idle_percent = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int p = 0; p < 4; p++) tags[p] = issue(p, make_line(slice, 47, 1 + p), 1'b0);
+      for (int p = 0; p < 4; p++) expect_result(p, tags[p], 1);
+      wait_idle(1000, "first lookups after the core reset");
+    end
     for (int p = 0; p < 4; p++) single(p, make_line(2 * p, 46, 1), 1'b0, 1);
   endtask
 
