@@ -6,10 +6,10 @@ working concrete cases through it. Each finding (DR-1 to DR-12) came with a
 failing case, and the plan was changed to remove it. A second review of the
 message protocol and the slice pipeline, made by reading the plan, added
 six cases (SR-1 to SR-6). The protocol models then found further rules,
-listed here as MF-1 to MF-7. Every row gives the fix as built and the run
-that covers it. Testbench runs are named by their ``+test`` plusarg, model
-cases by their label in the Protocol models document, and layout and
-synthesis runs by their make target. All eleven testbench runs pass on the
+listed here as MF-1 to MF-8. Every row gives the fix as built, or why
+none is made, and the runs that cover it. Testbench runs are named by
+their ``+test`` plusarg, model cases by their label in the Protocol models
+document, and layout and synthesis runs by their make target. All eleven testbench runs pass on the
 present RTL, and both model runs end without error.
 
 .. list-table::
@@ -211,8 +211,8 @@ present RTL, and both model runs end without error.
      - Fixed. The root complexes, fabric stop and I/O cache are reset with
        the core, every credit counter resets to 0, and pulses during
        initialization are counted. The first pulse counted is the one
-       sampled on the third edge after ``core_rst_n`` rises, one edge later
-       than the interface document states.
+       sampled on the third edge after ``core_rst_n`` rises, as the
+       interface document states.
      - ``core_reset`` run (reset in mid-traffic, credits during
        initialization, access in the first cycle after the reset).
    * - SR-6
@@ -233,24 +233,40 @@ present RTL, and both model runs end without error.
      - high
      - Fixed. A fabric snoop to a set with a bad way is forwarded ahead of a
        matching miss entry whose snoop-done has not arrived.
-     - Message model case M5. The scoreboard flags such an answer in every
-       run. Directed testbench case planned.
+     - Message model case M5. ``parity`` run (fabric snoop to a set with a
+       bad way beside a new miss entry). The scoreboard flags such an
+       answer in every run.
    * - MF-2
      - In the case of MF-1, the snoop-done arrives before the I/O cache
        takes the forward's back-invalidate, which then removes the new
-       copy, and a later request completes as held.
+       copy, and a later request completes as held. The first fix, which
+       held the miss entry's presence write and completion until the
+       forward's done, failed in two further cases. With a home that holds
+       its snoop-dones the fill came last, so the I/O cache kept a line
+       that the fabric had been told it did not hold (M9). With an I/O
+       cache that drops a fill still to come, the filter made the way valid
+       for a dropped fill and a later request completed with result 0
+       (M10).
      - high
-     - Fixed. The forward sets the blocked flag of the line's miss entry,
-       whose presence write and completion wait until the last such
-       forward closes.
-     - Message model case M6. Directed testbench case planned.
+     - Fixed. A forward that opens beside a miss entry of its line taints
+       it. The tainted entry's snoop-done update writes its way invalid and
+       completes with result 2 without waiting for the forward's done, and
+       a taint decided while the update is in flight still applies.
+     - Message model cases M6, M9 and M10, and its seeded copy in which a
+       tainted entry makes its way valid, which fails. ``parity`` run (the
+       snoop-done sent while the back-invalidate is held at the port and
+       while its done is held, and a tainted update against a lookup of
+       its set one to eight cycles later). No directed case has an I/O
+       cache that drops fills still to come (M10).
    * - MF-3
      - A request decides to wait for any close in the cycle in which the
        only open entries close, and sleeps with an empty table.
      - high
      - Fixed. A close at the decision edge or the edge before wakes a
        lookup that decides to wait for any entry.
-     - Pipeline model case P6. ``table`` run (not timed to the cycle).
+     - Pipeline model case P6. ``collide`` run (requests woken by the close
+       of a forward entry and misses woken from a full table, each around
+       their decision).
    * - MF-4
      - A snoop-done update writes its held word while a lookup of the same
        set writes the same word, and one of them carries a stale copy.
@@ -284,4 +300,20 @@ present RTL, and both model runs end without error.
      - low
      - Still open. No bound has been shown, and no fix is made, because
        the delay needs a sustained run of allocations to one macro.
-     - Planned.
+     - None.
+   * - MF-8
+     - A fabric snoop for A is forwarded by a bad way while two requests for
+       A are outstanding. The I/O cache takes the back-invalidate and drops
+       the fills of both requests, the forward closes, the first request
+       then misses without taint and its snoop-done makes the way valid,
+       and the second request completes with result 0 although the I/O
+       cache does not hold A.
+     - high
+     - Still open. The interface document does not state which fills a
+       back-invalidate removes, and an I/O cache cannot tell a request
+       looked up before the back-invalidate from one looked up after it.
+       The fix needs either a narrower statement of the I/O cache's duty
+       or a filter rule that taints a miss whose request was accepted
+       before a forward of its line was decided.
+     - Message model case M11, on a copy whose I/O cache drops every fill
+       outstanding at the back-invalidate. No testbench run.

@@ -95,6 +95,15 @@ snoops never touch the tree. An LRU write merges the set's own 7 bits into
 the newest copy of the word, so the other three sets are written back
 unchanged.
 
+The merge is written as four constant part-selects, one for each set of
+the word, of which set bits 1:0 enable one. Written as a single
+part-select at a variable offset, it came back from synthesis as a select
+of the 7-bit tree at a negative offset, which the simulator returns as
+zeros. The design as read for synthesis then lost every LRU touch and
+chose the wrong victim in a shared LRU word. The sign-off's mutant check
+found this, because its bench run on that design failed the ``collide``
+run before any mutant was applied.
+
 After ``core_rst_n`` ends, each slice writes zeros to all four presence
 macros at each of the 256 set addresses, and to the 64 LRU words in the
 first 64 of those cycles. It then raises ``init_done``, and no lookup is
@@ -121,7 +130,7 @@ matches its line against all open entries.
    * - miss
      - a snooped request that misses (with or without a way)
      - its presence write after the snoop-done, or the completion alone when it has no way
-     - line, way if any, the request's tag, port, stream and write bit, a done flag, an unsent flag for its filter snoop, a blocked flag
+     - line, way if any, the request's tag, port, stream and write bit, a done flag, an unsent flag for its filter snoop, a tainted flag
    * - victim
      - the allocation that evicts a valid line
      - the I/O cache's done of the victim's back-invalidate
@@ -129,7 +138,7 @@ matches its line against all open entries.
    * - forward
      - a fabric snoop that hits, matches a victim or forward entry, or finds a bad-parity way in its set
      - the I/O cache's done of the forwarded snoop
-     - line, snoop identifier, the number of a miss entry of the same line that it holds back, if any
+     - line and snoop identifier
 
 An entry's number is its tag on the fabric and at the I/O cache (with the
 slice number above it). A filter snoop that cannot be sent at once waits in
@@ -164,11 +173,16 @@ sent when the entry closes.
 A fabric snoop to a set that holds a way of bad parity is forwarded even
 when it matches a miss entry whose snoop-done has not arrived, as the row
 order of the interface document requires. The forward then opens beside
-that miss entry, records its number and sets its blocked flag. The presence
-write and completion of a blocked entry wait, so that the forward's
-back-invalidate cannot remove the copy that the snoop-done has just
-granted. The flag clears when the last forward that holds the entry closes.
-Both rules come from counterexamples of the message model.
+that miss entry and taints it. The snoop-done update of a tainted entry
+writes its way invalid and completes the request with result 2, without
+waiting for the forward's done. The forward's back-invalidate can reach
+the I/O cache before or after the fill, so the line is left untracked and
+the grant that the snoop-done gave is withdrawn by the result. A taint
+decided while the entry's update is in flight still applies to that
+update. A victim entry never opens beside a miss entry of its line,
+because the victim is a valid way of good parity and the miss found none
+for its line. Both rules come from counterexamples of the message model
+(see Protocol models).
 
 Slice micro-architecture
 ------------------------
@@ -216,9 +230,10 @@ matches of the bypass are computed a stage earlier, so the compare stage
 holds only the bypass multiplexers, the compares and the encoders. The
 corrected table match, the hit, victim and allocation choices and the write
 data are made in the decision stage. The first synthesis put the worst
-path into the compare stage and the queue state, and the present RTL meets
-the clock at the synthesis estimate with 7.3 ps to spare (see Sizing). That
-figure rests on the typical-only macro view and is an estimate.
+path into the compare stage and the queue state. The present RTL meets the
+clock at the synthesis estimate with 3.4 ps to spare, on the queue state
+(see Sizing), and the routed slice with 64.3 ps (see Timing budgets). Both
+figures rest on the typical-only macro view and are estimates.
 
 Same-set bypass
 ~~~~~~~~~~~~~~~
@@ -259,9 +274,10 @@ after it, so two earlier lookups can be unwritten at L's read.
 
 A snoop-done update that writes in the slot of edge 5 is merged in the read
 data stage like L-2, and one that writes at edge 7 is taken in the compare
-stage from the update's own registers. A presence write always carries a
-whole, correctly built word, so the newest write to a word replaces the
-older ones. An LRU write instead merges its own set's 7 bits into the
+stage from the update's own registers, with the state that the update
+writes (valid, or invalid for a tainted entry). A presence write always
+carries a whole, correctly built word, so the newest write to a word
+replaces the older ones. An LRU write instead merges its own set's 7 bits into the
 newest copy of the word, because four sets share it. The selects are
 registered with the compare results, so the decision stage builds the other
 way of the word and the victim's tag from the same sources.
@@ -292,17 +308,20 @@ Snoop-done updates
 
 Updates without a lookup never take a read slot. A snoop-done marks its
 miss entry done one cycle after it reaches the slice. In a cycle before a
-write slot, the update unit picks the lowest numbered done miss entry that
-is not blocked and whose macro is not written in that slot, and starts it
-only with room for its completion. It reads that one presence macro in the
+write slot, the update unit picks the lowest numbered done miss entry whose
+macro is not written in that slot, and starts it only with room for its
+completion. It reads that one presence macro in the
 write slot, builds the new word in the next cycle and writes it in the
 following write slot, closing the entry at that edge. If a decision made
 meanwhile writes the same macro in that slot, the update is cancelled and
-the entry is picked again later. A forward of the line decided meanwhile
-stops it in the same way. If the way that the update would make valid has
+the entry is picked again later. The update of a tainted entry writes its
+way invalid, with the tag kept and the other way of the word as read, and
+completes with result 2. A forward of the line decided while the update is
+in flight taints it as well. If the way that the update would write has
 bad parity, nothing is written, the entry closes and the request completes
-with result 1. An entry without a way closes without a write and completes
-with result 2. An I/O cache done changes no array word.
+with result 1, or 2 if the entry is tainted. An entry without a way closes
+without a write and completes with result 2. An I/O cache done changes no
+array word.
 
 Lookups decide in the cycles that load the pins of a read slot, and updates
 build their words in the cycles that load the pins of a write slot, so the
@@ -688,23 +707,29 @@ crossings are the register bridge and the Gray-coded error counts, each
 bounded to one core period with hold not checked. Synchronizers are used
 only through ``sync_cell`` and ``reset_sync``.
 
-Each reset pin enters a ``reset_sync`` at the top. The pin clears both of
-its stages asynchronously, and the first stage samples a constant 1 once
-the pin has risen, so assertion is immediate and release is synchronized to
-the second edge after the pin rises. The synchronized ``core_rst_n`` drives
-the top's core logic, which uses it as a synchronous reset because ASAP7's
-scan flop has no asynchronous clear, and every slice's ``core_rst_n``, which
-each slice registers once more at its edge. The top's credit registers
-therefore leave reset with the second edge, and the first credit pulse that
-they count is the one sampled on the third edge after the pin rises.
+Each reset pin enters a ``reset_sync`` at the top, a two-flop
+synchronizer of its own clock whose flops have no clear pin. The pin is
+sampled by the first stage like any asynchronous input. The logic behind a
+reset is therefore held from the third edge after the pin falls and leaves
+reset on the third edge after the pin rises, and a reset must stay low for
+at least three cycles of its clock with the clock running. The synchronized ``core_rst_n`` drives the top's core logic, which
+uses it as a synchronous reset because ASAP7's scan flop has no
+asynchronous clear, and every slice's ``core_rst_n``, which each slice
+registers once more at its edge. The top's credit registers count the
+pulses sampled from the third edge after ``core_rst_n`` rises.
+
+The stages used to be cleared by the pin. On the routed top the crossings
+check then found ``core_rst_n`` reaching the eight slice pins and 2,424
+registers through those clear pins, which the synthesized top with stub
+slices had not shown, so the pin now enters only the first stage.
 
 In test mode the synchronizer passes the pin straight to its output, so the
 reset is controlled from the pin during scan capture. The bypass is built
-from an INV, an OR2 and an OA21 cell. As a synthesized multiplexer it had
-gained a consensus term, through which the raw reset reached 2,561
-registers in functional mode, and case analysis on ``test_mode`` does not
-cut that term. With the cells the crossings check passes on the synthesized
-top.
+from an INV, an OR2 and an OA21 cell, so that a 0 on ``test_mode`` blocks
+the pin structurally. As a synthesized multiplexer it had kept a consensus
+term, through which the raw reset reached every register behind the
+synchronizer in functional mode, and case analysis on ``test_mode`` does
+not cut that term.
 
 The root complexes, fabric stop and I/O cache are reset together with the
 core, so no message for the filter is in flight when the reset ends, the
@@ -715,9 +740,11 @@ during initialization are counted. ``reg_rst_n`` resets only the
 
 Scan is full. Every flop except the synchronizers' is a scan flop (SDFH),
 and chains are stitched by location after global placement. A chain holds
-flops of one clock only, so one of the top's chains carries the
-``reg_clk`` half of the bridge. Both clocks run at 100 MHz in shift mode.
-Wide enabled register banks (pending entries, queue storage and FIFO
+flops of one clock only. The top's chains are 32 to 39, and chain 39 holds
+the flops of the register port's ``reg_clk`` half, so its scan ports are
+timed on ``reg_clk`` in both modes. Timed on ``core_clk`` they had failed
+shift setup by 3.4 ns and made ``scan_out[39]`` a crossing. Both clocks run
+at 100 MHz in shift mode. Wide enabled register banks (pending entries, queue storage and FIFO
 storage) are clocked through the ``clock_gate`` wrapper around the kit's
 ICG cell, whose test enable is ``scan_en`` so that every gated flop shifts.
 
@@ -730,15 +757,15 @@ ICG cell, whose test enable is ``scan_en`` so that every gated flop shifts.
      - chain length
    * - each slice
      - 4 (``scan_in[4S+3:4S]``)
-     - 5,541 at the outline's synthesis, 5,695 now
-     - about 1,385 at the outline, about 1,425 now
+     - 5,639
+     - about 1,410
    * - top
      - 8 (``scan_in[39:32]``)
      - 9,223
-     - about 1,150
+     - about 1,290 in chains 32 to 38 (``core_clk``), 73 in chain 39 (``reg_clk``), as placed
    * - filter
      - 40
-     - about 54,800
+     - about 54,300
      -
 
 Partitions and floorplan
@@ -758,11 +785,13 @@ macros' M4 pins meet their tracks) comes to 51.7% by this estimate. The slice wa
 widened rather than made taller to keep the top die near 2:1. The four
 presence macros stand along the far edge in pairs whose pin edges face a
 logic channel, turned so that read data leaves at the top of each macro,
-and the LRU macro lies above them. The present slice has 6% more cells than
-the synthesis that the outline was set from.
+and the LRU macro lies above them. The present slice synthesizes to
+22,729 cells, 1.1% more than the synthesis that the outline was set from,
+and its routed layout in sign-off run signoff_r5 holds 4,366 um2 of placed
+cells (53.6% utilization by the sign-off's count).
 
-The die is four slices and three 10 um channels wide and two slices and a
-band of 196 rows (52.92 um) high, with a margin of 4.05 um on each side,
+The top die is four slices wide with three channels of about 10 um between
+them, and two slices and a band of 196 rows (52.92 um) high, with a margin of 4.05 um on each side,
 which gives 567.7 by 272.2 um (2.09:1). Slice S sits in column S/2 (rounded
 down, from the west) and in the south row when S is even. The north row is
 mirrored about the x axis, so every slice has its pin edge against the band.
@@ -826,9 +855,11 @@ pin at the middle of that edge.
 The static IR drop budget of 3% a rail (18.9 mV at 0.63 V) is split as
 1.0% inside a slice and 2.0% from the top's bumps to the slice pins. The
 analysis takes 3 mW for each 256x64 macro and 1 mW for each 64x28, 13 mW a
-slice. On the placed top, with supply bumps in a 37.8 um checkerboard, the
-drop from the bumps is 0.66% on VDD and 0.79% on VSS at the slow corner.
-These figures rest on the assumed macro power and are estimates.
+slice. The routed slice's drop is 0.75%, within its 1.0% (sign-off run
+signoff_r5). On the placed top, with supply bumps in a 37.8 um
+checkerboard, the drop from the bumps is 0.66% on VDD and 0.79% on VSS at
+the slow corner. These figures rest on the assumed macro power and are
+estimates.
 
 Clock tree
 ----------
@@ -852,10 +883,20 @@ register tree.
      - slow corner, as built
    * - trunk to the taps
      - 300 ps
-     - 255 to 263 ps (placed top, provisional slice view)
+     - 259 to 261 ps (``make flat-timing``)
    * - slice tree
      - 250 ps
      - 211 to 241 ps (routed slice)
+   * - insertion, flat over both levels
+     - 600 ps
+     - 432 to 496 ps (``make flat-timing``)
+   * - skew, flat over both levels
+     - 100 ps
+     - 63.9 ps (``make flat-timing``)
+
+The flat figures are taken over every flop and macro clock pin of the
+routed top and its eight routed slices, with the parasitics of both
+levels.
 
 Sizing
 ------
@@ -896,11 +937,12 @@ from the first synthesis at the slow corner to come nearest that total.
      - 244,493
 
 Depth 41 gives 207,573 cells, the nearest to 209,000, and is set in the
-project package. The top's 28,541 cells (9,223 flops) come from the
-synthesis of the top with the slice outputs registered beside each slice.
-The plan had 17,000 cells at the top and 24,000 a slice. Since then the
-rules of the protocol models, the six-entry completion FIFO and the age
-matrices have been added to the slice.
+project package. The top's 28,541 cells came from the synthesis of the top
+with the slice outputs registered beside each slice. The plan had 17,000
+cells at the top and 24,000 a slice. Since then the rules of the protocol
+models, the six-entry completion FIFO and the age matrices have been added
+to the slice, and the tainted-entry rule has replaced the wait of a done
+miss entry for open forwards, which removed about 1,070 cells a slice.
 
 .. list-table::
    :header-rows: 1
@@ -913,25 +955,25 @@ matrices have been added to the slice.
      - worst setup slack
    * - ``filter_slice`` (41 entries)
      - synthesis of the slice as it stands, SS
-     - 23,803
-     - 5,695
-     - 6,497 um2 with macros
-     - +7.3 ps
+     - 22,729
+     - 5,639
+     - 6,386 um2 with macros
+     - +3.4 ps
    * - ``snoop_filter`` top logic
      - synthesis of the top, SS
-     - 28,541
+     - 28,596
      - 9,223
      -
      -
    * - whole filter
      - eight slices and the top
-     - 218,965
-     - about 54,800
+     - 210,428
+     - 54,335
      -
      -
 
-The filter now exceeds the plan's 209,000 cells by about 5%. The slack
-rests on the typical-only macro view and is an estimate.
+The filter is 0.7% above the plan's 209,000 cells. The slack rests on the
+typical-only macro view and is an estimate.
 
 Timing budgets
 --------------
@@ -957,19 +999,44 @@ through a macro rests on that view and is an estimate, including the read
 data path into the read data stage and the address path from the pin
 registers.
 
+The slice meets these budgets in isolation, and the top with its eight
+slices meets the period when timed flat over the routed netlists and
+parasitics of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run
+     - setup, SS
+     - hold
+   * - routed slice against its port budgets
+     - sign-off run signoff_r5 (timing and physical items)
+     - +64.3 ps
+     - +7.8 ps (FF)
+   * - top and slices flat, functional mode
+     - ``make flat-timing``
+     - +64.2 ps
+     - +7.0 ps (FF)
+
+The worst flat setup path runs from a presence macro's read data into the
+compare stage, so both setup figures rest on the typical-only macro view
+and are estimates.
+
 Protocol models
 ---------------
 
 The message protocol and the slice pipeline were checked with two Murphi
 models, described in the Protocol models document. Both ran to completion
-without error at the smallest size at which requests collide (2,884,702
-states for the message model and 8,325,975 for the pipeline model). The
+without error at the smallest size at which requests collide (3,389,877
+states for the message model and 8,949,670 for the pipeline model). The
 models fixed these rules, and the RTL follows each of them.
 
 - A fabric snoop to a set with a way of bad parity is forwarded ahead of a
   matching miss entry whose snoop-done has not arrived.
-- The presence write and completion of a done miss entry wait while a
-  victim or forward entry of the same line is open.
+- A forward that opens while a miss entry of its line is open taints that
+  entry, whose snoop-done update writes its way invalid and completes with
+  result 2 without waiting for the forward's done.
 - A lookup that decides to wait in the cycle in which an entry closes is
   woken by that close.
 - A snoop-done update never writes a stale word over a lookup's write to
@@ -977,6 +1044,29 @@ models fixed these rules, and the RTL follows each of them.
   to the same set.
 - ``PT_DEPTH`` is at least two plus the reserve.
 - Writes land in the first write slot after the decision.
+
+The taint rule replaced an earlier one, under which the presence write and
+completion of a done miss entry waited while a forward of its line was
+open. The message model found two faults in it. With a home that holds its
+snoop-dones, the fill came last and the I/O cache kept a line of which the
+fabric had been told, after the grant, that the I/O die did not hold it
+(case M9). With an I/O cache that applies a back-invalidate to a fill still
+to come, as the interface document requires, the fill was dropped while
+the filter made the way valid, and a later request completed with result 0
+although nothing held the line (case M10). A tainted entry stops tracking
+its line, so the order in which the back-invalidate and the fill arrive no
+longer matters, and result 2 withdraws the grant. The rule costs one flag
+a miss entry and loses an allocation only when a way of the set is bad.
+
+One point is open (case M11). The interface document does not state which
+fills a back-invalidate removes at the I/O cache. If the I/O cache drops
+the fill of every request for the line that is outstanding when it takes
+the back-invalidate, a request that is looked up after the forward has
+closed misses without taint, its fill is dropped while the filter makes the
+way valid, and a second request for the line completes with result 0 for a
+line that the I/O cache does not hold. This needs either a narrower
+statement of the I/O cache's duty or a filter rule that taints a miss whose
+request was accepted before a forward of its line was decided.
 
 The models also show that a reserve of one entry is needed, and they do
 not bound how long a done miss entry waits for its update while lookups
@@ -1010,7 +1100,7 @@ tested in place in the top. The runs are selected by plusarg.
    * - ``+test=order``
      - stream ordering across ports with a busy slice, relaxed ordering clear and set
    * - ``+test=parity``
-     - parity injection, victim choice, result 2, ignored WAY_DISABLE writes, error counts and logs in every slice
+     - parity injection, victim choice, result 2, tainted miss entries and their updates, ignored WAY_DISABLE writes, error counts and logs in every slice
    * - ``+test=core_reset``
      - core reset in mid-traffic, short pulses, access in the first cycle after the reset, reset during initialization
    * - ``+test=reg_reset``
@@ -1037,4 +1127,7 @@ Known weaknesses
   two gates instead of a flop, as the handshake requires.
 - The time a done miss entry waits for its update is not bounded by any
   check.
-- The filter is about 5% above the planned cell count.
+- Which fills a back-invalidate removes at the I/O cache is not pinned
+  down (case M11, see Protocol models). With an I/O cache that drops every
+  fill outstanding at the back-invalidate, a request can complete with
+  result 0 for a line that the I/O cache does not hold.
