@@ -408,6 +408,61 @@ the run's main result instead.
      - 0
      - 54.4%, 27,850 cells
      - open
+   * - 20:05
+     - ``filter_slice/signoff_r5``
+     - slice, 41 entries
+     - sign-off, FAIL
+     - +64.3 (e)
+     - 0
+     - +7.8
+     - n/a
+     - 0
+     - 54.4%, 22,724 cells synthesized
+     - ``a8e7dde``
+   * - 20:40
+     - ``filter_slice/signoff_r6``
+     - slice, 41 entries
+     - sign-off, FAIL on record only
+     - +64.3 (e)
+     - 0
+     - +7.8
+     - n/a
+     - 0
+     - 4,366 um2 of cells, 29.3 mW
+     - ``a8e7dde``
+   * - 20:40
+     - ``signoff/snoop_filter``
+     - top with eight slices
+     - sign-off, FAIL on IR drop, levels and record
+     - +58.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 7,506 um2 of cells, 246 mW, IR 2.14% / 2.19%
+     - ``a8e7dde``
+   * - 20:35
+     - ``flat_timing``
+     - both levels flat
+     - flat timing, SS and FF, both modes
+     - +64.2
+     - 0
+     - +7.0 at FF
+     - n/a
+     - n/a
+     - insertion 432 to 496 ps, skew 63.9 ps
+     - ``bafd213``
+   * - 21:12
+     - CI in a fresh clone
+     - both levels
+     - make ci, 13 steps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 passed, 0 failed, about 30 minutes under load
+     - ``a8e7dde``
 
 The records:
 
@@ -420,6 +475,8 @@ The records:
 - ``slice_routed.rst``, the routed slice and its sign-off runs
 - ``top_routed.rst``, the routed top and its sign-off runs
 
-No run has passed sign-off at either level yet, so ``runs/signoff.csv``,
-which the sign-off's record check compares against, has not been written.
-The record check errors at both levels until a passing run is recorded.
+No run has passed sign-off at either level yet. ``runs/signoff.csv``
+holds the slice's figures, recorded from its layout after run
+``filter_slice/signoff_r6`` by runs of the slack, placement, size, power,
+routing, clocks, bench and constraint checks with ``--record``. The top has
+no rows yet, so its record check is listed as open.
