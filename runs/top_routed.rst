@@ -127,3 +127,50 @@ Not yet checked
 The top's DRC result, its ``report.json`` and its slack figures were not
 yet written. The top has not been signed off, and no run has checked it
 with its scan chains stitched.
+
+Whole run on the current RTL
+----------------------------
+
+The top was laid out again from the RTL of commit 7b1b64b (reset pins
+sampled by their synchronizers, chain 39 on the register clock) with the
+views of the routed slice of 41 entries, and run whole as
+``signoff/snoop_filter``. Its scan chains are stitched. It ended:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1486 s
+           fail drop/VDD: 2.1369 % (at most 2), 15 mV at u_slice0 (70.284, 54.627)
+           fail drop/VSS: 2.186 % (at most 2), 15.3 mV at u_slice6 (497.436, 56.943)
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail filter_slice: build/signoff/filter_slice/report.json says FAIL
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL snoop_filter (not signed off): 27 passed; failed: ir, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - earlier run ``snoop_filter/signoff_r1``
+     - this run
+   * - setup slack at SS
+     - +69.0 ps
+     - +58.3 ps
+   * - hold slack at FF
+     - +9.5 ps
+     - +8.6 ps
+   * - crossings
+     - reset and chain 39 failed
+     - passed
+   * - shift-mode slack
+     - -3.43 ns
+     - passed
+   * - static IR drop
+     - 0.21%
+     - 2.14% VDD, 2.19% VSS
+
+The IR figure rose tenfold from the earlier run, whose slice run had not
+passed its own power check; this run takes each slice at its own run's
+29.3 mW. Where the drop builds up between the top's feed points and the
+slices' M6 straps has not been analysed. The levels item read a slice run
+that failed on a testbench changed during it; the slice's later whole runs
+are on the same GDS and RTL. DRC passed on all windows in this run.
