@@ -168,9 +168,8 @@ views of the routed slice of 41 entries, and run whole as
      - 0.21%
      - 2.14% VDD, 2.19% VSS
 
-The IR figure rose tenfold from the earlier run, whose slice run had not
-passed its own power check; this run takes each slice at its own run's
-29.3 mW. Where the drop builds up between the top's feed points and the
-slices' M6 straps has not been analysed. The levels item read a slice run
+The IR figure is ten times the earlier run's, and the cause of that change
+has not been found. Where the drop builds up between the top's feed points
+and the slices' M6 straps has not been analysed either. The levels item read a slice run
 that failed on a testbench changed during it; the slice's later whole runs
 are on the same GDS and RTL. DRC passed on all windows in this run.
