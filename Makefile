@@ -192,9 +192,9 @@ handoff:
 			$(HANDOFF)/snoop_filter/snoop_filter_$$corner.spef || exit 1; \
 	done
 	cp $(BUILD)/snoop_filter/final/snoop_filter.gds $(BUILD)/snoop_filter/final/snoop_filter.def \
-		$(SIGNOFF_OUT)/snoop_filter/layout/final.v \
 		constraints/snoop_filter.func.sdc constraints/snoop_filter.shift.sdc \
 		constraints/snoop_filter.sdc $(HANDOFF)/snoop_filter/
+	cp $(SIGNOFF_OUT)/snoop_filter/layout/final.v $(HANDOFF)/snoop_filter/snoop_filter.v
 	cp scripts/make_kit.tcl $(HANDOFF)/
 	tclsh scripts/vt_report.tcl $(VT_INPUTS) > $(HANDOFF)/vt_report.txt
 	@echo "hand-off views in $(HANDOFF)"
