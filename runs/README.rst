@@ -463,6 +463,17 @@ the run's main result instead.
      - n/a
      - 13 passed, 0 failed, about 30 minutes under load
      - ``a8e7dde``
+   * - 21:20
+     - ``filter_slice/signoff_r7``
+     - slice, 41 entries
+     - sign-off, PASS
+     - +64.3 (e)
+     - 0
+     - +7.8
+     - n/a
+     - 0
+     - 4,366 um2 of cells, 29.3 mW
+     - ``72fe847``
 
 The records:
 
@@ -475,7 +486,7 @@ The records:
 - ``slice_routed.rst``, the routed slice and its sign-off runs
 - ``top_routed.rst``, the routed top and its sign-off runs
 
-No run has passed sign-off at either level yet. ``runs/signoff.csv``
+The slice's whole run ``filter_slice/signoff_r7`` is the first to end SIGNOFF PASS; the top has not passed. ``runs/signoff.csv``
 holds the slice's figures, recorded from its layout after run
 ``filter_slice/signoff_r6`` by runs of the slack, placement, size, power,
 routing, clocks, bench and constraint checks with ``--record``. The top has
