@@ -43,3 +43,8 @@ name = "core_clk"
 modes = ["func"]
 period_ns = 1.176
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: 132.4 x 105.6 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14200

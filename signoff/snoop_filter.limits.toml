@@ -96,3 +96,13 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# lookups sustained with every root port on consecutive lines over all eight slices
+[[goal]]
+figure = "bench_lookups_per_cycle_all_slices"
+min = 4.0
+
+# outline at RTL freeze: 567.7 x 272.2 um from the slices' 52% utilization, two rows of four and the band
+[[goal]]
+figure = "die_area_um2"
+max = 157000
