@@ -145,6 +145,8 @@ ci-place-slice: global-place-slice
 .PHONY: layout signoff signoff-slice signoff-top own-checks handoff
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT = $(BUILD)/signoff
+# --record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=
 
 layout: synth-slice
 	$(MAKE) --no-print-directory layout-slice
@@ -162,15 +164,15 @@ signoff: layout
 	exit $$status
 
 signoff-slice:
-	signoff run signoff/filter_slice.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/filter_slice
+	signoff run signoff/filter_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/filter_slice
 
 signoff-top:
-	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/snoop_filter
+	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/snoop_filter
 
 own-checks:
 	@status=0; \
 	for check in check-floorplan check-floorplan-cases vt-report xcheck xcheck-cases scan-shift \
-		scan-shift-cases top-clock-flat; do \
+		scan-shift-cases flat-timing top-clock-flat; do \
 		echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=snoop_filter || status=1; \

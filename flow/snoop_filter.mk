@@ -90,7 +90,7 @@ top-clock: $(SF_RESULTS)/4_cts.odb
 
 # the same measured flat over both levels' routed netlists and parasitics, by default
 # the slice's sign-off netlist and extraction
-SLICE_SIGNOFF ?= $(BUILD)/filter_slice/signoff_r1
+SLICE_SIGNOFF ?= $(SIGNOFF_OUT)/filter_slice
 SLICE_FINAL_NETLIST ?= $(SLICE_SIGNOFF)/layout/final.v
 SLICE_FINAL_SPEF ?= $(SLICE_SIGNOFF)/parasitics/SS.spef
 TOP_FINAL_NETLIST ?= $(SF_RESULTS)/6_final.v

@@ -43,7 +43,7 @@ xcheck-cases:
 SCAN_LEVEL ?= filter_slice
 SCAN_STAGES = 6_final 5_route 4_cts 3_place 3_5_place_dp 3_4_place_resized 3_3_place_gp
 SCAN_RESULTS_filter_slice = $(SLICE_RESULTS)
-SCAN_RESULTS_snoop_filter ?= $(CURDIR)/$(BUILD)/snoop_filter/flow/results/asap7/snoop_filter/base
+SCAN_RESULTS_snoop_filter ?= $(SF_RESULTS)
 SCAN_BLOCKS_snoop_filter = filter_slice
 SCAN_CLOCKS_filter_slice = core_clk
 SCAN_CLOCKS_snoop_filter = core_clk reg_clk
