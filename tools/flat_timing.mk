@@ -5,8 +5,8 @@ FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
 
 # sign-off run folders; without the top's, its flow results stand in
-FLAT_TOP_SIGNOFF ?=
-FLAT_SLICE_SIGNOFF ?= $(BUILD)/filter_slice/signoff_r5
+FLAT_TOP_SIGNOFF ?= $(wildcard $(SIGNOFF_OUT)/snoop_filter)
+FLAT_SLICE_SIGNOFF ?= $(SIGNOFF_OUT)/filter_slice
 
 # % stands for the corner
 FLAT_TOP_NETLIST ?= $(if $(FLAT_TOP_SIGNOFF),$(FLAT_TOP_SIGNOFF)/layout/final.v,$(SF_RESULTS)/6_final.v)
