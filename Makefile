@@ -32,6 +32,7 @@ include tools/tools.mk
 -include flow/filter_slice.mk
 -include flow/snoop_filter.mk
 -include scripts/sim_checks.mk
+-include scripts/exceptions.mk
 
 .PHONY: help kit synth-slice synth-top synth vt-report FORCE
 FORCE:
