@@ -474,6 +474,17 @@ the run's main result instead.
      - 0
      - 4,366 um2 of cells, 29.3 mW
      - ``72fe847``
+   * - 22:39
+     - ``exceptions``
+     - both levels, both modes
+     - exception report, FAIL in shift mode
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top 371 (func) and 2,710 (shift) endpoints under an exception; gated flops' SI pins untimed in shift
+     - ``d404814``
 
 The records:
 
@@ -485,6 +496,7 @@ The records:
 - ``protocol_models.rst``, the model counterexamples that changed the interface
 - ``slice_routed.rst``, the routed slice and its sign-off runs
 - ``top_routed.rst``, the routed top and its sign-off runs
+- ``timing_exceptions.rst``, the endpoints that each timing exception takes
 
 The slice's whole run ``filter_slice/signoff_r7`` is the first to end SIGNOFF PASS; the top has not passed. ``runs/signoff.csv``
 holds the slice's figures, recorded from its layout after run
