@@ -146,12 +146,81 @@ proc exc::query {command arguments} {
     return [list $options $delays]
 }
 
+proc exc::matches {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+# loads behind a constant's buffer tree, with the value each one sees
+proc exc::loads {net value} {
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_lib_cells -of_objects $cell]
+        if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+            set next [expr {[get_property $master is_inverter] ? !$value : $value}]
+            set output [get_pins -of_objects $cell -filter "direction==output"]
+            lappend loads {*}[exc::loads [get_nets -of_objects $output] $next]
+        } else {
+            lappend loads [list $pin $value [get_name $master]/[get_name $pin]]
+        }
+    }
+    return $loads
+}
+
+# The timer disables the clock arc of a clock gate whose enable is held at 1, so the flops
+# behind every gate would lose their shift checks. Such a constant is held on every other
+# load instead, and the gate is timed with a free enable, which passes the clock as the
+# open gate does.
+set clock_gate_enables {ICGx*/ENA ICGx*/SE}
+
+proc exc::hold {command arguments} {
+    lassign $arguments value objects
+    if {$command ne "set_case_analysis" || $value ni {1 one}} {
+        return [exc::real_$command {*}$arguments]
+    }
+    set kept {}
+    set gates 0
+    foreach object $objects {
+        switch -glob -- $object {
+            *_p_Port { set net [get_nets -quiet [get_full_name $object]] }
+            *_p_Pin {
+                if {[get_property $object direction] ne "output"} { return [exc::real_$command {*}$arguments] }
+                set net [get_nets -quiet -of_objects $object]
+            }
+            default { set net "" }
+        }
+        if {$net eq ""} {
+            exc::fail "no net for [exc::name $object], so its constant is not split at the clock gates"
+            return [exc::real_$command {*}$arguments]
+        }
+        foreach load [exc::loads $net 1] {
+            lassign $load pin level cell_pin
+            if {$level && [exc::matches $cell_pin $::clock_gate_enables]} {
+                incr gates
+            } else {
+                lappend kept [list $pin $level]
+            }
+        }
+    }
+    if {$gates == 0} {
+        return [exc::real_$command {*}$arguments]
+    }
+    foreach load $kept {
+        lassign $load pin level
+        exc::real_set_case_analysis $level $pin
+    }
+    puts "[exc::signature $command $arguments]: held on [llength $kept] loads, $gates clock gate enables left free"
+}
+
 # endpoints that lose every check to each case analysis in turn
 set rows {}
 set before [exc::timed]
 foreach entry $exc::held {
     lassign $entry command arguments site
-    exc::real_$command {*}$arguments
+    exc::hold $command $arguments
     set after [exc::timed]
     set lost [lmap endpoint [dict keys $before] { expr {[dict exists $after $endpoint] ? [continue] : $endpoint} }]
     set reach [dict create]
@@ -224,13 +293,6 @@ proc exc::scope_of {signature} {
         if {[string match $pattern $signature]} { return $scope }
     }
     return {}
-}
-
-proc exc::matches {name patterns} {
-    foreach pattern $patterns {
-        if {[string match $pattern $name]} { return 1 }
-    }
-    return 0
 }
 
 set scope [dict get $exception_scope $level $mode]

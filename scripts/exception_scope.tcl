@@ -47,8 +47,8 @@ dict set exception_scope filter_slice func [list \
 ]
 
 dict set exception_scope filter_slice shift [list \
-    {set_case_analysis 1 \[scan_en\]} [list to {*} not {*/SI scan_out*} \
-        reason "shift holds the enable high, so the functional data pins lose their checks and the chains are timed" \
+    {set_case_analysis 1 \[scan_en\]} [list to {*/SE} \
+        reason "shift holds the enable high, so only the scan flops' enable pins lose their checks, and the clock gates stay open" \
         proof "scan-shift check of the placed slice"] \
     {set_case_analysis 1 \[test_mode\]} [list to {} \
         reason "test_mode is unread in the slice, so holding it high changes no check" proof ""] \
@@ -72,8 +72,8 @@ dict set exception_scope snoop_filter func [list \
 ]
 
 dict set exception_scope snoop_filter shift [list \
-    {set_case_analysis 1 \[scan_en\]} [list to {*} not {*/SI scan_out*} \
-        reason "shift holds the enable high, so the functional data pins lose their checks and the chains are timed" \
+    {set_case_analysis 1 \[scan_en\]} [list to {*/SE u_slice*/scan_en} \
+        reason "shift holds the enable high, so only the scan flops' enable pins lose their checks, and the clock gates stay open" \
         proof "scan-shift check of the top"] \
     {set_case_analysis 1 \[test_mode\]} [list to {u_slice*/core_rst_n} \
         reason "test mode hands the reset pin around its synchronizer, so the slices' reset pins are timed from the port by the reset bound" \
