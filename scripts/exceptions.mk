@@ -41,11 +41,14 @@ exceptions:
 exception-report:
 	$(call exception_report,$(LEVEL),$(MODE),$(SDC),$(STEM))
 
-# each case widens an exception of the top's functional mode, and the report must flag it
+# each case widens an exception of the top, in shift mode where its name starts with shift_,
+# and the report must flag it
 exceptions-cases:
 	@for case in tests/cases/exceptions/*.sdc; do \
-		stem=$(EXCEPTION_OUT)/cases/$$(basename $$case .sdc); mkdir -p $$(dirname $$stem); \
-		if $(MAKE) --no-print-directory exception-report LEVEL=snoop_filter MODE=func SDC=$$case \
+		name=$$(basename $$case .sdc); mode=func; \
+		case $$name in shift_*) mode=shift ;; esac; \
+		stem=$(EXCEPTION_OUT)/cases/$$name; mkdir -p $$(dirname $$stem); \
+		if $(MAKE) --no-print-directory exception-report LEVEL=snoop_filter MODE=$$mode SDC=$$case \
 			STEM=$$stem > /dev/null 2>&1; then \
 			echo "$$case: report passed, should have failed"; exit 1; \
 		fi; \
