@@ -474,17 +474,17 @@ the run's main result instead.
      - 0
      - 4,366 um2 of cells, 29.3 mW
      - ``72fe847``
-   * - 22:39
+   * - 22:47
      - ``exceptions``
      - both levels, both modes
-     - exception report, FAIL in shift mode
+     - exception report, PASS; three widened SDCs fail it
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - top 371 (func) and 2,710 (shift) endpoints under an exception; gated flops' SI pins untimed in shift
-     - ``d404814``
+     - top 371 (func) and 2,710 (shift) endpoints under an exception; gated flops' SI pins timed in shift with the clock gates open
+     - ``a3d5c6e``
 
 The records:
 

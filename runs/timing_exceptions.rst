@@ -1,9 +1,9 @@
 Timing exceptions of each sign-off mode
 =======================================
 
-The figures below are from ``make exceptions`` (run ``exceptions``, output
-in ``build/exceptions``), which reads each level's routed netlist and SS
-parasitics from its sign-off run (``filter_slice/signoff_r7`` and
+The figures below are from ``make exceptions`` and ``make
+exceptions-cases`` (run ``exceptions``, output in ``build/exceptions``),
+which read each level's routed netlist and SS parasitics from its sign-off run (``filter_slice/signoff_r7`` and
 ``signoff/snoop_filter``) into OpenSTA 3.1.0 with the SS Liberty of the
 kit, the macros and, at the top, the slice's view of the mode. Each
 exception is measured alone on the design with the mode's case analysis
@@ -12,7 +12,8 @@ changes: for a delay bound the endpoints it times, for a false path the
 checks it removes, and for case analysis the endpoints that lose every
 check. The reach column counts the endpoints that its paths touch at all,
 checked or not. Every reached endpoint is compared against the scope
-written for the exception in ``scripts/exception_scope.tcl``.
+written for the exception in ``scripts/exception_scope.tcl``. All four
+level and mode runs pass.
 
 No exception of any mode is a multicycle path or a false path inside one
 clock. The reset and crossing exceptions reach only the synchronizers and
@@ -48,7 +49,7 @@ The slice's SDCs hold only case analysis.
      - ``test_mode`` is unread in the slice
      - none needed
 
-.. list-table:: ``filter_slice``, shift mode (3,143 timed endpoints)
+.. list-table:: ``filter_slice``, shift mode (11,941 timed endpoints)
    :header-rows: 1
 
    * - exception
@@ -57,11 +58,11 @@ The slice's SDCs hold only case analysis.
      - reason
      - proof
    * - ``set_case_analysis 1 scan_en``
-     - 14,437
-     - 14,437
-     - shift holds the enable high, so the functional D pins lose their
-       checks and the chains are timed
-     - flagged, see below
+     - 5,639
+     - 5,639
+     - shift holds the enable high, so only the scan flops' SE pins lose
+       their checks, and the 67 clock gates stay open
+     - scan-shift check of the placed slice
    * - ``set_case_analysis 1 test_mode``
      - 0
      - 0
@@ -134,7 +135,7 @@ Top
      - asynchronous clocks
      - as above
 
-.. list-table:: ``snoop_filter``, shift mode (8,892 timed endpoints)
+.. list-table:: ``snoop_filter``, shift mode (20,048 timed endpoints)
    :header-rows: 1
 
    * - exception
@@ -143,11 +144,11 @@ Top
      - reason
      - proof
    * - ``set_case_analysis 1 scan_en``
-     - 20,239
-     - 20,239
-     - shift holds the enable high, so the functional D pins lose their
-       checks and the chains are timed
-     - flagged, see below
+     - 9,083
+     - 9,083
+     - shift holds the enable high, so only the scan flops' SE pins lose
+       their checks, and the 106 clock gates stay open
+     - scan-shift check of the top
    * - ``set_case_analysis 1 test_mode``
      - 8
      - 8
@@ -186,12 +187,70 @@ are capture paths behind the test bypass and that no chain pin is among
 them. Their bound of 1,176 ps is tighter than the 6 ns that the port
 budget would give.
 
+Clock gates in shift mode
+-------------------------
+
+With ``scan_en`` held at 1, OpenSTA 3.1.0 reports the CLK to GCLK arcs of
+the kit's ICG cell as disabled by constant, so no clock edge reaches the
+flops behind a clock gate. OpenROAD 26Q2 did the same on the same files.
+In the first run of the report this left 4,531 SI pins in the slice and
+5,717 at the top without any check, together with their D pins and two
+and three scan outputs, and both shift modes failed. The sign-off run's
+shift reports list slack on all 5,639 SI pins of the slice, and in the
+chip the gate is open during shift, so the gated clock is the clock.
+
+The report now places a constant of 1 that reaches a clock gate's ENA or
+SE pin on every other load of its buffer and inverter tree, and leaves the
+gate's enable free. The gate is then timed as an ordinary clock gate, which
+passes the clock. The SDCs are unchanged. The report prints what it did:
+
+.. code-block:: text
+
+   filter_slice: set_case_analysis 1 [scan_en]: held on 5639 loads, 67 clock gate enables left free
+   snoop_filter: set_case_analysis 1 [scan_en]: held on 9091 loads, 106 clock gate enables left free
+
+At the top the 9,091 loads are the 9,083 scan flop SE pins and the eight
+slices' ``scan_en`` pins. A constant of 0, as in functional mode, and a
+tree that reaches no clock gate are applied as written, so the functional
+figures did not change. With the gates open, the scope of ``scan_en`` in
+shift was narrowed from every pin but the chain pins to the SE pins alone,
+because those are the only checks it now removes.
+
+.. list-table:: Shift mode before the change (run ``exceptions`` at 22:39) and after it (at 22:47)
+   :header-rows: 1
+
+   * - level
+     - timed endpoints
+     - lost to ``scan_en``
+     - flagged
+     - result
+   * - slice, before
+     - 3,143
+     - 14,437
+     - 4,533
+     - FAIL
+   * - slice, after
+     - 11,941
+     - 5,639
+     - 0
+     - PASS
+   * - top, before
+     - 8,892
+     - 20,239
+     - 5,720
+     - FAIL
+   * - top, after
+     - 20,048
+     - 9,083
+     - 0
+     - PASS
+
 Failing cases
 -------------
 
-``make exceptions-cases`` runs two widened SDCs of the top's functional
-mode from ``tests/cases/exceptions``, and both made the report fail as
-required:
+``make exceptions-cases`` runs three widened SDCs of the top from
+``tests/cases/exceptions``, the ones named ``shift_`` in shift mode and the
+others in functional mode. All three made the report fail as required:
 
 .. code-block:: text
 
@@ -199,24 +258,28 @@ required:
        -from [core_rst_n] reaches 2427 endpoints outside its scope
    one_clock_multicycle.sdc: FAIL one_clock_multicycle.sdc:4 set_multicycle_path 2 -setup
        -from [8: u_reg_core.way_disable[0] ...] reaches 88 endpoints outside its scope
+   shift_scan_in_hold.sdc: FAIL shift_scan_in_hold.sdc:3 set_false_path -hold
+       -to [9083: g_cpl[0].u_cpl_port.cpl_data[0]/SI ...] reaches 9083 endpoints outside its scope
 
 The first case frees ``test_mode``, so the reset bound reaches every
 register behind the synchronizer, as the consensus term once did. The
-second is a multicycle path on the core clock without a proof.
+second is a multicycle path on the core clock without a proof. The third
+waives the hold check of every SI pin in shift mode. It removes 9,083 hold
+checks, and that count includes the SI pins behind the clock gates, which
+had no check to remove before the change. This case was not run on the
+earlier report.
 
 Open points
 -----------
 
-``make exceptions`` fails in shift mode at both levels. With ``scan_en``
-held at 1, OpenSTA disables the unconditional CLK to GCLK arc of the
-kit's ICG cell, so flops behind a clock gate see no rising clock edge and
-their SI pins lose every check (4,531 in the slice, 5,717 at the top,
-together with two and three scan outputs). OpenROAD 26Q2 gave the same
-result on the same files. The sign-off runs' own shift-mode reports do
-list setup and hold slack on these SI pins (all 5,639 of the slice), so
-the two ways of reading the design differ. The cause has not been found,
-and the shift-mode chain timing of gated flops is not confirmed by this
-report.
+The clock gates are found by cell and pin name (``ICGx*`` with ENA or SE),
+and only through buffers and inverters. A gate enable reached through other
+logic, or a gate of another cell, would still lose its clock in shift and
+fail the report. With the enable free, the clock-gating checks on the
+gates' ENA and SE pins are timed in shift as well, which is pessimistic.
+The scan flops' D pins also keep their checks in shift, because the timer
+does not apply the cell's SE condition to them. A shift SDC that leaves
+``scan_en`` free would not fail this report, since it only adds checks.
 
 The startpoint scope is checked on the worst path to each endpoint only.
 The counts are taken at SS. The FF and TT corners and the sign-off
