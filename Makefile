@@ -173,7 +173,7 @@ signoff-top:
 own-checks:
 	@status=0; \
 	for check in check-floorplan check-floorplan-cases vt-report xcheck xcheck-cases scan-shift \
-		scan-shift-cases flat-timing top-clock-flat; do \
+		scan-shift-cases flat-timing top-clock-flat exceptions; do \
 		echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=snoop_filter || status=1; \
