@@ -19,6 +19,7 @@ rtl/slice_pending_table.sv
 rtl/slice_update.sv
 rtl/filter_slice.sv
 rtl/top_arb.sv
+rtl/top_cpl_fifo.sv
 rtl/top_cpl_port.sv
 rtl/top_credit.sv
 rtl/top_fabric_in.sv
