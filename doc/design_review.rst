@@ -6,7 +6,9 @@ working concrete cases through it. Each finding (DR-1 to DR-12) came with a
 failing case, and the plan was changed to remove it. A second review of the
 message protocol and the slice pipeline, made by reading the plan, added
 six cases (SR-1 to SR-6). The protocol models then found further rules,
-listed here as MF-1 to MF-8. Every row gives the fix as built, or why
+listed here as MF-1 to MF-8. The four-entry completion FIFO beside each
+slice, added for the workload over all slices, was reviewed by reading its
+RTL against the slice's credit and reset behaviour (TP-1 to TP-5). Every row gives the fix as built, or why
 none is made, and the runs that cover it. Testbench runs are named by
 their ``+test`` plusarg, model cases by their label in the Protocol models
 document, and layout and synthesis runs by their make target. All eleven testbench runs pass on the
@@ -75,7 +77,7 @@ present RTL, and both model runs end without error.
      - high
      - Fixed. Updates use write slots only, each channel's bound is stated,
        and the workload keeps misses within the snoop channel's bound.
-     - ``workload`` run (4.000 lookups a cycle, 3.653 when every port
+     - ``workload`` run (4.000 lookups a cycle, also when every port
        walks all slices). ``misspath`` run (1.000 filter snoops a cycle).
    * - DR-6
      - With every entry of one slice open, the next miss stops the slice.
@@ -317,3 +319,58 @@ present RTL, and both model runs end without error.
        before a forward of its line was decided.
      - Message model case M11, on a copy whose I/O cache drops every fill
        outstanding at the back-invalidate. No testbench run.
+   * - TP-1
+     - The completion FIFO beside a slice grants credits beyond the slice's
+       reset value of two. If a grant pulse fell in the cycle of a take's
+       pulse, or the grants were repeated, the slice could send a fifth
+       completion into four entries, and one completion would never reach
+       its root port.
+     - high
+     - Fixed. Exactly two owed bits, set only by the top's reset, are
+       granted, and never in a cycle that returns a taken head's credit. A
+       taken head frees its entry at the next edge, and the returned credit
+       reaches the slice's counter two edges later.
+     - ``stress`` run (each port's completion credits withheld in turn, so
+       the FIFOs fill), ``random`` and ``workload`` runs, whose scoreboard
+       expects each completion exactly once.
+   * - TP-2
+     - A core reset while grants are owed or a pulse is on the wire. A
+       pulse sent before the reset and counted after it would give the
+       slice a fifth credit, and one sent too early after it would be
+       cleared and lost.
+     - medium
+     - Fixed. The slice registers the top's synchronized reset once more,
+       so a pulse sent before the top's reset reaches the slice's counter
+       while that counter is still held, and the first pulse after the
+       top's reset is counted after the counter has been cleared. Grants
+       also wait for ``init_done``.
+     - ``core_reset`` run (reset in mid-traffic, short pulses, traffic
+       after each). A lost credit only slows the slice, and no run measures
+       throughput after a reset, so that half is covered by reading only.
+   * - TP-3
+     - A completion now waits longer beside its slice. An ordered no-snoop
+       write could pass a snooped write of its stream that has completed in
+       the slice but not yet at its root port.
+     - high
+     - No change needed. The ordering tracker counts a snooped write until
+       its completion is sent on its port, so the longer wait only delays
+       the no-snoop write.
+     - ``order`` run, ``random`` run.
+   * - TP-4
+     - The spares' keys and data are not reset. An unwritten spare could
+       make a head's request bits unknown after a reset.
+     - low
+     - No change needed. A spare is read only while its valid bit, which is
+       reset, is set, and the head takes the slice pins otherwise.
+     - ``core_reset`` run. The four-state check was not rerun.
+   * - TP-5
+     - Logic added on the completion grant could cost the top's timing,
+       which closes with about 60 ps to spare.
+     - medium
+     - The head, its request bits and the credit output stay flops. The
+       take reaches the credit flop through one more gate (AO21), and the
+       spares' data through one more selection before the head register.
+     - ``make synth-top``. The worst path is unchanged (root FIFO entry to
+       the request arbiters' credit counters), and the worst path through
+       the new FIFOs has 215 ps of slack with ideal clocks. The top was not
+       laid out again.

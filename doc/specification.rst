@@ -361,7 +361,9 @@ the table. Snoop-dones and I/O cache dones are always accepted through a
 single register. The slice's output counters reset to
 ``TOP_SLICE_FIFO_DEPTH`` (2), and the top pulses ``snp_credit``,
 ``ans_credit``, ``binv_credit`` or ``cpl_credit`` when an entry of the
-matching FIFO frees.
+matching FIFO frees. The completion FIFO at the top holds four entries, so
+the top also grants two more ``cpl_credit`` pulses after initialization
+(see Output arbiters).
 
 Slice interface
 ---------------
@@ -559,11 +561,22 @@ Output arbiters
 ~~~~~~~~~~~~~~~
 
 Each slice output (snoop, answer, back-invalidate, completion) enters a
-two-entry FIFO beside the slice, whose depth is the slice's credit reset
-value. The head and its request bits (one per destination) are flops
-written straight from the slice pins. A taken head moves on in the next
-cycle and withdraws its request meanwhile, so a grant only has to reach a
-flop. The FIFO pulses the slice's credit when its head is taken.
+FIFO beside the slice. The head and its request bits (one per destination)
+are flops written straight from the slice pins. A taken head moves on in
+the next cycle and withdraws its request meanwhile, so a grant only has to
+reach a flop. The FIFO pulses the slice's credit when its head is taken.
+
+The snoop, answer and back-invalidate FIFOs hold two entries, the slice's
+credit reset value. The completion FIFO holds four, a head and three
+spares. It grants the two credits beyond the reset value as pulses once it
+sees the slice's ``init_done``, and never in a cycle in which it returns
+the credit of a taken head. A pulse sent in the first cycle after a core
+reset is still counted after the slice's counter has been cleared, because
+the slice registers its reset once more. With two entries, two completions
+left a slice per round trip of four to five cycles. When every root port
+walked all eight slices, a slice that lost arbitration at a port's
+completion arbiter got its credits back late, its own completion FIFO
+backed up, and its read slots stayed idle for completion room.
 
 Slices 0 to 3 lie in the west half of the band and slices 4 to 7 in the
 east half. For snoops, answers and back-invalidates, a 4-to-1 round-robin
@@ -689,15 +702,18 @@ or a fabric snoop.
      - 4.000 lookups a cycle (every read slot used)
    * - workload run, second window
      - the same, with every port walking all eight slices on consecutive lines
-     - 3.653 lookups a cycle
+     - 4.000 lookups a cycle (every read slot used)
    * - miss-path run
      - every request a miss, spread over all slices
      - 1.000 filter snoops a cycle
 
-The second window falls short of 4 because a root FIFO head that waits for
-a busy slice's credit holds the requests behind it, which could go to idle
-slices. This head-of-line blocking at the root-port FIFOs is a known
-weakness of the design (see Known weaknesses).
+With two-entry completion FIFOs at the top, the second window reached
+3.653. The slices that take the workload's misses then left read slots
+idle for completion room, the root FIFO heads waited for them, and the
+other slices ran out of requests. The four-entry completion FIFO (see
+Output arbiters) removed both losses. The root FIFO heads still wait in
+both windows, because the ports offer four requests a cycle against 3.2
+slots a cycle beside the fabric snoops.
 
 Clocks, resets and test
 -----------------------
@@ -761,11 +777,11 @@ ICG cell, whose test enable is ``scan_en`` so that every gated flop shifts.
      - about 1,410
    * - top
      - 8 (``scan_in[39:32]``)
-     - 9,223
+     - 9,735
      - about 1,290 in chains 32 to 38 (``core_clk``), 73 in chain 39 (``reg_clk``), as placed
    * - filter
      - 40
-     - about 54,300
+     - about 54,800
      -
 
 Partitions and floorplan
@@ -961,18 +977,18 @@ miss entry for open forwards, which removed about 1,070 cells a slice.
      - +3.4 ps
    * - ``snoop_filter`` top logic
      - synthesis of the top, SS
-     - 28,596
-     - 9,223
+     - 29,518
+     - 9,735
      -
      -
    * - whole filter
      - eight slices and the top
-     - 210,428
-     - 54,335
+     - 211,350
+     - 54,847
      -
      -
 
-The filter is 0.7% above the plan's 209,000 cells. The slack rests on the
+The filter is 1.1% above the plan's 209,000 cells. The slack rests on the
 typical-only macro view and is an estimate.
 
 Timing budgets
@@ -1119,10 +1135,12 @@ Known weaknesses
 ----------------
 
 - Head-of-line blocking at the root-port FIFOs. A head that waits for a
-  busy slice holds the requests behind it, which limits the workload to
-  3.653 lookups a cycle when every port walks all eight slices.
+  busy slice holds the requests behind it. In the workload run it costs
+  no read slot, but traffic that keeps one slice's request queue full
+  can leave other slices idle.
 - The single fabric snoop queue at the top blocks in the same way, and a
   snoop-done behind a fabric snoop that waits for that queue waits with it.
+  It never waited in the workload run.
 - ``ioc_binv_ready`` reaches the output register's enable through one or
   two gates instead of a flop, as the handshake requires.
 - The time a done miss entry waits for its update is not bounded by any
