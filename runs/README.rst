@@ -474,6 +474,28 @@ the run's main result instead.
      - 0
      - 4,366 um2 of cells, 29.3 mW
      - ``72fe847``
+   * - 22:30
+     - ``base``, ``exp1``, ``b1``, ``poppy/final``
+     - top with eight slices
+     - bench, workload window over all slices
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3.661 lookups a cycle before, 4.000 with the four-entry completion FIFO
+     - ``191d0f9``
+   * - 22:40
+     - ``synth_base``, ``snoop_filter/synth``
+     - top, slice timing view
+     - synthesis, SS
+     - +6 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29,518 cells, against 28,596 before
+     - ``191d0f9``
 
 The records:
 
@@ -485,6 +507,7 @@ The records:
 - ``protocol_models.rst``, the model counterexamples that changed the interface
 - ``slice_routed.rst``, the routed slice and its sign-off runs
 - ``top_routed.rst``, the routed top and its sign-off runs
+- ``throughput.rst``, the workload window over all slices and the completion FIFO beside each slice
 
 The slice's whole run ``filter_slice/signoff_r7`` is the first to end SIGNOFF PASS; the top has not passed. ``runs/signoff.csv``
 holds the slice's figures, recorded from its layout after run

@@ -1,0 +1,152 @@
+Throughput with every root port on all eight slices
+===================================================
+
+The requirement asks for four lookups a cycle with interleaved addresses.
+Consecutive lines go to consecutive slices, so the case is the workload
+run's second window, in which every root port walks all eight slices. On
+the RTL of the freeze that window reached 3.661 lookups a cycle (bench run
+``base``, in Verilator; older records give 3.653), while the first window,
+with each port on its own two slices, used every read slot. The locked
+limits hold ``bench_lookups_per_cycle_all_slices`` at 4.0 or more, so the
+RTL was changed under the freeze for this reason.
+
+Cause
+-----
+
+The window (4,096 cycles from cycle 7,281) was traced in Verilator with a
+probe bound into the testbench, which counted for every write-slot cycle
+of each slice whether a lookup was issued, and if not, why. It also
+counted the cycles in which a root FIFO head held a snooped request that
+was not granted, by target slice, and the waits at the fabric snoop queue.
+The probe stayed in the build folder.
+
+::
+
+   slice 0: used 1872 idle 176 (no ready request 176)
+   slice 1: used 1873 idle 175 (no ready request 48), ready request but no completion room 127 (update waiting 68)
+   slice 3: used 1878 idle 170 (no ready request 25), ready request but no completion room 145 (update waiting 82)
+   slice 6: used 1872 idle 176 (no ready request 176)
+   slice 7: used 1876 idle 172 (no ready request 35), ready request but no completion room 137 (update waiting 76)
+   rc0 head waits: held 0, by target slice 0 162 0 414 0 214 0 380
+   rc3 head waits: held 0, by target slice 0 168 0 406 0 208 0 388
+   fabric fifo head snoop blocked by full snoop queue 0 cycles, with a snoop-done behind it 0
+
+Slices 2, 4 and 5 and ports rc1 and rc2 look the same. The workload's
+misses (one request in 32) all fall on the odd slices. Those slices lost
+about 7% of their read slots with a ready request in the queue and no room
+for its completion, half of them while a snoop-done update held the last
+slot. Their request queues then filled, the root FIFO heads waited for
+them (never for an even slice, and never for the ordering tracker), and
+the even slices ran out of requests. The fabric snoop queue's head never
+waited for a slice credit in the window, and no snoop-done waited behind
+it.
+
+The completion room is set by the two-entry completion FIFO beside each
+slice at the top. The slice's credit counter resets to two, and a credit
+returns only when the root port's completion arbiter takes the head, so
+two completions leave a slice per round trip of four to five cycles.
+With each port on two slices the arbiter never has a competitor for long.
+With every port on all eight, the eight slices meet at each port's
+arbiter, a slice that loses arbitration gets its credits back late, and
+its own six-entry completion FIFO backs up.
+
+A deeper request queue was tried first, because the heads were seen
+waiting. With the slice's request queue at 12 entries (a copy of the
+package, bench run ``exp1``) the window reached only 3.680, and slices 3,
+5 and 7 still lost 117 to 161 slots for completion room.
+
+Fix
+---
+
+The completion FIFO beside each slice now holds four entries, a head and
+three spares (commit ``191d0f9``). The slice's counter still resets to two,
+so the FIFO grants the other two credits as pulses once the slice's
+``init_done`` is seen, and never in a cycle that already returns a credit.
+The head, its request bits and the credit output stay flops, and a taken
+head still moves on in the next cycle. The slice, the interface and the
+order of events at the ports are unchanged.
+
+With the change the probe counts 2,048 used read slots out of 2,048 in
+every slice. The root FIFO heads still wait, because the four ports offer
+four requests a cycle where 3.2 slots a cycle remain beside the fabric
+snoops.
+
+Depths of three and four entries both gave 16,382 lookups in the window
+(4.000). The depth was set to four from a harsher variant of the run
+without fabric snoops (``+snoop_every=0``), in which every lookup needs a
+completion. There the window over all slices gave 2.892 on the old RTL,
+3.300 with three entries, 3.403 with four and 3.404 with six.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - freeze RTL
+     - four-entry completion FIFO
+     - run
+   * - lookups a cycle, each port on two slices
+     - 4.000
+     - 4.000
+     - ``base``, ``b1`` (Verilator); ``poppy/final`` (simulator)
+   * - lookups a cycle, every port on all slices
+     - 3.661
+     - 4.000
+     - the same
+   * - largest latency, accepted request to snoop channel
+     - 10 cycles
+     - 10 cycles
+     - the same
+   * - filter snoops a cycle, miss-path run
+     - 1.000
+     - 1.000
+     - the same
+   * - top cells at synthesis (SS, slice timing view)
+     - 28,596
+     - 29,518
+     - ``synth_base``, ``make synth-top``
+   * - top flops and clock gates
+     - 9,223 and 106
+     - 9,735 and 122
+     - the same
+   * - top cell area
+     - 62,143 um2
+     - 62,349 um2
+     - the same
+   * - clock met by the synthesis's layout estimate
+     - by 4 ps
+     - by 6 ps
+     - the same
+   * - worst setup slack of the unbuffered netlist
+     - -125.7 ps
+     - -132.1 ps
+     - the same
+
+The worst path, in both runs, goes from a root FIFO entry through the
+ordering compares to the request arbiters' credit counters, which the
+change does not touch. Its unbuffered slack moves by 6 ps between the two
+runs, and the layout estimate meets the clock in both. The new logic adds one gate (AO21) to a
+path, from the completion arbiter's take to the credit output flop. Timed
+alone on the synthesized netlist with ideal clocks, the worst path through
+the new FIFOs has 215 ps of slack and the one into the credit flop 369 ps.
+
+Checks
+------
+
+All eleven bench runs pass in the simulator (``poppy/final``) and in
+Verilator. With the new RTL the ``core_reset`` run first failed in both
+(``b1`` and ``poppy/d4``). In the simulator a short reset pulse in
+mid-traffic was drawn 0.96 ns wide, shorter than the three cycles that
+the interface asks for, so the synchronizer missed it while the reference
+model reset, and the bench reported outputs that it expected quiet. The draws had
+always ranged down to 0.2 ns, and the seed had given only pulses of 4 ns
+and more until the new completion timing moved the random sequence.
+The pulses are now drawn from 3.6 to 9 ns (commit ``f2dfac7``).
+
+The top was not laid out again, so the routed timing, the IR
+drop and the layout's cell count were not rerun. The credit grant after
+a core reset was reviewed, not simulated for the credit count, because
+a lost credit slows the slice without any wrong transfer and no run
+measures throughput after a reset. The root FIFO heads still block on a
+busy slice, and the single fabric snoop queue still blocks on one slice's
+credit, as the specification's known weaknesses state. Neither limited
+this window.
