@@ -346,7 +346,9 @@ present RTL, and both model runs end without error.
        also wait for ``init_done``.
      - ``core_reset`` run (reset in mid-traffic, short pulses, traffic
        after each). A lost credit only slows the slice, and no run measures
-       throughput after a reset, so that half is covered by reading only.
+       it. The sign-off's mutant check confirms this: a mutant that never
+       grants the second owed credit survives every bench run, because
+       three entries also reach 4.000 lookups a cycle.
    * - TP-3
      - A completion now waits longer beside its slice. An ordered no-snoop
        write could pass a snooped write of its stream that has completed in
@@ -362,7 +364,8 @@ present RTL, and both model runs end without error.
      - low
      - No change needed. A spare is read only while its valid bit, which is
        reset, is set, and the head takes the slice pins otherwise.
-     - ``core_reset`` run. The four-state check was not rerun.
+     - ``core_reset`` run. Four-state check (``make xcheck``), 13 control
+       outputs known for 600 cycles after reset.
    * - TP-5
      - Logic added on the completion grant could cost the top's timing,
        which closes with about 60 ps to spare.

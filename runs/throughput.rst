@@ -133,7 +133,29 @@ Checks
 ------
 
 All eleven bench runs pass in the simulator (``poppy/final``) and in
-Verilator. With the new RTL the ``core_reset`` run first failed in both
+Verilator, where the sign-off command's function checks ran on the final
+RTL and bench (``fn``, with ``--only lock,design,bench,coverage,mutants``)::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        15 of 15 items passed, 368 s
+   PASS  coverage     3 of 3 items passed, 378 s
+   PASS  mutants      2 of 2 items passed, 710 s
+   figures: bench_lookups_per_cycle=4 bench_lookups_per_cycle_all_slices=4 bench_cycles=11617
+            bench_misses_per_cycle=1 bench_latency_cycles=10
+
+The lock check had nothing to compare in this worktree. Both protocol
+models still end without error (``make model``, 3,389,877 and 8,949,670
+states, as before), because the change is outside the slice and the
+messages. The four-state check (``make xcheck``) passes.
+
+One survivor of the mutant check is in the new logic. A mutant that
+never grants the second owed credit of the completion FIFO passes every
+bench run, because three entries also give 4.000 lookups a cycle. No run
+measures throughput after a core reset or at the completion FIFO's
+depth, so a lost credit would go unseen. It is a listed miss.
+
+With the new RTL the ``core_reset`` run first failed in both
 (``b1`` and ``poppy/d4``). In the simulator a short reset pulse in
 mid-traffic was drawn 0.96 ns wide, shorter than the three cycles that
 the interface asks for, so the synchronizer missed it while the reference
