@@ -14,8 +14,9 @@ Cause
 -----
 
 The window (4,096 cycles from cycle 7,281) was traced in Verilator with a
-probe bound into the testbench, which counted for every write-slot cycle
-of each slice whether a lookup was issued, and if not, why. It also
+probe bound into the testbench, which counted for every issue cycle of
+each slice (the cycle before a read slot) whether a lookup was issued, and
+if not, why. It also
 counted the cycles in which a root FIFO head held a snooped request that
 was not granted, by target slice, and the waits at the fabric snoop queue.
 The probe stayed in the build folder.
@@ -31,7 +32,8 @@ The probe stayed in the build folder.
    rc3 head waits: held 0, by target slice 0 168 0 406 0 208 0 388
    fabric fifo head snoop blocked by full snoop queue 0 cycles, with a snoop-done behind it 0
 
-Slices 2, 4 and 5 and ports rc1 and rc2 look the same. The workload's
+Slices 2 and 4 match slices 0 and 6, slice 5 matches the other odd
+slices, and ports rc1 and rc2 match rc0 and rc3. The workload's
 misses (one request in 32) all fall on the odd slices. Those slices lost
 about 7% of their read slots with a ready request in the queue and no room
 for its completion, half of them while a snoop-done update held the last
