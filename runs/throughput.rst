@@ -14,9 +14,8 @@ Cause
 -----
 
 The window (4,096 cycles from cycle 7,281) was traced in Verilator with a
-probe bound into the testbench, which counted for every issue cycle of
-each slice (the cycle before a read slot) whether a lookup was issued, and
-if not, why. It also
+probe bound into the testbench, which counted for every cycle before a
+read slot of each slice whether a lookup was started, and if not, why. It also
 counted the cycles in which a root FIFO head held a snooped request that
 was not granted, by target slice, and the waits at the fabric snoop queue.
 The probe stayed in the build folder.
@@ -138,7 +137,6 @@ All eleven bench runs pass in the simulator (``poppy/final``) and in
 Verilator, where the sign-off command's function checks ran on the final
 RTL and bench (``fn``, with ``--only lock,design,bench,coverage,mutants``)::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 11 s
    PASS  bench        15 of 15 items passed, 368 s
    PASS  coverage     3 of 3 items passed, 378 s
@@ -146,7 +144,7 @@ RTL and bench (``fn``, with ``--only lock,design,bench,coverage,mutants``)::
    figures: bench_lookups_per_cycle=4 bench_lookups_per_cycle_all_slices=4 bench_cycles=11617
             bench_misses_per_cycle=1 bench_latency_cycles=10
 
-The lock check had nothing to compare in this worktree. Both protocol
+The lock check was not applicable, with nothing to compare against. Both protocol
 models still end without error (``make model``, 3,389,877 and 8,949,670
 states, as before), because the change is outside the slice and the
 messages. The four-state check (``make xcheck``) passes.
