@@ -26,7 +26,7 @@ SF_PICTURE_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_
   $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(SLICE_LEF)
 
 .PHONY: top-floorplan top-place top-cts top-route top-final top-reports top-clock \
-	top-clock-flat top-picture top-bumps top-ir top-clean
+	top-clock-flat top-picture top-bumps top-ir top-ir-levels top-clean
 
 top-floorplan: $(SF_RESULTS)/2_floorplan.odb
 top-place: $(SF_RESULTS)/3_place.odb
@@ -134,3 +134,24 @@ SLICE_CELLS ?= $(or $(shell awk '$$1 == "cells" { print $$2 }' \
 top-ir: top-bumps $(SF_RESULTS)/3_place.odb $(SF_DIR)/ir_report.tcl
 	$(SF_FLOW) $(SF_HOLD) run RUN_SCRIPT=$(SF_DIR)/ir_report.tcl RUN_LOG_NAME_STEM=top_ir \
 		SLICE_CELLS=$(SLICE_CELLS)
+
+# worst static drop of the routed top at the sign-off's feed points and supply, with each
+# slice at the power of its own sign-off run, and each metal and via level's share of it
+SLICE_POWER_MW ?= 29.28
+IR_LEVELS ?= M6 V6 M7 V7 M8 V8 M9
+IR_NETS ?= VDD VSS
+IR_OUT ?= $(SF_WORK)/ir_levels
+IR_DEF ?= $(SF_FINAL)/snoop_filter.def
+IR_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard \
+  $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_[RL]VT_TT_*.lib.gz)) \
+  $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_[RL]VT_TT_nldm_220123.lib) \
+  $(SLICE_VIEWS)/filter_slice_TT.lib
+
+# the layout is taken as it stands, so that a sign-off run's own copy can be analysed too
+top-ir-levels:
+	@mkdir -p $(IR_OUT)
+	IR_LEFS="$(SF_PICTURE_LEFS)" IR_LIBS="$(IR_LIBS)" IR_DEF=$(IR_DEF) \
+		IR_SDC=$(TOP_SDC) IR_RC=$(KIT)/setRC.tcl IR_SUPPLY=0.7 IR_SLICE_MW=$(SLICE_POWER_MW) \
+		IR_SOURCES=$(SF_DIR)/power_sources.toml IR_LEVELS="$(IR_LEVELS)" IR_NETS="$(IR_NETS)" \
+		IR_OUT=$(IR_OUT) openroad -no_splash -threads $(THREADS) -exit $(SF_DIR)/ir_layers.tcl
+	cat $(IR_OUT)/ir_layers.txt
