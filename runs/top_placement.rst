@@ -69,3 +69,68 @@ completions take one cycle more. Run ``top_fix2/b``::
 The number of failing endpoints before the fix was not kept. Hold was not
 timed in these placed runs, and the band cut of 96.2% was left for the
 routing runs (see ``top_routed.rst``).
+
+Placed timing against the routed top
+------------------------------------
+
+Placed with the routed slice's views, the top reports -110.7 ps of setup
+slack at the slow corner (``snoop_filter/layout_m8``, the layout of the
+present grid; -110.9 ps in ``base_run``, a layout of the earlier grid). The worst path is the
+scan feed-through from ``u_slice6/scan_out[2]`` to the port
+``scan_out[26]``, 555 um across the die. Its clock side reads:
+
+.. code-block:: text
+
+   -224.9 -224.9   clock network delay (ideal)
+      0.0 -224.9 ^ u_slice6/core_clk (filter_slice)
+    335.3  110.4 ^ u_slice6/scan_out[2] (filter_slice)
+   ...
+   -470.4  670.6   output external delay
+           -110.7   slack (VIOLATED)
+
+With ideal clocks the timer already moves each slice's clock pin back by
+the first entry of the view's ``max_clock_tree_path`` (224.9 ps), so the
+slice's registers launch and capture at the ideal edge, as the top's
+registers do. The slice's insertion is therefore not missing from the
+placed figure. A planned latency of 300 ps (the trunk budget of the
+specification) on the slices' clock pins and 524.9 ps on the clock was
+tried on the same placement (run ``ir_study/latency_probe``, with
+``set_clock_latency`` on the clock and on ``u_slice*/core_clk``). It counted the insertion twice and the worst
+slack fell to -274.1 ps, on ``scan_in[31]`` into ``u_slice7``, because the
+input delays move with the clock's ideal latency. It was not taken into
+the flow, and neither SDC was changed.
+
+The gap to the routed top comes from timing repair. Placement only
+repairs slew and load, and the long feed-throughs stay unrepaired until
+the repair that follows the clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, slow corner
+     - ``base_run``, grid of the whole run
+     - ``snoop_filter/layout_m8``
+   * - placed, ideal clocks
+     - -110.9 ps, TNS -257.2 ps
+     - -110.7 ps, TNS -335.9 ps
+   * - placed, planned latency on the clock and slice pins
+     - not run
+     - -274.1 ps, TNS -2,068.6 ps
+   * - after the clock tree, before repair
+     - -147.0 ps, 259 endpoints, TNS -6,866.5 ps
+     - -144.4 ps, 264 endpoints, TNS -7,806.1 ps
+   * - after the clock tree and its repair
+     - +1.8 ps
+     - +2.9 ps
+   * - routed, the layout's final report
+     - not run
+     - +69.8 ps
+
+After the tree the same feed-through is 36 ps worse than placed, since
+the slice's clock path is taken late and the port's reference register
+early, less the common trunk. So the placed figure predicts the unrepaired
+top within about 35 ps, and says nothing of what repair recovers. The
+placed figure still does not predict the routed one within 20 ps. Doing so
+needs setup repair at placement, which has not been tried. CI's early
+check of the top runs on the synthesized netlist with ideal clocks and
+judges no slack, so it is not affected either way.
