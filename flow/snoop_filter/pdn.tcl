@@ -11,12 +11,15 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offs
 
 # top mesh over the band and the slices
 # Each net has a 1.6 um M9 strap every 10.8 um, so a 16 um bump pad covers at least one
-# strap of its own net, and an M8 strap on the same pitch. The drop to M6 is made by a
-# narrow M7 strap under each M9 strap rather than by stacked vias from M9, whose 1.6 um
-# landings on every M6 strap would close three times as many of the M7 tracks that the
-# top's signals use to cross the slices.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+# strap of its own net. The drop to M6 is made by narrow M7 straps rather than by stacked
+# vias from M9, whose 1.6 um landings on every M6 strap would close three times as many
+# of the M7 tracks that the top's signals use to cross the slices.
+# M7 and M8 straps of each net stand every 5.4 um. The drop analysis takes a slice's
+# current at the middle of each of its 0.288 um M6 supply pins, and at 10.8 um those
+# middles lay up to 5 um from an M7 strap of their net, which gave most of the top's drop.
+# M8 carries no signals, so its denser straps cost no tracks.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 
 add_pdn_connect -grid top -layers {M1 M2}
