@@ -852,13 +852,59 @@ pin at the middle of that edge.
      - M2 to M7, crossing the slices on M7 only
      - M8 and M9 grid, dropping to each slice's M6 straps through M7 straps
 
-The static IR drop budget of 3% a rail (18.9 mV at 0.63 V) is split as
-1.0% inside a slice and 2.0% from the top's bumps to the slice pins. The
-analysis takes 3 mW for each 256x64 macro and 1 mW for each 64x28, 13 mW a
-slice. The routed slice's drop is 0.75%, within its 1.0% (sign-off run
-signoff_r5). On the placed top, with supply bumps in a 37.8 um
-checkerboard, the drop from the bumps is 0.66% on VDD and 0.79% on VSS at
-the slow corner. These figures rest on the assumed macro power and are
+The static IR drop budget of 3% a rail is split as 1.0% inside a slice
+and 2.0% from the top's bumps to the slice pins. The drop is judged at the
+typical corner (0.7 V), where the top's 2.0% is 14 mV, with each slice at
+the power of its own sign-off run: 29.28 mW (25.4 mW of it in the macros),
+or 41.8 mA a slice. Supply bumps stand in a 37.8 um checkerboard, so each
+rail's bumps are 53 um apart, and each bump feeds the M9 straps of its net
+under its 16 um pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch of each net
+     - extent
+   * - M1, M2 rails
+     - 0.018 um
+     - 0.54 um
+     - band
+   * - M5
+     - 0.12 um
+     - 2.16 um
+     - band
+   * - M6
+     - 0.288 um
+     - 4.32 um
+     - band
+   * - M7
+     - 0.544 um
+     - 5.4 um
+     - band and slices, landing on the slices' M6 supply pins
+   * - M8
+     - 1.6 um
+     - 5.4 um
+     - band and slices
+   * - M9
+     - 1.6 um
+     - 10.8 um
+     - band and slices, fed by the bumps
+
+The M7 pitch is set by the slices' supply pins. The drop analysis takes a
+slice's current at the middle of each of its M6 supply pins (19 a net,
+0.288 um wide, 1.32 ohm a um), and the largest pin current is about 3.5 mA.
+With an M7 strap of each net every 5.4 um, that point lies at most 2.7 um
+from a strap, and the pin's own drop is at most half of 3.5 mA over
+2.7 um, 6.2 mV (0.9%). At a 10.8 um pitch the same bound is 12.5 mV, nearly
+the whole 14 mV. M8 carries no signals, so it takes the same pitch at no
+cost in tracks. M7 straps close about a quarter of the M7 tracks, and the
+top's signals use at most 134 of the 2,068 M7 tracks over a slice.
+
+The routed slice's drop is 0.75% (sign-off run signoff_r7) and the top's
+is 1.54% on VDD and 1.16% on VSS (run so_ir_2), at most 2.3% a rail in all. These
+figures rest on the macros' power as their Liberty gives it and are
 estimates.
 
 Clock tree
