@@ -474,6 +474,72 @@ the run's main result instead.
      - 0
      - 4,366 um2 of cells, 29.3 mW
      - ``72fe847``
+   * - 22:30
+     - ``base_run``
+     - top, grid of the whole run
+     - clock tree
+     - +1.8 (placed -110.9)
+     - 0
+     - +8.2
+     - n/a
+     - n/a
+     - placed timing against the tree's
+     - ``8b7ebef``
+   * - 22:32
+     - ``snoop_filter/layout``
+     - top, M7 straps every 5.4 um
+     - routed
+     - -13.6
+     - -14.6
+     - +8.0
+     - 68
+     - 0
+     - IR 12.67 mV (VDD) in the level analysis
+     - ``3405b43``
+   * - 22:40
+     - ``snoop_filter/layout_m8``
+     - top, M7 and M8 straps every 5.4 um
+     - routed
+     - +2.9 (placed -110.7)
+     - 0
+     - +8.2
+     - 60
+     - 0
+     - IR 10.52 mV (VDD) in the level analysis
+     - ``3405b43``
+   * - 22:43
+     - ``so_ir_1``
+     - top, ``snoop_filter/layout``
+     - sign-off, ir only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11.9 mW, no slice run found, IR 0.18% / 0.20%
+     - ``3405b43``
+   * - 22:54
+     - ``so_ir_2``
+     - top, ``snoop_filter/layout_m8``
+     - sign-off, ir only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 246 mW, IR 1.54% (VDD) / 1.16% (VSS)
+     - ``3405b43``
+   * - 23:05
+     - ``so_ir_3``
+     - top, ``snoop_filter/layout_m8``
+     - sign-off, ir only, PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - IR 1.54% (VDD) / 1.16% (VSS), no pending row
+     - ``fec9d5a``
 
 The records:
 
@@ -485,6 +551,7 @@ The records:
 - ``protocol_models.rst``, the model counterexamples that changed the interface
 - ``slice_routed.rst``, the routed slice and its sign-off runs
 - ``top_routed.rst``, the routed top and its sign-off runs
+- ``top_ir.rst``, the top's static IR drop and its grid
 
 The slice's whole run ``filter_slice/signoff_r7`` is the first to end SIGNOFF PASS; the top has not passed. ``runs/signoff.csv``
 holds the slice's figures, recorded from its layout after run
