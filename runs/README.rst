@@ -475,7 +475,7 @@ the run's main result instead.
      - 4,366 um2 of cells, 29.3 mW
      - ``72fe847``
    * - 22:30
-     - ``base``, ``exp1``, ``b1``, ``poppy/final``
+     - ``base``, ``exp1``, ``b1``, ``sim/final``
      - top with eight slices
      - bench, workload window over all slices
      - n/a

@@ -88,7 +88,7 @@ completion. There the window over all slices gave 2.892 on the old RTL,
    * - lookups a cycle, each port on two slices
      - 4.000
      - 4.000
-     - ``base``, ``b1`` (Verilator); ``poppy/final`` (simulator)
+     - ``base``, ``b1`` (Verilator); ``sim/final`` (simulator)
    * - lookups a cycle, every port on all slices
      - 3.661
      - 4.000
@@ -133,7 +133,7 @@ the new FIFOs has 215 ps of slack and the one into the credit flop 369 ps.
 Checks
 ------
 
-All eleven bench runs pass in the simulator (``poppy/final``) and in
+All eleven bench runs pass in the simulator (``sim/final``) and in
 Verilator, where the sign-off command's function checks ran on the final
 RTL and bench (``fn``, with ``--only lock,design,bench,coverage,mutants``)::
 
@@ -156,7 +156,7 @@ measures throughput after a core reset or at the completion FIFO's
 depth, so a lost credit would go unseen. It is a listed miss.
 
 With the new RTL the ``core_reset`` run first failed in both
-(``b1`` and ``poppy/d4``). In the simulator a short reset pulse in
+(``b1`` and ``sim/d4``). In the simulator a short reset pulse in
 mid-traffic was drawn 0.96 ns wide, shorter than the three cycles that
 the interface asks for, so the synchronizer missed it while the reference
 model reset, and the bench reported outputs that it expected quiet. The draws had
