@@ -1,4 +1,4 @@
-set options [dict create -hold {} -outputs {} -hints {} -threads 4 -budget 1800 -synth gatesyn -equiv eqcheck]
+set options [dict create -hold {} -outputs {} -blackboxes {} -hints {} -threads 4 -budget 1800 -synth gatesyn -equiv eqcheck]
 while {[string match -* [lindex $argv 0]]} {
     set argv [lassign $argv name value]
     dict set options $name $value
@@ -31,12 +31,16 @@ foreach lib $libs {
 foreach port [dict get $options -outputs] {
     lappend ref_args --remove-port $port
 }
+foreach box [dict get $options -blackboxes] {
+    lappend ref_args --blackbox $box
+}
 if {[catch { exec [dict get $options -synth] ref {*}$ref_args {*}$sources > $work/ref.log 2>@1 }]} {
     puts stderr "equiv.tcl: the reference was not written, see $work/ref.log"
     exit 4
 }
 
-# netlist copy without those outputs in its header, declarations and assigns
+# netlist copy without those outputs in its header or assigns
+# Their drivers, which at the top are port buffers, keep a wire of the same name.
 set handle [open [dict get $options -netlist]]
 set text [read $handle]
 close $handle
@@ -49,7 +53,7 @@ set names [lmap name [split [string range $text {*}$header] ,] { string trim $na
 set kept [lmap name $names { expr { $name in $removed ? [continue] : $name } }]
 set text [string replace $text {*}$header [join $kept ",\n    "]]
 foreach port $removed {
-    regsub -all -line "^\\s*output\\s+(\\\[\[^\]\]*\\\]\\s*)?$port\\s*;\n" $text "" text
+    regsub -all -line "^\\s*output\\s+(\\\[\[^\]\]*\\\]\\s*)?$port\\s*;\n" $text " wire \\1$port;\n" text
     regsub -all -line "^\\s*assign\\s+$port\\s*(\\\[\[0-9\]+\\\])?\\s*=.*;\n" $text "" text
 }
 set handle [open $work/inputs/netlist.v w]
