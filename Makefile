@@ -47,7 +47,7 @@ help:
 	@echo "  layout       both levels from the RTL to GDS, the slice first"
 	@echo "  signoff      layout, the sign-off command on each level, own checks, hand-off"
 	@echo "  own-checks   floorplan, Vt, four-state, scan shift and flat clock checks"
-	@echo "  handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
+	@echo "  handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of each level, checked"
 	@echo "  model        the protocol models (outside CI)"
 	@echo "A stage is redone only when the content of its inputs changes."
 
@@ -176,25 +176,4 @@ own-checks:
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=snoop_filter || status=1; \
 	exit $$status
 
-# hand-off views of each level: GDS, LEF, Liberty, netlist, SPEF and SDC
-HANDOFF = $(BUILD)/handoff
-
-handoff:
-	mkdir -p $(HANDOFF)/filter_slice $(HANDOFF)/snoop_filter
-	cp $(BUILD)/filter_slice/final/filter_slice.gds $(BUILD)/filter_slice/final/filter_slice.v \
-		$(BUILD)/filter_slice/views/filter_slice.lef $(BUILD)/filter_slice/views/filter_slice_*.lib \
-		constraints/filter_slice.func.sdc constraints/filter_slice.shift.sdc \
-		$(HANDOFF)/filter_slice/
-	for corner in SS TT FF; do \
-		cp $(SIGNOFF_OUT)/filter_slice/parasitics/$$corner.spef \
-			$(HANDOFF)/filter_slice/filter_slice_$$corner.spef || exit 1; \
-		cp $(SIGNOFF_OUT)/snoop_filter/parasitics/$$corner.spef \
-			$(HANDOFF)/snoop_filter/snoop_filter_$$corner.spef || exit 1; \
-	done
-	cp $(BUILD)/snoop_filter/final/snoop_filter.gds $(BUILD)/snoop_filter/final/snoop_filter.def \
-		constraints/snoop_filter.func.sdc constraints/snoop_filter.shift.sdc \
-		constraints/snoop_filter.sdc $(HANDOFF)/snoop_filter/
-	cp $(SIGNOFF_OUT)/snoop_filter/layout/final.v $(HANDOFF)/snoop_filter/snoop_filter.v
-	cp scripts/make_kit.tcl $(HANDOFF)/
-	tclsh scripts/vt_report.tcl $(VT_INPUTS) > $(HANDOFF)/vt_report.txt
-	@echo "hand-off views in $(HANDOFF)"
+include flow/handoff.mk

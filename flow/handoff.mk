@@ -1,0 +1,191 @@
+# hand-off views of both levels from their final layouts, and the checks of those views
+
+HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_RUNS = $(HANDOFF_WORK)/runs.tsv
+HANDOFF_SLICE_SIGNOFF ?= $(SIGNOFF_OUT)/filter_slice
+HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/snoop_filter
+HANDOFF_SLICE_ODB ?= $(SLICE_FINAL)/filter_slice.odb
+HANDOFF_TOP_ODB ?= $(SF_RESULTS)/6_final.odb
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+changes)
+
+# each file's run, for the manifest
+handoff_run = printf '%s\t%s\n' "$(1)" "$(2)" >> $(HANDOFF_RUNS)
+handoff_real = $$(readlink -f $(1))
+
+SLICE_LOGS = $(SLICE_WORK)/logs/asap7/filter_slice/base
+SF_LOGS = $(SF_WORK)/logs/asap7/snoop_filter/base
+
+.PHONY: handoff handoff-slice handoff-top handoff-kit handoff-checks handoff-check-liberty \
+	handoff-check-lef handoff-check-cases handoff-manifest
+
+handoff:
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory handoff-slice
+	$(MAKE) --no-print-directory handoff-top
+	$(MAKE) --no-print-directory handoff-kit
+	$(MAKE) --no-print-directory handoff-checks
+	$(MAKE) --no-print-directory handoff-manifest
+	@echo "hand-off views in $(HANDOFF)"
+
+# the slice: its layout, the views the top was built with, and its sign-off extraction
+handoff-slice:
+	mkdir -p $(HANDOFF)/filter_slice $(HANDOFF_WORK)/filter_slice
+	cp $(SLICE_FINAL)/filter_slice.gds $(HANDOFF)/filter_slice/
+	$(call handoff_run,filter_slice/filter_slice.gds,slice layout final stage (make final-slice) $(SLICE_FINAL)/filter_slice.gds)
+	cp $(SLICE_VIEWS)/filter_slice.lef $(HANDOFF)/filter_slice/
+	$(call handoff_run,filter_slice/filter_slice.lef,slice views session views_func_SS (make slice-views) $(SLICE_VIEWS)/filter_slice.lef)
+	for corner in $(HANDOFF_CORNERS); do \
+		python3 scripts/handoff_note.py $(SLICE_VIEWS)/filter_slice_$$corner.lib \
+			$(HANDOFF)/filter_slice/filter_slice_$$corner.lib \
+			"filter_slice at $$corner from the routed slice, slice views session views_func_$$corner (make slice-views), handed off at $(HANDOFF_COMMIT)" \
+			|| exit 1; \
+		$(call handoff_run,filter_slice/filter_slice_$$corner.lib,slice views session views_func_$$corner (make slice-views) $(SLICE_VIEWS)/filter_slice_$$corner.lib); \
+		cp $(HANDOFF_SLICE_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/filter_slice/filter_slice_$$corner.spef || exit 1; \
+		$(call handoff_run,filter_slice/filter_slice_$$corner.spef,sign-off extraction $(call handoff_real,$(HANDOFF_SLICE_SIGNOFF))/parasitics/$$corner.spef); \
+	done
+	for mode in func shift; do \
+		{ echo "set ::clock_tree_built 1"; echo "source constraints/filter_slice.$$mode.sdc"; } \
+			> $(HANDOFF_WORK)/filter_slice/$$mode.sdc; \
+		rm -f $(HANDOFF)/filter_slice/filter_slice.$$mode.sdc; \
+		$(SLICE_FLOW) run CORNERS= CORNER=WC HANDOFF_MODE=$$mode HANDOFF_ODB=$(HANDOFF_SLICE_ODB) \
+			HANDOFF_SDC=$(HANDOFF_WORK)/filter_slice/$$mode.sdc \
+			HANDOFF_MODE_SDC=$(CURDIR)/$(HANDOFF)/filter_slice/filter_slice.$$mode.sdc \
+			HANDOFF_NETLIST=$(CURDIR)/$(HANDOFF)/filter_slice/filter_slice.v \
+			HANDOFF_LVS_NETLIST=$(CURDIR)/$(HANDOFF)/filter_slice/filter_slice.lvs.v \
+			RUN_SCRIPT=$(CURDIR)/flow/handoff/export.tcl RUN_LOG_NAME_STEM=handoff_export_$$mode || exit 1; \
+		test -s $(HANDOFF)/filter_slice/filter_slice.$$mode.sdc || exit 1; \
+		$(call handoff_run,filter_slice/filter_slice.$$mode.sdc,make handoff session $(SLICE_LOGS)/handoff_export_$$mode.log); \
+	done
+	$(call handoff_run,filter_slice/filter_slice.v,make handoff session $(SLICE_LOGS)/handoff_export_func.log)
+	$(call handoff_run,filter_slice/filter_slice.lvs.v,make handoff session $(SLICE_LOGS)/handoff_export_func.log)
+
+# the top: its merged layout, and views written from the routed top, one session a corner,
+# from the constraints without set_driving_cell and the sign-off extraction
+handoff-top: $(HANDOFF_TOP_ODB)
+	mkdir -p $(HANDOFF)/snoop_filter $(HANDOFF_WORK)/snoop_filter
+	cp $(SF_FINAL)/snoop_filter.gds $(HANDOFF)/snoop_filter/
+	$(call handoff_run,snoop_filter/snoop_filter.gds,top layout final stage (make top-final) $(SF_FINAL)/snoop_filter.gds)
+	$(call SLICE_VIEW_SDC,set scan_held 1,$(TOP_SDC)) > $(HANDOFF_WORK)/snoop_filter/views.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+		rm -f $(HANDOFF)/snoop_filter/snoop_filter_$$corner.lib; \
+		$(SF_FLOW) $(SF_HOLD) run CORNERS= CORNER=$$(case $$corner in SS) echo WC;; TT) echo TC;; *) echo BC;; esac) \
+			ADDITIONAL_LIBS=$(SLICE_VIEWS)/filter_slice_$$corner.lib HANDOFF_ODB=$(HANDOFF_TOP_ODB) \
+			HANDOFF_SDC=$(HANDOFF_WORK)/snoop_filter/views.sdc \
+			HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef HANDOFF_LIBRARY=snoop_filter \
+			HANDOFF_LIB=$(CURDIR)/$(HANDOFF_WORK)/snoop_filter/snoop_filter_$$corner.lib \
+			HANDOFF_LEF=$$(test $$corner = SS && echo $(CURDIR)/$(HANDOFF)/snoop_filter/snoop_filter.lef) \
+			RUN_SCRIPT=$(CURDIR)/flow/handoff/views.tcl RUN_LOG_NAME_STEM=handoff_views_$$corner || exit 1; \
+		python3 scripts/handoff_note.py $(HANDOFF_WORK)/snoop_filter/snoop_filter_$$corner.lib \
+			$(HANDOFF)/snoop_filter/snoop_filter_$$corner.lib \
+			"snoop_filter at $$corner from the routed top and its sign-off extraction, make handoff session handoff_views_$$corner at $(HANDOFF_COMMIT)" \
+			|| exit 1; \
+		$(call handoff_run,snoop_filter/snoop_filter_$$corner.lib,make handoff session $(SF_LOGS)/handoff_views_$$corner.log); \
+		cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/snoop_filter/snoop_filter_$$corner.spef || exit 1; \
+		$(call handoff_run,snoop_filter/snoop_filter_$$corner.spef,sign-off extraction $(call handoff_real,$(HANDOFF_TOP_SIGNOFF))/parasitics/$$corner.spef); \
+	done
+	test -s $(HANDOFF)/snoop_filter/snoop_filter.lef
+	$(call handoff_run,snoop_filter/snoop_filter.lef,make handoff session $(SF_LOGS)/handoff_views_SS.log)
+	for mode in func shift; do \
+		{ echo "set ::clock_tree_built 1"; echo "source constraints/snoop_filter.$$mode.sdc"; } \
+			> $(HANDOFF_WORK)/snoop_filter/$$mode.sdc; \
+		rm -f $(HANDOFF)/snoop_filter/snoop_filter.$$mode.sdc; \
+		$(SF_FLOW) $(SF_HOLD) run CORNERS= CORNER=WC HANDOFF_MODE=$$mode HANDOFF_ODB=$(HANDOFF_TOP_ODB) \
+			HANDOFF_SDC=$(HANDOFF_WORK)/snoop_filter/$$mode.sdc \
+			HANDOFF_MODE_SDC=$(CURDIR)/$(HANDOFF)/snoop_filter/snoop_filter.$$mode.sdc \
+			HANDOFF_NETLIST=$(CURDIR)/$(HANDOFF)/snoop_filter/snoop_filter.v \
+			HANDOFF_LVS_NETLIST=$(CURDIR)/$(HANDOFF)/snoop_filter/snoop_filter.lvs.v \
+			RUN_SCRIPT=$(CURDIR)/flow/handoff/export.tcl RUN_LOG_NAME_STEM=handoff_export_$$mode || exit 1; \
+		test -s $(HANDOFF)/snoop_filter/snoop_filter.$$mode.sdc || exit 1; \
+		$(call handoff_run,snoop_filter/snoop_filter.$$mode.sdc,make handoff session $(SF_LOGS)/handoff_export_$$mode.log); \
+	done
+	$(call handoff_run,snoop_filter/snoop_filter.v,make handoff session $(SF_LOGS)/handoff_export_func.log)
+	$(call handoff_run,snoop_filter/snoop_filter.lvs.v,make handoff session $(SF_LOGS)/handoff_export_func.log)
+
+# the kit's set-up script, the files it wrote, and the Vt flavours of both final layouts
+handoff-kit: $(KIT_MANIFEST)
+	cp scripts/make_kit.tcl $(HANDOFF)/
+	$(call handoff_run,make_kit.tcl,repository scripts/make_kit.tcl)
+	cp $(KIT_MANIFEST) $(HANDOFF)/kit_files.sha256
+	$(call handoff_run,kit_files.sha256,kit set-up (make kit) $(KIT_MANIFEST))
+	tclsh scripts/vt_report.tcl $(SLICE_FINAL)/filter_slice.def $(SF_FINAL)/snoop_filter.def \
+		> $(HANDOFF)/vt_report.txt
+	$(call handoff_run,vt_report.txt,make handoff scripts/vt_report.tcl on both final DEFs)
+
+# checks of the views against the layouts they came from
+handoff-checks: handoff-check-lef handoff-check-liberty handoff-equiv-slice handoff-equiv-top
+	mkdir -p $(HANDOFF)/checks
+	for check in lef_filter_slice lef_snoop_filter $(foreach corner,$(HANDOFF_CORNERS),liberty_snoop_filter_$(corner)) \
+		equiv_filter_slice equiv_snoop_filter; do \
+		cp $(HANDOFF_WORK)/checks/$$check.txt $(HANDOFF)/checks/ || exit 1; \
+		$(call handoff_run,checks/$$check.txt,make handoff-checks $(HANDOFF_WORK)/checks/$$check.txt); \
+	done
+
+handoff-check-lef:
+	mkdir -p $(HANDOFF_WORK)/checks
+	python3 scripts/lef_check.py $(HANDOFF)/filter_slice/filter_slice.lef $(SLICE_FINAL)/filter_slice.def \
+		--layers M1 M2 M3 M4 M5 M6 | tee $(HANDOFF_WORK)/checks/lef_filter_slice.txt
+	python3 scripts/lef_check.py $(HANDOFF)/snoop_filter/snoop_filter.lef $(SF_FINAL)/snoop_filter.def \
+		--layers M1 M2 M3 M4 M5 M6 M7 M8 M9 | tee $(HANDOFF_WORK)/checks/lef_snoop_filter.txt
+
+# The check times the routed top and its view with clocks taken from their ports, so the
+# mean-arrival reference of the port budgets is left out of its constraints. The resets are
+# bounded by a set_max_delay that ignores clock latency, which no arc of a view can express.
+# The view may read at most 5 ps more slack than the routed top, and at most 10 ps less,
+# because the layout tool's timer, which writes the view, reads up to 9 ps less delay than
+# OpenSTA on state-dependent arcs of AO cells at SS (AO33x2 and AO32x1 behind two valid inputs).
+HANDOFF_TOLERANCE ?= 5
+HANDOFF_PESSIMISM ?= 10
+handoff_libs = $(foreach vt,RVT LVT,$(addprefix $(SYNTH_LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(subst _SS_,_$(1)_,$(SYNTH_LIB_GROUPS)))))
+handoff_liberty_check = python3 scripts/liberty_check.py --top snoop_filter --corner $(1) \
+	--netlist $(HANDOFF)/snoop_filter/snoop_filter.v --spef $(HANDOFF)/snoop_filter/snoop_filter_$(1).spef \
+	--sdc $(HANDOFF_WORK)/checks/liberty.sdc --model $(2) --libs $(call handoff_libs,$(1)) \
+	--macro-libs $(HANDOFF)/filter_slice/filter_slice_$(1).lib --work $(3) \
+	--tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM) --bounded core_rst_n reg_rst_n
+
+handoff-check-liberty:
+	mkdir -p $(HANDOFF_WORK)/checks
+	sed '/clock_tree_built/d' $(HANDOFF_WORK)/snoop_filter/views.sdc > $(HANDOFF_WORK)/checks/liberty.sdc
+	status=0; \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty_check,$(corner),$(HANDOFF)/snoop_filter/snoop_filter_$(corner).lib,$(HANDOFF_WORK)/liberty_$(corner)) \
+		> $(HANDOFF_WORK)/checks/liberty_snoop_filter_$(corner).txt & ) \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/checks/liberty_snoop_filter_$(corner).txt); \
+	exit $$status
+
+# Each bad input must make its check fail with a finding (exit 1), not because the check
+# could not run: LEF copies edited by the cases' sed scripts, a slice netlist with one gate
+# changed, and the top's SS view timed as if it were the FF view.
+handoff-check-cases:
+	rm -rf $(HANDOFF_WORK)/cases
+	mkdir -p $(HANDOFF_WORK)/cases $(HANDOFF_WORK)/checks
+	sed '/clock_tree_built/d' $(HANDOFF_WORK)/snoop_filter/views.sdc > $(HANDOFF_WORK)/checks/liberty.sdc
+	status=0; \
+	for case in tests/cases/handoff/lef_*.sed; do \
+		name=$$(basename $$case .sed); \
+		sed -f $$case $(HANDOFF)/snoop_filter/snoop_filter.lef > $(HANDOFF_WORK)/cases/$$name.lef; \
+		if cmp -s $(HANDOFF)/snoop_filter/snoop_filter.lef $(HANDOFF_WORK)/cases/$$name.lef; then \
+			echo "$$name: the case changed nothing"; status=1; continue; \
+		fi; \
+		python3 scripts/lef_check.py $(HANDOFF_WORK)/cases/$$name.lef $(SF_FINAL)/snoop_filter.def \
+			--layers M1 M2 M3 M4 M5 M6 M7 M8 M9 > $(HANDOFF_WORK)/cases/$$name.txt; \
+		result=$$?; grep MISS $(HANDOFF_WORK)/cases/$$name.txt; \
+		if [ $$result -eq 1 ]; then echo "$$name: check failed as it should"; \
+		else echo "$$name: exit $$result, should have failed with a finding"; status=1; fi; \
+	done; \
+	sed -f tests/cases/handoff/equiv_gate.sed $(HANDOFF)/filter_slice/filter_slice.v > $(HANDOFF_WORK)/cases/equiv_gate.v; \
+	$(MAKE) --no-print-directory handoff-equiv-slice HANDOFF_EQUIV_SLICE_NETLIST=$(HANDOFF_WORK)/cases/equiv_gate.v \
+		HANDOFF_EQUIV_SLICE_NAME=case_equiv_gate > $(HANDOFF_WORK)/cases/equiv_gate.log 2>&1; \
+	if grep -q "exit 1," $(HANDOFF_WORK)/checks/case_equiv_gate.txt; then echo "equiv_gate: check failed as it should"; \
+	else echo "equiv_gate: should have failed with a finding"; status=1; fi; \
+	$(call handoff_liberty_check,FF,$(HANDOFF)/snoop_filter/snoop_filter_SS.lib,$(HANDOFF_WORK)/cases/liberty_corner) \
+		> $(HANDOFF_WORK)/cases/liberty_corner.txt; \
+	result=$$?; head -n 4 $(HANDOFF_WORK)/cases/liberty_corner.txt; \
+	if [ $$result -eq 1 ]; then echo "liberty_corner: check failed as it should"; \
+	else echo "liberty_corner: exit $$result, should have failed with a finding"; status=1; fi; \
+	exit $$status
+
+handoff-manifest:
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_RUNS) $(HANDOFF_COMMIT)
