@@ -125,10 +125,13 @@ handoff-checks: handoff-check-lef handoff-check-liberty handoff-equiv-slice hand
 
 handoff-check-lef:
 	mkdir -p $(HANDOFF_WORK)/checks
+	status=0; \
 	python3 scripts/lef_check.py $(HANDOFF)/filter_slice/filter_slice.lef $(SLICE_FINAL)/filter_slice.def \
-		--layers M1 M2 M3 M4 M5 M6 | tee $(HANDOFF_WORK)/checks/lef_filter_slice.txt
+		--layers M1 M2 M3 M4 M5 M6 > $(HANDOFF_WORK)/checks/lef_filter_slice.txt || status=1; \
 	python3 scripts/lef_check.py $(HANDOFF)/snoop_filter/snoop_filter.lef $(SF_FINAL)/snoop_filter.def \
-		--layers M1 M2 M3 M4 M5 M6 M7 M8 M9 | tee $(HANDOFF_WORK)/checks/lef_snoop_filter.txt
+		--layers M1 M2 M3 M4 M5 M6 M7 M8 M9 > $(HANDOFF_WORK)/checks/lef_snoop_filter.txt || status=1; \
+	cat $(HANDOFF_WORK)/checks/lef_filter_slice.txt $(HANDOFF_WORK)/checks/lef_snoop_filter.txt; \
+	exit $$status
 
 # The check times the routed top and its view with clocks taken from their ports, so the
 # mean-arrival reference of the port budgets is left out of its constraints. The resets are

@@ -126,8 +126,11 @@ def main():
     parser.add_argument("--layers", nargs="*", default=[], help="layers the obstructions must cover")
     args = parser.parse_args()
 
-    scale, die, def_pins, used = read_def(args.def_file)
-    size, lef_pins, obstructions = read_lef(args.lef, scale)
+    try:
+        scale, die, def_pins, used = read_def(args.def_file)
+        size, lef_pins, obstructions = read_lef(args.lef, scale)
+    except OSError as error:
+        fail(str(error))
     misses = []
     width, height = die[2] - die[0], die[3] - die[1]
     if size != (width, height):
