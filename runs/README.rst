@@ -474,6 +474,17 @@ the run's main result instead.
      - 0
      - 4,366 um2 of cells, 29.3 mW
      - ``72fe847``
+   * - 22:55
+     - ``handoff`` (``make handoff``)
+     - both levels
+     - hand-off views and their checks, pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 34 files, the top's Liberty within 1.3 ps of the routed top on setup and 8.6 ps (pessimistic) on hold, LEF pins and netlists matching
+     - ``868d28f``
 
 The records:
 
@@ -485,6 +496,7 @@ The records:
 - ``protocol_models.rst``, the model counterexamples that changed the interface
 - ``slice_routed.rst``, the routed slice and its sign-off runs
 - ``top_routed.rst``, the routed top and its sign-off runs
+- ``handoff.rst``, the hand-off views of both levels and their checks
 
 The slice's whole run ``filter_slice/signoff_r7`` is the first to end SIGNOFF PASS; the top has not passed. ``runs/signoff.csv``
 holds the slice's figures, recorded from its layout after run
