@@ -63,9 +63,9 @@ The final netlists hold the logic alone and equal the layout flow's
 filler cell (40,562 at the slice, 112,677 at the top), because the decaps hold
 devices. The mode constraints are written resolved, with the mean-arrival
 reference of the port budgets as a ``-reference_pin``, so they no longer
-source the sign-off helper. The Vt report of both final DEFs shows no SLVT
-cell (LVT 5.7% of the slice's 67,482 instances and 17.7% of the top's
-165,131).
+need the sign-off command's SDC procedures. The Vt report of both final DEFs
+shows no SLVT cell (LVT 5.7% of the slice's 67,482 instances and 17.7% of the
+top's 165,131).
 
 Checks
 ------
