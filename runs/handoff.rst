@@ -73,8 +73,9 @@ Checks
 ``make handoff`` runs the checks after writing the views and stops at the
 first one that fails, before the manifest is written. In commit ``868d28f``
 the LEF step's exit status was lost through a pipe. That was mended in the
-next commit, and the LEF check run again from it passed with the same
-figures.
+next commit. The whole hand-off was made again at commit ``8f18967`` (23:09 to
+23:14) with every check passing and the same figures, and ``build/handoff``
+holds that hand-off.
 
 .. list-table::
    :header-rows: 1
