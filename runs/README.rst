@@ -562,6 +562,17 @@ the run's main result instead.
      - n/a
      - 246 mW, IR 1.54% (VDD) / 1.16% (VSS)
      - ``3405b43``
+   * - 22:55
+     - ``handoff`` (``make handoff``)
+     - both levels
+     - hand-off views and their checks, pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 34 files, the top's Liberty within 1.3 ps of the routed top on setup and 8.6 ps (pessimistic) on hold, LEF pins and netlists matching
+     - ``868d28f``
    * - 23:05
      - ``so_ir_3``
      - top, ``snoop_filter/layout_m8``
@@ -587,6 +598,7 @@ The records:
 - ``timing_exceptions.rst``, the endpoints that each timing exception takes
 - ``throughput.rst``, the workload window over all slices and the completion FIFO beside each slice
 - ``top_ir.rst``, the top's static IR drop and its grid
+- ``handoff.rst``, the hand-off views of both levels and their checks
 
 The slice's whole run ``filter_slice/signoff_r7`` is the first to end SIGNOFF PASS; the top has not passed. ``runs/signoff.csv``
 holds the slice's figures, recorded from its layout after run
