@@ -4,6 +4,7 @@ const
   ENTRIES: 4;
   RESERVE: 2;
   REQUESTS: 2;
+  COMPLETIONS: 2;
   SNOOPS: 2;
   FIFO_DEPTH: 2;
   SNOOP_QUEUE: 1;
@@ -39,12 +40,15 @@ type
     received: boolean;
     request: request_t;
     snoop: snoop_t;
+    behind: array[request_t] of boolean;
   end;
 
-  request_state_t: enum { r_idle, r_ready, r_asleep, r_missed };
+  request_state_t: enum { r_idle, r_ready, r_asleep, r_missed, r_completing };
   request_rec: record
     state: request_state_t;
     tag: line_t;
+    held: boolean;
+    fill: boolean;
   end;
 
   snoop_state_t: enum { s_idle, s_inbound, s_ready, s_asleep, s_answering, s_forwarded };
@@ -75,6 +79,8 @@ var
   order_count: count_t;
 
   requests: array[request_t] of request_rec;
+  completions: array[0..COMPLETIONS-1] of request_t;
+  completion_count: 0..COMPLETIONS;
   snoops: array[snoop_t] of snoop_rec;
 
   inbound: array[0..FIFO_DEPTH-1] of inbound_rec;
@@ -93,7 +99,6 @@ var
   binv_entry: entry_t;
 
   holds: array[line_t] of boolean;
-  drop_fill: array[line_t] of boolean;
   requests_left: 0..REQUEST_BUDGET;
   snoops_left: 0..SNOOP_BUDGET;
 
@@ -240,6 +245,7 @@ begin
   undefine table[e].received;
   undefine table[e].request;
   undefine table[e].snoop;
+  undefine table[e].behind;
 end;
 
 procedure open_binv(e: entry_t; k: kind_t; x: line_t);
@@ -248,6 +254,9 @@ begin
   table[e].tag := x;
   table[e].sent := false;
   table[e].received := false;
+  for r: request_t do
+    table[e].behind[r] := requests[r].state = r_completing;
+  endfor;
   if k = forward then
     for f: entry_t do
       if table[f].kind = miss & table[f].tag = x then table[f].tainted := true; endif;
@@ -255,6 +264,16 @@ begin
   endif;
   order[order_count] := e;
   order_count := order_count + 1;
+end;
+
+-- a completion waits in the slice and its port until it is sent
+procedure complete(r: request_t; held: boolean; fill: boolean);
+begin
+  requests[r].state := r_completing;
+  requests[r].held := held;
+  requests[r].fill := fill;
+  completions[completion_count] := r;
+  completion_count := completion_count + 1;
 end;
 
 procedure wake();
@@ -321,7 +340,11 @@ begin
   for r: request_t do
     requests[r].state := r_idle;
     undefine requests[r].tag;
+    undefine requests[r].held;
+    undefine requests[r].fill;
   endfor;
+  for i: 0..COMPLETIONS-1 do undefine completions[i]; endfor;
+  completion_count := 0;
   for s: snoop_t do
     snoops[s].state := s_idle;
     undefine snoops[s].tag;
@@ -337,7 +360,7 @@ begin
   home_blocks := blocks;
   binv_valid := false;
   undefine binv_entry;
-  for x: line_t do holds[x] := false; drop_fill[x] := false; endfor;
+  for x: line_t do holds[x] := false; endfor;
 end;
 endruleset;
 
@@ -379,12 +402,10 @@ begin
   if request_outcome(x) = o_wait then
     requests[r].state := r_asleep;
   else
-    assert holds[x] "request completes as held but the I/O cache does not hold the line";
     for w: way_t do
       if way_holds(w, x) then touch(w); endif;
     endfor;
-    requests[r].state := r_idle;
-    undefine requests[r].tag;
+    complete(r, true, false);
   endif;
 end;
 endruleset;
@@ -592,22 +613,48 @@ begin
         ways[table[e].way].state := valid;
       endif;
     endif;
-    if !table[e].tainted then holds[x] := !drop_fill[x]; endif;
   endif;
-  drop_fill[x] := false;
   assert requests[r].state = r_missed & requests[r].tag = x "completion for the wrong request";
-  requests[r].state := r_idle;
-  undefine requests[r].tag;
+  complete(r, false, table[e].has_way & !table[e].tainted);
   close_entry(e);
 end;
 endruleset;
+
+-- completions leave in decision order; the i/o cache fills the line of a result 1 as it leaves
+
+rule "completion send"
+  completion_count > 0
+==>
+var r: request_t; x: line_t;
+begin
+  r := completions[0];
+  x := requests[r].tag;
+  if requests[r].held then
+    assert holds[x] "request completes as held but the I/O cache does not hold the line";
+  endif;
+  if requests[r].fill then holds[x] := true; endif;
+  for i: 0..COMPLETIONS-2 do
+    if i + 1 < completion_count then completions[i] := completions[i + 1]; endif;
+  endfor;
+  completion_count := completion_count - 1;
+  undefine completions[completion_count];
+  for e: entry_t do
+    if table[e].kind = victim | table[e].kind = forward then table[e].behind[r] := false; endif;
+  endfor;
+  requests[r].state := r_idle;
+  undefine requests[r].tag;
+  undefine requests[r].held;
+  undefine requests[r].fill;
+end;
 
 -- back-invalidates and the i/o cache
 
 ruleset e: entry_t do
 rule "back-invalidate send"
   (table[e].kind = victim | table[e].kind = forward) & !table[e].sent & !binv_valid &
-  !earlier_open(e, true)
+  !earlier_open(e, true) &
+  -- the completions decided before the entry opened leave first
+  !(exists r: request_t do table[e].behind[r] end)
 ==>
 begin
   table[e].sent := true;
@@ -631,9 +678,6 @@ begin
     error "back-invalidate after the grant of a newer miss of the line";
   endif;
   holds[x] := false;
-  if exists r: request_t do requests[r].state = r_missed & requests[r].tag = x end then
-    drop_fill[x] := true;
-  endif;
   if table[e].kind = forward then
     if snoops[table[e].snoop].state != s_forwarded then error "forwarded snoop answered twice"; endif;
     snoops[table[e].snoop].state := s_idle;
@@ -686,7 +730,7 @@ begin
     (forall r: request_t do requests[r].state = r_idle end) &
     (forall s: snoop_t do snoops[s].state = s_idle end) &
     (forall e: entry_t do table[e].kind = free end) &
-    inbound_count = 0 & !binv_valid & !home_busy & !answer_in_flight;
+    completion_count = 0 & inbound_count = 0 & !binv_valid & !home_busy & !answer_in_flight;
 end;
 
 -- every run ends here, so a state without a rule to fire is a deadlock
