@@ -791,7 +791,31 @@ module filter_slice
     .available(binv_available)
   );
 
-  assign binv_send = binv_head_valid && binv_available;
+  // a back-invalidate leaves only once every completion pushed before it reached the head has been
+  // taken by its root port, so the I/O cache sees a fill's completion ahead of a later back-invalidate
+  localparam int CPL_OUT_W = $clog2(CPL_DEPTH + TOP_SLICE_FIFO_DEPTH + 1);
+
+  logic [CPL_OUT_W-1:0] cpl_out;
+  logic [CPL_OUT_W-1:0] cpl_out_next;
+  logic [CPL_OUT_W-1:0] binv_wait;
+
+  assign cpl_out_next = cpl_out + CPL_OUT_W'(dec_cpl_push || u_cpl_push) - CPL_OUT_W'(cpl_credit_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_out <= '0;
+      binv_wait <= '0;
+    end else begin
+      cpl_out <= cpl_out_next;
+      if (binv_send || (binv_push && !binv_head_valid)) begin
+        binv_wait <= cpl_out_next;
+      end else if (cpl_credit_q && binv_wait != '0) begin
+        binv_wait <= binv_wait - 1'b1;
+      end
+    end
+  end
+
+  assign binv_send = binv_head_valid && binv_available && (binv_wait == '0);
 
   always_comb begin
     for (int e = 0; e < PT_DEPTH; e++) begin
