@@ -48,6 +48,7 @@ package sf_ref_pkg;
     bit                beside;
     bit                beside_sure;
     longint            forward_accepted;
+    longint            done_open;
   } miss_t;
 
   typedef struct {
@@ -99,6 +100,9 @@ package sf_ref_pkg;
     set_t     sets[int];
     victim_t  expected_victims[$];
 
+    // lines of the I/O cache: filled by a completion with result 1, dropped by a back-invalidate taken after it
+    bit       ioc_lines[logic [LINE_W-1:0]];
+
     // registers as the model sees them
     bit                   alloc_enable;
     logic [WAYS-1:0]      way_disable;
@@ -129,6 +133,12 @@ package sf_ref_pkg;
     longint snoop_latency_max;
     longint memory_latency_max;
     longint latency_parity_seen[2];
+
+    // wait of a done miss entry, from its snoop-done to its completion, in cycles in which every root port holds a
+    // completion credit
+    int     update_bound = 256;
+    longint open_cycles;
+    longint update_wait_max;
 
     // totals for the report
     int count_completions;
@@ -163,6 +173,7 @@ package sf_ref_pkg;
       snoops.delete();
       sets.delete();
       expected_victims.delete();
+      ioc_lines.delete();
       spurious_snoop_dones = 0;
       spurious_ioc_dones = 0;
       alloc_enable = 1'b1;
@@ -521,6 +532,7 @@ package sf_ref_pkg;
       line = misses[index].line;
       misses[index].done = 1'b1;
       misses[index].done_time = now;
+      misses[index].done_open = open_cycles;
       lines[line].undone_misses--;
       if (misses[index].forward_accepted >= 0 && now - misses[index].forward_accepted >= FORWARD_DECIDED_CYCLES)
         misses[index].beside_sure = 1'b1;
@@ -590,6 +602,9 @@ package sf_ref_pkg;
         if (result == 3) begin
           error($sformatf("rc%0d tag %0d snooped request completed with result 3", port, data[13:0]));
         end else if (result == 0) begin
+          if (!ioc_lines.exists(line))
+            error($sformatf("rc%0d tag %0d result 0 for line 0x%0h which the I/O cache does not hold", port,
+                            data[13:0], line));
           if (!(lines[line].valid || lines[line].valid_end >= request.accepted))
             error($sformatf("rc%0d tag %0d result 0 for line 0x%0h which was not tracked since acceptance at cycle %0d",
                             port, data[13:0], line, request.accepted));
@@ -616,6 +631,12 @@ package sf_ref_pkg;
             end
             if (request.role == ROLE_HIT)
               error($sformatf("rc%0d tag %0d result %0d for line 0x%0h, expected a hit", port, data[13:0], result, line));
+            if (result == 1) ioc_lines[line] = 1'b1;
+            if (open_cycles - misses[index].done_open > update_wait_max)
+              update_wait_max = open_cycles - misses[index].done_open;
+            if (open_cycles - misses[index].done_open > longint'(update_bound))
+              error($sformatf("rc%0d tag %0d line 0x%0h completed %0d cycles with credits after its snoop-done, over the bound of %0d",
+                              port, data[13:0], line, open_cycles - misses[index].done_open, update_bound));
             misses.delete(index);
           end
         end
@@ -736,6 +757,7 @@ package sf_ref_pkg;
       miss.beside = 1'b0;
       miss.beside_sure = 1'b0;
       miss.forward_accepted = -1;
+      miss.done_open = 0;
       // a fabric snoop of the line still unresolved may be forwarded beside the new entry or before it opened
       if (sets[key].bad)
         foreach (snoops[id])
@@ -889,6 +911,7 @@ package sf_ref_pkg;
         add_entry(line);
       end
       binvs[tag] = '{line: line, forward: data[49]};
+      ioc_lines.delete(line);
       if (slice_entries(slice_of(line)) > PT_DEPTH)
         error($sformatf("slice %0d holds more than %0d open entries", slice_of(line), PT_DEPTH));
     endfunction
@@ -987,6 +1010,11 @@ package sf_ref_pkg;
         error($sformatf("back-invalidate tag 0x%0h for line 0x%0h never closed", tag, binvs[tag].line));
       foreach (expected_victims[i])
         error($sformatf("expected victim back-invalidate for line 0x%0h was never sent", expected_victims[i].line));
+      // a line kept by the I/O cache must still be tracked, unless a way of its set has bad parity
+      foreach (ioc_lines[line])
+        if (!(lines.exists(line) && lines[line].valid) &&
+            !(sets.exists(set_key_of(line)) && sets[set_key_of(line)].bad))
+          error($sformatf("the I/O cache holds line 0x%0h, which the filter no longer tracks", line));
       foreach (sets[key])
         if (!sets[key].uncertain)
           for (int w = 0; w < WAYS; w++)

@@ -276,6 +276,8 @@ module sf_tb;
       end else begin
         core_open = 1'b1;
         check_known();
+        if (cpl_credits[0] > 0 && cpl_credits[1] > 0 && cpl_credits[2] > 0 && cpl_credits[3] > 0)
+          model.open_cycles++;
 
         if (cycle >= window_start && cycle < window_end) begin
           for (int p = 0; p < 4; p++) begin
@@ -640,6 +642,8 @@ module sf_tb;
              model.count_victims, model.count_forwards, u_reg.transfers);
     $display("summary: %0d dones without an entry ignored, %0d held-request checks", model.ignored_dones + model.ignored_ioc_dones,
              model.count_held_checks);
+    $display("summary: a done miss entry completed at most %0d cycles with credits after its snoop-done (bound %0d)",
+             model.update_wait_max, model.update_bound);
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0) $display("BENCH PASS");
     else begin
@@ -777,6 +781,57 @@ module sf_tb;
     wait_idle(1000, "snoop-done race");
     if (use_snoop) expect_forwarded(id, line, "snoop-done race");
     else expect_result((port + 1) % 4, req_tag, 0);
+  endtask
+
+  function automatic void expect_before_forward(int port, int request_tag, int id, logic [LINE_W-1:0] line,
+                                               string label);
+    int key;
+    int index;
+    key = port * 16384 + request_tag;
+    index = forward_index(id, line);
+    if (!completed_at.exists(key) || index < 0)
+      model.error($sformatf("%s: completion of rc%0d tag %0d or the forward of id %0d not seen", label, port,
+                            request_tag, id));
+    else if (completed_at[key] >= binv_log[index].cycle)
+      model.error($sformatf("%s: rc%0d tag %0d completed at cycle %0d, not before the back-invalidate at cycle %0d",
+                            label, port, request_tag, completed_at[key], binv_log[index].cycle));
+  endfunction
+
+  // only way 0 allocates: A is filled on rc1 while its credits are withheld, and a request for B evicts it. The
+  // victim's back-invalidate must wait for A's completion, so the I/O cache drops the fill it has seen
+  task automatic victim_behind_completion_case(int slice);
+    logic [LINE_W-1:0] a;
+    logic [LINE_W-1:0] b;
+    binv_record_t found[$];
+    longint start;
+    int credits;
+    int ra;
+    int rb;
+    a = make_line(slice, 93, 1720);
+    b = make_line(slice, 93, 1721);
+    u_rc1.credit_hold = 1'b1;
+    wait_cycles(4);
+    credits = cpl_credits[1];
+    for (int i = 0; i < credits; i++) void'(issue(1, make_line(0, 0, 3200 + i), 1'b0, 1'b1));
+    wait_cycles(100);
+    reg_set(2, 32'hfe);
+    start = cycle;
+    ra = issue(1, a, 1'b0);
+    wait_cycles(60);
+    rb = issue(0, b, 1'b0);
+    wait_cycles(200);
+    if (binv_order(a, start, found) != "") model.error("victim back-invalidate sent ahead of the victim's completion");
+    set_cpl_hold(4'h0);
+    expect_result(1, ra, 1);
+    expect_result(0, rb, 1);
+    wait_idle(1000, "victim behind its completion");
+    if (binv_order(a, start, found) != " victim") model.error($sformatf("back-invalidates of A:%s", binv_order(a, start, found)));
+    else if (completed_at[16384 + ra] >= found[0].cycle)
+      model.error($sformatf("completion of A at cycle %0d, not before its victim back-invalidate at cycle %0d",
+                            completed_at[16384 + ra], found[0].cycle));
+    reg_set(2, 32'h0);
+    single(2, b, 1'b0, 0);
+    single(3, a, 1'b0, 1);
   endtask
 
   task automatic test_collide();
@@ -937,16 +992,21 @@ module sf_tb;
     forwards_before = model.count_forwards;
     id = snoop(line);
     id2 = snoop(victim);
-    wait_snoop_resolved(id, 200);
-    wait_snoop_resolved(id2, 200);
-    wait_cycles(20);
-    $display("collide: %0d forwards sent ahead of their lines' completions", model.count_forwards - forwards_before);
+    wait_cycles(200);
+    if (model.count_forwards != forwards_before)
+      model.error($sformatf("%0d back-invalidates sent ahead of earlier completions of their lines",
+                            model.count_forwards - forwards_before));
     if (completed.exists(16384 + tags[0]) || completed.exists(16384 + tags[1]))
       model.error("completion sent on rc1 while its credits were withheld");
     set_cpl_hold(4'h0);
-    wait_idle(1000, "completions behind their back-invalidates");
+    wait_snoop_resolved(id, 200);
+    wait_snoop_resolved(id2, 200);
+    wait_idle(1000, "back-invalidates behind their lines' completions");
     expect_result(1, tags[0], 1);
     expect_result(1, tags[1], 0);
+    expect_before_forward(1, tags[0], id, line, "forward behind a held completion");
+    expect_before_forward(1, tags[1], id2, victim, "forward behind a held hit");
+    victim_behind_completion_case(5);
 
     $display("collide: snoop-done and hits in flight in one set");
     fill_set(7, 60, 800, 6);
@@ -1524,6 +1584,42 @@ module sf_tb;
     full_table_bad_set_case();
     $display("parity: tainted snoop-done update against a lookup of its set");
     tainted_update_sweep();
+    $display("parity: forward by a bad way ahead of two requests for its line");
+    forward_ahead_case(5);
+  endtask
+
+  // message model case M11: way 0 has bad parity, a fabric snoop for A is forwarded while the I/O cache port is
+  // held, and two requests for A on one root port wait for the forward entry. The I/O cache takes the
+  // back-invalidate and returns its done at once; the first request then misses without taint and its fill follows
+  // the back-invalidate, so the I/O cache keeps A and the second request hits
+  task automatic forward_ahead_case(int slice);
+    logic [LINE_W-1:0] a;
+    int id;
+    int r0;
+    int r1;
+    a = make_line(slice, 176, 1);
+    reg_set(3, 32'(1 << slice));
+    single(0, make_line(slice, 176, 2), 1'b0, 1);
+    reg_check(3);
+    u_ioc.ready_hold = 1'b1;
+    u_ioc.done_delay_min = 1;
+    u_ioc.done_delay_max = 1;
+    id = snoop(a);
+    wait_cycles(30);
+    if (!is_high(ioc_binv_valid)) model.error("forward of A not offered at the held I/O cache port");
+    r0 = issue(1, a, 1'b0);
+    r1 = issue(1, a, 1'b0);
+    wait_cycles(30);
+    if (completed.exists(16384 + r0) || completed.exists(16384 + r1))
+      model.error("request for A completed while its forward entry was open");
+    u_ioc.ready_hold = 1'b0;
+    wait_forward(id, a, 100);
+    expect_result(1, r0, 1);
+    expect_result(1, r1, 0);
+    wait_idle(1000, "requests behind a forward of their line");
+    u_ioc.done_delay_min = 2;
+    u_ioc.done_delay_max = 10;
+    single(2, a, 1'b0, 0);
   endtask
 
   // set 244 has valid ways below its lowest bad way and a second bad way above it, set 245 a bad way 0; the log
@@ -1821,6 +1917,8 @@ module sf_tb;
     longint start;
     longint misses_before;
     real rate;
+    // every lookup here allocates, and an update whose macro each decision writes waits for the end of the run
+    if (!$test$plusargs("update_bound")) model.update_bound = 4096;
     u_fab.done_delay_min = 1;
     u_fab.done_delay_max = 3;
     u_ioc.done_delay_min = 1;
@@ -1879,12 +1977,13 @@ module sf_tb;
     void'(snoop(make_line(5, 33, 1400)));
   endtask
 
+  // the interface asks for three cycles low at least, and a shorter pulse may be missed by the synchronizer
   task automatic core_pulse(real width);
     realtime phase;
     phase = real'(rng.range(0, 9999)) / 1000.0;
     #(phase);
     core_rst_n = 1'b0;
-    #(width);
+    #(3.0 * period_ns + width);
     core_rst_n = 1'b1;
   endtask
 
@@ -2143,6 +2242,7 @@ module sf_tb;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 60000;
     rng = new(32'(seed));
     model = new();
+    void'($value$plusargs("update_bound=%d", model.update_bound));
     if ($value$plusargs("grant_delay=%d", grant_delay)) begin
       u_rc0.grant_delay = grant_delay;
       u_rc1.grant_delay = grant_delay;
