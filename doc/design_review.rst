@@ -297,10 +297,20 @@ present RTL, and both model runs end without error.
      - A done miss entry waits for write slots in which lookups do not
        write its macro, and a run of lookups that all write that macro
        delays it. The models check only that every run can end.
-     - low
-     - Still open. No bound has been shown, and no fix is made, because
-       the delay needs a sustained run of allocations to one macro.
-     - None.
+     - medium
+     - Open. The bench now bounds the wait in every run, as the time from
+       a snoop-done to its request's completion counted in cycles in which
+       every root port holds a completion credit: 256 cycles, and 4,096 in
+       ``misspath``. The worst figures are 164 cycles (``order``) and
+       2,503 cycles (``misspath``), where about eight done entries of
+       every slice wait from their snoop-dones until the run's misses end.
+       Each slice then allocates into one presence macro about every eight
+       cycles, one update starts in that time and is often cancelled by the
+       next allocation, and the lowest numbered done entries are picked
+       first. A round-robin pick alone did not shorten the wait (2,533
+       cycles). No bound holds under sustained allocation to one macro.
+     - Every testbench run (``+update_bound`` sets the bound; 64 fails
+       ``workload`` at 88 cycles). No model run.
    * - MF-8
      - A fabric snoop for A is forwarded by a bad way while two requests for
        A are outstanding. The I/O cache takes the back-invalidate and drops
@@ -309,11 +319,15 @@ present RTL, and both model runs end without error.
        and the second request completes with result 0 although the I/O
        cache does not hold A.
      - high
-     - Still open. The interface document does not state which fills a
-       back-invalidate removes, and an I/O cache cannot tell a request
-       looked up before the back-invalidate from one looked up after it.
-       The fix needs either a narrower statement of the I/O cache's duty
-       or a filter rule that taints a miss whose request was accepted
-       before a forward of its line was decided.
-     - Message model case M11, on a copy whose I/O cache drops every fill
-       outstanding at the back-invalidate. No testbench run.
+     - Fixed. A back-invalidate leaves a slice only after the completions
+       that the slice decided before it, and the I/O cache applies a
+       back-invalidate to the fills whose completions it has seen before
+       it and keeps every later one. No request for a line completes with
+       result 0 or 1 while a back-invalidate of the line is open, so this
+       order is the decision order.
+     - Message model cases M11 and M12 (the copy whose back-invalidate does
+       not wait fails). ``parity`` run (forward by a bad way ahead of two
+       requests for its line, the second completing with result 0).
+       ``collide`` run (forward and victim behind completions held by
+       withheld credits). The bench's I/O cache checks every result 0 and
+       every line it keeps, in every run.

@@ -313,12 +313,18 @@ back-invalidate, with the tag in `ioc_done_data`, in any order.
 Back-invalidates for one line are sent in the order in which the filter
 decided them.
 
-A completion with result 0 or 1 and a back-invalidate of the same line
-that was decided after it are not ordered at the ports, because they leave
-on different channels: the back-invalidate can reach the I/O cache before
-the completion reaches its root port. The I/O cache must therefore apply a
-back-invalidate to a fill of that line that is still to come, so that it
-never holds a line after its back-invalidate.
+A back-invalidate is sent only after every completion that its slice
+decided before it has been sent on its root port. While a back-invalidate
+of a line is open (from its decision until its done arrives), no request
+for that line completes with result 0 or 1. The I/O cache therefore sees
+the completions and back-invalidates of a line in the order in which the
+filter decided them. It fills a line on a completion with result 1 and
+keeps no line for result 2. A back-invalidate removes the line and every
+fill of it whose completion was sent before the back-invalidate, even if
+the data of that fill arrives later. The fill of a completion sent after
+the back-invalidate is kept. A back-invalidate can wait for completions
+that have no credit, so a root complex must return its completion credits
+without waiting for the I/O cache or the fabric.
 
 Normal operation
 ----------------

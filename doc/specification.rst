@@ -149,6 +149,21 @@ order in which their entries were opened, kept by a queue of entry numbers
 that is as deep as the table. Because all back-invalidates for one line come
 from one slice, they reach the I/O cache in the order they were decided.
 
+A back-invalidate also leaves only after the completions that its slice
+decided before it. When an entry number reaches the head of the queue, the
+slice loads a counter with the number of its completions that the top has
+not yet taken (at most ``CPL_DEPTH`` plus ``TOP_SLICE_FIFO_DEPTH``, 8), and
+counts it down on each completion credit. The head leaves when the count
+is zero. A completion credit returns two edges after the root port took the
+completion, so the completion is on ``rcN_cpl_*`` before the
+back-invalidate can reach ``ioc_binv_*``. Since no request for a line
+completes with result 0 or 1 while a victim or forward entry of it is open,
+the I/O cache sees the fills and back-invalidates of a line in decision
+order and can apply each back-invalidate to the fills it has seen (case M11
+of the protocol models). The wait costs eight flip-flops a slice and delays a
+back-invalidate only while completions of its slice wait for root port
+credits.
+
 A miss opens its entries (the miss entry, and a victim entry when it evicts
 a valid line) only while at least two entries stay free afterwards. A miss
 with a victim therefore needs four free entries and a miss without one needs
@@ -1058,15 +1073,15 @@ its line, so the order in which the back-invalidate and the fill arrive no
 longer matters, and result 2 withdraws the grant. The rule costs one flag
 a miss entry and loses an allocation only when a way of the set is bad.
 
-One point is open (case M11). The interface document does not state which
-fills a back-invalidate removes at the I/O cache. If the I/O cache drops
-the fill of every request for the line that is outstanding when it takes
-the back-invalidate, a request that is looked up after the forward has
-closed misses without taint, its fill is dropped while the filter makes the
-way valid, and a second request for the line completes with result 0 for a
-line that the I/O cache does not hold. This needs either a narrower
-statement of the I/O cache's duty or a filter rule that taints a miss whose
-request was accepted before a forward of its line was decided.
+Which fills a back-invalidate removes was settled with the same model
+(case M11). An I/O cache that drops the fill of every request for the line
+outstanding at the back-invalidate drops the fill of a request that is
+looked up only after the forward has closed, and a second request then
+completes with result 0 for a line that the I/O cache does not hold. The
+filter now sends a back-invalidate only after the completions decided
+before it, so the I/O cache applies it to the fills it has seen and keeps
+every later one. The model with a completion queue passes with this rule
+and fails when the back-invalidate does not wait (case M12).
 
 The models also show that a reserve of one entry is needed, and they do
 not bound how long a done miss entry waits for its update while lookups
@@ -1080,7 +1095,10 @@ Verification
 A SystemVerilog reference model, written from this specification and the
 interface document, drives the scoreboard of the top-level testbench,
 which checks every port and register transfer in every run. The slice is
-tested in place in the top. The runs are selected by plusarg.
+tested in place in the top. The scoreboard also keeps the I/O cache's lines as
+the interface document states them, and checks that a completion with
+result 0 finds its line there and that every line still kept at the end
+of a run is tracked. The runs are selected by plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -1094,13 +1112,13 @@ tested in place in the top. The runs are selected by plusarg.
    * - ``+test=latency``
      - single requests in both slot phases, measuring ``latency_cycles``
    * - ``+test=collide``
-     - snoop-done races, same-set and same-word bursts, held victims, forward entries, dones without an entry, withheld completion credits
+     - snoop-done races, same-set and same-word bursts, held victims, forward entries, dones without an entry, withheld completion credits, back-invalidates behind the completions of their lines
    * - ``+test=table``
      - one slice's table filled with snoop-dones held, a full set, withheld snoop credits
    * - ``+test=order``
      - stream ordering across ports with a busy slice, relaxed ordering clear and set
    * - ``+test=parity``
-     - parity injection, victim choice, result 2, tainted miss entries and their updates, ignored WAY_DISABLE writes, error counts and logs in every slice
+     - parity injection, victim choice, result 2, tainted miss entries and their updates, a forward ahead of two requests for its line, ignored WAY_DISABLE writes, error counts and logs in every slice
    * - ``+test=core_reset``
      - core reset in mid-traffic, short pulses, access in the first cycle after the reset, reset during initialization
    * - ``+test=reg_reset``
@@ -1125,9 +1143,11 @@ Known weaknesses
   snoop-done behind a fabric snoop that waits for that queue waits with it.
 - ``ioc_binv_ready`` reaches the output register's enable through one or
   two gates instead of a flop, as the handshake requires.
-- The time a done miss entry waits for its update is not bounded by any
-  check.
-- Which fills a back-invalidate removes at the I/O cache is not pinned
-  down (case M11, see Protocol models). With an I/O cache that drops every
-  fill outstanding at the back-invalidate, a request can complete with
-  result 0 for a line that the I/O cache does not hold.
+- The time a done miss entry waits for its update has no bound under
+  sustained allocation to one presence macro. The testbench checks 256
+  cycles with completion credits in every run and 4,096 in ``misspath``,
+  where about eight done entries of every slice wait about 2,500 cycles,
+  until the run's misses end (review row MF-7).
+- A back-invalidate waits for the completions of its slice decided before
+  it, so a root port that withholds its completion credits also holds the
+  slice's back-invalidates and keeps their entries open.
