@@ -83,22 +83,85 @@ both models.
      - 339,211
      - result 0 error, as intended
 
-Open (M11)
-----------
+Which fills a back-invalidate removes (M11, M12)
+------------------------------------------------
 
 An I/O cache that drops the fill of every request for the line
 outstanding at the back-invalidate, not only of requests already looked
-up, still fails, run ``model/seed/any_fill``::
+up, failed, run ``model/seed/any_fill``::
 
    Assertion failed: any_fill.m:382.5-88: request completes as held but the
    I/O cache does not hold the line
    396848 states, 1520334 rules fired in 4s.
 
-The interface does not say which fills are still to come, and an I/O
-cache cannot tell a request looked up before the back-invalidate from one
-looked up after it. This is open. It needs a narrower statement of the
-I/O cache's duty, or a rule in the filter that taints a miss whose
-request was accepted before a forward of its line was decided.
+The model then took each completion as leaving at its decision, so a fill
+"still to come" could only be that of a miss entry already open. A
+completion queue was added: a completion leaves the slice at any later
+time, in decision order, and the I/O cache fills a line of result 1 when
+the completion leaves. The copies below were run from ``build/model_m11``
+with the same Rumur options and 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - I/O cache and back-invalidate
+     - states
+     - result
+   * - ``v0``
+     - back-invalidate waits for the completions decided before it; the I/O cache keeps every later fill
+     - 4,595,647
+     - no error, 52 s
+   * - ``v1``
+     - back-invalidate leaves at once; same I/O cache
+     - 65,271
+     - ownership error (M12), 1 s
+   * - ``v2``
+     - back-invalidate waits; the I/O cache drops the fill of every request outstanding at the back-invalidate
+     - 908,012
+     - result 0 error (M11), 9 s
+   * - ``v3``
+     - ``v0`` with a tainted entry made valid and its fill kept (seeded fault)
+     - 671,700
+     - result 0 error, 7 s
+
+The trace of ``v1``::
+
+   request issue r1 (line 1), request issue r0 (line 0)
+   request miss r0, filter snoop send, snoop-done send, inbound head
+   presence write (r0 completes with result 1, completion queued)
+   request miss with victim r1 (victim line 0)
+   back-invalidate send, i/o cache takes back-invalidate
+   completion send (fill of line 0 after its back-invalidate)
+   invariant "i/o cache holds only tracked lines" failed
+
+No I/O cache rule that rests on what it sees can pass ``v1``, because the
+fill of line 0 could equally be that of a request looked up after the
+back-invalidate's done. The filter therefore holds a back-invalidate until
+the completions decided before it have left, and ``v0`` passes with an I/O
+cache that applies a back-invalidate only to the fills it has seen. ``v2``
+shows that the wider reading still fails with that filter. The rule is
+``v0``, which is now ``model/messages.m``; the RTL change is recorded in
+the run record of the same change below.
+
+Back-invalidate behind earlier completions (RTL)
+------------------------------------------------
+
+The slice's back-invalidate queue head now waits until the top has taken
+every completion that the slice had pushed when the entry reached the
+head. This is an RTL change after the freeze, made because ``v1`` shows
+that without it no I/O cache can keep the result 0 check and the ownership
+check together. The bench's I/O cache keeps the lines of result 1
+completions, drops a line on a back-invalidate, and flags a completion
+with result 0 for a line that it does not hold and, at the end of a run, a
+line it holds that the filter no longer tracks. On a copy of the RTL
+without the wait (``build/bench/nowait``) the collide run fails as
+intended::
+
+   ERROR cycle 3730: 2 back-invalidates sent ahead of earlier completions of their lines
+   ERROR cycle 3736: rc1 tag 94 result 0 for line 0x357adf which the I/O cache does not hold
+   ERROR cycle 4177: victim back-invalidate sent ahead of the victim's completion
+   ERROR cycle 25359: the I/O cache holds line 0x3572de, which the filter no longer tracks
 
 Not yet in the RTL
 ------------------
@@ -117,3 +180,88 @@ its bench, coverage and mutants items on the same line.
 The models are not connected to the RTL. The pipeline model does not bound
 how long a done miss entry waits for its update while lookups keep writing
 its macro.
+
+Wait of a done miss entry (MF-7)
+--------------------------------
+
+Neither model bounds the wait, so the testbench measures it at the ports:
+from the snoop-done's acceptance to the completion of its request,
+counting only cycles in which every root port holds a completion credit.
+Every run checks it against ``+update_bound`` (256 cycles by default,
+4,096 in ``misspath``). The worst figure of each run, in Verilator (in
+the simulator where it differs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - worst wait, cycles
+   * - ``workload``
+     - 88
+   * - ``misspath``
+     - 2,503
+   * - ``latency``
+     - 11
+   * - ``collide``
+     - 121
+   * - ``table``
+     - 154
+   * - ``order``
+     - 164 (163)
+   * - ``parity``
+     - 142 (141)
+   * - ``core_reset``
+     - 26 (22)
+   * - ``reg_reset``
+     - 19
+   * - ``random +seed=1``
+     - 20 (23)
+   * - ``stress +seed=2``
+     - 64 (99)
+
+With the bound set too low the check fails, ``+test=workload
++update_bound=64``::
+
+   ERROR cycle 536: rc1 tag 14 line 0x839 completed 88 cycles with credits
+   after its snoop-done, over the bound of 64
+
+The ``misspath`` figure is not a bound of the design. A copy of the bench
+that printed every wait over 200 cycles showed 62 of them (seven or eight
+in each slice), all from snoop-dones near cycle 500 whose completions left
+between cycles 2,998 and 3,006, when the run's misses ended. A probe of
+slice 1 over cycles 600 to 640 showed eight or nine done entries at all
+times, every allocation writing presence macro 0, and one update started
+every four cycles, of which every other one met a decision's write to the
+same macro. The lowest numbered done entries are picked first, so the
+oldest stay behind a steady backlog. A round-robin pick among the done
+entries was tried in the RTL and gave 2,533 cycles, so it was not kept.
+The wait is therefore bounded only by the length of a run of allocations
+into one macro; review row MF-7 stays open, now at medium severity.
+
+Function checks of the change
+-----------------------------
+
+On the RTL and testbench of these commits all eleven runs pass in
+Verilator (about 13 s together) and in the simulator. The sign-off
+command's function checks, ``signoff run signoff/snoop_filter.toml -j 4
+--only lock,design,bench,coverage,mutants --out build/fn``, end
+``SIGNOFF PARTIAL`` with every check that ran passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design
+     - 14 of 14 items
+   * - bench
+     - 15 of 15 items, 4.0 lookups a cycle, 3.661 with every port on all slices, latency 10 cycles
+   * - coverage
+     - lines 99.88% (848 of 849), branches 99.74% (384 of 385); not ``slice_lookup_queue.sv`` line 159
+   * - mutants
+     - 29 of 30 caught over all modules, 19 of 20 in control logic; survivors in ``top_reg_side.sv`` line 132 and ``top_root_port.sv`` line 300
+
+One drawn mutant sat in the new wait (``binv_send`` stuck at 0 in slice 6)
+and the ``table`` run caught it. Synthesis, layout and the timing of the
+changed slice were not run, so the layouts and their figures in the README
+predate this RTL.
