@@ -127,7 +127,7 @@ with the same Rumur options and 4 threads.
 
 The trace of ``v1``::
 
-   request issue r1 (line 1), request issue r0 (line 0)
+   requests r1 (line 1) and r0 (line 0) arrive
    request miss r0, filter snoop send, snoop-done send, inbound head
    presence write (r0 completes with result 1, completion queued)
    request miss with victim r1 (victim line 0)
