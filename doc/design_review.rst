@@ -334,35 +334,29 @@ present RTL, and both model runs end without error.
        withheld credits). The bench's I/O cache checks every result 0 and
        every line it keeps, in every run.
    * - TP-1
-     - The completion FIFO beside a slice grants credits beyond the slice's
-       reset value of two. If a grant pulse fell in the cycle of a take's
-       pulse, or the grants were repeated, the slice could send a fifth
-       completion into four entries, and one completion would never reach
-       its root port.
+     - The completion FIFO beside a slice holds four entries while the
+       slice's other FIFOs hold two. If the slice sent more completions
+       than the FIFO holds, one completion would never reach its root port.
      - high
-     - Fixed. Exactly two owed bits, set only by the top's reset, are
-       granted, and never in a cycle that returns a taken head's credit. A
-       taken head frees its entry at the next edge, and the returned credit
-       reaches the slice's counter two edges later.
+     - Fixed. The slice's completion credit counter resets to the FIFO's
+       depth (``TOP_CPL_FIFO_DEPTH``, four), and the FIFO returns a credit
+       only for a taken head. A first version kept the counter at two and
+       granted the other two credits as pulses after ``init_done``; it was
+       replaced under TP-6.
      - ``stress`` run (each port's completion credits withheld in turn, so
        the FIFOs fill), ``random`` and ``workload`` runs, whose scoreboard
        expects each completion exactly once.
    * - TP-2
-     - A core reset while grants are owed or a pulse is on the wire. A
-       pulse sent before the reset and counted after it would give the
-       slice a fifth credit, and one sent too early after it would be
-       cleared and lost.
-     - medium
-     - Fixed. The slice registers the top's synchronized reset once more,
-       so a pulse sent before the top's reset reaches the slice's counter
-       while that counter is still held, and the first pulse after the
-       top's reset is counted after the counter has been cleared. Grants
-       also wait for ``init_done``.
-     - ``core_reset`` run (reset in mid-traffic, short pulses, traffic
-       after each). A lost credit only slows the slice, and no run measures
-       it. The sign-off's mutant check confirms this: a mutant that never
-       grants the second owed credit survives every bench run, because
-       three entries also reach 4.000 lookups a cycle.
+     - A core reset while a completion credit is on the wire between the
+       top and the slice.
+     - low
+     - No change needed. Both ends are reset by the same synchronized
+       reset, the slice registering it once more, so a credit sent before
+       the top's reset reaches the slice's counter while that counter is
+       still held. No credit is granted after a reset other than for a
+       taken head.
+     - ``core_reset`` run (reset in mid-traffic, traffic after each
+       pulse).
    * - TP-3
      - A completion now waits longer beside its slice. An ordered no-snoop
        write could pass a snooped write of its stream that has completed in
@@ -391,3 +385,17 @@ present RTL, and both model runs end without error.
        the request arbiters' credit counters), and the worst path through
        the new FIFOs has 215 ps of slack with ideal clocks. The top was not
        laid out again.
+   * - TP-6
+     - The back-invalidate wait of MF-8 counts the slice's completions not
+       yet credited back by the top. With the first version of TP-1, the
+       two granted pulses were counted as returned completions, the count
+       wrapped below zero at initialization, and back-invalidates waited
+       for credits that never came.
+     - high
+     - Fixed. The slice's completion credit counter starts at the FIFO's
+       depth, so every credit returned by the top is for a taken
+       completion and the count stays exact. The pulse logic was removed.
+     - Eight of the eleven bench runs hung without the fix (``collide``,
+       ``table``, ``order``, ``parity``, ``core_reset``, ``reg_reset``,
+       ``random``, ``stress``: traffic did not drain). All eleven pass
+       with it.

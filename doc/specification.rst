@@ -583,11 +583,9 @@ reach a flop. The FIFO pulses the slice's credit when its head is taken.
 
 The snoop, answer and back-invalidate FIFOs hold two entries, the slice's
 credit reset value. The completion FIFO holds four, a head and three
-spares. It grants the two credits beyond the reset value as pulses once it
-sees the slice's ``init_done``, and never in a cycle in which it returns
-the credit of a taken head. A pulse sent in the first cycle after a core
-reset is still counted after the slice's counter has been cleared, because
-the slice registers its reset once more. With two entries, two completions
+spares, and the slice's completion credit counter resets to four
+(``TOP_CPL_FIFO_DEPTH``), so every credit that the top returns is for a
+taken completion. The back-invalidate wait counts the same credits. With two entries, two completions
 left a slice per round trip of four to five cycles. When every root port
 walked all eight slices, a slice that lost arbitration at a port's
 completion arbiter got its credits back late, its own completion FIFO

@@ -730,7 +730,9 @@ module filter_slice
     .count(cpl_count)
   );
 
-  slice_credit u_cpl_credit (
+  slice_credit #(
+    .INIT(TOP_CPL_FIFO_DEPTH)
+  ) u_cpl_credit (
     .clk(clk),
     .rst_n(rst_n),
     .give(cpl_credit_q),
@@ -793,7 +795,7 @@ module filter_slice
 
   // a back-invalidate leaves only once every completion pushed before it reached the head has been
   // taken by its root port, so the I/O cache sees a fill's completion ahead of a later back-invalidate
-  localparam int CPL_OUT_W = $clog2(CPL_DEPTH + TOP_SLICE_FIFO_DEPTH + 1);
+  localparam int CPL_OUT_W = $clog2(CPL_DEPTH + TOP_CPL_FIFO_DEPTH + 1);
 
   logic [CPL_OUT_W-1:0] cpl_out;
   logic [CPL_OUT_W-1:0] cpl_out_next;

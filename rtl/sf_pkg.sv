@@ -89,6 +89,7 @@ package sf_pkg;
   localparam int SLICE_REQ_DEPTH = 8;
   localparam int SLICE_SNP_DEPTH = 4;
   localparam int TOP_SLICE_FIFO_DEPTH = 2;
+  localparam int TOP_CPL_FIFO_DEPTH = 4;
   localparam int CREDIT_W = 4;
 
   // register map

@@ -332,7 +332,6 @@ module snoop_filter
       .clk(core_clk),
       .rst_n(core_rst_sync_n),
       .scan_en(scan_en),
-      .slice_ready(slice_init_done[j]),
       .all_offer(all_offer),
       .all_sreq(all_sreq),
       .req_valid(slice_req_valid[j]),

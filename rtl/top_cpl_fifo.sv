@@ -1,13 +1,11 @@
 module top_cpl_fifo #(
   parameter int WIDTH = 8,
   parameter int KEYS = 1,
-  parameter int DEPTH = 4,
-  parameter int SLICE_CREDITS = 2
+  parameter int DEPTH = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic             slice_ready,
 
   // slice pins
   input  logic             in_valid,
@@ -22,7 +20,6 @@ module top_cpl_fifo #(
 );
 
   localparam int SPARES = DEPTH - 1;
-  localparam int EXTRA = DEPTH - SLICE_CREDITS;
 
   logic take_q;
   logic head_valid_q;
@@ -43,8 +40,6 @@ module top_cpl_fifo #(
   logic head_valid_next;
   logic [KEYS-1:0] head_key_next;
   logic head_clk;
-  logic [EXTRA-1:0] owed_q;
-  logic grant_extra;
 
   // a taken head moves on in the next cycle and its request is withdrawn meanwhile, so the
   // grant only has to reach a flop here
@@ -75,10 +70,6 @@ module top_cpl_fifo #(
     end
   end
 
-  // the slice counts SLICE_CREDITS from its reset; the rest of the depth is granted as pulses
-  // once the slice has initialized, and never in a cycle that returns a taken entry
-  assign grant_extra = slice_ready && owed_q[0] && !take;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       take_q <= 1'b0;
@@ -87,7 +78,6 @@ module top_cpl_fifo #(
       spare_valid_q <= '0;
       spare_rd_q <= SPARES'(1);
       spare_wr_q <= SPARES'(1);
-      owed_q <= '1;
       request <= '0;
       credit <= 1'b0;
     end else begin
@@ -101,11 +91,8 @@ module top_cpl_fifo #(
       if (spare_push) begin
         spare_wr_q <= {spare_wr_q[SPARES-2:0], spare_wr_q[SPARES-1]};
       end
-      if (grant_extra) begin
-        owed_q <= owed_q >> 1;
-      end
       request <= take ? '0 : head_key_next;
-      credit <= take || grant_extra;
+      credit <= take;
     end
   end
 

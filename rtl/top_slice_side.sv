@@ -6,7 +6,6 @@ module top_slice_side
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
-  input  logic                    slice_ready,
 
   // requests from the root ports
   input  logic [4*SLICES-1:0]     all_offer,
@@ -62,8 +61,6 @@ module top_slice_side
   output logic [3:0]              cpl_offer,
   output logic [SCPL_W-1:0]       cpl_out_data
 );
-
-  localparam int CPL_DEPTH = 4;
 
   logic [3:0] request;
   logic [3:0] pick;
@@ -181,13 +178,11 @@ module top_slice_side
   top_cpl_fifo #(
     .WIDTH(SCPL_W),
     .KEYS(4),
-    .DEPTH(CPL_DEPTH),
-    .SLICE_CREDITS(TOP_SLICE_FIFO_DEPTH)
+    .DEPTH(TOP_CPL_FIFO_DEPTH)
   ) u_cpl_fifo (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .slice_ready(slice_ready),
     .in_valid(slice_cpl_valid),
     .in_key(cpl_port),
     .in_data(slice_cpl_data),

@@ -149,11 +149,14 @@ models still end without error (``make model``, 3,389,877 and 8,949,670
 states, as before), because the change is outside the slice and the
 messages. The four-state check (``make xcheck``) passes.
 
-One survivor of the mutant check is in the new logic. A mutant that
-never grants the second owed credit of the completion FIFO passes every
-bench run, because three entries also give 4.000 lookups a cycle. No run
-measures throughput after a core reset or at the completion FIFO's
-depth, so a lost credit would go unseen. It is a listed miss.
+One survivor of the mutant check was in the first version's logic. A
+mutant that never granted the second owed credit of the completion FIFO
+passed every bench run, because three entries also give 4.000 lookups a
+cycle. No run measures throughput after a core reset or at the
+completion FIFO's depth, so a lost credit would go unseen. The pulse
+logic was later removed for another reason (see below), and no run yet
+shows that a smaller completion credit count would be caught. It is a
+listed miss.
 
 With the new RTL the ``core_reset`` run first failed in both
 (``b1`` and ``sim/d4``). In the simulator a short reset pulse in
@@ -172,3 +175,20 @@ measures throughput after a reset. The root FIFO heads still block on a
 busy slice, and the single fabric snoop queue still blocks on one slice's
 credit, as the specification's known weaknesses state. Neither limited
 this window.
+
+Completion credits and the back-invalidate wait
+-----------------------------------------------
+
+The slice's back-invalidate wait (review row MF-8) keeps a count of its
+completions that the top has not yet credited back. Merged with the first
+version above, the two granted pulses were counted as returned
+completions at initialization, the count wrapped below zero, and
+back-invalidates waited for credits that never came. Eight of the eleven
+bench runs hung (``build/bench`` of that merge, traffic not drained in
+``collide``, ``table``, ``order``, ``parity``, ``core_reset``,
+``reg_reset``, ``random`` and ``stress``). The slice's completion credit
+counter now resets to the FIFO's depth of four (``TOP_CPL_FIFO_DEPTH``),
+the FIFO returns a credit only for a taken head, and the pulse logic is
+gone. Run ``bench_int`` (design and bench items) then passed all eleven
+runs with 4.000 lookups a cycle over all slices, 4.000 over two slices
+and a latency of 10 cycles.
