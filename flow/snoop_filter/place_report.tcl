@@ -144,3 +144,14 @@ set band_area [expr {($band_ux - $band_lx) * ($band_uy - $band_ly)}]
 utl::info FLW 920 [format "band %.1f x %.2f um, cells %.0f um2, %.1f %% of the band" \
   [expr {$band_ux - $band_lx}] [expr {$band_uy - $band_ly}] $cell_area \
   [expr {100.0 * $cell_area / $band_area}]]
+
+# placed timing after setup repair
+# The layout repairs setup only after the clock tree, so the placed slack above counts long
+# unbuffered wires that that repair will mend. The same repair is run here in memory and not
+# written back; its figure says whether the placement can close, not the routed slack.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -repair_tns 100
+estimate_parasitics -placement
+report_tns -digits 1 > $reports/top_place_repaired.rpt
+report_wns -digits 1 >> $reports/top_place_repaired.rpt
+report_worst_slack -min -digits 1 >> $reports/top_place_repaired.rpt
