@@ -27,8 +27,8 @@ module top_cpl_fifo #(
   logic [SPARES-1:0] spare_valid_q;
   logic [SPARES-1:0] spare_rd_q;
   logic [SPARES-1:0] spare_wr_q;
-  logic [KEYS-1:0] spare_key_q [SPARES];
-  logic [WIDTH-1:0] spare_q [SPARES];
+  logic [SPARES-1:0][KEYS-1:0] spare_key_q;
+  logic [SPARES-1:0][WIDTH-1:0] spare_q;
   logic [SPARES-1:0] spare_clk;
   logic spare_any;
   logic [KEYS-1:0] spare_key;
