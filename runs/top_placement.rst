@@ -130,7 +130,17 @@ After the tree the same feed-through is 36 ps worse than placed, since
 the slice's clock path is taken late and the port's reference register
 early, less the common trunk. So the placed figure predicts the unrepaired
 top within about 35 ps, and says nothing of what repair recovers. The
-placed figure still does not predict the routed one within 20 ps. Doing so
-needs setup repair at placement, which has not been tried. CI's early
-check of the top runs on the synthesized netlist with ideal clocks and
-judges no slack, so it is not affected either way.
+placed figure still does not predict the routed one within 20 ps. CI's
+early check of the top runs on the synthesized netlist with ideal clocks
+and judges no slack, so it is not affected either way.
+
+A second attempt repaired setup on the placed top in memory, with the
+repair that follows the clock tree, and reported the slack after it
+(``top_place_repaired.rpt`` of ``make top-reports``, commit ``fe50c02``).
+On the netlist with the four-entry completion FIFO (main build, placed
+-184.8 ps, TNS -6,418.0 ps) the repair took 13 s and ended at 0.0 ps with
+no negative endpoint and a hold slack of +2.3 ps. Repair stops at zero
+slack, so this figure says that the placement can close, and it does not
+give the routed slack either. The report keeps it beside the placed
+figure. The gap to the routed figure is the clock tree's timing and the
+repair's own margin, and no third attempt has been made.
