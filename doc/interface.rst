@@ -512,6 +512,8 @@ Test
 ----
 
 `scan_en` and `test_mode` are 0 in functional operation. In scan shift
-(`scan_en` 1, both clocks at 100 MHz) every flip-flop except the
-synchronizers' shifts from `scan_in[N]` to `scan_out[N]`. Each chain holds
+(`scan_en` 1, both clocks at 100 MHz) every flip-flop except the register
+bridge's synchronizer flops, which have an asynchronous clear, shifts from
+`scan_in[N]` to `scan_out[N]`. The stages of the two reset synchronizers
+are on the chains. Each chain holds
 flops of one clock only.

@@ -767,8 +767,9 @@ grant their credits as pulses after the reset, and pulses that arrive
 during initialization are counted. ``reg_rst_n`` resets only the
 ``reg_clk`` half of the bridge.
 
-Scan is full. Every flop except the synchronizers' is a scan flop (SDFH),
-and chains are stitched by location after global placement. A chain holds
+Scan is full. Every flop except the register bridge's synchronizer flops,
+which have an asynchronous clear, is a scan flop (SDFH), and the reset
+synchronizers' stages are on the chains. Chains are stitched by location after global placement. A chain holds
 flops of one clock only. The top's chains are 32 to 39, and chain 39 holds
 the flops of the register port's ``reg_clk`` half, so its scan ports are
 timed on ``reg_clk`` in both modes. Timed on ``core_clk`` they had failed
