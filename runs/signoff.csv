@@ -1,18 +1,36 @@
 name,figure,value
-filter_slice,bench_cycles,11631
+filter_slice,bench_cycles,11617
 filter_slice,bench_latency_cycles,10
 filter_slice,bench_lookups_per_cycle,4
-filter_slice,bench_lookups_per_cycle_all_slices,3.661
+filter_slice,bench_lookups_per_cycle_all_slices,4
 filter_slice,bench_misses_per_cycle,1
-filter_slice,cell_area_um2,4366.3
+filter_slice,cell_area_um2,4418.67
 filter_slice,core_area_um2,13647.6
 filter_slice,die_area_um2,13978.3
 filter_slice,excepted_endpoints,0
 filter_slice,exceptions,4
-filter_slice,hold_slack_ns,0.007789
+filter_slice,hold_slack_ns,0.007933
 filter_slice,period_ns,1.176
-filter_slice,power_mw,29.285
-filter_slice,setup_slack_ns,0.064326
-filter_slice,synth_cells,22724
-filter_slice,timed_endpoints,23748
-filter_slice,wire_length_um,244007
+filter_slice,power_mw,29.5345
+filter_slice,setup_slack_ns,0.073717
+filter_slice,synth_cells,22751
+filter_slice,timed_endpoints,23780
+filter_slice,wire_length_um,247042
+snoop_filter,bench_cycles,11617
+snoop_filter,bench_latency_cycles,10
+snoop_filter,bench_lookups_per_cycle,4
+snoop_filter,bench_lookups_per_cycle_all_slices,4
+snoop_filter,bench_misses_per_cycle,1
+snoop_filter,cell_area_um2,7898.23
+snoop_filter,core_area_um2,27196.7
+snoop_filter,die_area_um2,154514
+snoop_filter,excepted_endpoints,6540
+snoop_filter,exceptions,20
+snoop_filter,hold_slack_ns,0.008378
+snoop_filter,max_delays_ns,1.176
+snoop_filter,period_ns,1.176
+snoop_filter,power_mw,248.668
+snoop_filter,setup_slack_ns,0.055935
+snoop_filter,synth_cells,29556
+snoop_filter,timed_endpoints,42202
+snoop_filter,wire_length_um,777982
