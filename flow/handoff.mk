@@ -20,15 +20,19 @@ SF_LOGS = $(SF_WORK)/logs/asap7/snoop_filter/base
 .PHONY: handoff handoff-slice handoff-top handoff-kit handoff-checks handoff-check-liberty \
 	handoff-check-lef handoff-check-cases handoff-manifest
 
+# a failing check does not hide the others, and the manifest is written either way
 handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory handoff-slice
 	$(MAKE) --no-print-directory handoff-top
 	$(MAKE) --no-print-directory handoff-kit
-	$(MAKE) --no-print-directory handoff-checks
-	$(MAKE) --no-print-directory handoff-manifest
-	@echo "hand-off views in $(HANDOFF)"
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-manifest || exit 1; \
+	echo "hand-off views in $(HANDOFF)"; \
+	test $$status -eq 0 || echo "hand-off: a check of the views failed, see $(HANDOFF)/checks"; \
+	exit $$status
 
 # the slice: its layout, the views the top was built with, and its sign-off extraction
 handoff-slice:
@@ -115,13 +119,18 @@ handoff-kit: $(KIT_MANIFEST)
 	$(call handoff_run,vt_report.txt,make handoff scripts/vt_report.tcl on both final DEFs)
 
 # checks of the views against the layouts they came from
-handoff-checks: handoff-check-lef handoff-check-liberty handoff-equiv-slice handoff-equiv-top
+handoff-checks:
 	mkdir -p $(HANDOFF)/checks
+	status=0; \
+	for check in handoff-check-lef handoff-check-liberty handoff-equiv-slice handoff-equiv-top; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	for check in lef_filter_slice lef_snoop_filter $(foreach corner,$(HANDOFF_CORNERS),liberty_snoop_filter_$(corner)) \
 		equiv_filter_slice equiv_snoop_filter; do \
-		cp $(HANDOFF_WORK)/checks/$$check.txt $(HANDOFF)/checks/ || exit 1; \
+		cp $(HANDOFF_WORK)/checks/$$check.txt $(HANDOFF)/checks/ || { status=1; continue; }; \
 		$(call handoff_run,checks/$$check.txt,make handoff-checks $(HANDOFF_WORK)/checks/$$check.txt); \
-	done
+	done; \
+	exit $$status
 
 handoff-check-lef:
 	mkdir -p $(HANDOFF_WORK)/checks
