@@ -2,7 +2,8 @@ Runs
 ====
 
 The table holds the runs of the snoop filter that decided something, in the
-order in which they were made, all on 2026-12-20. A run is named by its
+order in which they were made, on 2026-12-20 and, for the rows after
+midnight, 2026-12-21. A run is named by its
 folder under ``build/``, or by the folder's own name for the synthesis
 sweep and the crossings probes. The commit is the one that took up the
 run's outcome. The records beside this file give the cause, the fix and
@@ -584,6 +585,50 @@ the run's main result instead.
      - n/a
      - IR 1.54% (VDD) / 1.16% (VSS), no pending row
      - ``fec9d5a``
+   * - 23:44
+     - ``signoff/filter_slice`` (working build)
+     - slice, closure RTL
+     - sign-off, FAIL on record only (figures moved)
+     - +73.7 (e)
+     - 0
+     - +7.9
+     - n/a
+     - 0
+     - 54.0% after routing, 29.5 mW
+     - ``38b926d``
+   * - 23:44
+     - ``signoff/snoop_filter`` (working build)
+     - top, closure RTL
+     - sign-off, FAIL on rtl (memory cell in the read) and levels
+     - +33.0
+     - 0
+     - +5.7
+     - n/a
+     - 0
+     - 29,556 cells
+     - ``6a00c89``
+   * - 00:43
+     - ``release`` (``make signoff``, clean checkout)
+     - both levels
+     - SIGNOFF PASS at both levels; own checks pass; hand-off Liberty check fails at SS and TT
+     - slice +73.7 (e), top +55.9, flat +66.6
+     - 0
+     - slice +7.9, top +8.4, flat +8.3
+     - n/a
+     - 0
+     - 211,514 cells, IR 0.75% and 1.55%, 248.7 mW
+     - ``a7597cf``
+   * - 01:07
+     - ``release/filter_slice`` (``--release``)
+     - slice
+     - SIGNOFF PASS, 29 checks with the record
+     - +73.7 (e)
+     - 0
+     - +7.9
+     - n/a
+     - 0
+     - as ``release``
+     - ``1b46dad``
 
 The records:
 
@@ -599,9 +644,9 @@ The records:
 - ``throughput.rst``, the workload window over all slices and the completion FIFO beside each slice
 - ``top_ir.rst``, the top's static IR drop and its grid
 - ``handoff.rst``, the hand-off views of both levels and their checks
+- ``closure.rst``, the closure layouts, the final run in a clean checkout and the release runs
 
-The slice's whole run ``filter_slice/signoff_r7`` is the first to end SIGNOFF PASS; the top has not passed. ``runs/signoff.csv``
-holds the slice's figures, recorded from its layout after run
-``filter_slice/signoff_r6`` by runs of the slack, placement, size, power,
-routing, clocks, bench and constraint checks with ``--record``. The top has
-no rows yet, so its record check is listed as open.
+The final run ``release`` is the first in which both levels end SIGNOFF
+PASS. ``runs/signoff.csv`` holds the figures that it wrote with
+``--record`` (commit ``1b46dad``), against which the release runs and every
+later run are compared.

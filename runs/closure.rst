@@ -1,0 +1,194 @@
+Closure and release runs
+========================
+
+The closure changes (four-entry completion FIFO, the back-invalidate's
+wait for earlier completions, the slice's completion credits from four,
+the top's denser M7 and M8 straps) were laid out and signed off together,
+first in the working build and then in a clean checkout.
+
+Preview in the working build
+----------------------------
+
+``make layout`` on the merged RTL (commit ``38b926d``) and a whole run of
+each level (``signoff/filter_slice`` and ``signoff/snoop_filter`` of the
+working build, 23:44 to 00:31):
+
+.. code-block:: text
+
+   FAIL  record       18 of 19 items passed, 0 s
+           fail bench_lookups_per_cycle_all_slices: 4, recorded as 3.661 (within 0.0732)
+   SIGNOFF FAIL filter_slice (not signed off): 28 passed; failed: record
+
+   ERROR rtl          0 of 1 items passed, 133 s
+           error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail filter_slice: no run of its own has judged this GDS
+   SIGNOFF FAIL snoop_filter (not signed off): 27 passed; failed: rtl, levels; open: record
+
+The slice's record failed because its figures had moved (the all-slices
+throughput from 3.661 to 4.000), and the top's levels item because that
+slice run had failed. The RTL comparison of the top could not read the
+completion FIFO's spare words, which the reader collected into a memory
+cell. They were made packed arrays (commit ``6a00c89``), and the bench
+passed again (run ``bench_int2``). With the slices' power left out by the
+failing levels item, that run's static drop (0.17%) says nothing of the
+grid.
+
+Final run
+---------
+
+Run ``release``: a clean clone of commit ``a7597cf`` with an empty
+``build/``, ``make signoff THREADS=8 SIGNOFF_THREADS=8
+SIGNOFF_FLAGS=--record``, from 00:43 to 02:10 (5,217 s). A first start
+with ``--record --release`` together was refused by the sign-off command
+("CI and releases compare figures with the record; write it in a run of
+your own"), and its ``build/`` was emptied before this run.
+
+.. code-block:: text
+
+   SIGNOFF PASS filter_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS snoop_filter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The record item is not applicable in a run that writes the record. The
+figures it wrote are committed in ``runs/signoff.csv`` (commit
+``1b46dad``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice, ``signoff_r7``
+     - slice, final
+     - top, earlier whole run
+     - top, final
+   * - setup slack at SS
+     - +64.3 ps (e)
+     - +73.7 ps (e)
+     - +58.3 ps
+     - +55.9 ps
+   * - hold slack at FF
+     - +7.8 ps
+     - +7.9 ps
+     - +8.6 ps
+     - +8.4 ps
+   * - static IR drop
+     - 0.75%
+     - 0.75%
+     - 2.14% VDD, 2.19% VSS
+     - 1.55%
+   * - power at TT
+     - 29.3 mW
+     - 29.5 mW
+     - 246.2 mW
+     - 248.7 mW
+   * - cells at synthesis
+     - 22,724
+     - 22,751
+     - 28,588
+     - 29,556
+   * - lookups a cycle, all slices
+     - 3.661
+     - 4.000
+     - 3.661
+     - 4.000
+   * - mutants caught
+     - 86.7%
+     - 86.7%
+     - not read
+     - 96.7%
+
+(e) passes through an SRAM macro and rests on its typical-only view.
+
+Own checks in the same run:
+
+.. code-block:: text
+
+   check-floorplan: 0 checks failed; check-floorplan-cases: the case fails as it should
+   vt-report: no SLVT instance; LVT 5.4% of the slice's and 16.4% of the top's final instances
+   xcheck snoop_filter: PASS, 13 control outputs known for 600 cycles after reset
+   scan shift filter_slice: PASS, 4 chains of 5647 flops in all shift the pattern intact
+   scan shift snoop_filter: PASS, 40 chains of 54755 flops in all shift the pattern intact
+   exceptions filter_slice func, filter_slice shift, snoop_filter func, snoop_filter shift: PASS
+   FLAT TIMING PASS
+
+.. code-block:: text
+
+   corner mode   setup WNS  setup TNS  hold WNS   hold TNS  ins min  ins max ins mean    skew
+   SS     func        66.6        0.0      22.1        0.0    440.4    510.4    463.6    70.1
+   SS     shift      281.3        0.0      22.1        0.0    440.4    510.4    463.6    70.1
+   FF     func       323.2        0.0       8.3        0.0    278.1    336.9    295.8    58.7
+   FF     shift      700.3        0.0       8.3        0.0    278.1    336.9    295.8    58.7
+
+The hand-off then stopped at the check of the top's Liberty view, so
+``make signoff`` ended with exit status 2:
+
+.. code-block:: text
+
+   MISS rc1_req_valid hold: routed -360.0, view -380.0 ps
+   liberty check snoop_filter SS: FAIL
+   MISS rc1_req_valid hold: routed -283.8, view -297.2 ps
+   liberty check snoop_filter TT: FAIL
+   liberty check snoop_filter FF: PASS
+
+The view reads 20.0 ps less hold slack than the routed top through
+``rc1_req_valid`` at SS and 13.4 ps at TT, beyond the check's bound of
+10 ps on the pessimistic side. Setup through every port agrees within
+1.2 ps. The worst routed hold path through that port ends at
+``g_root[1].u_root_port.ready_q`` through an AND2, an AND3 and an OA331.
+The cause of the difference has not been found. The view is pessimistic
+there, so a chip that meets hold against it meets it against the routed
+top, but the check stays failing and is a listed miss. The check stopped
+the hand-off before its equivalence checks and its manifest. The target
+now runs every check and writes the manifest before it fails (commit
+``d1f4d20``), and ``make handoff`` was run again in the same checkout at
+that commit.
+
+Worst hold paths
+----------------
+
+The worst hold paths of the final run at FF in functional mode, from each
+level's sign-off report (``timing/func/FF/hold.rpt``). The slack includes
+the 8 ps hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - slack
+     - path
+   * - slice
+     - +7.9 ps
+     - ``req_data[52]`` to ``req_data_q[52]``
+   * - slice
+     - +8.1 ps
+     - ``fsnp_data[23]`` to ``fsnp_data_q[23]``
+   * - slice
+     - +8.4 ps
+     - ``u_pending.g_entry[26].u_payload.q[19]`` to ``g_entry[24]``
+   * - top
+     - +8.4 ps
+     - ``u_fabric_in.g_entry[3].entry_q[36]`` to ``g_entry[0].entry_q[36]``
+   * - top
+     - +10.9 ps
+     - ``g_root[0].u_root_port.g_entry[1].entry_q[58]`` to ``g_entry[0]``
+   * - flat, both levels
+     - +8.3 ps
+     - ``g_root[2].u_root_port.g_entry[2].entry_q[53]`` to ``g_root[3].u_root_port.slot_popped[0]`` (scan-in pin)
+
+Release runs
+------------
+
+In the same checkout, with the record that the final run wrote,
+``signoff run signoff/<level>.toml --release`` on each level
+(``release/filter_slice``, ``release/snoop_filter``):
+
+.. code-block:: text
+
+   SIGNOFF PASS filter_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run
+-------
+
+LVS of the hand-off's netlists with supply pins, flat timing at TT, and
+the dynamic drop were not run. The slice's Liberty view is not checked
+against the sign-off's parasitics in ``make handoff``.
