@@ -9,10 +9,10 @@ line. The filter is built as eight copies of one hardened slice
 (``filter_slice``), each owning one eighth of the lines, under a flat top
 level that holds the input FIFOs, the request crossbar, the stream ordering
 tracker, the output arbiters and the register port. It runs at 850 MHz
-(1.176 ns) on ASAP7 with RVT and LVT cells only, and is planned at about
-209,000 cells and 40 SRAM macros. What is seen at the ports and registers
-is specified in the Snoop filter interface document, which this
-specification does not repeat. The protocol checks are described in the
+(1.176 ns) on ASAP7 with RVT and LVT cells only, and holds 211,564 cells
+at synthesis (planned at about 209,000) and 40 SRAM macros. What is seen
+at the ports and registers is specified in the Snoop filter interface
+document, which this specification does not repeat. The protocol checks are described in the
 Protocol models document and the findings of the reviews in the Design
 review document.
 
@@ -152,7 +152,7 @@ from one slice, they reach the I/O cache in the order they were decided.
 A back-invalidate also leaves only after the completions that its slice
 decided before it. When an entry number reaches the head of the queue, the
 slice loads a counter with the number of its completions that the top has
-not yet taken (at most ``CPL_DEPTH`` plus ``TOP_SLICE_FIFO_DEPTH``, 8), and
+not yet taken (at most ``CPL_DEPTH`` plus ``TOP_CPL_FIFO_DEPTH``, 10), and
 counts it down on each completion credit. The head leaves when the count
 is zero. A completion credit returns two edges after the root port took the
 completion, so the completion is on ``rcN_cpl_*`` before the
@@ -245,10 +245,9 @@ matches of the bypass are computed a stage earlier, so the compare stage
 holds only the bypass multiplexers, the compares and the encoders. The
 corrected table match, the hit, victim and allocation choices and the write
 data are made in the decision stage. The first synthesis put the worst
-path into the compare stage and the queue state. The present RTL meets the
-clock at the synthesis estimate with 3.4 ps to spare, on the queue state
-(see Sizing), and the routed slice with 64.3 ps (see Timing budgets). Both
-figures rest on the typical-only macro view and are estimates.
+path into the compare stage and the queue state. At the synthesis estimate
+the present RTL misses the clock by 2.2 ps on the snoop queue state (see
+Sizing), and the routed slice meets it with 73.7 ps (see Timing budgets).
 
 Same-set bypass
 ~~~~~~~~~~~~~~~
@@ -373,12 +372,12 @@ A filter snoop is sent from the decision when a snoop credit is held, or
 else later from its entry, the lowest numbered unsent entry first.
 Back-invalidates leave in the order of a FIFO of entry numbers as deep as
 the table. Snoop-dones and I/O cache dones are always accepted through a
-single register. The slice's output counters reset to
-``TOP_SLICE_FIFO_DEPTH`` (2), and the top pulses ``snp_credit``,
-``ans_credit``, ``binv_credit`` or ``cpl_credit`` when an entry of the
-matching FIFO frees. The completion FIFO at the top holds four entries, so
-the top also grants two more ``cpl_credit`` pulses after initialization
-(see Output arbiters).
+single register. The slice's snoop, answer and back-invalidate counters
+reset to ``TOP_SLICE_FIFO_DEPTH`` (2) and its completion counter to
+``TOP_CPL_FIFO_DEPTH`` (4), the depths of the matching FIFOs at the top.
+The top pulses ``snp_credit``, ``ans_credit``, ``binv_credit`` or
+``cpl_credit`` when the head of the matching FIFO is taken (see Output
+arbiters).
 
 Slice interface
 ---------------
@@ -720,13 +719,16 @@ or a fabric snoop.
      - every request a miss, spread over all slices
      - 1.000 filter snoops a cycle
 
-With two-entry completion FIFOs at the top, the second window reached
-3.653. The slices that take the workload's misses then left read slots
-idle for completion room, the root FIFO heads waited for them, and the
-other slices ran out of requests. The four-entry completion FIFO (see
-Output arbiters) removed both losses. The root FIFO heads still wait in
-both windows, because the ports offer four requests a cycle against 3.2
-slots a cycle beside the fabric snoops.
+All three results are those of the final run's bench item
+(``release: signoff/snoop_filter``). With two-entry completion FIFOs at the
+top, the second window reached only 3.653 lookups a cycle. The slices that
+take the workload's misses then left read slots idle for completion room,
+the root FIFO heads waited for them, and the other slices ran out of
+requests. The completion FIFO beside each slice now holds four entries (see
+Output arbiters), which removed both losses and brought the window to
+4.000. The root FIFO heads still wait in both windows, because the ports
+offer four requests a cycle against 3.2 slots a cycle beside the fabric
+snoops.
 
 Clocks, resets and test
 -----------------------
@@ -787,16 +789,21 @@ ICG cell, whose test enable is ``scan_en`` so that every gated flop shifts.
      - chain length
    * - each slice
      - 4 (``scan_in[4S+3:4S]``)
-     - 5,639
-     - about 1,410
+     - 5,647
+     - 1,411 in chain 4S, 1,412 in the others
    * - top
      - 8 (``scan_in[39:32]``)
-     - 9,735
-     - about 1,290 in chains 32 to 38 (``core_clk``), 73 in chain 39 (``reg_clk``), as placed
+     - 9,719
+     - 1,358 in chains 32 to 38 (``core_clk``), 73 in chain 39 (``reg_clk``)
    * - filter
      - 40
-     - about 54,800
+     - 54,895
      -
+
+Chain lengths are those stitched in the final run's layouts
+(``release: filter_slice/flow`` and ``release: snoop_filter/layout``). The
+140 flops of the top that stay off the chains are the register bridge's
+synchronizers.
 
 Partitions and floorplan
 ------------------------
@@ -816,9 +823,9 @@ widened rather than made taller to keep the top die near 2:1. The four
 presence macros stand along the far edge in pairs whose pin edges face a
 logic channel, turned so that read data leaves at the top of each macro,
 and the LRU macro lies above them. The present slice synthesizes to
-22,729 cells, 1.1% more than the synthesis that the outline was set from,
-and its routed layout in sign-off run signoff_r5 holds 4,366 um2 of placed
-cells (53.6% utilization by the sign-off's count).
+22,751 cells, 1.2% more than the synthesis that the outline was set from,
+and its routed layout holds 4,419 um2 of placed cells (54.0% utilization by
+the sign-off's count, ``release: signoff/filter_slice``).
 
 The top die is four slices wide with three channels of about 10 um between
 them, and two slices and a band of 196 rows (52.92 um) high, with a margin of 4.05 um on each side,
@@ -885,10 +892,10 @@ pin at the middle of that edge.
 The static IR drop budget of 3% a rail is split as 1.0% inside a slice
 and 2.0% from the top's bumps to the slice pins. The drop is judged at the
 typical corner (0.7 V), where the top's 2.0% is 14 mV, with each slice at
-the power of its own sign-off run: 29.28 mW (25.4 mW of it in the macros),
-or 41.8 mA a slice. Supply bumps stand in a 37.8 um checkerboard, so each
-rail's bumps are 53 um apart, and each bump feeds the M9 straps of its net
-under its 16 um pad.
+the power of its own sign-off run: 29.53 mW (25.4 mW of it in the macros),
+or 42.2 mA a slice (``release: signoff/filter_slice``). Supply bumps stand
+in a 37.8 um checkerboard, so each rail's bumps are 53 um apart, and each
+bump feeds the M9 straps of its net under its 16 um pad.
 
 .. list-table::
    :header-rows: 1
@@ -930,12 +937,15 @@ from a strap, and the pin's own drop is at most half of 3.5 mA over
 2.7 um, 6.2 mV (0.9%). At a 10.8 um pitch the same bound is 12.5 mV, nearly
 the whole 14 mV. M8 carries no signals, so it takes the same pitch at no
 cost in tracks. M7 straps close about a quarter of the M7 tracks, and the
-top's signals use at most 134 of the 2,068 M7 tracks over a slice.
+top's signals use at most 139 of the 2,068 M7 tracks over a slice
+(``u_slice4``), counted from the wires of the final layout's DEF
+(``release: snoop_filter/final``).
 
-The routed slice's drop is 0.75% (sign-off run signoff_r7) and the top's
-is 1.54% on VDD and 1.16% on VSS (run so_ir_2), at most 2.3% a rail in all. These
-figures rest on the macros' power as their Liberty gives it and are
-estimates.
+The routed slice's drop is 0.73% on VDD and 0.75% on VSS
+(``release: signoff/filter_slice``), and the top's is 1.55% on VDD and
+1.17% on VSS (``release: signoff/snoop_filter``), at most 2.3% a rail in
+all. These figures rest on the macros' power as their Liberty gives it and
+the power assumed for them, and are estimates.
 
 Clock tree
 ----------
@@ -959,20 +969,21 @@ register tree.
      - slow corner, as built
    * - trunk to the taps
      - 300 ps
-     - 259 to 261 ps (``make flat-timing``)
+     - not reported by the final run
    * - slice tree
      - 250 ps
-     - 211 to 241 ps (routed slice)
+     - 197 to 228 ps to the flops (``release: signoff/filter_slice``)
    * - insertion, flat over both levels
      - 600 ps
-     - 432 to 496 ps (``make flat-timing``)
+     - 440 to 510 ps (``release: flat_timing``)
    * - skew, flat over both levels
      - 100 ps
-     - 63.9 ps (``make flat-timing``)
+     - 70.1 ps (``release: flat_timing``)
 
 The flat figures are taken over every flop and macro clock pin of the
 routed top and its eight routed slices, with the parasitics of both
-levels.
+levels. The final run does not time the trunk on its own. An earlier flat
+run, on the layouts before the final ones, gave 259 to 261 ps.
 
 Sizing
 ------
@@ -1016,9 +1027,11 @@ Depth 41 gives 207,573 cells, the nearest to 209,000, and is set in the
 project package. The top's 28,541 cells came from the synthesis of the top
 with the slice outputs registered beside each slice. The plan had 17,000
 cells at the top and 24,000 a slice. Since then the rules of the protocol
-models, the six-entry completion FIFO and the age matrices have been added
-to the slice, and the tainted-entry rule has replaced the wait of a done
-miss entry for open forwards, which removed about 1,070 cells a slice.
+models, the six-entry completion FIFO, the age matrices and the
+back-invalidate wait have been added to the slice, and the tainted-entry
+rule has replaced the wait of a done miss entry for open forwards, which
+removed about 1,070 cells a slice. At the top, the four-entry completion
+FIFO beside each slice added about 920 cells.
 
 .. list-table::
    :header-rows: 1
@@ -1030,26 +1043,32 @@ miss entry for open forwards, which removed about 1,070 cells a slice.
      - cell area
      - worst setup slack
    * - ``filter_slice`` (41 entries)
-     - synthesis of the slice as it stands, SS
-     - 22,729
-     - 5,639
-     - 6,386 um2 with macros
-     - +3.4 ps
+     - synthesis of the slice, SS
+     - 22,751
+     - 5,647
+     - 6,390 um2 with macros
+     - -2.2 ps
    * - ``snoop_filter`` top logic
      - synthesis of the top, SS
-     - 29,518
-     - 9,735
+     - 29,556
+     - 9,719
      -
      -
    * - whole filter
      - eight slices and the top
-     - 211,350
-     - 54,847
+     - 211,564
+     - 54,895
      -
      -
 
-The filter is 1.1% above the plan's 209,000 cells. The slack rests on the
-typical-only macro view and is an estimate.
+The cell counts are the synthesis of the final run as its sign-off's size
+item reads them, without the macros and slice instances
+(``release: signoff/filter_slice`` and ``release: signoff/snoop_filter``).
+Flops, area and slack are from the same synthesis runs
+(``release: filter_slice/synth`` and ``release: snoop_filter/synth``).
+Without buffers and tie cells the size item counts 22,746 cells a slice and
+29,546 at the top, 211,514 in all. The filter is 1.2% above the plan's
+209,000 cells.
 
 Timing budgets
 --------------
@@ -1087,17 +1106,20 @@ parasitics of both levels.
      - setup, SS
      - hold
    * - routed slice against its port budgets
-     - sign-off run signoff_r5 (timing and physical items)
-     - +64.3 ps
-     - +7.8 ps (FF)
+     - ``release: signoff/filter_slice``
+     - +73.7 ps
+     - +7.9 ps (FF)
    * - top and slices flat, functional mode
-     - ``make flat-timing``
-     - +64.2 ps
-     - +7.0 ps (FF)
+     - ``release: flat_timing``
+     - +66.6 ps
+     - +8.3 ps (FF)
 
-The worst flat setup path runs from a presence macro's read data into the
-compare stage, so both setup figures rest on the typical-only macro view
-and are estimates.
+The worst setup paths of both runs go from the decision stage's macro
+select (``dec_macro``) to the update fields in the slice alone and to the
+macro address pin register in the flat run (slice 2). The worst path from a
+presence macro's read data into the compare stage has +78.2 ps in the slice
+alone. It rests on the typical-only macro view and is an estimate, and it
+lies within 5 ps of the worst path.
 
 Protocol models
 ---------------
