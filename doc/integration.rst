@@ -10,8 +10,10 @@ top's own logic fills the band between the rows. Behaviour at the ports and
 registers is specified in the Snoop filter interface document. This manual
 gives what the chip needs to place, clock, reset, test and supply the block.
 
-Every figure is given with the run that made it. Runs are named by their
-folder under ``build/``, and the runs themselves are listed at the end. A
+Every figure is given with the run that made it. The figures come from the
+final run, ``make signoff`` in a clean checkout of commit a7597cf, and a
+run is named by its folder under that checkout's ``build/`` (for example
+``release: signoff/snoop_filter``). The runs are listed at the end. A
 figure marked (e) rests on the SRAM macros' typical-only timing or power
 view and is an estimate.
 
@@ -26,7 +28,7 @@ Outline and layers
      - source
    * - outline
      - 567.732 x 272.160 um (154,514 um2), origin at the lower left corner
-     - top layout, ``snoop_filter/final``
+     - top layout, ``release: snoop_filter/final``
    * - core
      - 4.05 um inside the outline on every side
      - top layout
@@ -61,8 +63,8 @@ Pins
 
 Pins are placed by the layout flow inside fixed regions of each edge, so a
 later layout can move a pin within its region. Only ``core_clk`` has a fixed
-place. Exact positions are in the hand-off DEF, and the spans below are of
-pin centres in the top layout of the runs listed at the end.
+place. Exact positions are in the hand-off LEF, and the spans below are of
+pin centres in the top layout ``release: snoop_filter/final``.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +102,7 @@ pin centres in the top layout of the runs listed at the end.
    * - ``ioc_*``
      - east
      - M4
-     - y 114.44 to 137.48
+     - y 114.44 to 157.45
      - 76
    * - ``core_clk``
      - west
@@ -138,7 +140,7 @@ Clocks
    * - ``core_clk``
      - 850 MHz (1.176 ns) at SS, 0.63 V, 100 C
      - ``BUFx16f_ASAP7_75t_L`` (2.26 fF at SS), 5.1 um inside the west edge
-     - yes, 106 clock gates at the top and 67 in each slice
+     - yes, 122 clock gates at the top and 67 in each slice
    * - ``reg_clk``
      - 100 MHz (10 ns)
      - ``BUFx12_ASAP7_75t_R`` (1.12 fF at SS)
@@ -160,79 +162,76 @@ less the least.
      - greatest (ps)
      - skew (ps)
      - run
-   * - ``core_clk``, all 54,168 flops and macros of both levels, flat
+   * - ``core_clk``, all 54,728 flops and macros of both levels, flat
      - SS
-     - 432.3
-     - 453.4
-     - 496.1
-     - 63.9
-     - ``flat_timing``
+     - 440.4
+     - 463.6
+     - 510.4
+     - 70.1
+     - ``release: flat_timing``
    * - same
      - FF
-     - 269.3
-     - 286.6
-     - 318.6
-     - 49.3
-     - ``flat_timing``
-   * - ``core_clk``, the top's 9,016 flops, slices as views
+     - 278.1
+     - 295.8
+     - 336.9
+     - 58.7
+     - ``release: flat_timing``
+   * - ``core_clk``, the top's 9,512 flops, slices as views
      - SS
-     - 442.7
-     - 475.5
-     - 503.5
-     - 60.8
-     - ``signoff/snoop_filter``
+     - 451.5
+     - 481.4
+     - 509.5
+     - 58.1
+     - ``release: signoff/snoop_filter``
    * - same
      - FF
-     - 277.7
-     - 296.8
-     - 325.3
-     - 47.5
-     - ``signoff/snoop_filter``
-   * - ``core_clk``, the 5,644 sinks of one slice, flat (means of the eight slices)
+     - 283.4
+     - 300.6
+     - 333.6
+     - 50.2
+     - ``release: signoff/snoop_filter``
+   * - ``core_clk``, the 5,652 sinks of one slice, flat (ranges over the eight slices)
      - SS
-     - 432.3 to 443.6
-     - 444.8 to 456.2
-     - 467.1 to 478.4
-     - 34.8
-     - ``flat_timing``
-   * - same
-     - FF
-     - 270.8 to 279.8
-     - 281.4 to 290.4
-     - 296.5 to 305.5
-     - 25.7 to 25.8
-     - ``flat_timing``
+     - 434.4 to 440.7
+     - 449.4 to 455.7
+     - 474.6 to 480.8
+     - 40.1 to 40.2
+     - ``release: snoop_filter/layout``, flat clock report
    * - ``reg_clk``, 207 flops
      - SS
-     - 128.1
-     - 129.2
-     - 129.8
-     - 1.7
-     - ``signoff/snoop_filter``
+     - 124.9
+     - 126.5
+     - 127.4
+     - 2.6
+     - ``release: signoff/snoop_filter``
    * - same
      - FF
+     - 64.0
      - 65.1
-     - 66.9
-     - 68.8
-     - 3.7
-     - ``signoff/snoop_filter``
+     - 67.2
+     - 3.2
+     - ``release: signoff/snoop_filter``
 
 The limits are 600 ps of insertion and 100 ps of skew over both levels.
 The flat run times the routed netlists and parasitics of both levels
 together, and the sign-off run times the top against the slices' timing
-views. On the top's own flops the two runs differ by about 8 ps in the mean
-at SS (467.7 ps flat against 475.5 ps). ``reg_clk`` reaches no slice and is
-not part of the flat run.
+views. The flat clock report (``make top-clock-flat``) reads the same
+netlists and parasitics in OpenSTA at SS without derates, and gives 434.4
+to 502.0 ps (67.5 ps of skew) over all 54,728 sinks. On the top's own flops
+it differs from the sign-off run by about 7 ps in the mean (474.0 ps flat
+against 481.4 ps). The final run has no per-slice figures at FF.
+``reg_clk`` reaches no slice and is not part of the flat runs.
 
 Every port delay of the block counts from the clock's arrival at one of the
-top's registers whose insertion is nearest the mean, which is 475.5 ps at
-SS, 361.9 ps at TT and 296.8 ps at FF for ``core_clk`` and 129.2 ps, 89.2
-ps and 66.9 ps for ``reg_clk`` (run ``signoff/snoop_filter``). The 2,500
-port registers on ``core_clk`` lie within 28.5 ps of that mean at every
-corner. A neighbour should therefore clock its port registers at the
-arrival of the clock at the block's pin plus this mean. Any difference is
-taken from the port budgets below, and a neighbour clocked later than the
-reference takes it from the block's input hold slack as well.
+top's registers whose insertion is nearest the mean, which is 481.4 ps at
+SS, 366.4 ps at TT and 300.6 ps at FF for ``core_clk`` and 126.5 ps, 87.0
+ps and 65.1 ps for ``reg_clk`` (``release: signoff/snoop_filter``). The
+2,499 port registers on ``core_clk`` lie within 33.0 ps of that mean at
+every corner, against the sign-off's limit of 58.8 ps. A neighbour should
+therefore clock its port registers at the arrival of the clock at the
+block's pin plus this mean. Any difference is taken from the port budgets
+below, and a neighbour clocked later than the reference takes it from the
+block's input hold slack as well.
 
 Port budgets
 ------------
@@ -257,31 +256,34 @@ delays carry a 5% derate (10% on the SRAM macros).
    * - root ports ``rcN_*``
      - ``core_clk``
      - 530 ps
-     - 58.3 (``rc3_req_valid``), 187.9 (``rc0_cpl_data[10]``)
-     - 18.3, 62.3
+     - 55.9 (``rc1_req_data[6]``), 173.2 (``rc3_req_ready``)
+     - 21.1, 66.5
    * - fabric ``fab_*``
      - ``core_clk``
      - 420 ps
-     - 153.2 (``fab_in_valid``), 283.9 (``fab_mem_data[53]``)
-     - 30.3, 77.6
+     - 190.4 (``fab_in_valid``), 400.1 (``fab_mem_data[91]``)
+     - 23.0, 78.3
    * - I/O cache ``ioc_*``
      - ``core_clk``
      - 470 ps
-     - 257.7 (``ioc_binv_ready``), 423.8 (``ioc_binv_valid``)
-     - 16.2, 67.5
+     - 387.3 (``ioc_done_valid``), 441.5 (``ioc_binv_data[24]``)
+     - 14.5, 60.2
    * - register port ``reg_*``
      - ``reg_clk``
      - 5.0 ns
-     - 4,817.7, 4,663.5
-     - 15.0, 63.5
+     - 4,826.9, 4,683.8
+     - 11.7, 63.0
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - ``reg_clk`` for chain 39, ``core_clk`` for the others
      - 40% of the period (470.4 ps, 4.0 ns on ``reg_clk``)
-     - 106.4 (``scan_in[27]``), 154.4 (``scan_out[28]``)
-     - 9.6 (``scan_in[39]``), 71.1
+     - 118.6 (``scan_in[27]``), 158.8 (``scan_out[21]``)
+     - 18.8 (``scan_in[4]``), 64.1
 
-Slack figures are from run ``signoff/snoop_filter``, functional mode. In
-scan shift every port gets 4.0 ns of the 10 ns period. The resets have no
+Slack figures are from ``release: signoff/snoop_filter``, functional mode,
+read from its timing report of the worst path to every endpoint. An input's
+figure is therefore the worst over the endpoints whose worst path starts at
+that input, and a path from it to another endpoint is not listed. In scan
+shift every port gets 4.0 ns of the 10 ns period. The resets have no
 port budget. Each is asserted asynchronously and bounded to one core period
 (1.176 ns) from its pin, without a hold check, and both test controls are
 static in functional operation.
@@ -302,25 +304,30 @@ the receiver (specification, section Output arbiters).
      - setup slack at SS (ps)
      - hold slack at FF (ps)
    * - top with slice views, functional mode
-     - ``signoff/snoop_filter``
-     - +58.3
-     - +8.6
+     - ``release: signoff/snoop_filter``
+     - +55.9
+     - +8.4
    * - top with slice views, scan shift
-     - ``signoff/snoop_filter``
-     - +289.7
-     - +8.6
+     - ``release: signoff/snoop_filter``
+     - +281.4
+     - +8.4
    * - slice alone, functional mode
-     - ``filter_slice/signoff_r7``
-     - +64.3 (e)
-     - +7.8
+     - ``release: signoff/filter_slice``
+     - +73.7
+     - +7.9
    * - both levels flat, functional mode
-     - ``flat_timing``
-     - +64.2 (e)
-     - +7.0
+     - ``release: flat_timing``
+     - +66.6
+     - +8.3
    * - both levels flat, scan shift
-     - ``flat_timing``
-     - +273.9
-     - +7.0
+     - ``release: flat_timing``
+     - +281.3
+     - +8.3
+
+None of the worst setup paths of these checks passes through an SRAM
+macro. In the slice the worst path from a presence macro's read data, into
+the compare stage, has +78.2 ps (e), so the setup margin of the slice and
+of the flat run rests on the macros' typical-only view all the same.
 
 Flow control and the first counted edge
 ---------------------------------------
@@ -445,7 +452,7 @@ Test
 
 Scan is full, with muxed scan flops and no compression. The register
 bridge's synchronizer flops, which have an asynchronous clear, are the only
-ones outside the chains (140 of the top's 9,223 registers, 134 of them on
+ones outside the chains (140 of the top's 9,719 registers, 134 of them on
 ``reg_clk``). The reset synchronizers' stages are on the chains. The block
 contains no memory BIST, so the 40 SRAM macros are reached only through
 functional operation.
@@ -461,18 +468,13 @@ functional operation.
    * - 0 to 31, four a slice (slice S holds chains 4S to 4S+3)
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - ``core_clk``
-     - 1,409 in chain 4S, 1,410 in the other three
-     - slice layout, ``filter_slice/flow``
-   * - 32 to 37
-     - ``scan_in[37:32]``, ``scan_out[37:32]``
+     - 1,411 in chain 4S, 1,412 in the other three
+     - slice layout, ``release: filter_slice/flow``
+   * - 32 to 38
+     - ``scan_in[38:32]``, ``scan_out[38:32]``
      - ``core_clk``
-     - 1,287
-     - top layout, ``snoop_filter/layout``
-   * - 38
-     - ``scan_in[38]``, ``scan_out[38]``
-     - ``core_clk``
-     - 1,288
-     - top layout
+     - 1,358
+     - top layout, ``release: snoop_filter/layout``
    * - 39
      - ``scan_in[39]``, ``scan_out[39]``
      - ``reg_clk``
@@ -504,6 +506,12 @@ every clock gate, so every gated flop shifts. ``test_mode`` only bypasses
 the two reset synchronizers. No chain mixes the two clocks. In functional
 operation ``scan_in`` is ignored and each ``scan_out`` follows the last
 flop of its chain.
+
+A shift simulation of the final netlists of both levels (``release:
+sim_checks``) shifted every chain at its full length with no bit error.
+The first chain of every slice (chains 0, 4 and so on to 28) and chain 39
+invert the shifted data, and the other 31 chains keep it, so test patterns
+must take each chain's polarity from that report.
 
 Supply
 ------
@@ -552,20 +560,24 @@ at TT (0.70 V) on the power of the workload run.
      - 1.0%
      - 0.729% (5.10 mV, at the LRU macro) (e)
      - 0.749% (5.24 mV, at the LRU macro) (e)
-     - ``filter_slice/signoff_r7``
+     - ``release: signoff/filter_slice``
    * - top
      - 2.0%
-     - 2.137% (15.0 mV, at ``u_slice0``) (e), over its share
-     - 2.186% (15.3 mV, at ``u_slice6``) (e), over its share
-     - ``signoff/snoop_filter``
+     - 1.554% (10.9 mV, at ``u_slice6``) (e)
+     - 1.174% (8.22 mV, at ``u_slice4``) (e)
+     - ``release: signoff/snoop_filter``
    * - sum of the two worst figures
      - 3.0%
-     - 2.87%
-     - 2.94%
+     - 2.28%
+     - 1.92%
      -
 
+The top's worst points lie on the slices' M6 supply pins, between the top's
+M7 straps. The top's M7 and M8 straps of each net stand every 5.4 um
+(specification, section Partitions and floorplan).
+
 Power was taken at TT over the workload run of the testbench (``+test=workload``,
-11,631 cycles of ``core_clk``, 13.68 us), with activity from a simulation
+11,617 cycles of ``core_clk``, 13.66 us), with activity from a simulation
 without cell delays, so glitch power is left out.
 
 .. list-table::
@@ -575,26 +587,26 @@ without cell delays, so glitch power is left out.
      - power at TT
      - run
    * - one slice
-     - 29.28 mW (e)
-     - ``filter_slice/signoff_r7``
+     - 29.53 mW (e)
+     - ``release: signoff/filter_slice``
    * - of which its five SRAM macros
-     - 25.37 mW (e), 12.37 mW from their Liberty view at the run's activity and 13.0 mW assumed (3 mW for each 256x64 and 1 mW for the 64x28)
-     - ``filter_slice/signoff_r7``
+     - 25.39 mW (e), 12.39 mW from their Liberty view at the run's activity and 13.0 mW assumed (3 mW for each 256x64 and 1 mW for the 64x28)
+     - ``release: signoff/filter_slice``
    * - of which standard cells
-     - 3.91 mW, 1.06 mW of it in the clock tree
-     - ``filter_slice/signoff_r7``
+     - 4.14 mW, 1.19 mW of it in the clock tree
+     - ``release: signoff/filter_slice``
    * - eight slices
-     - 234.28 mW (e), each counted at its own run's 29.28 mW
-     - ``signoff/snoop_filter``
+     - 236.28 mW (e), each counted at its own run's 29.53 mW
+     - ``release: signoff/snoop_filter``
    * - top logic
-     - 11.89 mW, 3.17 mW of it in the clock tree
-     - ``signoff/snoop_filter``
+     - 12.39 mW, 3.27 mW of it in the clock tree
+     - ``release: signoff/snoop_filter``
    * - whole block
-     - 246.2 mW (e), about 352 mA at 0.70 V
-     - ``signoff/snoop_filter``
+     - 248.7 mW (e), about 355 mA at 0.70 V
+     - ``release: signoff/snoop_filter``
    * - all 40 SRAM macros
-     - 203 mW (e), eight times the slice's macro power
-     - derived from ``filter_slice/signoff_r7``
+     - 203.1 mW (e), eight times the slice's macro power
+     - derived from ``release: signoff/filter_slice``
 
 The SRAM macros have only a typical Liberty view (0.7 V, 25 C), used at
 every corner. Every slack through a macro, the macro power, and with it the
@@ -604,88 +616,132 @@ has not been analysed.
 Hand-off
 --------
 
-``make handoff`` writes the top's DEF, GDS, netlist, SPEF of each corner
-and its SDC files into ``build/handoff/snoop_filter``, and the slice's
-views beside them. There is no LEF abstract or Liberty view of the top yet,
-so the chip must build its abstract from the DEF and time the block flat
-or from the netlist and SPEF. The block's SDC takes its port reference from
-the sign-off's SDC procedure ``at_mean_arrival``, so a chip-level SDC must
-give the same budgets against its own clock latency.
+``make handoff`` writes the views of both levels into ``build/handoff``.
+For the top these are its GDS, LEF abstract, Liberty views at SS, TT and
+FF, final and LVS netlists, SPEF of each corner and the resolved SDC files
+of both modes, and the slice's views stand beside them. ``MANIFEST`` lists
+the 34 files with their sha256, commit and run. The chip can place the
+block from its LEF and time it from its Liberty views, or time it flat from
+the netlist and SPEF. The LEF's obstructions cover M1 to M9 over the whole
+outline, and it has no antenna values. The mode constraints are written
+resolved, with the mean-arrival reference of the port budgets as a
+``-reference_pin``, so a chip-level SDC must give the same budgets against
+its own clock latency.
+
+The hand-off of the final run (``release: handoff``) was made from the
+final layouts at commit d1f4d20, which differs from a7597cf only in that
+every check of the views runs and the manifest is written when one fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - LEF pins against the DEF
+     - passes, 1,027 pins (1,129 shapes) at the top and 347 pins (384 shapes) in the slice
+   * - final netlists against the RTL, ``scan_en`` held at 0
+     - equivalent at both levels, the slices compared at their pins at the top
+   * - the top's Liberty view against the routed top, FF
+     - passes, setup within 1.0 ps and hold within 9.8 ps
+   * - same, SS and TT
+     - fails on the hold check of ``rc1_req_valid``, where the view reads 20.0 ps (SS) and 13.4 ps (TT) less slack than the routed top against the 10 ps allowed, while setup agrees within 1.2 ps
+
+The Liberty check compares, through every port, the worst setup and hold
+slack of the view with that of the routed netlist and its SPEF, with the
+clocks starting at the ports. A view may read at most 5 ps more slack than
+the routed top and at most 10 ps less. The failing hold figure errs on the
+safe side, so a chip that times the block from the SS or TT view would
+close hold at ``rc1_req_valid`` with up to 20 ps more margin than it needs.
+The resets are bounded by a ``set_max_delay`` that no arc of a view can
+express, and their slack is not compared.
 
 Known weaknesses and open items
 -------------------------------
 
-The items below come from the sign-off's pending list (``signoff/pending``),
-the specification (section Known weaknesses), the Design review document
-and the runs named.
+The items below come from the final run, the specification (section Known
+weaknesses), the Design review document and the runs named.
 
-- The top fails its static drop share, 2.14% on ``VDD`` and 2.19% on
-  ``VSS`` against 2.0% (run ``signoff/snoop_filter``). The worst points are
-  the slices' supply pins near their middles, where the mesh reaches the
-  slices' M6 straps through 0.544 um M7 straps. The path of the drop has
-  not been analysed, and the earlier whole run on the top
-  (``snoop_filter/signoff_r1``) gave 0.21%, a difference not yet explained.
-  The top's grid can still change, and with it the feed points.
-- The top is not signed off. Besides the drop, its record item is open
-  because ``runs/signoff.csv`` has no row for the top yet. The slice signs
-  off (``filter_slice/signoff_r7``, SIGNOFF PASS).
-- With every root port walking all eight slices, the workload reaches
-  3.661 lookups a cycle against the goal of 4.0 (runs
-  ``filter_slice/signoff_r7`` and ``signoff/snoop_filter``), limited by
-  head-of-line blocking at the root-port FIFOs. The goal of 4.0 is met with
-  each root port on two slices. A change of the top's RTL for this
-  replaces every top figure in this manual with those of the new runs.
+- Both levels sign off. ``release: signoff/filter_slice`` and ``release:
+  signoff/snoop_filter`` end PASS, with every check passed or not
+  applicable (frozen, rebuilt and faults have nothing listed, the kit has
+  no antenna rules, and the record item wrote its figures without a
+  comparison). The hand-off fails its Liberty check at SS and TT (see
+  Hand-off), so the hand-off target fails. The top's static drop now passes at 1.55% on ``VDD`` and
+  1.17% on ``VSS`` against its 2.0% share. Dynamic drop and current
+  density have not been analysed.
+- The sign-off's DRC deck ran on a sample of windows, 320 of the top's
+  1,596 and 36 of the slice's 154, and does not judge the markers of 16
+  rules (11 in the slice) that stock blocks also break. The kit has no
+  antenna rules.
+- The workload reaches 4.000 lookups a cycle both with each root port on
+  two slices and with every root port walking all eight slices
+  (``release: signoff/snoop_filter``, bench item), since the completion
+  FIFO beside each slice at the top holds four entries. The root-port
+  FIFOs still block at their heads, so traffic that keeps one slice's
+  request queue full can leave other slices idle.
 - The single fabric snoop queue at the top blocks in the same way, and a
   snoop-done behind a fabric snoop that waits for it waits too.
 - ``ioc_binv_ready`` is not registered at the boundary (see Port budgets).
-- The time a done miss entry waits for its SRAM update is not bounded by
-  any check (Design review, MF-7).
-- Which fills a back-invalidate removes at the I/O cache is not pinned
-  down (specification, section Protocol models, case M11). With an I/O
-  cache that drops every fill outstanding at the back-invalidate, a request
-  can complete with result 0 for a line that the I/O cache does not hold.
-  The I/O cache's design must be settled against this case.
+- The time a done miss entry waits for its SRAM update has no bound in the
+  design (Design review, MF-7, open). The testbench bounds it in every run
+  at 256 cycles, and at 4,096 in ``misspath``, where about eight done
+  entries of every slice wait about 2,500 cycles.
+- A back-invalidate leaves its slice only after the completions that the
+  slice decided before it (Design review, MF-8), so a root port that
+  withholds its completion credits also holds that slice's
+  back-invalidates. The I/O cache must apply a back-invalidate to the fills
+  whose completions it has seen and keep every later fill (specification,
+  section Protocol models, case M11).
 - Slack, power and drop figures through the SRAM macros rest on their
   typical-only views, and the parasitics of all three corners come from one
-  set of RC rules (run ``signoff/snoop_filter``).
-- LVS traces the metal to the SRAM macros' pins and treats the macros as
-  black boxes, because the kit has no LVS deck for them (run record Routed
-  slice and its sign-off runs).
-- In the top's sign-off run, 6,476 of 40,186 timed endpoints fall under one
-  of its 20 timing exceptions, so the setup figure covers the rest. Which
-  exceptions take them has not been checked.
-- The flat run leaves 892 drivers (0.32%) without parasitics.
-- The scan chains of the present layouts have not been checked by a shift
-  simulation. The last shift run passed on an earlier slice layout (5,541
-  flops), where three of the four chains inverted the shifted data, so the
-  polarity of each chain must be taken from a shift simulation of the final
-  netlists. No test patterns have been generated.
-- ``make signoff`` has not been run end to end from a clean checkout.
+  set of RC rules (the same 133.2 pF of wire capacitance at SS, TT and FF in
+  ``release: signoff/snoop_filter``).
+- LVS traces the metal to the cells' and SRAM macros' pins and extracts no
+  device, because the kit has no LVS deck, and at the top it traces to the
+  slices' pins without checking inside them (``release: signoff/snoop_filter``).
+- In the top's sign-off run, 6,540 of 42,202 timed endpoints fall under one
+  of its 20 timing exceptions, counted by the sign-off's own rules, so the
+  setup figure covers the rest. The exception report of the final run
+  (``release: exceptions``) finds 371 of the top's 20,958 timed endpoints
+  under a path exception in functional mode and 2,742 of 21,072 in shift
+  mode, all within the scope written for each exception, and none in the
+  slice. It checks the startpoint scope on the worst path to each endpoint
+  only, and at SS only.
+- The flat run leaves 1,113 drivers (0.40%) without parasitics
+  (``release: flat_timing``).
+- No test patterns have been generated, and the shift simulation is the
+  only check of the chains.
 
 Runs
 ----
+
+Every run below is a folder of the final run, ``make signoff`` in a clean
+checkout of commit a7597cf, whose layouts were built from the RTL of that
+commit.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - what it is
-     - layout
-   * - ``signoff/snoop_filter``
-     - the top's whole sign-off run, FAIL on static drop, levels and record (the levels item passes against ``filter_slice/signoff_r7`` when run alone)
-     - top of RTL commit 7b1b64b, with the slice views of the layout below
-   * - ``filter_slice/signoff_r7``
+   * - ``release: signoff/snoop_filter``
+     - the top's whole sign-off run with the slice views, PASS
+   * - ``release: signoff/filter_slice``
      - the slice's whole sign-off run, PASS
-     - slice of RTL commit 7b1b64b, the same layout as its runs ``signoff_r5`` and ``signoff_r6``
-   * - ``flat_timing``
-     - ``make flat-timing``, SS and FF in functional and shift modes, with the slice netlist and parasitics of ``filter_slice/signoff_r5``
-     - the two layouts above
-   * - ``snoop_filter/layout``
-     - the top's layout flow, scan stitching log
-     - top layout above
-   * - ``filter_slice/flow``
+   * - ``release: flat_timing``
+     - ``make flat-timing``, SS and FF in functional and shift modes, with the routed netlists and sign-off parasitics of both levels
+   * - ``release: snoop_filter/layout``
+     - the top's layout flow, its scan stitching log and the flat clock report (``make top-clock-flat``)
+   * - ``release: snoop_filter/final``
+     - the top's final DEF and GDS
+   * - ``release: filter_slice/flow``
      - the slice's layout flow, scan stitching log
-     - slice layout above
+   * - ``release: sim_checks``
+     - scan shift simulation of the final netlists of both levels, and the four-state check
+   * - ``release: exceptions``
+     - ``make exceptions``, the endpoints that each timing exception takes, both levels and modes at SS
+   * - ``release: handoff``
+     - ``make handoff`` at commit d1f4d20 on the final layouts, the views of both levels and their checks, FAIL on the top's Liberty check at SS and TT
 
 Pin positions, the outline and the clock-gate counts are read from the
-top's DEF and the final netlists of both levels in these layouts.
+top's final DEF and the final netlists of both levels in these runs.
