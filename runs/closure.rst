@@ -141,7 +141,16 @@ top, but the check stays failing and is a listed miss. The check stopped
 the hand-off before its equivalence checks and its manifest. The target
 now runs every check and writes the manifest before it fails (commit
 ``d1f4d20``), and ``make handoff`` was run again in the same checkout at
-that commit.
+that commit (02:11 to 02:17). It gave the same Liberty results, passed the
+rest and wrote the manifest of 34 files, then failed on the Liberty check:
+
+.. code-block:: text
+
+   lef check: PASS                                    (slice 347 pins, top 1027 pins, each against its DEF)
+   equivalence of filter_slice: exit 0                (EQUIVALENT, scan_en held at 0)
+   equivalence of snoop_filter: exit 0                (EQUIVALENT, the eight slices boxed)
+   liberty check snoop_filter SS: FAIL, TT: FAIL, FF: PASS
+   handoff exit 2
 
 Worst hold paths
 ----------------
