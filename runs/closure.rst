@@ -135,7 +135,10 @@ The view reads 20.0 ps less hold slack than the routed top through
 10 ps on the pessimistic side. Setup through every port agrees within
 1.2 ps. The worst routed hold path through that port ends at
 ``g_root[1].u_root_port.ready_q`` through an AND2, an AND3 and an OA331.
-The cause of the difference has not been found. The view is pessimistic
+The cause of the difference has not been found. It does not come from the
+check's ideal input slews: with a 20 ps transition set on every input in
+both sessions (a copy of the check's constraints, work folder outside the
+build), the difference stayed 20.0 ps. The view is pessimistic
 there, so a chip that meets hold against it meets it against the routed
 top, but the check stays failing and is a listed miss. The check stopped
 the hand-off before its equivalence checks and its manifest. The target
