@@ -629,6 +629,28 @@ the run's main result instead.
      - 0
      - as ``release``
      - ``1b46dad``
+   * - 01:58
+     - ``release/snoop_filter`` (``--release``)
+     - top
+     - SIGNOFF PASS, 30 checks with the record
+     - +55.9
+     - 0
+     - +8.4
+     - n/a
+     - 0
+     - as ``release``
+     - ``1b46dad``
+   * - 02:11
+     - ``release`` (``make handoff`` again)
+     - both levels
+     - hand-off with manifest; LEF and equivalence checks pass, Liberty check fails at SS and TT
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - view 20.0 ps pessimistic on ``rc1_req_valid`` hold at SS
+     - ``d1f4d20``
 
 The records:
 

@@ -197,6 +197,11 @@ In the same checkout, with the record that the final run wrote,
 .. code-block:: text
 
    SIGNOFF PASS filter_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's ran from 01:07 to 01:38 and the top's from 01:58 to 02:57,
+beside the final run's own checks and hand-off. Every figure of each level
+lay within 2% of the record (the record item passed at both).
 
 Not run
 -------
