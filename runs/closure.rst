@@ -138,7 +138,15 @@ The view reads 20.0 ps less hold slack than the routed top through
 The cause of the difference has not been found. It does not come from the
 check's ideal input slews: with a 20 ps transition set on every input in
 both sessions (a copy of the check's constraints, work folder outside the
-build), the difference stayed 20.0 ps. The view is pessimistic
+build), the difference stayed 20.0 ps. A view written instead by OpenSTA's
+own ``write_timing_model`` from the same netlist, parasitics and
+constraints (scratch run) read up to 41.6 ps more slack than the routed
+top at other ports (``fab_in_data`` setup and hold), so the layout tool's
+view, 20 ps pessimistic at one port, is kept. In the fall hold table of
+``rc1_req_valid`` the view's first entry is 372.0 ps, where the routed
+top's requirement is 352.0 ps before the 8 ps uncertainty, which points at
+a minimum data path 20 ps shorter in the view writer's timer than in
+OpenSTA. The view is pessimistic
 there, so a chip that meets hold against it meets it against the routed
 top, but the check stays failing and is a listed miss. The check stopped
 the hand-off before its equivalence checks and its manifest. The target
