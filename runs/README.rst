@@ -616,7 +616,7 @@ the run's main result instead.
      - slice +7.9, top +8.4, flat +8.3
      - n/a
      - 0
-     - 211,514 cells, IR 0.75% and 1.55%, 248.7 mW
+     - 211,564 cells, IR 0.75% and 1.55%, 248.7 mW
      - ``a7597cf``
    * - 01:07
      - ``release/filter_slice`` (``--release``)
