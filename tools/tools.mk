@@ -3,6 +3,9 @@ PNR_EXE := /usr/local/bin/laypnr
 SIM_EXE := poppy
 EQUIV_EXE := eqcheck
 
+# settings of the router's timer for writing timing views
+VIEW_TIMING_HOOK := $(CURDIR)/tools/view_timing.tcl
+
 # the flow's make, run with the router's executable
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE)
 
