@@ -17,7 +17,7 @@ handoff_real = $$(readlink -f $(1))
 SLICE_LOGS = $(SLICE_WORK)/logs/asap7/filter_slice/base
 SF_LOGS = $(SF_WORK)/logs/asap7/snoop_filter/base
 
-.PHONY: handoff handoff-slice handoff-top handoff-kit handoff-checks handoff-check-liberty \
+.PHONY: handoff handoff-slice handoff-top handoff-kit handoff-checks handoff-check-liberty handoff-liberty-sdc \
 	handoff-check-lef handoff-check-cases handoff-manifest
 
 # a failing check does not hide the others, and the manifest is written either way
@@ -34,19 +34,28 @@ handoff:
 	test $$status -eq 0 || echo "hand-off: a check of the views failed, see $(HANDOFF)/checks"; \
 	exit $$status
 
-# the slice: its layout, the views the top was built with, and its sign-off extraction
+# the slice: its layout, the abstract the top was built with, and views written from the
+# routed slice with its sign-off extraction, one session a corner
 handoff-slice:
 	mkdir -p $(HANDOFF)/filter_slice $(HANDOFF_WORK)/filter_slice
 	cp $(SLICE_FINAL)/filter_slice.gds $(HANDOFF)/filter_slice/
 	$(call handoff_run,filter_slice/filter_slice.gds,slice layout final stage (make final-slice) $(SLICE_FINAL)/filter_slice.gds)
 	cp $(SLICE_VIEWS)/filter_slice.lef $(HANDOFF)/filter_slice/
 	$(call handoff_run,filter_slice/filter_slice.lef,slice views session views_func_SS (make slice-views) $(SLICE_VIEWS)/filter_slice.lef)
+	$(call SLICE_VIEW_SDC,set scan_held 1,$(SLICE_SDC)) > $(HANDOFF_WORK)/filter_slice/views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-		python3 scripts/handoff_note.py $(SLICE_VIEWS)/filter_slice_$$corner.lib \
+		rm -f $(HANDOFF)/filter_slice/filter_slice_$$corner.lib; \
+		$(SLICE_FLOW) run CORNERS= CORNER=$$(case $$corner in SS) echo WC;; TT) echo TC;; *) echo BC;; esac) \
+			HANDOFF_ODB=$(HANDOFF_SLICE_ODB) HANDOFF_SDC=$(HANDOFF_WORK)/filter_slice/views.sdc \
+			HANDOFF_SPEF=$(HANDOFF_SLICE_SIGNOFF)/parasitics/$$corner.spef HANDOFF_LIBRARY=filter_slice \
+			HANDOFF_LIB=$(CURDIR)/$(HANDOFF_WORK)/filter_slice/filter_slice_$$corner.lib \
+			VIEW_TIMING_HOOK=$(VIEW_TIMING_HOOK) \
+			RUN_SCRIPT=$(CURDIR)/flow/handoff/views.tcl RUN_LOG_NAME_STEM=handoff_views_$$corner || exit 1; \
+		python3 scripts/handoff_note.py $(HANDOFF_WORK)/filter_slice/filter_slice_$$corner.lib \
 			$(HANDOFF)/filter_slice/filter_slice_$$corner.lib \
-			"filter_slice at $$corner from the routed slice, slice views session views_func_$$corner (make slice-views), handed off at $(HANDOFF_COMMIT)" \
+			"filter_slice at $$corner from the routed slice and its sign-off extraction, make handoff session handoff_views_$$corner at $(HANDOFF_COMMIT)" \
 			|| exit 1; \
-		$(call handoff_run,filter_slice/filter_slice_$$corner.lib,slice views session views_func_$$corner (make slice-views) $(SLICE_VIEWS)/filter_slice_$$corner.lib); \
+		$(call handoff_run,filter_slice/filter_slice_$$corner.lib,make handoff session $(SLICE_LOGS)/handoff_views_$$corner.log); \
 		cp $(HANDOFF_SLICE_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/filter_slice/filter_slice_$$corner.spef || exit 1; \
 		$(call handoff_run,filter_slice/filter_slice_$$corner.spef,sign-off extraction $(call handoff_real,$(HANDOFF_SLICE_SIGNOFF))/parasitics/$$corner.spef); \
 	done
@@ -67,7 +76,8 @@ handoff-slice:
 	$(call handoff_run,filter_slice/filter_slice.lvs.v,make handoff session $(SLICE_LOGS)/handoff_export_func.log)
 
 # the top: its merged layout, and views written from the routed top, one session a corner,
-# from the constraints without set_driving_cell and the sign-off extraction
+# from the constraints without set_driving_cell, the sign-off extraction and the slice's
+# hand-off views
 handoff-top: $(HANDOFF_TOP_ODB)
 	mkdir -p $(HANDOFF)/snoop_filter $(HANDOFF_WORK)/snoop_filter
 	cp $(SF_FINAL)/snoop_filter.gds $(HANDOFF)/snoop_filter/
@@ -76,12 +86,12 @@ handoff-top: $(HANDOFF_TOP_ODB)
 	for corner in $(HANDOFF_CORNERS); do \
 		rm -f $(HANDOFF)/snoop_filter/snoop_filter_$$corner.lib; \
 		$(SF_FLOW) $(SF_HOLD) run CORNERS= CORNER=$$(case $$corner in SS) echo WC;; TT) echo TC;; *) echo BC;; esac) \
-			ADDITIONAL_LIBS=$(SLICE_VIEWS)/filter_slice_$$corner.lib HANDOFF_ODB=$(HANDOFF_TOP_ODB) \
+			ADDITIONAL_LIBS=$(CURDIR)/$(HANDOFF)/filter_slice/filter_slice_$$corner.lib HANDOFF_ODB=$(HANDOFF_TOP_ODB) \
 			HANDOFF_SDC=$(HANDOFF_WORK)/snoop_filter/views.sdc \
 			HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef HANDOFF_LIBRARY=snoop_filter \
 			HANDOFF_LIB=$(CURDIR)/$(HANDOFF_WORK)/snoop_filter/snoop_filter_$$corner.lib \
 			HANDOFF_LEF=$$(test $$corner = SS && echo $(CURDIR)/$(HANDOFF)/snoop_filter/snoop_filter.lef) \
-			RUN_SCRIPT=$(CURDIR)/flow/handoff/views.tcl RUN_LOG_NAME_STEM=handoff_views_$$corner || exit 1; \
+			VIEW_TIMING_HOOK=$(VIEW_TIMING_HOOK) RUN_SCRIPT=$(CURDIR)/flow/handoff/views.tcl RUN_LOG_NAME_STEM=handoff_views_$$corner || exit 1; \
 		python3 scripts/handoff_note.py $(HANDOFF_WORK)/snoop_filter/snoop_filter_$$corner.lib \
 			$(HANDOFF)/snoop_filter/snoop_filter_$$corner.lib \
 			"snoop_filter at $$corner from the routed top and its sign-off extraction, make handoff session handoff_views_$$corner at $(HANDOFF_COMMIT)" \
@@ -125,7 +135,8 @@ handoff-checks:
 	for check in handoff-check-lef handoff-check-liberty handoff-equiv-slice handoff-equiv-top; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	for check in lef_filter_slice lef_snoop_filter $(foreach corner,$(HANDOFF_CORNERS),liberty_snoop_filter_$(corner)) \
+	for check in lef_filter_slice lef_snoop_filter \
+		$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),liberty_$(level)_$(corner))) \
 		equiv_filter_slice equiv_snoop_filter; do \
 		cp $(HANDOFF_WORK)/checks/$$check.txt $(HANDOFF)/checks/ || { status=1; continue; }; \
 		$(call handoff_run,checks/$$check.txt,make handoff-checks $(HANDOFF_WORK)/checks/$$check.txt); \
@@ -142,38 +153,46 @@ handoff-check-lef:
 	cat $(HANDOFF_WORK)/checks/lef_filter_slice.txt $(HANDOFF_WORK)/checks/lef_snoop_filter.txt; \
 	exit $$status
 
-# The check times the routed top and its view with clocks taken from their ports, so the
-# mean-arrival reference of the port budgets is left out of its constraints. The resets are
-# bounded by a set_max_delay that ignores clock latency, which no arc of a view can express.
-# The view may read at most 5 ps more slack than the routed top, and at most 10 ps less,
-# because the layout tool's timer, which writes the view, reads up to 9 ps less delay than
-# OpenSTA on state-dependent arcs of AO cells at SS (AO33x2 and AO32x1 behind two valid inputs).
+# The check times each level's routed netlist and its view with clocks taken from their
+# ports, so the mean-arrival reference of the port budgets is left out of its constraints.
+# The top's resets are bounded by a set_max_delay that ignores clock latency, which no arc of
+# a view can express, so only their clock is compared.
 HANDOFF_TOLERANCE ?= 5
-HANDOFF_PESSIMISM ?= 10
+HANDOFF_PESSIMISM ?= 5
+HANDOFF_LEVELS = filter_slice snoop_filter
 handoff_libs = $(foreach vt,RVT LVT,$(addprefix $(SYNTH_LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(subst _SS_,_$(1)_,$(SYNTH_LIB_GROUPS)))))
-handoff_liberty_check = python3 scripts/liberty_check.py --top snoop_filter --corner $(1) \
-	--netlist $(HANDOFF)/snoop_filter/snoop_filter.v --spef $(HANDOFF)/snoop_filter/snoop_filter_$(1).spef \
-	--sdc $(HANDOFF_WORK)/checks/liberty.sdc --model $(2) --libs $(call handoff_libs,$(1)) \
-	--macro-libs $(HANDOFF)/filter_slice/filter_slice_$(1).lib --work $(3) \
-	--tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM) --bounded core_rst_n reg_rst_n
+handoff_macro_libs_filter_slice = $(KIT)/lib/NLDM/fakeram_256x64.lib $(KIT)/lib/NLDM/fakeram7_64x28.lib
+handoff_macro_libs_snoop_filter = $(HANDOFF)/filter_slice/filter_slice_$(1).lib
+handoff_bounded_snoop_filter = --bounded core_rst_n reg_rst_n
+# $(call handoff_liberty_check,LEVEL,CORNER,VIEW,WORK FOLDER)
+handoff_liberty_check = python3 scripts/liberty_check.py --top $(1) --corner $(2) \
+	--netlist $(HANDOFF)/$(1)/$(1).v --spef $(HANDOFF)/$(1)/$(1)_$(2).spef \
+	--sdc $(HANDOFF_WORK)/checks/$(1).liberty.sdc --model $(3) --libs $(call handoff_libs,$(2)) \
+	--macro-libs $(call handoff_macro_libs_$(1),$(2)) --work $(4) \
+	--tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM) $(handoff_bounded_$(1))
 
-handoff-check-liberty:
+handoff-liberty-sdc:
 	mkdir -p $(HANDOFF_WORK)/checks
-	sed '/clock_tree_built/d' $(HANDOFF_WORK)/snoop_filter/views.sdc > $(HANDOFF_WORK)/checks/liberty.sdc
+	for level in $(HANDOFF_LEVELS); do \
+		sed '/clock_tree_built/d' $(HANDOFF_WORK)/$$level/views.sdc > $(HANDOFF_WORK)/checks/$$level.liberty.sdc || exit 1; \
+	done
+
+handoff-check-liberty: handoff-liberty-sdc
 	status=0; \
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty_check,$(corner),$(HANDOFF)/snoop_filter/snoop_filter_$(corner).lib,$(HANDOFF_WORK)/liberty_$(corner)) \
-		> $(HANDOFF_WORK)/checks/liberty_snoop_filter_$(corner).txt & ) \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+		$(call handoff_liberty_check,$(level),$(corner),$(HANDOFF)/$(level)/$(level)_$(corner).lib,$(HANDOFF_WORK)/liberty_$(level)_$(corner)) \
+		> $(HANDOFF_WORK)/checks/liberty_$(level)_$(corner).txt & )) \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/checks/liberty_snoop_filter_$(corner).txt); \
+	cat $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/checks/liberty_$(level)_$(corner).txt)); \
 	exit $$status
 
 # Each bad input must make its check fail with a finding (exit 1), not because the check
 # could not run: LEF copies edited by the cases' sed scripts, a slice netlist with one gate
-# changed, and the top's SS view timed as if it were the FF view.
-handoff-check-cases:
+# changed, the top's SS view timed as if it were the FF view, and a top view written with
+# the timer's joint switching of inputs left on.
+handoff-check-cases: handoff-liberty-sdc
 	rm -rf $(HANDOFF_WORK)/cases
-	mkdir -p $(HANDOFF_WORK)/cases $(HANDOFF_WORK)/checks
-	sed '/clock_tree_built/d' $(HANDOFF_WORK)/snoop_filter/views.sdc > $(HANDOFF_WORK)/checks/liberty.sdc
+	mkdir -p $(HANDOFF_WORK)/cases
 	status=0; \
 	for case in tests/cases/handoff/lef_*.sed; do \
 		name=$$(basename $$case .sed); \
@@ -192,11 +211,22 @@ handoff-check-cases:
 		HANDOFF_EQUIV_SLICE_NAME=case_equiv_gate > $(HANDOFF_WORK)/cases/equiv_gate.log 2>&1; \
 	if grep -q "exit 1," $(HANDOFF_WORK)/checks/case_equiv_gate.txt; then echo "equiv_gate: check failed as it should"; \
 	else echo "equiv_gate: should have failed with a finding"; status=1; fi; \
-	$(call handoff_liberty_check,FF,$(HANDOFF)/snoop_filter/snoop_filter_SS.lib,$(HANDOFF_WORK)/cases/liberty_corner) \
+	$(call handoff_liberty_check,snoop_filter,FF,$(HANDOFF)/snoop_filter/snoop_filter_SS.lib,$(HANDOFF_WORK)/cases/liberty_corner) \
 		> $(HANDOFF_WORK)/cases/liberty_corner.txt; \
 	result=$$?; head -n 4 $(HANDOFF_WORK)/cases/liberty_corner.txt; \
 	if [ $$result -eq 1 ]; then echo "liberty_corner: check failed as it should"; \
 	else echo "liberty_corner: exit $$result, should have failed with a finding"; status=1; fi; \
+	$(SF_FLOW) $(SF_HOLD) run CORNERS= CORNER=WC \
+		ADDITIONAL_LIBS=$(CURDIR)/$(HANDOFF)/filter_slice/filter_slice_SS.lib HANDOFF_ODB=$(HANDOFF_TOP_ODB) \
+		HANDOFF_SDC=$(HANDOFF_WORK)/snoop_filter/views.sdc HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef \
+		HANDOFF_LIBRARY=snoop_filter HANDOFF_LIB=$(CURDIR)/$(HANDOFF_WORK)/cases/joint_inputs_SS.lib HANDOFF_LEF= \
+		VIEW_TIMING_HOOK= RUN_SCRIPT=$(CURDIR)/flow/handoff/views.tcl RUN_LOG_NAME_STEM=handoff_case_joint_inputs \
+		> $(HANDOFF_WORK)/cases/joint_inputs.log 2>&1 || { echo "liberty_joint_inputs: the view was not written"; status=1; }; \
+	$(call handoff_liberty_check,snoop_filter,SS,$(HANDOFF_WORK)/cases/joint_inputs_SS.lib,$(HANDOFF_WORK)/cases/liberty_joint_inputs) \
+		> $(HANDOFF_WORK)/cases/liberty_joint_inputs.txt; \
+	result=$$?; head -n 4 $(HANDOFF_WORK)/cases/liberty_joint_inputs.txt; \
+	if [ $$result -eq 1 ]; then echo "liberty_joint_inputs: check failed as it should"; \
+	else echo "liberty_joint_inputs: exit $$result, should have failed with a finding"; status=1; fi; \
 	exit $$status
 
 handoff-manifest:

@@ -7,6 +7,11 @@ set_propagated_clock [all_clocks]
 # sign-off extraction of this corner, read after the SDC's loads
 read_spef $::env(HANDOFF_SPEF)
 
+# the timer's own settings for views
+if { [info exists ::env(VIEW_TIMING_HOOK)] && $::env(VIEW_TIMING_HOOK) ne "" } {
+  source $::env(VIEW_TIMING_HOOK)
+}
+
 # arcs carry the clock pin's insertion, and no source latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(HANDOFF_LIBRARY) $::env(HANDOFF_LIB)
