@@ -18,7 +18,7 @@ SLICE_LOGS = $(SLICE_WORK)/logs/asap7/filter_slice/base
 SF_LOGS = $(SF_WORK)/logs/asap7/snoop_filter/base
 
 .PHONY: handoff handoff-slice handoff-top handoff-kit handoff-checks handoff-check-liberty \
-	handoff-check-lef handoff-check-cases handoff-manifest
+	handoff-check-lef handoff-check-lvs handoff-check-cases handoff-manifest
 
 # a failing check does not hide the others, and the manifest is written either way
 handoff:
@@ -122,10 +122,10 @@ handoff-kit: $(KIT_MANIFEST)
 handoff-checks:
 	mkdir -p $(HANDOFF)/checks
 	status=0; \
-	for check in handoff-check-lef handoff-check-liberty handoff-equiv-slice handoff-equiv-top; do \
+	for check in handoff-check-lef handoff-check-lvs handoff-check-liberty handoff-equiv-slice handoff-equiv-top; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	for check in lef_filter_slice lef_snoop_filter $(foreach corner,$(HANDOFF_CORNERS),liberty_snoop_filter_$(corner)) \
+	for check in lef_filter_slice lef_snoop_filter lvs_filter_slice lvs_snoop_filter $(foreach corner,$(HANDOFF_CORNERS),liberty_snoop_filter_$(corner)) \
 		equiv_filter_slice equiv_snoop_filter; do \
 		cp $(HANDOFF_WORK)/checks/$$check.txt $(HANDOFF)/checks/ || { status=1; continue; }; \
 		$(call handoff_run,checks/$$check.txt,make handoff-checks $(HANDOFF_WORK)/checks/$$check.txt); \
@@ -140,6 +140,16 @@ handoff-check-lef:
 	python3 scripts/lef_check.py $(HANDOFF)/snoop_filter/snoop_filter.lef $(SF_FINAL)/snoop_filter.def \
 		--layers M1 M2 M3 M4 M5 M6 M7 M8 M9 > $(HANDOFF_WORK)/checks/lef_snoop_filter.txt || status=1; \
 	cat $(HANDOFF_WORK)/checks/lef_filter_slice.txt $(HANDOFF_WORK)/checks/lef_snoop_filter.txt; \
+	exit $$status
+
+handoff-check-lvs:
+	mkdir -p $(HANDOFF_WORK)/checks
+	status=0; \
+	for level in filter_slice snoop_filter; do \
+		python3 scripts/lvs_netlist_check.py $(HANDOFF)/$$level/$$level.v $(HANDOFF)/$$level/$$level.lvs.v \
+			> $(HANDOFF_WORK)/checks/lvs_$$level.txt || status=1; \
+		cat $(HANDOFF_WORK)/checks/lvs_$$level.txt; \
+	done; \
 	exit $$status
 
 # The check times the routed top and its view with clocks taken from their ports, so the
@@ -168,8 +178,8 @@ handoff-check-liberty:
 	exit $$status
 
 # Each bad input must make its check fail with a finding (exit 1), not because the check
-# could not run: LEF copies edited by the cases' sed scripts, a slice netlist with one gate
-# changed, and the top's SS view timed as if it were the FF view.
+# could not run: LEF copies and slice LVS netlists edited by the cases' sed scripts, a slice
+# netlist with one gate changed, and the top's SS view timed as if it were the FF view.
 handoff-check-cases:
 	rm -rf $(HANDOFF_WORK)/cases
 	mkdir -p $(HANDOFF_WORK)/cases $(HANDOFF_WORK)/checks
@@ -183,6 +193,18 @@ handoff-check-cases:
 		fi; \
 		python3 scripts/lef_check.py $(HANDOFF_WORK)/cases/$$name.lef $(SF_FINAL)/snoop_filter.def \
 			--layers M1 M2 M3 M4 M5 M6 M7 M8 M9 > $(HANDOFF_WORK)/cases/$$name.txt; \
+		result=$$?; grep MISS $(HANDOFF_WORK)/cases/$$name.txt; \
+		if [ $$result -eq 1 ]; then echo "$$name: check failed as it should"; \
+		else echo "$$name: exit $$result, should have failed with a finding"; status=1; fi; \
+	done; \
+	for case in tests/cases/handoff/lvs_*.sed; do \
+		name=$$(basename $$case .sed); \
+		sed -f $$case $(HANDOFF)/filter_slice/filter_slice.lvs.v > $(HANDOFF_WORK)/cases/$$name.v; \
+		if cmp -s $(HANDOFF)/filter_slice/filter_slice.lvs.v $(HANDOFF_WORK)/cases/$$name.v; then \
+			echo "$$name: the case changed nothing"; status=1; continue; \
+		fi; \
+		python3 scripts/lvs_netlist_check.py $(HANDOFF)/filter_slice/filter_slice.v $(HANDOFF_WORK)/cases/$$name.v \
+			> $(HANDOFF_WORK)/cases/$$name.txt; \
 		result=$$?; grep MISS $(HANDOFF_WORK)/cases/$$name.txt; \
 		if [ $$result -eq 1 ]; then echo "$$name: check failed as it should"; \
 		else echo "$$name: exit $$result, should have failed with a finding"; status=1; fi; \
