@@ -651,6 +651,17 @@ the run's main result instead.
      - n/a
      - view 20.0 ps pessimistic on ``rc1_req_valid`` hold at SS
      - ``d1f4d20``
+   * - 03:52, 03:59
+     - ``handoff_work`` (``make handoff-check-cases`` and ``handoff-check-lvs`` on the hand-off of ``release``)
+     - both levels
+     - LVS netlists against the final netlists, pass; the five bad LVS netlists fail as they should, ``lef_pin_moved`` changes nothing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27,326 and 54,795 instances matched, 40,295 and 112,141 taps, decaps and fillers on the supplies alone
+     - ``0013ee7``
 
 The records:
 

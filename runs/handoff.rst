@@ -94,6 +94,9 @@ holds that hand-off.
      - the equivalence checker (``handoff-equiv-slice``, ``handoff-equiv-top``)
      - equivalent at both levels, the slices compared at their pins at the top
        (8 boxes), with ``scan_en`` held at 0
+   * - LVS netlists against the final netlists, both levels
+     - ``scripts/lvs_netlist_check.py`` (``handoff-check-lvs``)
+     - passes on the hand-off of the final run ``release``, figures below
 
 The Liberty check reads the routed top's final netlist with its sign-off SPEF,
 and separately the view alone in a module with the top's ports, both under
@@ -146,6 +149,55 @@ that wrote it. The resets ``core_rst_n`` and ``reg_rst_n`` are bounded by a
 express. Their slacks are printed but not compared (at SS 1,077.4 against
 1,490.7 ps and 963.2 against 1,054.2 ps).
 
+The kit has no LVS deck for these netlists beyond the one that the sign-off
+command runs on its own netlist, so a structural comparison stands in. The
+LVS netlist check reads both netlists of a level and matches their
+instances by name. Every instance of the final netlist must be in the LVS
+netlist with the same cell and, bit by bit, the same nets on every signal
+pin. The LVS netlist may add only the kit's tap, decap and filler cells (the
+CORE WELLTAP and CORE SPACER cells of its LEF), and these may have no pin
+but ``VDD`` and ``VSS``. Every instance of the LVS netlist, the memories and
+the slices included, must have its ``VDD`` pin on the net ``VDD`` and its
+``VSS`` pin on ``VSS``, and no signal pin may be on either net. The ports
+must be those of the final netlist with the same directions and widths,
+plus ``VDD`` and ``VSS`` as inout, and the assignments of both netlists must
+be equal. The check exits with 1 on a finding, and with 2 when a file is
+missing or can't be parsed or the final netlist holds no instance. A missing
+file, a slice LVS netlist cut off after 3 MB and a module without instances
+were each seen to end with exit 2.
+
+The check was added after the hand-off described above and has run only on
+the hand-off of the final run ``release`` (made at commit ``d1f4d20``).
+``make handoff-check-lvs`` with ``HANDOFF`` pointed at that hand-off, at
+commit ``0013ee7`` on 2026-12-21 (03:59:40 to 04:00:00), passed at both
+levels. Signal pins are counted by name, a bus pin once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances compared
+     - signal pins equal
+     - added taps, decaps, fillers
+     - supply pins on their nets
+     - time (s)
+   * - slice
+     - 27,326 of 27,326
+     - 121,303
+     - 1,873, 23,129, 15,293
+     - 135,242 (67,621 instances)
+     - 5.6
+   * - top
+     - 54,795 of 54,795
+     - 182,757
+     - 2,362, 76,545, 33,234
+     - 333,872 (166,936 instances)
+     - 13.2
+
+The times are those of the script alone on each level, run again at the
+same commit (04:00:25 to 04:00:44) on one core, in 360 MB at the slice and
+706 MB at the top.
+
 How each check was seen to fail
 -------------------------------
 
@@ -178,6 +230,33 @@ hand-off above (23:02 to 23:09), and every case failed as it should.
      - the top's SS view timed as the FF view
      - setup up to 424.8 ps pessimistic and hold up to 374.9 ps optimistic
        (``scan_out[28]``)
+   * - ``lvs_pin_swapped``
+     - slice LVS netlist with the nets on ``A2`` and ``B`` of its first AO21x1
+       exchanged
+     - both pins on other nets than in the final netlist
+   * - ``lvs_instance_dropped``
+     - slice LVS netlist without its first SDFHx1 (``a_info[0]``)
+     - instance not in the LVS netlist
+   * - ``lvs_decap_signal``
+     - slice LVS netlist with ``core_rst_n`` on an added pin ``A`` of its first
+       DECAPx4
+     - signal pin on a physical-only cell
+   * - ``lvs_supply_open``
+     - slice LVS netlist with ``VDD`` of its first NAND2x1 left open
+     - supply pin left open
+   * - ``lvs_supply_wrong_net``
+     - slice LVS netlist with ``VSS`` of its first tap cell on ``VDD``
+     - supply pin on the wrong net
+
+The LVS cases were added later. ``make handoff-check-cases`` was run with
+them on the hand-off of ``release`` on 2026-12-21 (03:52 to 03:58), with the
+files of commit ``0013ee7`` before they were committed. The five LVS cases
+took 22 s and each failed as it should. So did the LEF, equivalence and
+Liberty cases, except ``lef_pin_moved``. Its script moves ``reg_req`` from a
+position that the pin had in the earlier hand-off, and the final top has the
+pin at 150.336 um, so the case changed nothing and the target failed. In that
+run ``liberty_corner`` read setup up to 443.4 ps pessimistic and hold up to
+383.1 ps optimistic (``scan_out[21]``).
 
 A first Liberty case, an FF view written from constraints that keep
 ``set_driving_cell``, was dropped. The writer produced a file identical to the
@@ -187,8 +266,18 @@ and the check rightly passed it.
 What was not checked
 --------------------
 
-- The LVS netlists were not run through LVS, and they were not proved equal
-  to the final netlists.
+- The LVS netlists were not run through a layout-versus-schematic tool
+  against the GDS. The sign-off command's LVS compares the layout with its
+  own netlist, not with these.
+- The LVS netlist check matches nets by name, so a net renamed in one
+  netlist reads as a different net. It takes the supply pins and the
+  physical-only cells from the kit's cell names rather than from the LEF,
+  and it does not compare wire declarations. The top's connections to the
+  slices are not compared with the ports of the slice's LVS netlist.
+- The LVS netlist check has not run on the hand-off described here, only on
+  that of ``release``.
+- ``lef_pin_moved`` changes nothing on the hand-off of ``release`` and is a
+  listed miss until its script follows the pin.
 - The resolved mode constraints were not timed again after writing.
 - The slice's Liberty is the one the top was built with and was not checked
   again here. A trial of the same check on the slice at SS, against its routed
