@@ -1,1 +1,1 @@
-/^  PIN reg_req$/,/^  END reg_req$/ s/RECT  0 155.232 0.084 155.256/RECT  0 155.376 0.084 155.4/
+/^  PIN reg_req$/,/^  END reg_req$/ s/RECT  0 [0-9.]* 0.084 [0-9.]* ;/RECT  0 10.008 0.084 10.032 ;/
