@@ -105,9 +105,16 @@ top-clock-flat: $(SF_RESULTS)/6_final.gds
 		FLAT_SLICE_SPEF=$(SLICE_FINAL_SPEF) \
 		sta -no_splash -exit $(SF_DIR)/clock_flat.tcl 2>&1 | tee $(SF_REPORTS)/top_clock_flat.rpt
 
+# The target is the first report written, so it is removed again when the session fails or
+# ends before its last report.
 $(SF_REPORTS)/top_place_timing.rpt: $(SF_RESULTS)/3_place.odb $(SF_DIR)/place_report.tcl \
 		$(SF_DIR)/layout.tcl
-	$(SF_FLOW) $(SF_HOLD) run RUN_SCRIPT=$(SF_DIR)/place_report.tcl RUN_LOG_NAME_STEM=top_place_report
+	rm -f $(SF_REPORTS)/top_place_predicted.rpt
+	$(SF_FLOW) $(SF_HOLD) run RUN_SCRIPT=$(SF_DIR)/place_report.tcl \
+		RUN_LOG_NAME_STEM=top_place_report || { rm -f $@; exit 1; }
+	@grep -q "^worst slack max" $(SF_REPORTS)/top_place_predicted.rpt 2>/dev/null || \
+		{ echo "top-reports: no predicted slack in $(SF_REPORTS)/top_place_predicted.rpt"; \
+		rm -f $@; exit 1; }
 
 # routed top for the README, at 800 px
 top-picture: doc/images/snoop_filter_routed.png

@@ -154,4 +154,20 @@ repair_timing -setup -skip_pin_swap -repair_tns 100
 estimate_parasitics -placement
 report_tns -digits 1 > $reports/top_place_repaired.rpt
 report_wns -digits 1 >> $reports/top_place_repaired.rpt
+report_worst_slack -max -digits 1 >> $reports/top_place_repaired.rpt
 report_worst_slack -min -digits 1 >> $reports/top_place_repaired.rpt
+
+# repaired placement with the routed wires' values
+# The router lays the long nets on M6 and M7, where the platform's single value overstates their
+# resistance by half, and these nets carry the wire delay of the worst paths. The values were
+# measured by wire_calibration.tcl on the routed top of run release, over the data nets of its
+# 300 worst endpoints that run more than half their length on M6 and M7, against the sign-off
+# extraction at SS. Repair above keeps the flow's values, as the repair after the tree does.
+set_wire_rc -signal -resistance 2.0781e-02 -capacitance 1.8667e-01
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/top_place_predicted.rpt
+report_tns -digits 1 >> $reports/top_place_predicted.rpt
+report_checks -corner slow -path_delay max -group_path_count 5 -format end -digits 1 \
+  >> $reports/top_place_predicted.rpt
+report_checks -corner slow -path_delay max -fields {capacitance} -digits 1 \
+  >> $reports/top_place_predicted.rpt
