@@ -651,6 +651,17 @@ the run's main result instead.
      - n/a
      - view 20.0 ps pessimistic on ``rc1_req_valid`` hold at SS
      - ``d1f4d20``
+   * - 04:05
+     - ``placed/top-reports``, ``placed/wire_calibration``
+     - top, ``release`` layout
+     - placed, repaired in memory, re-timed with the routed top's long-net wire values
+     - +32.7 predicted (placed -159.1, repaired +44.9)
+     - 0
+     - +3.1
+     - 30 gcells
+     - n/a
+     - sign-off +55.9, 23.2 ps above the prediction, against an aim of 20 ps
+     - ``fb0477c``
 
 The records:
 
