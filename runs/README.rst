@@ -662,6 +662,17 @@ the run's main result instead.
      - n/a
      - 27,326 and 54,795 instances matched, 40,295 and 112,141 taps, decaps and fillers on the supplies alone
      - ``0013ee7``
+   * - 04:05
+     - ``placed/top-reports``, ``placed/wire_calibration``
+     - top, ``release`` layout
+     - placed, repaired in memory, re-timed with the routed top's long-net wire values
+     - +32.7 predicted (placed -159.1, repaired +44.9)
+     - 0
+     - +3.1
+     - 30 gcells
+     - n/a
+     - sign-off +55.9, 23.2 ps above the prediction, against an aim of 20 ps
+     - ``fb0477c``
 
 The records:
 
