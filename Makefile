@@ -97,25 +97,18 @@ CI_OUT = $(BUILD)/ci
 # the top's early check takes the slice as a black box, since its views need a routed slice
 CI_CHECKS ?= lock,design,bench
 CI_TOP_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS ?= kit ci-function-filter_slice ci-function-snoop_filter synth-slice ci-place-slice \
-	equiv-slice synth-top ci-early-filter_slice ci-early-snoop_filter \
-	check-floorplan check-floorplan-cases xcheck xcheck-cases
+CI_STEPS ?= kit ci-function-filter_slice synth-slice ci-place-slice equiv-slice synth-top \
+	ci-early-filter_slice ci-early-snoop_filter check-floorplan check-floorplan-cases xcheck xcheck-cases
+# the top's function step takes most of the time and needs only the kit, so it starts
+# after the first step and runs beside the others on the cores they leave
+CI_BESIDE ?= ci-function-snoop_filter
+CI_CORES ?= $(shell nproc)
 
 .PHONY: ci ci-place-slice
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "== $$step"; start=$$SECONDS; \
-		if $(MAKE) --no-print-directory $$step; then \
-			passed=$$((passed + 1)); echo "== $$step passed in $$((SECONDS - start)) s"; \
-		else \
-			failed=$$((failed + 1)); echo "== $$step FAILED in $$((SECONDS - start)) s"; \
-			test -n "$(CI_KEEP_GOING)" || break; \
-		fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@CI_STEPS="$(CI_STEPS)" CI_BESIDE="$(CI_BESIDE)" CI_CORES=$(CI_CORES) THREADS=$(THREADS) \
+		CI_KEEP_GOING="$(CI_KEEP_GOING)" CI_OUT=$(CI_OUT) MAKE="$(MAKE)" bash scripts/ci_steps.sh
 
 # function checks of one level; pending rows make OPEN, --only makes PARTIAL
 ci-function-snoop_filter: CI_CHECKS = $(CI_TOP_CHECKS)
