@@ -30,7 +30,7 @@ stopped=0
 ci_start=$SECONDS
 declare -A group
 
-# each step beside gets a session of its own, so that a stop reaches every tool under it
+# each step beside runs in a process group of its own, so that a stop reaches every tool under it
 start_beside() {
   local step
   for step in "${beside[@]}"; do
