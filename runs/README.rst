@@ -651,6 +651,17 @@ the run's main result instead.
      - n/a
      - view 20.0 ps pessimistic on ``rc1_req_valid`` hold at SS
      - ``d1f4d20``
+   * - 04:12
+     - ``ci-after-2dbz``, against ``ci-before-YFJR`` (03:48, ``db9f8cf``)
+     - both levels
+     - make ci in a fresh clone on 8 cores, 13 steps, the top's function step beside the others
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 passed, 0 failed in 835 s, against 1,313 s with every step in turn on 8 threads. Before and after, in seconds: top function 863 and 830 (beside, 6 threads), slice function 279 and 215, slice early check 71 and 136, top early check 47 and 106, slice placement 31 and 31, the other eight steps 22 and 27 (2 threads after)
+     - ``24a0472``
 
 The records:
 
