@@ -655,6 +655,10 @@ the run's main result instead.
      - ``handoff_work`` (``make handoff-check-cases`` and ``handoff-check-lvs`` on the hand-off of ``release``)
      - both levels
      - LVS netlists against the final netlists, pass; the five bad LVS netlists fail as they should, ``lef_pin_moved`` changes nothing
+   * - 04:12
+     - ``ci-after-2dbz``, against ``ci-before-YFJR`` (03:48, ``db9f8cf``)
+     - both levels
+     - make ci in a fresh clone on 8 cores, 13 steps, the top's function step beside the others
      - n/a
      - n/a
      - n/a
@@ -673,6 +677,8 @@ the run's main result instead.
      - n/a
      - sign-off +55.9, 23.2 ps above the prediction, against an aim of 20 ps
      - ``fb0477c``
+     - 13 passed, 0 failed in 835 s, against 1,313 s with every step in turn on 8 threads. Before and after, in seconds: top function 863 and 830 (beside, 6 threads), slice function 279 and 215, slice early check 71 and 136, top early check 47 and 106, slice placement 31 and 31, the other eight steps 22 and 27 (2 threads after)
+     - ``24a0472``
 
 The records:
 
