@@ -51,6 +51,7 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
+      "+test=throughput",
       "+test=misspath",
       "+test=latency",
       "+test=collide",

@@ -1787,6 +1787,8 @@ module sf_tb;
   int workload_ports = 4;
   int pattern = 1;
   int snoop_every = 5;
+  int miss_tag = 100;
+  longint traffic_end;
 
   // hits in slice order from every port, one miss in sixteen requests
   // pattern 1 gives each port its own two slices, pattern 0 walks every port over all slices,
@@ -1798,7 +1800,7 @@ module sf_tb;
     int slice;
     j = 0;
     misses = 0;
-    while (cycle < window_end + 200) begin
+    while (cycle < traffic_end) begin
       @(posedge core_clk);
       while (agents_queue(port) < 4) begin
         case (pattern)
@@ -1808,7 +1810,7 @@ module sf_tb;
         endcase
         slice = hot % 8;
         if (miss_every > 0 && j % miss_every == miss_every - 1) begin
-          void'(issue(port, make_line(slice, 64 + misses % 64, 100 + port * 1000 + misses / 64), j % 3 == 0, 1'b0,
+          void'(issue(port, make_line(slice, 64 + misses % 64, miss_tag + port * 1000 + misses / 64), j % 3 == 0, 1'b0,
                       1'b0, port));
           misses++;
         end else begin
@@ -1835,6 +1837,15 @@ module sf_tb;
     finished++;
   endtask
 
+  // warm 512 lines: slices 0-7, sets 0-15, four tags
+  task automatic warm_lines(string what);
+    for (int i = 0; i < 512; i++) begin
+      void'(issue(i % 4, make_line(i % 8, (i / 8) % 16, 1 + i / 128), 1'b0));
+      if (i % 64 == 63) wait_cycles(30);
+    end
+    wait_idle(4000, what);
+  endtask
+
   task automatic test_workload();
     real rate;
 
@@ -1845,12 +1856,7 @@ module sf_tb;
     void'($value$plusargs("miss_every=%d", miss_every));
     void'($value$plusargs("snoop_every=%d", snoop_every));
 
-    // warm 512 lines: slices 0-7, sets 0-15, four tags
-    for (int i = 0; i < 512; i++) begin
-      void'(issue(i % 4, make_line(i % 8, (i / 8) % 16, 1 + i / 128), 1'b0));
-      if (i % 64 == 63) wait_cycles(30);
-    end
-    wait_idle(4000, "workload warm-up");
+    warm_lines("workload warm-up");
 
     void'($value$plusargs("ports=%d", workload_ports));
     void'($value$plusargs("pattern=%d", pattern));
@@ -1867,17 +1873,7 @@ module sf_tb;
     $display("FIGURE lookups_per_cycle_all_slices %0.3f", rate);
   endtask
 
-  task automatic workload_window_run();
-    longint phase_start;
-    phase_start = cycle;
-    window_start = phase_start + 1000;
-    window_end = window_start + 4096;
-    window_lookups = 0;
-    window_misses = 0;
-    for (int i = 0; i < 5; i++) begin
-      window_accepted[i] = 0;
-      window_stalled[i] = 0;
-    end
+  task automatic workload_traffic();
     finished = 4 - workload_ports;
     for (int p = 0; p < workload_ports; p++)
       fork
@@ -1889,7 +1885,7 @@ module sf_tb;
         int k;
         k = 0;
         // one fabric snoop every other cycle, so that answers and filter snoops stay within the snoop channel
-        while (cycle < window_end + 200) begin
+        while (cycle < traffic_end) begin
           @(posedge core_clk);
           if (snoop_every > 0 && cycle % snoop_every != 0) void'(snoop(make_line(k % 8, 200 + (k / 8) % 50, 7)));
           k++;
@@ -1898,6 +1894,21 @@ module sf_tb;
       end
     join_none
     while (finished < 5) @(posedge core_clk);
+  endtask
+
+  task automatic workload_window_run(int settle = 1000);
+    longint phase_start;
+    phase_start = cycle;
+    window_start = phase_start + settle;
+    window_end = window_start + 4096;
+    window_lookups = 0;
+    window_misses = 0;
+    for (int i = 0; i < 5; i++) begin
+      window_accepted[i] = 0;
+      window_stalled[i] = 0;
+    end
+    traffic_end = window_end + 200;
+    workload_traffic();
     wait_idle(4000, "workload");
     $display("workload: pattern %0d, %0d lookups (%0d misses) in %0d cycles from cycle %0d", pattern, window_lookups,
              window_misses, window_end - window_start, window_start);
@@ -1909,6 +1920,99 @@ module sf_tb;
   task automatic workload_window(output real rate);
     workload_window_run();
     rate = real'(window_lookups) / real'(window_end - window_start);
+  endtask
+
+  // throughput after the completion FIFOs have been full and after a core reset
+
+  function automatic bit ports_stalled();
+    for (int p = 0; p < 4; p++)
+      if (!is_high(rc_req_valid[p]) || is_high(rc_req_ready[p]) || is_high(rc_cpl_valid[p])) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // every port withholds its completion credits until all four have stalled for 64 cycles in a row
+  task automatic fill_completion_fifos();
+    int stalled;
+    int waited;
+    set_cpl_hold(4'hf);
+    stalled = 0;
+    waited = 0;
+    while (stalled < 64 && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+      stalled = ports_stalled() ? stalled + 1 : 0;
+    end
+    if (stalled < 64) model.error("root ports did not stall while their completion credits were withheld");
+    $display("throughput: completion credits withheld for %0d cycles, every port stalled in the last %0d", waited,
+             stalled);
+    set_cpl_hold(4'h0);
+  endtask
+
+  task automatic test_throughput();
+    real after_reset[3];
+    real after_full[3];
+    real reset_mean;
+    real full_mean;
+    // over seeds 1 to 16 both means of the present RTL stay at 3.37 or more, and a slice with three
+    // completion credits leaves one of them at 3.34 or less
+    real floor = 3.35;
+
+    u_fab.done_delay_min = 2;
+    u_fab.done_delay_max = 4;
+    u_ioc.done_delay_min = 2;
+    u_ioc.done_delay_max = 4;
+    snoop_every = 0;
+    pattern = 0;
+    reset_mean = 0.0;
+    full_mean = 0.0;
+
+    for (int round = 0; round < 3; round++) begin
+      // the ports stop sending as the reset starts, so that no simulator's order of processes at a
+      // reset edge decides which requests survive it
+      traffic_end = cycle + 400;
+      fork
+        workload_traffic();
+        begin
+          wait_cycles(400);
+          @(negedge core_clk);
+          core_rst_n = 1'b0;
+          wait_cycles(20);
+          #(0.3);
+          core_rst_n = 1'b1;
+        end
+      join
+      wait_idle(4000, "traffic across the core reset");
+
+      // each round draws new snoop-done delays, and the agents are seeded only after the reset, since
+      // their own initial blocks race the seeding at time 0
+      seed_agents(32'(seed + 1000 * round));
+      warm_lines("warm-up after the core reset");
+      miss_tag = 100;
+      workload_window(after_reset[round]);
+
+      // misses on new tags, so that they allocate as in the window before
+      miss_tag = 110;
+      fork
+        workload_window_run(1500);
+        begin
+          wait_cycles(100);
+          fill_completion_fifos();
+        end
+      join
+      after_full[round] = real'(window_lookups) / real'(window_end - window_start);
+
+      $display("throughput: round %0d, %0.3f lookups a cycle after the core reset, %0.3f after the full FIFOs", round,
+               after_reset[round], after_full[round]);
+      reset_mean += after_reset[round] / 3.0;
+      full_mean += after_full[round] / 3.0;
+    end
+
+    $display("throughput: %0.3f lookups a cycle after a core reset, %0.3f after the completion FIFOs were full",
+             reset_mean, full_mean);
+    if (reset_mean < floor)
+      model.error($sformatf("%0.3f lookups a cycle after a core reset, below %0.2f", reset_mean, floor));
+    if (full_mean < floor)
+      model.error($sformatf("%0.3f lookups a cycle after the completion FIFOs were full, below %0.2f", full_mean, floor));
   endtask
 
   // miss path at the snoop channel's bound
@@ -2235,6 +2339,15 @@ module sf_tb;
     for (int a = 0; a < 32; a++) reg_check(a);
   endtask
 
+  function automatic void seed_agents(int unsigned value);
+    u_rc0.seed(value);
+    u_rc1.seed(value);
+    u_rc2.seed(value);
+    u_rc3.seed(value);
+    u_fab.seed(value);
+    u_ioc.seed(value);
+  endfunction
+
   // run
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
@@ -2249,12 +2362,7 @@ module sf_tb;
       u_rc2.grant_delay = grant_delay;
       u_rc3.grant_delay = grant_delay;
     end
-    u_rc0.seed(32'(seed));
-    u_rc1.seed(32'(seed));
-    u_rc2.seed(32'(seed));
-    u_rc3.seed(32'(seed));
-    u_fab.seed(32'(seed));
-    u_ioc.seed(32'(seed));
+    seed_agents(32'(seed));
     next_snoop_id = 0;
     for (int p = 0; p < 4; p++) next_tag[p] = 0;
     $display("test %s, seed %0d, core clock %0.3f ns, register clock %0.1f ns", test_name, seed, period_ns,
@@ -2269,6 +2377,7 @@ module sf_tb;
       "order": test_order();
       "parity": test_parity();
       "workload": test_workload();
+      "throughput": test_throughput();
       "misspath": test_misspath();
       "latency": test_latency();
       "core_reset": test_core_reset();
