@@ -11,7 +11,7 @@ slice, added for the workload over all slices, was reviewed by reading its
 RTL against the slice's credit and reset behaviour (TP-1 to TP-5). Every row gives the fix as built, or why
 none is made, and the runs that cover it. Testbench runs are named by
 their ``+test`` plusarg, model cases by their label in the Protocol models
-document, and layout and synthesis runs by their make target. All eleven testbench runs pass on the
+document, and layout and synthesis runs by their make target. All twelve testbench runs pass on the
 present RTL, and both model runs end without error.
 
 .. list-table::
@@ -345,7 +345,8 @@ present RTL, and both model runs end without error.
        replaced under TP-6.
      - ``stress`` run (each port's completion credits withheld in turn, so
        the FIFOs fill), ``random`` and ``workload`` runs, whose scoreboard
-       expects each completion exactly once.
+       expects each completion exactly once. ``throughput`` run, which fails
+       when a slice starts with three credits or loses one at a full FIFO.
    * - TP-2
      - A core reset while a completion credit is on the wire between the
        top and the slice.
@@ -356,7 +357,9 @@ present RTL, and both model runs end without error.
        still held. No credit is granted after a reset other than for a
        taken head.
      - ``core_reset`` run (reset in mid-traffic, traffic after each
-       pulse).
+       pulse). ``throughput`` run (lookups a cycle after three core resets
+       in mid-traffic), which fails when the counter reloads three at a
+       core reset.
    * - TP-3
      - A completion now waits longer beside its slice. An ordered no-snoop
        write could pass a snooped write of its stream that has completed in

@@ -1190,6 +1190,8 @@ of a run is tracked. The runs are selected by plusarg.
      - content
    * - ``+test=workload``
      - sustained hits with fabric snoops and a few misses, measuring ``lookups_per_cycle``
+   * - ``+test=throughput``
+     - every port on all slices without fabric snoops, measured in three rounds after a core reset in mid-traffic and after completion FIFOs filled by withheld credits, failing when either mean is below 3.35 lookups a cycle
    * - ``+test=misspath``
      - every request a miss, measuring ``misses_per_cycle``
    * - ``+test=latency``
@@ -1211,7 +1213,7 @@ of a run is tracked. The runs are selected by plusarg.
    * - ``+test=stress +seed=2``
      - dense random traffic with every credit channel and the I/O cache port withheld in turn
 
-All eleven runs pass on the present RTL. The four-state check (``xcheck``)
+All twelve runs pass on the present RTL. The four-state check (``xcheck``)
 runs the top from unknown state and checks that its control outputs are
 known after reset and through initialization. The findings of the reviews
 and their covering runs are listed in the design review document.

@@ -651,6 +651,17 @@ the run's main result instead.
      - n/a
      - view 20.0 ps pessimistic on ``rc1_req_valid`` hold at SS
      - ``d1f4d20``
+   * - 05:16
+     - ``throughput_sweep``, ``throughput_cases``, ``sig_bench``
+     - top with eight slices
+     - bench, throughput after core resets and full completion FIFOs; bench check PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3.469 and 3.452 lookups a cycle against a floor of 3.35, every copy with three completion credits fails
+     - ``cc99e6d``
 
 The records:
 

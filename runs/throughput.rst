@@ -152,11 +152,11 @@ messages. The four-state check (``make xcheck``) passes.
 One survivor of the mutant check was in the first version's logic. A
 mutant that never granted the second owed credit of the completion FIFO
 passed every bench run, because three entries also give 4.000 lookups a
-cycle. No run measures throughput after a core reset or at the
-completion FIFO's depth, so a lost credit would go unseen. The pulse
-logic was later removed for another reason (see below), and no run yet
-shows that a smaller completion credit count would be caught. It is a
-listed miss.
+cycle. No run then measured throughput after a core reset or at the
+completion FIFO's depth, so a lost credit would have gone unseen. The pulse
+logic was later removed for another reason (see below). The ``throughput``
+run, described in the last section, now catches a smaller completion
+credit count.
 
 With the new RTL the ``core_reset`` run first failed in both
 (``b1`` and ``sim/d4``). In the simulator a short reset pulse in
@@ -171,7 +171,7 @@ The top was not laid out again, so the routed timing, the IR
 drop and the layout's cell count were not rerun. The credit grant after
 a core reset was reviewed, not simulated for the credit count, because
 a lost credit slows the slice without any wrong transfer and no run
-measures throughput after a reset. The root FIFO heads still block on a
+then measured throughput after a reset. The root FIFO heads still block on a
 busy slice, and the single fabric snoop queue still blocks on one slice's
 credit, as the specification's known weaknesses state. Neither limited
 this window.
@@ -192,3 +192,131 @@ the FIFO returns a credit only for a taken head, and the pulse logic is
 gone. Run ``bench_int`` (design and bench items) then passed all eleven
 runs with 4.000 lookups a cycle over all slices, 4.000 over two slices
 and a latency of 10 cycles.
+
+Throughput after a core reset and with full completion FIFOs
+------------------------------------------------------------
+
+The bench run ``+test=throughput`` (commit ``cc99e6d``) measures the
+harsher variant of the workload, in which every root port walks all eight
+slices and no fabric snoop is sent, after the two events that could cost a
+slice a completion credit. It makes three rounds. Each round runs the
+traffic for 400 cycles and asserts ``core_rst_n`` for 20 cycles while
+requests and completions are still in flight. It then warms the 512 lines
+again and measures a window of 4,096 cycles. Next, the root ports withhold
+their completion credits while the traffic goes on, until all four ports
+have stalled for 64 cycles in a row with no completion delivered, which
+takes about 100 cycles. The back pressure reaches the ports through the
+slices' request queues, which fill only once a slice's own completion FIFO
+and the FIFO beside it at the top are full. The bench cannot see those
+FIFOs, so this rests on the design and not on an observation. The credits
+are then returned, and a second window starts 1,500 cycles after the
+traffic began. The run fails when the mean of either kind of window over
+the three rounds is below the floor of 3.35 lookups a cycle, or when the
+ports have not stalled after 1,000 cycles. It prints its means on
+``throughput:`` lines rather than as figures, so the sign-off's figures
+and ``runs/signoff.csv`` are unchanged. The run takes 37,603 cycles and
+4.4 s of CPU time in Verilator (run ``vl``), and all twelve runs together
+about 16 s.
+
+Single windows do not separate the designs. Over seeds 1 to 16 in the
+simulator (run ``throughput_sweep``), the 96 windows of the present RTL
+range from 3.333 to 3.515 lookups a cycle, and those of a slice whose
+counter starts at three from 3.132 to 3.407. The run therefore averages
+three rounds, each with its own snoop-done delays. The present RTL's two
+means stay between 3.373 and 3.469 at every seed, while every swept copy
+with a credit missing has one mean at 3.333 or less. The floor lies
+between the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - mean after a core reset
+     - mean after full FIFOs
+     - run
+     - lower mean, seeds 1 to 16
+   * - present RTL
+     - 3.469
+     - 3.452
+     - passes
+     - 3.373 to 3.452
+   * - counter starts at three (``credit_count_three``)
+     - 3.361
+     - 3.324
+     - fails, full FIFOs
+     - 3.237 to 3.323
+   * - FIFO and counter of three (``fifo_depth_three``)
+     - 3.361
+     - 3.324
+     - fails, full FIFOs
+     - not swept
+   * - counter reloads three at every later core reset (``credit_lost_at_reset``)
+     - 3.361
+     - 3.324
+     - fails, full FIFOs
+     - 3.237 to 3.323
+   * - no credit for a head taken from a full FIFO (``credit_lost_when_full``)
+     - 3.333
+     - 3.344
+     - fails, both means
+     - 3.229 to 3.333
+   * - testbench whose ports keep returning credits (``credits_not_withheld``)
+     - 3.469
+     - 3.452
+     - fails, stall check
+     - not swept
+
+The first three columns come from Verilator at seed 1 (run
+``throughput_cases``), and the last from the simulator's sweep, whose
+seed-1 means agree with Verilator's to within 0.001.
+
+Each bad copy is a patch in ``tests/cases/throughput``, applied to a copy
+of the RTL or the testbench by ``tests/cases/throughput/run_cases.sh``,
+which builds the bench in Verilator as the sign-off does. The script
+requires the unchanged copy to pass and each patched copy to fail for its
+own reason, and all six cases ended as required. A slice with a FIFO of
+three entries behaves exactly as one whose four-entry FIFO gets three
+credits. The copy that reloads three at a core reset matches them too,
+because every round begins with a reset. At seed 1 these three fail on the
+mean after full FIFOs, while their mean after a reset (3.361) stays above
+the floor, so the windows after a reset alone would not catch them there. The copy that
+loses a credit at a full FIFO is already low in the first window after a
+reset (3.354 at seed 1), before any credits were withheld, so the FIFOs
+also fill in the harsher traffic itself, and this copy alone does not show
+that the stall fills them.
+
+The harsher variant of the ``workload`` run gave 3.403 in the simulator
+(above) but 3.239 in Verilator on the same RTL (run ``vl``, with
+``+snoop_every=0``). The two simulators first
+differ at the delay of the first snoop-done, and once the agents are
+seeded again after time 0 they agree window by window. The agents create
+their generators in initial blocks that race the testbench's seeding at
+time 0, so the snoop-done delays of every run can differ between the two
+simulators. The ``throughput`` run seeds the agents again after each
+reset, and its windows agree in both simulators. The other runs were left
+as they are, because reseeding them would change their random sequences,
+which coverage and the mutant check were last measured on.
+
+Printing the two means as figures was tried (run ``sig_bench_fig``). The
+bench accepted the new names, but the record check then failed::
+
+   FAIL  record       5 of 6 items passed, 0 s
+           fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_lookups_per_cycle_after_full_fifos, bench_lookups_per_cycle_after_reset
+
+so the run prints and asserts instead. The sign-off's bench check passes
+with the twelve runs at the commit above (run ``sig_bench``, ``--only
+bench``, 176 s), and the eleven earlier runs print the same lines as
+before the change::
+
+   PASS  bench        16 of 16 items passed, 176 s
+   figures: bench_lookups_per_cycle=4 bench_lookups_per_cycle_all_slices=4 bench_cycles=11617 bench_misses_per_cycle=1 bench_latency_cycles=10
+
+The longest run now sets ``bench_max_cycles`` at 37,603, a figure that the
+record does not hold.
+
+The floor rests on sixteen seeds and a 0.04 gap. A change elsewhere in
+the RTL or the testbench that moves this run's sequence acts like a new
+seed, and can bring a mean closer to the floor than the sweep shows. The
+coverage, mutant and gate-level checks were not run with the new run, and
+the slice's own design file (``designs/filter_slice.json``) still lists the
+eleven runs without it.
