@@ -659,6 +659,10 @@ the run's main result instead.
      - ``ci-after-2dbz``, against ``ci-before-YFJR`` (03:48, ``db9f8cf``)
      - both levels
      - make ci in a fresh clone on 8 cores, 13 steps, the top's function step beside the others
+   * - 05:16
+     - ``throughput_sweep``, ``throughput_cases``, ``sig_bench``
+     - top with eight slices
+     - bench, throughput after core resets and full completion FIFOs; bench check PASS
      - n/a
      - n/a
      - n/a
@@ -679,6 +683,8 @@ the run's main result instead.
      - ``fb0477c``
      - 13 passed, 0 failed in 835 s, against 1,313 s with every step in turn on 8 threads. Before and after, in seconds: top function 863 and 830 (beside, 6 threads), slice function 279 and 215, slice early check 71 and 136, top early check 47 and 106, slice placement 31 and 31, the other eight steps 22 and 27 (2 threads after)
      - ``24a0472``
+     - 3.469 and 3.452 lookups a cycle against a floor of 3.35, every copy with three completion credits fails
+     - ``cc99e6d``
 
 The records:
 
