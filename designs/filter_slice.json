@@ -40,6 +40,7 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
+      "+test=throughput",
       "+test=misspath",
       "+test=latency",
       "+test=collide",
