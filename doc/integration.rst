@@ -620,7 +620,7 @@ Hand-off
 For the top these are its GDS, LEF abstract, Liberty views at SS, TT and
 FF, final and LVS netlists, SPEF of each corner and the resolved SDC files
 of both modes, and the slice's views stand beside them. ``MANIFEST`` lists
-the 34 files with their sha256, commit and run. The chip can place the
+the 39 files with their sha256, commit and run. The chip can place the
 block from its LEF and time it from its Liberty views, or time it flat from
 the netlist and SPEF. The LEF's obstructions cover M1 to M9 over the whole
 outline, and it has no antenna values. The mode constraints are written
@@ -628,9 +628,10 @@ resolved, with the mean-arrival reference of the port budgets as a
 ``-reference_pin``, so a chip-level SDC must give the same budgets against
 its own clock latency.
 
-The hand-off of the final run (``release: handoff``) was made from the
-final layouts at commit d1f4d20, which differs from a7597cf only in that
-every check of the views runs and the manifest is written when one fails.
+Each Liberty view is written from the routed netlist and the sign-off
+extraction of its corner, with each input of a gate timed alone, as the
+sign-off timer does. The top's view reads the slice's hand-off view. The
+hand-off of the final run (``final: handoff``) passed every check:
 
 .. list-table::
    :header-rows: 1
@@ -639,21 +640,22 @@ every check of the views runs and the manifest is written when one fails.
      - result
    * - LEF pins against the DEF
      - passes, 1,027 pins (1,129 shapes) at the top and 347 pins (384 shapes) in the slice
+   * - LVS netlists against the final netlists
+     - same instances, cells and signal nets at both levels, only taps, decaps and fillers added, every supply pin on ``VDD`` or ``VSS``
    * - final netlists against the RTL, ``scan_en`` held at 0
      - equivalent at both levels, the slices compared at their pins at the top
-   * - the top's Liberty view against the routed top, FF
-     - passes, setup within 1.0 ps and hold within 9.8 ps
-   * - same, SS and TT
-     - fails on the hold check of ``rc1_req_valid``, where the view reads 20.0 ps (SS) and 13.4 ps (TT) less slack than the routed top against the 10 ps allowed, while setup agrees within 1.2 ps
+   * - the top's Liberty views against the routed top, SS, TT and FF
+     - passes, setup within 1.2 ps and hold within 0.8 ps at every port
+   * - the slice's Liberty views against the routed slice, SS, TT and FF
+     - passes, setup within 0.3 ps and hold within 0.5 ps at every port
 
 The Liberty check compares, through every port, the worst setup and hold
 slack of the view with that of the routed netlist and its SPEF, with the
-clocks starting at the ports. A view may read at most 5 ps more slack than
-the routed top and at most 10 ps less. The failing hold figure errs on the
-safe side, so a chip that times the block from the SS or TT view would
-close hold at ``rc1_req_valid`` with up to 20 ps more margin than it needs.
-The resets are bounded by a ``set_max_delay`` that no arc of a view can
-express, and their slack is not compared.
+clocks starting at the ports. A view may read at most 5 ps more or 5 ps
+less slack than the routed netlist. The resets are bounded by a
+``set_max_delay`` that no arc of a view can express, and their slack is not
+compared. No layout-versus-schematic run has compared the LVS netlists
+with the GDS.
 
 Known weaknesses and open items
 -------------------------------
@@ -665,8 +667,8 @@ weaknesses), the Design review document and the runs named.
   signoff/snoop_filter`` end PASS, with every check passed or not
   applicable (frozen, rebuilt and faults have nothing listed, the kit has
   no antenna rules, and the record item wrote its figures without a
-  comparison). The hand-off fails its Liberty check at SS and TT (see
-  Hand-off), so the hand-off target fails. The top's static drop now passes at 1.55% on ``VDD`` and
+  comparison). The hand-off passes every check of its views (see
+  Hand-off). The top's static drop now passes at 1.55% on ``VDD`` and
   1.17% on ``VSS`` against its 2.0% share. Dynamic drop and current
   density have not been analysed.
 - The sign-off's DRC deck ran on a sample of windows, 320 of the top's
@@ -715,9 +717,15 @@ weaknesses), the Design review document and the runs named.
 Runs
 ----
 
-Every run below is a folder of the final run, ``make signoff`` in a clean
-checkout of commit a7597cf, whose layouts were built from the RTL of that
-commit.
+Every run below is a folder of the run ``release``, ``make signoff`` in a
+clean checkout of commit a7597cf, whose layouts were built from the RTL of
+that commit. The final run ``final``, ``make signoff`` in a clean checkout
+of commit 2d8e9a4, rebuilt the same layouts (the final DEFs of both levels
+have the same sha256), and the sign-off report of each level has the same
+figures except the testbench's longest run (37,603 cycles, with the
+``throughput`` run added) and its simulation time. The figures of this
+manual therefore hold for ``final`` too. The hand-off is that of
+``final``.
 
 .. list-table::
    :header-rows: 1
@@ -740,8 +748,8 @@ commit.
      - scan shift simulation of the final netlists of both levels, and the four-state check
    * - ``release: exceptions``
      - ``make exceptions``, the endpoints that each timing exception takes, both levels and modes at SS
-   * - ``release: handoff``
-     - ``make handoff`` at commit d1f4d20 on the final layouts, the views of both levels and their checks, FAIL on the top's Liberty check at SS and TT
+   * - ``final: handoff``
+     - ``make handoff`` within the final run at commit 2d8e9a4, the views of both levels and their checks, PASS
 
 Pin positions, the outline and the clock-gate counts are read from the
 top's final DEF and the final netlists of both levels in these runs.
