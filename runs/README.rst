@@ -655,14 +655,6 @@ the run's main result instead.
      - ``handoff_work`` (``make handoff-check-cases`` and ``handoff-check-lvs`` on the hand-off of ``release``)
      - both levels
      - LVS netlists against the final netlists, pass; the five bad LVS netlists fail as they should, ``lef_pin_moved`` changes nothing
-   * - 04:12
-     - ``ci-after-2dbz``, against ``ci-before-YFJR`` (03:48, ``db9f8cf``)
-     - both levels
-     - make ci in a fresh clone on 8 cores, 13 steps, the top's function step beside the others
-   * - 05:16
-     - ``throughput_sweep``, ``throughput_cases``, ``sig_bench``
-     - top with eight slices
-     - bench, throughput after core resets and full completion FIFOs; bench check PASS
      - n/a
      - n/a
      - n/a
@@ -670,6 +662,17 @@ the run's main result instead.
      - n/a
      - 27,326 and 54,795 instances matched, 40,295 and 112,141 taps, decaps and fillers on the supplies alone
      - ``0013ee7``
+   * - 04:04
+     - ``handoff_new`` (``make handoff`` in the checkout of ``release``, its layouts and sign-off extraction)
+     - both levels
+     - hand-off, views timing each gate input alone, the slice's views from its sign-off extraction
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every check passes, each level's Liberty within 1.2 ps setup and 0.8 ps hold of its routed netlist at SS, TT and FF (the top's view had read 20.0 ps pessimistic hold)
+     - ``df57a43``
    * - 04:05
      - ``placed/top-reports``, ``placed/wire_calibration``
      - top, ``release`` layout
@@ -681,10 +684,83 @@ the run's main result instead.
      - n/a
      - sign-off +55.9, 23.2 ps above the prediction, against an aim of 20 ps
      - ``fb0477c``
+   * - 04:12
+     - ``ci-after-2dbz``, against ``ci-before-YFJR`` (03:48, ``db9f8cf``)
+     - both levels
+     - make ci in a fresh clone on 8 cores, 13 steps, the top's function step beside the others
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - 13 passed, 0 failed in 835 s, against 1,313 s with every step in turn on 8 threads. Before and after, in seconds: top function 863 and 830 (beside, 6 threads), slice function 279 and 215, slice early check 71 and 136, top early check 47 and 106, slice placement 31 and 31, the other eight steps 22 and 27 (2 threads after)
      - ``24a0472``
+   * - 04:16
+     - ``handoff_new_work/cases`` (``make handoff-check-cases``)
+     - both levels
+     - bad inputs of every hand-off check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all 12 cases fail as they should, ``liberty_joint_inputs`` by 20.0 ps on ``rc1_req_valid``
+     - ``51a4572``
+   * - 05:16
+     - ``throughput_sweep``, ``throughput_cases``, ``sig_bench``
+     - top with eight slices
+     - bench, throughput after core resets and full completion FIFOs; bench check PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - 3.469 and 3.452 lookups a cycle against a floor of 3.35, every copy with three completion credits fails
      - ``cc99e6d``
+   * - 05:17
+     - ``final`` (``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean checkout)
+     - both levels
+     - GDS, sign-off, own checks, hand-off; exit status 0
+     - +73.7 (e) slice, +55.9 top, +66.6 flat
+     - 0.0
+     - +7.9 slice, +8.4 top, +8.3 flat
+     - n/a
+     - 0
+     - SIGNOFF PASS at both levels, same DEFs as ``release``, hand-off of 39 files with every check passing
+     - ``2d8e9a4``
+   * - 05:20
+     - ``ci-final``
+     - both levels
+     - make ci in a fresh clone on 6 cores beside the final run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 passed, 0 failed in 868 s, the top's function step 865 s beside the others
+     - ``2d8e9a4``
+   * - 05:49
+     - ``release/filter_slice`` of ``final``
+     - slice
+     - ``signoff run --release``
+     - +73.7 (e)
+     - 0.0
+     - +7.9
+     - n/a
+     - 0
+     - SIGNOFF PASS, 29 checks, figures equal to the record
+     - ``2d8e9a4``
+   * - 06:35
+     - ``release/snoop_filter`` of ``final``
+     - top
+     - ``signoff run --release``
+     - +55.9
+     - 0.0
+     - +8.4
+     - n/a
+     - 0
+     - SIGNOFF PASS, 30 checks, figures equal to the record
+     - ``2d8e9a4``
 
 The records:
 

@@ -211,9 +211,68 @@ The slice's ran from 01:07 to 01:38 and the top's from 01:58 to 02:57,
 beside the final run's own checks and hand-off. Every figure of each level
 lay within 2% of the record (the record item passed at both).
 
+Final run at 2d8e9a4
+--------------------
+
+After the hand-off's Liberty check was mended (``runs/handoff.rst``), the
+throughput run was added to both benches (``runs/throughput.rst``) and CI
+was reworked, the whole build was run again. Run ``final``: a clean clone
+of commit ``2d8e9a4`` with an empty ``build/``, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record``, from 05:17 to 06:49 (5,489 s), ending with exit
+status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS filter_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS snoop_filter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   check-floorplan: 0 checks failed (the placed slice); routing_to_m7.mk: check failed as it should
+   vt-report: no SLVT instance; LVT 5.4% of the slice's and 16.4% of the top's final instances
+   xcheck snoop_filter: PASS, 13 control outputs known for 600 cycles after reset
+   scan shift filter_slice: PASS, 4 chains of 5647 flops in all shift the pattern intact
+   scan shift snoop_filter: PASS, 40 chains of 54755 flops in all shift the pattern intact
+   FLAT TIMING PASS      (SS func +66.6 ps setup, FF func +8.3 ps hold, insertion 440.4 to 510.4 ps, skew 70.1 ps)
+   exceptions filter_slice func, filter_slice shift, snoop_filter func, snoop_filter shift: PASS
+   lef check: PASS, lvs netlist check: PASS (both levels)
+   liberty check filter_slice SS, TT, FF: PASS; liberty check snoop_filter SS, TT, FF: PASS
+   equivalence of filter_slice: exit 0; equivalence of snoop_filter: exit 0
+   39 files in build/handoff/MANIFEST
+
+Three of the 39 lines of the hand-off's manifest, with the header (paths
+shown from the checkout):
+
+.. code-block:: text
+
+   # file  sha256  commit  run
+   snoop_filter/snoop_filter.gds  8dcbcc1f2a253f692bf699c706e6e7bcd99bcbef8c0c6cbcbeb734d2f59b189f  2d8e9a4  top layout final stage (make top-final) build/snoop_filter/final/snoop_filter.gds
+   snoop_filter/snoop_filter.lef  7498461929202833f53f9cfe900736f4fcca0cdaf35b4e12a6e727c4ad76f491  2d8e9a4  make handoff session build/snoop_filter/layout/logs/asap7/snoop_filter/base/handoff_views_SS.log
+   snoop_filter/snoop_filter_SS.lib  6fe47dd43b404a6b55a3162a74f7ba8f57b6832d18c365bdb81eb8335535bb41  2d8e9a4  make handoff session build/snoop_filter/layout/logs/asap7/snoop_filter/base/handoff_views_SS.log
+
+The final DEFs of both levels have the sha256 of run ``release``
+(``6c9de944`` for the slice and ``01af5e12`` for the top), so the layouts
+and the pictures of both levels are unchanged. Compared item by item, the
+two runs' sign-off figures differ only in the testbench's longest run
+(33,641 to 37,603 cycles, the new ``throughput`` run) and the RTL
+simulation time. The record written by this run equals the committed
+``runs/signoff.csv``, which therefore did not change.
+
+The release runs in the same checkout, with ``signoff/pending`` holding the
+project's own row for the placed top's slack:
+
+.. code-block:: text
+
+   SIGNOFF PASS filter_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's ran from 05:49 to 06:14 beside the top's sign-off, and the
+top's from 06:35 to 07:30 beside the own checks and the
+hand-off. Every figure of both release runs equals that of the
+record run except the RTL simulation time, and the record item passed at
+both. The project's own row in ``signoff/pending`` did not stop either
+release run.
+
 Not run
 -------
 
-LVS of the hand-off's netlists with supply pins, flat timing at TT, and
-the dynamic drop were not run. The slice's Liberty view is not checked
-against the sign-off's parasitics in ``make handoff``.
+Flat timing at TT and the dynamic drop were not run. The hand-off's LVS
+netlists were compared with the final netlists by the project's own
+structural check, not run through LVS against the GDS.
