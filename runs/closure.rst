@@ -248,8 +248,10 @@ shown from the checkout):
    snoop_filter/snoop_filter_SS.lib  6fe47dd43b404a6b55a3162a74f7ba8f57b6832d18c365bdb81eb8335535bb41  2d8e9a4  make handoff session build/snoop_filter/layout/logs/asap7/snoop_filter/base/handoff_views_SS.log
 
 The final DEFs of both levels have the sha256 of run ``release``
-(``6c9de944`` for the slice and ``01af5e12`` for the top), so the layouts
-and the pictures of both levels are unchanged. Compared item by item, the
+(``6c9de944`` for the slice and ``01af5e12`` for the top), and with the
+date fields of their library and cell records masked the GDS streams are
+identical too (5,146,325 and 14,893,703 records), so the layouts and the
+pictures of both levels are unchanged. Compared item by item, the
 two runs' sign-off figures differ only in the testbench's longest run
 (33,641 to 37,603 cycles, the new ``throughput`` run) and the RTL
 simulation time. The record written by this run equals the committed
