@@ -25,7 +25,7 @@ SF_HOLD = -o $(SF_RESULTS)/1_2_yosys.v -o $(SF_RESULTS)/1_2_yosys.sdc
 SF_PICTURE_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(SLICE_LEF)
 
-.PHONY: top-floorplan top-place top-cts top-route top-final top-reports top-clock \
+.PHONY: top-floorplan top-place top-cts top-route top-final top-reports top-wire-calibration top-clock \
 	top-clock-flat top-picture top-bumps top-ir top-ir-levels top-clean
 
 top-floorplan: $(SF_RESULTS)/2_floorplan.odb
@@ -115,6 +115,15 @@ $(SF_REPORTS)/top_place_timing.rpt: $(SF_RESULTS)/3_place.odb $(SF_DIR)/place_re
 	@grep -q "^worst slack max" $(SF_REPORTS)/top_place_predicted.rpt 2>/dev/null || \
 		{ echo "top-reports: no predicted slack in $(SF_REPORTS)/top_place_predicted.rpt"; \
 		rm -f $@; exit 1; }
+
+# wire values of the routed top's long nets against its sign-off extraction at SS, which
+# place_report.tcl takes up
+top-wire-calibration: $(SF_FINAL)/snoop_filter.def
+	$(SF_FLOW) $(SF_HOLD) run CALIBRATION_ODB=6_final.odb CALIBRATION_SDC=6_final.sdc \
+		CALIBRATION_DEF=$(SF_FINAL)/snoop_filter.def \
+		CALIBRATION_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/snoop_filter/parasitics/SS.spef CALIBRATION_PATHS=300 \
+		CALIBRATION_REPORT=$(SF_REPORTS)/top_wire_calibration.rpt \
+		RUN_SCRIPT=$(SF_DIR)/wire_calibration.tcl RUN_LOG_NAME_STEM=top_wire_calibration
 
 # routed top for the README, at 800 px
 top-picture: doc/images/snoop_filter_routed.png

@@ -164,6 +164,10 @@ DEF. It runs through the flow's ``run`` target as the top-reports rule
 does, with ``RUN_SCRIPT`` naming it and ``CALIBRATION_ODB``,
 ``CALIBRATION_SDC``, ``CALIBRATION_DEF``, ``CALIBRATION_SPEF``,
 ``CALIBRATION_PATHS`` (300) and ``CALIBRATION_REPORT`` set, and took 13 s.
+``make top-wire-calibration`` runs it so on the routed top and its sign-off
+extraction. On the layout and extraction of the final run ``final`` (the
+same layout) it wrote the same two values into
+``top_wire_calibration.rpt``.
 Summed over these nets the estimate is close, with 2.9% less
 capacitance and 3.4% more resistance than the extraction. By length it is
 not:
