@@ -761,6 +761,17 @@ the run's main result instead.
      - 0
      - SIGNOFF PASS, 30 checks, figures equal to the record
      - ``2d8e9a4``
+   * - 07:33
+     - ``ci-head``
+     - both levels
+     - make ci in a fresh clone on 8 cores
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 passed, 0 failed in 896 s, the top's function step 892 s beside the others
+     - ``57ca05e``
 
 The records:
 
