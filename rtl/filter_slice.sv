@@ -418,6 +418,17 @@ module filter_slice
     .release_room(u_release)
   );
 
+  // a snapshot of done miss entries that has waited too long stops new miss and forward entries
+  logic update_hold;
+
+  slice_update_guard u_guard (
+    .clk(clk),
+    .rst_n(rst_n),
+    .phase_r(phase_r),
+    .pt_done(pt_done),
+    .hold(update_hold)
+  );
+
   // compare stage
   logic [WAYS-1:0] r_sel_dec;
   logic [WAYS-1:0] r_sel_update;
@@ -541,9 +552,9 @@ module filter_slice
     .r_pt_match(r_pt_match),
     .r_free_low(r_free_low),
     .r_free_high(r_free_high),
-    .r_free_forward(r_free_forward),
-    .r_free_miss(r_free_miss),
-    .r_free_victim(r_free_victim),
+    .r_free_forward(r_free_forward && !update_hold),
+    .r_free_miss(r_free_miss && !update_hold),
+    .r_free_victim(r_free_victim && !update_hold),
     .s4_way(s4_way),
     .pt_open(pt_open),
     .pt_miss(pt_miss),

@@ -17,6 +17,8 @@ package sf_pkg;
   // pending table, the sizing parameter (16 to 48 accepted), set from the first synthesis
   localparam int PT_DEPTH = 41;
   localparam int ENTRY_W = 6;
+  // write slots that a snapshot of done miss entries may wait before lookups stop opening entries
+  localparam int UPDATE_AGE_LIMIT = 32;
 
   // presence word: two ways of tag, state and parity
   localparam int WAY_BITS = 32;

@@ -17,6 +17,7 @@ rtl/slice_onehot_mux.sv
 rtl/slice_out_fifo.sv
 rtl/slice_pending_table.sv
 rtl/slice_update.sv
+rtl/slice_update_guard.sv
 rtl/filter_slice.sv
 rtl/top_arb.sv
 rtl/top_cpl_fifo.sv

@@ -1,0 +1,44 @@
+// Bound on the wait of a done miss entry for its presence update (review row MF-7).
+// The guard takes a snapshot of the done miss entries when it holds none, drops each entry of it
+// that closes, and counts the write slots while the snapshot is not empty. Once the count reaches
+// UPDATE_AGE_LIMIT, hold stays set until every entry of the snapshot has closed: the decision stage
+// then opens no miss or forward entry, so no lookup writes a presence macro, and the updates take
+// every write slot with completion room. A lookup decided under hold waits for the next close and
+// looks up again. The specification's bound on the wait follows from the limit and the table depth.
+module slice_update_guard
+  import sf_pkg::*;
+#(
+  parameter int LIMIT = UPDATE_AGE_LIMIT,
+  parameter int AGE_W = $clog2(LIMIT + 1)
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  // 1 in the cycle before a write slot
+  input  logic                phase_r,
+  // done miss entries of the pending table
+  input  logic [PT_DEPTH-1:0] pt_done,
+  output logic                hold
+);
+
+  logic [PT_DEPTH-1:0] snap;
+  logic [AGE_W-1:0] age;
+  logic snap_any;
+
+  assign snap_any = |snap;
+  assign hold = snap_any && (age == AGE_W'(LIMIT));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snap <= '0;
+      age <= '0;
+    end else begin
+      snap <= snap_any ? (snap & pt_done) : pt_done;
+      if (!snap_any) begin
+        age <= '0;
+      end else if (phase_r && !hold) begin
+        age <= age + 1'b1;
+      end
+    end
+  end
+
+endmodule
