@@ -21,23 +21,33 @@ module slice_update_guard
 );
 
   logic [PT_DEPTH-1:0] snap;
+  logic [PT_DEPTH-1:0] snap_next;
   logic [AGE_W-1:0] age;
+  logic [AGE_W-1:0] age_next;
   logic snap_any;
 
+  // hold is kept in a register of its own, computed from the next state
   assign snap_any = |snap;
-  assign hold = snap_any && (age == AGE_W'(LIMIT));
+  assign snap_next = snap_any ? (snap & pt_done) : pt_done;
+
+  always_comb begin
+    age_next = age;
+    if (!snap_any) begin
+      age_next = '0;
+    end else if (phase_r && !hold) begin
+      age_next = age + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snap <= '0;
       age <= '0;
+      hold <= 1'b0;
     end else begin
-      snap <= snap_any ? (snap & pt_done) : pt_done;
-      if (!snap_any) begin
-        age <= '0;
-      end else if (phase_r && !hold) begin
-        age <= age + 1'b1;
-      end
+      snap <= snap_next;
+      age <= age_next;
+      hold <= (|snap_next) && (age_next == AGE_W'(LIMIT));
     end
   end
 
