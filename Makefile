@@ -29,12 +29,13 @@ SLICE_SYNTH_LIB ?= $(wildcard $(BUILD)/filter_slice/views/filter_slice_SS.lib)
 
 include tools/tools.mk
 -include model/Makefile.inc
+-include flow/release_1_0.mk
 -include flow/filter_slice.mk
 -include flow/snoop_filter.mk
 -include scripts/sim_checks.mk
 -include scripts/exceptions.mk
 
-.PHONY: help kit synth-slice synth-top synth vt-report FORCE
+.PHONY: help kit synth-slice synth-top synth synth-eco-patch vt-report FORCE
 FORCE:
 
 help:
@@ -72,6 +73,21 @@ $(BUILD)/filter_slice/synth/inputs.sha: $(KIT_MANIFEST) FORCE
 
 $(BUILD)/filter_slice/synth/filter_slice.v: $(BUILD)/filter_slice/synth/inputs.sha
 	$(call synthesize,filter_slice,$(SLICE_RTL),constraints/filter_slice.sdc,none,)
+	@cat $(@D)/stats.txt
+
+# the ECO patch of release 1.1: the slice's new logic alone, laid into the routed 1.0 slice
+ECO_DIR := flow/filter_slice/eco
+ECO_PATCH_RTL := rtl/sf_pkg.sv rtl/slice_update_guard.sv $(ECO_DIR)/slice_eco_patch.sv
+ECO_PATCH := $(BUILD)/slice_eco_patch/synth/slice_eco_patch.v
+
+$(BUILD)/slice_eco_patch/synth/inputs.sha: $(KIT_MANIFEST) FORCE
+	@$(STAMP) $@ -text "$(SYNTH_VERSION) $(SYNTH_DONT_USE) $(notdir $(SYNTH_LIBS))" \
+		$(KIT_MANIFEST) $(SYNTH_SCRIPT) $(ECO_DIR)/slice_eco_patch.sdc $(ECO_PATCH_RTL)
+
+synth-eco-patch: $(ECO_PATCH)
+
+$(ECO_PATCH): $(BUILD)/slice_eco_patch/synth/inputs.sha
+	$(call synthesize,slice_eco_patch,$(ECO_PATCH_RTL),$(ECO_DIR)/slice_eco_patch.sdc,none,)
 	@cat $(@D)/stats.txt
 
 $(BUILD)/snoop_filter/synth/inputs.sha: $(KIT_MANIFEST) FORCE

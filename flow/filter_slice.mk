@@ -52,10 +52,39 @@ route-slice: cts-slice
 	$(SLICE_FLOW) route
 	$(SLICE_FLOW) $(addsuffix .odb.def,$(SLICE_ROUTE_STAGES))
 
+# Release 1.1: the routed slice is the routed 1.0 slice with the ECO of the update guard
+# (flow/filter_slice/eco/eco.tcl); the stages before routing stay those of release 1.0
+SLICE_ECO_REPORT = $(SLICE_REPORTS)/5_eco.rpt
+
+.PHONY: eco-slice
+eco-slice: $(SLICE_RESULTS)/5_route.odb
+
+$(SLICE_WORK)/eco.sha: $(BASE_DONE) $(ECO_PATCH) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ -text "$(THREADS) $(RELEASE_1_0)" $(ECO_PATCH) $(ECO_DIR)/eco.tcl $(SLICE_CONFIG) \
+		flow/filter_slice/fastroute.tcl flow/filter_slice/grt_pre.tcl $(BASE_SLICE_RESULTS)/5_route.odb
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_WORK)/eco.sha
+	mkdir -p $(SLICE_RESULTS) $(SLICE_REPORTS)
+	find $(SLICE_RESULTS) -maxdepth 1 -type f ! -name '1_2_yosys.*' -delete
+	cp $(BASE_SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/5_route.sdc
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+		ECO_BASE_ODB=$(BASE_SLICE_RESULTS)/5_route.odb ECO_PATCH=$(CURDIR)/$(ECO_PATCH) \
+		ECO_OUT_ODB=$(SLICE_RESULTS)/5_eco.odb ECO_REPORT=$(SLICE_ECO_REPORT) ECO_WINDOW=2 \
+		ECO_SDC=$(BASE_SLICE_RESULTS)/5_route.sdc \
+		ECO_DRC_REPORT=$(SLICE_REPORTS)/5_eco_drc.rpt
+	mv $(SLICE_RESULTS)/5_eco.odb $@
+
 # metal fill, final report and the merged GDS, copied where sign-off reads
 # them when they changed, so that a sign-off run can read them meanwhile
-final-slice: route-slice
-	$(SLICE_FLOW) finish
+$(SLICE_WORK)/finish.sha: $(SLICE_RESULTS)/5_route.odb FORCE
+	@$(STAMP) $@ $(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG)
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_WORK)/finish.sha
+	$(SLICE_FLOW) do-finish
+	$(SLICE_FLOW) do-gds
+
+final-slice: $(SLICE_RESULTS)/6_final.gds
 	mkdir -p $(SLICE_FINAL)
 	for kind in odb def gds v; do \
 		cmp -s $(SLICE_RESULTS)/6_final.$$kind $(SLICE_FINAL)/filter_slice.$$kind || \
