@@ -10,8 +10,6 @@ gds = "build/filter_slice/final/filter_slice.gds"
 [frozen]
 start = "build/release_1_0/src/build/filter_slice/final/filter_slice.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "the ECO takes out the fill and decap cells within 2 um of each new cell and fills the rows again after legalization; every other 1.0 instance keeps its place"
 
 # the restricted kit: RVT and LVT only, so an SLVT cell finds no timing view
 [[corner]]

@@ -25,12 +25,27 @@ set report [open $::env(ECO_REPORT) w]
 
 # the 1.0 instances and their placement status
 set base_status [dict create]
+set base_place [dict create]
 set base_fill 0
 foreach inst [$block getInsts] {
   dict set base_status [$inst getName] [$inst getPlacementStatus]
+  dict set base_place [$inst getName] [$inst getLocation]
   if { [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]] } {
     incr base_fill
   }
+}
+
+# 1.0 instances, fill aside, that are no longer where the 1.0 layout had them
+proc moved_base { } {
+  set moved {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $::base_place $name] && ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
+         && [$inst getLocation] ne [dict get $::base_place $name] } {
+      lappend moved $name
+    }
+  }
+  return $moved
 }
 
 proc note { text } {
@@ -437,6 +452,23 @@ proc added_insts { } {
   return $added
 }
 
+# the 1.0 instances stay where they are while new cells are placed or repaired
+proc lock_base { } {
+  foreach inst [$::block getInsts] {
+    if { [dict exists $::base_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+proc unlock_base { } {
+  foreach inst [$::block getInsts] {
+    if { [dict exists $::base_status [$inst getName]] } {
+      $inst setPlacementStatus [dict get $::base_status [$inst getName]]
+    }
+  }
+}
+
 set far 0
 proc legalize { } {
   set added [added_insts]
@@ -445,17 +477,9 @@ proc legalize { } {
   foreach inst $added {
     dict set before [$inst getName] [$inst getLocation]
   }
-  foreach inst [$::block getInsts] {
-    if { [dict exists $::base_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-    }
-  }
+  lock_base
   detailed_placement
-  foreach inst [$::block getInsts] {
-    if { [dict exists $::base_status [$inst getName]] } {
-      $inst setPlacementStatus [dict get $::base_status [$inst getName]]
-    }
-  }
+  unlock_base
   foreach inst $added {
     lassign [dict get $before [$inst getName]] x0 y0
     lassign [$inst getLocation] x1 y1
@@ -678,11 +702,15 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 set count [llength [added_insts]]
+lock_base
 repair_design
+unlock_base
 legalize
 estimate_parasitics -placement
+lock_base
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unlock_base
 legalize
 estimate_parasitics -placement
 note "repair: [expr { [llength [added_insts]] - $count }] buffers and delay cells added on the new logic"
@@ -721,5 +749,11 @@ global_route -end_incremental
 note "routing: [dict size $touched] nets without wires, routed again"
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
 
+set moved [moved_base]
+note "placement: [llength $moved] 1.0 instances moved (fill aside) [lrange $moved 0 9]"
+if { [llength $moved] > 0 } {
+  fail "1.0 instances moved"
+}
 write_db $::env(ECO_OUT_ODB)
 close $report
+
