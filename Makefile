@@ -158,16 +158,22 @@ SIGNOFF_OUT = $(BUILD)/signoff
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
 
+# Release 1.1: the slice is the routed 1.0 slice with the ECO of the update guard, and the top
+# is the routed 1.0 top, finished with the slice's GDS and its views from the slice's sign-off
+# extraction; so the slice's sign-off runs between the two (make release-1.0 builds the base)
 layout: synth-slice
 	$(MAKE) --no-print-directory layout-slice
-	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory slice-signoff-views
 	$(MAKE) --no-print-directory top-final
 
 # the sign-off command on each level, then the project's own checks; a failure of one
 # does not hide the others, and the exit status reports any
-signoff: layout
+signoff: synth-slice
 	@status=0; \
+	$(MAKE) --no-print-directory layout-slice || exit 1; \
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory slice-signoff-views || exit 1; \
+	$(MAKE) --no-print-directory top-final || exit 1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -179,11 +185,12 @@ signoff-slice:
 signoff-top:
 	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/snoop_filter
 
+# the floorplan and scan checks read the ECO'd slice (CI reads its own placement)
 own-checks:
 	@status=0; \
 	for check in check-floorplan check-floorplan-cases vt-report xcheck xcheck-cases scan-shift \
 		scan-shift-cases flat-timing top-clock-flat exceptions; do \
-		echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
+		echo "== $$check"; $(MAKE) --no-print-directory $$check SLICE_CHECKED=$(SLICE_RESULTS)/6_final.odb || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=snoop_filter || status=1; \
 	exit $$status

@@ -3,6 +3,7 @@ SLICE_NETLIST ?= $(CURDIR)/$(BUILD)/filter_slice/synth/filter_slice.v
 SLICE_SDC ?= $(CURDIR)/constraints/filter_slice.sdc
 SLICE_WORK ?= $(CURDIR)/$(BUILD)/filter_slice/flow
 SLICE_VIEWS ?= $(CURDIR)/$(BUILD)/filter_slice/views
+SLICE_SIGNOFF_VIEWS ?= $(CURDIR)/$(BUILD)/filter_slice/signoff_views
 SLICE_FINAL ?= $(CURDIR)/$(BUILD)/filter_slice/final
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/filter_slice/base
 SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/filter_slice/base
@@ -66,7 +67,6 @@ $(SLICE_WORK)/eco.sha: $(BASE_DONE) $(ECO_PATCH) FORCE
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_WORK)/eco.sha
 	mkdir -p $(SLICE_RESULTS) $(SLICE_REPORTS)
-	find $(SLICE_RESULTS) -maxdepth 1 -type f ! -name '1_2_yosys.*' -delete
 	cp $(BASE_SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/5_route.sdc
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 		ECO_BASE_ODB=$(BASE_SLICE_RESULTS)/5_route.odb ECO_PATCH=$(CURDIR)/$(ECO_PATCH) \
@@ -74,6 +74,13 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_WORK)/eco.sha
 		ECO_SDC=$(BASE_SLICE_RESULTS)/5_route.sdc \
 		ECO_DRC_REPORT=$(SLICE_REPORTS)/5_eco_drc.rpt
 	mv $(SLICE_RESULTS)/5_eco.odb $@
+
+# the ECO's size: the stage's own counts, then the final DEF against release 1.0's
+.PHONY: eco-report
+eco-report: final-slice
+	@cat $(SLICE_ECO_REPORT)
+	python3 scripts/def_diff.py $(BASE_BUILD)/filter_slice/final/filter_slice.def \
+		$(SLICE_FINAL)/filter_slice.def | tee $(SLICE_REPORTS)/5_eco_def_diff.rpt
 
 # metal fill, final report and the merged GDS, copied where sign-off reads
 # them when they changed, so that a sign-off run can read them meanwhile
@@ -91,8 +98,10 @@ final-slice: $(SLICE_RESULTS)/6_final.gds
 			cp $(SLICE_RESULTS)/6_final.$$kind $(SLICE_FINAL)/filter_slice.$$kind; \
 	done
 
-layout-slice: slice-views
-	$(MAKE) --no-print-directory slice-stage-reports slice-routed-picture
+# the ECO'd slice's picture goes to the build folder; doc/images keeps release 1.0's
+layout-slice: slice-lef-check
+	$(MAKE) --no-print-directory slice-stage-reports slice-routed-picture \
+		SLICE_PICTURE_FILE=$(CURDIR)/$(BUILD)/filter_slice/filter_slice_routed.png
 
 # placement up to the stitched scan chains, with that stage's DEF and netlist
 .PHONY: global-place-slice
@@ -130,13 +139,49 @@ slice-views: final-slice
 	$(call SLICE_VIEW_RUN,WC,SS,shift)
 	$(call SLICE_VIEW_RUN,BC,FF,shift)
 
+# the LEF of the ECO'd slice must be release 1.0's, so that the top's floorplan and routes stay
+.PHONY: slice-lef-check slice-signoff-views
+slice-lef-check: slice-views
+	@if cmp -s $(SLICE_VIEWS)/filter_slice.lef $(BASE_BUILD)/filter_slice/views/filter_slice.lef; then \
+		echo "slice-lef-check: the slice's LEF equals release 1.0's"; \
+	else \
+		diff $(SLICE_VIEWS)/filter_slice.lef $(BASE_BUILD)/filter_slice/views/filter_slice.lef | head -n 20; \
+		echo "slice-lef-check: the slice's LEF differs from release 1.0's"; exit 1; \
+	fi
+
+# the slice's timing views for the top, written from the routed slice and the slice's
+# sign-off extraction (make signoff-slice), one session a corner
+SLICE_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/filter_slice
+SLICE_VIEW_CORNER = $(if $(filter SS,$(1)),WC,$(if $(filter TT,$(1)),TC,BC))
+
+slice-signoff-views: $(SLICE_SIGNOFF_VIEWS)/filter_slice_FF.lib
+
+$(SLICE_SIGNOFF_VIEWS)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@for corner in SS TT FF; do \
+		test -f $(SLICE_SIGNOFF_RUN)/parasitics/$$corner.spef || \
+			{ echo "slice-signoff-views: no sign-off extraction $(SLICE_SIGNOFF_RUN)/parasitics/$$corner.spef"; exit 1; }; \
+	done
+	@$(STAMP) $@ $(SLICE_FINAL)/filter_slice.odb $(SLICE_SDC) flow/handoff/views.tcl $(VIEW_TIMING_HOOK) \
+		$(foreach corner,SS TT FF,$(SLICE_SIGNOFF_RUN)/parasitics/$(corner).spef)
+
+$(SLICE_SIGNOFF_VIEWS)/filter_slice_FF.lib: $(SLICE_SIGNOFF_VIEWS)/inputs.sha
+	rm -f $(SLICE_SIGNOFF_VIEWS)/*.lib
+	$(call SLICE_VIEW_SDC,set scan_held 1,$(SLICE_SDC)) > $(SLICE_SIGNOFF_VIEWS)/views.sdc
+	$(foreach corner,SS TT FF,$(SLICE_FLOW) run CORNERS= CORNER=$(call SLICE_VIEW_CORNER,$(corner)) \
+		HANDOFF_ODB=$(SLICE_FINAL)/filter_slice.odb HANDOFF_SDC=$(SLICE_SIGNOFF_VIEWS)/views.sdc \
+		HANDOFF_SPEF=$(CURDIR)/$(SLICE_SIGNOFF_RUN)/parasitics/$(corner).spef HANDOFF_LIBRARY=filter_slice \
+		HANDOFF_LIB=$(SLICE_SIGNOFF_VIEWS)/filter_slice_$(corner).lib VIEW_TIMING_HOOK=$(VIEW_TIMING_HOOK) \
+		RUN_SCRIPT=$(CURDIR)/flow/handoff/views.tcl RUN_LOG_NAME_STEM=signoff_views_$(corner) &&) true
+
 slice-pictures:
 	QT_QPA_PLATFORM=offscreen $(SLICE_FLOW) run OPENROAD_EXE=$(PICTURE_EXE) \
 		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/pictures.tcl RUN_LOG_NAME_STEM=pictures
 
 # the routed slice, about 600 pixels wide, for the documents
+SLICE_PICTURE_FILE ?= $(CURDIR)/doc/images/filter_slice_routed.png
 slice-routed-picture:
-	QT_QPA_PLATFORM=offscreen $(SLICE_FLOW) run OPENROAD_EXE=$(PICTURE_EXE) SLICE_PICTURE=$(CURDIR)/doc/images/filter_slice_routed.png \
+	QT_QPA_PLATFORM=offscreen $(SLICE_FLOW) run OPENROAD_EXE=$(PICTURE_EXE) SLICE_PICTURE=$(SLICE_PICTURE_FILE) \
 		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/picture_routed.tcl RUN_LOG_NAME_STEM=picture_routed
 
 check-floorplan:
@@ -157,11 +202,8 @@ check-floorplan-cases:
 clean-slice:
 	rm -rf $(SLICE_WORK)
 
-# setup, hold and the clock tree at both corners, one report a stage
+# setup, hold and the clock tree at both corners of the final stage; the stages before
+# routing are release 1.0's (make -C build/release_1_0/src slice-stage-reports)
 slice-stage-reports:
-	$(SLICE_FLOW) run SLICE_STAGE=4_1_cts SLICE_PARASITICS=placement \
-		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/report_stage.tcl RUN_LOG_NAME_STEM=stage_4_1_cts
-	$(SLICE_FLOW) run SLICE_STAGE=5_1_grt SLICE_PARASITICS=global_routing \
-		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/report_stage.tcl RUN_LOG_NAME_STEM=stage_5_1_grt
 	$(SLICE_FLOW) run SLICE_STAGE=6_final SLICE_PARASITICS=extracted \
 		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/report_stage.tcl RUN_LOG_NAME_STEM=stage_6_final

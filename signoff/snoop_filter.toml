@@ -1,10 +1,16 @@
 include = ["signoff/snoop_filter.limits.toml", "flow/snoop_filter/power_sources.toml"]
 design = "design.json"
 
+# release 1.1 keeps release 1.0's top (make release-1.0): its RTL is unchanged, and its netlist,
+# placement and wires stay; it is finished again with the ECO'd slice's GDS and views
 [files]
-synth = "build/snoop_filter/synth/snoop_filter.v"
+synth = "build/release_1_0/src/build/snoop_filter/synth/snoop_filter.v"
 def = "build/snoop_filter/final/snoop_filter.def"
 gds = "build/snoop_filter/final/snoop_filter.gds"
+
+[frozen]
+start = "build/release_1_0/src/build/snoop_filter/final/snoop_filter.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 # the restricted kit: RVT and LVT only, so an SLVT cell finds no timing view
 [[corner]]
@@ -56,7 +62,7 @@ lib = [
 name = "filter_slice"
 lef = "build/filter_slice/views/filter_slice.lef"
 gds = "build/filter_slice/final/filter_slice.gds"
-lib = { slow = "build/filter_slice/views/filter_slice_SS.lib", typical = "build/filter_slice/views/filter_slice_TT.lib", fast = "build/filter_slice/views/filter_slice_FF.lib" }
+lib = { slow = "build/filter_slice/signoff_views/filter_slice_SS.lib", typical = "build/filter_slice/signoff_views/filter_slice_TT.lib", fast = "build/filter_slice/signoff_views/filter_slice_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

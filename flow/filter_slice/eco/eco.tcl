@@ -749,6 +749,29 @@ global_route -end_incremental
 note "routing: [dict size $touched] nets without wires, routed again"
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
 
+# what a metal-only version of this change would have needed as spare cells: the kinds and
+# places of the cells added here, fill aside
+set kinds [dict create]
+set x0 ""
+foreach inst [added_insts] {
+  if { [is_fill $inst] } {
+    continue
+  }
+  dict incr kinds [[$inst getMaster] getName]
+  lassign [$inst getLocation] x y
+  if { $x0 eq "" } {
+    lassign [list $x $y $x $y] x0 y0 x1 y1
+  }
+  lassign [list [expr { min($x0, $x) }] [expr { min($y0, $y) }] [expr { max($x1, $x) }] [expr { max($y1, $y) }]] x0 y0 x1 y1
+}
+set total 0
+foreach kind [lsort [dict keys $kinds]] {
+  note "added: [dict get $kinds $kind] $kind"
+  incr total [dict get $kinds $kind]
+}
+note "added: $total cells in x [format %.1f [expr { double($x0) / $dbu }]] to [format %.1f [expr { double($x1) / $dbu }]] um,\
+ y [format %.1f [expr { double($y0) / $dbu }]] to [format %.1f [expr { double($y1) / $dbu }]] um"
+
 set moved [moved_base]
 note "placement: [llength $moved] 1.0 instances moved (fill aside) [lrange $moved 0 9]"
 if { [llength $moved] > 0 } {
