@@ -7,6 +7,10 @@ const
   LINES: 3;
   INPUTS: 1 + 2 * LINES;
   LOOKUPS: 6;
+  -- the guard's limit, scaled from 32 write slots in the RTL
+  UPDATE_AGE_LIMIT: 2;
+  -- longest wait of a done miss entry for its update start, in write slots
+  WAIT_BOUND: 5;
 
 type
   set_t: 0..SETS-1;
@@ -14,6 +18,8 @@ type
   way_t: 0..WAYS-1;
   entry_t: 0..ENTRIES-1;
   entry_choice_t: 0..ENTRIES;
+  guard_age_t: 0..UPDATE_AGE_LIMIT;
+  wait_t: 0..WAIT_BOUND + 1;
   input_t: 0..INPUTS-1;
 
   way_state_t: enum { invalid, pending, valid };
@@ -93,9 +99,13 @@ var
   update: update_rec;
   waiter: waiter_rec;
 
+  snap: array[entry_t] of boolean;
+  guard_age: guard_age_t;
+
   model_presence: array[set_t] of word_t;
   model_lru: lru_word_t;
   lookups_left: 0..LOOKUPS;
+  update_wait: array[entry_t] of wait_t;
 
 -- helpers
 
@@ -191,6 +201,21 @@ begin
   return lru_word = model_lru;
 end;
 
+function done_miss(e: entry_rec): boolean;
+begin
+  return e.kind = miss & e.done;
+end;
+
+function update_hold(): boolean;
+begin
+  return (exists e: entry_t do snap[e] end) & guard_age = UPDATE_AGE_LIMIT;
+end;
+
+function update_waiting(tb: table_t; u: update_rec; e: entry_t): boolean;
+begin
+  return done_miss(tb[e]) & !(u.state = u_holding & u.entry = e);
+end;
+
 procedure wake();
 begin
   if waiter.kind != none then waiter.asleep := false; endif;
@@ -198,14 +223,17 @@ end;
 
 -- decision stage
 
-procedure decide(l: lookup_rec; view: table_t; inject: boolean);
+procedure decide(l: lookup_rec; view: table_t; inject: boolean; hold: boolean);
 var word: word_t; lru_word: lru_word_t; tb: table_t;
     wait: boolean; write: boolean; touch: boolean; forwarding: boolean;
     v: way_t; found: boolean; need: 0..2; e: entry_t; victim_tag: tag_t;
+    room: 0..ENTRIES;
 begin
   word := l.word;
   lru_word := l.lru;
   tb := view;
+  -- under hold no entry opens, so no lookup writes the macro
+  if hold then room := 0; else room := free_count(tb); endif;
 
   -- the lookup must see every earlier decided update
   assert words_equal(word, model_presence[l.set]) "presence word differs from the decided state";
@@ -228,7 +256,7 @@ begin
         endif;
       endfor;
     elsif !(exists w: way_t do !word[w].bad end) then
-      if free_count(tb) >= 1 + RESERVE then
+      if room >= 1 + RESERVE then
         e := first_free(tb);
         tb[e].kind := miss; tb[e].set := l.set; tb[e].tag := l.tag;
         tb[e].has_way := false; tb[e].done := false; tb[e].tainted := false;
@@ -247,7 +275,7 @@ begin
         if !found & allocatable(word[w]) then v := w; found := true; endif;
       endfor;
       if word[v].state = valid then need := 2; else need := 1; endif;
-      if free_count(tb) >= need + RESERVE then
+      if room >= need + RESERVE then
         if word[v].state = valid then
           victim_tag := word[v].tag;
           e := first_free(tb);
@@ -287,7 +315,7 @@ begin
              !(exists w: way_t do holds(word[w], l.tag) end) "pending way without its miss entry";
     endif;
     if forwarding then
-      if free_count(tb) >= 1 then
+      if room >= 1 then
         for i: entry_t do
           if matches(tb[i], l.set, l.tag) & tb[i].kind = miss then tb[i].tainted := true; endif;
         endfor;
@@ -374,6 +402,11 @@ begin
   undefine waiter.set;
   undefine waiter.tag;
   undefine waiter.asleep;
+  for e: entry_t do
+    snap[e] := false;
+    update_wait[e] := 0;
+  endfor;
+  guard_age := 0;
   model_presence := presence;
   model_lru := lru;
   lookups_left := LOOKUPS;
@@ -397,9 +430,20 @@ rule "cycle"
 ==>
 var view: table_t; before: table_t; closing: boolean; next_changed: array[entry_t] of boolean;
     busy: boolean; word: word_t; started: boolean; deciding: boolean; deciding_set: set_t;
+    hold: boolean; snap_any: boolean; write_slot: boolean; held_back: boolean;
+    update_before: update_rec;
 begin
   before := table;
+  update_before := update;
   closing := false;
+  write_slot := !read_slot;
+  snap_any := exists e: entry_t do snap[e] end;
+  hold := update_hold();
+
+  -- a same-set lookup in cycle 6 holds the update's write back only in the model (rule 7),
+  -- so that write slot is not counted against the guard's bound
+  held_back := hold & write_slot & update.state = u_holding & stage6.kind != none &
+               stage6.set = update.set;
 
   if read_slot then
     -- cycle 5: compare with the same-set bypass, table match
@@ -456,7 +500,7 @@ begin
       for e: entry_t do
         if changed[e] then view[e] := table[e]; else view[e] := stage6.table[e]; endif;
       endfor;
-      decide(stage6, view, inject);
+      decide(stage6, view, inject, hold);
       clear_lookup(stage6);
     endif;
 
@@ -546,6 +590,31 @@ begin
   for e: entry_t do
     changed[e] := !entries_equal(before[e], table[e]);
   endfor;
+
+  -- write slots that a done miss entry waits for its update to start
+  for e: entry_t do
+    if !update_waiting(table, update, e) then
+      update_wait[e] := 0;
+    elsif write_slot & update_waiting(before, update_before, e) & !held_back &
+          update_wait[e] <= WAIT_BOUND then
+      update_wait[e] := update_wait[e] + 1;
+    endif;
+  endfor;
+
+  -- update guard, from the table as it stood at the start of the cycle
+  for e: entry_t do
+    if snap_any then
+      snap[e] := snap[e] & done_miss(before[e]);
+    else
+      snap[e] := done_miss(before[e]);
+    endif;
+  endfor;
+  if !snap_any then
+    guard_age := 0;
+  elsif read_slot & !hold then
+    guard_age := guard_age + 1;
+  endif;
+
   read_slot := !read_slot;
 end;
 endruleset;
@@ -557,3 +626,6 @@ invariant "macro with pending writes equals the decided state"
 
 invariant "a sleeping lookup has an entry to wake it"
   (waiter.kind != none & waiter.asleep) -> exists e: entry_t do table[e].kind != free end;
+
+invariant "a done miss entry starts its update within the guard's bound"
+  forall e: entry_t do update_wait[e] <= WAIT_BOUND end;
