@@ -265,3 +265,78 @@ One drawn mutant sat in the new wait (``binv_send`` stuck at 0 in slice 6)
 and the ``table`` run caught it. Synthesis, layout and the timing of the
 changed slice were not run, so the layouts and their figures in the README
 predate this RTL.
+
+Update guard in the pipeline model (MF-7)
+-----------------------------------------
+
+The slice's update guard (commit ``c20171a``, its ``hold`` registered in
+``a028db3``) was put into the pipeline model with a limit of 2 write slots
+instead of 32, together with an auxiliary count per entry of the write
+slots that a done miss entry waits for its update to start and an
+invariant that allows 5 (Protocol models document, section Update guard).
+Each run below used 4 threads on a machine with a load average of about
+20 from other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of the pipeline model
+     - states
+     - run time
+     - result
+   * - guard, wait at most 5 write slots (``model/pipeline.m``)
+     - 16,873,998
+     - 280 s
+     - no error
+   * - guard, wait at most 4
+     - 1,340,462
+     - 14 s
+     - invariant error, as intended
+   * - guard computed but ``hold`` not given to the decision stage
+     - 7,911,508
+     - 117 s
+     - invariant error, a wait of 6
+   * - guard without the auxiliary count
+     - 15,320,480
+     - 232 s
+     - no error
+
+The copy without ``hold`` fails as follows::
+
+   invariant "a done miss entry starts its update within the guard's bound" failed
+   7911508 states, 23261935 rules fired in 117s.
+
+Without ``hold`` the wait in the model is still limited by its six
+lookups, so that copy exceeds the bound by one write slot only. The guard
+more than doubles the pipeline model's state count (from 8,949,670), and
+its run takes about five minutes on 4 threads, so the time limit of
+``make model`` was raised from five to ten minutes.
+
+Bound of the RTL
+----------------
+
+The bound first given for the guard, 2L + 2(PT_DEPTH + 3) = 152 write
+slots with L = ``UPDATE_AGE_LIMIT``, allows about one update a write slot
+while ``hold`` is set. Reading ``slice_update``, ``slice_update_guard``,
+``slice_decide`` and ``filter_slice`` gives two reasons why a hold can take
+twice that. The macro that the update in flight writes cannot be read, so
+updates of one macro start only every other write slot. The pick takes
+the lowest numbered done entry, which need not belong to the snapshot, so
+the snapshot's entries can come last among every entry open when ``hold``
+rose. The bound in the specification (section Update guard) is 206 write
+slots, counted as stated there.
+
+A case above 152: entry E is done just after a snapshot of one entry X
+is taken, every entry is on one macro, and X < Y < E in entry number.
+Lookups allocate into that macro in every write slot of the count, so
+nothing is updated. Under ``hold`` the 36 entries numbered below X, done
+by then, and X are updated in 74 write slots. Y, also done, starts in the
+write slot without a snapshot that follows, and the first allocation of
+the next count cancels it. E and Y are taken into the next snapshot, and
+lookups again allocate in each of its 32 write slots. Six of those misses
+are done before ``hold`` rises with numbers below E, so Y and they go
+first, and E starts after 15 more write slots:
+32 + 74 + 1 + 32 + 15 = 154. This case was derived from the RTL and
+was not run. The testbench has no directed test of it, and its
+``misspath`` run, whose worst wait is 216 cycles with completion credits
+(commit ``c20171a``), does not approach it.
