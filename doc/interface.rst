@@ -398,6 +398,14 @@ the I/O cache before or after the fill. An I/O cache
 done closes its victim or forward entry. A snoop-done or done whose tag
 names no open entry of the expected kind is ignored.
 
+The completion of a miss is sent at most TODO-PORT-BOUND cycles after its
+snoop-done is accepted, counting only the cycles in which every root port
+holds a completion credit, as the testbench checks it. The bound follows
+from the slice's update guard (see the specification, section Update
+guard). A root port that withholds its completion credits delays the
+completions of the other ports' misses in the same slices, and the count
+stops while it does.
+
 A lookup sees every update to its set that was decided before it, however
 close: a request or snoop looked up in the cycle after a snoop-done, done
 or earlier lookup of the same line sees that change. Requests that wait

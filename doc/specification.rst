@@ -342,6 +342,78 @@ build their words in the cycles that load the pins of a write slot, so the
 two never decide in the same cycle, and the bypass covers the gap between
 them.
 
+Update guard
+~~~~~~~~~~~~
+
+Lookups that keep writing one presence macro can keep its done miss
+entries from their updates, because an update is not started, or is
+cancelled, in a write slot in which a decision writes its macro. The update
+guard bounds that wait. In a cycle in which it holds no entry, the guard
+takes the slice's done miss entries as its snapshot. It drops each of them
+as it closes and counts the write slots while any is left. When the count
+reaches ``UPDATE_AGE_LIMIT`` (32), ``hold`` is set, and it stays set until
+the last entry of the snapshot has closed. The count restarts from zero
+with the next snapshot.
+
+While ``hold`` is set the decision stage finds no free entry for a miss, a
+victim or a forward. No lookup opens an entry, and so none writes a
+presence macro. Requests that hit and fabric snoops that are answered, or
+that wait for a done miss entry, are decided as usual. A lookup that would
+have opened an entry waits for any close, as when the table is short of
+free entries, and is looked up again once it is woken. ``hold`` is a
+register of the guard, computed from the guard's next state, so it reaches
+the decision stage through one gate.
+
+The bound below is counted in write slots. A write slot outside ``hold``
+always counts, and one under ``hold`` counts only if the slice has room for
+a completion in the cycle before it, because an update starts only with
+that room. With L = ``UPDATE_AGE_LIMIT`` (32) and M = ``PT_DEPTH`` minus
+the reserve (39), the most miss entries that can be open at once, the
+update of a done miss entry E starts within
+
+   W = 2L + 2 + 2 min(2(M - 1), M - 1 + L) = 206 write slots
+
+of its snoop-done (412 cycles if every write slot counts). The bound
+rests on these properties of the RTL.
+
+1. Under ``hold`` no entry opens, so the entries updated during one hold
+   were open when it was set, at most M of them. The decision made in the
+   write slot before ``hold`` rises can still write, and it can cancel one
+   update that started before; no later update is cancelled or kept out
+   by a decision.
+2. The pick takes the lowest numbered done miss entry, which may have
+   become done after the snapshot was taken, so the snapshot's entries can
+   be the last ones updated.
+3. Updates of one macro start at most every other write slot, because the
+   macro written by the update in flight cannot be read. In every counted
+   write slot under ``hold`` an update starts, or the update in flight
+   closes its entry, or both. A hold in which N entries other than E are
+   updated therefore lasts at most 2N counted write slots.
+4. If E becomes done just after a snapshot S1 without E was taken, E waits
+   for L write slots and for the hold of S1, in which at most M - 1 other
+   entries are updated (2(M - 1) slots). For one write slot after that
+   hold the guard holds no entry, and it then takes E into its next
+   snapshot S2, which waits L write slots. Only L decisions are made
+   between the two holds, so at most M - 1 + L entries other than E are
+   updated in the two holds together, and at most M - 1 in each. E starts
+   in the counted slot after the updates of the hold of S2.
+
+If E is in the first snapshot that follows its snoop-done, the bound is
+L + 2(M - 1) + 1 (109 write slots). The derivation reaches the full bound
+when every entry is on one macro and lookups allocate into that macro in
+every write slot of both counts. The hold of S1 updates 37 entries, the
+snapshot's last. Another done entry numbered below E takes the write slot
+between the holds, and the first allocation of the next count cancels it.
+The 32 misses opened during the count of S2 take freed low numbers and are
+done before its hold begins, so 33 entries go ahead of E in that hold.
+
+While ``hold`` is set a slice opens no entry. A hold lasts at most
+2M + 1 (79) counted write slots, the updates of every entry open when it
+rose and the decision slot after the last close. A lookup that needs an
+entry then waits at most that long and one pass through the pipeline. It
+is woken by every close meanwhile, and each time it takes a read slot to
+wait again.
+
 Queues and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1126,9 +1198,10 @@ Protocol models
 
 The message protocol and the slice pipeline were checked with two Murphi
 models, described in the Protocol models document. Both ran to completion
-without error at the smallest size at which requests collide (3,389,877
-states for the message model and 8,949,670 for the pipeline model). The
-models fixed these rules, and the RTL follows each of them.
+without error at the smallest size at which requests collide (4,595,647
+states for the message model and 16,873,998 for the pipeline model with
+the update guard, in ``make model``). The models fixed these rules, and
+the RTL follows each of them.
 
 - A fabric snoop to a set with a way of bad parity is forwarded ahead of a
   matching miss entry whose snoop-done has not arrived.
@@ -1166,9 +1239,11 @@ before it, so the I/O cache applies it to the fills it has seen and keeps
 every later one. The model with a completion queue passes with this rule
 and fails when the back-invalidate does not wait (case M12).
 
-The models also show that a reserve of one entry is needed, and they do
-not bound how long a done miss entry waits for its update while lookups
-keep writing its macro. The models are not connected to the RTL. Each of
+The models also show that a reserve of one entry is needed. The pipeline
+model holds the update guard at a smaller size (a limit of 2 write slots)
+and checks that a done miss entry starts its update within 5 write slots,
+its worst case there. Its table of two entries does not reach the case of
+two snapshots above. The models are not connected to the RTL. Each of
 their counterexamples is a directed case for the testbench, and the design
 review document lists which ones are covered.
 
@@ -1230,11 +1305,19 @@ Known weaknesses
   It never waited in the workload run.
 - ``ioc_binv_ready`` reaches the output register's enable through one or
   two gates instead of a flop, as the handshake requires.
-- The time a done miss entry waits for its update has no bound under
-  sustained allocation to one presence macro. The testbench checks 256
-  cycles with completion credits in every run and 4,096 in ``misspath``,
-  where about eight done entries of every slice wait about 2,500 cycles,
-  until the run's misses end (review row MF-7).
+- A done miss entry waits for its update at most 206 write slots, counted
+  as in Update guard, and the bound holds only while the slice has room
+  for completions. A root port that withholds its completion credits can
+  hold the updates of every slice without limit. The bound is derived
+  from the RTL, and no testbench run drives a slice to it. The testbench
+  checks the time from a snoop-done to its completion, counted in cycles
+  in which every root port holds a completion credit, against 256 cycles
+  in every run and 4,096 in ``misspath``. The longest time seen is 216
+  cycles, in ``misspath`` on the RTL of commit ``c20171a`` (review row
+  MF-7).
+- Under ``hold`` a slice opens no entry for up to 79 write slots with
+  completion room, and every lookup that needs an entry looks up again
+  after each close.
 - A back-invalidate waits for the completions of its slice decided before
   it, so a root port that withholds its completion credits also holds the
   slice's back-invalidates and keeps their entries open.
