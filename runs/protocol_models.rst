@@ -315,7 +315,7 @@ its run takes about five minutes on 4 threads, so the time limit of
 Bound of the RTL
 ----------------
 
-The bound first given for the guard, 2L + 2(PT_DEPTH + 3) = 152 write
+A first derivation of the guard's bound, 2L + 2(PT_DEPTH + 3) = 152 write
 slots with L = ``UPDATE_AGE_LIMIT``, allows about one update a write slot
 while ``hold`` is set. Reading ``slice_update``, ``slice_update_guard``,
 ``slice_decide`` and ``filter_slice`` gives two reasons why a hold can take
@@ -339,4 +339,4 @@ first, and E starts after 15 more write slots:
 32 + 74 + 1 + 32 + 15 = 154. This case was derived from the RTL and
 was not run. The testbench has no directed test of it, and its
 ``misspath`` run, whose worst wait is 216 cycles with completion credits
-(commit ``c20171a``), does not approach it.
+(commit ``c20171a``, 108 write slots), stays below it.
