@@ -339,4 +339,4 @@ first, and E starts after 15 more write slots:
 32 + 74 + 1 + 32 + 15 = 154. This case was derived from the RTL and
 was not run. The testbench has no directed test of it, and its
 ``misspath`` run, whose worst wait is 216 cycles with completion credits
-(commit ``c20171a``, 108 write slots), stays below it.
+(commit ``c20171a``), stays below it.
