@@ -11,7 +11,8 @@
 #
 # Environment: ECO_BASE_ODB (routed 1.0 slice), ECO_PATCH (patch netlist), ECO_OUT_ODB,
 # ECO_REPORT (counts), ECO_WINDOW (fill taken out around each new cell, um),
-# ECO_SKIP_ROUTE (1: stop after placement, to judge it).
+# ECO_SLEW_MARGIN (percent kept free of the slew and load limits, since placement wires are
+# shorter than routed ones), ECO_SKIP_ROUTE (1: stop after placement, to judge it).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -691,6 +692,7 @@ global_connect
 # The patch was synthesized without wires. Slew, load and timing are repaired on placed
 # wires with the layout's constraints, every 1.0 instance untouched.
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set held {}
@@ -703,7 +705,7 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 set count [llength [added_insts]]
 lock_base
-repair_design
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 unlock_base
 legalize
 estimate_parasitics -placement
