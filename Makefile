@@ -164,7 +164,7 @@ SIGNOFF_FLAGS ?=
 layout: synth-slice
 	$(MAKE) --no-print-directory layout-slice
 	$(MAKE) --no-print-directory slice-signoff-views
-	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-final top-def-check
 
 # the sign-off command on each level, then the project's own checks; a failure of one
 # does not hide the others, and the exit status reports any
@@ -173,7 +173,7 @@ signoff: synth-slice
 	$(MAKE) --no-print-directory layout-slice || exit 1; \
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory slice-signoff-views || exit 1; \
-	$(MAKE) --no-print-directory top-final || exit 1; \
+	$(MAKE) --no-print-directory top-final top-def-check || exit 1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \

@@ -25,7 +25,7 @@ SF_HOLD = -o $(SF_RESULTS)/1_2_yosys.v -o $(SF_RESULTS)/1_2_yosys.sdc
 SF_PICTURE_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(SLICE_LEF)
 
-.PHONY: top-route top-final top-reports top-wire-calibration top-clock \
+.PHONY: top-route top-def-check top-final top-reports top-wire-calibration top-clock \
 	top-clock-flat top-picture top-bumps top-ir top-ir-levels top-clean
 
 top-route: $(SF_RESULTS)/5_route.odb
@@ -59,6 +59,13 @@ $(SF_WORK)/finish.sha: $(SF_RESULTS)/5_route.odb FORCE
 $(SF_RESULTS)/6_final.gds: $(SF_WORK)/finish.sha
 	$(SF_FLOW) $(SF_HOLD) do-finish
 	$(SF_FLOW) $(SF_HOLD) do-gds
+
+# the top's final DEF against release 1.0's: equal while no top ECO is needed
+.PHONY: top-def-check
+top-def-check: $(SF_FINAL)/snoop_filter.def
+	@grep snoop_filter.def flow/release_1_0.sha256 | sed 's|build/snoop_filter/final|$(SF_FINAL)|' | sha256sum -c --quiet \
+		&& echo "top-def-check: the top's final DEF is release 1.0's" \
+		|| { echo "top-def-check: the top's final DEF differs from release 1.0's"; exit 1; }
 
 $(SF_FINAL)/snoop_filter.def: $(SF_RESULTS)/6_final.gds
 	@mkdir -p $(@D)

@@ -2,15 +2,12 @@ include = ["signoff/snoop_filter.limits.toml", "flow/snoop_filter/power_sources.
 design = "design.json"
 
 # release 1.1 keeps release 1.0's top (make release-1.0): its RTL is unchanged, and its netlist,
-# placement and wires stay; it is finished again with the ECO'd slice's GDS and views
+# placement and wires stay (the final DEF is 1.0's, make top-def-check); it is finished again
+# with the ECO'd slice's GDS and views
 [files]
 synth = "build/release_1_0/src/build/snoop_filter/synth/snoop_filter.v"
 def = "build/snoop_filter/final/snoop_filter.def"
 gds = "build/snoop_filter/final/snoop_filter.gds"
-
-[frozen]
-start = "build/release_1_0/src/build/snoop_filter/final/snoop_filter.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 # the restricted kit: RVT and LVT only, so an SLVT cell finds no timing view
 [[corner]]
