@@ -35,3 +35,16 @@ handoff-equiv-top:
 		-synth $(SYNTH_EXE) -equiv $(EQUIV_EXE) $(TOP_RTL) \
 		> $(HANDOFF_WORK)/checks/equiv_snoop_filter.txt; \
 	status=$$?; cat $(HANDOFF_WORK)/checks/equiv_snoop_filter.txt; exit $$status
+
+# a mutant copy of the RTL against the RTL, both from a reset; exit 0 only when proved equal
+# make mutant-equiv MUTANT_TOP=... MUTANT_COPY=... MUTANT_FILES=... MUTANT_CLOCKS=... MUTANT_RESET="rst_n=0"
+MUTANT_EQUIV_SCRIPT := tools/mutant_equiv.tcl
+MUTANT_WORK ?= $(BUILD)/mutant_equiv/$(MUTANT_TOP)
+MUTANT_LIBS ?=
+MUTANT_BUDGET ?= 600
+
+.PHONY: mutant-equiv
+mutant-equiv:
+	tclsh $(MUTANT_EQUIV_SCRIPT) -top $(MUTANT_TOP) -rtl rtl -mutant $(MUTANT_COPY) -work $(MUTANT_WORK) \
+		-clocks "$(MUTANT_CLOCKS)" -reset "$(MUTANT_RESET)" -libs "$(MUTANT_LIBS)" -threads $(THREADS) \
+		-budget $(MUTANT_BUDGET) -synth $(SYNTH_EXE) -equiv $(EQUIV_EXE) -lower yosys $(MUTANT_FILES)
