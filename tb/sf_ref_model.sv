@@ -149,6 +149,9 @@ package sf_ref_pkg;
     int count_victims;
     int count_forwards;
 
+    // victims whose line the model's pseudo-LRU tree predicted, out of count_victims
+    int count_victims_predicted;
+
     function new();
       errors = 0;
       reset();
@@ -724,6 +727,9 @@ package sf_ref_pkg;
       if (data[94:50] != 0) error($sformatf("filter snoop 0x%0h has nonzero bits 94:50", data));
       if ((tag >> ENTRY_W) != slice)
         error($sformatf("filter snoop for line 0x%0h carries tag 0x%0h of another slice", line, tag));
+      if (tag % (1 << ENTRY_W) >= PT_DEPTH)
+        error($sformatf("filter snoop for line 0x%0h carries tag 0x%0h, past the %0d entries of a slice", line, tag,
+                        PT_DEPTH));
       if (tag_in_use(tag))
         error($sformatf("filter snoop for line 0x%0h reuses tag 0x%0h of an open entry", line, tag));
       // in a set with a bad way a forward can be decided behind a miss entry whose filter snoop is still unsent
@@ -831,6 +837,9 @@ package sf_ref_pkg;
       if (data[63:62] != 0) error($sformatf("back-invalidate 0x%0h has nonzero bits 63:62", data));
       if ((tag >> ENTRY_W) != slice_of(line))
         error($sformatf("back-invalidate for line 0x%0h carries tag 0x%0h of another slice", line, tag));
+      if (tag % (1 << ENTRY_W) >= PT_DEPTH)
+        error($sformatf("back-invalidate for line 0x%0h carries tag 0x%0h, past the %0d entries of a slice", line, tag,
+                        PT_DEPTH));
       if (tag_in_use(tag)) begin
         error($sformatf("back-invalidate for line 0x%0h reuses tag 0x%0h of an open entry", line, tag));
         return;
@@ -864,6 +873,7 @@ package sf_ref_pkg;
           expected_victims.delete(index);
           lines[line].unknown_victims--;
           lines[line].entries++;
+          count_victims_predicted++;
         end else if (!lines.exists(line) || !lines[line].valid) begin
           error($sformatf("victim back-invalidate for line 0x%0h which is not tracked", line));
           add_entry(line);
@@ -877,8 +887,10 @@ package sf_ref_pkg;
             else if (victim < 0 || sets[key].way_line[victim] != line)
               error($sformatf("victim back-invalidate for line 0x%0h, expected line 0x%0h (way %0d)", line,
                               victim < 0 ? '0 : sets[key].way_line[victim], victim));
-            else
+            else begin
               put_way_state(key, victim, M_RESERVED);
+              count_victims_predicted++;
+            end
           end
           make_invalid(line);
           add_entry(line);

@@ -1032,6 +1032,10 @@ module sf_tb;
     table_wake_sweep();
     $display("collide: victim held at the I/O cache port, only way 0 allocatable");
     victim_held_case();
+    $display("collide: victims in sets whose LRU words differ in one address bit");
+    lru_address_case();
+    $display("collide: victims held at the I/O cache, down to the middle of the table");
+    held_victims_case();
   endtask
 
   // a full set, a hit on one way and four misses, so that the victims follow the tree through both values of its
@@ -1189,6 +1193,64 @@ module sf_tb;
     reg_check(2);
   endtask
 
+  // set A and six sets whose LRU words differ from A's in one address bit each, filled way by way; A's tree then
+  // points at way 0 and a partner's last hit of way 0 would point a shared word at way 6
+  task automatic lru_address_case();
+    int sets[7];
+    int predicted;
+    sets[0] = 65;
+    for (int b = 0; b < 6; b++) sets[b + 1] = 65 ^ (4 << b);
+    for (int w = 0; w < WAYS; w++) begin
+      for (int s = 0; s < 7; s++) void'(issue(s % 4, make_line(0, sets[s], 3600 + w), 1'b0));
+      wait_idle(1000, "fill of the LRU address sets");
+    end
+    single(0, make_line(0, sets[0], 3605), 1'b0, 0);
+    for (int s = 1; s < 7; s++) void'(issue(s % 4, make_line(0, sets[s], 3600), 1'b0));
+    wait_idle(1000, "hits in the LRU address sets");
+    predicted = model.count_victims_predicted;
+    for (int s = 0; s < 7; s++) single(s % 4, make_line(0, sets[s], 3620), 1'b0, 1);
+    if (model.count_victims_predicted != predicted + 7)
+      model.error($sformatf("LRU address sets: %0d of 7 victims followed the predicted tree",
+                            model.count_victims_predicted - predicted));
+  endtask
+
+  // the I/O cache holds its dones while a full set evicts twenty times, so that the victims' entries fill the
+  // table from its top down past the middle and every victim back-invalidate is checked there
+  task automatic held_victims_case();
+    int count;
+    int tag;
+    int victims;
+    int predicted;
+    int lowest;
+    int highest;
+    count = 20;
+    fill_set(4, 160, 3700);
+    u_ioc.done_hold = 1'b1;
+    victims = model.count_victims;
+    predicted = model.count_victims_predicted;
+    for (int i = 0; i < count; i++) begin
+      tag = issue(i % 4, make_line(4, 160, 3710 + i), 1'b0);
+      expect_result(i % 4, tag, 1);
+    end
+    wait_cycles(40);
+    if (model.count_victims != victims + count)
+      model.error($sformatf("held victims: %0d of %0d victim back-invalidates seen", model.count_victims - victims,
+                            count));
+    lowest = PT_DEPTH;
+    highest = -1;
+    foreach (model.binvs[t])
+      if (t >> ENTRY_W == 4) begin
+        if (t % (1 << ENTRY_W) < lowest) lowest = t % (1 << ENTRY_W);
+        if (t % (1 << ENTRY_W) > highest) highest = t % (1 << ENTRY_W);
+      end
+    $display("collide: %0d back-invalidates held open, slice 4 entries %0d to %0d", model.binvs.size(), lowest, highest);
+    u_ioc.done_hold = 1'b0;
+    wait_idle(2000, "victims held at the I/O cache");
+    if (model.count_victims_predicted != predicted + count)
+      model.error($sformatf("held victims: %0d of %0d victims followed the predicted tree",
+                            model.count_victims_predicted - predicted, count));
+  endtask
+
   // table and credits: one slice's table filled, a full set, withheld snoop credits
 
   // message model case M1: the filter's last snoop credit is held by the filter snoop for A, and the fabric
@@ -1286,6 +1348,27 @@ module sf_tb;
 
     $display("table: slice 7 with every entry open and snoop credits withheld, then released");
     unsent_full_case();
+    $display("table: every slot of one slice's request queue waits with its stored fields all ones");
+    queue_storage_case();
+  endtask
+
+  // ten snooped writes of rc3 on stream 63 to one line whose slice line bits are all ones: the first misses and
+  // its snoop-done is held, so eight wait in the request queue and are looked up again from its slots
+  task automatic queue_storage_case();
+    logic [LINE_W-1:0] line;
+    int tags[10];
+    line = make_line(5, 255, 29'h1fffffff);
+    u_fab.done_hold_slices = 8'h20;
+    next_tag[3] = (1 << RTAG_W) - 10;
+    foreach (tags[i]) tags[i] = issue(3, line, 1'b1, 1'b0, 1'b0, 63);
+    wait_cycles(150);
+    foreach (tags[i])
+      if (completed.exists(3 * 16384 + tags[i]))
+        model.error($sformatf("rc3 tag %0d completed before the snoop-done of its line", tags[i]));
+    u_fab.done_hold_slices = '0;
+    expect_result(3, tags[0], 1);
+    for (int i = 1; i < 10; i++) expect_result(3, tags[i], 0);
+    wait_idle(1000, "requests from every queue slot");
   endtask
 
   // misses leave two entries, and two forwards take them; the misses' snoops that found no credit are sent from
