@@ -772,6 +772,17 @@ the run's main result instead.
      - n/a
      - 13 passed, 0 failed in 896 s, the top's function step 892 s beside the others
      - ``57ca05e``
+   * - 12:30
+     - ``mutant_cases``, ``mutant_proofs``
+     - both levels
+     - bench cases and proofs for the surviving mutants at ``8d359fa``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3 mutants fail their runs, 4 proved unable to reach the ports; all 12 bench runs pass
+     - ``2ae6753``
 
 The records:
 
@@ -788,6 +799,7 @@ The records:
 - ``top_ir.rst``, the top's static IR drop and its grid
 - ``handoff.rst``, the hand-off views of both levels and their checks
 - ``closure.rst``, the closure layouts, the final run in a clean checkout and the release runs
+- ``mutants_1_1.rst``, the survivors of the sign-off's mutant check at ``8d359fa``, their bench cases and proofs
 
 The final run ``release`` is the first in which both levels end SIGNOFF
 PASS. ``runs/signoff.csv`` holds the figures that it wrote with

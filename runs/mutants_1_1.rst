@@ -1,0 +1,286 @@
+Surviving mutants of the sign-off at 8d359fa
+============================================
+
+The sign-off's mutant check inserts one fault at a time into the RTL as
+Yosys reads it and runs the twelve bench runs on each copy. At commit
+``8d359fa`` seven drawn mutants passed every run, five in slice modules
+and two in the top's. Each is now answered by a bench case that fails on
+it or by a proof that it cannot change the ports. The design is
+unchanged. Line numbers are those of ``8d359fa``; ``rtl/filter_slice.sv``
+has since gained 15 lines, and each place was found by its text.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - place
+     - answer
+     - result
+   * - ``b_slot[2]`` inverted
+     - ``rtl/filter_slice.sv`` 302, the second lookup stage register
+     - proof: every decision reads the slot loaded two edges before
+     - proved by k-induction, control not proved
+   * - ``u_req_queue.g_slot[7].u_slot.q[22]`` stuck at 0
+     - ``rtl/slice_gated_reg.sv`` 20, request queue slot 7, slice line bit 22
+     - ``table`` run, new case for the queue's storage
+     - run fails on the mutant, passes unchanged
+   * - ``u_array.lru_addr[2]`` stuck at 1
+     - ``rtl/lru_ram.sv`` 10, address pin of the LRU macro
+     - ``collide`` run, new case for the LRU word address
+     - run fails on the mutant, passes unchanged
+   * - ``u_pending.forward[24]`` stuck at 1
+     - ``rtl/slice_pending_table.sv`` 135, kind decode of entry 24
+     - ``collide`` run, new case with twenty victims held open
+     - run fails on the mutant, passes unchanged
+   * - ``u_pending.open_b_hit[1]`` stuck at 0
+     - ``rtl/slice_pending_table.sv`` 84, victim open decode of entry 1
+     - proof: no victim opens in entry 1
+     - proved by k-induction, control not proved
+   * - ``u_reg_side.done_match_q`` set to 1 in the reset branch
+     - ``rtl/top_reg_side.sv`` 132
+     - proof: equivalence with the RTL from a reset
+     - equivalent (exit 0), control not equivalent (exit 1)
+   * - ``older_q`` reset lost
+     - ``rtl/top_root_port.sv`` 300, the FIFO entries' acceptance record
+     - proof: every valid slot's record equals the reset design's
+     - proved by k-induction, control fails
+
+Line 300 of ``rtl/top_root_port.sv`` is the reset of the acceptance record
+``older_q``, which the mutant leaves out. The root port holds no completion
+credit counter, and that counter (in ``top_cpl_port``) was not examined here.
+
+Why no run caught them
+----------------------
+
+The scoreboard already checked both things that the survivors break. It
+keeps the tree pseudo-LRU of every set and compares each victim
+back-invalidate with the line of the predicted way, and a back-invalidate
+marked as forwarded must name an outstanding fabric snoop of its line. The
+runs did not reach the states:
+
+- The LRU word is addressed by set bits 7:2, so a stuck address bit 2
+  makes two sets that differ in set bit 4 share a word. No run evicted in
+  two such sets of one slice.
+- Victims take the highest free entry and misses the lowest, so a victim
+  in entry 24 needs the sixteen entries above it open as victims. No run
+  held more than a few victims open at once.
+- Slice line bit 22 is bit 14 of the line's tag. Every run used tags below
+  8,000, so the bit was never 1, in slot 7 or elsewhere.
+
+New bench cases
+---------------
+
+Three cases were added to existing runs, so the bench keeps its twelve
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - what it checks
+   * - ``collide``
+     - victims in sets whose LRU words differ in one address bit
+     - Set 65 of slice 0 and the six sets that differ from it in one of set
+       bits 7:2 are filled way by way, set 65 hits way 5 and each other set
+       way 0, and then each set takes one miss. Each victim must be the line
+       of the predicted way. A shared word would point set 65 at way 6
+       instead of way 0, for a stuck or swapped LRU address bit of either
+       value.
+   * - ``collide``
+     - victims held at the I/O cache, down to the middle of the table
+     - The I/O cache holds its dones while a full set of slice 4 takes
+       twenty misses, so the victims stay open in entries 40 down to 21.
+       Every victim back-invalidate must be a victim of the predicted line
+       with snoop identifier 0, and exactly twenty must arrive.
+   * - ``table``
+     - every slot of one slice's request queue waits with its stored fields
+       all ones
+     - Ten snooped writes of rc3 on stream 63, with request tags 16,374 to
+       16,383, go to the line of slice 5 whose slice line bits are all ones.
+       The first misses with its snoop-done held, eight wait in the request
+       queue and are looked up again from their slots. None may complete
+       before the snoop-done, the first must end with result 1 and the
+       other nine with result 0. A stored bit stuck at 0 looks up another
+       line and sends a filter snoop for it.
+
+The reference model gained two checks. It counts the victims whose line
+its pseudo-LRU tree predicted, and both ``collide`` cases fail unless every
+one of their victims was predicted, so a set that loses its exact
+prediction cannot let a case pass unchecked. It also checks that the entry
+number of every filter snoop and back-invalidate tag lies below
+``PT_DEPTH``.
+
+Proofs
+------
+
+``b_slot[2]`` inverted
+~~~~~~~~~~~~~~~~~~~~~~
+
+``b_slot`` is loaded at each edge that ends a ``phase_w`` cycle and
+otherwise holds its value. The check inverts the register's output where
+every reader sees it, including its own hold path, so the stored bit flips
+at each edge without a load and the output is right in every second cycle.
+This form was found by simulation: with a plain inversion
+(``controls/b_slot_bit2_plain.patch``) eleven of the twelve runs fail,
+and with the inverter on the output seen by the hold path
+(``b_slot_bit2_inverted.patch``) all twelve pass. The decision reads
+``b_slot`` only in a ``phase_w`` cycle, one edge after the load, when the
+two inversions cancel. The proof runs on the patched copy and shows that at
+every decision (``phase_w`` and ``b_valid``) ``b_slot`` equals the slot that
+was loaded two edges before. ``b_slot`` reaches only ``ret_slot``, which both
+lookup queues take only with ``ret_valid``, the decision step, which was
+read in the RTL.
+
+``open_b_hit[1]`` stuck at 0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A victim opens only with four free entries (``r_free_victim``), and in the
+same step the compare stage registers the highest free entry
+(``r_free_high``), which is then 3 or above. The proof runs on the patched
+copy and shows that the decision never opens a victim in entry 1. Until the
+original's decode of entry 1 first differed from the stuck value, the two
+designs would hold the same state, so they never differ.
+
+``done_match_q`` in the reset branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset branch also sets ``state_q`` to IDLE, and ``done_match_q`` is
+read only in BUSY. The cycle in IDLE that follows every reset loads it
+from ``done_match``, which is 0 outside BUSY. The equivalence checker
+compared the register side as read by synthesis with the patched copy as
+read into gate cells, both from a reset of four register clocks on
+``rst_n`` and ``port_rst_n``, and found them equivalent.
+
+``older_q`` reset lost
+~~~~~~~~~~~~~~~~~~~~~~
+
+A slot's record is written whenever the slot is written, and its valid bit
+rises at the same edge, so after a reset no valid slot holds a stale
+record. The proof runs on the patched copy beside a record kept as the reset
+design keeps it, and shows that the read and write pointers are one-hot and
+every valid slot's record equals the reset one. The record is read only
+through the head slot's held and blocked terms and the slot offers, each
+gated by the slot's valid bit, which was read in the RTL. The equivalence
+checker was tried first on the root port and its patched copy and ended
+without an answer after 458 s (exit 2, no relation between the registers
+found); a second attempt with registers that no reset sets chosen after the
+reset was stopped from outside before it ended.
+
+How the proofs are made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The three induction proofs use SymbiYosys (k-induction, depth 4, Yices)
+on a proof module that instantiates the patched copy and reads its
+internal signals (``tests/cases/mutants/slice_proof.sv`` and
+``root_port_proof.sv``). They hold ``scan_en`` at 0 and judge from the first
+reset on. ``proof_stand_ins.sv`` replaces the clock-gated registers with
+enable flops, gives the SRAM macros free read data and lets the root port's
+FIFO entries load on every step. No proved property reads the macros' data
+or those entries, so the free values only widen what is proved. Each proof
+has a control, a copy with a change that does alter behaviour, on which it
+must not pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - control
+     - control's result
+   * - no victim in entry 1
+     - ``victim_without_reserve``: a victim opens with one free entry
+     - induction fails, UNKNOWN (exit 4)
+   * - decision reads the loaded slot
+     - ``b_slot_bit2_plain``: the plain inversion
+     - induction fails, UNKNOWN (exit 4)
+   * - valid slots keep the reset record
+     - ``older_record_bit_lost``: a new record drops one slot
+     - base case fails (exit 2)
+   * - register side equivalent
+     - ``done_match_inverted``: ``done_match_q`` takes ``!done_match``
+     - NOT-EQUIVALENT (exit 1)
+
+The controls of the slice proofs end UNKNOWN rather than with a trace,
+because a lookup needs the 256 cycles of initialization, far beyond the
+depth of the base case.
+
+Commands and results
+--------------------
+
+``tests/cases/mutants/run_proofs.sh`` (55 s, exit 0)::
+
+   open_b_hit1_stuck0: proved
+   victim_without_reserve: not proved (exit 4), as a control must
+   b_slot_bit2_inverted: proved
+   b_slot_bit2_plain: not proved (exit 4), as a control must
+   older_reset_lost: proved
+   older_record_bit_lost: not proved (exit 2), as a control must
+   done_match_reset_inverted: proved
+     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, ...
+   done_match_inverted: not proved (exit 2), as a control must
+     Verdict: NOT-EQUIVALENT (exit 1)
+
+``THREADS=4 tests/cases/mutants/run_cases.sh`` (24 min with four builds, exit 0)::
+
+   unchanged: collide passed
+   unchanged: table passed
+   lru_addr2_stuck1: collide failed as it should
+   ERROR cycle 25907: victim back-invalidate for line 0x70b208, expected line 0x708208 of set 65 in slice 0
+   ERROR cycle 26011: victim back-invalidate for line 0x709288, expected line 0x70a288 of set 81 in slice 0
+   forward24_stuck1: collide failed as it should
+   ERROR cycle 26975: forwarded back-invalidate for line 0x743504 id 0 matches no outstanding fabric snoop
+   ERROR cycle 27126: held victims: 19 of 20 victim back-invalidates seen
+   req_slot7_bit22_stuck0: table failed as it should
+   ERROR cycle 2692: filter snoop for line 0xfffdfffffd without a waiting snooped request
+   ERROR cycle 2830: rc3 tag 16382 result 1 for line 0xfffffffffd without a finished filter snoop for it
+
+On the stuck LRU address bit the shared word pointed set 65 at way 6 (tag
+3606) instead of way 0 (tag 3600), as the case intends. The runs were made
+on commit ``2ae6753``.
+
+All twelve runs of ``design.json`` pass in Verilator on the new bench
+(bench run ``newtb``, each run built as the sign-off builds it), and
+``collide`` and ``table`` pass in the simulator as well. Only those two runs
+changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles before
+     - cycles after
+     - victims before
+     - victims after
+   * - ``collide``
+     - 25,385
+     - 27,156
+     - 139
+     - 166
+   * - ``table``
+     - 2,669
+     - 2,857
+     - 1
+     - 1
+   * - all twelve, CPU time in Verilator
+     - 24.4 s
+     - 24.6 s
+     -
+     -
+
+The other ten runs end on the same cycle as before, ``throughput`` among
+them, so its random sequence and its means are unchanged.
+
+Not checked
+-----------
+
+- The sign-off's mutant check itself was not run again, so whether its
+  draw at this commit finds other survivors is not known.
+- The form of the ``b_slot`` mutant is inferred from which patched copy
+  passes every run, because the check's report at ``8d359fa`` is not in the
+  repository.
+- The ``b_slot`` and ``older_q`` proofs end in a step taken by reading the
+  RTL: which signals read the mutated register.
+- The proofs hold ``scan_en`` at 0, as the check's own rule for clock gate
+  test pins does.
+- The completion credit counter at the top with a lost reset, which the
+  survivor's first description named, was not examined.
