@@ -781,7 +781,7 @@ the run's main result instead.
      - n/a
      - n/a
      - n/a
-     - 3 mutants fail their runs, 4 proved unable to reach the ports; all 12 bench runs pass
+     - 3 mutants fail their runs, 3 proved unable to reach the ports, 1 listed as a miss; all 12 bench runs pass; mutant check passes with 3 survivors
      - ``2ae6753``
 
 The records:

@@ -4,10 +4,11 @@ Surviving mutants of the sign-off at 8d359fa
 The sign-off's mutant check inserts one fault at a time into the RTL as
 Yosys reads it and runs the twelve bench runs on each copy. At commit
 ``8d359fa`` seven drawn mutants passed every run, five in slice modules
-and two in the top's. Each is now answered by a bench case that fails on
-it or by a proof that it cannot change the ports. The design is
-unchanged. Line numbers are those of ``8d359fa``; ``rtl/filter_slice.sv``
-has since gained 15 lines, and each place was found by its text.
+and two in the top's. Six are now answered by a bench case that fails on
+them or by a proof that they cannot change the ports. The seventh moves
+``reg_ack`` one ``reg_clk`` cycle earlier and nothing else that the bench
+can see, and it stays a listed miss. The design is unchanged. Line numbers are those of ``8d359fa``. ``rtl/filter_slice.sv``
+has since gained 15 lines, so each place was found by its text.
 
 .. list-table::
    :header-rows: 1
@@ -36,34 +37,37 @@ has since gained 15 lines, and each place was found by its text.
      - ``rtl/slice_pending_table.sv`` 84, victim open decode of entry 1
      - proof: no victim opens in entry 1
      - proved by k-induction, control not proved
-   * - ``u_reg_side.done_match_q`` set to 1 in the reset branch
-     - ``rtl/top_reg_side.sv`` 132
-     - proof: equivalence with the RTL from a reset
-     - equivalent (exit 0), control not equivalent (exit 1)
+   * - ``u_reg_side.done_match`` inverted in the logic of ``done_match_q``
+     - ``rtl/top_reg_side.sv`` 132, the bridge's confirmation of the done toggle
+     - none, listed as a miss
+     - the equivalence check finds a difference (exit 1), no run fails
    * - ``older_q`` reset lost
      - ``rtl/top_root_port.sv`` 300, the FIFO entries' acceptance record
      - proof: every valid slot's record equals the reset design's
      - proved by k-induction, control fails
 
 Line 300 of ``rtl/top_root_port.sv`` is the reset of the acceptance record
-``older_q``, which the mutant leaves out. The root port holds no completion
-credit counter, and that counter (in ``top_cpl_port``) was not examined here.
+``older_q``. The check names the mutant by the net it holds at 1, the
+``rst_n`` of a credit counter in the same root port, and the change is
+that ``older_q`` loses its reset.
 
 Why no run caught them
 ----------------------
 
-The scoreboard already checked both things that the survivors break. It
-keeps the tree pseudo-LRU of every set and compares each victim
-back-invalidate with the line of the predicted way, and a back-invalidate
-marked as forwarded must name an outstanding fabric snoop of its line. The
-runs did not reach the states:
+The scoreboard already checked what the three killable survivors break.
+It keeps the tree pseudo-LRU of every set and compares each victim
+back-invalidate with the line of the predicted way, a back-invalidate
+marked as forwarded must name an outstanding fabric snoop of its line, and
+a filter snoop must be for a line that a waiting request asked for. The
+runs did not reach the states in which the mutants differ:
 
 - The LRU word is addressed by set bits 7:2, so a stuck address bit 2
-  makes two sets that differ in set bit 4 share a word. No run evicted in
-  two such sets of one slice.
+  makes two sets that differ in set bit 4 share a word. Since the mutant
+  survived, no run chose a victim in a set whose shared word the other set
+  had touched.
 - Victims take the highest free entry and misses the lowest, so a victim
-  in entry 24 needs the sixteen entries above it open as victims. No run
-  held more than a few victims open at once.
+  in entry 24 needs the sixteen entries above it open as victims, and no
+  run opened a victim in entry 24.
 - Slice line bit 22 is bit 14 of the line's tag. Every run used tags below
   8,000, so the bit was never 1, in slot 7 or elsewhere.
 
@@ -85,8 +89,7 @@ runs.
        bits 7:2 are filled way by way, set 65 hits way 5 and each other set
        way 0, and then each set takes one miss. Each victim must be the line
        of the predicted way. A shared word would point set 65 at way 6
-       instead of way 0, for a stuck or swapped LRU address bit of either
-       value.
+       instead of way 0, for any LRU address bit stuck at either value.
    * - ``collide``
      - victims held at the I/O cache, down to the middle of the table
      - The I/O cache holds its dones while a full set of slice 4 takes
@@ -125,8 +128,8 @@ This form was found by simulation: with a plain inversion
 (``controls/b_slot_bit2_plain.patch``) eleven of the twelve runs fail,
 and with the inverter on the output seen by the hold path
 (``b_slot_bit2_inverted.patch``) all twelve pass. The decision reads
-``b_slot`` only in a ``phase_w`` cycle, one edge after the load, when the
-two inversions cancel. The proof runs on the patched copy and shows that at
+``b_slot`` only in the ``phase_w`` cycle after the one hold edge that
+follows the load, when the two inversions cancel. The proof runs on the patched copy and shows that at
 every decision (``phase_w`` and ``b_valid``) ``b_slot`` equals the slot that
 was loaded two edges before. ``b_slot`` reaches only ``ret_slot``, which both
 lookup queues take only with ``ret_valid``, the decision step, which was
@@ -142,15 +145,32 @@ copy and shows that the decision never opens a victim in entry 1. Until the
 original's decode of entry 1 first differed from the stuck value, the two
 designs would hold the same state, so they never differ.
 
-``done_match_q`` in the reset branch
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+``done_match`` inverted (listed miss)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reset branch also sets ``state_q`` to IDLE, and ``done_match_q`` is
-read only in BUSY. The cycle in IDLE that follows every reset loads it
-from ``done_match``, which is 0 outside BUSY. The equivalence checker
-compared the register side as read by synthesis with the patched copy as
-read into gate cells, both from a reset of four register clocks on
-``rst_n`` and ``port_rst_n``, and found them equivalent.
+The register side raises ``reg_ack`` once the synchronized done toggle has
+matched its request toggle in two register cycles running, so that a toggle
+seen for one cycle only, while the core half goes down, is not taken. The
+mutant loads ``done_match_q`` with the inverse of ``done_match``
+(``controls/done_match_inverted.patch``), so the match counts in its first
+cycle. The equivalence checker finds the two designs different at
+``reg_ack`` (NOT-EQUIVALENT, exit 1). Read from the RTL, the only effect in
+simulation is that ``reg_ack`` rises one ``reg_clk`` cycle earlier with the
+same read data. The done toggle and ``core_up`` fall at the same core edge
+and pass through synchronizers of equal depth, so in simulation of the RTL
+the match never lasts a single cycle, and the bench may not reach inside the design to skew them. The
+interface document fixes no latency for the register port. No run can
+therefore tell the mutant from the design, and it is listed as a miss.
+
+An earlier reading of the survivor, ``done_match_q`` set to 1 in the reset
+branch (``done_match_reset_inverted.patch``), is equivalent. The reset
+branch also sets ``state_q`` to IDLE, ``done_match_q`` is read only in BUSY, and the cycle in IDLE after every
+reset loads it from ``done_match``, which is 0 outside BUSY. The
+equivalence checker compared the register side as read by synthesis with
+the patched copy read into gate cells, both from a reset of four register
+clocks on ``rst_n`` and ``port_rst_n``, and found them equivalent. The
+sign-off's own wording, in the run below, shows that the drawn mutant is
+the inversion.
 
 ``older_q`` reset lost
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -196,8 +216,8 @@ must not pass:
    * - valid slots keep the reset record
      - ``older_record_bit_lost``: a new record drops one slot
      - base case fails (exit 2)
-   * - register side equivalent
-     - ``done_match_inverted``: ``done_match_q`` takes ``!done_match``
+   * - register side equivalent with ``done_match_q`` set to 1 at reset
+     - ``done_match_inverted``: ``done_match_q`` takes ``!done_match``, the drawn survivor
      - NOT-EQUIVALENT (exit 1)
 
 The controls of the slice proofs end UNKNOWN rather than with a trace,
@@ -270,11 +290,33 @@ changed:
 The other ten runs end on the same cycle as before, ``throughput`` among
 them, so its random sequence and its means are unchanged.
 
+Mutant check at this commit
+---------------------------
+
+The sign-off's function checks were run on the new bench
+(``signoff run signoff/snoop_filter.toml -j 4 --only design,bench,mutants``,
+folder ``build/signoff_mutants/snoop_filter``, 22 min)::
+
+   PASS  design       14 of 14 items passed, 20 s
+   PASS  bench        16 of 16 items passed, 374 s
+   PASS  mutants      2 of 2 items passed, 1359 s
+     note: survivor 24 (all): rtl/slice_update_guard.sv:35: u_slice1.u_guard.snap_any stuck at 1 as the
+           condition of 'snap_any ? (snap & pt_done) : pt_done', in the logic of u_slice1.u_guard.snap
+     note: survivor 25 (all): rtl/top_reg_side.sv:132: u_reg_side.done_match inverted in
+           'if (!rst_n || !run) begin', in the logic of u_reg_side.done_match_q
+     note: survivor 96 (control): rtl/top_root_port.sv:300: g_root[0].u_root_port.g_copy[0].u_arb.g_credit.
+           u_credit.rst_n stuck at 1 in 'older_q[i] <= '0', in the logic of g_root[3].u_root_port.older_q
+
+The draw has moved since ``8d359fa``, and none of the five slice survivors
+was drawn again. Of the three survivors, ``older_q`` is proved above and
+``done_match`` is the listed miss. ``snap_any`` in the update guard, which
+commit ``c20171a`` added, is new and was not looked at here.
+
 Not checked
 -----------
 
-- The sign-off's mutant check itself was not run again, so whether its
-  draw at this commit finds other survivors is not known.
+- The update guard's survivor (``snap_any`` stuck at 1) has no test or
+  proof.
 - The form of the ``b_slot`` mutant is inferred from which patched copy
   passes every run, because the check's report at ``8d359fa`` is not in the
   repository.
