@@ -1,4 +1,4 @@
-set options [dict create -hold {} -outputs {} -blackboxes {} -hints {} -threads 4 -budget 1800 -synth gatesyn -equiv eqcheck]
+set options [dict create -hold {} -outputs {} -blackboxes {} -hints {} -reset {} -reset_cycles 4 -threads 4 -budget 1800 -synth gatesyn -equiv eqcheck]
 while {[string match -* [lindex $argv 0]]} {
     set argv [lassign $argv name value]
     dict set options $name $value
@@ -82,6 +82,12 @@ if {[llength $clocks] > 1} {
 }
 if {$constants ne ""} {
     puts $job "constants: {$constants}"
+}
+# a named reset, held for reset_cycles ticks at the start of both designs
+set resets [join [lmap pair [dict get $options -reset] { string map {= {: }} $pair }] {, }]
+if {$resets ne ""} {
+    puts $job "reset: {$resets}"
+    puts $job "reset_cycles: [dict get $options -reset_cycles]"
 }
 if {[llength $hints]} {
     puts $job "hints: [quoted $hints]"
