@@ -1922,7 +1922,8 @@ module sf_tb;
     rate = real'(window_lookups) / real'(window_end - window_start);
   endtask
 
-  // throughput after the completion FIFOs have been full and after a core reset
+  // throughput after the completion FIFOs have been full and after a core reset; a slice short of a completion
+  // credit fails the credit assertions of the slice and the top's completion FIFO here
 
   function automatic bit ports_stalled();
     for (int p = 0; p < 4; p++)
@@ -1953,9 +1954,6 @@ module sf_tb;
     real after_full[3];
     real reset_mean;
     real full_mean;
-    // over seeds 1 to 16 both means of the present RTL stay at 3.37 or more, and a slice with three
-    // completion credits leaves one of them at 3.34 or less
-    real floor = 3.35;
 
     u_fab.done_delay_min = 2;
     u_fab.done_delay_max = 4;
@@ -2009,26 +2007,23 @@ module sf_tb;
 
     $display("throughput: %0.3f lookups a cycle after a core reset, %0.3f after the completion FIFOs were full",
              reset_mean, full_mean);
-    if (reset_mean < floor)
-      model.error($sformatf("%0.3f lookups a cycle after a core reset, below %0.2f", reset_mean, floor));
-    if (full_mean < floor)
-      model.error($sformatf("%0.3f lookups a cycle after the completion FIFOs were full, below %0.2f", full_mean, floor));
   endtask
 
-  // miss path at the snoop channel's bound
+  // miss path at the snoop channel's bound, and review row MF-7's case: every request misses on a new line of
+  // its slice and allocates way 0 or 1, so every lookup writes presence macro 0 while the done miss entries
+  // wait for their updates to that macro
 
   task automatic test_misspath();
     longint start;
     longint misses_before;
     real rate;
-    // every lookup here allocates, and an update whose macro each decision writes waits for the end of the run
-    if (!$test$plusargs("update_bound")) model.update_bound = 4096;
     u_fab.done_delay_min = 1;
     u_fab.done_delay_max = 3;
     u_ioc.done_delay_min = 1;
     u_ioc.done_delay_max = 3;
     window_start = cycle + 300;
     window_end = window_start + 2048;
+    model.late_from = window_start + 1024;
     finished = 0;
     for (int p = 0; p < 4; p++)
       fork
