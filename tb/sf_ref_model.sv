@@ -7,6 +7,24 @@ package sf_ref_pkg;
   // a lone fabric snoop to a set with a bad way is decided well within this many cycles of its acceptance
   localparam int FORWARD_DECIDED_CYCLES = 24;
 
+  // bound of a done miss entry's wait, from the snoop-done's acceptance to the completion at its root port, in
+  // cycles in which every root port holds a completion credit, which the bench takes as completion room in the slice
+  // update guard, in write slots from the done mark to the update's start: the aging snapshot without the entry and
+  // the one with it each reach the age limit, and their holds start the updates of at most every miss entry of the
+  // table and those opened while the second one ages, one every other slot when all write one macro; two slots
+  // cover the snapshot loads
+  // the slice's UPDATE_AGE_LIMIT, repeated so that the bench also builds on release 1.0
+  localparam int GUARD_AGE_LIMIT = 32;
+  localparam int MISS_ENTRIES = PT_DEPTH - 2;
+  localparam int UPDATE_SLOTS = 2 * GUARD_AGE_LIMIT + 2 * (MISS_ENTRIES + GUARD_AGE_LIMIT + 1) + 2;
+  // snoop-done to the done mark: three cycles, behind at most three snoop-dones in the fabric input FIFO
+  localparam int DONE_PATH = 6;
+  // update start to the root port: seven cycles, behind five completions in the slice and the top's FIFO;
+  // a head waits for the other eight requesters of its port and reloads in one cycle
+  localparam int CPL_AHEAD = 5 + TOP_CPL_FIFO_DEPTH;
+  localparam int CPL_PATH = 7 + CPL_AHEAD * (SLICES + 2) + SLICES;
+  localparam int UPDATE_WAIT_BOUND = DONE_PATH + 2 * UPDATE_SLOTS + CPL_PATH;
+
   typedef enum logic [1:0] {
     ROLE_NONE,
     ROLE_HIT,
@@ -134,9 +152,7 @@ package sf_ref_pkg;
     longint memory_latency_max;
     longint latency_parity_seen[2];
 
-    // wait of a done miss entry, from its snoop-done to its completion, in cycles in which every root port holds a
-    // completion credit
-    int     update_bound = 256;
+    // wait of a done miss entry
     longint open_cycles;
     longint update_wait_max;
 
@@ -634,9 +650,9 @@ package sf_ref_pkg;
             if (result == 1) ioc_lines[line] = 1'b1;
             if (open_cycles - misses[index].done_open > update_wait_max)
               update_wait_max = open_cycles - misses[index].done_open;
-            if (open_cycles - misses[index].done_open > longint'(update_bound))
-              error($sformatf("rc%0d tag %0d line 0x%0h completed %0d cycles with credits after its snoop-done, over the bound of %0d",
-                              port, data[13:0], line, open_cycles - misses[index].done_open, update_bound));
+            if (open_cycles - misses[index].done_open > longint'(UPDATE_WAIT_BOUND))
+              error($sformatf("rc%0d tag %0d line 0x%0h completed %0d cycles with credits after its snoop-done, over the design bound of %0d",
+                              port, data[13:0], line, open_cycles - misses[index].done_open, UPDATE_WAIT_BOUND));
             misses.delete(index);
           end
         end

@@ -643,7 +643,7 @@ module sf_tb;
     $display("summary: %0d dones without an entry ignored, %0d held-request checks", model.ignored_dones + model.ignored_ioc_dones,
              model.count_held_checks);
     $display("summary: a done miss entry completed at most %0d cycles with credits after its snoop-done (bound %0d)",
-             model.update_wait_max, model.update_bound);
+             model.update_wait_max, UPDATE_WAIT_BOUND);
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0) $display("BENCH PASS");
     else begin
@@ -2023,7 +2023,6 @@ module sf_tb;
     u_ioc.done_delay_max = 3;
     window_start = cycle + 300;
     window_end = window_start + 2048;
-    model.late_from = window_start + 1024;
     finished = 0;
     for (int p = 0; p < 4; p++)
       fork
@@ -2038,6 +2037,9 @@ module sf_tb;
     if (rate > 1.0) model.error("more than one filter snoop a cycle");
     // far below the bound only when the miss path stalls
     if (rate < 0.75) model.error("miss path below three filter snoops in four cycles");
+    if (model.update_wait_max <= 2 * GUARD_AGE_LIMIT)
+      model.error($sformatf("no done miss entry waited over %0d cycles, the update guard's age limit, so the run no longer drives its case",
+                            2 * GUARD_AGE_LIMIT));
   endtask
 
   // latency without contention, arrivals in both slot phases
@@ -2350,7 +2352,6 @@ module sf_tb;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 60000;
     rng = new(32'(seed));
     model = new();
-    void'($value$plusargs("update_bound=%d", model.update_bound));
     if ($value$plusargs("grant_delay=%d", grant_delay)) begin
       u_rc0.grant_delay = grant_delay;
       u_rc1.grant_delay = grant_delay;
