@@ -772,6 +772,72 @@ the run's main result instead.
      - n/a
      - 13 passed, 0 failed in 896 s, the top's function step 892 s beside the others
      - ``57ca05e``
+   * - 12:07
+     - ``mf7_poppy``
+     - top with slices
+     - simulation, the twelve runs in the simulator
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 pass, worst wait of a done miss entry 216 cycles against the bound of 531
+     - ``ecebc74``
+   * - 12:36
+     - ``throughput_cases``
+     - top with slices
+     - simulation, throughput run on five copies
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged passes (3.469 and 3.452), the three short-credit copies fail on the credit assertions, the stall check fails its copy
+     - ``25bb882``
+   * - 12:44
+     - ``update_guard_cases``
+     - top with slices
+     - simulation, misspath on eight copies
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged passes at 216 cycles, release 1.0's RTL fails at 2,503 cycles over the bound of 531, five guard faults and a lowered bound fail
+     - ``ecebc74``
+   * - 12:46
+     - ``mf7_bench``, ``synth_check``
+     - top with slices, both levels
+     - simulation, the twelve runs in Verilator; synthesis with and without the credit assertions
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 pass, bench_max_cycles 37,603; identical netlists
+     - ``ecebc74``
+   * - 12:50
+     - ``mf7_probe``
+     - top with slices
+     - simulation, probe copy and one more guard fault
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - longest done-to-close wait 104 write slots in misspath, about one update start every other held slot; the age counted every cycle passes misspath
+     - not taken up
+   * - 13:05
+     - ``mf7_function``
+     - top with eight slices
+     - sign-off function checks (design, bench, coverage)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - SIGNOFF PARTIAL, every check that ran passing; lines 99.89%, branches 99.76%, bench_max_cycles 37,603
+     - ``ecebc74``
 
 The records:
 
@@ -788,6 +854,7 @@ The records:
 - ``top_ir.rst``, the top's static IR drop and its grid
 - ``handoff.rst``, the hand-off views of both levels and their checks
 - ``closure.rst``, the closure layouts, the final run in a clean checkout and the release runs
+- ``mf7_bound.rst``, the update guard's bound on a done miss entry's wait in the testbench, the guard's faults and the completion credit assertions
 
 The final run ``release`` is the first in which both levels end SIGNOFF
 PASS. ``runs/signoff.csv`` holds the figures that it wrote with
