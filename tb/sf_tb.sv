@@ -643,7 +643,7 @@ module sf_tb;
     $display("summary: %0d dones without an entry ignored, %0d held-request checks", model.ignored_dones + model.ignored_ioc_dones,
              model.count_held_checks);
     $display("summary: a done miss entry completed at most %0d cycles with credits after its snoop-done (bound %0d)",
-             model.update_wait_max, model.update_bound);
+             model.update_wait_max, UPDATE_WAIT_BOUND);
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0) $display("BENCH PASS");
     else begin
@@ -2005,7 +2005,8 @@ module sf_tb;
     rate = real'(window_lookups) / real'(window_end - window_start);
   endtask
 
-  // throughput after the completion FIFOs have been full and after a core reset
+  // throughput after the completion FIFOs have been full and after a core reset; a slice short of a completion
+  // credit fails the credit assertions of the slice and the top's completion FIFO here
 
   function automatic bit ports_stalled();
     for (int p = 0; p < 4; p++)
@@ -2036,9 +2037,6 @@ module sf_tb;
     real after_full[3];
     real reset_mean;
     real full_mean;
-    // over seeds 1 to 16 both means of the present RTL stay at 3.37 or more, and a slice with three
-    // completion credits leaves one of them at 3.34 or less
-    real floor = 3.35;
 
     u_fab.done_delay_min = 2;
     u_fab.done_delay_max = 4;
@@ -2092,20 +2090,16 @@ module sf_tb;
 
     $display("throughput: %0.3f lookups a cycle after a core reset, %0.3f after the completion FIFOs were full",
              reset_mean, full_mean);
-    if (reset_mean < floor)
-      model.error($sformatf("%0.3f lookups a cycle after a core reset, below %0.2f", reset_mean, floor));
-    if (full_mean < floor)
-      model.error($sformatf("%0.3f lookups a cycle after the completion FIFOs were full, below %0.2f", full_mean, floor));
   endtask
 
-  // miss path at the snoop channel's bound
+  // miss path at the snoop channel's bound, and review row MF-7's case: every request misses on a new line of
+  // its slice and allocates way 0 or 1, so every lookup writes presence macro 0 while the done miss entries
+  // wait for their updates to that macro
 
   task automatic test_misspath();
     longint start;
     longint misses_before;
     real rate;
-    // every lookup here allocates, and an update whose macro each decision writes waits for the end of the run
-    if (!$test$plusargs("update_bound")) model.update_bound = 4096;
     u_fab.done_delay_min = 1;
     u_fab.done_delay_max = 3;
     u_ioc.done_delay_min = 1;
@@ -2126,6 +2120,9 @@ module sf_tb;
     if (rate > 1.0) model.error("more than one filter snoop a cycle");
     // far below the bound only when the miss path stalls
     if (rate < 0.75) model.error("miss path below three filter snoops in four cycles");
+    if (model.update_wait_max <= 2 * GUARD_AGE_LIMIT)
+      model.error($sformatf("no done miss entry waited over %0d cycles, the update guard's age limit, so the run no longer drives its case",
+                            2 * GUARD_AGE_LIMIT));
   endtask
 
   // latency without contention, arrivals in both slot phases
@@ -2438,7 +2435,6 @@ module sf_tb;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 60000;
     rng = new(32'(seed));
     model = new();
-    void'($value$plusargs("update_bound=%d", model.update_bound));
     if ($value$plusargs("grant_delay=%d", grant_delay)) begin
       u_rc0.grant_delay = grant_delay;
       u_rc1.grant_delay = grant_delay;
