@@ -299,20 +299,26 @@ present RTL, and both model runs end without error.
      - A done miss entry waits for write slots in which lookups do not
        write its macro, and a run of lookups that all write that macro
        delays it. The models check only that every run can end.
-     - medium
-     - Open. The bench now bounds the wait in every run, as the time from
-       a snoop-done to its request's completion counted in cycles in which
-       every root port holds a completion credit: 256 cycles, and 4,096 in
-       ``misspath``. The worst figures are 164 cycles (``order``) and
-       2,503 cycles (``misspath``), where about eight done entries of
-       every slice wait from their snoop-dones until the run's misses end.
-       Each slice then allocates into one presence macro about every eight
-       cycles, one update starts in that time and is often cancelled by the
-       next allocation, and the lowest numbered done entries are picked
-       first. A round-robin pick alone did not shorten the wait (2,533
-       cycles). No bound holds under sustained allocation to one macro.
-     - Every testbench run (``+update_bound`` sets the bound; 64 fails
-       ``workload`` at 88 cycles). No model run.
+     - low
+     - Fixed in release 1.1. The update guard (``slice_update_guard``,
+       commits ``c20171a`` and ``a028db3``) stops new miss, victim and
+       forward entries once a snapshot of done miss entries has waited 32
+       write slots, until every entry of the snapshot has closed. A done
+       miss entry's update starts within 210 write slots of its snoop-done,
+       counting write slots under hold only with completion room
+       (specification, section Update guard), and a root port sees its
+       completion within 531 cycles with credits (interface specification).
+       The longest wait in ``misspath`` fell from 2,503 to 216 cycles;
+       ``workload`` stays at 4.000 lookups a cycle, latency at 10 cycles and
+       ``throughput`` at 3.469/3.452. A root port that withholds its
+       completion credits still delays its slices' updates without limit.
+     - Every testbench run asserts the 531-cycle bound; ``misspath``
+       drives the case and fails on release 1.0's RTL (``ERROR cycle 2930``,
+       2,472 cycles; worst 2,503) and on five guard faults
+       (``tests/cases/update_guard``, record ``mf7_bound.rst``). Pipeline
+       model with the guard at a limit of 2: wait at most 5 write slots; its
+       copies with a bound of 4 and with hold dropped fail. No run drives a
+       slice to the 210-slot case.
    * - MF-8
      - A fabric snoop for A is forwarded by a bad way while two requests for
        A are outstanding. The I/O cache takes the back-invalidate and drops

@@ -684,10 +684,12 @@ weaknesses), the Design review document and the runs named.
 - The single fabric snoop queue at the top blocks in the same way, and a
   snoop-done behind a fabric snoop that waits for it waits too.
 - ``ioc_binv_ready`` is not registered at the boundary (see Port budgets).
-- The time a done miss entry waits for its SRAM update has no bound in the
-  design (Design review, MF-7, open). The testbench bounds it in every run
-  at 256 cycles, and at 4,096 in ``misspath``, where about eight done
-  entries of every slice wait about 2,500 cycles.
+- Since release 1.1, the time a done miss entry waits for its SRAM update
+  is bounded by the slice's update guard: 210 write slots while the slice
+  has completion room, and 531 cycles from a snoop-done to the completion
+  at the root port in cycles with credits (Design review, MF-7). A root
+  port that withholds its completion credits still delays the updates of
+  its slices.
 - A back-invalidate leaves its slice only after the completions that the
   slice decided before it (Design review, MF-8), so a root port that
   withholds its completion credits also holds that slice's

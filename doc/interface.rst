@@ -398,11 +398,14 @@ the I/O cache before or after the fill. An I/O cache
 done closes its victim or forward entry. A snoop-done or done whose tag
 names no open entry of the expected kind is ignored.
 
-The completion of a miss is sent at most TODO-PORT-BOUND cycles after its
+The completion of a miss is sent at most 531 cycles after its
 snoop-done is accepted, counting only the cycles in which every root port
 holds a completion credit, as the testbench checks it. The bound follows
 from the slice's update guard (see the specification, section Update
-guard). A root port that withholds its completion credits delays the
+guard): up to 6 cycles to the slice's done mark, 210 write slots of two
+cycles to the start of the update, and up to 105 cycles from there to the
+root port behind the completions queued ahead. Release 1.0 had no such
+bound; its ``misspath`` run saw 2,503 cycles. A root port that withholds its completion credits delays the
 completions of the other ports' misses in the same slices, and the count
 stops while it does.
 

@@ -371,9 +371,9 @@ that room. With L = ``UPDATE_AGE_LIMIT`` (32) and M = ``PT_DEPTH`` minus
 the reserve (39), the most miss entries that can be open at once, the
 update of a done miss entry E starts within
 
-   W = 2L + 2 + 2 min(2(M - 1), M - 1 + L) = 206 write slots
+   W = 2L + 2 + 2(M + L + 1) = 210 write slots
 
-of its snoop-done (412 cycles if every write slot counts). The bound
+of its snoop-done (420 cycles if every write slot counts). The bound
 rests on these properties of the RTL.
 
 1. Under ``hold`` no entry opens, so the entries updated during one hold
@@ -387,25 +387,30 @@ rests on these properties of the RTL.
 3. Updates of one macro start at most every other write slot, because the
    macro written by the update in flight cannot be read. In every counted
    write slot under ``hold`` an update starts, or the update in flight
-   closes its entry, or both. A hold in which N entries other than E are
-   updated therefore lasts at most 2N counted write slots.
+   closes its entry, or both. A hold with D updates up to E's own start
+   therefore lasts at most 2D counted write slots.
 4. If E becomes done just after a snapshot S1 without E was taken, E waits
-   for L write slots and for the hold of S1, in which at most M - 1 other
-   entries are updated (2(M - 1) slots). For one write slot after that
-   hold the guard holds no entry, and it then takes E into its next
-   snapshot S2, which waits L write slots. Only L decisions are made
-   between the two holds, so at most M - 1 + L entries other than E are
-   updated in the two holds together, and at most M - 1 in each. E starts
-   in the counted slot after the updates of the hold of S2.
+   for L write slots and for the hold of S1 (D0 updates). For one write
+   slot after that hold the guard holds no entry, and it then takes E into
+   its next snapshot S2, which waits L write slots, and its hold updates
+   D1 entries up to E's start. The hold of S1 finds at most the M open
+   miss entries; the hold of S2 finds those left and the L + 1 that can
+   open, one a write slot, between the two holds. So D0 + D1 is at most
+   M + L + 1 (72), and W = L + 2 D0 + 1 + L + 2 D1 + 1.
+
+Two derivations were made from the RTL: one gave 206 write slots, counting
+the two holds' updates other than E as at most M - 1 + L; the other found
+a case of about 207 (below) and counts D0 + D1 as above, so 210 is the
+figure taken here and in the testbench's check.
 
 If E is in the first snapshot that follows its snoop-done, the bound is
-L + 2(M - 1) + 1 (109 write slots). The derivation reaches the full bound
-when every entry is on one macro and lookups allocate into that macro in
-every write slot of both counts. The hold of S1 updates 37 entries, the
-snapshot's last. Another done entry numbered below E takes the write slot
-between the holds, and the first allocation of the next count cancels it.
-The 32 misses opened during the count of S2 take freed low numbers and are
-done before its hold begins, so 33 entries go ahead of E in that hold.
+L + 2(M - 1) + 1 (109 write slots). A case that comes near the full bound
+has every entry on one macro and lookups that allocate into that macro in
+every write slot of both counts: the hold of S1 updates about 38 entries in
+75 slots, the snapshot's last; the 32 misses opened during the count of S2
+take freed low numbers and are done before its hold begins, so about 33
+entries go ahead of E in that hold, and E starts after about
+32 + 75 + 33 + 67 = 207 write slots. No run drives this case.
 
 While ``hold`` is set a slice opens no entry. A hold lasts at most
 2M + 1 (79) counted write slots, the updates of every entry open when it
@@ -1266,9 +1271,9 @@ of a run is tracked. The runs are selected by plusarg.
    * - ``+test=workload``
      - sustained hits with fabric snoops and a few misses, measuring ``lookups_per_cycle``
    * - ``+test=throughput``
-     - every port on all slices without fabric snoops, measured in three rounds after a core reset in mid-traffic and after completion FIFOs filled by withheld credits, failing when either mean is below 3.35 lookups a cycle
+     - every port on all slices without fabric snoops, measured in three rounds after a core reset in mid-traffic and after completion FIFOs filled by withheld credits; a slice short of a completion credit fails the credit assertions of ``filter_slice`` and ``top_cpl_fifo``
    * - ``+test=misspath``
-     - every request a miss, measuring ``misses_per_cycle``
+     - every request a miss, measuring ``misses_per_cycle``; sustained allocation into one presence macro with done miss entries waiting (review row MF-7), failing unless some done entry waits over 64 cycles
    * - ``+test=latency``
      - single requests in both slot phases, measuring ``latency_cycles``
    * - ``+test=collide``
@@ -1305,16 +1310,15 @@ Known weaknesses
   It never waited in the workload run.
 - ``ioc_binv_ready`` reaches the output register's enable through one or
   two gates instead of a flop, as the handshake requires.
-- A done miss entry waits for its update at most 206 write slots, counted
+- A done miss entry waits for its update at most 210 write slots, counted
   as in Update guard, and the bound holds only while the slice has room
   for completions. A root port that withholds its completion credits can
   hold the updates of every slice without limit. The bound is derived
-  from the RTL, and no testbench run drives a slice to it. The testbench
-  checks the time from a snoop-done to its completion, counted in cycles
-  in which every root port holds a completion credit, against 256 cycles
-  in every run and 4,096 in ``misspath``. The longest time seen is 216
-  cycles, in ``misspath`` on the RTL of commit ``c20171a`` (review row
-  MF-7).
+  from the RTL, and no testbench run drives a slice to it. Every testbench
+  run checks the time from a snoop-done to its completion, counted in
+  cycles in which every root port holds a completion credit, against the
+  figure that follows from it at the ports, 531 cycles. The longest time
+  seen is 216 cycles, in ``misspath`` (review row MF-7).
 - Under ``hold`` a slice opens no entry for up to 79 write slots with
   completion room, and every lookup that needs an entry looks up again
   after each close.

@@ -323,8 +323,10 @@ twice that. The macro that the update in flight writes cannot be read, so
 updates of one macro start only every other write slot. The pick takes
 the lowest numbered done entry, which need not belong to the snapshot, so
 the snapshot's entries can come last among every entry open when ``hold``
-rose. The bound in the specification (section Update guard) is 206 write
-slots, counted as stated there.
+rose. This derivation gave 206 write slots; a second one (record
+``mf7_bound.rst``) found a case of about 207 and counts the two holds'
+updates as at most M + L + 1, so the specification (section Update guard)
+takes 210 write slots, counted as stated there.
 
 A case above 152: entry E is done just after a snapshot of one entry X
 is taken, every entry is on one macro, and X < Y < E in entry number.
