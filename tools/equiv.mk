@@ -36,21 +36,21 @@ handoff-equiv-top:
 		> $(HANDOFF_WORK)/checks/equiv_snoop_filter.txt; \
 	status=$$?; cat $(HANDOFF_WORK)/checks/equiv_snoop_filter.txt; exit $$status
 
-# release 1.1: the ECO'd slice against the new RTL, with the hints of both syntheses, since
-# the netlist is release 1.0's with the patch; and release 1.0's slice, which must not pass
-ECO_EQUIV_HINTS = $(BUILD)/filter_slice/synth/stages $(BASE_BUILD)/filter_slice/synth/stages
+# release 1.1: the ECO'd slice against the new RTL, with the hints of the new RTL's synthesis,
+# whose register names the ECO gives the new flops; and release 1.0's slice, which must not pass
+ECO_EQUIV_HINTS = $(BUILD)/filter_slice/synth/stages
 ECO_EQUIV_BUDGET ?= 2400
 
 .PHONY: equiv-eco equiv-eco-base
 equiv-eco:
 	tclsh $(EQUIV_SCRIPT) -top filter_slice -netlist $(SLICE_FINAL)/filter_slice.v -work $(BUILD)/filter_slice/equiv_eco \
-		-clocks core_clk -hold scan_en=0 -reset core_rst_n=0 -outputs scan_out -hints "$(ECO_EQUIV_HINTS)" \
+		-clocks core_clk -hold scan_en=0 -outputs scan_out -hints "$(ECO_EQUIV_HINTS)" \
 		-libs "$(SYNTH_LIBS)" -threads $(THREADS) -budget $(ECO_EQUIV_BUDGET) \
 		-synth $(SYNTH_EXE) -equiv $(EQUIV_EXE) $(SLICE_RTL)
 
 equiv-eco-base:
 	@tclsh $(EQUIV_SCRIPT) -top filter_slice -netlist $(BASE_BUILD)/filter_slice/final/filter_slice.v \
-		-work $(BUILD)/filter_slice/equiv_base -clocks core_clk -hold scan_en=0 -reset core_rst_n=0 -outputs scan_out \
+		-work $(BUILD)/filter_slice/equiv_base -clocks core_clk -hold scan_en=0 -outputs scan_out \
 		-hints "$(ECO_EQUIV_HINTS)" -libs "$(SYNTH_LIBS)" -threads $(THREADS) -budget $(ECO_EQUIV_BUDGET) \
 		-synth $(SYNTH_EXE) -equiv $(EQUIV_EXE) $(SLICE_RTL); \
 	status=$$?; \
