@@ -185,11 +185,17 @@ signoff-slice:
 signoff-top:
 	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/snoop_filter
 
+# completion credits checked in every bench run, with the checks bound into the design, and the
+# short-credit copies that must fail them
+.PHONY: credit-check
+credit-check:
+	THREADS=$(THREADS) bash tests/cases/throughput/run_cases.sh $(BUILD)/credit_check
+
 # the floorplan and scan checks read the ECO'd slice (CI reads its own placement)
 own-checks:
 	@status=0; \
 	for check in check-floorplan check-floorplan-cases vt-report xcheck xcheck-cases scan-shift \
-		scan-shift-cases flat-timing top-clock-flat exceptions; do \
+		scan-shift-cases flat-timing top-clock-flat exceptions credit-check; do \
 		echo "== $$check"; $(MAKE) --no-print-directory $$check SLICE_CHECKED=$(SLICE_RESULTS)/6_final.odb || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=snoop_filter || status=1; \

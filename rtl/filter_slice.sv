@@ -830,10 +830,6 @@ module filter_slice
 
   assign binv_send = binv_head_valid && binv_available && (binv_wait == '0);
 
-  // a credit is held exactly while fewer completions than the top's FIFO depth are sent and not credited back
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    cpl_available == ((cpl_out - CPL_OUT_W'(cpl_count)) < CPL_OUT_W'(TOP_CPL_FIFO_DEPTH)));
-
   always_comb begin
     for (int e = 0; e < PT_DEPTH; e++) begin
       binv_select[e] = (binv_head == ENTRY_W'(e));

@@ -96,9 +96,6 @@ module top_cpl_fifo #(
     end
   end
 
-  // every head taken returns its credit to the slice
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit == take_q);
-
   // storage, written from the pins
   clock_gate u_head_gate (
     .clk(clk),

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Each patch puts a fault into a copy of the RTL or the testbench, and the throughput run must
-# fail on it for the reason given, in Verilator as the sign-off runs the bench: a slice short of
-# a completion credit fails the credit assertion of the slice or of the top's completion FIFO.
-# The copy without a patch must pass. Run from the repository's top folder.
+# The credit check, and its cases. Each copy is built in Verilator, as the sign-off runs the
+# bench, with the completion credit checks of tb/checks/credit_checks.sv bound into the design.
+# The copy without a patch must pass every run of the bench; on each patch, a fault in a copy of
+# the RTL or the testbench, the throughput run must fail for the reason given: a slice short of a
+# completion credit fails the slice's or the top FIFO's credit check. Run from the top folder.
 set -u
 out=${1:-build/throughput_cases}
 threads=${THREADS:-4}
@@ -17,7 +18,7 @@ copy_source() {
         echo "$name: patch does not apply" >&2
         return 1
     fi
-    sed "s|^|$copy/|" tb/sf_tb.f > "$copy/sf_tb.f"
+    { sed "s|^|$copy/|" tb/sf_tb.f; echo "$copy/tb/checks/credit_checks.sv"; } > "$copy/sf_tb.f"
 }
 
 build_copy() {
@@ -58,16 +59,29 @@ for name in $cases; do
     case $name in
         unchanged)
             if grep -q '^BENCH PASS$' "$log" && ! grep -qE 'BENCH FAIL|%Error' "$log"; then
-                echo "unchanged: run passed"
+                echo "unchanged: throughput run passed with the credit checks"
                 grep '^throughput: [0-9]' "$log"
             else
-                echo "unchanged: run did not pass"
+                echo "unchanged: throughput run did not pass"
                 failed=1
             fi
+            # every other run of the bench, with the credit checks, from its list in design.json
+            python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' |
+            while read -r args; do
+                [ "$args" = "+test=throughput" ] && continue
+                runlog=$copy/run_$(echo "$args" | tr -c 'A-Za-z0-9\n' '_').log
+                "$copy/obj/sf_tb" $args +period_ns=1.176 > "$runlog" 2>&1
+                if grep -q '^BENCH PASS$' "$runlog" && ! grep -qE 'BENCH FAIL|%Error' "$runlog"; then
+                    echo "unchanged: $args passed with the credit checks"
+                else
+                    echo "unchanged: $args did not pass ($runlog)"
+                    exit 1
+                fi
+            done || failed=1
             continue ;;
         credits_not_withheld) cause="root ports did not stall" ;;
-        credit_lost_when_full) cause="top_cpl_fifo.sv:[0-9]*: Assertion failed" ;;
-        *) cause="filter_slice.sv:[0-9]*: Assertion failed" ;;
+        credit_lost_when_full) cause="completion FIFO credit" ;;
+        *) cause="slice completion credit" ;;
     esac
     if grep -q 'BENCH PASS' "$log"; then
         echo "$name: run passed, should have failed"
