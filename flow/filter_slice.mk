@@ -60,9 +60,10 @@ SLICE_ECO_REPORT = $(SLICE_REPORTS)/5_eco.rpt
 .PHONY: eco-slice
 eco-slice: $(SLICE_RESULTS)/5_route.odb
 
-$(SLICE_WORK)/eco.sha: $(BASE_DONE) $(ECO_PATCH) FORCE
+$(SLICE_WORK)/eco.sha: $(BASE_DONE) $(ECO_PATCH) $(BUILD)/filter_slice/synth/filter_slice.v FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ -text "$(THREADS) $(RELEASE_1_0)" $(ECO_PATCH) $(ECO_DIR)/eco.tcl $(SLICE_CONFIG) \
+		$(BUILD)/filter_slice/synth/registers.tsv \
 		flow/filter_slice/fastroute.tcl flow/filter_slice/grt_pre.tcl $(BASE_SLICE_RESULTS)/5_route.odb
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_WORK)/eco.sha
@@ -70,6 +71,7 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_WORK)/eco.sha
 	cp $(BASE_SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/5_route.sdc
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 		ECO_BASE_ODB=$(BASE_SLICE_RESULTS)/5_route.odb ECO_PATCH=$(CURDIR)/$(ECO_PATCH) \
+		ECO_REGISTERS=$(CURDIR)/$(BUILD)/filter_slice/synth/registers.tsv \
 		ECO_OUT_ODB=$(SLICE_RESULTS)/5_eco.odb ECO_REPORT=$(SLICE_ECO_REPORT) ECO_WINDOW=2 \
 		ECO_SDC=$(BASE_SLICE_RESULTS)/5_route.sdc ECO_SLEW_MARGIN=20 \
 		ECO_DRC_REPORT=$(SLICE_REPORTS)/5_eco_drc.rpt

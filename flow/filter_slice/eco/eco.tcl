@@ -9,7 +9,8 @@
 # to them, the same number in each chain. The touched nets alone lose their wires and are routed
 # again, globally and then in detail.
 #
-# Environment: ECO_BASE_ODB (routed 1.0 slice), ECO_PATCH (patch netlist), ECO_OUT_ODB,
+# Environment: ECO_BASE_ODB (routed 1.0 slice), ECO_PATCH (patch netlist), ECO_REGISTERS (the
+# register record of the synthesis of the whole new RTL), ECO_OUT_ODB,
 # ECO_REPORT (counts), ECO_WINDOW (fill taken out around each new cell, um),
 # ECO_SLEW_MARGIN (percent kept free of the slew and load limits, since placement wires are
 # shorter than routed ones), ECO_SKIP_ROUTE (1: stop after placement, to judge it).
@@ -121,6 +122,20 @@ proc read_patch { path } {
 
 lassign [read_patch $::env(ECO_PATCH)] patch_ports patch_cells
 note "patch: [llength $patch_cells] cells, [dict size $patch_ports] ports"
+
+# registers of the synthesis of the whole new RTL: source name to instance name
+set synth_registers [dict create]
+set handle [open $::env(ECO_REGISTERS) r]
+foreach line [split [read $handle] "\n"] {
+  if { $line eq "" || [string match "#*" $line] } {
+    continue
+  }
+  lassign [split $line "\t"] source fate instance
+  if { $fate eq "kept" } {
+    dict set synth_registers $source $instance
+  }
+}
+close $handle
 
 # ---------------------------------------------------------------- the 1.0 registers by name
 
@@ -299,8 +314,13 @@ foreach cell $patch_cells {
   # plain flops become scan flops of the same drive and threshold voltage
   if { [regexp {^DFFHQNx([0-9])_ASAP7_75t_([RL])$} $master_name -> size vt] } {
     set master_name "SDFHx${size}_ASAP7_75t_$vt"
-    # register names as the base keeps them, brackets escaped
-    set inst_name [string map {[ \\[ ] \\]} $name]
+    # the register's name in the synthesis of the whole new RTL, brackets escaped as the
+    # base keeps them, so that the equivalence check pairs it
+    regsub {\$_.*$} $name "" source
+    if { ![dict exists $synth_registers $source] } {
+      fail "patch register $source is not a register of the new synthesis"
+    }
+    set inst_name [string map {[ \\[ ] \\]} [dict get $synth_registers $source]]
   } elseif { [regexp {^(DFF|SDF)} $master_name] } {
     fail "patch flop $name of $master_name has no scan twin"
   } else {
