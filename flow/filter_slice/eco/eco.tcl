@@ -607,14 +607,25 @@ proc ungated_clock { net } {
 }
 
 # each new flop takes the leaf clock net of the nearest 1.0 flop on the ungated clock, and
-# the scan enable net of the nearest 1.0 scan flop
+# the scan enable net of the nearest 1.0 scan flop whose net has room under the enable tree's
+# fanout (SLICE_SCAN_ENABLE_FANOUT)
+set enable_loads [dict create]
+proc enable_loads { net } {
+  if { ![dict exists $::enable_loads [$net getName]] } {
+    dict set ::enable_loads [$net getName] [llength [$net getITerms]]
+  }
+  return [dict get $::enable_loads [$net getName]]
+}
 foreach flop $new_flops {
   set best_clock ""
   set best_scan ""
   foreach item $base_flops {
     set other [lindex $item 0]
     set d [distance $flop $other]
-    if { $best_scan eq "" || $d < [lindex $best_scan 1] } {
+    set enable [[$other findITerm SE] getNet]
+    # the net's driver is one of its pins
+    if { ($best_scan eq "" || $d < [lindex $best_scan 1])
+         && [enable_loads $enable] <= $::env(SLICE_SCAN_ENABLE_FANOUT) } {
       set best_scan [list $other $d]
     }
     if { ($best_clock eq "" || $d < [lindex $best_clock 1])
@@ -625,10 +636,16 @@ foreach flop $new_flops {
   if { $best_clock eq "" } {
     fail "no flop on the ungated clock"
   }
+  if { $best_scan eq "" } {
+    fail "no scan enable net with room"
+  }
   foreach {pin near} [list CLK [lindex $best_clock 0] SE [lindex $best_scan 0]] {
     set net [[$near findITerm $pin] getNet]
     [$flop findITerm $pin] connect $net
     touch $net
+    if { $pin eq "SE" } {
+      dict incr ::enable_loads [$net getName]
+    }
   }
 }
 
