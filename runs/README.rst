@@ -3,7 +3,7 @@ Runs
 
 The table holds the runs of the snoop filter that decided something, in the
 order in which they were made, on 2026-12-20 and, for the rows after
-midnight, 2026-12-21. A run is named by its
+midnight, 2026-12-21 (release 1.1's rows from 11:10 on). A run is named by its
 folder under ``build/``, or by the folder's own name for the synthesis
 sweep and the crossings probes. The commit is the one that took up the
 run's outcome. The records beside this file give the cause, the fix and
@@ -772,6 +772,50 @@ the run's main result instead.
      - n/a
      - 13 passed, 0 failed in 896 s, the top's function step 892 s beside the others
      - ``57ca05e``
+   * - 11:10
+     - ``release_1_0`` (``make release-1.0``)
+     - both levels, release 1.0 from ``2d8e9a4``
+     - routed, final DEFs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slice DEF 6c9de944, top DEF 01af5e12, both equal to run ``final``'s
+     - ``f6f0d46``
+   * - 11:27
+     - ``filter_slice/flow`` ECO, first round
+     - slice ECO
+     - routed (flow's final report)
+     - -171.0 (e)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - new flops on a gated clock leaf, a 44-load net without a buffer
+     - not taken up
+   * - 11:31
+     - ``signoff_dev/slice_frozen``
+     - slice ECO, second round
+     - sign-off frozen, structure, placement
+     - +51.1 (e) in the flow
+     - 0
+     - +8.3 in the flow
+     - n/a
+     - 0
+     - frozen placement fails: nine 1.0 cells moved one site by hold repair
+     - ``bee32d9``
+   * - 11:36
+     - ``signoff/filter_slice``, ECO third round
+     - slice ECO
+     - sign-off, every check
+     - +68.3 (e)
+     - 0
+     - +8.1
+     - n/a
+     - 0
+     - 29 pass, electrical fails: HB1xp67 delay cell at 0.322 ns slew
+     - ``7dea0ca``
    * - 12:07
      - ``mf7_poppy``
      - top with slices
@@ -783,6 +827,17 @@ the run's main result instead.
      - n/a
      - 12 of 12 pass, worst wait of a done miss entry 216 cycles against the bound of 531
      - ``ecebc74``
+   * - 12:18
+     - ``signoff/filter_slice``, ECO after the slew fix
+     - slice ECO
+     - sign-off, every check
+     - +67.6 (e)
+     - 0
+     - +7.3
+     - n/a
+     - 0
+     - SIGNOFF PASS, 30 checks; 216 cells added, 0 removed, 0 moved
+     - ``7dea0ca``
    * - 12:30
      - ``mutant_cases``, ``mutant_proofs``
      - both levels
@@ -805,6 +860,17 @@ the run's main result instead.
      - n/a
      - unchanged passes (3.469 and 3.452), the three short-credit copies fail on the credit assertions, the stall check fails its copy
      - ``25bb882``
+   * - 12:38
+     - ``signoff_dev/top_early``
+     - top, 1.0 layout with the ECO'd slice's views
+     - sign-off, some checks
+     - pass
+     - 0
+     - pass
+     - n/a
+     - n/a
+     - frozen refused: its start is the final layout itself
+     - ``a6dfdd0``
    * - 12:44
      - ``update_guard_cases``
      - top with slices
@@ -838,6 +904,17 @@ the run's main result instead.
      - n/a
      - longest done-to-close wait 104 write slots in misspath, about one update start every other held slot; the age counted every cycle passes misspath
      - not taken up
+   * - 13:03
+     - ``signoff/snoop_filter`` (stopped at 14:02)
+     - top
+     - sign-off, every check but DRC, IR and the last
+     - pass (42 slack items)
+     - 0
+     - pass
+     - n/a
+     - n/a
+     - gate-level runs fail on the RTL credit assertion of the slices, from random starts
+     - ``bb87cf1``
    * - 13:05
      - ``mf7_function``
      - top with eight slices
@@ -849,6 +926,50 @@ the run's main result instead.
      - n/a
      - SIGNOFF PARTIAL, every check that ran passing; lines 99.89%, branches 99.76%, bench_max_cycles 37,603
      - ``ecebc74``
+   * - 13:49
+     - ``equiv_eco`` trials
+     - slice ECO
+     - equivalence
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - exit 2 with the patch's flop names (three settings); exit 0 with the new synthesis's names
+     - ``633a159``
+   * - 14:03
+     - ``filter_slice/flow`` ECO, fifth round
+     - slice ECO
+     - routed; ``make check-floorplan``, ``make scan-shift``
+     - +49.2 (e) in the flow
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - scan enable tree's widest net 32 loads (was 45); four chains shift intact
+     - ``84f8a9a``
+   * - 14:06
+     - ``equiv_eco``, ``equiv_base``
+     - slice
+     - equivalence
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ECO'd slice EQUIVALENT to the new RTL (exit 0); release 1.0's slice NOT-EQUIVALENT (exit 1)
+     - ``a470643``
+   * - 14:09
+     - ``credit_check``
+     - top with slices
+     - simulation with the bound credit checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 runs pass; the three short-credit copies fail the checks, the stall copy fails
+     - ``bb87cf1``
 
 The records:
 
@@ -867,6 +988,7 @@ The records:
 - ``closure.rst``, the closure layouts, the final run in a clean checkout and the release runs
 - ``mf7_bound.rst``, the update guard's bound on a done miss entry's wait in the testbench, the guard's faults and the completion credit assertions
 - ``mutants_1_1.rst``, the survivors of the sign-off's mutant check at ``8d359fa``, their bench cases and proofs
+- ``eco_1_1.rst``, release 1.1's ECO on the routed 1.0 slice, its rounds, equivalence and results
 
 The final run ``release`` is the first in which both levels end SIGNOFF
 PASS. ``runs/signoff.csv`` holds the figures that it wrote with
