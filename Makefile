@@ -27,6 +27,12 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*
 # the slice's timing view, once its layout has written one; until then it is a black box
 SLICE_SYNTH_LIB ?= $(wildcard $(BUILD)/filter_slice/views/filter_slice_SS.lib)
 
+# the ECO patch of release 1.1: the slice's new logic alone, laid into the routed 1.0 slice
+# (defined ahead of the includes, whose rules name it)
+ECO_DIR := flow/filter_slice/eco
+ECO_PATCH_RTL := rtl/sf_pkg.sv rtl/slice_update_guard.sv $(ECO_DIR)/slice_eco_patch.sv
+ECO_PATCH := $(BUILD)/slice_eco_patch/synth/slice_eco_patch.v
+
 include tools/tools.mk
 -include model/Makefile.inc
 -include flow/release_1_0.mk
@@ -74,11 +80,6 @@ $(BUILD)/filter_slice/synth/inputs.sha: $(KIT_MANIFEST) FORCE
 $(BUILD)/filter_slice/synth/filter_slice.v: $(BUILD)/filter_slice/synth/inputs.sha
 	$(call synthesize,filter_slice,$(SLICE_RTL),constraints/filter_slice.sdc,none,)
 	@cat $(@D)/stats.txt
-
-# the ECO patch of release 1.1: the slice's new logic alone, laid into the routed 1.0 slice
-ECO_DIR := flow/filter_slice/eco
-ECO_PATCH_RTL := rtl/sf_pkg.sv rtl/slice_update_guard.sv $(ECO_DIR)/slice_eco_patch.sv
-ECO_PATCH := $(BUILD)/slice_eco_patch/synth/slice_eco_patch.v
 
 $(BUILD)/slice_eco_patch/synth/inputs.sha: $(KIT_MANIFEST) FORCE
 	@$(STAMP) $@ -text "$(SYNTH_VERSION) $(SYNTH_DONT_USE) $(notdir $(SYNTH_LIBS))" \
