@@ -4,18 +4,18 @@ filter_slice,bench_latency_cycles,10
 filter_slice,bench_lookups_per_cycle,4
 filter_slice,bench_lookups_per_cycle_all_slices,4
 filter_slice,bench_misses_per_cycle,1
-filter_slice,cell_area_um2,4418.67
+filter_slice,cell_area_um2,4451.03
 filter_slice,core_area_um2,13647.6
 filter_slice,die_area_um2,13978.3
 filter_slice,excepted_endpoints,0
 filter_slice,exceptions,4
-filter_slice,hold_slack_ns,0.007933
+filter_slice,hold_slack_ns,0.007864
 filter_slice,period_ns,1.176
-filter_slice,power_mw,29.5345
-filter_slice,setup_slack_ns,0.073717
-filter_slice,synth_cells,22751
-filter_slice,timed_endpoints,23780
-filter_slice,wire_length_um,247042
+filter_slice,power_mw,29.6012
+filter_slice,setup_slack_ns,0.0664
+filter_slice,synth_cells,22927
+filter_slice,timed_endpoints,23972
+filter_slice,wire_length_um,250183
 snoop_filter,bench_cycles,11617
 snoop_filter,bench_latency_cycles,10
 snoop_filter,bench_lookups_per_cycle,4
