@@ -30,7 +30,7 @@ handoff-equiv-top:
 	mkdir -p $(HANDOFF_WORK)/checks
 	tclsh $(EQUIV_SCRIPT) -top snoop_filter -netlist $(HANDOFF)/snoop_filter/snoop_filter.v \
 		-work $(HANDOFF_WORK)/equiv_snoop_filter -clocks "core_clk reg_clk" -hold scan_en=0 \
-		-outputs scan_out -blackboxes filter_slice -hints $(BUILD)/snoop_filter/synth/stages \
+		-outputs scan_out -blackboxes filter_slice -hints $(BASE_BUILD)/snoop_filter/synth/stages \
 		-libs "$(SYNTH_LIBS)" -threads $(THREADS) -budget $(HANDOFF_EQUIV_BUDGET) \
 		-synth $(SYNTH_EXE) -equiv $(EQUIV_EXE) $(TOP_RTL) \
 		> $(HANDOFF_WORK)/checks/equiv_snoop_filter.txt; \
