@@ -1271,7 +1271,7 @@ of a run is tracked. The runs are selected by plusarg.
    * - ``+test=workload``
      - sustained hits with fabric snoops and a few misses, measuring ``lookups_per_cycle``
    * - ``+test=throughput``
-     - every port on all slices without fabric snoops, measured in three rounds after a core reset in mid-traffic and after completion FIFOs filled by withheld credits; a slice short of a completion credit fails the credit assertions of ``filter_slice`` and ``top_cpl_fifo``
+     - every port on all slices without fabric snoops, measured in three rounds after a core reset in mid-traffic and after completion FIFOs filled by withheld credits; a slice short of a completion credit fails the credit checks that ``make credit-check`` binds into ``filter_slice`` and ``top_cpl_fifo``
    * - ``+test=misspath``
      - every request a miss, measuring ``misses_per_cycle``; sustained allocation into one presence macro with done miss entries waiting (review row MF-7), failing unless some done entry waits over 64 cycles
    * - ``+test=latency``

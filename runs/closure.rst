@@ -278,3 +278,64 @@ Not run
 Flat timing at TT and the dynamic drop were not run. The hand-off's LVS
 netlists were compared with the final netlists by the project's own
 structural check, not run through LVS against the GDS.
+
+Release 1.1 (run r11)
+---------------------
+
+Release 1.1 changes the slice's RTL (the update guard, review row MF-7) and
+carries the change into release 1.0's routed slice by a scripted ECO
+(``runs/eco_1_1.rst``); the top keeps release 1.0's routed layout. Run
+``r11``: a clean clone of commit ``c078464`` with an empty ``build/``,
+``make signoff THREADS=8``, 14:39 to 18:07, ending with exit status 2: every
+sign-off check, own check and hand-off check passed but the top's hand-off
+equivalence, which ran without its hints (``build/snoop_filter/synth/stages``:
+release 1.1 takes release 1.0's top netlist and no longer synthesizes the top)
+and gave no verdict. Commit ``d66a192`` points those hints at release 1.0's
+top synthesis, and ``make handoff`` was run again in the same checkout.
+It built release 1.0 again from its commit and found its final DEFs equal to
+run ``final``'s, then the ECO, the slice's sign-off, the slice's views from
+that sign-off's extraction, the top's final stage, the top's sign-off, the
+own checks and the hand-off.
+
+.. code-block:: text
+
+   cd build/release_1_0/src && sha256sum -c flow/release_1_0.sha256
+   build/filter_slice/final/filter_slice.def: OK
+   build/snoop_filter/final/snoop_filter.def: OK
+   eco: netlist: 189 instances added (48 scan flops), 7 pins moved, 0 instances removed
+   eco: scan: chains of 1423, 1424, 1424, 1424 flops after the ECO
+   eco: placement: 0 1.0 instances moved (fill aside)
+   slice-lef-check: the slice's LEF equals release 1.0's
+   SIGNOFF PASS filter_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   top-def-check: the top's final DEF is release 1.0's
+   SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   tests/cases/check_floorplan/routing_to_m7.mk: check failed as it should
+   build/filter_slice/final/filter_slice.def    64104     3622      0      0      5      0    67731    5.3
+   xcheck snoop_filter: PASS, 13 control outputs known for 600 cycles after reset
+   scan shift filter_slice: PASS, 4 chains of 5695 flops in all shift the pattern intact
+   SS     func        63.8        0.0      22.1        0.0    440.5    510.4    463.8    70.0   0.39%
+   FF     func       323.9        0.0       8.2        0.0    278.2    336.9    296.0    58.6   0.39%
+   FLAT TIMING PASS
+   exceptions snoop_filter func: PASS
+   credit_count_three: run failed as it should
+   scan shift snoop_filter: PASS, 40 chains of 55139 flops in all shift the pattern intact
+   liberty check filter_slice SS: PASS   (hold: largest difference -0.5 ps, snp_data[40])
+   liberty check snoop_filter SS: PASS
+   equivalence of filter_slice: exit 0
+   make[3]: *** [tools/equiv.mk:31: handoff-equiv-top] Error 1
+   EXIT 2
+
+The slice's record rows were renewed by ``signoff run --record`` in a run of
+its own on the same layout; the top's were not, since the top's record run
+in the working checkout failed its levels item there and counted no slice
+power (12.4 mW), so its rows were discarded (the slice's final DEF has the same sha256,
+``5f799843``, in the working checkout and in ``r11``; the top's is release
+1.0's, ``01af5e12``). The release runs:
+
+.. code-block:: text
+
+   filter_slice (working checkout, against the renewed slice rows):
+   SIGNOFF PASS filter_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   snoop_filter (r11's checkout, against release 1.0's top rows): still running at landing;
+   passed so far: lock size placement structure design crossings grid parasitics electrical
+   slack corners equiv lvs macros bench rtl power coverage ir routing

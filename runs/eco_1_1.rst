@@ -162,4 +162,87 @@ new cells.
 Results
 -------
 
-FIGURES-RESULTS
+Figures of release 1.0 are those of run ``final`` (``runs/signoff.csv`` at
+``2d8e9a4``); those of release 1.1 are from run ``r11``'s sign-off of each
+level (the slice's equal the run that renewed its record rows, on the same
+DEF, sha256 ``5f799843``), and the function figures from the bench in the
+same runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - slice setup slack at SS (estimate)
+     - +73.7 ps
+     - +66.4 ps
+   * - slice hold slack at FF
+     - +7.9 ps
+     - +7.9 ps (7.864)
+   * - top setup slack at SS
+     - +55.9 ps
+     - +56.5 ps
+   * - top hold slack at FF
+     - +8.4 ps
+     - +8.4 ps
+   * - static IR drop, slice / top
+     - 0.75% / 1.55%
+     - 0.75% / 1.56%
+   * - power at TT, slice / block
+     - 29.53 mW / 248.7 mW
+     - 29.60 mW / 249.2 mW
+   * - cells at synthesis, slice
+     - 22,751
+     - 22,927 (the full new RTL); the routed slice is 1.0's with 216 added
+   * - cell area, slice
+     - 4,418.7 um2
+     - 4,451.0 um2
+   * - slice utilization after routing
+     - 54.0%
+     - 54.2%
+   * - slice wire length
+     - 247,042 um
+     - 250,183 um
+   * - lookups a cycle, both workload patterns
+     - 4.000, 4.000
+     - 4.000, 4.000
+   * - ``throughput`` run, after a core reset / full FIFOs
+     - 3.469 / 3.452
+     - 3.469 / 3.452
+   * - latency
+     - 10 cycles
+     - 10 cycles
+   * - ``misspath`` filter snoops a cycle
+     - 1.000
+     - 1.000
+   * - longest done miss entry wait, ``misspath`` (cycles with credits)
+     - 2,503
+     - 216 (bound 531)
+
+The slice's sign-off reads the ECO's size as the frozen check's figures::
+
+   cells_added 216, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 672
+
+and ``make eco-report`` counts the DEF difference against release 1.0's::
+
+   components added (logic)         216
+   components added (fill)          151
+   components removed (logic)       0
+   components removed (fill)        257
+   components moved (logic)         0
+   components resized (fill)        78
+   nets added                       216
+   nets removed                     0
+   nets with other connections      90
+   nets with other wiring only      366
+
+Setup slack in the slice is 7.3 ps lower than 1.0's. The worst path of the
+sign-off (``u_pending.open[11]`` to ``snp_data[43]``, SS, functional mode)
+holds none of the patch's cells; its change against 1.0 was not traced cell
+by cell. The patch adds a gate after each free-entry flag and loads the 41
+done flags, and the detailed router changed the wiring of 366 nets that it
+did not have to reroute. Hold is unchanged within 0.1 ps.
+
+The layout pictures are not renewed: at 600 pixels the 216 cells, in a
+region of 46 x 29 um, do not show.

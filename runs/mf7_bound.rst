@@ -289,52 +289,59 @@ Completion credit check
 The ``throughput`` run had failed a slice short of one completion credit
 through a floor of 3.35 lookups a cycle on its means, which rested on a gap
 of 0.04 between 16 seeds of the present RTL and of the bad copies
-(Throughput with every root port on all eight slices). Two assertions now
-check the credits directly, and the floor is gone. The run still makes its
-three rounds of core resets and full completion FIFOs and prints its means
-(3.469 after a core reset and 3.452 after full FIFOs, unchanged).
+(Throughput with every root port on all eight slices). Two checks now test
+the credits directly, and the floor is gone. The run still makes its three
+rounds of core resets and full completion FIFOs and prints its means (3.469
+after a core reset and 3.452 after full FIFOs, unchanged).
 
 .. list-table::
    :header-rows: 1
 
-   * - file
-     - assertion
-   * - ``rtl/filter_slice.sv``
+   * - bound into
+     - check
+   * - ``filter_slice``
      - the slice holds a completion credit exactly while fewer than ``TOP_CPL_FIFO_DEPTH`` of its completions are sent and not credited back
-   * - ``rtl/top_cpl_fifo.sv``
+   * - ``top_cpl_fifo``
      - the FIFO beside the slice returns a credit in the cycle after each head is taken
 
 Together they say that the slice's credits and the entries of the top's
 FIFO add up to its depth. The first catches a counter that starts or
 reloads short, the second a FIFO that keeps a credit. Neither can be seen
-at the ports, and the testbench does not reach inside the design, so the
-checks are in the RTL. Both are off while ``rst_n`` is not 1, because the
-slice's reset register is unknown before the first edge in the simulator.
-Synthesis of either level gives the same netlist with and without them
-(``synth_check``, byte for byte).
+at the ports, and the testbench may not reach inside the design.
 
-``tests/cases/throughput/run_cases.sh`` now expects the short-credit copies
-to fail on these assertions (run ``throughput_cases``)::
+They were first written into the RTL (commit ``25bb882``). The sign-off's
+gate-level runs of the top (run ``signoff/snoop_filter`` at 13:03, stopped
+at 14:02) then failed every run from each random start: the slices are
+simulated there as their RTL, from random state, and the slice's check fired
+at the first edges (``[1000] %Error: filter_slice.sv:834: Assertion failed
+in sf_tb.dut.u_u_slice5``), before the reset had acted; the same run passes
+from a zero start. An assertion that starts at the first reset needs a
+sequence that neither the simulator (``[*1:$]`` is not supported) nor the
+RTL reader of the sign-off (``$realtime`` is not) accepts, and a register
+that records the reset would be logic of its own. So the checks moved into
+``tb/checks/credit_checks.sv``, bound into ``filter_slice`` and
+``top_cpl_fifo`` by the project's own check (``make credit-check``, in the
+own checks of ``make signoff``, commit ``bb87cf1``), which builds the bench
+with them, runs every bench run on the present RTL and the throughput run on
+each short-credit copy. The sign-off's bench leaves them out. Run
+``credit_check``::
 
-   unchanged: run passed
+   unchanged: throughput run passed with the credit checks
    throughput: 3.469 lookups a cycle after a core reset, 3.452 after the completion FIFOs were full
+   unchanged: +test=workload passed with the credit checks
+   ... (every run of the bench)
    credit_count_three: run failed as it should
-   [523000] %Error: filter_slice.sv:834: Assertion failed in sf_tb.dut.u_slice6: 'assert' failed.
+   [523000] %Error: credit_checks.sv:21: Assertion failed in sf_tb.dut.u_slice6.u_credit_check: slice completion credit: available 0 with 3 sent and 0 queued
    credit_lost_at_reset: run failed as it should
-   [1935000] %Error: filter_slice.sv:835: Assertion failed in sf_tb.dut.u_slice1: 'assert' failed.
+   [1935000] %Error: credit_checks.sv:21: Assertion failed in sf_tb.dut.u_slice1.u_credit_check: slice completion credit: available 0 with 3 sent and 0 queued
    credit_lost_when_full: run failed as it should
-   [547000] %Error: top_cpl_fifo.sv:100: Assertion failed in sf_tb.dut.g_side[6].u_side.u_cpl_fifo: 'assert' failed.
+   [547000] %Error: credit_checks.sv:35: Assertion failed in sf_tb.dut.g_side[6].u_side.u_cpl_fifo.u_credit_check: completion FIFO credit 0 for head taken 1
    credits_not_withheld: run failed as it should
-   ERROR cycle 8065: root ports did not stall while their completion credits were withheld
-
-Each copy short of a credit fails within the first 1,650 cycles, before
-the run's first full FIFOs (the copy that reloads three fails after its
-first core reset in the run).
 
 A three-entry FIFO with a counter of three (the earlier case
-``fifo_depth_three``) is consistent, passes both assertions, and was
-dropped from the cases. No run now fails on the throughput run's means, so
-such a change would show only in the printed figures.
+``fifo_depth_three``) is consistent, passes both checks, and was dropped
+from the cases. No run now fails on the throughput run's means, so such a
+change would show only in the printed figures.
 
 What was not run
 ----------------
@@ -350,9 +357,5 @@ What was not run
   FIFO also holds the snoop-dones behind it (Snoop filter specification,
   Known weaknesses), which the six cycles of the first term do not cover.
   Neither was seen in a run.
-- The sign-off's mutant and gate-level checks were not run on these
-  commits, nor the slice level's function checks, and neither was the RTL
-  comparison, which reads the RTL with the assertions in it (the RTL
-  reader turns a concurrent assertion into a check cell).
-- The specification, the review table, the integration manual and the
-  README still give the per-run bound and the throughput run's floor.
+- The sign-off's checks on the final commit are those of run ``r11``
+  (closure record).

@@ -320,3 +320,11 @@ seed, and can bring a mean closer to the floor than the sweep shows. The
 coverage, mutant and gate-level checks were not run with the new run, and
 the slice's own design file (``designs/filter_slice.json``) still lists the
 eleven runs without it.
+
+Release 1.1
+-----------
+
+The floor of 3.35 lookups a cycle is gone: a slice short of a completion
+credit now fails the credit checks that ``make credit-check`` binds into the
+design, and the run only prints its means (record ``mf7_bound.rst``,
+section Completion credit check). The means are unchanged, 3.469 and 3.452.
