@@ -291,7 +291,14 @@ sign-off check, own check and hand-off check passed but the top's hand-off
 equivalence, which ran without its hints (``build/snoop_filter/synth/stages``:
 release 1.1 takes release 1.0's top netlist and no longer synthesizes the top)
 and gave no verdict. Commit ``d66a192`` points those hints at release 1.0's
-top synthesis, and ``make handoff`` was run again in the same checkout.
+top synthesis, and ``make handoff`` run again in the same checkout (at
+``d66a192``) ended with exit status 0, every hand-off check passing::
+
+   equivalence of filter_slice: exit 0
+   equivalence of snoop_filter: exit 0
+
+The top's equivalence read none of its hints' stages (the slices in them are
+not boxes) and proved the top without them.
 It built release 1.0 again from its commit and found its final DEFs equal to
 run ``final``'s, then the ECO, the slice's sign-off, the slice's views from
 that sign-off's extraction, the top's final stage, the top's sign-off, the
