@@ -192,11 +192,18 @@ signoff-top:
 credit-check:
 	THREADS=$(THREADS) bash tests/cases/throughput/run_cases.sh $(BUILD)/credit_check
 
+# the update guard's hold checked against the specification in every bench run, with the checks
+# bound into the design, and the faulty guards (the sign-off's surviving mutant among them) that
+# must fail them
+.PHONY: guard-check
+guard-check:
+	THREADS=$(THREADS) bash tests/cases/update_guard/run_checks.sh $(BUILD)/guard_check
+
 # the floorplan and scan checks read the ECO'd slice (CI reads its own placement)
 own-checks:
 	@status=0; \
 	for check in check-floorplan check-floorplan-cases vt-report xcheck xcheck-cases scan-shift \
-		scan-shift-cases flat-timing top-clock-flat exceptions credit-check; do \
+		scan-shift-cases flat-timing top-clock-flat exceptions credit-check guard-check; do \
 		echo "== $$check"; $(MAKE) --no-print-directory $$check SLICE_CHECKED=$(SLICE_RESULTS)/6_final.odb || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=snoop_filter || status=1; \
