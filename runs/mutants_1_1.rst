@@ -312,11 +312,92 @@ was drawn again. Of the three survivors, ``older_q`` is proved above and
 ``done_match`` is the listed miss. ``snap_any`` in the update guard, which
 commit ``c20171a`` added, is new and was not looked at here.
 
+The update guard's survivor at release 1.1
+------------------------------------------
+
+The sign-off of run ``r11`` (commit ``c078464``) drew a survivor in the
+guard as it now stands, whose ``hold`` is a register of its own
+(``a028db3``)::
+
+   9,all,survived,,"rtl/slice_update_guard.sv:31: u_guard.snap_any stuck at 0 as the condition of
+   'snap_any ? (snap & pt_done) : pt_done', in the logic of u_guard.snap_next"
+
+With the condition stuck at 0 the snapshot is the set of done miss entries
+in every cycle (``tests/cases/mutants/snap_any_stuck0.patch``): the age
+counts while any entry is done, younger ones too, and ``hold`` stays until
+no entry is done. The guard then holds earlier and longer than the
+specification's section Update guard says, and the waits only get shorter.
+A copy of the bench that counted the cycles with ``hold`` set, made for
+this reading and not kept, ran all twelve runs on the design and on the
+mutant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles with hold, design (slices 0 to 7)
+     - cycles with hold, mutant
+     - longest wait with credits, design / mutant
+   * - ``workload``
+     - 0 in every slice
+     - 14, 21, 34, 21, 21, 21, 21, 21
+     - 88 / 68 cycles
+   * - ``throughput``
+     - 9, 0, 0, 60, 0, 9, 0, 0
+     - 90 to 139 in each slice
+     - 105 / 65 cycles
+   * - ``misspath``
+     - 103 to 133
+     - 131 to 145
+     -
+
+Every figure of every run stayed the same on the mutant (4.000 lookups a
+cycle in both workload patterns, 1.000 filter snoops a cycle, latency 10),
+so nothing at the ports tells it from the design within the bench's checks:
+the extra holds cost a few lookups a retry. The test that kills it is the
+update guard check (``tb/checks/guard_checks.sv``, ``make guard-check``),
+which states the specification's two rules on ``hold`` from the guard's
+inputs alone, without its snapshot or age:
+
+- ``hold`` is set only when a miss entry has been done without a break
+  through 32 write slots counted outside hold;
+- once set, ``hold`` ends in the cycle after every entry that was done when
+  it was set has closed.
+
+Like the credit check, it is bound into the design, because the sign-off's
+bench may not reach inside it; so the sign-off's mutant check does not run
+it, and a new draw of this mutant there would survive again.
+``tests/cases/update_guard/run_checks.sh`` builds each copy in Verilator
+as the sign-off builds the bench, with the checks bound into every slice's
+guard. The copy without a patch passes all twelve runs; each faulty copy
+must fail its run on the rule it breaks. Run ``guardcheck`` (commit
+``e2eb698`` with the check's files of the next commit, ``THREADS=2``, about
+35 minutes under load, exit 0)::
+
+   unchanged: +test=workload passed with the update guard checks
+   ... (all twelve runs passed)
+   snap_any_stuck0: workload failed as it should
+   [596000] %Error: guard_checks.sv:41: Assertion failed in sf_tb.dut.u_slice7.u_guard.u_guard_check:
+     update guard: hold set while the longest done miss entry has waited 12 write slots, under the limit of 32
+   hold_at_once: workload failed as it should
+   [500000] %Error: guard_checks.sv:41: Assertion failed in sf_tb.dut.u_slice0.u_guard.u_guard_check:
+     update guard: hold set while the longest done miss entry has waited 0 write slots, under the limit of 32
+   hold_kept_while_done: misspath failed as it should
+   [616000] %Error: guard_checks.sv:46: Assertion failed in sf_tb.dut.u_slice4.u_guard.u_guard_check:
+     update guard: hold kept after every entry done at its start has closed
+
+``hold_kept_while_done`` (``tests/cases/update_guard/checks``) starts
+``hold`` as the design does but keeps it while any entry is done, so the
+second rule is seen failing on its own; the mutant fails the first rule
+first, since the simulator stops at the first failed assertion.
+
 Not checked
 -----------
 
-- The update guard's survivor (``snap_any`` stuck at 1) has no test or
-  proof.
+- The update guard's survivor is killed only by the project's own guard
+  check, bound into the design, not by a run of the sign-off's bench;
+  the earlier draw's ``snap_any`` stuck at 1, on the guard before
+  ``a028db3``, was not tried on the present guard.
 - The form of the ``b_slot`` mutant is inferred from which patched copy
   passes every run, because the check's report at ``8d359fa`` is not in the
   repository.
