@@ -236,6 +236,15 @@ reason.
      - testbench bound of 200 cycles
      - fails, first at cycle 700 with 207 cycles
 
+Four of the patches were written for the guard whose ``hold`` was
+combinational and no longer applied once ``hold`` became a register of its
+own (``a028db3``); the script stopped on them with ``patch does not
+apply``. They were written again for the present guard (``e2eb698``), and
+the script run again on that commit (run ``ug_cases``, ``THREADS=2``, exit
+0) gave every line of the table above again: the same cycles, the same
+worst waits and the same first errors (``ERROR cycle 2930`` on release
+1.0's RTL, ``ERROR cycle 700`` with 207 cycles on the lowered bound).
+
 The sign-off's mutant check draws single bits of the guard's registers
 (``snap``, ``age``), of its operators and conditions, and of the three
 masks in ``filter_slice``, and also drops resets. By effect, worked out
@@ -264,13 +273,13 @@ from the RTL (the rows with a case were run as that case):
      - ``misspath``, bound (not run)
    * - ``phase_r`` in the count's enable stuck at 1
      - the age counts every cycle, so hold comes after 32 cycles instead of 64
-     - not caught: ``misspath`` passes with a worst wait of 119 cycles (run ``mf7_probe``, copy ``count_every_cycle``)
+     - not caught by a bench run: ``misspath`` passes with a worst wait of 119 cycles (run ``mf7_probe``, copy ``count_every_cycle``); by reading, the update guard check's first rule (not run)
    * - the snapshot load's condition stuck at 0
      - the snapshot follows the live done entries, and hold lasts until none is done
-     - not caught, since the waits stay within the bound
+     - not caught by a bench run, since the waits stay within the bound; the update guard check fails ``workload`` on it (``make guard-check``, run ``guardcheck``, ``runs/mutants_1_1.rst``)
    * - the age's clear condition stuck at 0
      - after the first hold every snapshot holds at once
-     - not caught, since the first snapshot's wait passes the case check
+     - not caught by a bench run, since the first snapshot's wait passes the case check; by reading, the update guard check's first rule (not run)
    * - one ``snap`` bit stuck at 0
      - that entry is never in a snapshot and waits unguarded
      - ``misspath`` only if the run keeps that entry waiting (not run)
@@ -278,8 +287,11 @@ from the RTL (the rows with a case were run as that case):
      - none after the first cycles, since the done flags reset and clear the snapshot
      - nothing to catch
 
-The three uncaught rows move the hold earlier or make it longer, and by
-the reasoning above every wait stays within the bound. A case check of two agings (128 cycles) would
+The three rows that no bench run catches move the hold earlier or make it
+longer, and by the reasoning above every wait stays within the bound. The
+update guard check (``tb/checks/guard_checks.sv``, bound into the design
+by ``make guard-check``) states when ``hold`` may rise and when it must
+fall, and so reaches them; the sign-off's bench cannot run it. A case check of two agings (128 cycles) would
 fail ``count_every_cycle`` at 119 cycles against 216 for the present RTL,
 but by 9 cycles, so it was not added.
 
