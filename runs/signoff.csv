@@ -26,11 +26,11 @@ snoop_filter,core_area_um2,27196.7
 snoop_filter,die_area_um2,154514
 snoop_filter,excepted_endpoints,6540
 snoop_filter,exceptions,20
-snoop_filter,hold_slack_ns,0.008378
+snoop_filter,hold_slack_ns,0.008376
 snoop_filter,max_delays_ns,1.176
 snoop_filter,period_ns,1.176
-snoop_filter,power_mw,248.668
-snoop_filter,setup_slack_ns,0.055935
+snoop_filter,power_mw,249.197
+snoop_filter,setup_slack_ns,0.056468
 snoop_filter,synth_cells,29556
 snoop_filter,timed_endpoints,42202
 snoop_filter,wire_length_um,777982
