@@ -3,7 +3,7 @@ Runs
 
 The table holds the runs of the snoop filter that decided something, in the
 order in which they were made, on 2026-12-20 and, for the rows after
-midnight, 2026-12-21 (release 1.1's rows from 11:10 on). A run is named by its
+midnight, 2026-12-21 (release 1.1's rows from 11:10 on; the last ends just after midnight). A run is named by its
 folder under ``build/``, or by the folder's own name for the synthesis
 sweep and the crossings probes. The commit is the one that took up the
 run's outcome. The records beside this file give the cause, the fix and
@@ -970,6 +970,149 @@ the run's main result instead.
      - n/a
      - 12 of 12 runs pass; the three short-credit copies fail the checks, the stall copy fails
      - ``bb87cf1``
+   * - 14:39
+     - ``r11`` (``make signoff THREADS=8``, clean clone of ``c078464``)
+     - both levels
+     - sign-off, own checks, hand-off
+     - +66.4 (e) slice, +56.5 top
+     - 0
+     - +7.9 slice, +8.4 top
+     - n/a
+     - 0
+     - SIGNOFF PASS at both levels (30 and 30 checks), every own check passes; the hand-off's top equivalence ran without hints, exit status 2
+     - ``8e31028``
+   * - 15:23
+     - ``signoff/filter_slice`` (``--record``, working checkout)
+     - slice, ECO'd
+     - sign-off
+     - +66.4 (e)
+     - 0
+     - +7.9
+     - n/a
+     - 0
+     - SIGNOFF PASS (29 checks); the slice's rows of ``runs/signoff.csv`` renewed
+     - ``ee92f60``
+   * - 17:26
+     - ``signoff/snoop_filter`` (``--record``, working checkout)
+     - top
+     - sign-off
+     - +56.5
+     - 0
+     - +8.4
+     - n/a
+     - 0
+     - levels failed (the slice's run there was its ``--record`` run), no slice power counted (12.4 mW); rows discarded
+     - ``8e31028``
+   * - 17:34
+     - ``release/filter_slice`` (``--release``, working checkout)
+     - slice, ECO'd
+     - sign-off
+     - +66.4 (e)
+     - 0
+     - +7.9
+     - n/a
+     - 0
+     - SIGNOFF PASS (30 checks) against the renewed slice rows
+     - ``8e31028``
+   * - 18:10
+     - ``r11`` (``make handoff`` again at ``d66a192``)
+     - both levels
+     - hand-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - exit status 0, 39 files, both equivalence checks exit 0
+     - ``5b46cf0``
+   * - 18:52
+     - ``record/snoop_filter`` (``--record`` in ``r11``'s checkout at ``d66a192``)
+     - top
+     - sign-off
+     - +56.5
+     - 0
+     - +8.4
+     - n/a
+     - 0
+     - SIGNOFF PASS (29 checks), levels passed on ``r11``'s slice run; the top's rows renewed (power 249.2 mW); ended 21:30
+     - ``08e33cc``
+   * - 18:58
+     - ``explore`` (a throw-away copy of the bench that counts cycles with ``hold``)
+     - top with slices
+     - simulation, twelve runs on the design and on the mutant ``snap_any`` stuck at 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every run passes on both; ``workload`` holds 0 cycles on the design and 14 to 34 a slice on the mutant, no figure changes
+     - ``3ed77cb``
+   * - 19:03
+     - ``update_guard_cases``, again
+     - top with slices
+     - simulation, ``misspath`` on each guard fault
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - patches written again for the registered ``hold``; the same lines as before (unchanged 216 cycles, release 1.0 fails at cycle 2930)
+     - ``ab324d1``
+   * - 19:03
+     - ``r12`` (``make signoff THREADS=8``, clean clone of ``e2eb698``)
+     - both levels
+     - sign-off, own checks, hand-off
+     - +66.4 (e) slice, +56.5 top
+     - 0
+     - +7.9 slice, +8.4 top
+     - n/a
+     - 0
+     - SIGNOFF PASS at both levels (30 and 30 checks), every own check and hand-off check passes, exit status 0, 224 min; DEFs and views as in ``r11``
+     - see the closing commits
+   * - 19:20
+     - ``guard_check`` (``tests/cases/update_guard/run_checks.sh``)
+     - top with slices
+     - simulation with the bound update guard checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 runs pass; the mutant ``snap_any`` stuck at 0 and ``hold_at_once`` fail ``workload``, ``hold_kept_while_done`` fails ``misspath``
+     - ``934d6f0``
+   * - 21:30
+     - ``release/snoop_filter`` (``--release`` in ``r11``'s checkout at ``08e33cc``)
+     - top
+     - sign-off
+     - +56.5
+     - 0
+     - +8.4
+     - n/a
+     - 0
+     - SIGNOFF PASS (30 checks), record 20 of 20 items against the renewed rows; ended 23:58
+     - see the closing commits
+   * - 22:48
+     - ``release/filter_slice`` (``--release`` in ``r11``'s checkout at ``08e33cc``)
+     - slice, ECO'd
+     - sign-off
+     - +66.4 (e)
+     - 0
+     - +7.9
+     - n/a
+     - 0
+     - SIGNOFF PASS (30 checks), record 19 of 19 items; ended 00:02 on 2026-12-22
+     - see the closing commits
+   * - 22:48
+     - ``ci12`` (``.ci/run`` in a fresh clone of ``08e33cc``, ``CI_CORES=5``)
+     - both levels
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 of 13 steps passed in 2,055 s beside the two release runs
+     - see the closing commits
 
 The records:
 

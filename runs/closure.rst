@@ -346,3 +346,74 @@ power (12.4 mW), so its rows were discarded (the slice's final DEF has the same 
    snoop_filter (r11's checkout, against release 1.0's top rows): still running at landing;
    passed so far: lock size placement structure design crossings grid parasitics electrical
    slack corners equiv lvs macros bench rtl power coverage ir routing
+
+That top release run was ended by the session's stop before it finished.
+
+Release 1.1 (run r12)
+---------------------
+
+Run ``r12``: a clean clone of commit ``e2eb698`` (release 1.1: ``r11``'s
+commit with the hint mended and the guard's fault cases written again) with
+an empty ``build/``, ``make signoff THREADS=8``, 19:03 to 22:47 (224
+minutes, with a top ``--record`` run of 6 threads and the guard's
+simulations beside it), exit status 0. Lines from its log:
+
+.. code-block:: text
+
+   cd build/release_1_0/src && sha256sum -c flow/release_1_0.sha256
+   build/filter_slice/final/filter_slice.def: OK
+   build/snoop_filter/final/snoop_filter.def: OK
+   eco: netlist: 189 instances added (48 scan flops), 7 pins moved, 0 instances removed
+   eco: scan: chains of 1423, 1424, 1424, 1424 flops after the ECO
+   eco: repair: 27 buffers and delay cells added on the new logic
+   eco: added: 216 cells in x 34.3 to 80.7 um, y 48.9 to 78.0 um
+   eco: placement: 0 1.0 instances moved (fill aside) 
+   slice-lef-check: the slice's LEF equals release 1.0's
+   SIGNOFF PASS filter_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   top-def-check: the top's final DEF is release 1.0's
+   SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   tests/cases/check_floorplan/routing_to_m7.mk: check failed as it should
+   xcheck snoop_filter: PASS, 13 control outputs known for 600 cycles after reset
+   scan shift filter_slice: PASS, 4 chains of 5695 flops in all shift the pattern intact
+   SS     func        63.8        0.0      22.1        0.0    440.5    510.4    463.8    70.0   0.39%
+   FF     func       323.9        0.0       8.2        0.0    278.2    336.9    296.0    58.6   0.39%
+   FLAT TIMING PASS
+   core_clk flat: 55112 sinks, insertion 434.5 to 502.0 ps, skew 67.4 ps
+   exceptions snoop_filter func: PASS
+   credit_count_three: run failed as it should
+   scan shift snoop_filter: PASS, 40 chains of 55139 flops in all shift the pattern intact
+   liberty check filter_slice SS: PASS
+   liberty check snoop_filter SS: PASS
+   equivalence of filter_slice: exit 0, log /var/cache/sperrylite-sf/r12/handoff_work/equiv_filter_slice/run.log
+   equivalence of snoop_filter: exit 0, log /var/cache/sperrylite-sf/r12/handoff_work/equiv_snoop_filter/run.log
+   39 files in build/handoff/MANIFEST
+   real	224m3.417s
+   EXIT 0
+
+The slice's final DEF (sha256 ``5f799843``), the top's (``01af5e12``,
+release 1.0's) and the slice's three views from its sign-off extraction are
+byte for byte those of ``r11``. The GDS files of both levels have the same
+records as ``r11``'s but for their dates: compared record by record, only the
+library's and the structures' begin records (BGNLIB, BGNSTR) differ.
+
+The record and release runs are those of Release 1.1 in the README:
+the slice's ``--record`` (PASS, 29 checks) and ``--release`` (PASS, 30
+checks) runs in the working checkout, and the top's ``--record`` run in
+``r11``'s checkout (``record/snoop_filter``, 18:52 to 21:30)::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS snoop_filter: 29 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With the renewed rows committed (``08e33cc``), ``signoff run --release`` on
+each level in ``r11``'s checkout at that commit, whose layouts and views are
+``r12``'s (``release/snoop_filter`` 21:30 to 23:58, ``release/filter_slice``
+22:48 to 00:02, 6 and 4 threads)::
+
+   snoop_filter:
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   filter_slice:
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS filter_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults

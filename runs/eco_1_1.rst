@@ -166,7 +166,9 @@ Figures of release 1.0 are those of run ``final`` (``runs/signoff.csv`` at
 ``2d8e9a4``); those of release 1.1 are from run ``r11``'s sign-off of each
 level (the slice's equal the run that renewed its record rows, on the same
 DEF, sha256 ``5f799843``), and the function figures from the bench in the
-same runs.
+same runs. Run ``r12``, the clean run of the release commit ``e2eb698``, made
+the same ECO counts and the same DEFs and gave every figure of this table
+the same (``runs/closure.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -240,7 +240,7 @@ Four of the patches were written for the guard whose ``hold`` was
 combinational and no longer applied once ``hold`` became a register of its
 own (``a028db3``); the script stopped on them with ``patch does not
 apply``. They were written again for the present guard (``e2eb698``), and
-the script run again on that commit (run ``ug_cases``, ``THREADS=2``, exit
+the script run again on that commit (run ``update_guard_cases``, ``THREADS=2``, exit
 0) gave every line of the table above again: the same cycles, the same
 worst waits and the same first errors (``ERROR cycle 2930`` on release
 1.0's RTL, ``ERROR cycle 700`` with 207 cycles on the lowered bound).
@@ -276,7 +276,7 @@ from the RTL (the rows with a case were run as that case):
      - not caught by a bench run: ``misspath`` passes with a worst wait of 119 cycles (run ``mf7_probe``, copy ``count_every_cycle``); by reading, the update guard check's first rule (not run)
    * - the snapshot load's condition stuck at 0
      - the snapshot follows the live done entries, and hold lasts until none is done
-     - not caught by a bench run, since the waits stay within the bound; the update guard check fails ``workload`` on it (``make guard-check``, run ``guardcheck``, ``runs/mutants_1_1.rst``)
+     - not caught by a bench run, since the waits stay within the bound; the update guard check fails ``workload`` on it (``make guard-check``, run ``guard_check``, ``runs/mutants_1_1.rst``)
    * - the age's clear condition stuck at 0
      - after the first hold every snapshot holds at once
      - not caught by a bench run, since the first snapshot's wait passes the case check; by reading, the update guard check's first rule (not run)

@@ -370,7 +370,7 @@ it, and a new draw of this mutant there would survive again.
 ``tests/cases/update_guard/run_checks.sh`` builds each copy in Verilator
 as the sign-off builds the bench, with the checks bound into every slice's
 guard. The copy without a patch passes all twelve runs; each faulty copy
-must fail its run on the rule it breaks. Run ``guardcheck`` (commit
+must fail its run on the rule it breaks. Run ``guard_check`` (commit
 ``e2eb698`` with the check's files of the next commit, ``THREADS=2``, about
 35 minutes under load, exit 0)::
 
