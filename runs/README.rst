@@ -1068,7 +1068,7 @@ the run's main result instead.
      - n/a
      - 0
      - SIGNOFF PASS at both levels (30 and 30 checks), every own check and hand-off check passes, exit status 0, 224 min; DEFs and views as in ``r11``
-     - see the closing commits
+     - ``4731459``
    * - 19:20
      - ``guard_check`` (``tests/cases/update_guard/run_checks.sh``)
      - top with slices
@@ -1090,7 +1090,7 @@ the run's main result instead.
      - n/a
      - 0
      - SIGNOFF PASS (30 checks), record 20 of 20 items against the renewed rows; ended 23:58
-     - see the closing commits
+     - ``4731459``
    * - 22:48
      - ``release/filter_slice`` (``--release`` in ``r11``'s checkout at ``08e33cc``)
      - slice, ECO'd
@@ -1101,7 +1101,7 @@ the run's main result instead.
      - n/a
      - 0
      - SIGNOFF PASS (30 checks), record 19 of 19 items; ended 00:02 on 2026-12-22
-     - see the closing commits
+     - ``4731459``
    * - 22:48
      - ``ci12`` (``.ci/run`` in a fresh clone of ``08e33cc``, ``CI_CORES=5``)
      - both levels
@@ -1112,7 +1112,7 @@ the run's main result instead.
      - n/a
      - n/a
      - 13 of 13 steps passed in 2,055 s beside the two release runs
-     - see the closing commits
+     - ``4731459``
 
 The records:
 
