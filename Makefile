@@ -36,6 +36,7 @@ ECO_PATCH := $(BUILD)/slice_eco_patch/synth/slice_eco_patch.v
 include tools/tools.mk
 -include model/Makefile.inc
 -include flow/release_1_0.mk
+-include flow/release_1_1.mk
 -include flow/filter_slice.mk
 -include flow/snoop_filter.mk
 -include scripts/sim_checks.mk
