@@ -41,6 +41,7 @@ include tools/tools.mk
 -include flow/snoop_filter.mk
 -include scripts/sim_checks.mk
 -include scripts/exceptions.mk
+-include scripts/gap.mk
 
 .PHONY: help kit synth-slice synth-top synth synth-eco-patch vt-report FORCE
 FORCE:

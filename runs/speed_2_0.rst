@@ -1,0 +1,215 @@
+Speed grade 950 MHz (release 2.0)
+=================================
+
+Release 2.0 adds the 950 MHz grade: ``core_clk`` at 1.052 ns at SS, 0.63 V,
+100 C, with every other target of release 1.1 kept (specification, section
+Clocks and speed grades). One layout serves both grades. This record holds
+the gap of release 1.1 at the new period, the attempts that closed it, and
+the comparison of release 2.0 with release 1.1.
+
+The gap before any change
+-------------------------
+
+Run ``gap_r12``: release 1.1's routed layouts (run ``r12``: the sign-off
+netlists and sign-off extractions of both levels and the slice's views from
+its sign-off extraction) timed at 1.052 ns at SS with every other
+constraint unchanged, for the slice alone, the top with the slice's views,
+and flat over both levels (``make gap GAP_BUILD=<r12's build> GAP_SLACK=1000``,
+``scripts/gap_report.tcl`` with the classes of ``scripts/gap_classes.tsv``;
+31 s on 2 threads a session). The slice's port budget was taken at the
+re-derived 631 ps (below); with release 1.1's 700 ps its inputs miss by
+20.6 ps (9 endpoints, ``req_valid`` to the request register's enable).
+
+Classes of the slice (alone, 273 failing endpoints, WNS -60.2 ps, TNS
+-6,410.9 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - WNS ps
+     - TNS ps
+     - failing
+     - worst path
+   * - SRAM read to compare and decision
+     - -46.8
+     - -406.6
+     - 13
+     - presence macro 2 ``rd_out[41]`` to ``u_compare.r_hit``
+   * - decision to SRAM port and update
+     - -60.2
+     - -3,019.6
+     - 94
+     - ``u_decide.dec_macro[1]`` to ``u_array.pin_addr[9]`` (22 cells, mostly RVT)
+   * - SRAM port to registered read
+     - -25.3
+     - -55.7
+     - 4
+     - ``u_array.pin_addr[9]`` to ``u_array.u_s4.q[31]`` (the same-set bypass)
+   * - pending table to the slice outputs
+     - -57.7
+     - -924.5
+     - 37
+     - ``u_pending.open[11]`` to the snoop output register ``snp_data[43]``
+   * - pending table to lookup queues
+     - -42.4
+     - -412.0
+     - 12
+     - ``u_pending.open[9]`` to ``u_req_queue.state[22]``
+   * - pending table itself
+     - -51.4
+     - -602.5
+     - 54
+     - ``u_pending.open[19]`` to an entry's clock gate enable
+   * - output FIFOs to the slice outputs
+     - -43.9
+     - -987.4
+     - 49
+     - ``u_binv_fifo.read_ptr[3]`` to ``binv_data[53]``
+   * - slice inputs
+     - +48.4
+     - 0
+     - 0
+     - ``req_valid`` to ``req_data_q[14]``'s enable
+   * - slice outputs
+     - +98.0
+     - 0
+     - 0
+     - ``snp_data[3]`` to its port
+   * - registered read to compare and decision
+     - +755.9 (scan input only)
+     - 0
+     - 0
+     - none failing
+   * - compare and decision (other starts)
+     - +0.6
+     - 0
+     - 0
+     - ``u_pending.open[10]`` to ``u_compare.r_free_victim``
+   * - other slice paths
+     - -2.5
+     - -2.5
+     - 1
+     - ``u_guard.snap[18]`` to ``u_guard.hold``
+
+Classes of the top (with the slice's views, 331 failing endpoints, WNS
+-65.7 ps, TNS -5,503.0 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - WNS ps
+     - TNS ps
+     - failing
+     - worst path
+   * - I/O ports
+     - -65.7
+     - -2,223.4
+     - 79
+     - ``rc1_req_data[6]`` to a root port entry's ``entry_target_q[0]``
+   * - root ports to the memory port
+     - -57.2
+     - -1,002.5
+     - 61
+     - root port 1 ``rd_q[1]`` to ``u_mem_port.fab_mem_data[3]`` (26 cells)
+   * - ordering tracker
+     - -44.5
+     - -275.2
+     - 15
+     - root port 0 ``sent_stream_q[2]`` to ``u_order.stream_busy[30]`` (a chain of 8 full adders)
+   * - root ports (other)
+     - -42.9
+     - -226.8
+     - 14
+     - an entry of root port 0 to root port 3's memory credit counter
+   * - completion fan-in to the stream counters
+     - -39.9
+     - -94.5
+     - 5
+     - ``g_cpl[3].done_stream_q[1]`` to ``u_order.stream_busy[34]``
+   * - crossbar
+     - -29.3
+     - -1,486.0
+     - 139
+     - root port 3 ``entry_q[47]`` to ``g_side[4].req_data[6]``
+   * - completion fan-in (other)
+     - -17.0
+     - -194.6
+     - 18
+     - root port 1 ``rd_q[1]`` to a completion queue entry's clock gate enable
+   * - register port
+     - +37.5
+     - 0
+     - 0
+     - ``u_slice4/perr_valid`` to ``u_reg_core.perr_count_q[4][7]``
+   * - other top paths
+     - +37.1
+     - 0
+     - 0
+     - ``u_fabric_in.rd_q[3]`` to a fabric credit counter
+   * - ``ioc_binv_ready`` (its own worst path)
+     - +156.5
+     - 0
+     - 0
+     - to the I/O cache port's clock gate enable (+173.3 flat)
+
+Flat over both levels: 2,421 failing endpoints, WNS -60.2 ps, TNS
+-55,635.4 ps; the classes have the same worst paths as at each level (each
+slice path counts eight times); the I/O ports read -49.0 ps flat, where the
+top's reading with the slice's views gives -65.7.
+
+What the paths show:
+
+- In the slice, every failing class is a logic cone built for 1.176 ns:
+  release 1.1's slice was 5.4% LVT (release 1.0's layout), and its worst
+  paths run through RVT gates and fanouts of 16 to 25 that were sized for
+  the longer period. No class is a single long wire or a macro pin that
+  placement left far away: the worst SRAM read path takes 46.8 ps too
+  many through the compare tree after the macro's read.
+- The root port input paths carry four hold buffers on each
+  ``rc*_req_data`` input ahead of the logic (about 200 ps at SS). At FF
+  the entry registers are clocked 48 ps after the port budget's reference
+  register, so some hold delay is needed, but the sign-off reading keeps
+  71.6 ps of hold slack on ``rc1_req_data[6]``: the layout's hold repair
+  put in more than the routed clock needs.
+- The ordering tracker's and the completion fan-in's worst paths end in
+  ``u_order.stream_busy`` through a chain of eight full adders (about
+  450 ps).
+- The memory port's data register takes the four root ports' entries
+  through the arbiter's grant in 26 cells.
+
+Planned fixes, class by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - planned fix
+     - reason
+   * - every slice class
+     - synthesis and layout again at 1.052 ns with the same RTL and
+       settings, LVT left to synthesis and repair; RTL only for a class
+       that still misses at placement
+     - the cones are RVT and sized for 1.176 ns; a placed slice at 1.052 ns
+       tells within minutes whether sizing and LVT take them
+   * - I/O ports (root port inputs)
+     - the top laid out again at 1.052 ns; then the hold margin at the
+       inputs judged from the routed clock (the repair's margin, or the
+       root port registers' clock arrival against the reference)
+     - the buffers are hold repair beyond need, not logic
+   * - root ports to the memory port, root ports (other), crossbar
+     - LVT and sizing by the layout's repair at 1.052 ns; the band's
+       placement if a class stays long in wires
+     - RVT-heavy cones of release 1.0's layout at 1.176 ns
+   * - ordering tracker, completion fan-in to the stream counters
+     - LVT and sizing first; if the adder chain stays, an RTL change of the
+       stream count's update so that no carry chain sits between the
+       sent and done counts and ``stream_busy``
+     - a ripple chain of eight full adders
+   * - ``ioc_binv_ready``, register port, other top paths
+     - none
+     - they meet 1.052 ns with 37 ps or more
+   * - slice inputs
+     - none; the budget derived again (631 ps outside, 60% as at 1.176 ns)
+     - the longest inside path takes 338 ps of the 386 ps left
