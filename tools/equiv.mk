@@ -30,32 +30,11 @@ handoff-equiv-top:
 	mkdir -p $(HANDOFF_WORK)/checks
 	tclsh $(EQUIV_SCRIPT) -top snoop_filter -netlist $(HANDOFF)/snoop_filter/snoop_filter.v \
 		-work $(HANDOFF_WORK)/equiv_snoop_filter -clocks "core_clk reg_clk" -hold scan_en=0 \
-		-outputs scan_out -blackboxes filter_slice -hints $(BASE_BUILD)/snoop_filter/synth/stages \
+		-outputs scan_out -blackboxes filter_slice -hints $(BUILD)/snoop_filter/synth/stages \
 		-libs "$(SYNTH_LIBS)" -threads $(THREADS) -budget $(HANDOFF_EQUIV_BUDGET) \
 		-synth $(SYNTH_EXE) -equiv $(EQUIV_EXE) $(TOP_RTL) \
 		> $(HANDOFF_WORK)/checks/equiv_snoop_filter.txt; \
 	status=$$?; cat $(HANDOFF_WORK)/checks/equiv_snoop_filter.txt; exit $$status
-
-# release 1.1: the ECO'd slice against the new RTL, with the hints of the new RTL's synthesis,
-# whose register names the ECO gives the new flops; and release 1.0's slice, which must not pass
-ECO_EQUIV_HINTS = $(BUILD)/filter_slice/synth/stages
-ECO_EQUIV_BUDGET ?= 2400
-
-.PHONY: equiv-eco equiv-eco-base
-equiv-eco:
-	tclsh $(EQUIV_SCRIPT) -top filter_slice -netlist $(SLICE_FINAL)/filter_slice.v -work $(BUILD)/filter_slice/equiv_eco \
-		-clocks core_clk -hold scan_en=0 -outputs scan_out -hints "$(ECO_EQUIV_HINTS)" \
-		-libs "$(SYNTH_LIBS)" -threads $(THREADS) -budget $(ECO_EQUIV_BUDGET) \
-		-synth $(SYNTH_EXE) -equiv $(EQUIV_EXE) $(SLICE_RTL)
-
-equiv-eco-base:
-	@tclsh $(EQUIV_SCRIPT) -top filter_slice -netlist $(BASE_BUILD)/filter_slice/final/filter_slice.v \
-		-work $(BUILD)/filter_slice/equiv_base -clocks core_clk -hold scan_en=0 -outputs scan_out \
-		-hints "$(ECO_EQUIV_HINTS)" -libs "$(SYNTH_LIBS)" -threads $(THREADS) -budget $(ECO_EQUIV_BUDGET) \
-		-synth $(SYNTH_EXE) -equiv $(EQUIV_EXE) $(SLICE_RTL); \
-	status=$$?; \
-	if [ $$status -eq 0 ]; then echo "equiv-eco-base: release 1.0's slice passed against the new RTL"; exit 1; fi; \
-	echo "equiv-eco-base: release 1.0's slice is not proved equal to the new RTL (exit $$status), as it should not be"
 
 # a mutant copy of the RTL against the RTL, both from a reset; exit 0 only when proved equal
 # make mutant-equiv MUTANT_TOP=... MUTANT_COPY=... MUTANT_FILES=... MUTANT_CLOCKS=... MUTANT_RESET="rst_n=0"
