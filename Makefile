@@ -24,14 +24,8 @@ SYNTH_LIBS := $(foreach vt,RVT LVT,$(addprefix $(SYNTH_LIB_DIR)/asap7sc7p5t_,$(s
 # DFFHQx4 has no scan twin; scan flops and clock gates come from the layout and the RTL
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*
 
-# the slice's timing view, once its layout has written one; until then it is a black box
-SLICE_SYNTH_LIB ?= $(wildcard $(BUILD)/filter_slice/views/filter_slice_SS.lib)
-
-# the ECO patch of release 1.1: the slice's new logic alone, laid into the routed 1.0 slice
-# (defined ahead of the includes, whose rules name it)
-ECO_DIR := flow/filter_slice/eco
-ECO_PATCH_RTL := rtl/sf_pkg.sv rtl/slice_update_guard.sv $(ECO_DIR)/slice_eco_patch.sv
-ECO_PATCH := $(BUILD)/slice_eco_patch/synth/slice_eco_patch.v
+# the slice's timing view from its sign-off extraction, once written; until then it is a black box
+SLICE_SYNTH_LIB ?= $(wildcard $(BUILD)/filter_slice/signoff_views/filter_slice_SS.lib)
 
 include tools/tools.mk
 -include model/Makefile.inc
@@ -43,7 +37,7 @@ include tools/tools.mk
 -include scripts/exceptions.mk
 -include scripts/gap.mk
 
-.PHONY: help kit synth-slice synth-top synth synth-eco-patch vt-report FORCE
+.PHONY: help kit synth-slice synth-top synth vt-report FORCE
 FORCE:
 
 help:
@@ -81,16 +75,6 @@ $(BUILD)/filter_slice/synth/inputs.sha: $(KIT_MANIFEST) FORCE
 
 $(BUILD)/filter_slice/synth/filter_slice.v: $(BUILD)/filter_slice/synth/inputs.sha
 	$(call synthesize,filter_slice,$(SLICE_RTL),constraints/filter_slice.sdc,none,)
-	@cat $(@D)/stats.txt
-
-$(BUILD)/slice_eco_patch/synth/inputs.sha: $(KIT_MANIFEST) FORCE
-	@$(STAMP) $@ -text "$(SYNTH_VERSION) $(SYNTH_DONT_USE) $(notdir $(SYNTH_LIBS))" \
-		$(KIT_MANIFEST) $(SYNTH_SCRIPT) $(ECO_DIR)/slice_eco_patch.sdc $(ECO_PATCH_RTL)
-
-synth-eco-patch: $(ECO_PATCH)
-
-$(ECO_PATCH): $(BUILD)/slice_eco_patch/synth/inputs.sha
-	$(call synthesize,slice_eco_patch,$(ECO_PATCH_RTL),$(ECO_DIR)/slice_eco_patch.sdc,none,)
 	@cat $(@D)/stats.txt
 
 $(BUILD)/snoop_filter/synth/inputs.sha: $(KIT_MANIFEST) FORCE
@@ -161,13 +145,14 @@ SIGNOFF_OUT = $(BUILD)/signoff
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
 
-# Release 1.1: the slice is the routed 1.0 slice with the ECO of the update guard, and the top
-# is the routed 1.0 top, finished with the slice's GDS and its views from the slice's sign-off
-# extraction; so the slice's sign-off runs between the two (make release-1.0 builds the base)
+# Release 2.0: both levels are laid out from synthesis. The top's synthesis and layout read the
+# slice's timing views written from the slice's sign-off extraction, so the slice's sign-off runs
+# between the two levels; make layout takes the extraction of an earlier slice sign-off run
 layout: synth-slice
 	$(MAKE) --no-print-directory layout-slice
 	$(MAKE) --no-print-directory slice-signoff-views
-	$(MAKE) --no-print-directory top-final top-def-check
+	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory top-final
 
 # the sign-off command on each level, then the project's own checks; a failure of one
 # does not hide the others, and the exit status reports any
@@ -176,7 +161,8 @@ signoff: synth-slice
 	$(MAKE) --no-print-directory layout-slice || exit 1; \
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory slice-signoff-views || exit 1; \
-	$(MAKE) --no-print-directory top-final top-def-check || exit 1; \
+	$(MAKE) --no-print-directory synth-top || exit 1; \
+	$(MAKE) --no-print-directory top-final || exit 1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -201,7 +187,7 @@ credit-check:
 guard-check:
 	THREADS=$(THREADS) bash tests/cases/update_guard/run_checks.sh $(BUILD)/guard_check
 
-# the floorplan and scan checks read the ECO'd slice (CI reads its own placement)
+# the floorplan and scan checks read the routed slice (CI reads its own placement)
 own-checks:
 	@status=0; \
 	for check in check-floorplan check-floorplan-cases vt-report xcheck xcheck-cases scan-shift \

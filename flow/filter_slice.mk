@@ -53,57 +53,18 @@ route-slice: cts-slice
 	$(SLICE_FLOW) route
 	$(SLICE_FLOW) $(addsuffix .odb.def,$(SLICE_ROUTE_STAGES))
 
-# Release 1.1: the routed slice is the routed 1.0 slice with the ECO of the update guard
-# (flow/filter_slice/eco/eco.tcl); the stages before routing stay those of release 1.0
-SLICE_ECO_REPORT = $(SLICE_REPORTS)/5_eco.rpt
-
-.PHONY: eco-slice
-eco-slice: $(SLICE_RESULTS)/5_route.odb
-
-$(SLICE_WORK)/eco.sha: $(BASE_DONE) $(ECO_PATCH) $(BUILD)/filter_slice/synth/filter_slice.v FORCE
-	@mkdir -p $(@D)
-	@$(STAMP) $@ -text "$(THREADS) $(RELEASE_1_0)" $(ECO_PATCH) $(ECO_DIR)/eco.tcl $(SLICE_CONFIG) \
-		$(BUILD)/filter_slice/synth/registers.tsv \
-		flow/filter_slice/fastroute.tcl flow/filter_slice/grt_pre.tcl $(BASE_SLICE_RESULTS)/5_route.odb
-
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_WORK)/eco.sha
-	mkdir -p $(SLICE_RESULTS) $(SLICE_REPORTS)
-	cp $(BASE_SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/5_route.sdc
-	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-		ECO_BASE_ODB=$(BASE_SLICE_RESULTS)/5_route.odb ECO_PATCH=$(CURDIR)/$(ECO_PATCH) \
-		ECO_REGISTERS=$(CURDIR)/$(BUILD)/filter_slice/synth/registers.tsv \
-		ECO_OUT_ODB=$(SLICE_RESULTS)/5_eco.odb ECO_REPORT=$(SLICE_ECO_REPORT) ECO_WINDOW=2 \
-		ECO_SDC=$(BASE_SLICE_RESULTS)/5_route.sdc ECO_SLEW_MARGIN=20 \
-		ECO_DRC_REPORT=$(SLICE_REPORTS)/5_eco_drc.rpt
-	mv $(SLICE_RESULTS)/5_eco.odb $@
-
-# the ECO's size: the stage's own counts, then the final DEF against release 1.0's
-.PHONY: eco-report
-eco-report: final-slice
-	@cat $(SLICE_ECO_REPORT)
-	python3 scripts/def_diff.py $(BASE_BUILD)/filter_slice/final/filter_slice.def \
-		$(SLICE_FINAL)/filter_slice.def | tee $(SLICE_REPORTS)/5_eco_def_diff.rpt
-
 # metal fill, final report and the merged GDS, copied where sign-off reads
 # them when they changed, so that a sign-off run can read them meanwhile
-$(SLICE_WORK)/finish.sha: $(SLICE_RESULTS)/5_route.odb FORCE
-	@$(STAMP) $@ $(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG)
-
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_WORK)/finish.sha
-	$(SLICE_FLOW) do-finish
-	$(SLICE_FLOW) do-gds
-
-final-slice: $(SLICE_RESULTS)/6_final.gds
+final-slice: route-slice
+	$(SLICE_FLOW) finish
 	mkdir -p $(SLICE_FINAL)
 	for kind in odb def gds v; do \
 		cmp -s $(SLICE_RESULTS)/6_final.$$kind $(SLICE_FINAL)/filter_slice.$$kind || \
 			cp $(SLICE_RESULTS)/6_final.$$kind $(SLICE_FINAL)/filter_slice.$$kind; \
 	done
 
-# the ECO'd slice's picture goes to the build folder; doc/images keeps release 1.0's
-layout-slice: slice-lef-check
-	$(MAKE) --no-print-directory slice-stage-reports slice-routed-picture \
-		SLICE_PICTURE_FILE=$(CURDIR)/$(BUILD)/filter_slice/filter_slice_routed.png
+layout-slice: slice-views
+	$(MAKE) --no-print-directory slice-stage-reports slice-routed-picture
 
 # placement up to the stitched scan chains, with that stage's DEF and netlist
 .PHONY: global-place-slice
@@ -141,16 +102,7 @@ slice-views: final-slice
 	$(call SLICE_VIEW_RUN,WC,SS,shift)
 	$(call SLICE_VIEW_RUN,BC,FF,shift)
 
-# the LEF of the ECO'd slice must be release 1.0's, so that the top's floorplan and routes stay
-.PHONY: slice-lef-check slice-signoff-views
-slice-lef-check: slice-views
-	@if cmp -s $(SLICE_VIEWS)/filter_slice.lef $(BASE_BUILD)/filter_slice/views/filter_slice.lef; then \
-		echo "slice-lef-check: the slice's LEF equals release 1.0's"; \
-	else \
-		diff $(SLICE_VIEWS)/filter_slice.lef $(BASE_BUILD)/filter_slice/views/filter_slice.lef | head -n 20; \
-		echo "slice-lef-check: the slice's LEF differs from release 1.0's"; exit 1; \
-	fi
-
+.PHONY: slice-signoff-views
 # the slice's timing views for the top, written from the routed slice and the slice's
 # sign-off extraction (make signoff-slice), one session a corner
 SLICE_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/filter_slice
@@ -204,8 +156,11 @@ check-floorplan-cases:
 clean-slice:
 	rm -rf $(SLICE_WORK)
 
-# setup, hold and the clock tree at both corners of the final stage; the stages before
-# routing are release 1.0's (make -C build/release_1_0/src slice-stage-reports)
+# setup, hold and the clock tree at both corners, one report a stage
 slice-stage-reports:
+	$(SLICE_FLOW) run SLICE_STAGE=4_1_cts SLICE_PARASITICS=placement \
+		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/report_stage.tcl RUN_LOG_NAME_STEM=stage_4_1_cts
+	$(SLICE_FLOW) run SLICE_STAGE=5_1_grt SLICE_PARASITICS=global_routing \
+		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/report_stage.tcl RUN_LOG_NAME_STEM=stage_5_1_grt
 	$(SLICE_FLOW) run SLICE_STAGE=6_final SLICE_PARASITICS=extracted \
 		RUN_SCRIPT=$(CURDIR)/flow/filter_slice/report_stage.tcl RUN_LOG_NAME_STEM=stage_6_final

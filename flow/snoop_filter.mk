@@ -25,47 +25,60 @@ SF_HOLD = -o $(SF_RESULTS)/1_2_yosys.v -o $(SF_RESULTS)/1_2_yosys.sdc
 SF_PICTURE_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(SLICE_LEF)
 
-.PHONY: top-route top-def-check top-final top-reports top-wire-calibration top-clock \
+.PHONY: top-floorplan top-place top-cts top-route top-final top-reports top-wire-calibration top-clock \
 	top-clock-flat top-picture top-bumps top-ir top-ir-levels top-clean
 
+top-floorplan: $(SF_RESULTS)/2_floorplan.odb
+top-place: $(SF_RESULTS)/3_place.odb
+top-cts: $(SF_RESULTS)/4_cts.odb
 top-route: $(SF_RESULTS)/5_route.odb
 top-final: $(SF_FINAL)/snoop_filter.def $(SF_FINAL)/snoop_filter.gds
 top-reports: $(SF_REPORTS)/top_place_timing.rpt
 
-# Release 1.1 keeps the routed top of release 1.0 (make release-1.0): its netlist and wires
-# stay, and it is finished again with the ECO'd slice's GDS and the slice's views written
-# from the slice's sign-off extraction (make slice-signoff-views). The stages up to routing
-# are release 1.0's.
-$(SF_WORK)/base.sha: $(BASE_DONE) FORCE
-	@mkdir -p $(@D)
-	@$(STAMP) $@ -text "$(RELEASE_1_0)" $(BASE_TOP_RESULTS)/5_route.odb $(BASE_TOP_RESULTS)/5_route.sdc
-
-$(SF_RESULTS)/5_route.odb: $(SF_WORK)/base.sha
-	rm -rf $(SF_WORK)/results $(SF_WORK)/logs $(SF_WORK)/reports $(SF_WORK)/objects
-	mkdir -p $(SF_RESULTS)
-	for file in 1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc \
-		4_cts.odb 4_cts.sdc 5_route.sdc 5_route.odb; do \
-		cp $(BASE_TOP_RESULTS)/$$file $(SF_RESULTS)/$$file || exit 1; \
+# the top is laid out with the slice's LEF and its timing views written from the slice's
+# sign-off extraction (make signoff-slice slice-signoff-views)
+$(SF_WORK)/inputs.sha: $(KIT_MANIFEST) FORCE
+	@for file in $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB); do \
+		test -f $$file || { echo "top layout: $$file is missing (make signoff-slice slice-signoff-views)"; exit 1; }; \
 	done
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(KIT_MANIFEST) $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(SLICE_SLOW_LIB) \
+		$(SLICE_FAST_LIB)
+
+$(SF_WORK)/floorplan.sha: $(SF_WORK)/inputs.sha FORCE
+	@$(STAMP) $@ -text "$(THREADS)" $< $(SF_DIR)/config.mk $(SF_DIR)/layout.tcl \
+		$(SF_DIR)/floorplan.tcl $(SF_DIR)/pins.tcl $(SF_DIR)/pdn.tcl $(SF_DIR)/scan_swap.tcl \
+		$(SF_DIR)/scan_stitch.tcl
+
+$(SF_RESULTS)/1_synth.odb: $(SF_WORK)/inputs.sha
+	rm -rf $(SF_WORK)/results $(SF_WORK)/logs $(SF_WORK)/reports $(SF_WORK)/objects
+	$(SF_FLOW) synth
+
+$(SF_RESULTS)/2_floorplan.odb: $(SF_WORK)/floorplan.sha $(SF_RESULTS)/1_synth.odb
+	$(SF_FLOW) clean_floorplan clean_place
+	$(SF_FLOW) $(SF_HOLD) floorplan
+	$(SF_FLOW) $(SF_HOLD) 2_floorplan.odb.def
+
+$(SF_RESULTS)/3_place.odb: $(SF_RESULTS)/2_floorplan.odb
+	$(SF_FLOW) clean_place
+	$(SF_FLOW) $(SF_HOLD) place
+	$(SF_FLOW) $(SF_HOLD) 3_3_place_gp.odb.def 3_place.odb.def
+
+$(SF_RESULTS)/4_cts.odb: $(SF_RESULTS)/3_place.odb $(SF_DIR)/clock_trunk.tcl \
+		$(SF_DIR)/clock_post.tcl $(SF_DIR)/clock_balance.tcl $(SF_DIR)/port_buffers.tcl
+	$(SF_FLOW) clean_cts
+	$(SF_FLOW) $(SF_HOLD) cts
+	$(SF_FLOW) $(SF_HOLD) 4_cts.odb.def
+
+$(SF_RESULTS)/5_route.odb: $(SF_RESULTS)/4_cts.odb
+	$(SF_FLOW) clean_route
+	$(SF_FLOW) $(SF_HOLD) route
+	$(SF_FLOW) $(SF_HOLD) 5_1_grt.odb.def 5_route.odb.def
 
 # the slice's GDS is merged as it stands, so a missing one stops the stream
-$(SF_WORK)/finish.sha: $(SF_RESULTS)/5_route.odb FORCE
-	@for file in $(SLICE_GDS) $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB); do \
-		test -f $$file || { echo "top-final: $$file is missing (make signoff-slice slice-signoff-views)"; exit 1; }; \
-	done
-	@$(STAMP) $@ -text "$(THREADS)" $(SF_RESULTS)/5_route.odb $(SF_DIR)/final_pre.tcl $(SF_DIR)/config.mk \
-		$(SLICE_GDS) $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
-
-$(SF_RESULTS)/6_final.gds: $(SF_WORK)/finish.sha
-	$(SF_FLOW) $(SF_HOLD) do-finish
-	$(SF_FLOW) $(SF_HOLD) do-gds
-
-# the top's final DEF against release 1.0's: equal while no top ECO is needed
-.PHONY: top-def-check
-top-def-check: $(SF_FINAL)/snoop_filter.def
-	@grep snoop_filter.def flow/release_1_0.sha256 | sed 's|build/snoop_filter/final|$(SF_FINAL)|' | sha256sum -c --quiet \
-		&& echo "top-def-check: the top's final DEF is release 1.0's" \
-		|| { echo "top-def-check: the top's final DEF differs from release 1.0's"; exit 1; }
+$(SF_RESULTS)/6_final.gds: $(SF_RESULTS)/5_route.odb $(SF_DIR)/final_pre.tcl $(SLICE_GDS)
+	$(SF_FLOW) clean_finish
+	$(SF_FLOW) $(SF_HOLD) finish
 
 $(SF_FINAL)/snoop_filter.def: $(SF_RESULTS)/6_final.gds
 	@mkdir -p $(@D)

@@ -6,11 +6,6 @@ synth = "build/filter_slice/synth/filter_slice.v"
 def = "build/filter_slice/final/filter_slice.def"
 gds = "build/filter_slice/final/filter_slice.gds"
 
-# release 1.1 is an ECO on the routed 1.0 slice, rebuilt from the 1.0 commit (make release-1.0)
-[frozen]
-start = "build/release_1_0/src/build/filter_slice/final/filter_slice.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
-
 # the restricted kit: RVT and LVT only, so an SLVT cell finds no timing view
 [[corner]]
 name = "SS"

@@ -1,11 +1,8 @@
 include = ["signoff/snoop_filter.limits.toml", "flow/snoop_filter/power_sources.toml"]
 design = "design.json"
 
-# release 1.1 keeps release 1.0's top (make release-1.0): its RTL is unchanged, and its netlist,
-# placement and wires stay (the final DEF is 1.0's, make top-def-check); it is finished again
-# with the ECO'd slice's GDS and views
 [files]
-synth = "build/release_1_0/src/build/snoop_filter/synth/snoop_filter.v"
+synth = "build/snoop_filter/synth/snoop_filter.v"
 def = "build/snoop_filter/final/snoop_filter.def"
 gds = "build/snoop_filter/final/snoop_filter.gds"
 
