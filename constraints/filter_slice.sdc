@@ -2,13 +2,16 @@
 
 # port budget of the slice
 # Every port is registered inside the slice and again beside it in the top's band. Of the
-# 1176 ps period, 700 ps (60%) are given to the outside: the top register's clock to output,
+# 1052 ps period, 631 ps (60%) are given to the outside: the top register's clock to output,
 # the band's wire and repeaters to the slice edge, and the skew between the top's tree and the
-# slice's. The slice keeps 476 ps, less the 35 ps of uncertainty, for its pin buffer, the wire to
+# slice's. The slice keeps 421 ps, less the 35 ps of uncertainty, for its pin buffer, the wire to
 # its input register and that register's setup, and the same for an output register's clock to
-# output and its wire to the pin. The fastest outside path may be 0 ps, so hold is closed here.
-set period 1176
-set outside_max 700
+# output and its wire to the pin. At 1176 ps the split was the same 60% (700 ps). Release 1.1's
+# layouts timed at 1052 ps: the slice's longest input path (req_valid to the request register's
+# enable) took 338 ps inside, and no path from the top into a slice missed in flat timing, so
+# the share is kept. The fastest outside path may be 0 ps, so hold is closed here.
+set period 1052
+set outside_max 631
 set scan_share 0.40
 
 # core clock

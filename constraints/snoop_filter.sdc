@@ -1,6 +1,6 @@
 # times in ps, loads in fF
 
-set core_period 1176
+set core_period 1052
 set reg_period 10000
 set scan_share 0.40
 

@@ -2,7 +2,7 @@
 
 set period 10000
 set outside_max [expr {0.40 * $period}]
-set bound 1176
+set bound 1052
 
 # clocks, shifting
 create_clock -name core_clk -period $period [get_ports core_clk]

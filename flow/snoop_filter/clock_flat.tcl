@@ -10,7 +10,7 @@ read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design snoop_filter
 
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+create_clock -name core_clk -period 1052 [get_ports core_clk]
 set_propagated_clock [all_clocks]
 
 read_spef $::env(FLAT_TOP_SPEF)
