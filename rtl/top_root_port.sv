@@ -52,7 +52,6 @@ module top_root_port
   localparam int OTHERS = 12;
 
   logic [STORE_W-1:0] storage [4];
-  logic [3:0] entry_clk;
   logic [3:0] valid_q;
   logic [OTHERS-1:0] older_q [4];
   logic [3:0] rd_q;
@@ -90,27 +89,29 @@ module top_root_port
   logic xbar_go;
   logic pop;
   logic unused_reserved;
+  logic unused_scan_en;
   logic unused_own;
 
   assign write = req_valid && ready_q;
   assign unused_reserved = ^req_data[REQ_W-1:STORE_W];
+  // the entries have no clock gate, so the test enable has no load here; the port stays, so that
+  // every root port keeps the ports of the others
+  assign unused_scan_en = scan_en;
   assign req_ready = ready_q;
 
   // input fifo, written straight from the port
+  // Each entry loads by its own enable on the free-running clock. A clock gate per entry, whose
+  // enable comes from req_valid, left that enable too little of the 1.052 ns period: the gate is
+  // clocked some 245 ps before its registers, and takes 68 ps of setup.
   for (genvar i = 0; i < 4; i++) begin : g_entry
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(write && wr_q[i]),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk[i])
-    );
-
     logic [STORE_W-1:0] entry_q;
     logic [SLICES-1:0] entry_target_q;
 
-    always_ff @(posedge entry_clk[i]) begin
-      entry_q <= req_data[STORE_W-1:0];
-      entry_target_q <= arriving_target;
+    always_ff @(posedge clk) begin
+      if (write && wr_q[i]) begin
+        entry_q <= req_data[STORE_W-1:0];
+        entry_target_q <= arriving_target;
+      end
     end
 
     assign storage[i] = entry_q;
