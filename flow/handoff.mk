@@ -118,15 +118,16 @@ handoff-top: $(HANDOFF_TOP_ODB)
 	$(call handoff_run,snoop_filter/snoop_filter.v,make handoff session $(SF_LOGS)/handoff_export_func.log)
 	$(call handoff_run,snoop_filter/snoop_filter.lvs.v,make handoff session $(SF_LOGS)/handoff_export_func.log)
 
-# the kit's set-up script, the files it wrote, and the Vt flavours of both final layouts
+# the kit's set-up script, the files it wrote, and the Vt flavours of both levels, named as the
+# delivery names its files
 handoff-kit: $(KIT_MANIFEST)
 	cp scripts/make_kit.tcl $(HANDOFF)/
 	$(call handoff_run,make_kit.tcl,repository scripts/make_kit.tcl)
 	cp $(KIT_MANIFEST) $(HANDOFF)/kit_files.sha256
 	$(call handoff_run,kit_files.sha256,kit set-up (make kit) $(KIT_MANIFEST))
-	tclsh scripts/vt_report.tcl $(SLICE_FINAL)/filter_slice.def $(SF_FINAL)/snoop_filter.def \
-		> $(HANDOFF)/vt_report.txt
-	$(call handoff_run,vt_report.txt,make handoff scripts/vt_report.tcl on both final DEFs)
+	cd $(HANDOFF) && tclsh $(CURDIR)/scripts/vt_report.tcl filter_slice/filter_slice.lvs.v \
+		snoop_filter/snoop_filter.lvs.v > vt_report.txt
+	$(call handoff_run,vt_report.txt,make handoff scripts/vt_report.tcl on both LVS netlists of the delivery)
 
 # checks of the views against the layouts they came from
 handoff-checks:

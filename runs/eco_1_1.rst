@@ -22,7 +22,7 @@ snapshot is empty. ``hold`` masks the three free-entry flags that the
 decision stage reads (``r_free_forward``, ``r_free_miss``,
 ``r_free_victim``), so under hold no lookup opens a miss, victim or forward
 entry and none writes a presence macro; such a lookup waits for the next
-close and looks up again. The bound that follows, 206 write slots from a
+close and looks up again. The bound that follows, 210 write slots from a
 snoop-done to the start of its update, and its derivation are in the
 specification (section Update guard).
 

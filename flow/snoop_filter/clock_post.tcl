@@ -34,6 +34,16 @@ report_clock_balance
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# input hold margin
+# Sign-off launches an input at its reference register's early clock, derated and without
+# reconvergence credit, which at FF lies about 30 ps before what this repair sees: the routed top
+# read the root port inputs 31 ps below this repair's estimate. The inputs get 35 ps more hold
+# margin here. Their setup at SS had 50 to 60 ps to spare.
+set core [at_mean_arrival core_clk]
+set_input_delay {*}$core -min -35 [get_ports {rc*_req_valid rc*_req_data[*] rc*_cpl_credit \
+  fab_in_valid fab_in_data[*] fab_snp_credit fab_snp_rsp_credit fab_mem_credit \
+  ioc_binv_ready ioc_done_valid ioc_done_data[*]}]
 source [file join [file dirname [info script]] port_buffers.tcl]
 estimate_parasitics -placement
 repair_timing_helper

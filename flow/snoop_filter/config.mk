@@ -70,6 +70,11 @@ export POST_CTS_TCL = $(DESIGN_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(TOP_SDC)
 export HOLD_SLACK_MARGIN = 8
+# The repair after global routing saw the root port inputs 41 ps short of hold, where the routed
+# top had 97 ps to spare at sign-off: it put five or six hold buffers on each input (3,822 in
+# all), which cost the inputs their setup. The top is repaired after the clock tree only
+# (clock_post.tcl gives the inputs their own hold margin there).
+export SKIP_INCREMENTAL_REPAIR = 1
 export SETUP_SLACK_MARGIN = 0
 
 # routing
