@@ -14,8 +14,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.052,
+      "target_ns": 1.052
     }
   ],
   "reset": {
@@ -39,18 +39,18 @@
     "inc": [],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
-      "+test=throughput",
-      "+test=misspath",
-      "+test=latency",
-      "+test=collide",
-      "+test=table",
-      "+test=order",
-      "+test=parity",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=random +seed=1",
-      "+test=stress +seed=2"
+      "+test=workload +period_ns=1.176",
+      "+test=throughput +period_ns=1.052",
+      "+test=misspath +period_ns=1.052",
+      "+test=latency +period_ns=1.052",
+      "+test=collide +period_ns=1.052",
+      "+test=table +period_ns=1.052",
+      "+test=order +period_ns=1.052",
+      "+test=parity +period_ns=1.052",
+      "+test=core_reset +period_ns=1.052",
+      "+test=reg_reset +period_ns=1.176",
+      "+test=random +seed=1 +period_ns=1.052",
+      "+test=stress +seed=2 +period_ns=1.052"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,9 @@ message protocol and the slice pipeline, made by reading the plan, added
 six cases (SR-1 to SR-6). The protocol models then found further rules,
 listed here as MF-1 to MF-8. The four-entry completion FIFO beside each
 slice, added for the workload over all slices, was reviewed by reading its
-RTL against the slice's credit and reset behaviour (TP-1 to TP-5). Every row gives the fix as built, or why
+RTL against the slice's credit and reset behaviour (TP-1 to TP-5). The
+950 MHz grade's changes were worked through from the failing paths of
+release 1.1's layouts timed at 1.052 ns (SG-1 to SG-3). Every row gives the fix as built, or why
 none is made, and the runs that cover it. Testbench runs are named by
 their ``+test`` plusarg, model cases by their label in the Protocol models
 document, and layout and synthesis runs by their make target. All twelve testbench runs pass on the
@@ -408,3 +410,38 @@ present RTL, and both model runs end without error.
        ``table``, ``order``, ``parity``, ``core_reset``, ``reg_reset``,
        ``random``, ``stress``: traffic did not drain). All eleven pass
        with it.
+   * - SG-1
+     - At 1.052 ns the root port FIFO's entry clock gates, enabled from
+       ``rcN_req_valid`` with a 530 ps port budget, are clocked about
+       245 ps before their registers and need 68 ps of setup:
+       ``rc3_req_valid`` to an entry's gate enable missed by 126.8 ps at
+       the clock tree stage.
+     - high
+     - Fixed. The entries load by an enable on the free-running clock
+       (``top_root_port``), so the inputs end at plain flops. The function
+       at the ports is unchanged, and 16 clock gates leave the top.
+     - All twelve bench runs at the top; the sign-off's equivalence,
+       gate-level and mutant checks of release 2.0's top.
+   * - SG-2
+     - With each root port's pins over its own slice column, the placer
+       still draws every root port FIFO to the middle of the band, because
+       each feeds all eight slices and the memory channel; port 3's inputs
+       then run about 250 um and miss the port budget by 101 ps.
+     - high
+     - Fixed. The root port pins lie on the south edge under the middle of
+       the band, a quarter of that span each (``pins.tcl``); a request
+       input crosses only the slice below. A fence per root port over its
+       column was tried and could not be placed (the four fences cover the
+       band and leave the rest of the top's cells 396% of the remaining
+       area).
+     - Layout runs ``top_a2`` and ``top_a3`` (runs, Speed grade 950 MHz);
+       the top's sign-off.
+   * - SG-3
+     - The scan chains of slices 6 and 7 cross the die to the west edge,
+       and at 1.052 ns their 40% share of the period (421 ps outside) is
+       short by up to 43 ps in functional mode.
+     - medium
+     - Fixed. The scan pins of slices 4 to 7 lie on the east edge within
+       the band's height, beside the I/O cache pins.
+     - Layout run ``top_a4``; the top's sign-off and scan shift through
+       every chain.

@@ -79,8 +79,8 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the slice's reset comes synchronized from the top, so there is no synchronizer for test mode to bypass; the port stays for the test interface that every slice shares"
 
-# port budgets of the slice, derived in constraints/filter_slice.sdc: 700 ps of the
-# 1176 ps period lie outside, between the top's register beside the slice and the pin
+# port budgets of the slice, derived in constraints/filter_slice.sdc: 631 ps of the
+# 1052 ps period lie outside, between the top's register beside the slice and the pin
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func"]
@@ -90,8 +90,8 @@ output_pct = [0.0, 40.0]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.700]
-output_ns = [0.0, 0.700]
+input_ns = [0.0, 0.631]
+output_ns = [0.0, 0.631]
 
 # scan shift at 100 MHz: every port at 40% of the period
 [[timing.port]]
@@ -105,3 +105,8 @@ output_pct = [0.0, 40.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# activity for power and drop: the workload run at the 950 MHz grade's period; the bench's own
+# workload run stays at the base grade's, since its window count is a figure in core cycles
+[power]
+workload = "test=workload +period_ns=1.052"
