@@ -29,10 +29,19 @@ SLICE_ROUTE_STAGES = 5_1_grt 5_2_route 5_3_fillcell
 	slice-routed-picture check-floorplan check-floorplan-cases clean-slice
 
 # the synthesis rule's own target, so that its content stamp decides; the flow is
-# called with -o on the netlist, so a new netlist clears the stages built from the old one
-$(SLICE_RESULTS)/1_2_yosys.v: $(BUILD)/filter_slice/synth/filter_slice.v
+# called with -o on the netlist, so a new netlist clears the stages built from the old one,
+# and so do new settings or hook scripts of the layout (their content stamp)
+SLICE_LAYOUT_HOOKS = $(addprefix flow/filter_slice/,pins.tcl macros.tcl pin_face.tcl pdn.tcl \
+	scan_swap.tcl scan_stitch.tcl cts_pre.tcl cts_post.tcl fastroute.tcl grt_pre.tcl)
+
+$(SLICE_WORK)/settings.sha: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ -text "$(THREADS) $(SLICE_DONT_USE)" $(SLICE_CONFIG) $(SLICE_LAYOUT_HOOKS)
+
+$(SLICE_RESULTS)/1_2_yosys.v: $(BUILD)/filter_slice/synth/filter_slice.v $(SLICE_WORK)/settings.sha
 	mkdir -p $(@D)
-	cmp -s $< $@ || { find $(@D) -maxdepth 1 -type f ! -name '1_2_yosys.*' -delete; cp $< $@; }
+	find $(@D) -maxdepth 1 -type f ! -name '1_2_yosys.*' -delete
+	cp $< $@
 
 $(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
 	mkdir -p $(@D)

@@ -288,4 +288,10 @@ foreach driver $level {
 }
 puts "scan enable: [llength $sinks] pins, [llength $leaves] leaf buffers, [llength $level] on the port"
 
+# the tree's buffers are kept through the repairs, which otherwise take some out and leave
+# leaves of up to 46 enable pins
+foreach driver [concat $leaves [expr { $level eq $leaves ? {} : $level }]] {
+  [lindex $driver 2] setDoNotTouch 1
+}
+
 global_connect
