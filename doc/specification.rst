@@ -8,8 +8,9 @@ looked up so that it reaches the I/O cache only when the cache may hold the
 line. The filter is built as eight copies of one hardened slice
 (``filter_slice``), each owning one eighth of the lines, under a flat top
 level that holds the input FIFOs, the request crossbar, the stream ordering
-tracker, the output arbiters and the register port. It runs at 850 MHz
-(1.176 ns) on ASAP7 with RVT and LVT cells only, and holds 211,564 cells
+tracker, the output arbiters and the register port. It runs at 950 MHz
+(1.052 ns) on ASAP7 with RVT and LVT cells only, and the same layout serves
+the 850 MHz grade (1.176 ns). It holds 211,564 cells
 at synthesis (planned at about 209,000) and 40 SRAM macros. What is seen
 at the ports and registers is specified in the Snoop filter interface
 document, which this specification does not repeat. The protocol checks are described in the
@@ -593,7 +594,11 @@ identifier and the line address. Both use one-hot read and write pointers
 and a valid bit per entry, and their ready output is registered and
 computed from the valid bits before the cycle's pop, so that it does not
 wait for the crossbar. A port pin meets at most a few gates (pointer,
-valid bits and the entry clock enables) before its first flop.
+valid bits and the entry load enables) before its first flop. The root
+port entries load by an enable on the free-running clock. A clock gate per
+entry, enabled from ``rcN_req_valid``, is clocked about 245 ps before its
+registers and takes 68 ps of setup, which the 530 ps port budget does not
+leave at 1.052 ns.
 
 The crossbar has five sources (the four root FIFO heads for snooped
 requests and the fabric snoop queue) and eight destinations. Each slice
@@ -810,7 +815,8 @@ snoops.
 Clocks, resets and test
 -----------------------
 
-``core_clk`` (850 MHz) and ``reg_clk`` (100 MHz) are asynchronous. The only
+``core_clk`` (950 MHz, 1.052 ns, or 850 MHz, 1.176 ns, in the base grade)
+and ``reg_clk`` (100 MHz) are asynchronous. The only
 crossings are the register bridge and the Gray-coded error counts, each
 bounded to one core period with hold not checked. Synchronizers are used
 only through ``sync_cell`` and ``reset_sync``.
@@ -943,14 +949,20 @@ about 1,030 of them (56%).
 Placed with a provisional slice view, the band had no gcell over capacity
 and its worst cut used 86% of the raw horizontal tracks.
 
-Each root port's FIFO and completion arbiter sit in the band above the
-south slice in its column, and its pins lie on the south edge in that
-column and cross the slice on M7. The fabric logic (inbound FIFO, snoop
+Each root port's FIFO feeds all eight slices and the memory channel, so the
+four FIFOs lie in the middle half of the band. Their pins lie on the south
+edge below them, across the two middle columns, a quarter of that span
+each in port order, and cross the slice below on M7. With each port's
+pins over its own column, port 3's inputs ran about 250 um to its FIFO and
+missed the 530 ps budget by 101 ps. The fabric logic (inbound FIFO, snoop
 and memory channel ports, ordering tracker) lies in the middle of the band
 with its pins on the north edge, the I/O cache logic at the east end with
 its pins on the east edge at the band's height, and the register bridge
 and registers at the west end beside the clock, reset, register port and
-scan pins. Each slice has 345 signal pins on its band edge, with the clock
+test pins. The scan chains of slices 0 to 3 and the top's own chains have
+their pins on the west edge, and those of slices 4 to 7 on the east edge
+beside the I/O cache pins, so that no chain crosses the die in its 40%
+share of the period. Each slice has 345 signal pins on its band edge, with the clock
 pin at the middle of that edge.
 
 .. list-table::
@@ -1151,13 +1163,17 @@ Timing budgets
 --------------
 
 Every slice port is registered on both sides, so each crossing between top
-and slice is one flop-to-flop path. Of the 1,176 ps period, 700 ps (60%)
+and slice is one flop-to-flop path. Of the 1,052 ps period, 631 ps (60%)
 are given to the outside of the slice (the top register's clock to output,
 the band's wire and repeaters to the slice edge, and the skew between the
-top's tree and the slice's). The slice keeps 476 ps, less the 35 ps of
+top's tree and the slice's). The slice keeps 421 ps, less the 35 ps of
 setup uncertainty, for its pin buffer, its wire and its register's setup,
 and the same for an output register's clock to output and its wire to the
-pin. The fastest outside path is taken as 0 ps, so hold at these ports is
+pin. The share is that of the 1,176 ps period (700 ps outside). Timed at
+1,052 ps, release 1.1's slice took 338 ps inside on its longest input path
+(``req_valid`` to the request register's enable), and no path from the top
+into a slice missed in flat timing, so the share was kept. The fastest
+outside path is taken as 0 ps, so hold at these ports is
 closed inside the slice. Scan ports get 40% of the 10 ns shift period.
 The top's ports have the budgets of the requirements (root ports 530 ps,
 fabric 420 ps, I/O cache 470 ps, register port 5 ns on ``reg_clk``), with

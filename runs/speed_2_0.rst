@@ -3,7 +3,7 @@ Speed grade 950 MHz (release 2.0)
 
 Release 2.0 adds the 950 MHz grade: ``core_clk`` at 1.052 ns at SS, 0.63 V,
 100 C, with every other target of release 1.1 kept (specification, section
-Clocks and speed grades). One layout serves both grades. This record holds
+Clocks, resets and test). One layout serves both grades. This record holds
 the gap of release 1.1 at the new period, the attempts that closed it, and
 the comparison of release 2.0 with release 1.1.
 
@@ -213,3 +213,92 @@ Planned fixes, class by class:
    * - slice inputs
      - none; the budget derived again (631 ps outside, 60% as at 1.176 ns)
      - the longest inside path takes 338 ps of the 386 ps left
+
+Attempts
+--------
+
+Each attempt was judged at the clock tree stage (placement parasitics,
+propagated clocks), then routed when the slack was within a few
+picoseconds. Figures at the clock tree stage are the layout's own after its
+repair; the class tables are ``scripts/gap_report.tcl`` on the stage's
+database (``GAP_ODB``). All runs with 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - change
+     - at the clock tree stage
+     - routed
+   * - ``slice_a1``
+     - slice
+     - synthesis and layout at 1.052 ns, RTL and settings of release 1.1
+       (synthesis slack -133.8 ps on unbuffered fanouts, placed -21.2 ps
+       with ideal clocks)
+     - +33.6 ps, hold +8.0 ps (FF)
+     - +45.4 ps in the layout's extraction; +59.2 ps setup, +7.2 ps hold
+       in the sign-off's timing (``extract/filter_slice``, slack item)
+   * - ``top_a1``
+     - top
+     - synthesis and layout at 1.052 ns with the new slice's views, RTL
+       and settings of release 1.1
+     - -126.8 ps, TNS -10,139 ps; repair stopped early ("target out of
+       reach"); 163 root port input endpoints, worst ``rc3_req_valid`` to
+       an entry's clock gate enable
+     - not routed
+   * - ``top_a2``
+     - top
+     - root port entries load by an enable (RTL)
+     - -106.3 ps, TNS -43,021 ps: the enable path now ends at plain flops,
+       but root port 3's pins lie 250 um from its FIFO (five repeaters,
+       about 250 ps)
+     - not routed
+   * - ``top_a3``
+     - top
+     - root port pins under the middle of the band, a quarter each
+     - -45.1 ps, TNS -197 ps: 9 endpoints, six of them the scan chains of
+       slices 6 and 7 to the west edge (-43.2 ps), three root port 3
+       inputs (-2.6 ps)
+     - not routed
+   * - ``top_a4``
+     - top
+     - scan chains of slices 4 to 7 on the east edge
+     - +1.1 ps, TNS 0, hold +8.0 ps
+     - +12.6 ps in the layout's extraction, 0 DRC; sign-off timing
+       (``check/snoop_filter``, slack item): setup -6.5 ps on five root
+       port inputs, each behind five or six hold buffers, hold +9.5 ps
+   * - ``top_a5``
+     - top
+     - no repair after global routing (``SKIP_INCREMENTAL_REPAIR``), whose
+       estimate had the root port inputs 41 ps short of hold where
+       sign-off read +97 ps, and whose 3,822 hold buffers cost them setup
+     - +1.1 ps
+     - sign-off: setup +21.9 ps, hold -9.8 ps at FF (227 root port input
+       endpoints) and -5.4 ps at TT
+   * - ``top_a6``
+     - top
+     - hold margin 22 ps for every path
+     - +1.1 ps, 4,311 hold buffers
+     - sign-off: setup +22.0 ps, hold -9.2 ps at FF on the same inputs;
+       the repair had them at +22 ps
+   * - ``top_a7``
+     - top
+     - margin 8 ps again, and 35 ps more hold margin at the data inputs in
+       the repair after the clock tree: sign-off launches an input at its
+       reference register's early clock, derated and without reconvergence
+       credit, about 30 ps before the repair's view at FF
+     - +1.0 ps, hold +8.0 ps, 1,459 hold buffers
+     - sign-off: setup +22.9 ps, hold +3.5 ps
+   * - ``slice_a2``
+     - slice
+     - the scan enable tree's buffers kept through the repairs (the routed
+       slice of ``slice_a1`` had a leaf of 46 enable pins, against 32)
+     - +34.7 ps, hold +9.5 ps (FF)
+     - +56.9 ps, hold +9.5 ps in the layout's extraction
+   * - ``top_a8``
+     - top
+     - ``top_a7``'s settings with ``slice_a2``'s views
+     - +1.0 ps, hold +8.1 ps
+     - +12.7 ps in the layout's extraction, 0 DRC; sign-off timing: setup
+       +33.6 ps, hold +3.6 ps
