@@ -27,11 +27,22 @@ set slack_limit [expr {[info exists ::env(GAP_SLACK)] ? $::env(GAP_SLACK) : 0.0}
 foreach lib [need GAP_LIBS] {
   read_liberty $lib
 }
-foreach netlist [need GAP_NETLISTS] {
-  read_verilog $netlist
+# a placed or clock-tree database (GAP_ODB) takes placement parasitics with the kit's wire values
+# (GAP_RC, the clock on M5 as in the layout); otherwise the netlists and their extractions
+if { [info exists ::env(GAP_ODB)] && $::env(GAP_ODB) ne "" } {
+  read_db $::env(GAP_ODB)
+  source [need GAP_RC]
+  set_wire_rc -clock -layer M5
+  set placed 1
+} else {
+  foreach netlist [need GAP_NETLISTS] {
+    read_verilog $netlist
+  }
+  link_design [need GAP_TOP]
+  set placed 0
 }
-link_design [need GAP_TOP]
 
+if { !$placed } {
 switch $level {
   slice - top {
     read_spef [need GAP_SPEF]
@@ -47,10 +58,14 @@ switch $level {
     exit 1
   }
 }
+}
 
 set ::clock_tree_built 1
 read_sdc [need GAP_SDC]
 set_propagated_clock [all_clocks]
+if { $placed } {
+  estimate_parasitics -placement
+}
 # the memories have only a typical view, so they carry the doubled derate as in the layout
 set memories [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_64x28}]
 if { [llength $memories] } {
