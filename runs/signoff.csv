@@ -4,33 +4,33 @@ filter_slice,bench_latency_cycles,10
 filter_slice,bench_lookups_per_cycle,4
 filter_slice,bench_lookups_per_cycle_all_slices,4
 filter_slice,bench_misses_per_cycle,1
-filter_slice,cell_area_um2,4451.03
+filter_slice,cell_area_um2,4484.33
 filter_slice,core_area_um2,13647.6
 filter_slice,die_area_um2,13978.3
 filter_slice,excepted_endpoints,0
 filter_slice,exceptions,4
-filter_slice,hold_slack_ns,0.007864
-filter_slice,period_ns,1.176
-filter_slice,power_mw,29.6012
-filter_slice,setup_slack_ns,0.0664
-filter_slice,synth_cells,22927
+filter_slice,hold_slack_ns,0.009207
+filter_slice,period_ns,1.052
+filter_slice,power_mw,31.431
+filter_slice,setup_slack_ns,0.063903
+filter_slice,synth_cells,23620
 filter_slice,timed_endpoints,23972
-filter_slice,wire_length_um,250183
+filter_slice,wire_length_um,249456
 snoop_filter,bench_cycles,11617
 snoop_filter,bench_latency_cycles,10
 snoop_filter,bench_lookups_per_cycle,4
 snoop_filter,bench_lookups_per_cycle_all_slices,4
 snoop_filter,bench_misses_per_cycle,1
-snoop_filter,cell_area_um2,7898.23
+snoop_filter,cell_area_um2,6776.58
 snoop_filter,core_area_um2,27196.7
 snoop_filter,die_area_um2,154514
 snoop_filter,excepted_endpoints,6540
 snoop_filter,exceptions,20
-snoop_filter,hold_slack_ns,0.008376
-snoop_filter,max_delays_ns,1.176
-snoop_filter,period_ns,1.176
-snoop_filter,power_mw,249.197
-snoop_filter,setup_slack_ns,0.056468
-snoop_filter,synth_cells,29556
-snoop_filter,timed_endpoints,42202
-snoop_filter,wire_length_um,777982
+snoop_filter,hold_slack_ns,0.00363
+snoop_filter,max_delays_ns,1.052
+snoop_filter,period_ns,1.052
+snoop_filter,power_mw,266.733
+snoop_filter,setup_slack_ns,0.033588
+snoop_filter,synth_cells,32371
+snoop_filter,timed_endpoints,42170
+snoop_filter,wire_length_um,793280
