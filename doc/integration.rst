@@ -4,16 +4,17 @@ Snoop filter integration
 The snoop filter (``snoop_filter``) is delivered as one hard block for the
 I/O die. It sits between the four root complexes on its south edge, the
 fabric stop on its north edge and the I/O cache on its east edge, and takes
-its clocks, resets, register port and scan ports on its west edge. Inside,
+its clocks, resets, register port and most scan ports on its west edge. Inside,
 eight hardened slices (``filter_slice``) stand in two rows of four, and the
 top's own logic fills the band between the rows. Behaviour at the ports and
 registers is specified in the Snoop filter interface document. This manual
 gives what the chip needs to place, clock, reset, test and supply the block.
 
-Every figure is given with the run that made it. The figures come from the
-final run, ``make signoff`` in a clean checkout of commit a7597cf, and a
-run is named by its folder under that checkout's ``build/`` (for example
-``release: signoff/snoop_filter``). The runs are listed at the end. A
+Every figure is given with the run that made it. The figures are those of
+release 2.0 (950 MHz, 1.052 ns), from its record runs and the project's own
+checks in the working build at commit e9fd24e, and a run is named by its
+folder under that build (for example ``record: signoff/snoop_filter``). The
+runs are listed at the end. A
 figure marked (e) rests on the SRAM macros' typical-only timing or power
 view and is an estimate.
 
@@ -28,7 +29,7 @@ Outline and layers
      - source
    * - outline
      - 567.732 x 272.160 um (154,514 um2), origin at the lower left corner
-     - top layout, ``release: snoop_filter/final``
+     - top layout, ``record: snoop_filter/final``
    * - core
      - 4.05 um inside the outline on every side
      - top layout
@@ -64,7 +65,7 @@ Pins
 Pins are placed by the layout flow inside fixed regions of each edge, so a
 later layout can move a pin within its region. Only ``core_clk`` has a fixed
 place. Exact positions are in the hand-off LEF, and the spans below are of
-pin centres in the top layout ``release: snoop_filter/final``.
+pin centres in the top layout ``record: snoop_filter/final``.
 
 .. list-table::
    :header-rows: 1
@@ -77,22 +78,22 @@ pin centres in the top layout ``release: snoop_filter/final``.
    * - ``rc0_*``
      - south
      - M7
-     - x 12.18 to 128.40
+     - x 148.50 to 213.14
      - 132
    * - ``rc1_*``
      - south
      - M7
-     - x 154.51 to 270.74
+     - x 217.23 to 281.74
      - 132
    * - ``rc2_*``
      - south
      - M7
-     - x 296.85 to 412.94
+     - x 285.84 to 350.22
      - 132
    * - ``rc3_*``
      - south
      - M7
-     - x 439.31 to 555.54
+     - x 354.58 to 419.22
      - 132
    * - ``fab_*``
      - north
@@ -102,18 +103,23 @@ pin centres in the top layout ``release: snoop_filter/final``.
    * - ``ioc_*``
      - east
      - M4
-     - y 114.44 to 157.45
+     - y 114.54 to 156.78
      - 76
+   * - ``scan_in[31:16]``, ``scan_out[31:16]`` (slices 4 to 7)
+     - east
+     - M4
+     - y 111.66 to 160.52
+     - 32
    * - ``core_clk``
      - west
      - M4
      - y 136.09, fixed at the middle of the band
      - 1
-   * - ``reg_clk``, ``core_rst_n``, ``reg_rst_n``, ``reg_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - ``reg_clk``, ``core_rst_n``, ``reg_rst_n``, ``reg_*``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` of chains 0 to 15 and 32 to 39
      - west
      - M4
      - y 111.66 to 160.52
-     - 157
+     - 125
    * - ``VDD``, ``VSS``
      - top face
      - M9
@@ -121,8 +127,9 @@ pin centres in the top layout ``release: snoop_filter/final``.
      - 2
 
 M7 pins are 0.032 x 0.069 um and M4 pins 0.084 x 0.024 um, each on the
-outline. Each root port's pins lie over the south slice of the column that
-holds its FIFO, and they reach the band on M7 across that slice.
+outline. The root ports' pins lie under the middle half of the band, where
+their FIFOs sit, a quarter of that span each, and reach the band on M7
+across the slice below (slice 2 or 4).
 
 Clocks
 ------
@@ -138,9 +145,9 @@ Clocks
      - first cell behind the pin
      - gated
    * - ``core_clk``
-     - 850 MHz (1.176 ns) at SS, 0.63 V, 100 C
+     - 950 MHz (1.052 ns) at SS, 0.63 V, 100 C, or 850 MHz (1.176 ns) in the base grade, on the same layout
      - ``BUFx16f_ASAP7_75t_L`` (2.26 fF at SS), 5.1 um inside the west edge
-     - yes, 122 clock gates at the top and 67 in each slice
+     - yes, 106 clock gates at the top and 67 in each slice
    * - ``reg_clk``
      - 100 MHz (10 ns)
      - ``BUFx12_ASAP7_75t_R`` (1.12 fF at SS)
@@ -162,72 +169,71 @@ less the least.
      - greatest (ps)
      - skew (ps)
      - run
-   * - ``core_clk``, all 54,728 flops and macros of both levels, flat
+   * - ``core_clk``, all 55,112 flops and macros of both levels, flat
      - SS
      - 440.4
-     - 463.6
-     - 510.4
-     - 70.1
-     - ``release: flat_timing``
+     - 463.4
+     - 497.8
+     - 57.5
+     - ``record: flat_timing``
    * - same
      - FF
-     - 278.1
-     - 295.8
-     - 336.9
-     - 58.7
-     - ``release: flat_timing``
+     - 273.5
+     - 295.1
+     - 308.4
+     - 35.0
+     - ``record: flat_timing``
    * - ``core_clk``, the top's 9,512 flops, slices as views
      - SS
-     - 451.5
-     - 481.4
-     - 509.5
-     - 58.1
-     - ``release: signoff/snoop_filter``
+     -
+     - 471.9
+     -
+     - 55.4
+     - ``record: signoff/snoop_filter``
    * - same
      - FF
-     - 283.4
-     - 300.6
-     - 333.6
-     - 50.2
-     - ``release: signoff/snoop_filter``
-   * - ``core_clk``, the 5,652 sinks of one slice, flat (ranges over the eight slices)
+     -
+     - 293.1
+     -
+     -
+     - ``record: signoff/snoop_filter``
+   * - ``core_clk``, the 5,700 sinks of one slice, flat (ranges over the eight slices)
      - SS
-     - 434.4 to 440.7
-     - 449.4 to 455.7
-     - 474.6 to 480.8
-     - 40.1 to 40.2
-     - ``release: snoop_filter/layout``, flat clock report
-   * - ``reg_clk``, 207 flops
+     - 440.2 to 442.9
+     - 453.7 to 456.4
+     - 467.0 to 469.7
+     - 26.8 to 26.9
+     - ``record: snoop_filter/layout``, flat clock report
+   * - ``reg_clk``, the register bridge's port registers
      - SS
-     - 124.9
-     - 126.5
-     - 127.4
-     - 2.6
-     - ``release: signoff/snoop_filter``
+     -
+     - 124.0
+     -
+     - 1.6
+     - ``record: signoff/snoop_filter``
    * - same
      - FF
-     - 64.0
-     - 65.1
-     - 67.2
-     - 3.2
-     - ``release: signoff/snoop_filter``
+     -
+     - 64.5
+     -
+     - 1.6
+     - ``record: signoff/snoop_filter``
 
 The limits are 600 ps of insertion and 100 ps of skew over both levels.
-The flat run times the routed netlists and parasitics of both levels
-together, and the sign-off run times the top against the slices' timing
-views. The flat clock report (``make top-clock-flat``) reads the same
-netlists and parasitics in OpenSTA at SS without derates, and gives 434.4
-to 502.0 ps (67.5 ps of skew) over all 54,728 sinks. On the top's own flops
-it differs from the sign-off run by about 7 ps in the mean (474.0 ps flat
-against 481.4 ps). The final run has no per-slice figures at FF.
-``reg_clk`` reaches no slice and is not part of the flat runs.
+The flat run times the routed netlists and sign-off parasitics of both
+levels together, and the sign-off run times the top against the slices'
+timing views, which gives the mean of the top's own flops and the skew of
+all its clock pins. The flat clock report (``make top-clock-flat``) reads
+the top's layout extraction in OpenSTA at SS without derates, and gives
+434.6 to 492.2 ps (57.6 ps of skew) over all 55,112 sinks. ``reg_clk``
+reaches no slice and is not part of the flat runs.
 
 Every port delay of the block counts from the clock's arrival at one of the
-top's registers whose insertion is nearest the mean, which is 481.4 ps at
-SS, 366.4 ps at TT and 300.6 ps at FF for ``core_clk`` and 126.5 ps, 87.0
-ps and 65.1 ps for ``reg_clk`` (``release: signoff/snoop_filter``). The
-2,499 port registers on ``core_clk`` lie within 33.0 ps of that mean at
-every corner, against the sign-off's limit of 58.8 ps. A neighbour should
+top's registers whose insertion is nearest the mean, which is 471.9 ps at
+SS, 358.2 ps at TT and 293.1 ps at FF for ``core_clk`` and 124.0 ps, 85.7
+ps and 64.5 ps for ``reg_clk`` (``record: signoff/snoop_filter``). The
+2,500 port registers on ``core_clk`` lie within 27.3 ps of that mean at
+every corner, against the sign-off's limit of 52.6 ps. A neighbour should
 therefore clock its port registers at the arrival of the clock at the
 block's pin plus this mean. Any difference is taken from the port budgets
 below, and a neighbour clocked later than the reference takes it from the
@@ -256,36 +262,36 @@ delays carry a 5% derate (10% on the SRAM macros).
    * - root ports ``rcN_*``
      - ``core_clk``
      - 530 ps
-     - 55.9 (``rc1_req_data[6]``), 173.2 (``rc3_req_ready``)
-     - 21.1, 66.5
+     - 51.4 (``rc3_req_valid``), 73.6 (``rc3_req_ready``)
+     - 10.1 (``rc1_req_data[65]``), 44.6
    * - fabric ``fab_*``
      - ``core_clk``
      - 420 ps
-     - 190.4 (``fab_in_valid``), 400.1 (``fab_mem_data[91]``)
-     - 23.0, 78.3
+     - 106.4 (``fab_in_valid``), 204.8 (``fab_mem_data[8]``)
+     - 39.0, 58.6
    * - I/O cache ``ioc_*``
      - ``core_clk``
      - 470 ps
-     - 387.3 (``ioc_done_valid``), 441.5 (``ioc_binv_data[24]``)
-     - 14.5, 60.2
+     - 192.7 (``ioc_binv_ready``), 280.2 (``ioc_binv_valid``)
+     - 37.4, 39.2
    * - register port ``reg_*``
      - ``reg_clk``
      - 5.0 ns
-     - 4,826.9, 4,683.8
-     - 11.7, 63.0
+     - 4,830.7, 4,661.4
+     - 7.9, 57.5
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - ``reg_clk`` for chain 39, ``core_clk`` for the others
-     - 40% of the period (470.4 ps, 4.0 ns on ``reg_clk``)
-     - 118.6 (``scan_in[27]``), 158.8 (``scan_out[21]``)
-     - 18.8 (``scan_in[4]``), 64.1
+     - 40% of the period (420.8 ps, 4.0 ns on ``reg_clk``)
+     - 91.6 (``scan_in[38]``), 75.1 (``scan_out[37]``)
+     - 11.4 (``scan_in[39]``), 37.3
 
-Slack figures are from ``release: signoff/snoop_filter``, functional mode,
-read from its timing report of the worst path to every endpoint. An input's
-figure is therefore the worst over the endpoints whose worst path starts at
-that input, and a path from it to another endpoint is not listed. In scan
+Slack figures are timed in functional mode on the netlist and sign-off
+extraction of ``record: signoff/snoop_filter`` with the slices' views, as the
+worst path from each group's inputs and to its outputs (OpenROAD's timer,
+the top's functional SDC). In scan
 shift every port gets 4.0 ns of the 10 ns period. The resets have no
 port budget. Each is asserted asynchronously and bounded to one core period
-(1.176 ns) from its pin, without a hold check, and both test controls are
+(1.052 ns) from its pin, without a hold check, and both test controls are
 static in functional operation.
 
 Every output is driven by a flop through buffers only. Every input reaches
@@ -304,30 +310,31 @@ the receiver (specification, section Output arbiters).
      - setup slack at SS (ps)
      - hold slack at FF (ps)
    * - top with slice views, functional mode
-     - ``release: signoff/snoop_filter``
-     - +55.9
-     - +8.4
+     - ``record: signoff/snoop_filter``
+     - +33.6
+     - +3.6
    * - top with slice views, scan shift
-     - ``release: signoff/snoop_filter``
-     - +281.4
-     - +8.4
+     - ``record: signoff/snoop_filter``
+     - +264.8
+     - +3.6
    * - slice alone, functional mode
-     - ``release: signoff/filter_slice``
-     - +73.7
-     - +7.9
+     - ``record: signoff/filter_slice``
+     - +63.9 (e)
+     - +9.2
    * - both levels flat, functional mode
-     - ``release: flat_timing``
-     - +66.6
-     - +8.3
+     - ``record: flat_timing``
+     - +21.6
+     - +3.6
    * - both levels flat, scan shift
-     - ``release: flat_timing``
-     - +281.3
-     - +8.3
+     - ``record: flat_timing``
+     - +256.8
+     - +3.6
 
-None of the worst setup paths of these checks passes through an SRAM
-macro. In the slice the worst path from a presence macro's read data, into
-the compare stage, has +78.2 ps (e), so the setup margin of the slice and
-of the flat run rests on the macros' typical-only view all the same.
+The worst setup path of the slice alone runs from a presence macro's read
+data into the compare stage (+63.9 ps, e); the worst path that passes no
+macro has +77.5 ps. The top's and the flat run's worst paths pass no SRAM
+macro, and go from a root port's FIFO into a root port's copy of the memory
+channel's credit counter.
 
 Flow control and the first counted edge
 ---------------------------------------
@@ -413,7 +420,7 @@ time.
      - effect
    * - ``core_rst_n``
      - ``core_clk``
-     - 3 cycles with the clock running (3.53 ns at 850 MHz)
+     - 3 cycles with the clock running (3.16 ns at 950 MHz, 3.53 ns at 850 MHz)
      - clears every queue, FIFO, pending entry, credit counter and register, drops every message in flight and holds both halves of the register bridge, then initializes the SRAMs for 256 cycles
    * - ``reg_rst_n``
      - ``reg_clk``
@@ -468,13 +475,13 @@ functional operation.
    * - 0 to 31, four a slice (slice S holds chains 4S to 4S+3)
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - ``core_clk``
-     - 1,411 in chain 4S, 1,412 in the other three
-     - slice layout, ``release: filter_slice/flow``
+     - 1,423 in chain 4S, 1,424 in the other three
+     - slice layout, ``record: filter_slice/flow``
    * - 32 to 38
      - ``scan_in[38:32]``, ``scan_out[38:32]``
      - ``core_clk``
      - 1,358
-     - top layout, ``release: snoop_filter/layout``
+     - top layout, ``record: snoop_filter/layout``
    * - 39
      - ``scan_in[39]``, ``scan_out[39]``
      - ``reg_clk``
@@ -491,7 +498,7 @@ functional operation.
    * - functional
      - 0
      - 0
-     - 850 MHz and 100 MHz
+     - 950 MHz (or 850 MHz) and 100 MHz
    * - scan shift
      - 1
      - 1
@@ -558,27 +565,28 @@ at TT (0.70 V) on the power of the workload run.
      - run
    * - slice
      - 1.0%
-     - 0.729% (5.10 mV, at the LRU macro) (e)
-     - 0.749% (5.24 mV, at the LRU macro) (e)
-     - ``release: signoff/filter_slice``
+     - 0.786% (5.50 mV, at the LRU macro) (e)
+     - 0.808% (5.66 mV, at the LRU macro) (e)
+     - ``record: signoff/filter_slice``
    * - top
      - 2.0%
-     - 1.554% (10.9 mV, at ``u_slice6``) (e)
-     - 1.174% (8.22 mV, at ``u_slice4``) (e)
-     - ``release: signoff/snoop_filter``
+     - 1.655% (11.6 mV, at ``u_slice6``) (e)
+     - 1.253% (8.77 mV, at ``u_slice4``) (e)
+     - ``record: signoff/snoop_filter``
    * - sum of the two worst figures
      - 3.0%
-     - 2.28%
-     - 1.92%
+     - 2.44%
+     - 2.06%
      -
 
 The top's worst points lie on the slices' M6 supply pins, between the top's
 M7 straps. The top's M7 and M8 straps of each net stand every 5.4 um
 (specification, section Partitions and floorplan).
 
-Power was taken at TT over the workload run of the testbench (``+test=workload``,
-11,617 cycles of ``core_clk``, 13.66 us), with activity from a simulation
-without cell delays, so glitch power is left out.
+Power was taken at TT over the workload run of the testbench with
+``core_clk`` at 1.052 ns (``+test=workload +period_ns=1.052``), with
+activity from a simulation without cell delays, so glitch power is left
+out.
 
 .. list-table::
    :header-rows: 1
@@ -587,26 +595,26 @@ without cell delays, so glitch power is left out.
      - power at TT
      - run
    * - one slice
-     - 29.53 mW (e)
-     - ``release: signoff/filter_slice``
+     - 31.43 mW (e)
+     - ``record: signoff/filter_slice``
    * - of which its five SRAM macros
-     - 25.39 mW (e), 12.39 mW from their Liberty view at the run's activity and 13.0 mW assumed (3 mW for each 256x64 and 1 mW for the 64x28)
-     - ``release: signoff/filter_slice``
+     - 26.81 mW (e), 13.81 mW from their Liberty view at the run's activity and 13.0 mW assumed (3 mW for each 256x64 and 1 mW for the 64x28)
+     - ``record: signoff/filter_slice``
    * - of which standard cells
-     - 4.14 mW, 1.19 mW of it in the clock tree
-     - ``release: signoff/filter_slice``
+     - 4.63 mW, 1.28 mW of it in the clock tree
+     - ``record: signoff/filter_slice``
    * - eight slices
-     - 236.28 mW (e), each counted at its own run's 29.53 mW
-     - ``release: signoff/snoop_filter``
+     - 251.45 mW (e), each counted at its own run's 31.43 mW
+     - ``record: signoff/snoop_filter``
    * - top logic
-     - 12.39 mW, 3.27 mW of it in the clock tree
-     - ``release: signoff/snoop_filter``
+     - 15.29 mW, 4.07 mW of it in the clock tree
+     - ``record: signoff/snoop_filter``
    * - whole block
-     - 248.7 mW (e), about 355 mA at 0.70 V
-     - ``release: signoff/snoop_filter``
+     - 266.7 mW (e), about 381 mA at 0.70 V
+     - ``record: signoff/snoop_filter``
    * - all 40 SRAM macros
-     - 203.1 mW (e), eight times the slice's macro power
-     - derived from ``release: signoff/filter_slice``
+     - 214.4 mW (e), eight times the slice's macro power
+     - derived from ``record: signoff/filter_slice``
 
 The SRAM macros have only a typical Liberty view (0.7 V, 25 C), used at
 every corner. Every slack through a macro, the macro power, and with it the
@@ -663,7 +671,7 @@ Known weaknesses and open items
 The items below come from the final run, the specification (section Known
 weaknesses), the Design review document and the runs named.
 
-- Both levels sign off. ``release: signoff/filter_slice`` and ``release:
+- Both levels sign off. ``record: signoff/filter_slice`` and ``release:
   signoff/snoop_filter`` end PASS, with every check passed or not
   applicable (frozen, rebuilt and faults have nothing listed, the kit has
   no antenna rules, and the record item wrote its figures without a
@@ -677,7 +685,7 @@ weaknesses), the Design review document and the runs named.
   antenna rules.
 - The workload reaches 4.000 lookups a cycle both with each root port on
   two slices and with every root port walking all eight slices
-  (``release: signoff/snoop_filter``, bench item), since the completion
+  (``record: signoff/snoop_filter``, bench item), since the completion
   FIFO beside each slice at the top holds four entries. The root-port
   FIFOs still block at their heads, so traffic that keeps one slice's
   request queue full can leave other slices idle.
@@ -699,20 +707,20 @@ weaknesses), the Design review document and the runs named.
 - Slack, power and drop figures through the SRAM macros rest on their
   typical-only views, and the parasitics of all three corners come from one
   set of RC rules (the same 133.2 pF of wire capacitance at SS, TT and FF in
-  ``release: signoff/snoop_filter``).
+  ``record: signoff/snoop_filter``).
 - LVS traces the metal to the cells' and SRAM macros' pins and extracts no
   device, because the kit has no LVS deck, and at the top it traces to the
-  slices' pins without checking inside them (``release: signoff/snoop_filter``).
+  slices' pins without checking inside them (``record: signoff/snoop_filter``).
 - In the top's sign-off run, 6,540 of 42,202 timed endpoints fall under one
   of its 20 timing exceptions, counted by the sign-off's own rules, so the
   setup figure covers the rest. The exception report of the final run
-  (``release: exceptions``) finds 371 of the top's 20,958 timed endpoints
+  (``record: exceptions``) finds 371 of the top's 20,958 timed endpoints
   under a path exception in functional mode and 2,742 of 21,072 in shift
   mode, all within the scope written for each exception, and none in the
   slice. It checks the startpoint scope on the worst path to each endpoint
   only, and at SS only.
 - The flat run leaves 1,113 drivers (0.40%) without parasitics
-  (``release: flat_timing``).
+  (``record: flat_timing``).
 - No test patterns have been generated, and the shift simulation is the
   only check of the chains.
 
@@ -734,21 +742,21 @@ manual therefore hold for ``final`` too. The hand-off is that of
 
    * - run
      - what it is
-   * - ``release: signoff/snoop_filter``
+   * - ``record: signoff/snoop_filter``
      - the top's whole sign-off run with the slice views, PASS
-   * - ``release: signoff/filter_slice``
+   * - ``record: signoff/filter_slice``
      - the slice's whole sign-off run, PASS
-   * - ``release: flat_timing``
+   * - ``record: flat_timing``
      - ``make flat-timing``, SS and FF in functional and shift modes, with the routed netlists and sign-off parasitics of both levels
-   * - ``release: snoop_filter/layout``
+   * - ``record: snoop_filter/layout``
      - the top's layout flow, its scan stitching log and the flat clock report (``make top-clock-flat``)
-   * - ``release: snoop_filter/final``
+   * - ``record: snoop_filter/final``
      - the top's final DEF and GDS
-   * - ``release: filter_slice/flow``
+   * - ``record: filter_slice/flow``
      - the slice's layout flow, scan stitching log
-   * - ``release: sim_checks``
+   * - ``record: sim_checks``
      - scan shift simulation of the final netlists of both levels, and the four-state check
-   * - ``release: exceptions``
+   * - ``record: exceptions``
      - ``make exceptions``, the endpoints that each timing exception takes, both levels and modes at SS
    * - ``final: handoff``
      - ``make handoff`` within the final run at commit 2d8e9a4, the views of both levels and their checks, PASS

@@ -3,7 +3,7 @@ Runs
 
 The table holds the runs of the snoop filter that decided something, in the
 order in which they were made, on 2026-12-20 and, for the rows after
-midnight, 2026-12-21 (release 1.1's rows from 11:10 on; the last ends just after midnight). A run is named by its
+midnight, 2026-12-21 (release 1.1's rows from 11:10 on; the last ends just after midnight), and on 2026-12-22 from ``release_1_1`` on (release 2.0). A run is named by its
 folder under ``build/``, or by the folder's own name for the synthesis
 sweep and the crossings probes. The commit is the one that took up the
 run's outcome. The records beside this file give the cause, the fix and
@@ -1114,6 +1114,172 @@ the run's main result instead.
      - 13 of 13 steps passed in 2,055 s beside the two release runs
      - ``4731459``
 
+   * - 02:08
+     - ``release_1_1`` (``make release-1.1 THREADS=8``)
+     - both levels, release 1.1
+     - final DEFs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slice DEF 5f799843 and top DEF 01af5e12, both equal to ``r12``'s; 1.0's rebuild reused
+     - ``4763faf``
+   * - 02:14
+     - ``gap/r12_1052`` (``make gap``)
+     - both levels and flat, ``r12``'s layouts at 1.052 ns
+     - routed
+     - -60.2 slice, -65.7 top, -60.2 flat
+     - -6,411, -5,503, -55,635
+     - n/a
+     - n/a
+     - n/a
+     - 273, 331 and 2,421 failing endpoints by path class
+     - ``a030136``
+   * - 02:20
+     - ``slice_a1``
+     - slice at 1.052 ns
+     - routed
+     - +45.4 (layout), +59.2 (e) sign-off slack item
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - placed -21.2 with ideal clocks; a leaf of 46 scan enable pins
+     - ``08cc90b``
+   * - 02:27
+     - ``top_a1``
+     - top
+     - clock tree
+     - -126.8
+     - -10,139
+     - +1.9
+     - n/a
+     - n/a
+     - root port inputs to the entry clock gates
+     - ``5c3c7ec``
+   * - 02:35
+     - ``top_a2``
+     - top, entries with load enables
+     - clock tree
+     - -106.3
+     - -43,021
+     - +7.8
+     - n/a
+     - n/a
+     - root port 3's inputs 250 um from its FIFO
+     - ``5c3c7ec``
+   * - 02:36
+     - ``top_a3``
+     - top, root port pins in the middle
+     - clock tree
+     - -45.1
+     - -197
+     - +8.1
+     - n/a
+     - n/a
+     - east slices' scan chains
+     - ``d9a5f07``
+   * - 02:38
+     - ``top_a4``
+     - top, east scan pins
+     - routed
+     - -6.5 sign-off (+1.1 at the tree)
+     - -13.2
+     - +9.5
+     - n/a
+     - 0
+     - five root port inputs behind six hold buffers
+     - ``163b4aa``
+   * - 02:58
+     - ``top_a5``
+     - top, no repair after global routing
+     - routed
+     - +21.9 sign-off
+     - 0
+     - -9.8 (227 endpoints)
+     - n/a
+     - 0
+     - hold at the root port inputs
+     - ``163b4aa``
+   * - 03:03
+     - ``top_a6``
+     - top, hold margin 22 ps
+     - routed
+     - +22.0 sign-off
+     - 0
+     - -9.2
+     - n/a
+     - 0
+     - 4,311 hold buffers, inputs unchanged
+     - ``163b4aa``
+   * - 03:09
+     - ``top_a7``
+     - top, input hold margin 35 ps
+     - routed
+     - +22.9 sign-off
+     - 0
+     - +3.5
+     - n/a
+     - 0
+     - slack item PASS
+     - ``163b4aa``
+   * - 03:28
+     - ``slice_a2``
+     - slice, scan enable tree kept
+     - routed
+     - +56.9 (layout)
+     - 0
+     - +9.5
+     - n/a
+     - 0
+     - widest enable leaf 32
+     - ``2046336``
+   * - 03:36
+     - ``top_a8``
+     - top with ``slice_a2``'s views
+     - routed
+     - +33.6 sign-off
+     - 0
+     - +3.6
+     - n/a
+     - 0
+     - slack item PASS
+     - ``2046336``
+   * - 03:47
+     - ``ci20`` (``.ci/run``, fresh clone of ``2046336``, ``CI_CORES=5``)
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 of 13 steps passed in 1,642 s beside sign-off runs
+     - ``2046336``
+   * - 04:05
+     - ``signoff/filter_slice`` (``--record``, 10 threads)
+     - slice
+     - sign-off
+     - +63.9 (e)
+     - 0
+     - +9.2
+     - n/a
+     - 0
+     - SIGNOFF PASS, 28 checks; earlier runs failed on the 700 ps port budget and the power workload's form
+     - ``e9fd24e``
+   * - 04:32
+     - ``signoff/snoop_filter`` (``--record``, 12 threads)
+     - top
+     - sign-off
+     - +33.6
+     - 0
+     - +3.6
+     - n/a
+     - 0
+     - SIGNOFF PASS, 29 checks; flat +21.6 / +3.6 ps
+     - ``e9fd24e``
+
 The records:
 
 - ``slice_placement.rst``, the first slice placement and its outline
@@ -1132,6 +1298,7 @@ The records:
 - ``mf7_bound.rst``, the update guard's bound on a done miss entry's wait in the testbench, the guard's faults and the completion credit assertions
 - ``mutants_1_1.rst``, the survivors of the sign-off's mutant check at ``8d359fa``, their bench cases and proofs
 - ``eco_1_1.rst``, release 1.1's ECO on the routed 1.0 slice, its rounds, equivalence and results
+- ``speed_2_0.rst``, the 950 MHz grade: release 1.1's gap by path class, the attempts that closed it, release 2.0 against 1.1
 
 The final run ``release`` is the first in which both levels end SIGNOFF
 PASS. ``runs/signoff.csv`` holds the figures that it wrote with

@@ -302,3 +302,111 @@ database (``GAP_ODB``). All runs with 8 threads.
      - +1.0 ps, hold +8.1 ps
      - +12.7 ps in the layout's extraction, 0 DRC; sign-off timing: setup
        +33.6 ps, hold +3.6 ps
+
+Release 2.0 against release 1.1
+-------------------------------
+
+Release 2.0's figures are from its record runs in the working build (slice
+``signoff/filter_slice``, 04:05 to 04:32, 10 threads; top
+``signoff/snoop_filter``, 04:32 to 05:35, 12 threads, both ``--record``,
+SIGNOFF PASS) and from the own checks on them (``make flat-timing``,
+``make vt-report``); release 1.1's are from run ``r12``. Slack through the
+SRAM macros is an estimate (typical-only views). Power is at TT with the
+workload's activity at each release's own clock (1.052 and 1.176 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (850 MHz)
+     - release 2.0 (950 MHz)
+   * - setup slack, slice alone (SS)
+     - +66.4 ps
+     - +63.9 ps
+   * - setup slack, top with the slice's views (SS)
+     - +56.5 ps
+     - +33.6 ps
+   * - setup slack, flat over both levels (SS, functional)
+     - +63.8 ps
+     - +21.6 ps
+   * - hold slack, slice / top / flat (FF)
+     - +7.9 / +8.4 / +8.2 ps
+     - +9.2 / +3.6 / +3.6 ps
+   * - clock insertion, flat (SS)
+     - 440.5 to 510.4 ps
+     - 440.4 to 497.8 ps
+   * - clock skew, flat (SS)
+     - 70.0 ps
+     - 57.5 ps
+   * - LVT share of the final instances, slice / top
+     - 5.3% (3,622 of 67,731) / 16.4% (27,374 of 166,936)
+     - 10.5% (7,232 of 68,813) / 18.9% (28,534 of 150,974)
+   * - leakage at TT, slice / top's own cells
+     - 0.652 / 0.028 mW
+     - 0.655 / 0.023 mW
+   * - power at TT, slice / block
+     - 29.6 / 249.2 mW
+     - 31.4 / 266.7 mW
+   * - static IR drop, slice / top
+     - 0.75% / 1.56%
+     - 0.81% / 1.65%
+   * - cells at synthesis, slice / top / block
+     - 22,927 / 29,556 / 212,972
+     - 23,620 / 32,371 / 221,331
+   * - placed cells of the top (its own)
+     - 54,787
+     - 41,760
+   * - cell area, slice / top's own
+     - 4,451 / 7,898 um2
+     - 4,484 / 6,777 um2
+   * - die, slice / top
+     - 13,978 / 154,514 um2
+     - 13,978 / 154,514 um2 (same outlines)
+   * - slice utilization after routing
+     - 54.2%
+     - 54.5%
+   * - wire length, slice / top
+     - 250,183 / 777,982 um
+     - 249,456 / 793,280 um
+   * - latency, accepted request to its snoop
+     - 10 cycles
+     - 10 cycles
+   * - lookups a cycle, each port on two slices / all slices
+     - 4.000 / 4.000
+     - 4.000 / 4.000 (``workload`` at 1.176 ns; 3.999 / 4.000 at 1.052 ns,
+       a window that starts 12 cycles later)
+   * - mutants killed, slice / top
+     - 93.3% / 96.7%
+     - 93.3% / 96.7% (the same survivors)
+
+What the grade costs: 17.5 mW more for the block (7.0%). The eight slices
+take 14.6 mW of it (1.83 mW each, of which 1.41 mW in the SRAM macros, which
+are clocked 12% more often a second) and the top's own cells 2.9 mW. The
+slice's leakage rose by 0.4% while its LVT share doubled. The top has fewer
+cells than in release 1.1 (41,760 placed against 54,787), because its repair
+no longer buffers the root port inputs for hold after global routing.
+Synthesis gives 8,359 more cells for the block than release 1.1 (2,815 at
+the top, most for the root port entries' load enables, and 693 a slice for
+the shorter period); the locked ceilings hold.
+
+Worst paths at sign-off (SS, functional mode), from the record runs'
+reports:
+
+.. code-block:: text
+
+   filter_slice  +63.9 ps  u_array.g_presence[3].u_presence.u_ram -> u_compare.r_tree_ok  (SRAM read to compare, estimate)
+                 +77.5 ps  u_decide.dec_macro[0] -> u_array.pin_addr[18]
+   snoop_filter  +33.6 ps  g_root[1].u_root_port.rd_q[3] -> g_root[2].u_root_port.u_mem_arb.g_credit.u_credit.level_q[14]
+                           (21 cells: root port 1's head, ordering and no-snoop checks into root port 2's copy of the
+                           memory channel's credit counter)
+   flat          +21.6 ps  g_root[3].u_root_port.g_entry[2].entry_q[46] -> g_root[3].u_root_port.u_mem_arb.g_credit.u_credit.level_q[14]
+
+   hold, FF      slice +9.2 ps  u_req_queue.g_slot[3].u_slot.q[55] -> u_req_queue.g_slot[0].u_slot.q[55]
+                 top   +3.6 ps  g_side[3].u_side.u_ans_fifo.spare_q[29] -> g_cpl[1].u_cpl_port.u_arb.g_credit.u_credit.level_q[13] (SI)
+
+The top's worst setup path is in the class "root ports (other)", which
+missed by 42.9 ps in release 1.1's layout at 1.052 ns. The top's placed
+margin: the clock tree stage read +1.0 ps with placement parasitics, and
+sign-off read +33.6 ps, 32.6 ps more, in line with the 23 ps by which the
+placed top is known to read low (``signoff/pending``), so the placed figure
+was taken as "nearly met" and the top was routed.
