@@ -639,7 +639,7 @@ its own clock latency.
 Each Liberty view is written from the routed netlist and the sign-off
 extraction of its corner, with each input of a gate timed alone, as the
 sign-off timer does. The top's view reads the slice's hand-off view. The
-hand-off of the final run (``final: handoff``) passed every check:
+hand-off of the working build (``record: handoff``) passed every check:
 
 .. list-table::
    :header-rows: 1
@@ -653,9 +653,9 @@ hand-off of the final run (``final: handoff``) passed every check:
    * - final netlists against the RTL, ``scan_en`` held at 0
      - equivalent at both levels, the slices compared at their pins at the top
    * - the top's Liberty views against the routed top, SS, TT and FF
-     - passes, setup within 1.2 ps and hold within 0.8 ps at every port
+     - passes, setup within 1.3 ps and hold within 0.7 ps at every port
    * - the slice's Liberty views against the routed slice, SS, TT and FF
-     - passes, setup within 0.3 ps and hold within 0.5 ps at every port
+     - passes, setup within 0.4 ps and hold within 0.4 ps at every port
 
 The Liberty check compares, through every port, the worst setup and hold
 slack of the view with that of the routed netlist and its SPEF, with the
@@ -668,17 +668,19 @@ with the GDS.
 Known weaknesses and open items
 -------------------------------
 
-The items below come from the final run, the specification (section Known
-weaknesses), the Design review document and the runs named.
+The items below come from release 2.0's record runs, the specification
+(section Known weaknesses), the Design review document and the runs named.
 
-- Both levels sign off. ``record: signoff/filter_slice`` and ``release:
+- Both levels sign off. ``record: signoff/filter_slice`` and ``record:
   signoff/snoop_filter`` end PASS, with every check passed or not
   applicable (frozen, rebuilt and faults have nothing listed, the kit has
   no antenna rules, and the record item wrote its figures without a
   comparison). The hand-off passes every check of its views (see
-  Hand-off). The top's static drop now passes at 1.55% on ``VDD`` and
-  1.17% on ``VSS`` against its 2.0% share. Dynamic drop and current
-  density have not been analysed.
+  Hand-off). The top's static drop passes at 1.65% on ``VDD`` and 1.25% on
+  ``VSS`` against its 2.0% share. Dynamic drop and current density have not
+  been analysed.
+- Hold at the top has 3.6 ps to spare at FF, alone and flat, on a scan path
+  from a slice side's FIFO into a completion arbiter's credit counter.
 - The sign-off's DRC deck ran on a sample of windows, 320 of the top's
   1,596 and 36 of the slice's 154, and does not judge the markers of 16
   rules (11 in the slice) that stock blocks also break. The kit has no
@@ -711,15 +713,15 @@ weaknesses), the Design review document and the runs named.
 - LVS traces the metal to the cells' and SRAM macros' pins and extracts no
   device, because the kit has no LVS deck, and at the top it traces to the
   slices' pins without checking inside them (``record: signoff/snoop_filter``).
-- In the top's sign-off run, 6,540 of 42,202 timed endpoints fall under one
+- In the top's sign-off run, 6,540 of 42,170 timed endpoints fall under one
   of its 20 timing exceptions, counted by the sign-off's own rules, so the
-  setup figure covers the rest. The exception report of the final run
-  (``record: exceptions``) finds 371 of the top's 20,958 timed endpoints
-  under a path exception in functional mode and 2,742 of 21,072 in shift
+  setup figure covers the rest. The exception report
+  (``record: exceptions``) finds 371 of the top's 20,942 timed endpoints
+  under a path exception in functional mode and 2,742 of 21,040 in shift
   mode, all within the scope written for each exception, and none in the
   slice. It checks the startpoint scope on the worst path to each endpoint
   only, and at SS only.
-- The flat run leaves 1,113 drivers (0.40%) without parasitics
+- The flat run leaves 0.36% of the drivers without parasitics
   (``record: flat_timing``).
 - No test patterns have been generated, and the shift simulation is the
   only check of the chains.
@@ -727,15 +729,12 @@ weaknesses), the Design review document and the runs named.
 Runs
 ----
 
-Every run below is a folder of the run ``release``, ``make signoff`` in a
-clean checkout of commit a7597cf, whose layouts were built from the RTL of
-that commit. The final run ``final``, ``make signoff`` in a clean checkout
-of commit 2d8e9a4, rebuilt the same layouts (the final DEFs of both levels
-have the same sha256), and the sign-off report of each level has the same
-figures except the testbench's longest run (37,603 cycles, with the
-``throughput`` run added) and its simulation time. The figures of this
-manual therefore hold for ``final`` too. The hand-off is that of
-``final``.
+Every run below is a folder of ``record``, the working build of release 2.0
+at commit e9fd24e, whose layouts were made there from that commit's RTL,
+constraints and flow. Both levels' sign-off runs are the ``--record`` runs
+that wrote ``runs/signoff.csv``; the own checks and the hand-off were run
+on them in the same build. The clean ``make signoff`` of the release commit
+(run ``r20``) repeats them from an empty build; the README gives its state.
 
 .. list-table::
    :header-rows: 1
@@ -758,8 +757,8 @@ manual therefore hold for ``final`` too. The hand-off is that of
      - scan shift simulation of the final netlists of both levels, and the four-state check
    * - ``record: exceptions``
      - ``make exceptions``, the endpoints that each timing exception takes, both levels and modes at SS
-   * - ``final: handoff``
-     - ``make handoff`` within the final run at commit 2d8e9a4, the views of both levels and their checks, PASS
+   * - ``record: handoff``
+     - ``make handoff`` on the record runs, the views of both levels and their checks, PASS
 
 Pin positions, the outline and the clock-gate counts are read from the
 top's final DEF and the final netlists of both levels in these runs.
