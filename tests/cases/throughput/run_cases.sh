@@ -68,9 +68,9 @@ for name in $cases; do
             # every other run of the bench, with the credit checks, from its list in design.json
             python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' |
             while read -r args; do
-                [ "$args" = "+test=throughput" ] && continue
+                case "$args" in "+test=throughput"*) continue ;; esac
                 runlog=$copy/run_$(echo "$args" | tr -c 'A-Za-z0-9\n' '_').log
-                "$copy/obj/sf_tb" $args +period_ns=1.176 > "$runlog" 2>&1
+                "$copy/obj/sf_tb" $args > "$runlog" 2>&1
                 if grep -q '^BENCH PASS$' "$runlog" && ! grep -qE 'BENCH FAIL|%Error' "$runlog"; then
                     echo "unchanged: $args passed with the credit checks"
                 else

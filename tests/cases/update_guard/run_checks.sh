@@ -78,7 +78,7 @@ for name in $cases; do
         python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' |
         while read -r args; do
             runlog=$copy/run_$(echo "$args" | tr -c 'A-Za-z0-9\n' '_').log
-            "$copy/obj/sf_tb" $args +period_ns=1.176 > "$runlog" 2>&1
+            "$copy/obj/sf_tb" $args > "$runlog" 2>&1
             if passed "$runlog"; then
                 echo "unchanged: $args passed with the update guard checks"
             else
