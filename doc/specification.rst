@@ -10,7 +10,7 @@ line. The filter is built as eight copies of one hardened slice
 level that holds the input FIFOs, the request crossbar, the stream ordering
 tracker, the output arbiters and the register port. It runs at 950 MHz
 (1.052 ns) on ASAP7 with RVT and LVT cells only, and the same layout serves
-the 850 MHz grade (1.176 ns). It holds 211,564 cells
+the 850 MHz grade (1.176 ns). It holds 221,331 cells
 at synthesis (planned at about 209,000) and 40 SRAM macros. What is seen
 at the ports and registers is specified in the Snoop filter interface
 document, which this specification does not repeat. The protocol checks are described in the
@@ -1132,32 +1132,32 @@ FIFO beside each slice added about 920 cells.
      - cell area
      - worst setup slack
    * - ``filter_slice`` (41 entries)
-     - synthesis of the slice, SS
-     - 22,751
-     - 5,647
-     - 6,390 um2 with macros
-     - -2.2 ps
+     - synthesis of the slice at 1.052 ns, SS
+     - 23,620
+     - 5,695
+     - 6,481 um2 with macros
+     - -133.8 ps (fanouts not yet buffered)
    * - ``snoop_filter`` top logic
-     - synthesis of the top, SS
-     - 29,556
+     - synthesis of the top at 1.052 ns, SS
+     - 32,371
      - 9,719
      -
      -
    * - whole filter
      - eight slices and the top
-     - 211,564
-     - 54,895
+     - 221,331
+     - 55,279
      -
      -
 
-The cell counts are the synthesis of the final run as its sign-off's size
-item reads them, without the macros and slice instances
-(``release: signoff/filter_slice`` and ``release: signoff/snoop_filter``).
-Flops, area and slack are from the same synthesis runs
-(``release: filter_slice/synth`` and ``release: snoop_filter/synth``).
-Without buffers and tie cells the size item counts 22,746 cells a slice and
-29,546 at the top, 211,514 in all. The filter is 1.2% above the plan's
-209,000 cells.
+The cell counts are release 2.0's synthesis as its sign-off's size item
+reads them, without the macros and slice instances (``record:
+signoff/filter_slice`` and ``record: signoff/snoop_filter``). Flops, area and
+slack are from the same synthesis runs (``record: filter_slice/synth`` and
+``record: snoop_filter/synth``). The filter is 5.9% above the plan's 209,000
+cells; release 1.1 had 212,972 (8 x 22,927 and 29,556). The root port FIFO
+entries' load enables add about 2,800 cells at the top, and the shorter
+period about 700 a slice.
 
 Timing budgets
 --------------
@@ -1199,20 +1199,26 @@ parasitics of both levels.
      - setup, SS
      - hold
    * - routed slice against its port budgets
-     - ``release: signoff/filter_slice``
-     - +73.7 ps
-     - +7.9 ps (FF)
+     - ``record: signoff/filter_slice`` (release 2.0)
+     - +63.9 ps (e)
+     - +9.2 ps (FF)
+   * - top with the slice's views
+     - ``record: signoff/snoop_filter``
+     - +33.6 ps
+     - +3.6 ps (FF)
    * - top and slices flat, functional mode
-     - ``release: flat_timing``
-     - +66.6 ps
-     - +8.3 ps (FF)
+     - ``record: flat_timing``
+     - +21.6 ps
+     - +3.6 ps (FF)
 
-The worst setup paths of both runs go from the decision stage's macro
-select (``dec_macro``) to the update fields in the slice alone and to the
-macro address pin register in the flat run (slice 2). The worst path from a
-presence macro's read data into the compare stage has +78.2 ps in the slice
-alone. It rests on the typical-only macro view and is an estimate, and it
-lies within 5 ps of the worst path.
+The slice's worst setup path runs from a presence macro's read data into
+the compare stage (``u_compare.r_tree_ok``). It rests on the typical-only
+macro view and is an estimate; the worst path that passes no macro, from
+the decision stage's macro select (``dec_macro``) to the macro address pin
+register, has +77.5 ps. The top's and the flat run's worst paths go from a
+root port's FIFO (its read pointer, or an entry) into a root port's copy of
+the memory channel's credit counter. Release 1.1's figures at 1.176 ns were
++66.4, +56.5 and +63.8 ps.
 
 Protocol models
 ---------------
