@@ -303,6 +303,73 @@ database (``GAP_ODB``). All runs with 8 threads.
      - +12.7 ps in the layout's extraction, 0 DRC; sign-off timing: setup
        +33.6 ps, hold +3.6 ps
 
+The classes after
+-----------------
+
+``make gap`` on release 2.0's record runs at 1.052 ns (run
+``gap/rec20_1052``): no class has a failing endpoint at either level or
+flat. The tool reads the top's worst path at +21.6 ps where the sign-off
+reads +33.6 ps (the same path class); both time the same netlist, extraction
+and constraints, and the 12 ps between the two timers was not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.1 at 1.052 ns (ps)
+     - release 2.0 (ps)
+   * - SRAM read to compare and decision
+     - -46.8
+     - +59.8
+   * - decision to SRAM port and update
+     - -60.2
+     - +77.0
+   * - SRAM port to registered read
+     - -25.3
+     - +114.7
+   * - pending table to the slice outputs
+     - -57.7
+     - +88.9
+   * - pending table to lookup queues
+     - -42.4
+     - +95.3
+   * - pending table itself
+     - -51.4
+     - +106.8
+   * - output FIFOs to the slice outputs
+     - -43.9
+     - +83.2
+   * - slice inputs
+     - +48.4
+     - +90.0
+   * - I/O ports (the top)
+     - -65.7
+     - +51.4
+   * - ``ioc_binv_ready``
+     - +156.5
+     - +192.7
+   * - root ports to the memory port
+     - -57.2
+     - +34.6
+   * - root ports (other)
+     - -42.9
+     - +21.6
+   * - ordering tracker
+     - -44.5
+     - +64.4
+   * - completion fan-in to the stream counters
+     - -39.9
+     - +65.9
+   * - completion fan-in (other)
+     - -17.0
+     - +37.6
+   * - crossbar
+     - -29.3
+     - +33.9
+   * - register port
+     - +37.5
+     - +145.1
+
 Release 2.0 against release 1.1
 -------------------------------
 
