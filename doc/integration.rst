@@ -696,10 +696,11 @@ The items below come from release 2.0's record runs, the specification
 - ``ioc_binv_ready`` is not registered at the boundary (see Port budgets).
 - Since release 1.1, the time a done miss entry waits for its SRAM update
   is bounded by the slice's update guard: 210 write slots while the slice
-  has completion room, and 531 cycles from a snoop-done to the completion
-  at the root port in cycles with credits (Design review, MF-7). A root
-  port that withholds its completion credits still delays the updates of
-  its slices.
+  has completion room, and 531 cycles with credits from a snoop-done to the
+  completion at the root port, counted from the later of its acceptance and
+  the answer or forward of every fabric snoop accepted before it (Design
+  review, MF-7). A root port that withholds its completion credits still
+  delays the updates of its slices.
 - A back-invalidate leaves its slice only after the completions that the
   slice decided before it (Design review, MF-8), so a root port that
   withholds its completion credits also holds that slice's

@@ -243,9 +243,9 @@ Fabric inbound
      - ignored
      - ignored
 
-The filter accepts at most one inbound message a cycle. It sorts them by
-kind behind its input FIFO, so a snoop-done is never held behind a fabric
-snoop that waits.
+The filter accepts at most one inbound message a cycle and sorts them by
+kind at the head of its input FIFO. A snoop-done behind a fabric snoop that
+cannot enter the four-entry snoop queue shared by all slices waits with it.
 
 Snoop channel
 -------------
@@ -398,16 +398,18 @@ the I/O cache before or after the fill. An I/O cache
 done closes its victim or forward entry. A snoop-done or done whose tag
 names no open entry of the expected kind is ignored.
 
-The completion of a miss is sent at most 531 cycles after its
-snoop-done is accepted, counting only the cycles in which every root port
-holds a completion credit, as the testbench checks it. The bound follows
-from the slice's update guard (see the specification, section Update
-guard): up to 6 cycles to the slice's done mark, 210 write slots of two
-cycles to the start of the update, and up to 105 cycles from there to the
-root port behind the completions queued ahead. Release 1.0 had no such
-bound; its ``misspath`` run saw 2,503 cycles. A root port that withholds its completion credits delays the
-completions of the other ports' misses in the same slices, and the count
-stops while it does.
+The completion of a miss is sent at most 531 cycles after its snoop-done is
+accepted, or after every fabric snoop accepted before it has been answered
+or forwarded to the I/O cache if that is later, counting only the cycles in
+which every root port holds a completion credit. The testbench starts the
+count at the acceptance in every case. The bound follows from the slice's
+update guard (see the specification, section Update guard): up to 6 cycles
+to the slice's done mark, 210 write slots of two cycles to the start of the
+update, and up to 105 cycles from there to the root port behind the
+completions queued ahead. Release 1.0 had no such bound; its ``misspath``
+run saw 2,503 cycles. A root port that withholds its completion credits
+delays the completions of the other ports' misses in the same slices, and
+the count stops while it does.
 
 A lookup sees every update to its set that was decided before it, however
 close: a request or snoop looked up in the cycle after a snoop-done, done

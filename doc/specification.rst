@@ -616,11 +616,11 @@ to its slice while that slice's snoop credit (reset to ``SLICE_SNP_DEPTH``)
 allows. A fabric snoop that finds the snoop queue full stays at the FIFO
 head, and a snoop-done behind it waits with it. The snoop queue drains
 without any snoop-done, because a slice answers or forwards a snoop, or
-holds it for an entry that closes on its own, so the wait is bounded. I/O
-cache dones are registered at the east end and go to the slice named by
-bits 8:6 of ``ioc_done_data``. No-snoop requests go from the FIFO heads to
-the memory channel in round robin while ``fab_mem_credit`` allows, and get
-their completion (result 3) once sent.
+holds it for an entry that closes on its own, so the wait ends, although
+no figure bounds it. I/O cache dones are registered at the east end and go
+to the slice named by bits 8:6 of ``ioc_done_data``. No-snoop requests go
+from the FIFO heads to the memory channel in round robin while
+``fab_mem_credit`` allows, and get their completion (result 3) once sent.
 
 Credit counters at the top are thermometer codes, so that a send sees a
 flop instead of an adder. A counter holds at most 15 credits.
