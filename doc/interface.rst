@@ -349,7 +349,7 @@ address.
    * - a valid way with good parity holds the line
      - completion with result 0; the way becomes the most recently used
    * - a matching pending entry, or a pending way holding the line
-     - the request waits in the slice and is looked up again after that entry closes
+     - the request waits in the slice and is looked up again after that entry, or the lowest numbered of several, closes
    * - no match, and a way can be allocated
      - the way becomes pending, a miss entry opens, and a filter snoop is sent when a snoop credit allows; on its snoop-done the way becomes valid, the entry closes and the completion (result 1) follows
    * - no match, and no way is enabled with good parity, or allocation is disabled
@@ -414,7 +414,9 @@ the count stops while it does.
 A lookup sees every update to its set that was decided before it, however
 close: a request or snoop looked up in the cycle after a snoop-done, done
 or earlier lookup of the same line sees that change. Requests that wait
-are looked up again in any order relative to other waiting requests.
+are looked up again in any order relative to other waiting requests. How
+often a waiting request or fabric snoop is looked up again is not
+specified, and PERR_COUNT counts each of those lookups.
 
 Ordering
 --------
