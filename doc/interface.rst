@@ -350,21 +350,23 @@ address.
      - completion with result 0; the way becomes the most recently used
    * - a matching pending entry, or a pending way holding the line
      - the request waits in the slice and is looked up again after that entry, or the lowest numbered of several, closes
-   * - no match, and a way can be allocated
+   * - no match, a way can be allocated, and the table has the free entries that the miss needs
      - the way becomes pending, a miss entry opens, and a filter snoop is sent when a snoop credit allows; on its snoop-done the way becomes valid, the entry closes and the completion (result 1) follows
-   * - no match, and no way is enabled with good parity, or allocation is disabled
+   * - no match, no way is enabled with good parity or allocation is disabled, and the table has the free entries that the miss needs
      - a miss entry opens without a way, a filter snoop is sent; on its snoop-done the entry closes and the completion (result 2) follows
-   * - no match, and every enabled way of good parity is pending, or the table has too few free entries
+   * - no match, and allocation is enabled and every enabled way of good parity is pending, or the table has too few free entries
      - the request waits in the slice and is looked up again later
 
-A way can be allocated when it is enabled, has good parity and is not
-pending. An invalid such way is taken first (the lowest numbered). Else the
-victim is the way that the pseudo-LRU tree points to if it is valid,
-enabled and of good parity, or the lowest numbered way that is. The
-victim's line gets a back-invalidate (bit 49 is 0), and a victim entry
-opens for it. An allocated way becomes the most recently used. A miss opens its entries only while at least two entries of
+A way can be allocated when allocation is enabled and the way is enabled,
+has good parity and is not pending. An invalid such way is taken first (the
+lowest numbered). Else the victim is the way that the pseudo-LRU tree
+points to if it is valid, enabled and of good parity, or the lowest
+numbered way that is. The victim's line gets a back-invalidate (bit 49 is
+0), and a victim entry opens for it. An allocated way becomes the most
+recently used. A miss opens its entries only while at least two entries of
 the table then stay free, so that a fabric snoop never waits for a
-snoop-done.
+snoop-done. While the slice's update guard holds (see the specification,
+section Update guard), a lookup finds no free entry.
 
 A fabric snoop is looked up in the slice of its address. The first row
 that applies decides its outcome.
