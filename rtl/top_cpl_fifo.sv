@@ -21,7 +21,6 @@ module top_cpl_fifo #(
 
   localparam int SPARES = DEPTH - 1;
 
-  logic take_q;
   logic head_valid_q;
   logic [KEYS-1:0] head_key_q;
   logic [SPARES-1:0] spare_valid_q;
@@ -33,7 +32,9 @@ module top_cpl_fifo #(
   logic spare_any;
   logic [KEYS-1:0] spare_key;
   logic [WIDTH-1:0] spare_head;
-  logic head_load;
+  logic refill_valid;
+  logic [KEYS-1:0] refill_key;
+  logic [KEYS-1:0] kept_key;
   logic head_write;
   logic spare_push;
   logic spare_pop;
@@ -41,13 +42,16 @@ module top_cpl_fifo #(
   logic [KEYS-1:0] head_key_next;
   logic head_clk;
 
-  // a taken head moves on in the next cycle and its request is withdrawn meanwhile, so the
-  // grant only has to reach a flop here
+  // A taken head is replaced at the same edge, so a slice can send a completion every cycle.
+  // The grant comes late from the root port, so it only selects between values made ready for
+  // both outcomes. Spares fill only behind a valid head.
   assign spare_any = |spare_valid_q;
-  assign head_load = !head_valid_q || take_q;
-  assign head_write = head_load && (spare_any || in_valid);
-  assign spare_pop = head_load && spare_any;
-  assign spare_push = in_valid && (spare_any || !head_load);
+  assign refill_valid = spare_any || in_valid;
+  assign refill_key = spare_any ? spare_key : in_key;
+  assign kept_key = head_valid_q ? head_key_q : (in_valid ? in_key : '0);
+  assign head_write = (take || !head_valid_q) && refill_valid;
+  assign spare_pop = take && spare_any;
+  assign spare_push = in_valid && (spare_any || (head_valid_q && !take));
 
   always_comb begin
     spare_key = '0;
@@ -61,18 +65,17 @@ module top_cpl_fifo #(
   end
 
   always_comb begin
-    if (head_load) begin
-      head_valid_next = spare_any || in_valid;
-      head_key_next = spare_any ? spare_key : (in_valid ? in_key : '0);
+    if (take) begin
+      head_valid_next = refill_valid;
+      head_key_next = refill_valid ? refill_key : '0;
     end else begin
-      head_valid_next = head_valid_q;
-      head_key_next = head_key_q;
+      head_valid_next = head_valid_q || in_valid;
+      head_key_next = kept_key;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      take_q <= 1'b0;
       head_valid_q <= 1'b0;
       head_key_q <= '0;
       spare_valid_q <= '0;
@@ -81,7 +84,6 @@ module top_cpl_fifo #(
       request <= '0;
       credit <= 1'b0;
     end else begin
-      take_q <= take;
       head_valid_q <= head_valid_next;
       head_key_q <= head_key_next;
       spare_valid_q <= (spare_valid_q & ~(spare_pop ? spare_rd_q : '0)) | (spare_push ? spare_wr_q : '0);
@@ -91,7 +93,7 @@ module top_cpl_fifo #(
       if (spare_push) begin
         spare_wr_q <= {spare_wr_q[SPARES-2:0], spare_wr_q[SPARES-1]};
       end
-      request <= take ? '0 : head_key_next;
+      request <= head_key_next;
       credit <= take;
     end
   end

@@ -28,8 +28,12 @@ module fifo_credit_check (
   input logic clk,
   input logic rst_n,
   input logic credit,
-  input logic take_q
+  input logic take
 );
+  logic take_q;
+
+  always @(posedge clk) take_q <= take;
+
   always @(posedge clk) begin
     if (rst_n === 1'b1) begin
       assert (credit == take_q) else $error("completion FIFO credit %0d for head taken %0d", credit, take_q);
@@ -44,5 +48,5 @@ bind filter_slice slice_credit_check #(
 );
 
 bind top_cpl_fifo fifo_credit_check u_credit_check (
-  .clk(clk), .rst_n(rst_n), .credit(credit), .take_q(take_q)
+  .clk(clk), .rst_n(rst_n), .credit(credit), .take(take)
 );
