@@ -47,6 +47,7 @@
       "+test=table +period_ns=1.052",
       "+test=order +period_ns=1.052",
       "+test=parity +period_ns=1.052",
+      "+test=err_inject +period_ns=1.052",
       "+test=core_reset +period_ns=1.052",
       "+test=reg_reset +period_ns=1.176",
       "+test=random +seed=1 +period_ns=1.052",

@@ -1863,6 +1863,51 @@ module sf_tb;
     wait_idle(4000, "full table with a bad way");
   endtask
 
+  // ERR_INJECT bit S must survive fabric snoops that slice S answers and be taken by the next allocation there,
+  // whose way then forwards and counts the snoop of another line of its set
+  task automatic test_err_inject();
+    logic [31:0] data;
+    logic [LINE_W-1:0] line;
+    int id;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int set;
+      set = 96 + 5 * slice;
+      reg_set(3, 32'(1 << slice));
+      reg_check(3);
+
+      for (int i = 0; i < 2; i++) begin
+        line = make_line(slice, set + i, 30);
+        id = snoop(line);
+        wait_snoop_resolved(id);
+        wait_idle(1000, "answered snoop");
+        if (forward_index(id, line) >= 0)
+          model.error($sformatf("slice %0d: fabric snoop to untracked line 0x%0h was forwarded", slice, line));
+        u_reg.reg_quiet(5'd3, data);
+        if (data[7:0] != 8'(1 << slice))
+          model.error($sformatf("slice %0d: ERR_INJECT reads 0x%02h after answered fabric snoop %0d, expected 0x%02h",
+                                slice, data[7:0], i + 1, 8'(1 << slice)));
+      end
+
+      single(slice % 4, make_line(slice, set, 31), 1'b0, 1);
+      u_reg.reg_quiet(5'd3, data);
+      if (data[7:0] != 8'h00)
+        model.error($sformatf("slice %0d: ERR_INJECT reads 0x%02h after the allocation, expected 0x00", slice,
+                              data[7:0]));
+
+      line = make_line(slice, set, 32);
+      id = snoop(line);
+      wait_snoop_resolved(id);
+      wait_idle(1000, "snoop to the injected set");
+      expect_forwarded(id, line, $sformatf("slice %0d: snoop to the set of the injected way", slice));
+      wait_reg_settle();
+      u_reg.reg_quiet(5'(8 + slice), data);
+      if (data != 32'd1)
+        model.error($sformatf("slice %0d: PERR_COUNT reads %0d, expected 1", slice, data));
+      reg_check(3);
+      reg_check(8 + slice);
+    end
+  endtask
+
   // sustained workload: hits and answered fabric snoops at every slot, a few misses
 
   int finished;
@@ -2455,6 +2500,7 @@ module sf_tb;
       "table": test_table();
       "order": test_order();
       "parity": test_parity();
+      "err_inject": test_err_inject();
       "workload": test_workload();
       "throughput": test_throughput();
       "misspath": test_misspath();
