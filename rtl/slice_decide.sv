@@ -218,7 +218,7 @@ module slice_decide
   assign partner_way = target_way ^ WAY_W'(1);
   assign partner_value = r_sel_dec[partner_way] ? dec_full : (r_sel_update[partner_way] ? r_u_value : s4_way[partner_way]);
   assign victim_tag = r_sel_dec[victim_way] ? dec_value[TAG_W-1:0] : (r_sel_update[victim_way] ? r_u_value[TAG_W-1:0] : s4_way[victim_way][TAG_W-1:0]);
-  assign new_good = !(req_alloc && inject_armed);
+  assign new_good = !(!s6_snoop && req_alloc && inject_armed);
   assign new_value = s6_snoop ? '0 : {^{tag, WAY_PENDING} ^ !new_good, WAY_PENDING, tag};
   assign new_word = target_way[0] ? {new_value, partner_value} : {partner_value, new_value};
 
@@ -304,7 +304,7 @@ module slice_decide
   assign open_a_entry = r_free_low;
   assign open_a_kind = s6_snoop ? KIND_FORWARD : KIND_MISS;
   assign open_a_line = s6_line;
-  assign open_a_has_way = req_alloc;
+  assign open_a_has_way = !s6_snoop && req_alloc;
   assign open_a_way = victim_way;
   assign open_a_info = s6_snoop ? INFO_W'(s6_info[SNOOP_ID_W-1:0]) : s6_info;
   assign open_a_unsent = !snp_room;
@@ -334,6 +334,6 @@ module slice_decide
   assign perr_valid = step && r_bad;
   assign perr_set = set;
   assign perr_way = r_bad_way;
-  assign inject_used = step && req_alloc && inject_armed;
+  assign inject_used = step && !s6_snoop && req_alloc && inject_armed;
 
 endmodule
