@@ -60,6 +60,8 @@
       "+test=parity +period_ns=1.052",
       "+test=core_reset +period_ns=1.052",
       "+test=reg_reset +period_ns=1.176",
+      "+test=reset_access +period_ns=1.052",
+      "+test=reset_ready +period_ns=1.052",
       "+test=random +seed=1 +period_ns=1.052",
       "+test=stress +seed=2 +period_ns=1.052"
     ]

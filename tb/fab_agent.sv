@@ -49,6 +49,7 @@ module fab_agent
   int initial_snp_credits = 15;
   int initial_rsp_credits = 15;
   int initial_mem_credits = 15;
+  bit reset_offer = 1'b0;
 
   longint now;
   done_t dones[$];
@@ -87,12 +88,18 @@ module fab_agent
   always @(posedge clk or negedge rst_n) begin
     int pick;
     if (!rst_n) begin
-      in_valid <= 1'b0;
-      in_data <= '0;
       dones.delete();
-      inbound.delete();
       seen.delete();
       now = 0;
+      // a neighbour that is not reset with the filter keeps offering its next message
+      if (!reset_offer) begin
+        in_valid <= 1'b0;
+        in_data <= '0;
+        inbound.delete();
+      end else if (!in_valid && inbound.size() > 0) begin
+        in_data <= inbound.pop_front();
+        in_valid <= 1'b1;
+      end
     end else begin
       now++;
       if (in_valid && in_ready) begin

@@ -26,6 +26,7 @@ module rc_agent
   int credit_percent = 100;
   bit credit_hold = 1'b0;
   int initial_credits = 15;
+  bit reset_offer = 1'b0;
 
   int credits_owed;
   int sent;
@@ -53,9 +54,15 @@ module rc_agent
   // request driver, in reset together with the filter
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_valid <= 1'b0;
-      req_data <= '0;
-      queue.delete();
+      // a neighbour that is not reset with the filter keeps offering its next request
+      if (!reset_offer) begin
+        req_valid <= 1'b0;
+        req_data <= '0;
+        queue.delete();
+      end else if (!req_valid && queue.size() > 0) begin
+        req_data <= queue.pop_front();
+        req_valid <= 1'b1;
+      end
     end else begin
       if (req_valid && req_ready) sent++;
       if (!req_valid || req_ready) begin

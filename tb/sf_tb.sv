@@ -184,6 +184,7 @@ module sf_tb;
   int     core_reset_edges;
   longint since_core_release;
   bit     core_open;
+  realtime core_open_at;
   int     snp_credits;
   int     rsp_credits;
   int     mem_credits;
@@ -231,6 +232,17 @@ module sf_tb;
     if (is_high(ioc_binv_valid)) model.error($sformatf("ioc_binv_valid is 1 %s", phase));
   endfunction
 
+  // the ready outputs are 0 from the third edge, at which the logic behind them is held
+  function automatic void check_closed();
+    for (int p = 0; p < 4; p++)
+      if (is_high(rc_req_ready[p]))
+        model.error($sformatf("rc%0d_req_ready is 1 at the third edge after core_rst_n fell%s", p,
+                              is_high(rc_req_valid[p]) ? ", and the request offered is taken" : ""));
+    if (is_high(fab_in_ready))
+      model.error($sformatf("fab_in_ready is 1 at the third edge after core_rst_n fell%s",
+                            is_high(fab_in_valid) ? ", and the message offered is taken" : ""));
+  endfunction
+
   function automatic void check_known();
     for (int p = 0; p < 4; p++)
       if ($isunknown({rc_req_ready[p], rc_cpl_valid[p]})) model.error($sformatf("rc%0d control output unknown", p));
@@ -267,6 +279,7 @@ module sf_tb;
       core_reset_edges++;
       since_core_release = 0;
       core_open = 1'b0;
+      if (core_reset_edges == 3) check_closed();
       if (core_reset_edges > 3) check_quiet("while core_rst_n is asserted");
     end else begin
       since_core_release++;
@@ -274,6 +287,7 @@ module sf_tb;
       if (since_core_release <= longint'(INIT_CYCLES)) begin
         check_quiet($sformatf("%0d cycles after core_rst_n ended, during initialization", since_core_release));
       end else begin
+        if (!core_open) core_open_at = $realtime;
         core_open = 1'b1;
         check_known();
         if (cpl_credits[0] > 0 && cpl_credits[1] > 0 && cpl_credits[2] > 0 && cpl_credits[3] > 0)
@@ -364,6 +378,9 @@ module sf_tb;
 
   // from a random start reg_ack is judged only once the register reset has acted
   bit          reg_reset_acted;
+  realtime     reg_ack_rose_at;
+
+  always @(posedge reg_ack) reg_ack_rose_at = $realtime;
 
   always @(posedge reg_clk) begin
     if (reg_rst_n !== 1'b1) reg_reset_edges++;
@@ -2376,6 +2393,129 @@ module sf_tb;
     reg_check(2);
   endtask
 
+  // register accesses cut by a core reset
+
+  // an access with reg_req held, cut by core_rst_n at a random point of the cycle that follows `offset`
+  // core edges after reg_req rose, is acknowledged before the pin fell or else after initialization,
+  // and then performed again
+  task automatic cut_access(bit is_write, int offset, inout int early, inout int again, inout int failed);
+    logic [31:0] data;
+    logic [31:0] result;
+    logic [31:0] expected;
+    logic [31:0] value;
+    realtime start_at;
+    realtime fall_at;
+    realtime rise_at;
+    string label;
+    bit bad;
+
+    bad = 1'b0;
+    start_at = $realtime;
+    data = is_write ? 32'(rng.range(1, 126)) : 32'd0;
+    label = $sformatf("%s, core_rst_n %0d cycles after reg_req", is_write ? "WAY_DISABLE write" : "STATUS read",
+                      offset);
+    fork
+      u_reg.transfer(is_write, is_write ? 5'd2 : 5'd0, data, result);
+      begin
+        wait (reg_req === 1'b1);
+        wait_cycles(offset);
+        #(period_ns * real'(rng.range(1, 999)) / 1000.0);
+        fall_at = $realtime;
+        core_rst_n = 1'b0;
+        #(period_ns * real'(rng.range(3000, 8000)) / 1000.0);
+        core_rst_n = 1'b1;
+        rise_at = $realtime;
+      end
+    join
+    while (!core_open) @(posedge core_clk);
+
+    if (reg_ack_rose_at < start_at) begin
+      bad = 1'b1;
+      model.error($sformatf("%s: no reg_ack", label));
+      expected = '0;
+    end else if (reg_ack_rose_at < fall_at) begin
+      expected = is_write ? 32'd0 : 32'd1;
+    end else if (reg_ack_rose_at < core_open_at) begin
+      bad = 1'b1;
+      if (reg_ack_rose_at < rise_at)
+        model.error($sformatf("%s: reg_ack rose while core_rst_n was asserted", label));
+      else
+        model.error($sformatf("%s: reg_ack rose %0d core cycles after core_rst_n rose, before initialization ended",
+                              label, int'((reg_ack_rose_at - rise_at) / period_ns)));
+      expected = is_write ? data : 32'd1;
+    end else begin
+      expected = is_write ? data : 32'd1;
+    end
+
+    if (is_write) begin
+      u_reg.reg_quiet(5'd2, value);
+      if (value !== expected) begin
+        bad = 1'b1;
+        model.error($sformatf("%s: WAY_DISABLE reads %02h after the reset, written %02h", label, value, data));
+      end
+      model.register_written(2, value);
+    end else if (result !== expected) begin
+      bad = 1'b1;
+      model.error($sformatf("%s: STATUS read returned %0d", label, result));
+    end
+    if (bad) failed++;
+    else if (reg_ack_rose_at < fall_at) early++;
+    else again++;
+    repeat (int'(rng.range(1, 4))) @(posedge reg_clk);
+  endtask
+
+  task automatic test_reset_access();
+    int early;
+    int again;
+    int failed;
+
+    max_cycles = cycle + 200000;
+    for (int variant = 0; variant < 2; variant++) begin
+      $display("reset_access: %s with reg_req held, core_rst_n from 33 to 55 cycles after reg_req rose, four rounds",
+               variant == 0 ? "WAY_DISABLE writes" : "STATUS reads");
+      early = 0;
+      again = 0;
+      failed = 0;
+      for (int round = 0; round < 4; round++)
+        for (int offset = 33; offset <= 55; offset++) cut_access(variant == 0, offset, early, again, failed);
+      $display("reset_access: %0d cuts, %0d acknowledged before core_rst_n fell, %0d acknowledged after initialization, %0d failed",
+               4 * 23, early, again, failed);
+    end
+  endtask
+
+  // ready outputs at a core reset
+
+  task automatic test_reset_ready();
+    int tags[4];
+    int id;
+
+    u_rc0.idle_percent = 100;
+    u_rc1.idle_percent = 100;
+    u_rc2.idle_percent = 100;
+    u_rc3.idle_percent = 100;
+    u_fab.snoop_idle_percent = 100;
+    u_rc0.reset_offer = 1'b1;
+    u_rc1.reset_offer = 1'b1;
+    u_rc2.reset_offer = 1'b1;
+    u_rc3.reset_offer = 1'b1;
+    u_fab.reset_offer = 1'b1;
+
+    $display("reset_ready: 40 core resets at random points of a cycle, every port offering from the fall on");
+    for (int n = 0; n < 40; n++) begin
+      for (int p = 0; p < 4; p++) tags[p] = issue(p, make_line((n + 2 * p) % SLICES, 60 + p, 1 + n), n % 3 == p);
+      id = snoop(make_line((n + 1) % SLICES, 70, 1 + n));
+      @(posedge core_clk);
+      #(period_ns * real'(rng.range(1, 999)) / 1000.0);
+      core_rst_n = 1'b0;
+      #(period_ns * real'(rng.range(3000, 8000)) / 1000.0);
+      core_rst_n = 1'b1;
+      for (int p = 0; p < 4; p++) wait_done(p, tags[p], INIT_CYCLES + 400);
+      wait_snoop_resolved(id);
+      wait_idle(1000, "requests offered through the reset");
+    end
+    $display("reset_ready: 160 requests and 40 fabric snoops offered through a reset, each completed after initialization");
+  endtask
+
   task automatic test_random(bit stress);
     if (stress) build_pool(3, 2, 10);
     else build_pool(8, 3, 9);
@@ -2461,6 +2601,8 @@ module sf_tb;
       "latency": test_latency();
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
+      "reset_access": test_reset_access();
+      "reset_ready": test_reset_ready();
       "stress": test_random(1'b1);
       default: test_random(1'b0);
     endcase
