@@ -151,8 +151,9 @@ A valid/ready transfer happens in each cycle in which both are 1 at the
 clock edge. The sender must hold its data while valid is 1 and ready is 0.
 A data output is undefined while its valid is 0, and can be unknown in
 simulation after a reset.
-`rcN_req_ready` and `fab_in_ready` are registered, and they are 0 while
-`core_rst_n` is asserted and until the slices have finished initializing.
+`rcN_req_ready` and `fab_in_ready` are driven from registers. They are 0
+from the third rising edge of `core_clk` after `core_rst_n` falls until the
+slices have finished initializing.
 
 A credit channel carries one message in each cycle in which valid is 1.
 The filter sends a message only while it holds a credit of that channel,

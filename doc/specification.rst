@@ -593,7 +593,11 @@ inbound port has a FIFO of four entries that stores the kind bit, the snoop
 identifier and the line address. Both use one-hot read and write pointers
 and a valid bit per entry, and their ready output is registered and
 computed from the valid bits before the cycle's pop, so that it does not
-wait for the crossbar. A port pin meets at most a few gates (pointer,
+wait for the crossbar. The ready register is ANDed with the second stage of
+the core reset synchronizer, so the port is closed at the third edge after
+``core_rst_n`` falls, at which the FIFO is cleared. The stage is taken
+before the test bypass, so that test mode makes no path from the reset pin
+to the port. A port pin meets at most a few gates (pointer,
 valid bits and the entry load enables) before its first flop. The root
 port entries load by an enable on the free-running clock. A clock gate per
 entry, enabled from ``rcN_req_valid``, is clocked about 245 ps before its

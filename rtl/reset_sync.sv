@@ -2,7 +2,8 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic sync_rst_n
+  output logic sync_rst_n,
+  output logic stage_rst_n
 );
 
   logic stage1;
@@ -16,6 +17,8 @@ module reset_sync (
     stage1 <= rst_n;
     stage2 <= stage1;
   end
+
+  assign stage_rst_n = stage2;
 
   // test bypass: test mode hands the pin straight to the registers for scan capture.
   // built from cells so that a 0 on test_mode blocks the pin structurally; a synthesized

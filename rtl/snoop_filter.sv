@@ -67,6 +67,7 @@ module snoop_filter
   localparam int NS_CPL_W = RTAG_W + STREAM_W + 1;
 
   logic core_rst_sync_n;
+  logic core_rst_stage_n;
   logic reg_rst_sync_n;
   logic open;
 
@@ -189,14 +190,16 @@ module snoop_filter
     .clk(core_clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
-    .sync_rst_n(core_rst_sync_n)
+    .sync_rst_n(core_rst_sync_n),
+    .stage_rst_n(core_rst_stage_n)
   );
 
   reset_sync u_reg_reset (
     .clk(reg_clk),
     .rst_n(reg_rst_n),
     .test_mode(test_mode),
-    .sync_rst_n(reg_rst_sync_n)
+    .sync_rst_n(reg_rst_sync_n),
+    .stage_rst_n()
   );
 
   // root port pins
@@ -226,6 +229,7 @@ module snoop_filter
     ) u_root_port (
       .clk(core_clk),
       .rst_n(core_rst_sync_n),
+      .ready_rst_n(core_rst_stage_n),
       .scan_en(scan_en),
       .open(open),
       .req_valid(rc_req_valid[p]),
@@ -312,6 +316,7 @@ module snoop_filter
   top_fabric_in u_fabric_in (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .ready_rst_n(core_rst_stage_n),
     .scan_en(scan_en),
     .open(open),
     .fab_in_valid(fab_in_valid),

@@ -3,6 +3,7 @@ module top_fabric_in
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   ready_rst_n,
   input  logic                   scan_en,
   input  logic                   open,
 
@@ -29,6 +30,7 @@ module top_fabric_in
   logic [3:0] valid_q;
   logic [3:0] rd_q;
   logic [3:0] wr_q;
+  logic ready_q;
   logic write;
   logic [3:0] kept;
   logic three;
@@ -46,7 +48,11 @@ module top_fabric_in
   logic send;
   logic unused_credit;
 
-  assign write = fab_in_valid && fab_in_ready;
+  assign write = fab_in_valid && ready_q;
+
+  // closed from the third edge after the pin falls, by the reset synchronizer's second stage taken
+  // before the test bypass, as at the root ports
+  assign fab_in_ready = ready_q && ready_rst_n;
 
   // input fifo: kind, snoop identifier and line address
   for (genvar i = 0; i < 4; i++) begin : g_entry
@@ -136,7 +142,7 @@ module top_fabric_in
       valid_q <= '0;
       rd_q <= 4'b0001;
       wr_q <= 4'b0001;
-      fab_in_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       valid_q <= kept | (write ? wr_q : 4'b0000);
       if (pop) begin
@@ -145,7 +151,7 @@ module top_fabric_in
       if (write) begin
         wr_q <= {wr_q[2:0], wr_q[3]};
       end
-      fab_in_ready <= open && (write ? !three : !(&valid_q));
+      ready_q <= open && (write ? !three : !(&valid_q));
     end
   end
 

@@ -5,6 +5,7 @@ module top_root_port
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 ready_rst_n,
   input  logic                 scan_en,
   input  logic                 open,
 
@@ -97,7 +98,10 @@ module top_root_port
   // the entries have no clock gate, so the test enable has no load here; the port stays, so that
   // every root port keeps the ports of the others
   assign unused_scan_en = scan_en;
-  assign req_ready = ready_q;
+  // The reset synchronizer's second stage closes the port from the third edge after the pin falls,
+  // at which ready_q still holds. It is taken before the test bypass, so that test mode opens no
+  // path from the reset pin to the port.
+  assign req_ready = ready_q && ready_rst_n;
 
   // input fifo, written straight from the port
   // Each entry loads by its own enable on the free-running clock. A clock gate per entry, whose

@@ -3,6 +3,7 @@ module root_port_proof
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic ready_rst_n,
   input  logic scan_en,
   input  logic open,
   input  logic req_valid,
