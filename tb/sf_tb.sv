@@ -379,15 +379,20 @@ module sf_tb;
   // from a random start reg_ack is judged only once the register reset has acted
   bit          reg_reset_acted;
   realtime     reg_ack_rose_at;
+  bit          reg_ack_rose_open;
 
-  always @(posedge reg_ack) reg_ack_rose_at = $realtime;
+  // judged at the edge at which it rose, since an acknowledge just before core_rst_n falls is allowed
+  always @(posedge reg_ack) begin
+    reg_ack_rose_at = $realtime;
+    reg_ack_rose_open = core_open;
+  end
 
   always @(posedge reg_clk) begin
     if (reg_rst_n !== 1'b1) reg_reset_edges++;
     else reg_reset_edges = 0;
     if (reg_reset_edges > 3) reg_reset_acted = 1'b1;
     if (reg_reset_acted && reg_ack === 1'b1 && reg_ack_last !== 1'b1) begin
-      if (!core_open) model.error("reg_ack raised while the core is in reset or initializing");
+      if (!reg_ack_rose_open) model.error("reg_ack raised while the core is in reset or initializing");
       if (reg_rst_n !== 1'b1) model.error("reg_ack raised while reg_rst_n is asserted");
       if (reg_req_last !== 1'b1) model.error("reg_ack raised without reg_req");
     end
@@ -2406,6 +2411,7 @@ module sf_tb;
     realtime start_at;
     realtime fall_at;
     realtime rise_at;
+    realtime ack_at;
     string label;
     bit bad;
 
@@ -2427,21 +2433,22 @@ module sf_tb;
         rise_at = $realtime;
       end
     join
+    ack_at = reg_ack_rose_at;
     while (!core_open) @(posedge core_clk);
 
-    if (reg_ack_rose_at < start_at) begin
+    if (ack_at < start_at) begin
       bad = 1'b1;
       model.error($sformatf("%s: no reg_ack", label));
       expected = '0;
-    end else if (reg_ack_rose_at < fall_at) begin
+    end else if (ack_at < fall_at) begin
       expected = is_write ? 32'd0 : 32'd1;
-    end else if (reg_ack_rose_at < core_open_at) begin
+    end else if (ack_at < core_open_at) begin
       bad = 1'b1;
-      if (reg_ack_rose_at < rise_at)
+      if (ack_at < rise_at)
         model.error($sformatf("%s: reg_ack rose while core_rst_n was asserted", label));
       else
         model.error($sformatf("%s: reg_ack rose %0d core cycles after core_rst_n rose, before initialization ended",
-                              label, int'((reg_ack_rose_at - rise_at) / period_ns)));
+                              label, int'((ack_at - rise_at) / period_ns)));
       expected = is_write ? data : 32'd1;
     end else begin
       expected = is_write ? data : 32'd1;
@@ -2459,7 +2466,7 @@ module sf_tb;
       model.error($sformatf("%s: STATUS read returned %0d", label, result));
     end
     if (bad) failed++;
-    else if (reg_ack_rose_at < fall_at) early++;
+    else if (ack_at < fall_at) early++;
     else again++;
     repeat (int'(rng.range(1, 4))) @(posedge reg_clk);
   endtask
