@@ -513,12 +513,15 @@ not change any register, queue or traffic in the core domain.
 
 A reset of either domain holds both halves of the register bridge in reset
 until each half has seen the other enter and leave reset. A transfer in
-progress when either reset is asserted is abandoned, and `reg_ack` falls.
-If `reg_req` is still 1 once both halves have left reset (and the slices
-have initialized), the transfer is performed again from the start. A write
-can therefore take effect twice. For PERR_LOG and ERR_INJECT this can
-clear a log taken in between or arm a second injection, so software
-reads them back after a reset of `reg_rst_n` alone.
+progress when either reset pin falls is abandoned. From that fall `reg_ack`
+is not raised, and falls if it is 1, until both halves have left reset and
+the slices have initialized. The core domain performs no register access
+from the third edge of `core_clk` after `reg_rst_n` falls. If `reg_req` is
+still 1 once both halves have left reset (and the slices have initialized),
+the transfer is performed again from the start. A write can therefore
+take effect twice. For PERR_LOG and ERR_INJECT this can clear a log taken
+in between or arm a second injection, so software reads them back after a
+reset of `reg_rst_n` alone.
 
 Test
 ----

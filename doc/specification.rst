@@ -727,6 +727,18 @@ request and acknowledges through its synchronizer. The requesting half
 leaves reset only after it has seen the acknowledge fall again. The
 acknowledge depends only on the request, so two resets at once also settle.
 
+The ``reg_clk`` half's synchronizers of the done toggle, of the core half's
+reset request and of the echo are cleared by either reset pin, through an
+AND2 cell. That half therefore stops as ``core_rst_n`` falls, and a done
+toggle still crossing from an access made just before a core reset is never
+acknowledged. The core half's reset request alone would reach it two
+register cycles later, too late to stop that acknowledge. The core half samples ``reg_rst_n`` through a
+synchronizer of its own and stops within three core cycles, long before the
+``reg_clk`` half clears its toggle and held words at its third edge. The
+pin is sampled there rather than used as a clear, because the core half
+keeps its registers through a register reset, and an asynchronous stop
+could cut a register write halfway.
+
 The registers (see the interface document, section Registers) are kept in
 the core domain at the west end of the band. ``cfg_alloc_en`` and
 ``cfg_way_disable`` go to every slice and ``cfg_err_inject`` to each slice

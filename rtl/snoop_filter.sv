@@ -69,6 +69,7 @@ module snoop_filter
   logic core_rst_sync_n;
   logic core_rst_stage_n;
   logic reg_rst_sync_n;
+  logic bridge_rst_n;
   logic open;
 
   // root ports
@@ -200,6 +201,15 @@ module snoop_filter
     .test_mode(test_mode),
     .sync_rst_n(reg_rst_sync_n),
     .stage_rst_n()
+  );
+
+  // Either pin clears the register half's bridge synchronizers at once, so that no reg_ack follows
+  // the fall of core_rst_n. Built as a cell, like the reset bypass, so that synthesis keeps the
+  // clear a function of the two pins alone and the tester drives it in test mode.
+  AND2x2_ASAP7_75t_R u_bridge_reset (
+    .A(core_rst_n),
+    .B(reg_rst_n),
+    .Y(bridge_rst_n)
   );
 
   // root port pins
@@ -468,6 +478,7 @@ module snoop_filter
     .clk(reg_clk),
     .rst_n(reg_rst_sync_n),
     .port_rst_n(reg_rst_n),
+    .bridge_rst_n(bridge_rst_n),
     .reg_req(reg_req),
     .reg_ack(reg_ack),
     .reg_write(reg_write),
@@ -491,6 +502,7 @@ module snoop_filter
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
     .port_rst_n(core_rst_n),
+    .reg_port_rst_n(reg_rst_n),
     .req_toggle(req_toggle),
     .req_write(req_write),
     .req_addr(req_addr),

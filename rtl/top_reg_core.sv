@@ -4,6 +4,7 @@ module top_reg_core
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    port_rst_n,
+  input  logic                    reg_port_rst_n,
 
   // bridge, register port side
   input  logic                    req_toggle,
@@ -31,6 +32,7 @@ module top_reg_core
 );
 
   logic req_sync;
+  logic reg_port_up;
   logic echo;
   logic [1:0] settle_q;
   logic run;
@@ -72,6 +74,16 @@ module top_reg_core
     .q(echo)
   );
 
+  // The register port's pin stops this half within three core cycles, long before the register
+  // half clears its toggle and held words at its own third edge. It is sampled rather than used as
+  // a clear, so that its fall cannot cut a register write halfway.
+  sync_cell u_reg_port_sync (
+    .clk(clk),
+    .rst_n(port_rst_n),
+    .d(reg_port_rst_n),
+    .q(reg_port_up)
+  );
+
   // reset handshake: rise only after the register side has seen this half down,
   // and run only while both halves are up and have seen each other up
   always_ff @(posedge clk) begin
@@ -90,7 +102,7 @@ module top_reg_core
     end
   end
 
-  assign run = core_up && reg_up_seen && echo && open;
+  assign run = core_up && reg_up_seen && echo && open && reg_port_up;
 
   // bridge: a new toggle is taken only if the register side is still up one cycle later
   assign req_new = req_sync != req_seen_q;

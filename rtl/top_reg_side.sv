@@ -4,6 +4,7 @@ module top_reg_side
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    port_rst_n,
+  input  logic                    bridge_rst_n,
 
   // register port
   input  logic                    reg_req,
@@ -65,23 +66,26 @@ module top_reg_side
 
   // request and done toggles with held words, after the reference DDR2 AHB interface,
   // section on clock domain crossing
+
+  // The handshake's synchronizers clear from either reset pin, so that run falls with the pin and
+  // a done toggle still crossing from before a core reset is never acknowledged.
   sync_cell u_done_sync (
     .clk(clk),
-    .rst_n(port_rst_n),
+    .rst_n(bridge_rst_n),
     .d(done_toggle),
     .q(done_sync)
   );
 
   sync_cell u_core_up_sync (
     .clk(clk),
-    .rst_n(port_rst_n),
+    .rst_n(bridge_rst_n),
     .d(core_up),
     .q(core_up_seen)
   );
 
   sync_cell u_echo_sync (
     .clk(clk),
-    .rst_n(port_rst_n),
+    .rst_n(bridge_rst_n),
     .d(reg_up_seen),
     .q(echo)
   );
