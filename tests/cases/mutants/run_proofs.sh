@@ -82,7 +82,7 @@ for entry in "done_match_reset_inverted $cases/done_match_reset_inverted.patch p
     fi
     make -s mutant-equiv MUTANT_TOP=top_reg_side MUTANT_COPY="$copy/rtl" MUTANT_WORK="$out/$name/equiv" \
         MUTANT_FILES="sf_pkg.sv sync_cell.sv top_reg_side.sv" MUTANT_CLOCKS=clk \
-        MUTANT_RESET="rst_n=0 port_rst_n=0" > "$out/$name/equiv.log" 2>&1
+        MUTANT_RESET="rst_n=0 port_rst_n=0 bridge_rst_n=0" > "$out/$name/equiv.log" 2>&1
     status=$?
     check "$name" $status "$expect"
     grep -E 'Verdict|exit' "$out/$name/equiv.log" | cut -c1-160 | sed 's/^/  /'
