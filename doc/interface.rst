@@ -151,8 +151,9 @@ A valid/ready transfer happens in each cycle in which both are 1 at the
 clock edge. The sender must hold its data while valid is 1 and ready is 0.
 A data output is undefined while its valid is 0, and can be unknown in
 simulation after a reset.
-`rcN_req_ready` and `fab_in_ready` are registered, and they are 0 while
-`core_rst_n` is asserted and until the slices have finished initializing.
+`rcN_req_ready` and `fab_in_ready` are driven from registers. They are 0
+from the third rising edge of `core_clk` after `core_rst_n` falls until the
+slices have finished initializing.
 
 A credit channel carries one message in each cycle in which valid is 1.
 The filter sends a message only while it holds a credit of that channel,
@@ -518,12 +519,15 @@ not change any register, queue or traffic in the core domain.
 
 A reset of either domain holds both halves of the register bridge in reset
 until each half has seen the other enter and leave reset. A transfer in
-progress when either reset is asserted is abandoned, and `reg_ack` falls.
-If `reg_req` is still 1 once both halves have left reset (and the slices
-have initialized), the transfer is performed again from the start. A write
-can therefore take effect twice. For PERR_LOG and ERR_INJECT this can
-clear a log taken in between or arm a second injection, so software
-reads them back after a reset of `reg_rst_n` alone.
+progress when either reset pin falls is abandoned. From that fall `reg_ack`
+is not raised, and falls if it is 1, until both halves have left reset and
+the slices have initialized. The core domain performs no register access
+from the third edge of `core_clk` after `reg_rst_n` falls. If `reg_req` is
+still 1 once both halves have left reset (and the slices have initialized),
+the transfer is performed again from the start. A write can therefore
+take effect twice. For PERR_LOG and ERR_INJECT this can clear a log taken
+in between or arm a second injection, so software reads them back after a
+reset of `reg_rst_n` alone.
 
 Test
 ----

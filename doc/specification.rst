@@ -593,7 +593,11 @@ inbound port has a FIFO of four entries that stores the kind bit, the snoop
 identifier and the line address. Both use one-hot read and write pointers
 and a valid bit per entry, and their ready output is registered and
 computed from the valid bits before the cycle's pop, so that it does not
-wait for the crossbar. A port pin meets at most a few gates (pointer,
+wait for the crossbar. The ready register is ANDed with the second stage of
+the core reset synchronizer, so the port is closed at the third edge after
+``core_rst_n`` falls, at which the FIFO is cleared. The stage is taken
+before the test bypass, so that test mode makes no path from the reset pin
+to the port. A port pin meets at most a few gates (pointer,
 valid bits and the entry load enables) before its first flop. The root
 port entries load by an enable on the free-running clock. A clock gate per
 entry, enabled from ``rcN_req_valid``, is clocked about 245 ps before its
@@ -722,6 +726,18 @@ other half acknowledge. The other half stays in reset while it sees the
 request and acknowledges through its synchronizer. The requesting half
 leaves reset only after it has seen the acknowledge fall again. The
 acknowledge depends only on the request, so two resets at once also settle.
+
+The ``reg_clk`` half's synchronizers of the done toggle, of the core half's
+reset request and of the echo are cleared by either reset pin, through an
+AND2 cell. That half therefore stops as ``core_rst_n`` falls, and a done
+toggle still crossing from an access made just before a core reset is never
+acknowledged. The core half's reset request alone would reach it two
+register cycles later, too late to stop that acknowledge. The core half samples ``reg_rst_n`` through a
+synchronizer of its own and stops within three core cycles, long before the
+``reg_clk`` half clears its toggle and held words at its third edge. The
+pin is sampled there rather than used as a clear, because the core half
+keeps its registers through a register reset, and an asynchronous stop
+could cut a register write halfway.
 
 The registers (see the interface document, section Registers) are kept in
 the core domain at the west end of the band. ``cfg_alloc_en`` and

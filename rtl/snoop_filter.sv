@@ -67,7 +67,9 @@ module snoop_filter
   localparam int NS_CPL_W = RTAG_W + STREAM_W + 1;
 
   logic core_rst_sync_n;
+  logic core_rst_stage_n;
   logic reg_rst_sync_n;
+  logic bridge_rst_n;
   logic open;
 
   // root ports
@@ -189,14 +191,25 @@ module snoop_filter
     .clk(core_clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
-    .sync_rst_n(core_rst_sync_n)
+    .sync_rst_n(core_rst_sync_n),
+    .stage_rst_n(core_rst_stage_n)
   );
 
   reset_sync u_reg_reset (
     .clk(reg_clk),
     .rst_n(reg_rst_n),
     .test_mode(test_mode),
-    .sync_rst_n(reg_rst_sync_n)
+    .sync_rst_n(reg_rst_sync_n),
+    .stage_rst_n()
+  );
+
+  // Either pin clears the register half's bridge synchronizers at once, so that no reg_ack follows
+  // the fall of core_rst_n. Built as a cell, like the reset bypass, so that synthesis keeps the
+  // clear a function of the two pins alone and the tester drives it in test mode.
+  AND2x2_ASAP7_75t_R u_bridge_reset (
+    .A(core_rst_n),
+    .B(reg_rst_n),
+    .Y(bridge_rst_n)
   );
 
   // root port pins
@@ -226,6 +239,7 @@ module snoop_filter
     ) u_root_port (
       .clk(core_clk),
       .rst_n(core_rst_sync_n),
+      .ready_rst_n(core_rst_stage_n),
       .scan_en(scan_en),
       .open(open),
       .req_valid(rc_req_valid[p]),
@@ -312,6 +326,7 @@ module snoop_filter
   top_fabric_in u_fabric_in (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .ready_rst_n(core_rst_stage_n),
     .scan_en(scan_en),
     .open(open),
     .fab_in_valid(fab_in_valid),
@@ -463,6 +478,7 @@ module snoop_filter
     .clk(reg_clk),
     .rst_n(reg_rst_sync_n),
     .port_rst_n(reg_rst_n),
+    .bridge_rst_n(bridge_rst_n),
     .reg_req(reg_req),
     .reg_ack(reg_ack),
     .reg_write(reg_write),
@@ -486,6 +502,7 @@ module snoop_filter
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
     .port_rst_n(core_rst_n),
+    .reg_port_rst_n(reg_rst_n),
     .req_toggle(req_toggle),
     .req_write(req_write),
     .req_addr(req_addr),
