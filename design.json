@@ -50,7 +50,7 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload +period_ns=1.176",
+      "+test=workload +period_ns=1.052",
       "+test=throughput +period_ns=1.052",
       "+test=misspath +period_ns=1.052",
       "+test=latency +period_ns=1.052",

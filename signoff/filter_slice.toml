@@ -106,7 +106,6 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# activity for power and drop: the workload run at the 950 MHz grade's period; the bench's own
-# workload run stays at the base grade's, since its window count is a figure in core cycles
+# activity for power and drop: the workload run at the 950 MHz grade's period
 [power]
 workload = "+test=workload +period_ns=1.052"

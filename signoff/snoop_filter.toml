@@ -163,7 +163,6 @@ names = [
 ]
 reason = "write data bits that no register holds (CTRL, WAY_DISABLE, ERR_INJECT and the PERR_LOG clear use bits 7 to 0 and 31), so writes to them are ignored"
 
-# activity for power and drop: the workload run at the 950 MHz grade's period; the bench's own
-# workload run stays at the base grade's, since its window count is a figure in core cycles
+# activity for power and drop: the workload run at the 950 MHz grade's period
 [power]
 workload = "+test=workload +period_ns=1.052"

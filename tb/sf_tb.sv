@@ -1938,6 +1938,8 @@ module sf_tb;
   int pattern = 1;
   int snoop_every = 5;
   int miss_tag = 100;
+  int walk_stride = 2;
+  int miss_random = 0;
   longint traffic_end;
 
   // hits in slice order from every port, one miss in sixteen requests
@@ -1954,12 +1956,13 @@ module sf_tb;
       @(posedge core_clk);
       while (agents_queue(port) < 4) begin
         case (pattern)
-          0: hot = (j + 2 * port + 8 * ((j / 8) % 64)) % 512;
+          0: hot = (j + walk_stride * port + 8 * ((j / 8) % 64)) % 512;
           2: hot = (port + 8 * (j % 64)) % 512;
           default: hot = (2 * port + j % 2 + 8 * ((j / 2) % 64)) % 512;
         endcase
         slice = hot % 8;
-        if (miss_every > 0 && j % miss_every == miss_every - 1) begin
+        if (miss_every > 0 && (miss_random != 0 ? rng.range(0, miss_every - 1) == 0 : j % miss_every == miss_every - 1))
+        begin
           void'(issue(port, make_line(slice, 64 + misses % 64, miss_tag + port * 1000 + misses / 64), j % 3 == 0, 1'b0,
                       1'b0, port));
           misses++;
@@ -1998,6 +2001,7 @@ module sf_tb;
 
   task automatic test_workload();
     real rate;
+    real lowest;
 
     u_fab.done_delay_min = 2;
     u_fab.done_delay_max = 4;
@@ -2012,15 +2016,30 @@ module sf_tb;
     void'($value$plusargs("pattern=%d", pattern));
 
     // each root port keeps to its own two slices, so no port's FIFO head waits for a busy slice
-    workload_window(rate);
+    max_cycles = cycle + 100000;
+    workload_window(rate, 3000, 8192);
     $display("FIGURE lookups_per_cycle %0.3f", rate);
     // a floor well under the four a cycle of eight slices, to catch a stalled slot or arbiter
     if (rate < 3.0) model.error("fewer than three lookups a cycle with each port on its own slices");
 
-    // every port walks all eight slices on consecutive lines, so heads meet at busy slices
+    // every port walks all eight slices on consecutive lines, so heads meet at busy slices. The walks
+    // start at the same slice, where every fixed miss falls into one slice, or at slices 0, 2, 4 and 6,
+    // and every 32nd request misses or each misses with a chance of 1 in 32. Each window takes new miss
+    // lines, and the figure is the lowest window.
     pattern = 0;
-    workload_window(rate);
-    $display("FIGURE lookups_per_cycle_all_slices %0.3f", rate);
+    lowest = 4.0;
+    for (int walk = 0; walk < 4; walk++) begin
+      walk_stride = walk < 2 ? 0 : 2;
+      miss_random = walk % 2;
+      miss_tag += 10;
+      workload_window(rate, 3000, 8192);
+      $display("workload: walks from slices 0, %0d, %0d and %0d, misses %0s: %0.4f lookups a cycle", walk_stride,
+               2 * walk_stride, 3 * walk_stride, miss_random != 0 ? "at random" : "every 32nd", rate);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE lookups_per_cycle_all_slices %0.3f", lowest);
+    // a slice that stops for completion room holds every port's FIFO head, which costs a tenth or more
+    if (lowest < 3.99) model.error("fewer than 3.99 lookups a cycle with every root port walking all eight slices");
   endtask
 
   task automatic workload_traffic();
@@ -2046,11 +2065,11 @@ module sf_tb;
     while (finished < 5) @(posedge core_clk);
   endtask
 
-  task automatic workload_window_run(int settle = 1000);
+  task automatic workload_window_run(int settle = 1000, int length = 4096);
     longint phase_start;
     phase_start = cycle;
     window_start = phase_start + settle;
-    window_end = window_start + 4096;
+    window_end = window_start + length;
     window_lookups = 0;
     window_misses = 0;
     for (int i = 0; i < 5; i++) begin
@@ -2067,8 +2086,8 @@ module sf_tb;
     $display("workload: fabric accepted %0d, stalled %0d cycles", window_accepted[4], window_stalled[4]);
   endtask
 
-  task automatic workload_window(output real rate);
-    workload_window_run();
+  task automatic workload_window(output real rate, input int settle = 1000, input int length = 4096);
+    workload_window_run(settle, length);
     rate = real'(window_lookups) / real'(window_end - window_start);
   endtask
 
