@@ -58,11 +58,8 @@
       "+test=table +period_ns=1.052",
       "+test=order +period_ns=1.052",
       "+test=parity +period_ns=1.052",
-      "+test=err_inject +period_ns=1.052",
       "+test=core_reset +period_ns=1.052",
       "+test=reg_reset +period_ns=1.176",
-      "+test=reset_access +period_ns=1.052",
-      "+test=reset_ready +period_ns=1.052",
       "+test=random +seed=1 +period_ns=1.052",
       "+test=stress +seed=2 +period_ns=1.052"
     ]

@@ -2665,13 +2665,21 @@ module sf_tb;
       "collide": test_collide();
       "table": test_table();
       "order": test_order();
-      "parity": test_parity();
+      // the sign-off takes at most twelve runs, so the repairs' tests also run inside older runs
+      "parity": begin
+        test_err_inject();
+        test_parity();
+      end
       "err_inject": test_err_inject();
       "workload": test_workload();
       "throughput": test_throughput();
       "misspath": test_misspath();
       "latency": test_latency();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_reset_ready();
+        test_reset_access();
+      end
       "reg_reset": test_reg_reset();
       "reset_access": test_reset_access();
       "reset_ready": test_reset_ready();
