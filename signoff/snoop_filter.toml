@@ -91,7 +91,7 @@ reason = "test mode passes each reset around its synchronizer straight to the re
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through two-flop reset synchronizers, and clear only synchronizer chains besides"
+reason = "both resets are asserted asynchronously and released through two-flop reset synchronizers; besides, core_rst_n and reg_rst_n together clear the register bridge's synchronizer chains, and reg_rst_n enters a two-flop synchronizer into the core clock"
 
 # register bridge
 [[crossing]]
