@@ -114,7 +114,7 @@ The bench of ``e4ad67c`` built in Verilator, as the sign-off builds it,
 passes ``reset_access``, ``reset_ready`` and ``core_reset`` at 1.052 ns
 (81,473, 12,872 and 6,427 cycles).
 
-The sweep fails more offsets than the issue's 5 to 8 of about 40, because
+The sweep fails more offsets than the 5 to 8 of about 40 first reported, because
 ``reg_req`` rises at one phase after a register edge here, so every cut
 that falls between the core's access and the acknowledge fails.
 

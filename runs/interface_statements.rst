@@ -1,5 +1,5 @@
-Interface document: issue 25
-============================
+Interface document against the RTL
+==================================
 
 Three statements of the interface document did not match the RTL. The
 change is to the documents only. Each statement was read against the RTL
@@ -19,8 +19,8 @@ reset to ``SLICE_SNP_DEPTH``, 4). A slice returns that credit
 (``fsnp_credit``) only when a snoop leaves its snoop queue, that is when
 the snoop is answered or forwarded (``ACT_LEAVE`` in ``slice_decide``). A
 snoop that waits for an entry keeps its slot, and no snoop is issued
-without answer room (``snp_ok`` needs ``ans_room``). Both cases of the
-issue (answer credits withheld, and ``ioc_binv_ready`` held at 0 while
+without answer room (``snp_ok`` needs ``ans_room``). Both reported cases
+(answer credits withheld, and ``ioc_binv_ready`` held at 0 while
 forwards fill the table) therefore hold a snoop-done of another slice.
 
 The 531-cycle bound of Normal operation now starts at the later of the
@@ -94,7 +94,7 @@ and ``r_free_victim`` (four) or ``r_free_miss``. Under the update guard's
      - wait for any close
      - 5
 
-The last two cases were not named in the issue. For the fifth, "a way can
+The last two cases were not in the report. For the fifth, "a way can
 be allocated" now includes allocation being enabled. For the last, the
 paragraph after the table says that a lookup finds no free entry while the
 update guard holds, which also covers the fabric snoop row for a full
