@@ -10,11 +10,15 @@ listed here as MF-1 to MF-8. The four-entry completion FIFO beside each
 slice, added for the workload over all slices, was reviewed by reading its
 RTL against the slice's credit and reset behaviour (TP-1 to TP-5). The
 950 MHz grade's changes were worked through from the failing paths of
-release 1.1's layouts timed at 1.052 ns (SG-1 to SG-3). Every row gives the fix as built, or why
+release 1.1's layouts timed at 1.052 ns (SG-1 to SG-3). Four faults found
+at the ports of release 2.0 by simulation are PR-1 to PR-4. Every row gives the fix as built, or why
 none is made, and the runs that cover it. Testbench runs are named by
 their ``+test`` plusarg, model cases by their label in the Protocol models
 document, and layout and synthesis runs by their make target. All twelve testbench runs pass on the
-present RTL, and both model runs end without error.
+present RTL. Both model runs end without error. They were not run again
+for PR-1 to PR-4, since the models send a completion as one step at any
+time in decision order and hold neither the register bridge nor the
+ready outputs.
 
 .. list-table::
    :header-rows: 1
@@ -445,3 +449,53 @@ present RTL, and both model runs end without error.
        the band's height, beside the I/O cache pins.
      - Layout run ``top_a4``; the top's sign-off and scan shift through
        every chain.
+   * - PR-1
+     - A WAY_DISABLE write with ``reg_req`` held is performed by the core
+       half, and ``core_rst_n`` falls before ``reg_ack``. The register half
+       hears of the reset only from ``core_up`` through a synchronizer, so
+       the done toggle already crossing raises ``reg_ack`` 2 to 18 core
+       edges after the pin rises, and the reset has restored the register:
+       the write is acknowledged and lost.
+     - high
+     - Fixed. The ``reg_clk`` half's bridge synchronizers (done toggle,
+       ``core_up``, echo) are cleared from either reset pin through one
+       cell, so ``run`` drops at the fall. The core half samples
+       ``reg_rst_n`` through a synchronizer of its own and stops within
+       three core cycles of a register reset, for the same cause in the
+       other direction.
+     - ``reset_access`` inside the ``core_reset`` run (92 cuts each of
+       writes and STATUS reads); the sign-off's crossing check.
+   * - PR-2
+     - ``rcN_req_ready`` and ``fab_in_ready`` are cleared by the
+       synchronized reset as a synchronous reset, so they are still 1 at
+       the third edge after ``core_rst_n`` falls, where the FIFOs are
+       cleared: a request or inbound message taken there is lost.
+     - medium
+     - Fixed. Each ready output is its register ANDed with the core reset
+       synchronizer's second stage, taken before the test bypass, so it is
+       0 from the third edge.
+     - ``reset_ready`` inside the ``core_reset`` run (40 resets, every port
+       offering from the fall on); the bench's reset monitor.
+   * - PR-3
+     - A fabric snoop that misses in a set with an allocatable way computes
+       the request's allocation, which pulses ``err_inject_used`` and clears
+       ERR_INJECT bit S, so the next allocation stores good parity and
+       nothing is counted.
+     - medium
+     - Fixed. ``inject_used``, ``new_good`` and the miss entry's way flag
+       take the allocation only for a request (``slice_decide``).
+     - ``err_inject`` inside the ``parity`` run, in every slice.
+   * - PR-4
+     - With every root port walking all eight slices from slice 0 and every
+       32nd request a miss, all misses fall into slice 7. The completion
+       FIFO beside a slice sent at most one completion every two cycles,
+       the slice's lookup rate, so each grant lost at a busy root port
+       stopped slice 7 for completion room, and the root FIFO heads waiting
+       for it starved the other slices: 3.49 lookups a cycle.
+     - high
+     - Fixed. The completion FIFO replaces a taken head at the same edge,
+       so a slice can send a completion every cycle (``top_cpl_fifo``).
+       With misses at random a few read slots stay idle (specification,
+       Known weaknesses).
+     - ``workload``, four all-slices windows with walks from one slice and
+       from slices 0, 2, 4 and 6, misses fixed and at random; ``throughput``.

@@ -409,8 +409,7 @@ count at the acceptance in every case. The bound follows from the slice's
 update guard (see the specification, section Update guard): up to 6 cycles
 to the slice's done mark, 210 write slots of two cycles to the start of the
 update, and up to 105 cycles from there to the root port behind the
-completions queued ahead. Release 1.0 had no such bound; its ``misspath``
-run saw 2,503 cycles. A root port that withholds its completion credits
+completions queued ahead. A root port that withholds its completion credits
 delays the completions of the other ports' misses in the same slices, and
 the count stops while it does.
 
