@@ -4,13 +4,15 @@
 set scan_pins {*/SI */SE scan_out*}
 
 set reset_func {
-    to {*u_core_reset.stage1*/D *u_core_reset.u_pin_pass/B *u_reg_core.u_*_sync.stage*/RESETN}
-    reason "asserted asynchronously and sampled only by its two-flop reset synchronizer and the bridge's synchronizer clears, so it has no clock to be timed against"
+    to {*u_core_reset.stage1*/D *u_core_reset.u_pin_pass/B *u_reg_core.u_*_sync.stage*/RESETN
+        *u_reg_side.u_done_sync.stage*/RESETN *u_reg_side.u_core_up_sync.stage*/RESETN *u_reg_side.u_echo_sync.stage*/RESETN}
+    reason "asserted asynchronously and sampled only by its two-flop reset synchronizer and the synchronizer clears of both halves of the bridge, so it has no clock to be timed against"
     proof "case analysis on test_mode cuts the bypass; crossings item of the sign-off run, reset scheme"
 }
 set reg_reset_func {
-    to {*u_reg_reset.stage1*/D *u_reg_reset.u_pin_pass/B *u_reg_side.u_*_sync.stage*/RESETN *u_reg_side.g_gray*.u_sync.stage*/RESETN}
-    reason "asserted asynchronously and sampled only by its two-flop reset synchronizer and the bridge's synchronizer clears"
+    to {*u_reg_reset.stage1*/D *u_reg_reset.u_pin_pass/B *u_reg_side.u_*_sync.stage*/RESETN *u_reg_side.g_gray*.u_sync.stage*/RESETN
+        *u_reg_core.u_reg_port_sync.stage1*/D}
+    reason "asserted asynchronously and sampled only by its two-flop reset synchronizer, the bridge's synchronizer clears and the core half's two-flop synchronizer of the pin"
     proof "case analysis on test_mode cuts the bypass; crossings item of the sign-off run, reset scheme"
 }
 set reset_shift [list \
