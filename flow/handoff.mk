@@ -167,7 +167,7 @@ handoff-check-lvs:
 # The check times each level's routed netlist and its view with clocks taken from their
 # ports, so the mean-arrival reference of the port budgets is left out of its constraints.
 # The top's resets are bounded by a set_max_delay that ignores clock latency, which no arc of
-# a view can express, so only their clock is compared.
+# a view can express, so only the set of clocks that they reach is compared.
 HANDOFF_TOLERANCE ?= 5
 HANDOFF_PESSIMISM ?= 5
 HANDOFF_LEVELS = filter_slice snoop_filter
@@ -199,8 +199,9 @@ handoff-check-liberty: handoff-liberty-sdc
 
 # Each bad input must make its check fail with a finding (exit 1), not because the check
 # could not run: LEF copies and slice LVS netlists edited by the cases' sed scripts, a slice
-# netlist with one gate changed, the top's SS view timed as if it were the FF view, and a top
-# view written with the timer's joint switching of inputs left on.
+# netlist with one gate changed, the top's SS view timed as if it were the FF view, the top's
+# SS view with the reset pin's register clock check moved to the core clock, and a top view
+# written with the timer's joint switching of inputs left on.
 handoff-check-cases: handoff-liberty-sdc
 	rm -rf $(HANDOFF_WORK)/cases
 	mkdir -p $(HANDOFF_WORK)/cases
@@ -239,6 +240,16 @@ handoff-check-cases: handoff-liberty-sdc
 	result=$$?; head -n 4 $(HANDOFF_WORK)/cases/liberty_corner.txt; \
 	if [ $$result -eq 1 ]; then echo "liberty_corner: check failed as it should"; \
 	else echo "liberty_corner: exit $$result, should have failed with a finding"; status=1; fi; \
+	sed -f tests/cases/handoff/liberty_reset_clock.sed $(HANDOFF)/snoop_filter/snoop_filter_SS.lib \
+		> $(HANDOFF_WORK)/cases/liberty_reset_clock_SS.lib; \
+	if cmp -s $(HANDOFF)/snoop_filter/snoop_filter_SS.lib $(HANDOFF_WORK)/cases/liberty_reset_clock_SS.lib; then \
+		echo "liberty_reset_clock: the case changed nothing"; status=1; \
+	fi; \
+	$(call handoff_liberty_check,snoop_filter,SS,$(HANDOFF_WORK)/cases/liberty_reset_clock_SS.lib,$(HANDOFF_WORK)/cases/liberty_reset_clock) \
+		> $(HANDOFF_WORK)/cases/liberty_reset_clock.txt; \
+	result=$$?; grep MISS $(HANDOFF_WORK)/cases/liberty_reset_clock.txt; \
+	if [ $$result -eq 1 ]; then echo "liberty_reset_clock: check failed as it should"; \
+	else echo "liberty_reset_clock: exit $$result, should have failed with a finding"; status=1; fi; \
 	$(SF_FLOW) $(SF_HOLD) run CORNERS= CORNER=WC \
 		ADDITIONAL_LIBS=$(CURDIR)/$(HANDOFF)/filter_slice/filter_slice_SS.lib HANDOFF_ODB=$(HANDOFF_TOP_ODB) \
 		HANDOFF_SDC=$(HANDOFF_WORK)/snoop_filter/views.sdc HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef \

@@ -58,6 +58,7 @@ def run_session(args, view, table):
         "CHECK_CONTEXT": os.path.join(args.work, "context.v"),
         "CHECK_SDC": args.sdc,
         "CHECK_OUT": table,
+        "CHECK_BOUNDED": " ".join(args.bounded),
     })
     log = os.path.join(args.work, f"{view}.log")
     if os.path.exists(table):

@@ -51,6 +51,26 @@ proc worst {side args} {
   return [list $slack $clock]
 }
 
+# every clock whose registers a port reaches, for the bounded ports: their worst path may end at
+# either clock, since the bound's value is not compared. In a view the checks of both clocks end
+# at the same pin, so more than one path an endpoint is taken.
+proc clocks_of {side args} {
+  set clocks {}
+  foreach end [find_timing_paths {*}$args -group_path_count 100000 -endpoint_path_count 100] {
+    set register [get_property $end ${side}_clock]
+    if {$register ne "" && $register ne "NULL"} {
+      lappend clocks [get_name $register]
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  return [expr {$clocks eq {} ? "none" : [join $clocks +]}]
+}
+
+set bounded {}
+if {[info exists ::env(CHECK_BOUNDED)]} {
+  set bounded $::env(CHECK_BOUNDED)
+}
+
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -67,6 +87,9 @@ foreach port [all_inputs] {
   }
   lassign [worst endpoint -from $port -path_delay max] setup clock
   lassign [worst endpoint -from $port -path_delay min] hold hold_clock
+  if {$name in $bounded} {
+    set clock [clocks_of endpoint -from $port -path_delay max]
+  }
   puts $out "$name\tinput\t$setup\t$hold\t[expr {$clock eq "none" ? $hold_clock : $clock}]"
 }
 foreach port [all_outputs] {
