@@ -294,7 +294,10 @@ port budget. Each is asserted asynchronously and bounded to one core period
 (1.052 ns) from its pin, without a hold check, and both test controls are
 static in functional operation.
 
-Every output is driven by a flop through buffers only. Every input reaches
+Every output is driven by a flop through buffers only, except
+``rcN_req_ready`` and ``fab_in_ready``. Each of these is its register ANDed
+with the second stage of the core reset synchronizer, so that it is 0 from
+the third edge after ``core_rst_n`` falls. Every input reaches
 its first flop through at most a few gates (FIFO write enables and the
 enables of their clock gates), with one exception. ``ioc_binv_ready``
 reaches the clock-gate enable of the back-invalidate output register and
@@ -355,12 +358,12 @@ by a register.
    * - ``rcN_req_*``
      - valid/ready
      - root port N
-     - ``rcN_req_ready`` 0
+     - ``rcN_req_ready`` 0 from the third edge after ``core_rst_n`` falls
      - the first edge at which ``rcN_req_ready`` is 1, at least 256 edges after ``core_rst_n`` rises
    * - ``fab_in_*``
      - valid/ready
      - fabric stop
-     - ``fab_in_ready`` 0
+     - ``fab_in_ready`` 0 from the third edge after ``core_rst_n`` falls
      - as for the root ports
    * - ``ioc_binv_*``
      - valid/ready
@@ -430,17 +433,21 @@ time.
 A reset pin is sampled by a two-flop synchronizer of its own clock, so the
 logic behind it is held from the third edge after the pin falls and leaves
 reset on the third edge after it rises. Each pin also clears the register
-bridge's synchronizer flops of its own domain asynchronously, so it must
-be driven free of glitches. In test mode (``test_mode`` 1) each pin passes
-its synchronizer and resets the logic directly.
+bridge's synchronizer flops of its own domain asynchronously, and
+``core_rst_n`` also those of the ``reg_clk`` half that carry the core half's
+state, so that no ``reg_ack`` follows its fall. ``reg_rst_n`` also enters a
+synchronizer of ``core_clk``. Both pins must be driven free of glitches. In test mode
+(``test_mode`` 1) each pin passes its synchronizer and resets the logic
+directly.
 
 At a core reset the root complexes, the fabric stop and the I/O cache must
 be reset with the block. When ``core_rst_n`` rises, no message for the
 filter may be in flight, the I/O cache must hold no line, and every
 receiver restarts its credits from zero and grants them as pulses. A
-register transfer in progress when either reset is asserted is abandoned.
-If ``reg_req`` is still 1 once both halves are out of reset, it is performed
-again, so a write can take effect twice. After a reset of ``reg_rst_n``
+register transfer in progress when either reset pin falls is abandoned,
+and no ``reg_ack`` is raised from that fall until both halves are out of
+reset and the slices have initialized. If ``reg_req`` is still 1 then, it is
+performed again, so a write can take effect twice. After a reset of ``reg_rst_n``
 alone, software reads PERR_LOG and ERR_INJECT back (interface, section
 Resets).
 
@@ -685,12 +692,14 @@ The items below come from release 2.0's record runs, the specification
   1,596 and 36 of the slice's 154, and does not judge the markers of 16
   rules (11 in the slice) that stock blocks also break. The kit has no
   antenna rules.
-- The workload reaches 4.000 lookups a cycle both with each root port on
-  two slices and with every root port walking all eight slices
-  (``record: signoff/snoop_filter``, bench item), since the completion
-  FIFO beside each slice at the top holds four entries. The root-port
-  FIFOs still block at their heads, so traffic that keeps one slice's
-  request queue full can leave other slices idle.
+- The workload reaches 4.000 lookups a cycle with each root port on two
+  slices and in the lowest of four windows with every root port walking all
+  eight slices, from one slice or from slices 0, 2, 4 and 6, with every
+  32nd request a miss or misses at random (run ``r25``, bench item). With
+  misses at random a burst of misses at one slice can leave a few read
+  slots idle for completion room (1 to 16 of 32,768 in the windows of seeds
+  1 to 4). The root-port FIFOs still block at their heads, so traffic that
+  keeps one slice's request queue full can leave other slices idle.
 - The single fabric snoop queue at the top blocks in the same way, and a
   snoop-done behind a fabric snoop that waits for it waits too.
 - ``ioc_binv_ready`` is not registered at the boundary (see Port budgets).

@@ -662,19 +662,23 @@ Output arbiters
 
 Each slice output (snoop, answer, back-invalidate, completion) enters a
 FIFO beside the slice. The head and its request bits (one per destination)
-are flops written straight from the slice pins. A taken head moves on in
-the next cycle and withdraws its request meanwhile, so a grant only has to
-reach a flop. The FIFO pulses the slice's credit when its head is taken.
+are flops written straight from the slice pins. The FIFO pulses the
+slice's credit when its head is taken.
 
-The snoop, answer and back-invalidate FIFOs hold two entries, the slice's
-credit reset value. The completion FIFO holds four, a head and three
-spares, and the slice's completion credit counter resets to four
+In the snoop, answer and back-invalidate FIFOs a taken head moves on in the
+next cycle and withdraws its request meanwhile, so a grant only has to
+reach a flop. These FIFOs hold two entries, the slice's credit reset value.
+
+The completion FIFO replaces a taken head at the same edge, so a slice can
+send a completion every cycle. The grant arrives late from the root port,
+so it only selects between next heads and request bits made ready for both
+outcomes, and enables the head's clock gate. A FIFO that sent a completion
+every other cycle would only match the slice's lookup rate, and every grant
+that its head lost at a busy root port would then cost the slice read slots
+for completion room. The completion FIFO holds four entries, a head and
+three spares, and the slice's completion credit counter resets to four
 (``TOP_CPL_FIFO_DEPTH``), so every credit that the top returns is for a
-taken completion. The back-invalidate wait counts the same credits. With two entries, two completions
-left a slice per round trip of four to five cycles. When every root port
-walked all eight slices, a slice that lost arbitration at a port's
-completion arbiter got its credits back late, its own completion FIFO
-backed up, and its read slots stayed idle for completion room.
+taken completion. The back-invalidate wait counts the same credits.
 
 Slices 0 to 3 lie in the west half of the band and slices 4 to 7 in the
 east half. For snoops, answers and back-invalidates, a 4-to-1 round-robin
@@ -809,24 +813,21 @@ or a fabric snoop.
      - result
    * - workload run
      - snooped requests that hit, one miss in 32, a fabric snoop in four cycles out of five, each root port on its own two slices
-     - 4.000 lookups a cycle (every read slot used)
-   * - workload run, second window
-     - the same, with every port walking all eight slices on consecutive lines
-     - 4.000 lookups a cycle (every read slot used)
+     - 4.000 lookups a cycle
+   * - workload run, all-slices windows
+     - the same, with every port walking all eight slices on consecutive lines, the four walks starting at one slice or at slices 0, 2, 4 and 6, and every 32nd request a miss or each request a miss with a chance of 1 in 32 (four windows)
+     - 4.000 lookups a cycle in the lowest window
    * - miss-path run
      - every request a miss, spread over all slices
      - 1.000 filter snoops a cycle
 
-All three results are those of the final run's bench item
-(``release: signoff/snoop_filter``). With two-entry completion FIFOs at the
-top, the second window reached only 3.653 lookups a cycle. The slices that
-take the workload's misses then left read slots idle for completion room,
-the root FIFO heads waited for them, and the other slices ran out of
-requests. The completion FIFO beside each slice now holds four entries (see
-Output arbiters), which removed both losses and brought the window to
-4.000. The root FIFO heads still wait in both windows, because the ports
-offer four requests a cycle against 3.2 slots a cycle beside the fabric
-snoops.
+Each window counts the lookups seen at the outputs over 8,192 cycles, after
+3,000 cycles of settling, and the run fails below 3.99 in any all-slices
+window. Since lookups in flight at the window's edges differ, a window can
+read a few lookups above or below the read slots used (4.0004 is seen). The
+results are those of the bench item of run ``r25``. The root FIFO heads still wait
+in every window, because the ports offer four requests a cycle against 3.2
+slots a cycle beside the fabric snoops.
 
 Clocks, resets and test
 -----------------------
@@ -1343,6 +1344,12 @@ Known weaknesses
   busy slice holds the requests behind it. In the workload run it costs
   no read slot, but traffic that keeps one slice's request queue full
   can leave other slices idle.
+- With misses at random, a burst of misses at one slice can fill its
+  completion FIFOs for a few cycles. The workload's windows with misses at
+  random left 1 to 16 of 32,768 read slots idle in seeds 1 to 4, most of
+  them for completion room, and the windows with every 32nd request a miss
+  left none. The worst window (seed 2, walks from one slice) read 3.9987
+  lookups a cycle. The bench runs seed 1.
 - The single fabric snoop queue at the top blocks in the same way, and a
   snoop-done behind a fabric snoop that waits for that queue waits with it.
   It never waited in the workload run.
