@@ -1308,7 +1308,7 @@ of a run is tracked. The runs are selected by plusarg.
    * - run
      - content
    * - ``+test=workload``
-     - sustained hits with fabric snoops and a few misses, measuring ``lookups_per_cycle``
+     - sustained hits with fabric snoops and a few misses, measuring ``lookups_per_cycle`` with each port on two slices and ``lookups_per_cycle_all_slices`` as the lowest of four windows of every port walking all eight slices (see Rates), failing below 3.99
    * - ``+test=throughput``
      - every port on all slices without fabric snoops, measured in three rounds after a core reset in mid-traffic and after completion FIFOs filled by withheld credits; a slice short of a completion credit fails the credit checks that ``make credit-check`` binds into ``filter_slice`` and ``top_cpl_fifo``
    * - ``+test=misspath``
@@ -1322,9 +1322,9 @@ of a run is tracked. The runs are selected by plusarg.
    * - ``+test=order``
      - stream ordering across ports with a busy slice, relaxed ordering clear and set
    * - ``+test=parity``
-     - parity injection, victim choice, result 2, tainted miss entries and their updates, a forward ahead of two requests for its line, ignored WAY_DISABLE writes, error counts and logs in every slice
+     - ERR_INJECT kept through answered fabric snoops until an allocation (``err_inject``), then parity injection, victim choice, result 2, tainted miss entries and their updates, a forward ahead of two requests for its line, ignored WAY_DISABLE writes, error counts and logs in every slice
    * - ``+test=core_reset``
-     - core reset in mid-traffic, short pulses, access in the first cycle after the reset, reset during initialization
+     - core reset in mid-traffic, short pulses, access in the first cycle after the reset, reset during initialization; then ready outputs at the third edge after 40 resets with every port offering (``reset_ready``), and WAY_DISABLE writes and STATUS reads with ``reg_req`` held, cut by a core reset 33 to 55 cycles after the request (``reset_access``)
    * - ``+test=reg_reset``
      - register-port reset during transfers and traffic
    * - ``+test=random +seed=1``
