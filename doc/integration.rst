@@ -11,12 +11,14 @@ registers is specified in the Snoop filter interface document. This manual
 gives what the chip needs to place, clock, reset, test and supply the block.
 
 Every figure is given with the run that made it. The figures are those of
-release 2.0 (950 MHz, 1.052 ns), from its record runs and the project's own
-checks in the working build at commit e9fd24e, and a run is named by its
-folder under that build (for example ``record: signoff/snoop_filter``). The
-runs are listed at the end. A
-figure marked (e) rests on the SRAM macros' typical-only timing or power
-view and is an estimate.
+release 2.0.1 (950 MHz, 1.052 ns), from its clean run ``r25`` and the
+project's own checks in that run's build, and a run is named by its folder
+under that build (for example ``r25: signoff/snoop_filter``). They were
+measured on the build of run ``r24``, which was made from the same commit's
+sources as r25 and whose final DEFs are identical to r25's. The hand-off
+checks alone are release 2.0's (``record: handoff``, see Hand-off). The runs
+are listed at the end. A figure marked (e) rests on the SRAM macros'
+typical-only timing or power view and is an estimate.
 
 Outline and layers
 ------------------
@@ -29,7 +31,7 @@ Outline and layers
      - source
    * - outline
      - 567.732 x 272.160 um (154,514 um2), origin at the lower left corner
-     - top layout, ``record: snoop_filter/final``
+     - top layout, ``r25: snoop_filter/final``
    * - core
      - 4.05 um inside the outline on every side
      - top layout
@@ -65,7 +67,7 @@ Pins
 Pins are placed by the layout flow inside fixed regions of each edge, so a
 later layout can move a pin within its region. Only ``core_clk`` has a fixed
 place. Exact positions are in the hand-off LEF, and the spans below are of
-pin centres in the top layout ``record: snoop_filter/final``.
+pin centres in the top layout ``r25: snoop_filter/final``.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +105,7 @@ pin centres in the top layout ``record: snoop_filter/final``.
    * - ``ioc_*``
      - east
      - M4
-     - y 114.54 to 156.78
+     - y 114.73 to 157.64
      - 76
    * - ``scan_in[31:16]``, ``scan_out[31:16]`` (slices 4 to 7)
      - east
@@ -169,55 +171,55 @@ less the least.
      - greatest (ps)
      - skew (ps)
      - run
-   * - ``core_clk``, all 55,112 flops and macros of both levels, flat
+   * - ``core_clk``, all 55,106 flops and macros of both levels, flat
      - SS
-     - 440.4
-     - 463.4
-     - 497.8
-     - 57.5
-     - ``record: flat_timing``
+     - 449.3
+     - 467.8
+     - 518.6
+     - 69.3
+     - ``r25: flat_timing``
    * - same
      - FF
-     - 273.5
-     - 295.1
-     - 308.4
-     - 35.0
-     - ``record: flat_timing``
-   * - ``core_clk``, the top's 9,512 flops, slices as views
+     - 288.1
+     - 301.6
+     - 332.5
+     - 44.4
+     - ``r25: flat_timing``
+   * - ``core_clk``, the top's 9,506 flops, slices as views
      - SS
      -
-     - 471.9
+     - 482.5
      -
-     - 55.4
-     - ``record: signoff/snoop_filter``
+     - 58.0
+     - ``r25: signoff/snoop_filter``
    * - same
      - FF
      -
-     - 293.1
+     - 303.5
      -
      -
-     - ``record: signoff/snoop_filter``
+     - ``r25: signoff/snoop_filter``
    * - ``core_clk``, the 5,700 sinks of one slice, flat (ranges over the eight slices)
      - SS
-     - 440.2 to 442.9
-     - 453.7 to 456.4
-     - 467.0 to 469.7
-     - 26.8 to 26.9
-     - ``record: snoop_filter/layout``, flat clock report
+     - 443.6 to 448.7
+     - 457.1 to 462.1
+     - 476.5 to 481.6
+     - 32.9
+     - ``r25: snoop_filter/layout``, flat clock report
    * - ``reg_clk``, the register bridge's port registers
      - SS
      -
-     - 124.0
+     - 124.7
      -
-     - 1.6
-     - ``record: signoff/snoop_filter``
+     - 1.4
+     - ``r25: signoff/snoop_filter``
    * - same
      - FF
      -
      - 64.5
      -
-     - 1.6
-     - ``record: signoff/snoop_filter``
+     - 3.0
+     - ``r25: signoff/snoop_filter``
 
 The limits are 600 ps of insertion and 100 ps of skew over both levels.
 The flat run times the routed netlists and sign-off parasitics of both
@@ -225,14 +227,14 @@ levels together, and the sign-off run times the top against the slices'
 timing views, which gives the mean of the top's own flops and the skew of
 all its clock pins. The flat clock report (``make top-clock-flat``) reads
 the top's layout extraction in OpenSTA at SS without derates, and gives
-434.6 to 492.2 ps (57.6 ps of skew) over all 55,112 sinks. ``reg_clk``
+443.6 to 512.8 ps (69.2 ps of skew) over all 55,106 sinks. ``reg_clk``
 reaches no slice and is not part of the flat runs.
 
 Every port delay of the block counts from the clock's arrival at one of the
-top's registers whose insertion is nearest the mean, which is 471.9 ps at
-SS, 358.2 ps at TT and 293.1 ps at FF for ``core_clk`` and 124.0 ps, 85.7
-ps and 64.5 ps for ``reg_clk`` (``record: signoff/snoop_filter``). The
-2,500 port registers on ``core_clk`` lie within 27.3 ps of that mean at
+top's registers whose insertion is nearest the mean, which is 482.5 ps at
+SS, 368.9 ps at TT and 303.5 ps at FF for ``core_clk`` and 124.7 ps, 85.9
+ps and 64.5 ps for ``reg_clk`` (``r25: signoff/snoop_filter``). The
+2,502 port registers on ``core_clk`` lie within 20.7 ps of that mean at
 every corner, against the sign-off's limit of 52.6 ps. A neighbour should
 therefore clock its port registers at the arrival of the clock at the
 block's pin plus this mean. Any difference is taken from the port budgets
@@ -262,33 +264,36 @@ delays carry a 5% derate (10% on the SRAM macros).
    * - root ports ``rcN_*``
      - ``core_clk``
      - 530 ps
-     - 51.4 (``rc3_req_valid``), 73.6 (``rc3_req_ready``)
-     - 10.1 (``rc1_req_data[65]``), 44.6
+     - 47.0 (``rc3_req_valid``), 124.0 (``rc0_cpl_valid``)
+     - 20.2 (``rc1_req_data[49]``), 70.1
    * - fabric ``fab_*``
      - ``core_clk``
      - 420 ps
-     - 106.4 (``fab_in_valid``), 204.8 (``fab_mem_data[8]``)
-     - 39.0, 58.6
+     - 85.9 (``fab_in_valid``), 204.3 (``fab_mem_data[7]``)
+     - 30.0, 81.9
    * - I/O cache ``ioc_*``
      - ``core_clk``
      - 470 ps
-     - 192.7 (``ioc_binv_ready``), 280.2 (``ioc_binv_valid``)
-     - 37.4, 39.2
+     - 209.6 (``ioc_binv_ready``), 303.4 (``ioc_binv_valid``)
+     - 25.1, 64.5
    * - register port ``reg_*``
      - ``reg_clk``
      - 5.0 ns
-     - 4,830.7, 4,661.4
-     - 7.9, 57.5
+     - 4,795.3, 4,697.7
+     - 12.8, 61.6
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - ``reg_clk`` for chain 39, ``core_clk`` for the others
      - 40% of the period (420.8 ps, 4.0 ns on ``reg_clk``)
-     - 91.6 (``scan_in[38]``), 75.1 (``scan_out[37]``)
-     - 11.4 (``scan_in[39]``), 37.3
+     - 115.4 (``scan_in[38]``), 135.7 (``scan_out[35]``)
+     - 5.0 (``scan_in[39]``), 64.2
 
 Slack figures are timed in functional mode on the netlist and sign-off
-extraction of ``record: signoff/snoop_filter`` with the slices' views, as the
+extraction of ``r25: signoff/snoop_filter`` with the slices' views, as the
 worst path from each group's inputs and to its outputs (OpenROAD's timer,
-the top's functional SDC). In scan
+the top's functional SDC). The ``rcN_req_ready`` and ``fab_in_ready``
+outputs pass an AND gate after their register, and their worst setup slack
+at SS is 127.2 ps (``rc2_req_ready``) and 303.2 ps, their worst hold slack
+at FF 97.1 ps (``rc0_req_ready``) and 115.5 ps. In scan
 shift every port gets 4.0 ns of the 10 ns period. The resets have no
 port budget. Each is asserted asynchronously and bounded to one core period
 (1.052 ns) from its pin, without a hold check, and both test controls are
@@ -310,29 +315,29 @@ the receiver (specification, section Output arbiters).
      - setup slack at SS (ps)
      - hold slack at FF (ps)
    * - top with slice views, functional mode
-     - ``record: signoff/snoop_filter``
-     - +33.6
-     - +3.6
+     - ``r25: signoff/snoop_filter``
+     - +18.4
+     - +4.8
    * - top with slice views, scan shift
-     - ``record: signoff/snoop_filter``
-     - +264.8
-     - +3.6
+     - ``r25: signoff/snoop_filter``
+     - +165.0
+     - +4.8
    * - slice alone, functional mode
-     - ``record: signoff/filter_slice``
-     - +63.9 (e)
-     - +9.2
+     - ``r25: signoff/filter_slice``
+     - +44.1 (e)
+     - +5.5
    * - both levels flat, functional mode
-     - ``record: flat_timing``
-     - +21.6
-     - +3.6
+     - ``r25: flat_timing``
+     - +17.6
+     - +4.8
    * - both levels flat, scan shift
-     - ``record: flat_timing``
-     - +256.8
-     - +3.6
+     - ``r25: flat_timing``
+     - +166.4
+     - +4.8
 
 The worst setup path of the slice alone runs from a presence macro's read
-data into the compare stage (+63.9 ps, e); the worst path that passes no
-macro has +77.5 ps. The top's and the flat run's worst paths pass no SRAM
+data into the compare stage (+44.1 ps, e); the worst path that passes no
+macro has +55.2 ps. The top's and the flat run's worst paths pass no SRAM
 macro, and go from a root port's FIFO into a root port's copy of the memory
 channel's credit counter.
 
@@ -459,7 +464,7 @@ Test
 
 Scan is full, with muxed scan flops and no compression. The register
 bridge's synchronizer flops, which have an asynchronous clear, are the only
-ones outside the chains (140 of the top's 9,719 registers, 134 of them on
+ones outside the chains (142 of the top's 9,713 registers, 134 of them on
 ``reg_clk``). The reset synchronizers' stages are on the chains. The block
 contains no memory BIST, so the 40 SRAM macros are reached only through
 functional operation.
@@ -476,12 +481,12 @@ functional operation.
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - ``core_clk``
      - 1,423 in chain 4S, 1,424 in the other three
-     - slice layout, ``record: filter_slice/flow``
+     - slice layout, ``r25: filter_slice/flow``
    * - 32 to 38
      - ``scan_in[38:32]``, ``scan_out[38:32]``
      - ``core_clk``
-     - 1,358
-     - top layout, ``record: snoop_filter/layout``
+     - 1,356 in chain 32, 1,357 in the other six
+     - top layout, ``r25: snoop_filter/layout``
    * - 39
      - ``scan_in[39]``, ``scan_out[39]``
      - ``reg_clk``
@@ -514,11 +519,11 @@ the two reset synchronizers. No chain mixes the two clocks. In functional
 operation ``scan_in`` is ignored and each ``scan_out`` follows the last
 flop of its chain.
 
-A shift simulation of the final netlists of both levels (``release:
+A shift simulation of the final netlists of both levels (``r25:
 sim_checks``) shifted every chain at its full length with no bit error.
-The first chain of every slice (chains 0, 4 and so on to 28) and chain 39
-invert the shifted data, and the other 31 chains keep it, so test patterns
-must take each chain's polarity from that report.
+The first chain of every slice (chains 0, 4 and so on to 28), chains 33 to
+38 and chain 39 invert the shifted data, and the other 25 chains keep it,
+so test patterns must take each chain's polarity from that report.
 
 Supply
 ------
@@ -566,17 +571,17 @@ at TT (0.70 V) on the power of the workload run.
    * - slice
      - 1.0%
      - 0.786% (5.50 mV, at the LRU macro) (e)
-     - 0.808% (5.66 mV, at the LRU macro) (e)
-     - ``record: signoff/filter_slice``
+     - 0.809% (5.66 mV, at the LRU macro) (e)
+     - ``r25: signoff/filter_slice``
    * - top
      - 2.0%
-     - 1.655% (11.6 mV, at ``u_slice6``) (e)
-     - 1.253% (8.77 mV, at ``u_slice4``) (e)
-     - ``record: signoff/snoop_filter``
+     - 1.664% (11.6 mV, at ``u_slice6``) (e)
+     - 1.257% (8.80 mV, at ``u_slice4``) (e)
+     - ``r25: signoff/snoop_filter``
    * - sum of the two worst figures
      - 3.0%
-     - 2.44%
-     - 2.06%
+     - 2.45%
+     - 2.07%
      -
 
 The top's worst points lie on the slices' M6 supply pins, between the top's
@@ -595,26 +600,26 @@ out.
      - power at TT
      - run
    * - one slice
-     - 31.43 mW (e)
-     - ``record: signoff/filter_slice``
+     - 31.60 mW (e)
+     - ``r25: signoff/filter_slice``
    * - of which its five SRAM macros
-     - 26.81 mW (e), 13.81 mW from their Liberty view at the run's activity and 13.0 mW assumed (3 mW for each 256x64 and 1 mW for the 64x28)
-     - ``record: signoff/filter_slice``
+     - 26.84 mW (e), 13.84 mW from their Liberty view at the run's activity and 13.0 mW assumed (3 mW for each 256x64 and 1 mW for the 64x28)
+     - ``r25: signoff/filter_slice``
    * - of which standard cells
-     - 4.63 mW, 1.28 mW of it in the clock tree
-     - ``record: signoff/filter_slice``
+     - 4.76 mW, 1.30 mW of it in the clock tree
+     - ``r25: signoff/filter_slice``
    * - eight slices
-     - 251.45 mW (e), each counted at its own run's 31.43 mW
-     - ``record: signoff/snoop_filter``
+     - 252.78 mW (e), each counted at its own run's 31.60 mW
+     - ``r25: signoff/snoop_filter``
    * - top logic
-     - 15.29 mW, 4.07 mW of it in the clock tree
-     - ``record: signoff/snoop_filter``
+     - 15.51 mW, 4.01 mW of it in the clock tree
+     - ``r25: signoff/snoop_filter``
    * - whole block
-     - 266.7 mW (e), about 381 mA at 0.70 V
-     - ``record: signoff/snoop_filter``
+     - 268.3 mW (e), about 383 mA at 0.70 V
+     - ``r25: signoff/snoop_filter``
    * - all 40 SRAM macros
-     - 214.4 mW (e), eight times the slice's macro power
-     - derived from ``record: signoff/filter_slice``
+     - 214.7 mW (e), eight times the slice's macro power
+     - derived from ``r25: signoff/filter_slice``
 
 The SRAM macros have only a typical Liberty view (0.7 V, 25 C), used at
 every corner. Every slack through a macro, the macro power, and with it the
@@ -628,18 +633,20 @@ Hand-off
 For the top these are its GDS, LEF abstract, Liberty views at SS, TT and
 FF, final and LVS netlists, SPEF of each corner and the resolved SDC files
 of both modes, and the slice's views stand beside them. ``MANIFEST`` lists
-the 39 files with their sha256, commit and run. The chip can place the
-block from its LEF and time it from its Liberty views, or time it flat from
-the netlist and SPEF. The LEF's obstructions cover M1 to M9 over the whole
-outline, and it has no antenna values. The mode constraints are written
-resolved, with the mean-arrival reference of the port budgets as a
+the files with their sha256, commit and run (39 in release 2.0's hand-off).
+The chip can place the block from its LEF and time it from its Liberty
+views, or time it flat from the netlist and SPEF. The LEF's obstructions
+cover M1 to M9 over the whole outline, and it has no antenna values. The
+mode constraints are written resolved, with the mean-arrival reference of the port budgets as a
 ``-reference_pin``, so a chip-level SDC must give the same budgets against
 its own clock latency.
 
 Each Liberty view is written from the routed netlist and the sign-off
 extraction of its corner, with each input of a gate timed alone, as the
 sign-off timer does. The top's view reads the slice's hand-off view. The
-hand-off of the working build (``record: handoff``) passed every check:
+figures below are release 2.0's, from the hand-off of its working build
+(``record: handoff``), which passed every check. They have not been
+measured again on the layouts of release 2.0.1:
 
 .. list-table::
    :header-rows: 1
@@ -668,21 +675,22 @@ with the GDS.
 Known weaknesses and open items
 -------------------------------
 
-The items below come from release 2.0's record runs, the specification
+The items below come from the runs of release 2.0.1, the specification
 (section Known weaknesses), the Design review document and the runs named.
 
-- Both levels sign off. ``record: signoff/filter_slice`` and ``record:
+- Both levels sign off. ``r25: signoff/filter_slice`` and ``r25:
   signoff/snoop_filter`` end PASS, with every check passed or not
   applicable (frozen, rebuilt and faults have nothing listed, the kit has
   no antenna rules, and the record item wrote its figures without a
-  comparison). The hand-off passes every check of its views (see
-  Hand-off). The top's static drop passes at 1.65% on ``VDD`` and 1.25% on
-  ``VSS`` against its 2.0% share. Dynamic drop and current density have not
-  been analysed.
-- Hold at the top has 3.6 ps to spare at FF, alone and flat, on a scan path
-  from a slice side's FIFO into a completion arbiter's credit counter.
+  comparison). Release 2.0's hand-off passed every check of its views, and
+  that of release 2.0.1 has not been checked here (see Hand-off). The top's
+  static drop passes at 1.66% on ``VDD`` and 1.26% on ``VSS`` against its
+  2.0% share. Dynamic drop and current density have not been analysed.
+- Hold at the top has 4.8 ps to spare at FF, alone and flat, on a scan path
+  between two entries of the no-snoop completion queue of root port 0
+  (``g_cpl[0].u_cpl_port.u_ns_queue``).
 - The sign-off's DRC deck ran on a sample of windows, 320 of the top's
-  1,596 and 36 of the slice's 154, and does not judge the markers of 16
+  1,596 and 36 of the slice's 154, and does not judge the markers of 17
   rules (11 in the slice) that stock blocks also break. The kit has no
   antenna rules.
 - The workload reaches 4.000 lookups a cycle both with each root port on
@@ -709,57 +717,58 @@ The items below come from release 2.0's record runs, the specification
   section Protocol models, case M11).
 - Slack, power and drop figures through the SRAM macros rest on their
   typical-only views, and the parasitics of all three corners come from one
-  set of RC rules (the same 133.2 pF of wire capacitance at SS, TT and FF in
-  ``record: signoff/snoop_filter``).
+  set of RC rules (the same 123.0 pF of wire capacitance at SS, TT and FF in
+  ``r25: signoff/snoop_filter``).
 - LVS traces the metal to the cells' and SRAM macros' pins and extracts no
   device, because the kit has no LVS deck, and at the top it traces to the
-  slices' pins without checking inside them (``record: signoff/snoop_filter``).
-- In the top's sign-off run, 6,540 of 42,170 timed endpoints fall under one
+  slices' pins without checking inside them (``r25: signoff/snoop_filter``).
+- In the top's sign-off run, 6,560 of 42,146 timed endpoints fall under one
   of its 20 timing exceptions, counted by the sign-off's own rules, so the
   setup figure covers the rest. The exception report
-  (``record: exceptions``) finds 371 of the top's 20,942 timed endpoints
-  under a path exception in functional mode and 2,742 of 21,040 in shift
+  (``r25: exceptions``) finds 374 of the top's 20,927 timed endpoints
+  under a path exception in functional mode and 2,737 of 21,025 in shift
   mode, all within the scope written for each exception, and none in the
   slice. It checks the startpoint scope on the worst path to each endpoint
   only, and at SS only.
-- The flat run leaves 0.36% of the drivers without parasitics
-  (``record: flat_timing``).
+- The flat run leaves 0.37% of the drivers without parasitics
+  (``r25: flat_timing``).
 - No test patterns have been generated, and the shift simulation is the
   only check of the chains.
 
 Runs
 ----
 
-Every run below is a folder of ``record``, the working build of release 2.0
-at commit e9fd24e, whose layouts were made there from that commit's RTL,
-constraints and flow. Both levels' sign-off runs are the ``--record`` runs
-that wrote ``runs/signoff.csv``; the own checks and the hand-off were run
-on them in the same build. The clean ``make signoff`` of the release commit
-(run ``r20``) repeats them from an empty build; the README gives its state.
+Every run below but the last is a folder of ``r25``, the clean build of
+release 2.0.1, whose layouts were made there from the release commit's RTL,
+constraints and flow, and the own checks were run on its sign-off runs in
+the same build. The figures were read from the build of run ``r24``, which
+was made from the same commit's sources and whose final DEFs are identical
+to r25's. The last run is a folder of ``record``, the working build of
+release 2.0 at commit e9fd24e.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - what it is
-   * - ``record: signoff/snoop_filter``
+   * - ``r25: signoff/snoop_filter``
      - the top's whole sign-off run with the slice views, PASS
-   * - ``record: signoff/filter_slice``
+   * - ``r25: signoff/filter_slice``
      - the slice's whole sign-off run, PASS
-   * - ``record: flat_timing``
+   * - ``r25: flat_timing``
      - ``make flat-timing``, SS and FF in functional and shift modes, with the routed netlists and sign-off parasitics of both levels
-   * - ``record: snoop_filter/layout``
+   * - ``r25: snoop_filter/layout``
      - the top's layout flow, its scan stitching log and the flat clock report (``make top-clock-flat``)
-   * - ``record: snoop_filter/final``
+   * - ``r25: snoop_filter/final``
      - the top's final DEF and GDS
-   * - ``record: filter_slice/flow``
+   * - ``r25: filter_slice/flow``
      - the slice's layout flow, scan stitching log
-   * - ``record: sim_checks``
+   * - ``r25: sim_checks``
      - scan shift simulation of the final netlists of both levels, and the four-state check
-   * - ``record: exceptions``
+   * - ``r25: exceptions``
      - ``make exceptions``, the endpoints that each timing exception takes, both levels and modes at SS
    * - ``record: handoff``
-     - ``make handoff`` on the record runs, the views of both levels and their checks, PASS
+     - release 2.0's ``make handoff`` on its record runs, the views of both levels and their checks, PASS
 
 Pin positions, the outline and the clock-gate counts are read from the
 top's final DEF and the final netlists of both levels in these runs.
