@@ -14,9 +14,9 @@ Every figure is given with the run that made it. The figures are those of
 release 2.0.1 (950 MHz, 1.052 ns), from its clean run ``r25`` and the
 project's own checks in that run's build, and a run is named by its folder
 under that build (for example ``r25: signoff/snoop_filter``). They were
-measured on the build of run ``r24``, which was made from the same commit's
-sources as r25 and whose final DEFs are identical to r25's. The hand-off
-checks alone are release 2.0's (``record: handoff``, see Hand-off). The runs
+measured on the build of the earlier clean run ``r24`` (commit ``1727a31``,
+whose layout inputs are those of r25 and whose final DEFs are identical to
+r25's), except the hand-off checks, which are r25's own. The runs
 are listed at the end. A figure marked (e) rests on the SRAM macros'
 typical-only timing or power view and is an estimate.
 
@@ -640,7 +640,7 @@ Hand-off
 For the top these are its GDS, LEF abstract, Liberty views at SS, TT and
 FF, final and LVS netlists, SPEF of each corner and the resolved SDC files
 of both modes, and the slice's views stand beside them. ``MANIFEST`` lists
-the files with their sha256, commit and run (39 in release 2.0's hand-off).
+the files with their sha256, commit and run (39 in ``r25: handoff``).
 The chip can place the block from its LEF and time it from its Liberty
 views, or time it flat from the netlist and SPEF. The LEF's obstructions
 cover M1 to M9 over the whole outline, and it has no antenna values. The
@@ -651,9 +651,8 @@ its own clock latency.
 Each Liberty view is written from the routed netlist and the sign-off
 extraction of its corner, with each input of a gate timed alone, as the
 sign-off timer does. The top's view reads the slice's hand-off view. The
-figures below are release 2.0's, from the hand-off of its working build
-(``record: handoff``), which passed every check. They have not been
-measured again on the layouts of release 2.0.1:
+figures below are from the hand-off of ``r25`` (``r25: handoff``), which
+passed every check:
 
 .. list-table::
    :header-rows: 1
@@ -667,9 +666,9 @@ measured again on the layouts of release 2.0.1:
    * - final netlists against the RTL, ``scan_en`` held at 0
      - equivalent at both levels, the slices compared at their pins at the top
    * - the top's Liberty views against the routed top, SS, TT and FF
-     - passes, setup within 1.3 ps and hold within 0.7 ps at every port
+     - passes, setup within 1.1 ps and hold within 0.6 ps at every port
    * - the slice's Liberty views against the routed slice, SS, TT and FF
-     - passes, setup within 0.4 ps and hold within 0.4 ps at every port
+     - passes, setup within 0.4 ps and hold within 0.3 ps at every port
 
 The Liberty check compares, through every port, the worst setup and hold
 slack of the view with that of the routed netlist and its SPEF, with the
@@ -689,8 +688,8 @@ The items below come from the runs of release 2.0.1, the specification
   signoff/snoop_filter`` end PASS, with every check passed or not
   applicable (frozen, rebuilt and faults have nothing listed, the kit has
   no antenna rules, and the record item wrote its figures without a
-  comparison). Release 2.0's hand-off passed every check of its views, and
-  that of release 2.0.1 has not been checked here (see Hand-off). The top's
+  comparison). The hand-off passes every check of its views (see
+  Hand-off). The top's
   static drop passes at 1.66% on ``VDD`` and 1.26% on ``VSS`` against its
   2.0% share. Dynamic drop and current density have not been analysed.
 - Hold at the top has 4.8 ps to spare at FF, alone and flat, on a scan path
@@ -776,8 +775,8 @@ release 2.0 at commit e9fd24e.
      - scan shift simulation of the final netlists of both levels, and the four-state check
    * - ``r25: exceptions``
      - ``make exceptions``, the endpoints that each timing exception takes, both levels and modes at SS
-   * - ``record: handoff``
-     - release 2.0's ``make handoff`` on its record runs, the views of both levels and their checks, PASS
+   * - ``r25: handoff``
+     - ``make handoff`` on r25's sign-off runs, the views of both levels and their checks, PASS
 
 Pin positions, the outline and the clock-gate counts are read from the
 top's final DEF and the final netlists of both levels in these runs.

@@ -3,7 +3,8 @@ Runs
 
 The table holds the runs of the snoop filter that decided something, in the
 order in which they were made, on 2026-12-20 and, for the rows after
-midnight, 2026-12-21 (release 1.1's rows from 11:10 on; the last ends just after midnight), and on 2026-12-22 from ``release_1_1`` on (release 2.0). A run is named by its
+midnight, 2026-12-21 (release 1.1's rows from 11:10 on; the last ends just after midnight), on 2026-12-22 from ``release_1_1`` on (release 2.0), and from 23:30 on
+2026-12-22 into 2026-12-23 from ``tp/base`` on (release 2.0.1). A run is named by its
 folder under ``build/``, or by the folder's own name for the synthesis
 sweep and the crossings probes. The commit is the one that took up the
 run's outcome. The records beside this file give the cause, the fix and
@@ -1280,6 +1281,73 @@ the run's main result instead.
      - SIGNOFF PASS, 29 checks; flat +21.6 / +3.6 ps
      - ``e9fd24e``
 
+   * - 23:30
+     - ``tp/base``, ``tp/A``, ``tp/P`` (bench in Verilator, scratch)
+     - top bench
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - workload with walks from one slice: 3.46 to 3.48 on 2.0's RTL, 3.999 to 4.000 with the completion FIFO sending every cycle; read slot probe (``runs/aligned_walks.rst``)
+     - ``f96fb2c``
+   * - 23:37
+     - ``build`` (working build, ``make signoff`` with ``--record``)
+     - both
+     - sign-off
+     - +44.1 (e), +18.4
+     - 0
+     - +5.5, +4.8
+     - n/a
+     - 0
+     - slice SIGNOFF FAIL on its design item (15 bench runs, at most 12), top FAIL on levels only; exception report and hand-off Liberty check failed on the new reset paths
+     - ``5e95bfa``, ``09a04fa``, ``73b158e``
+   * - 00:05
+     - ``tp/D8``, ``tp/T6`` (bench in Verilator, scratch)
+     - top bench
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - completion FIFOs of 8 in the slice or 6 at the top: every window 3.9993 or more; not taken (update bound)
+     - ``966fd80``
+   * - 00:14
+     - ``r24`` (``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, clean clone of ``1727a31``)
+     - both
+     - sign-off
+     - +44.1 (e), +18.4
+     - 0
+     - +5.5, +4.8
+     - n/a
+     - 0
+     - SIGNOFF PASS 28 and 29 checks; flat +17.6 / +4.8 ps; stopped at 02:11 after the exception report failed
+     - ``09a04fa``
+   * - 02:11
+     - ``r25`` (``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, clean clone of ``73b158e``)
+     - both
+     - sign-off
+     - +44.1 (e), +18.4
+     - 0
+     - +5.5, +4.8
+     - n/a
+     - 0
+     - SIGNOFF PASS 28 and 29 checks, own checks and hand-off pass, exit status 0, 02:11 to 04:02; DEFs as ``r24``'s
+     - ``0248854``
+   * - 02:12
+     - ``ci24`` (``.ci/run``, fresh clone of ``73b158e``, ``CI_CORES=5``)
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 of 13 steps passed in 1,324 s beside ``r25``
+     - ``73b158e``
+
 The records:
 
 - ``slice_placement.rst``, the first slice placement and its outline
@@ -1299,6 +1367,10 @@ The records:
 - ``mutants_1_1.rst``, the survivors of the sign-off's mutant check at ``8d359fa``, their bench cases and proofs
 - ``eco_1_1.rst``, release 1.1's ECO on the routed 1.0 slice, its rounds, equivalence and results
 - ``speed_2_0.rst``, the 950 MHz grade: release 1.1's gap by path class, the attempts that closed it, release 2.0 against 1.1
+- ``reset_ports.rst``, the register access across a core reset and the ready outputs at the reset edge, their tests and repairs
+- ``err_inject.rst``, ERR_INJECT cleared by answered fabric snoops, its test and repair
+- ``aligned_walks.rst``, the lookup rate with aligned walks, the completion FIFO repair and the workload's new windows
+- ``interface_statements.rst``, three statements of the interface document read against the RTL
 
 The final run ``release`` is the first in which both levels end SIGNOFF
 PASS. ``runs/signoff.csv`` holds the figures that it wrote with
