@@ -80,12 +80,13 @@ package sf_pkg;
   localparam int SBINV_FWD_BIT = SLINE_W + ENTRY_W;
   localparam int SBINV_ID_LSB = SBINV_FWD_BIT + 1;
 
-  // slice completion: tag, result, stream, write, port
-  localparam int SCPL_W = RTAG_W + 2 + STREAM_W + 1 + PORT_W;
+  // slice completion: tag, result, stream, write, port, set of the line
+  localparam int SCPL_W = RTAG_W + 2 + STREAM_W + 1 + PORT_W + SET_W;
   localparam int SCPL_RESULT_LSB = RTAG_W;
   localparam int SCPL_STREAM_LSB = RTAG_W + 2;
   localparam int SCPL_WRITE_BIT = SCPL_STREAM_LSB + STREAM_W;
   localparam int SCPL_PORT_LSB = SCPL_WRITE_BIT + 1;
+  localparam int SCPL_SET_LSB = SCPL_PORT_LSB + PORT_W;
 
   // queue depths that set the credit counters' reset values
   localparam int SLICE_REQ_DEPTH = 8;

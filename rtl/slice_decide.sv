@@ -329,7 +329,7 @@ module slice_decide
   assign ans_data = {s6_info[SNOOP_ID_W-1:0], s6_line};
 
   assign cpl_push = step && !s6_snoop && req_hit;
-  assign cpl_data = {s6_info[INFO_PORT +: PORT_W], s6_info[INFO_WRITE], s6_info[INFO_STREAM +: STREAM_W], RESULT_HELD, s6_info[RTAG_W-1:0]};
+  assign cpl_data = {set, s6_info[INFO_PORT +: PORT_W], s6_info[INFO_WRITE], s6_info[INFO_STREAM +: STREAM_W], RESULT_HELD, s6_info[RTAG_W-1:0]};
 
   assign perr_valid = step && r_bad;
   assign perr_set = set;

@@ -178,6 +178,6 @@ module slice_update
   assign close_entry = u_entry;
   assign release_room = phase_r && u_valid;
   assign cpl_push = close_valid;
-  assign cpl_data = {u_info[INFO_PORT +: PORT_W], u_info[INFO_WRITE], u_info[INFO_STREAM +: STREAM_W], u_has_way && !u_tainted ? RESULT_ALLOCATED : RESULT_NOT_ALLOCATED, u_info[RTAG_W-1:0]};
+  assign cpl_data = {u_set, u_info[INFO_PORT +: PORT_W], u_info[INFO_WRITE], u_info[INFO_STREAM +: STREAM_W], u_has_way && !u_tainted ? RESULT_ALLOCATED : RESULT_NOT_ALLOCATED, u_info[RTAG_W-1:0]};
 
 endmodule

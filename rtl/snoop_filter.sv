@@ -108,7 +108,8 @@ module snoop_filter
 
   // completions
   logic [3:0] cpl_offer [SLICES];
-  logic [SLICES*SCPL_W-1:0] cpl_data;
+  logic [3:0][SCPL_W-1:0] cpl_slice_data [SLICES];
+  logic [SLICES*SCPL_W-1:0] cpl_data [4];
   logic [SLICES-1:0] cpl_port_offer [4];
   logic [4*SLICES-1:0] cpl_take;
 
@@ -300,6 +301,7 @@ module snoop_filter
   for (genvar j = 0; j < SLICES; j++) begin : g_cpl_slice
     for (genvar p = 0; p < 4; p++) begin : g_cpl_port
       assign cpl_port_offer[p][j] = cpl_offer[j][p];
+      assign cpl_data[p][j*SCPL_W +: SCPL_W] = cpl_slice_data[j][p];
     end
   end
 
@@ -313,7 +315,7 @@ module snoop_filter
       .cpl_credit(rc_cpl_credit[p]),
       .slice_offer(cpl_port_offer[p]),
       .take(cpl_take[p*SLICES +: SLICES]),
-      .slice_data(cpl_data),
+      .slice_data(cpl_data[p]),
       .ns_push(ns_cpl_push[p]),
       .ns_data(ns_cpl_data[p]),
       .ns_full(ns_cpl_full[p]),
@@ -390,7 +392,7 @@ module snoop_filter
       .binv_take(binv_take[j]),
       .port_take(cpl_take),
       .cpl_offer(cpl_offer[j]),
-      .cpl_out_data(cpl_data[j*SCPL_W +: SCPL_W])
+      .cpl_out_data(cpl_slice_data[j])
     );
   end
 

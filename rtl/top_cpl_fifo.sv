@@ -1,126 +1,251 @@
 module top_cpl_fifo #(
   parameter int WIDTH = 8,
   parameter int KEYS = 1,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter int LINE_W = 1
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // slice pins
-  input  logic             in_valid,
-  input  logic [KEYS-1:0]  in_key,
-  input  logic [WIDTH-1:0] in_data,
-  output logic             credit,
+  input  logic                        in_valid,
+  input  logic [KEYS-1:0]             in_key,
+  input  logic [WIDTH-1:0]            in_data,
+  input  logic                        in_fill,
+  input  logic                        in_held,
+  input  logic [LINE_W-1:0]           in_line,
+  output logic                        credit,
 
-  // head, one request bit per destination
-  output logic [KEYS-1:0]  request,
-  output logic [WIDTH-1:0] out_data,
-  input  logic             take
+  // one head for each destination: its oldest entry
+  output logic [KEYS-1:0]             request,
+  output logic [KEYS-1:0][WIDTH-1:0]  out_data,
+  input  logic [KEYS-1:0]             take,
+
+  // the slice's back-invalidate pin, and the hold of the back-invalidate FIFO's request for the next cycle
+  input  logic                        fence,
+  output logic                        fenced_next
 );
 
-  localparam int SPARES = DEPTH - 1;
+  // Each destination takes its own head, in any order against the other destinations' heads, so a
+  // head that waits for a busy destination holds no completion for another one. A taken entry frees
+  // its slot at once, and the slice gets one credit a cycle for the entries taken. Two orders are
+  // kept for the I/O cache: a completion of a held line (in_held) is offered only once every older
+  // fill (in_fill) with the same in_line bits (a line's set) has been taken, so that the I/O cache
+  // holds the line when it sees the completion; and a back-invalidate that the slice sends is held
+  // until every completion stored when it arrived has been taken, since the slice counts credits for
+  // completions in its own order.
 
-  logic head_valid_q;
-  logic [KEYS-1:0] head_key_q;
-  logic [SPARES-1:0] spare_valid_q;
-  logic [SPARES-1:0] spare_rd_q;
-  logic [SPARES-1:0] spare_wr_q;
-  logic [SPARES-1:0][KEYS-1:0] spare_key_q;
-  logic [SPARES-1:0][WIDTH-1:0] spare_q;
-  logic [SPARES-1:0] spare_clk;
-  logic spare_any;
-  logic [KEYS-1:0] spare_key;
-  logic [WIDTH-1:0] spare_head;
-  logic refill_valid;
-  logic [KEYS-1:0] refill_key;
-  logic [KEYS-1:0] kept_key;
-  logic head_write;
-  logic spare_push;
-  logic spare_pop;
-  logic head_valid_next;
-  logic [KEYS-1:0] head_key_next;
-  logic head_clk;
+  localparam int CREDIT_W = $clog2(DEPTH + 1);
 
-  // A taken head is replaced at the same edge, so a slice can send a completion every cycle.
-  // The grant comes late from the root port, so it only selects between values made ready for
-  // both outcomes. Spares fill only behind a valid head.
-  assign spare_any = |spare_valid_q;
-  assign refill_valid = spare_any || in_valid;
-  assign refill_key = spare_any ? spare_key : in_key;
-  assign kept_key = head_valid_q ? head_key_q : (in_valid ? in_key : '0);
-  assign head_write = (take || !head_valid_q) && refill_valid;
-  assign spare_pop = take && spare_any;
-  assign spare_push = in_valid && (spare_any || (head_valid_q && !take));
+  logic [DEPTH-1:0] slot_valid_q;
+  logic [DEPTH-1:0] slot_fence_q;
+  logic [DEPTH-1:0] slot_fill_q;
+  logic [DEPTH-1:0] slot_held_q;
+  logic [DEPTH-1:0][LINE_W-1:0] slot_line_q;
+  logic [KEYS-1:0] head_valid_q;
+  logic [DEPTH-1:0][DEPTH-1:0] older_q;
+  logic [DEPTH-1:0][KEYS-1:0] slot_key_q;
+  logic [DEPTH-1:0][WIDTH-1:0] slot_q;
+  logic [DEPTH-1:0] slot_clk;
+  logic [KEYS-1:0][DEPTH-1:0] head_slot_q;
+  logic [CREDIT_W-1:0] owed_q;
+  logic [DEPTH-1:0] free;
+  logic [DEPTH-1:0] write;
+  logic [DEPTH-1:0] taken;
+  logic [DEPTH-1:0] slot_valid_next;
+  logic [DEPTH-1:0] slot_fence_next;
+  logic [CREDIT_W:0] owed_sum;
+  logic [KEYS-1:0] head_clk;
+  logic [DEPTH-1:0] fill_stored;
+  logic [DEPTH-1:0] new_fill;
+  logic [KEYS-1:0] keep_waits;
+  logic [KEYS-1:0] next_waits;
+  logic new_waits;
+  logic [KEYS-1:0] offer_next;
+
+  // entries behind each head, found from registers only, since the takes come late
+  logic [KEYS-1:0] next_any;
+  logic [KEYS-1:0][DEPTH-1:0] next_slot;
+  logic [KEYS-1:0][WIDTH-1:0] next_data;
+  logic [KEYS-1:0] head_write;
+  logic [KEYS-1:0] head_valid_next;
+  logic [KEYS-1:0][DEPTH-1:0] head_slot_next;
 
   always_comb begin
-    spare_key = '0;
-    spare_head = '0;
-    for (int i = 0; i < SPARES; i++) begin
-      if (spare_rd_q[i]) begin
-        spare_key = spare_key | spare_key_q[i];
-        spare_head = spare_head | spare_q[i];
+    for (int k = 0; k < KEYS; k++) begin
+      logic [DEPTH-1:0] waiting;
+
+      // the oldest entry for destination k that is not its head
+      for (int i = 0; i < DEPTH; i++) begin
+        waiting[i] = slot_valid_q[i] && slot_key_q[i][k] && !head_slot_q[k][i];
+      end
+      next_any[k] = |waiting;
+      next_data[k] = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        logic behind;
+
+        behind = 1'b0;
+        for (int j = 0; j < DEPTH; j++) begin
+          if (waiting[j] && older_q[j][i]) behind = 1'b1;
+        end
+        next_slot[k][i] = waiting[i] && !behind;
+        if (next_slot[k][i]) next_data[k] = next_data[k] | slot_q[i];
       end
     end
   end
 
+  // the first free slot takes the slice's entry; a slot freed at this edge is not used before the next
   always_comb begin
-    if (take) begin
-      head_valid_next = refill_valid;
-      head_key_next = refill_valid ? refill_key : '0;
-    end else begin
-      head_valid_next = head_valid_q || in_valid;
-      head_key_next = kept_key;
+    free = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (!slot_valid_q[i]) free = DEPTH'(1) << i;
+    end
+  end
+
+  assign write = in_valid ? free : '0;
+
+  always_comb begin
+    taken = '0;
+    for (int k = 0; k < KEYS; k++) begin
+      if (take[k]) taken = taken | head_slot_q[k];
+    end
+  end
+
+  assign slot_valid_next = (slot_valid_q & ~taken) | write;
+  assign slot_fence_next = (fence ? (slot_valid_q | write) : slot_fence_q) & ~taken;
+  // from registers and pins: a fenced entry taken at this edge still holds for one cycle
+  assign fenced_next = |slot_fence_q || (fence && (|slot_valid_q || in_valid));
+  assign owed_sum = (CREDIT_W + 1)'(owed_q) + (CREDIT_W + 1)'($countones(take));
+
+  // a taken head is replaced at the same edge by the entry behind it, or by the slice's new one
+  always_comb begin
+    for (int k = 0; k < KEYS; k++) begin
+      if (take[k] || !head_valid_q[k]) begin
+        head_write[k] = (take[k] && next_any[k]) || (in_valid && in_key[k]);
+        head_valid_next[k] = head_write[k];
+        head_slot_next[k] = (take[k] && next_any[k]) ? next_slot[k] : (in_valid && in_key[k] ? free : '0);
+      end else begin
+        head_write[k] = 1'b0;
+        head_valid_next[k] = 1'b1;
+        head_slot_next[k] = head_slot_q[k];
+      end
+    end
+  end
+
+  // A head of a held line is not offered while an older fill of its set is stored. The three
+  // possible next heads (the kept head, the entry behind it and the slice's new one) are judged from
+  // registers and pins, and the late take only selects; a fill taken at this edge still counts, so
+  // such a head is offered one cycle after the fill leaves.
+  assign fill_stored = slot_valid_q & slot_fill_q;
+
+  always_comb begin
+    for (int k = 0; k < KEYS; k++) begin
+      logic [DEPTH-1:0] keep_older;
+      logic [DEPTH-1:0] next_older;
+      logic [LINE_W-1:0] keep_line;
+      logic [LINE_W-1:0] next_line;
+      logic keep_held;
+      logic next_held;
+
+      keep_older = '0;
+      next_older = '0;
+      keep_line = '0;
+      next_line = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (head_slot_q[k][i]) keep_line = keep_line | slot_line_q[i];
+        if (next_slot[k][i]) next_line = next_line | slot_line_q[i];
+        for (int j = 0; j < DEPTH; j++) begin
+          if (head_slot_q[k][i] && older_q[j][i]) keep_older[j] = 1'b1;
+          if (next_slot[k][i] && older_q[j][i]) next_older[j] = 1'b1;
+        end
+      end
+      keep_held = |(head_slot_q[k] & slot_held_q);
+      next_held = |(next_slot[k] & slot_held_q);
+      for (int j = 0; j < DEPTH; j++) begin
+        keep_older[j] = keep_older[j] && fill_stored[j] && slot_line_q[j] == keep_line;
+        next_older[j] = next_older[j] && fill_stored[j] && slot_line_q[j] == next_line;
+      end
+      keep_waits[k] = keep_held && |keep_older;
+      next_waits[k] = next_held && |next_older;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      new_fill[j] = fill_stored[j] && slot_line_q[j] == in_line;
+    end
+  end
+
+  assign new_waits = in_held && |new_fill;
+
+  always_comb begin
+    for (int k = 0; k < KEYS; k++) begin
+      if (take[k] ? next_any[k] : head_valid_q[k]) begin
+        offer_next[k] = !(take[k] ? next_waits[k] : keep_waits[k]);
+      end else begin
+        offer_next[k] = in_valid && in_key[k] && !new_waits;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid_q <= 1'b0;
-      head_key_q <= '0;
-      spare_valid_q <= '0;
-      spare_rd_q <= SPARES'(1);
-      spare_wr_q <= SPARES'(1);
+      slot_valid_q <= '0;
+      slot_fence_q <= '0;
+      older_q <= '0;
+      head_slot_q <= '0;
+      head_valid_q <= '0;
+      owed_q <= '0;
       request <= '0;
       credit <= 1'b0;
     end else begin
+      slot_valid_q <= slot_valid_next;
+      slot_fence_q <= slot_fence_next;
+      // a new entry is younger than every entry stored
+      for (int i = 0; i < DEPTH; i++) begin
+        for (int j = 0; j < DEPTH; j++) begin
+          if (write[j]) older_q[i][j] <= (i != j);
+          else if (write[i]) older_q[i][j] <= 1'b0;
+        end
+      end
+      head_slot_q <= head_slot_next;
       head_valid_q <= head_valid_next;
-      head_key_q <= head_key_next;
-      spare_valid_q <= (spare_valid_q & ~(spare_pop ? spare_rd_q : '0)) | (spare_push ? spare_wr_q : '0);
-      if (spare_pop) begin
-        spare_rd_q <= {spare_rd_q[SPARES-2:0], spare_rd_q[SPARES-1]};
-      end
-      if (spare_push) begin
-        spare_wr_q <= {spare_wr_q[SPARES-2:0], spare_wr_q[SPARES-1]};
-      end
-      request <= head_key_next;
-      credit <= take;
+      request <= offer_next;
+      // one credit a cycle for the entries taken
+      owed_q <= CREDIT_W'(owed_sum - (CREDIT_W + 1)'(owed_sum != '0));
+      credit <= owed_sum != '0;
     end
   end
 
   // storage, written from the pins
-  clock_gate u_head_gate (
-    .clk(clk),
-    .enable(head_write),
-    .test_enable(scan_en),
-    .gated_clk(head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    out_data <= spare_any ? spare_head : in_data;
-  end
-
-  for (genvar i = 0; i < SPARES; i++) begin : g_spare
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
     clock_gate u_gate (
       .clk(clk),
-      .enable(spare_push && spare_wr_q[i]),
+      .enable(write[i]),
       .test_enable(scan_en),
-      .gated_clk(spare_clk[i])
+      .gated_clk(slot_clk[i])
     );
 
-    always_ff @(posedge spare_clk[i]) begin
-      spare_key_q[i] <= in_key;
-      spare_q[i] <= in_data;
+    always_ff @(posedge slot_clk[i]) begin
+      slot_key_q[i] <= in_key;
+      slot_fill_q[i] <= in_fill;
+      slot_held_q[i] <= in_held;
+      slot_line_q[i] <= in_line;
+      slot_q[i] <= in_data;
+    end
+  end
+
+  for (genvar k = 0; k < KEYS; k++) begin : g_head
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(head_write[k]),
+      .test_enable(scan_en),
+      .gated_clk(head_clk[k])
+    );
+
+    always_ff @(posedge head_clk[k]) begin
+      out_data[k] <= (take[k] && next_any[k]) ? next_data[k] : in_data;
     end
   end
 

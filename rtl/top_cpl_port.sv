@@ -77,7 +77,7 @@ module top_cpl_port
       end
     end
     if (pick[SLICES]) begin
-      picked = {2'b00, ns_head[NS_W-1], ns_head[RTAG_W +: STREAM_W], RESULT_MEMORY, ns_head[RTAG_W-1:0]};
+      picked = SCPL_W'({ns_head[NS_W-1], ns_head[RTAG_W +: STREAM_W], RESULT_MEMORY, ns_head[RTAG_W-1:0]});
     end
   end
 

@@ -15,7 +15,10 @@ module top_out_fifo #(
   // head, one request bit per destination
   output logic [KEYS-1:0]  request,
   output logic [WIDTH-1:0] out_data,
-  input  logic             take
+  input  logic             take,
+
+  // withholds the request for the next cycle
+  input  logic             hold
 );
 
   logic take_q;
@@ -68,7 +71,7 @@ module top_out_fifo #(
       if (spare_write) begin
         spare_key_q <= in_key;
       end
-      request <= take ? '0 : head_key_next;
+      request <= (take || hold) ? '0 : head_key_next;
       credit <= take;
     end
   end

@@ -56,10 +56,10 @@ module top_slice_side
   output logic [SBINV_W-1:0]      binv_out_data,
   input  logic                    binv_take,
 
-  // head towards the completion ports
+  // heads towards the completion ports, one for each root port
   input  logic [4*SLICES-1:0]     port_take,
   output logic [3:0]              cpl_offer,
-  output logic [SCPL_W-1:0]       cpl_out_data
+  output logic [3:0][SCPL_W-1:0]  cpl_out_data
 );
 
   logic [3:0] request;
@@ -68,6 +68,7 @@ module top_slice_side
   logic [SREQ_W-1:0] picked;
   logic [3:0] cpl_port;
   logic [3:0] cpl_take;
+  logic binv_fenced;
 
   // request arbiter, copied in every root port
   for (genvar p = 0; p < 4; p++) begin : g_request
@@ -136,7 +137,8 @@ module top_slice_side
     .credit(snp_credit),
     .request(snp_out_valid),
     .out_data(snp_out_data),
-    .take(snp_take)
+    .take(snp_take),
+    .hold(1'b0)
   );
 
   top_out_fifo #(
@@ -151,7 +153,8 @@ module top_slice_side
     .credit(ans_credit),
     .request(ans_out_valid),
     .out_data(ans_out_data),
-    .take(ans_take)
+    .take(ans_take),
+    .hold(1'b0)
   );
 
   top_out_fifo #(
@@ -166,10 +169,11 @@ module top_slice_side
     .credit(binv_credit),
     .request(binv_out_valid),
     .out_data(binv_out_data),
-    .take(binv_take)
+    .take(binv_take),
+    .hold(binv_fenced)
   );
 
-  // completions keep one request bit per root port
+  // completions keep one head for each root port
   for (genvar p = 0; p < 4; p++) begin : g_cpl
     assign cpl_port[p] = (slice_cpl_data[SCPL_PORT_LSB +: PORT_W] == PORT_W'(p));
     assign cpl_take[p] = port_take[p*SLICES + SLICE];
@@ -178,7 +182,8 @@ module top_slice_side
   top_cpl_fifo #(
     .WIDTH(SCPL_W),
     .KEYS(4),
-    .DEPTH(TOP_CPL_FIFO_DEPTH)
+    .DEPTH(TOP_CPL_FIFO_DEPTH),
+    .LINE_W(SET_W)
   ) u_cpl_fifo (
     .clk(clk),
     .rst_n(rst_n),
@@ -186,10 +191,15 @@ module top_slice_side
     .in_valid(slice_cpl_valid),
     .in_key(cpl_port),
     .in_data(slice_cpl_data),
+    .in_fill(slice_cpl_data[SCPL_RESULT_LSB +: 2] == RESULT_ALLOCATED),
+    .in_held(slice_cpl_data[SCPL_RESULT_LSB +: 2] == RESULT_HELD),
+    .in_line(slice_cpl_data[SCPL_SET_LSB +: SET_W]),
     .credit(cpl_credit),
     .request(cpl_offer),
     .out_data(cpl_out_data),
-    .take(|cpl_take)
+    .take(cpl_take),
+    .fence(slice_binv_valid),
+    .fenced_next(binv_fenced)
   );
 
 endmodule

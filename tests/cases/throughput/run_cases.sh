@@ -2,8 +2,10 @@
 # The credit check, and its cases. Each copy is built in Verilator, as the sign-off runs the
 # bench, with the completion credit checks of tb/checks/credit_checks.sv bound into the design.
 # The copy without a patch must pass every run of the bench; on each patch, a fault in a copy of
-# the RTL or the testbench, the throughput run must fail for the reason given: a slice short of a
-# completion credit fails the slice's or the top FIFO's credit check. Run from the top folder.
+# the RTL or the testbench, the throughput run (the collide run for the back-invalidate hold) must
+# fail for the reason given: a slice short of a completion credit fails the slice's or the top
+# FIFO's credit check, and a completion FIFO that breaks an order kept for the I/O cache fails the
+# FIFO's head or hold check. Run from the top folder.
 set -u
 out=${1:-build/throughput_cases}
 threads=${THREADS:-4}
@@ -54,7 +56,11 @@ for name in $cases; do
         failed=1
         continue
     fi
-    "$copy/obj/sf_tb" +test=throughput +period_ns=1.176 > "$copy/run.log" 2>&1
+    case $name in
+        fence_dropped) run="+test=collide +period_ns=1.052" ;;
+        *) run="+test=throughput +period_ns=1.176" ;;
+    esac
+    "$copy/obj/sf_tb" $run > "$copy/run.log" 2>&1
     log=$copy/run.log
     case $name in
         unchanged)
@@ -81,6 +87,8 @@ for name in $cases; do
             continue ;;
         credits_not_withheld) cause="root ports did not stall" ;;
         credit_lost_when_full) cause="completion FIFO credit" ;;
+        fence_dropped) cause="completion FIFO holds back-invalidates" ;;
+        held_before_fill) cause="completion FIFO head" ;;
         *) cause="slice completion credit" ;;
     esac
     if grep -q 'BENCH PASS' "$log"; then
