@@ -1940,13 +1940,18 @@ module sf_tb;
   int miss_tag = 100;
   int walk_stride = 2;
   int miss_random = 0;
+  // random streams: writes with a chance of 3 in 10, miss lines in random sets, each on a tag of its own
+  bit stream_random = 1'b0;
+  int miss_serial = 0;
+  int workload_streams = 2;
   longint traffic_end;
 
-  // hits in slice order from every port, one miss in sixteen requests
+  // hits in slice order from every port, every 32nd request (miss_every) a miss
   // pattern 1 gives each port its own two slices, pattern 0 walks every port over all slices,
   // pattern 2 holds each port on one slice
   task automatic workload_port(int port);
     int j;
+    bit write;
     int misses;
     int hot;
     int slice;
@@ -1961,13 +1966,19 @@ module sf_tb;
           default: hot = (2 * port + j % 2 + 8 * ((j / 2) % 64)) % 512;
         endcase
         slice = hot % 8;
+        write = stream_random ? rng.chance(30) : j % 3 == 0;
         if (miss_every > 0 && (miss_random != 0 ? rng.range(0, miss_every - 1) == 0 : j % miss_every == miss_every - 1))
         begin
-          void'(issue(port, make_line(slice, 64 + misses % 64, miss_tag + port * 1000 + misses / 64), j % 3 == 0, 1'b0,
-                      1'b0, port));
+          if (stream_random) begin
+            void'(issue(port, make_line(slice, int'(rng.range(16, 199)), 100000 + miss_serial), write, 1'b0, 1'b0, port));
+            miss_serial++;
+          end else begin
+            void'(issue(port, make_line(slice, 64 + misses % 64, miss_tag + port * 1000 + misses / 64), write, 1'b0,
+                        1'b0, port));
+          end
           misses++;
         end else begin
-          void'(issue(port, make_line(slice, (hot / 8) % 16, 1 + hot / 128), j % 3 == 0, 1'b0, 1'b0, port));
+          void'(issue(port, make_line(slice, (hot / 8) % 16, 1 + hot / 128), write, 1'b0, 1'b0, port));
         end
         j++;
       end
@@ -2024,22 +2035,53 @@ module sf_tb;
 
     // every port walks all eight slices on consecutive lines, so heads meet at busy slices. The walks
     // start at the same slice, where every fixed miss falls into one slice, or at slices 0, 2, 4 and 6,
-    // and every 32nd request misses or each misses with a chance of 1 in 32. Each window takes new miss
-    // lines, and the figure is the lowest window.
+    // and every 32nd request misses or each misses with a chance of 1 in 32. The first four windows
+    // write every third request and take the miss lines in set order; each later stream of four draws
+    // its writes, miss sets and delays at random, since aligned walks can lock into a pattern that only
+    // some streams reach (+streams=N runs more). Each window takes new miss lines, and the figure is
+    // the lowest window.
+    void'($value$plusargs("streams=%d", workload_streams));
     pattern = 0;
     lowest = 4.0;
-    for (int walk = 0; walk < 4; walk++) begin
-      walk_stride = walk < 2 ? 0 : 2;
+    for (int walk = 0; walk < 4 * workload_streams; walk++) begin
+      walk_stride = walk % 4 < 2 ? 0 : 2;
       miss_random = walk % 2;
+      stream_random = walk >= 4;
+      if (stream_random) begin
+        u_fab.done_delay_min = 2;
+        u_fab.done_delay_max = 6;
+        u_ioc.done_delay_min = 1;
+        u_ioc.done_delay_max = 4;
+      end
       miss_tag += 10;
+      max_cycles = cycle + 20000;
       workload_window(rate, 3000, 8192);
-      $display("workload: walks from slices 0, %0d, %0d and %0d, misses %0s: %0.4f lookups a cycle", walk_stride,
-               2 * walk_stride, 3 * walk_stride, miss_random != 0 ? "at random" : "every 32nd", rate);
+      $display("workload: stream %0d, walks from slices 0, %0d, %0d and %0d, misses %0s: %0.4f lookups a cycle",
+               walk / 4, walk_stride, 2 * walk_stride, 3 * walk_stride, miss_random != 0 ? "at random" : "every 32nd",
+               rate);
       if (rate < lowest) lowest = rate;
     end
+    $display("workload: lowest all-slices window %0.4f lookups a cycle", lowest);
     $display("FIGURE lookups_per_cycle_all_slices %0.3f", lowest);
-    // a slice that stops for completion room holds every port's FIFO head, which costs a tenth or more
-    if (lowest < 3.99) model.error("fewer than 3.99 lookups a cycle with every root port walking all eight slices");
+    // every read slot is used; a window reads up to a few lookups above or below that, for the lookups in flight
+    // at its edges, so the run fails eight lookups below four a cycle
+    if (lowest < 4.0 - 8.0 / 8192.0)
+      model.error($sformatf("%0.4f lookups a cycle with every root port walking all eight slices, under 4 less 8 lookups",
+                            lowest));
+
+    // the same walks from slices 0, 2, 4 and 6 without fabric snoops: the ports offer the four lookups a cycle
+    // alone, so each root port must send a completion in every cycle
+    snoop_every = 0;
+    walk_stride = 2;
+    miss_random = 0;
+    stream_random = 1'b0;
+    miss_tag += 10;
+    max_cycles = cycle + 20000;
+    workload_window(rate, 3000, 8192);
+    $display("workload: walks from slices 0, 2, 4 and 6 without fabric snoops: %0.4f lookups a cycle", rate);
+    if (rate < 4.0 - 8.0 / 8192.0)
+      model.error($sformatf("%0.4f lookups a cycle with every root port walking all eight slices without fabric snoops",
+                            rate));
   endtask
 
   task automatic workload_traffic();
