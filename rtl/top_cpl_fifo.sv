@@ -41,7 +41,7 @@ module top_cpl_fifo #(
   logic [DEPTH-1:0] slot_valid_q;
   logic [DEPTH-1:0] slot_fence_q;
   logic [DEPTH-1:0] slot_fill_q;
-  logic [DEPTH-1:0] slot_held_q;
+  logic [DEPTH-1:0][DEPTH-1:0] wait_q;
   logic [DEPTH-1:0][LINE_W-1:0] slot_line_q;
   logic [KEYS-1:0] head_valid_q;
   logic [DEPTH-1:0][DEPTH-1:0] older_q;
@@ -57,7 +57,6 @@ module top_cpl_fifo #(
   logic [DEPTH-1:0] slot_fence_next;
   logic [CREDIT_W:0] owed_sum;
   logic [KEYS-1:0] head_clk;
-  logic [DEPTH-1:0] fill_stored;
   logic [DEPTH-1:0] new_fill;
   logic [KEYS-1:0] keep_waits;
   logic [KEYS-1:0] next_waits;
@@ -133,51 +132,35 @@ module top_cpl_fifo #(
     end
   end
 
-  // A head of a held line is not offered while an older fill of its set is stored. The three
-  // possible next heads (the kept head, the entry behind it and the slice's new one) are judged from
-  // registers and pins, and the late take only selects; a fill taken at this edge still counts, so
-  // such a head is offered one cycle after the fill leaves.
-  assign fill_stored = slot_valid_q & slot_fill_q;
-
-  always_comb begin
-    for (int k = 0; k < KEYS; k++) begin
-      logic [DEPTH-1:0] keep_older;
-      logic [DEPTH-1:0] next_older;
-      logic [LINE_W-1:0] keep_line;
-      logic [LINE_W-1:0] next_line;
-      logic keep_held;
-      logic next_held;
-
-      keep_older = '0;
-      next_older = '0;
-      keep_line = '0;
-      next_line = '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        if (head_slot_q[k][i]) keep_line = keep_line | slot_line_q[i];
-        if (next_slot[k][i]) next_line = next_line | slot_line_q[i];
-        for (int j = 0; j < DEPTH; j++) begin
-          if (head_slot_q[k][i] && older_q[j][i]) keep_older[j] = 1'b1;
-          if (next_slot[k][i] && older_q[j][i]) next_older[j] = 1'b1;
-        end
-      end
-      keep_held = |(head_slot_q[k] & slot_held_q);
-      next_held = |(next_slot[k] & slot_held_q);
-      for (int j = 0; j < DEPTH; j++) begin
-        keep_older[j] = keep_older[j] && fill_stored[j] && slot_line_q[j] == keep_line;
-        next_older[j] = next_older[j] && fill_stored[j] && slot_line_q[j] == next_line;
-      end
-      keep_waits[k] = keep_held && |keep_older;
-      next_waits[k] = next_held && |next_older;
-    end
-  end
-
+  // A head of a held line is not offered while an older fill of its set is stored. Each entry of a
+  // held line keeps, from its write, the slots of the older fills of its set, and a slot drops out of
+  // every such row when it is written again. The three possible next heads (the kept head, the entry
+  // behind it and the slice's new one) are judged from registers and pins, and the late take only
+  // selects; a fill taken at this edge still counts, so such a head is offered one cycle after the
+  // fill leaves.
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
-      new_fill[j] = fill_stored[j] && slot_line_q[j] == in_line;
+      new_fill[j] = slot_valid_q[j] && slot_fill_q[j] && slot_line_q[j] == in_line;
     end
   end
 
   assign new_waits = in_held && |new_fill;
+
+  always_comb begin
+    for (int k = 0; k < KEYS; k++) begin
+      logic [DEPTH-1:0] keep_row;
+      logic [DEPTH-1:0] next_row;
+
+      keep_row = '0;
+      next_row = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (head_slot_q[k][i]) keep_row = keep_row | wait_q[i];
+        if (next_slot[k][i]) next_row = next_row | wait_q[i];
+      end
+      keep_waits[k] = |(keep_row & slot_valid_q);
+      next_waits[k] = |(next_row & slot_valid_q);
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < KEYS; k++) begin
@@ -194,6 +177,7 @@ module top_cpl_fifo #(
       slot_valid_q <= '0;
       slot_fence_q <= '0;
       older_q <= '0;
+      wait_q <= '0;
       head_slot_q <= '0;
       head_valid_q <= '0;
       owed_q <= '0;
@@ -207,6 +191,8 @@ module top_cpl_fifo #(
         for (int j = 0; j < DEPTH; j++) begin
           if (write[j]) older_q[i][j] <= (i != j);
           else if (write[i]) older_q[i][j] <= 1'b0;
+          if (write[i]) wait_q[i][j] <= in_held && new_fill[j];
+          else if (write[j]) wait_q[i][j] <= 1'b0;
         end
       end
       head_slot_q <= head_slot_next;
@@ -230,7 +216,6 @@ module top_cpl_fifo #(
     always_ff @(posedge slot_clk[i]) begin
       slot_key_q[i] <= in_key;
       slot_fill_q[i] <= in_fill;
-      slot_held_q[i] <= in_held;
       slot_line_q[i] <= in_line;
       slot_q[i] <= in_data;
     end
