@@ -39,11 +39,16 @@ set_propagated_clock [all_clocks]
 # Sign-off launches an input at its reference register's early clock, derated and without
 # reconvergence credit, which at FF lies about 30 ps before what this repair sees: the routed top
 # read the root port inputs 31 ps below this repair's estimate. The inputs get 35 ps more hold
-# margin here. Their setup at SS had 50 to 60 ps to spare.
+# margin here. Their setup at SS had 50 to 60 ps to spare. The core clock's scan inputs get the
+# same margin, since sign-off launches them in the same way: one of them missed hold at FF by
+# 0.2 ps on a layout repaired without it.
 set core [at_mean_arrival core_clk]
 set_input_delay {*}$core -min -35 [get_ports {rc*_req_valid rc*_req_data[*] rc*_cpl_credit \
   fab_in_valid fab_in_data[*] fab_snp_credit fab_snp_rsp_credit fab_mem_credit \
   ioc_binv_ready ioc_done_valid ioc_done_data[*]}]
+for {set chain 0} {$chain < 39} {incr chain} {
+  set_input_delay {*}$core -min -35 [get_ports "scan_in\[$chain\]"]
+}
 source [file join [file dirname [info script]] port_buffers.tcl]
 estimate_parasitics -placement
 repair_timing_helper
