@@ -11,12 +11,13 @@ slice, added for the workload over all slices, was reviewed by reading its
 RTL against the slice's credit and reset behaviour (TP-1 to TP-5). The
 950 MHz grade's changes were worked through from the failing paths of
 release 1.1's layouts timed at 1.052 ns (SG-1 to SG-3). Four faults found
-at the ports of release 2.0 by simulation are PR-1 to PR-4. Every row gives the fix as built, or why
+at the ports of release 2.0 by simulation are PR-1 to PR-4, and PR-5 is a
+fault of release 2.0.1 found the same way. Every row gives the fix as built, or why
 none is made, and the runs that cover it. Testbench runs are named by
 their ``+test`` plusarg, model cases by their label in the Protocol models
 document, and layout and synthesis runs by their make target. All twelve testbench runs pass on the
 present RTL. Both model runs end without error. They were not run again
-for PR-1 to PR-4, since the models send a completion as one step at any
+for PR-1 to PR-5, since the models send a completion as one step at any
 time in decision order and hold neither the register bridge nor the
 ready outputs.
 
@@ -495,7 +496,29 @@ ready outputs.
      - high
      - Fixed. The completion FIFO replaces a taken head at the same edge,
        so a slice can send a completion every cycle (``top_cpl_fifo``).
-       With misses at random a few read slots stay idle (specification,
-       Known weaknesses).
+       Release 2.0.1 still lost read slots through the FIFO's single head
+       (PR-5).
      - ``workload``, four all-slices windows with walks from one slice and
        from slices 0, 2, 4 and 6, misses fixed and at random; ``throughput``.
+   * - PR-5
+     - The completion FIFO beside a slice offered only its head, so a head
+       that lost at a busy root port held the completions behind it for the
+       other ports. The slice that took the misses then stopped for
+       completion room and the root FIFO heads waiting for it left the other
+       slices without requests: 3.86 lookups a cycle where aligned walks
+       locked into that pattern, 5 to 50 idle read slots in random-miss
+       windows, and 3.56 with no fabric snoops.
+     - high
+     - Fixed. Each root port takes its own oldest entry from the FIFO, in any
+       order against the other ports, and the slice gets a credit a cycle
+       for the entries taken (``top_cpl_fifo``). A completion with result 0
+       waits for every older completion with result 1 of its set, and the
+       back-invalidate FIFO holds its request while a completion stored
+       when the back-invalidate arrived remains, so the I/O cache sees a
+       line's fills and back-invalidates in decision order. The slice adds
+       the line's set to its completion.
+     - ``workload``: eight all-slices windows, four on random streams, and a
+       window without fabric snoops, each failing 8 lookups below 4;
+       ``throughput``; the completion FIFO's head, credit and hold checks in
+       ``make credit-check`` with cases ``held_before_fill`` and
+       ``fence_dropped``.

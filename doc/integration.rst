@@ -717,8 +717,8 @@ The items below come from the runs of release 2.0.1, the specification
   the answer or forward of every fabric snoop accepted before it (Design
   review, MF-7). A root port that withholds its completion credits still
   delays the updates of its slices.
-- A back-invalidate leaves its slice only after the completions that the
-  slice decided before it (Design review, MF-8), so a root port that
+- A back-invalidate is sent only after the completions that its slice
+  decided before it (Design review, MF-8), so a root port that
   withholds its completion credits also holds that slice's
   back-invalidates. The I/O cache must apply a back-invalidate to the fills
   whose completions it has seen and keep every later fill (specification,

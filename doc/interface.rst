@@ -315,12 +315,16 @@ Back-invalidates for one line are sent in the order in which the filter
 decided them.
 
 A back-invalidate is sent only after every completion that its slice
-decided before it has been sent on its root port. While a back-invalidate
-of a line is open (from its decision until its done arrives), no request
-for that line completes with result 0 or 1. The I/O cache therefore sees
-the completions and back-invalidates of a line in the order in which the
-filter decided them. It fills a line on a completion with result 1 and
-keeps no line for result 2. A back-invalidate removes the line and every
+decided before it has been sent on its root port, and a completion with
+result 0 only after every completion with result 1 of its line that was
+decided before it. While a back-invalidate of a line is open (from its
+decision until its done arrives), no request for that line completes with
+result 0 or 1. The I/O cache therefore sees the completions and
+back-invalidates of a line in the order in which the filter decided them,
+except that two completions with result 0, or one with result 2 and
+another, can reach their root ports in either order; neither result
+changes what the I/O cache holds. It fills a line on a completion with
+result 1 and keeps no line for result 2. A back-invalidate removes the line and every
 fill of it whose completion was sent before the back-invalidate, even if
 the data of that fill arrives later. The fill of a completion sent after
 the back-invalidate is kept. A back-invalidate can wait for completions

@@ -524,7 +524,7 @@ the slice number.
      - out
      - back-invalidate (``SBINV`` layout)
    * - ``cpl_valid``, ``cpl_data``
-     - 1, 25
+     - 1, 33
      - out
      - completion (``SCPL`` layout)
    * - ``snp_credit``, ``ans_credit``, ``binv_credit``, ``cpl_credit``
@@ -577,9 +577,9 @@ constants of the project package).
    * - ``SBINV`` (56)
      - 36:0, 42:37, 43, 55:44
      - slice line, entry, forwarded fabric snoop (1) or victim (0), snoop identifier (0 for a victim)
-   * - ``SCPL`` (25)
-     - 13:0, 15:14, 21:16, 22, 24:23
-     - request tag, result, stream, write, root port
+   * - ``SCPL`` (33)
+     - 13:0, 15:14, 21:16, 22, 24:23, 32:25
+     - request tag, result, stream, write, root port, set of the line
 
 Top level
 ---------
@@ -661,24 +661,38 @@ Output arbiters
 ~~~~~~~~~~~~~~~
 
 Each slice output (snoop, answer, back-invalidate, completion) enters a
-FIFO beside the slice. The head and its request bits (one per destination)
-are flops written straight from the slice pins. The FIFO pulses the
-slice's credit when its head is taken.
+FIFO beside the slice. The heads and their request bits (one per
+destination) are flops written straight from the slice pins.
 
 In the snoop, answer and back-invalidate FIFOs a taken head moves on in the
 next cycle and withdraws its request meanwhile, so a grant only has to
-reach a flop. These FIFOs hold two entries, the slice's credit reset value.
+reach a flop. These FIFOs hold two entries, the slice's credit reset value,
+and pulse the slice's credit when their head is taken.
 
-The completion FIFO replaces a taken head at the same edge, so a slice can
-send a completion every cycle. The grant arrives late from the root port,
-so it only selects between next heads and request bits made ready for both
-outcomes, and enables the head's clock gate. A FIFO that sent a completion
-every other cycle would only match the slice's lookup rate, and every grant
-that its head lost at a busy root port would then cost the slice read slots
-for completion room. The completion FIFO holds four entries, a head and
-three spares, and the slice's completion credit counter resets to four
-(``TOP_CPL_FIFO_DEPTH``), so every credit that the top returns is for a
-taken completion. The back-invalidate wait counts the same credits.
+The completion FIFO keeps one head for each root port, its oldest entry for
+that port, and each root port takes its own head in any order against the
+others, so a head that waits for a busy root port holds no completion for
+another one. A taken head is replaced at the same edge, so a slice can send
+a completion every cycle. The grant arrives late from the root port, so it
+only selects between next heads and request bits made ready for both
+outcomes, and enables the head's clock gate. The FIFO holds four entries in
+slots ordered by an age matrix; a taken entry frees its slot at once, and
+the slice's completion credit counter, which resets to four
+(``TOP_CPL_FIFO_DEPTH``), gets one credit a cycle for the entries taken
+(a counter keeps those owed). Every entry is taken no later than it would
+be from a single queue, so the terms of the 531-cycle bound stand.
+
+The completion FIFO keeps two orders for the I/O cache. A completion with
+result 0 is offered only once every older completion with result 1 of the
+same set (``SCPL`` carries the line's set for this) has been taken, so the
+I/O cache holds the line when it sees the completion; the check reads
+registers only, so such a completion is offered one cycle after its fill
+leaves. And the back-invalidate FIFO's request is held while any completion
+stored beside the slice when the slice sent a back-invalidate remains, and
+for one cycle after. The slice lets a back-invalidate go when as many
+credits have come back as it had completions outstanding; a credit may now
+be for a younger completion, but it still means that every older one has
+left the slice, so the hold at the top covers the ones not yet taken.
 
 Slices 0 to 3 lie in the west half of the band and slices 4 to 7 in the
 east half. For snoops, answers and back-invalidates, a 4-to-1 round-robin
@@ -815,17 +829,21 @@ or a fabric snoop.
      - snooped requests that hit, one miss in 32, a fabric snoop in four cycles out of five, each root port on its own two slices
      - 4.000 lookups a cycle
    * - workload run, all-slices windows
-     - the same, with every port walking all eight slices on consecutive lines, the four walks starting at one slice or at slices 0, 2, 4 and 6, and every 32nd request a miss or each request a miss with a chance of 1 in 32 (four windows)
+     - the same, with every port walking all eight slices on consecutive lines, the four walks starting at one slice or at slices 0, 2, 4 and 6, and every 32nd request a miss or each request a miss with a chance of 1 in 32; four windows writing every third request with miss lines in set order, and four more drawing writes (3 in 10), miss sets and done delays at random
      - 4.000 lookups a cycle in the lowest window
+   * - workload run, window without fabric snoops
+     - the walks from slices 0, 2, 4 and 6 with every 32nd request a miss and no fabric snoops, so that every root port sends a completion in every cycle
+     - 4.000 lookups a cycle
    * - miss-path run
      - every request a miss, spread over all slices
-     - 1.000 filter snoops a cycle
+     - 1.000 filter snoops a cycle (0.9982 to 1.000 over 40 other random streams, see Known weaknesses)
 
 Each window counts the lookups seen at the outputs over 8,192 cycles, after
-3,000 cycles of settling, and the run fails below 3.99 in any all-slices
-window. Since lookups in flight at the window's edges differ, a window can
-read a few lookups above or below the read slots used (4.0004 is seen). The
-results are those of the bench item of run ``r25``. The root FIFO heads still wait
+3,000 cycles of settling, and the run fails in any all-slices window below
+4 less 8 lookups (3.9990). Since lookups in flight at the window's edges
+differ, a window reads a few lookups above or below the read slots used:
+ten streams at seeds 1 to 4 and both periods read 3.9995 to 4.0004 (run
+``cpl_heads``). The results are those of the bench item of run ``r27``. The root FIFO heads still wait
 in every window, because the ports offer four requests a cycle against 3.2
 slots a cycle beside the fabric snoops.
 
@@ -1308,9 +1326,9 @@ of a run is tracked. The runs are selected by plusarg.
    * - run
      - content
    * - ``+test=workload``
-     - sustained hits with fabric snoops and a few misses, measuring ``lookups_per_cycle`` with each port on two slices and ``lookups_per_cycle_all_slices`` as the lowest of four windows of every port walking all eight slices (see Rates), failing below 3.99
+     - sustained hits with fabric snoops and a few misses, measuring ``lookups_per_cycle`` with each port on two slices and ``lookups_per_cycle_all_slices`` as the lowest of eight windows of every port walking all eight slices, four of them on random streams (``+streams=N`` runs more), then a window without fabric snoops (see Rates); each all-slices window fails below 4 less 8 lookups
    * - ``+test=throughput``
-     - every port on all slices without fabric snoops, measured in three rounds after a core reset in mid-traffic and after completion FIFOs filled by withheld credits; a slice short of a completion credit fails the credit checks that ``make credit-check`` binds into ``filter_slice`` and ``top_cpl_fifo``
+     - every port on all slices without fabric snoops, measured in three rounds after a core reset in mid-traffic and after completion FIFOs filled by withheld credits; a slice short of a completion credit fails the credit checks that ``make credit-check`` binds into ``filter_slice`` and ``top_cpl_fifo``, which also check the completion FIFO's heads and its hold of back-invalidates
    * - ``+test=misspath``
      - every request a miss, measuring ``misses_per_cycle``; sustained allocation into one presence macro with done miss entries waiting (review row MF-7), failing unless some done entry waits over 64 cycles
    * - ``+test=latency``
@@ -1343,13 +1361,19 @@ Known weaknesses
 - Head-of-line blocking at the root-port FIFOs. A head that waits for a
   busy slice holds the requests behind it. In the workload run it costs
   no read slot, but traffic that keeps one slice's request queue full
-  can leave other slices idle.
-- With misses at random, a burst of misses at one slice can fill its
-  completion FIFOs for a few cycles. The workload's windows with misses at
-  random left 1 to 16 of 32,768 read slots idle in seeds 1 to 4, most of
-  them for completion room, and the windows with every 32nd request a miss
-  left none. The worst window (seed 2, walks from one slice) read 3.9987
-  lookups a cycle. The bench runs seed 1.
+  can leave other slices idle. With every request a miss to a random slice
+  and set, 40 random streams read 0.9982 to 1.000 filter snoops a cycle
+  (run ``misspath_streams``): the root FIFO heads wait for one or two busy
+  slices while the other slices have no miss left to send, and a slice
+  sends at most one filter snoop every two cycles.
+- A request leaves the last completion slot to a waiting update (Update
+  guard), and that can cost a read slot: in ten streams of the all-slices
+  windows at seeds 1 to 4 and both periods, 2 of about 1.3 million read
+  slots were idle, both for this reason (run ``cpl_heads``).
+- A completion with result 0 waits for every older completion with result
+  1 of the same set in its slice's completion FIFO, at whatever root port
+  that one waits, and a back-invalidate waits for every completion stored
+  beside its slice when it was sent, younger ones included.
 - The single fabric snoop queue at the top blocks in the same way, and a
   snoop-done behind a fabric snoop that waits for that queue waits with it.
   It never waited in the workload run.
@@ -1363,7 +1387,7 @@ Known weaknesses
   run checks the time from a snoop-done to its completion, counted in
   cycles in which every root port holds a completion credit, against the
   figure that follows from it at the ports, 531 cycles. The longest time
-  seen is 216 cycles, in ``misspath`` (review row MF-7).
+  seen is 215 cycles, in ``misspath`` (run ``r27``; review row MF-7).
 - Under ``hold`` a slice opens no entry for up to 79 write slots with
   completion room, and every lookup that needs an entry looks up again
   after each close.

@@ -4,7 +4,8 @@ Runs
 The table holds the runs of the snoop filter that decided something, in the
 order in which they were made, on 2026-12-20 and, for the rows after
 midnight, 2026-12-21 (release 1.1's rows from 11:10 on; the last ends just after midnight), on 2026-12-22 from ``release_1_1`` on (release 2.0), and from 23:30 on
-2026-12-22 into 2026-12-23 from ``tp/base`` on (release 2.0.1). A run is named by its
+2026-12-22 into 2026-12-23 from ``tp/base`` on (release 2.0.1), and from 04:55 on
+2026-12-23 from ``tp28/old`` on (release 2.0.2). A run is named by its
 folder under ``build/``, or by the folder's own name for the synthesis
 sweep and the crossings probes. The commit is the one that took up the
 run's outcome. The records beside this file give the cause, the fix and
@@ -1347,6 +1348,72 @@ the run's main result instead.
      - n/a
      - 13 of 13 steps passed in 1,324 s beside ``r25``
      - ``73b158e``
+   * - 04:55
+     - ``tp28/old``, ``tp28/v1`` to ``tp28/v8c``, ``tp28/wc``, ``tp28/cc`` (bench in Verilator, scratch, 2026-12-23)
+     - top bench
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ten random streams of the all-slices windows, seeds 1 to 4 at both periods: 3.9717 to 4.0006 on 2.0.1's RTL (21 windows below 3.999), 3.9995 to 4.0004 with a head for each root port (2 idle read slots in 320 windows); credits in arrival order or every result 0 behind every older result 1: 3 to 6 idle read slots a run; one shared word offered in turn: 3.358 without fabric snoops (``runs/cpl_heads.rst``)
+     - ``cc09609``, ``3c8d740``
+   * - 06:18
+     - ``r26`` (``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, clean clone of ``3c8d740``)
+     - both
+     - sign-off
+     - +54.9 (e), -13.9
+     - n/a
+     - +7.4, -8.6
+     - n/a
+     - n/a
+     - slice SIGNOFF PASS 28 checks; top FAIL on its slack item (11 setup, 29 hold endpoints), 43,467 cells at synthesis; stopped in the own checks
+     - ``3d70935``
+   * - 06:25
+     - ``tp28/msr``, ``tp28/msrold`` (bench in Verilator, scratch)
+     - top bench
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - miss path over 40 random streams: 0.9979 to 1.0000 on 2.0.1's RTL, 0.9982 to 1.0000 on 2.0.2's (``runs/misspath_streams.rst``)
+     - documents
+   * - 07:00
+     - ``w27``, ``w27c``, ``w27d`` (top laid out on ``r26``'s slice, sign-off slack item only)
+     - top
+     - routing
+     - +10.0, +0.3, +25.3
+     - n/a
+     - -0.2, -3.1, +5.2
+     - n/a
+     - n/a
+     - rows at ``3d70935``; heads through a slot mux; rows with the scan inputs' hold margin (``runs/cpl_heads.rst``); a setup margin of 20 ps left the repair at -34 ps
+     - ``ff772e1``
+   * - 07:34
+     - ``r27`` (``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, clean clone of ``ff772e1``)
+     - both
+     - sign-off
+     - +54.9 (e), +25.3
+     - 0
+     - +7.4, +5.2
+     - n/a
+     - 0
+     - SIGNOFF PASS 28 and 29 checks; flat +25.3 / +5.2 ps; own checks pass but the credit check (case ``held_before_fill`` did not apply); hand-off 39 files; exit status 2, 07:34 to 09:20; the top's stage 2 to 5 files were later written over by a picture target's rebuild (``runs/signoff_2_0_2.rst``)
+     - ``21f29d6``, ``a9438e4``
+   * - 07:35
+     - ``ci27`` (``.ci/run``, fresh clone of ``ff772e1``, ``CI_CORES=5``)
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 of 13 steps passed in 1,470 s beside ``r27``
+     - ``ff772e1``
 
 The records:
 
@@ -1371,6 +1438,9 @@ The records:
 - ``err_inject.rst``, ERR_INJECT cleared by answered fabric snoops, its test and repair
 - ``aligned_walks.rst``, the lookup rate with aligned walks, the completion FIFO repair and the workload's new windows
 - ``interface_statements.rst``, three statements of the interface document read against the RTL
+- ``cpl_heads.rst``, the completion FIFO's head for each root port, the orders kept for the I/O cache, the workload's random streams and the layouts of release 2.0.2
+- ``misspath_streams.rst``, the miss path over random streams
+- ``signoff_2_0_2.rst``, report excerpts of release 2.0.2's clean run
 
 The final run ``release`` is the first in which both levels end SIGNOFF
 PASS. ``runs/signoff.csv`` holds the figures that it wrote with
