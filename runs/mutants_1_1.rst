@@ -407,3 +407,129 @@ Not checked
   test pins does.
 - The completion credit counter at the top with a lost reset, which the
   survivor's first description named, was not examined.
+
+The pending table's survivor at release 2.0.2
+---------------------------------------------
+
+The sign-off of run ``r27`` (commit ``ff772e1``) reported one new survivor
+at the slice::
+
+   23,all,survived,,"rtl/slice_pending_table.sv:96: the value after 'if (open_a_hit[e]) begin' stuck at 1 in
+   'if (!rst_n) begin', in the logic of u_pending.unsent"
+
+The check's mutated netlist in ``r27``'s build shows where the fault sits.
+The next value that the open, close and sent branches give one flag is
+ORed with the mutant's select ahead of the AND with the slice's reset
+register, which samples ``core_rst_n``::
+
+   assign _05197_ = _04367_ | _05339_[23];
+   assign _04376_ = _02820_ & _05197_;
+     _03210_ <= _04376_;
+
+The reset still clears the flag, and from the first edge after reset the
+flag is 1. The flop is ``unsent[40]``, the flag of the last entry, since
+its open branch compares ``r_free_low`` with 40 and it is the top bit of
+the vector that the filter snoop request reads. The survivor is therefore
+not a reset value of 1 but a flag held at 1 in every cycle after reset.
+``tests/cases/mutants/unsent_reset_set.patch`` writes it in the RTL.
+
+``unsent`` is read in two places, both gated by an open miss entry: the
+filter snoop request (``pt_open & pt_miss & pt_unsent`` in
+``rtl/filter_slice.sv``) and the done update of the pending table. Entry 40
+never holds a miss. A miss opens in ``r_free_low`` and needs
+``r_free_miss`` (three free entries), or ``r_free_victim`` (four) when it
+takes a victim, and all three registers are loaded from the same table
+state, in which the lowest of three free entries is 38 or below. Entry 40
+takes only forwards, which need one free entry, and victims, which open in
+the highest free entry, and the flag of neither is read. Note that the open
+term alone does not hide the mutant, because entry 40 is open with its flag
+set whenever it holds a victim or a forward.
+
+The proof runs on the patched copy beside a set of flags kept as the
+unchanged pending table keeps them, updated from the copy's own opens,
+closes and filter snoop picks. It shows that no open miss entry has a flag
+that differs from the kept one, and that the filter snoop pick is the
+lowest entry of the request built from the kept flags. Two steps are
+proved with it: ``r_free_low`` is never 40 while ``r_free_miss`` or
+``r_free_victim`` is set, and entry 40 never holds an open miss. Until a
+read of ``unsent`` first differed, the copy and the unchanged design would
+hold the same state apart from ``unsent[40]``, so they never differ at the
+ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - control
+     - control's result
+   * - every read of ``unsent`` sees the unchanged flags
+     - ``unsent_request_without_open``: the survivor with the open term
+       taken off the filter snoop request
+     - base case fails at step 2 (exit 2), where the closed entry 40, of
+       the miss kind since reset, is picked
+   * - every read of ``unsent`` sees the unchanged flags
+     - ``unsent_entry38_stuck1``: the survivor moved to entry 38, the
+       highest entry that a miss can take
+     - induction fails on both reads, UNKNOWN (exit 4)
+
+Both controls carry the survivor. Without it, a flag left at 1 when a
+victim opens or a request without the open term changes nothing, because
+no victim's flag is read and every closed entry of the unchanged design
+has its flag clear.
+
+The sign-off sets a mutant aside when its own proof shows that no output
+changes. In the working build's sign-off of 23:37 on 2026-12-22, made
+during release 2.0.1, the same draw (the same netlist lines and select bit)
+was set aside after the check's PDR run proved it in 2.55 s
+(``Property proved``). In ``r27`` the same command's log ends at frame 2
+after 1.58 s of PDR, without a verdict, under the check's limit of 15 s of
+CPU time. The verdict changed because the check's proof did not finish on
+the slice of 2.0.2, not because the mutant changed. ``r25``'s own build is
+no longer on disk.
+
+Commands and results
+~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/mutants/run_proofs.sh`` with its output folder outside the
+checkout (46 s, exit 0), lines of the three new rows::
+
+   unsent_reset_set: proved
+     summary: successful proof by k-induction.
+   unsent_request_without_open: not proved (exit 2), as a control must
+     summary: engine_0 (smtbmc yices) returned FAIL for basecase
+   unsent_entry38_stuck1: not proved (exit 4), as a control must
+     summary: engine_0 (smtbmc yices) returned FAIL for induction
+
+Each of the three took 6 s, and the other eight rows ended as before. On
+scratch copies, not kept, the same proof passed on the RTL without a patch
+and on the first reading of the survivor, ``unsent`` reset to 1 in every
+entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor at the slice in ``r27``
+     - before
+     - after
+   * - ``unsent[40]`` held at 1 after reset
+     - survivor, no answer
+     - proved unable to reach the ports, two controls not proved
+   * - ``run_proofs.sh``
+     - 8 rows, 55 s
+     - 11 rows, 46 s
+
+Not checked:
+
+- That ``unsent`` has no readers but the two above was read in the RTL and
+  in the mutated netlist, where the flop feeds only the done update of
+  entry 40, the request vector and its own hold term.
+- No trace shows the entry-38 control at the ports. That a miss can open
+  in entry 38 is read from the RTL, and it needs 38 open entries below it
+  after the 256 cycles of initialization, far beyond the depth of the base
+  case.
+- The proof holds ``scan_en`` at 0.
+- The sign-off's mutant check was not run again. It does not read these
+  proofs, so a new draw of this mutant can survive again.
+- No bench case was added, since no run can tell the mutant from the design.
+- Why the check's PDR run no longer ends within its limit on the slice of
+  2.0.2 was not traced. Neither sign-off kept the model that PDR read.

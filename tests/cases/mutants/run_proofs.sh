@@ -67,6 +67,9 @@ open_b_hit1_stuck0 $cases/open_b_hit1_stuck0.patch slice_proof VICTIM_ENTRY slic
 victim_without_reserve $cases/controls/victim_without_reserve.patch slice_proof VICTIM_ENTRY slice_files fail
 b_slot_bit2_inverted $cases/b_slot_bit2_inverted.patch slice_proof DECISION_SLOT slice_files pass
 b_slot_bit2_plain $cases/controls/b_slot_bit2_plain.patch slice_proof DECISION_SLOT slice_files fail
+unsent_reset_set $cases/unsent_reset_set.patch slice_proof UNSENT_ENTRY slice_files pass
+unsent_request_without_open $cases/controls/unsent_request_without_open.patch slice_proof UNSENT_ENTRY slice_files fail
+unsent_entry38_stuck1 $cases/controls/unsent_entry38_stuck1.patch slice_proof UNSENT_ENTRY slice_files fail
 older_reset_lost $cases/older_reset_lost.patch root_port_proof RECORD root_files pass
 older_record_bit_lost $cases/controls/older_record_bit_lost.patch root_port_proof RECORD root_files fail
 EOF

@@ -57,6 +57,31 @@ module slice_proof
     end
   end
 
+`ifdef UNSENT_ENTRY
+  // unsent flags as the unchanged pending table keeps them, from the copy's own opens, closes and picks
+  logic [PT_DEPTH-1:0] unsent_kept;
+  logic [PT_DEPTH-1:0] kept_request;
+
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < PT_DEPTH; e++) begin
+      if (!dut.rst_n) begin
+        unsent_kept[e] <= 1'b0;
+      end else if (dut.open_a_valid && dut.open_a_entry == ENTRY_W'(e)) begin
+        unsent_kept[e] <= dut.open_a_unsent;
+      end else if (dut.open_b_valid && dut.open_b_entry == ENTRY_W'(e)) begin
+        unsent_kept[e] <= 1'b0;
+      end else if ((dut.idone_valid_q && dut.idone_entry_q == ENTRY_W'(e) && dut.pt_open[e] && !dut.pt_miss[e]) ||
+                   (dut.close_a_valid && dut.close_a_entry == ENTRY_W'(e))) begin
+        unsent_kept[e] <= 1'b0;
+      end else if (dut.sent_valid && dut.unsent_pick[e]) begin
+        unsent_kept[e] <= 1'b0;
+      end
+    end
+  end
+
+  assign kept_request = dut.pt_open & dut.pt_miss & unsent_kept;
+`endif
+
   always_comb begin
     assume (!scan_en);
     if (reset_seen && dut.rst_n) begin
@@ -64,6 +89,15 @@ module slice_proof
       // a victim needs four free entries, so the highest free one is 3 or above
       assert (!dut.r_free_victim || dut.r_free_high >= ENTRY_W'(3));
       assert (!(dut.open_b_valid && dut.open_b_entry == ENTRY_W'(1)));
+`endif
+`ifdef UNSENT_ENTRY
+      // a miss needs three free entries and takes the lowest, so the last entry never holds one
+      assert (!(dut.r_free_miss || dut.r_free_victim) || dut.r_free_low != ENTRY_W'(PT_DEPTH - 1));
+      assert (!(dut.pt_open[PT_DEPTH-1] && dut.pt_miss[PT_DEPTH-1]));
+
+      // the done update and the filter snoop pick see the unchanged flags
+      assert ((dut.pt_open & dut.pt_miss & (dut.pt_unsent ^ unsent_kept)) == '0);
+      assert (dut.unsent_pick == (kept_request & (~kept_request + 1'b1)));
 `endif
 `ifdef DECISION_SLOT
       // the decision returns the slot loaded two edges before, with one edge of hold between
