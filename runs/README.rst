@@ -1414,6 +1414,17 @@ the run's main result instead.
      - n/a
      - 13 of 13 steps passed in 1,470 s beside ``r27``
      - ``ff772e1``
+   * - 15:29
+     - ``mutant_proofs`` (``tests/cases/mutants/run_proofs.sh``, output outside the checkout)
+     - slice
+     - induction proofs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``unsent[40]`` held at 1 after reset (``r27``'s slice survivor) proved unable to reach the ports, both its controls not proved; every row as expected, 46 s, exit 0 (``runs/mutants_1_1.rst``)
+     - ``d64eed4``
 
 The records:
 
@@ -1431,7 +1442,7 @@ The records:
 - ``handoff.rst``, the hand-off views of both levels and their checks
 - ``closure.rst``, the closure layouts, the final run in a clean checkout and the release runs
 - ``mf7_bound.rst``, the update guard's bound on a done miss entry's wait in the testbench, the guard's faults and the completion credit assertions
-- ``mutants_1_1.rst``, the survivors of the sign-off's mutant check at ``8d359fa``, their bench cases and proofs
+- ``mutants_1_1.rst``, the survivors of the sign-off's mutant check at ``8d359fa``, their bench cases and proofs, and the proof for the pending table's survivor of release 2.0.2
 - ``eco_1_1.rst``, release 1.1's ECO on the routed 1.0 slice, its rounds, equivalence and results
 - ``speed_2_0.rst``, the 950 MHz grade: release 1.1's gap by path class, the attempts that closed it, release 2.0 against 1.1
 - ``reset_ports.rst``, the register access across a core reset and the ready outputs at the reset edge, their tests and repairs
