@@ -147,8 +147,9 @@ ready outputs.
        macros, so 20,000 gates beside 4,000 scan flops would average below
        the smallest two-input gate.
      - medium
-     - Fixed. The slice is 132.4 by 105.6 um, set from the synthesis at 41
-       entries, and the die 567.7 by 272.2 um.
+     - Fixed. The slice is 132.4 by 107.2 um, set from the synthesis at 41
+       entries and six rows taller for release 2.0.2's completion field,
+       and the die 567.7 by 275.4 um.
      - ``synth-slice``. ``check-floorplan``.
    * - DR-12
      - A request that reaches its slice in a write slot waits one cycle

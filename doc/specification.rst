@@ -929,25 +929,29 @@ Partitions and floorplan
 ``filter_slice`` is hardened once and placed eight times. ``snoop_filter``
 is flat top logic with the slices as blocks.
 
-The slice die is 132.4 by 105.6 um (13,978 um2). Its outline was set for a
+The slice die is 132.4 by 107.2 um (14,193 um2). Its outline was set for a
 table of 41 entries from the synthesis of 22,473 cells, of which 3,518 um2
 are cells besides the macros. Placement at 32 entries had grown the cell
-area by a factor of 1.21 (scan swap, buffers and taps), so 4,252 um2 are
+area by a factor of 1.21 (scan swap, buffers and taps), so 4,252 um2 were
 taken for placed cells, which with the 2,897 um2 of macros need 13,748 um2
-of core at 52%. The height was kept and the width grown, and the core of
-383 rows (103.41 um, starting at the lowest row on which the presence
-macros' M4 pins meet their tracks) comes to 51.7% by this estimate. The slice was
-widened rather than made taller to keep the top die near 2:1. The four
+of core at 52%. The width was grown rather than the height to keep the top
+die near 2:1, and a core of 383 rows came to 51.7% by this estimate. The
+set field that release 2.0.2 adds to each completion took the routed slice
+to 55.2% in that core, above the 52 +- 3% that the floorplan check allows,
+so the core now has 389 rows (105.03 um, starting at the lowest row on
+which the presence macros' M4 pins meet their tracks). That is the tallest
+core whose die stays within the outline bound of 14,200 um2. The four
 presence macros stand along the far edge in pairs whose pin edges face a
 logic channel, turned so that read data leaves at the top of each macro,
 and the LRU macro lies above them. The present slice synthesizes to
-22,751 cells, 1.2% more than the synthesis that the outline was set from,
-and its routed layout holds 4,419 um2 of placed cells (54.0% utilization by
-the sign-off's count, ``release: signoff/filter_slice``).
+23,593 cells, and its routed layout holds 4,514 um2 of cells (53.9%
+utilization by the sign-off's count and by the floorplan check, run
+``r28: signoff/filter_slice``). A slice at 52% would need either about
+260 um2 fewer cells or a die of about 14,700 um2, above the outline bound.
 
 The top die is four slices wide with three channels of about 10 um between
 them, and two slices and a band of 196 rows (52.92 um) high, with a margin of 4.05 um on each side,
-which gives 567.7 by 272.2 um (2.09:1). Slice S sits in column S/2 (rounded
+which gives 567.7 by 275.4 um (2.06:1). Slice S sits in column S/2 (rounded
 down, from the west) and in the south row when S is even. The north row is
 mirrored about the x axis, so every slice has its pin edge against the band.
 

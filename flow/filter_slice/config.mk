@@ -19,17 +19,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # took 3,026 um2 to 3,657 (scan swap, buffers and taps, a factor of 1.21),
 # so placement is taken at 4,252 um2. With the macros' 2,897 um2 that is
 # 7,149 um2, which at 52% needs 13,748 um2 of core. The width grows to
-# 131.976 um (2,444 sites) and the die keeps its height. The top, four slices
-# and three 10 um channels wide and two slices and the 52.92 um band high,
-# then measures 567.7 by 272.2 um (2.09:1, against 1.93:1 at 32 entries); a
-# 2:1 die would need the slice 2.5 um taller. The core starts 1.08 um up,
-# the lowest row at which the presence macros' M4 pins fall on their tracks,
-# which leaves 383 rows (103.41 um). The die adds 0.216 um at the sides, so
-# that only the M6 straps reach its edge, and 1.08 um above, which keeps the
-# M5 pins clear of the grid. The later RTL, at 23,803 cells of 3,670 um2 and
-# 5,695 flops, places at 52.8% in this outline.
-export DIE_AREA = 0 0 132.408 105.57
-export CORE_AREA = 0.216 1.08 132.192 104.49
+# 131.976 um (2,444 sites). The core starts 1.08 um up, the lowest row at
+# which the presence macros' M4 pins fall on their tracks. The die adds
+# 0.216 um at the sides, so that only the M6 straps reach its edge, and
+# 1.08 um above, which keeps the M5 pins clear of the grid.
+# The completion's set field of release 2.0.2 took the routed slice to 55.2%
+# in a core of 383 rows, so six rows were added: 389 rows (105.03 um) and a
+# die of 14,193 um2, the most that the outline's bound of 14,200 um2 allows
+# at this width. The top, four slices and three 10 um channels wide and two
+# slices and the 52.92 um band high, then measures 567.7 by 275.4 um (2.06:1).
+export DIE_AREA = 0 0 132.408 107.19
+export CORE_AREA = 0.216 1.08 132.192 106.11
 export FOOTPRINT_TCL = $(SLICE_HOOKS)pins.tcl
 export SLICE_PIN_LAYER_H = M4
 export SLICE_PIN_LAYER_V = M5
