@@ -25,6 +25,7 @@ module rc_agent
   int idle_percent = 0;
   int credit_percent = 100;
   bit credit_hold = 1'b0;
+  int credit_grant = 0;
   int initial_credits = 15;
   bit reset_offer = 1'b0;
 
@@ -85,9 +86,12 @@ module rc_agent
     end else begin
       since_reset++;
       if (cpl_valid === 1'b1) credits_owed++;
-      if (credits_owed > 0 && !credit_hold && since_reset > grant_delay && credit_rng.chance(32'(credit_percent))) begin
+      // credit_grant lets that many credits through a credit_hold
+      if (credits_owed > 0 && (!credit_hold || credit_grant > 0) && since_reset > grant_delay &&
+          credit_rng.chance(32'(credit_percent))) begin
         cpl_credit <= 1'b1;
         credits_owed--;
+        if (credit_hold) credit_grant--;
       end else begin
         cpl_credit <= 1'b0;
       end

@@ -1453,6 +1453,112 @@ module sf_tb;
     end
   endtask
 
+  // completion FIFO age order. In each shape the held port's head and the entries of the other three ports
+  // fill the four slots, the other ports take theirs in turn, and the held port's next entries refill the
+  // freed slots out of slot order. Shapes 4 to 7 refill the middle slot with the first port's entry, so
+  // that two wait. Over the eight shapes every age bit between two slots decides the next head at some
+  // take in every slice, once set and once clear
+  localparam int AGE_WAVE_CYCLES = 32;
+  int age_head[8]   = '{3, 0, 1, 2, 2, 1, 0, 0};
+  int age_first[8]  = '{0, 3, 2, 1, 1, 0, 3, 2};
+  int age_middle[8] = '{1, 2, 0, 3, 3, 3, 2, 1};
+  int age_last[8]   = '{2, 1, 3, 0, 0, 2, 1, 3};
+
+  // a line for each port in each slice, since hits of two ports in flight in one set leave the model unsure
+  function automatic logic [LINE_W-1:0] age_line(int slice, int port);
+    return make_line(slice, 240 + port, 1340);
+  endfunction
+
+  function automatic void grant_cpl_credits(int port, int count);
+    case (port)
+      0: u_rc0.credit_grant = count;
+      1: u_rc1.credit_grant = count;
+      2: u_rc2.credit_grant = count;
+      default: u_rc3.credit_grant = count;
+    endcase
+  endfunction
+
+  task automatic age_round(int round);
+    int port[4];
+    int shape[SLICES];
+    int slot_role[SLICES][4];
+    int held[SLICES][$];
+    int leaving[4][$];
+    int refill[$];
+    int role;
+    int total;
+    int older_key;
+    int younger_key;
+
+    for (int i = 0; i < 4; i++) port[i] = (round + i) % 4;
+    for (int s = 0; s < SLICES; s++) begin
+      shape[s] = (round + s) % 8;
+      slot_role[s][age_head[shape[s]]] = 0;
+      slot_role[s][age_first[shape[s]]] = 1;
+      slot_role[s][age_middle[shape[s]]] = 2;
+      slot_role[s][age_last[shape[s]]] = 3;
+    end
+
+    // fill slots 0 to 3 in order
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        role = slot_role[s][slot];
+        if (role == 0) held[s].push_back(issue(port[0], age_line(s, port[0]), 1'b0));
+        else leaving[role].push_back(issue(port[role], age_line(s, port[role]), 1'b0));
+      end
+      wait_cycles(AGE_WAVE_CYCLES);
+    end
+
+    // free one slot at a time and refill it
+    for (role = 1; role < 4; role++) begin
+      grant_cpl_credits(port[role], leaving[role].size());
+      for (int t = 0; t < leaving[role].size(); t++) wait_done(port[role], leaving[role][t], 200);
+      for (int s = 0; s < SLICES; s++)
+        if (role == 2 && shape[s] >= 4) refill.push_back(issue(port[1], age_line(s, port[1]), 1'b0));
+        else held[s].push_back(issue(port[0], age_line(s, port[0]), 1'b0));
+      wait_cycles(AGE_WAVE_CYCLES);
+    end
+
+    // drain the held port, oldest first in every slice
+    total = 0;
+    for (int s = 0; s < SLICES; s++) total += held[s].size();
+    grant_cpl_credits(port[0], total);
+    for (int s = 0; s < SLICES; s++)
+      for (int t = 0; t < held[s].size(); t++) wait_done(port[0], held[s][t], 200);
+    for (int s = 0; s < SLICES; s++)
+      for (int t = 1; t < held[s].size(); t++) begin
+        older_key = port[0] * 16384 + held[s][t - 1];
+        younger_key = port[0] * 16384 + held[s][t];
+        if (completed_at.exists(older_key) && completed_at.exists(younger_key) &&
+            completed_at[younger_key] <= completed_at[older_key])
+          model.error($sformatf("slice %0d shape %0d: rc%0d tag %0d completed at cycle %0d, not after the older tag %0d at cycle %0d",
+                                s, shape[s], port[0], held[s][t], completed_at[younger_key], held[s][t - 1],
+                                completed_at[older_key]));
+      end
+    grant_cpl_credits(port[1], refill.size());
+    for (int t = 0; t < refill.size(); t++) wait_done(port[1], refill[t], 200);
+  endtask
+
+  task automatic cpl_age_sweep();
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < SLICES; s++) void'(issue(p, age_line(s, p), 1'b0));
+    wait_idle(2000, "completion age lines");
+
+    // every port spends its credits on no-snoop reads and gets more only through credit_grant
+    set_cpl_hold(4'hf);
+    wait_cycles(4);
+    for (int p = 0; p < 4; p++)
+      for (int i = cpl_credits[p]; i > 0; i--) void'(issue(p, make_line(0, 0, 3400 + i), 1'b0, 1'b1));
+    wait_idle(1000, "completion credits spent");
+    for (int p = 0; p < 4; p++)
+      if (cpl_credits[p] != 0) model.error($sformatf("rc%0d still holds %0d completion credits", p, cpl_credits[p]));
+
+    for (int round = 0; round < 8; round++) age_round(round);
+    for (int p = 0; p < 4; p++) grant_cpl_credits(p, 0);
+    set_cpl_hold(4'h0);
+    wait_idle(1000, "completion age order");
+  endtask
+
   task automatic test_order();
     int snooped;
     int held;
@@ -1529,6 +1635,9 @@ module sf_tb;
     other = issue(1, make_line(0, 7, 1), 1'b1, 1'b1, 1'b0, 7);
     u_fab.done_hold_slices = '0;
     wait_idle(3000, "relaxed ordering");
+
+    $display("order: completions of one port waiting out of slot order in every slice's completion FIFO");
+    cpl_age_sweep();
 
     $display("order: every stream, two snooped writes ahead of a no-snoop write");
     stream_sweep();
