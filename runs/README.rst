@@ -1414,6 +1414,17 @@ the run's main result instead.
      - n/a
      - 13 of 13 steps passed in 1,470 s beside ``r27``
      - ``ff772e1``
+   * - 15:25
+     - ``cplage-scratch/clean``, ``mut_oldtb``, ``mut_new``, ``clean_new``, ``chk_new``, ``guard_new`` (bench in Verilator, scratch)
+     - top bench
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slice 6's ``older_q[1]`` stuck at 1 in ``next_slot`` passes the old bench's twelve runs and fails the order run with the completion FIFO age phase; 224 age-bit faults of ``next_slot`` fail it in the simulator, 9 checked in Verilator; clean RTL passes all twelve runs, order run 8,472 to 10,965 cycles, about 0.38 s more here (about 0.25 s at ``r27``'s speed) (``runs/cpl_age_test.rst``)
+     - ``02fdd80``
 
 The records:
 
@@ -1441,6 +1452,7 @@ The records:
 - ``cpl_heads.rst``, the completion FIFO's head for each root port, the orders kept for the I/O cache, the workload's random streams and the layouts of release 2.0.2
 - ``misspath_streams.rst``, the miss path over random streams
 - ``signoff_2_0_2.rst``, report excerpts of release 2.0.2's clean run
+- ``cpl_age_test.rst``, the completion FIFO's age order in the bench, the survivor in slice 6 and the scratch mutants
 
 The final run ``release`` is the first in which both levels end SIGNOFF
 PASS. ``runs/signoff.csv`` holds the figures that it wrote with
