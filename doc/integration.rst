@@ -11,14 +11,12 @@ registers is specified in the Snoop filter interface document. This manual
 gives what the chip needs to place, clock, reset, test and supply the block.
 
 Every figure is given with the run that made it. The figures are those of
-release 2.0.1 (950 MHz, 1.052 ns), from its clean run ``r25`` and the
-project's own checks in that run's build, and a run is named by its folder
-under that build (for example ``r25: signoff/snoop_filter``). They were
-measured on the build of the earlier clean run ``r24`` (commit ``1727a31``,
-whose layout inputs are those of r25 and whose final DEFs are identical to
-r25's), except the hand-off checks, which are r25's own. The runs
-are listed at the end. A figure marked (e) rests on the SRAM macros'
-typical-only timing or power view and is an estimate.
+release 2.0.2 (950 MHz, 1.052 ns), from the clean run ``r29`` of commit
+``9954abc`` and the project's own checks in that run's build, and a run is
+named by its folder under that build (for example ``r29:
+signoff/snoop_filter``). The runs are listed at the end. A figure marked
+(e) rests on the SRAM macros' typical-only timing or power view and is an
+estimate.
 
 Outline and layers
 ------------------
@@ -30,16 +28,16 @@ Outline and layers
      - value
      - source
    * - outline
-     - 567.732 x 272.160 um (154,514 um2), origin at the lower left corner
-     - top layout, ``r25: snoop_filter/final``
+     - 567.732 x 275.400 um (156,353 um2), origin at the lower left corner
+     - top layout, ``r29: snoop_filter/final``
    * - core
      - 4.05 um inside the outline on every side
      - top layout
    * - slices
-     - 132.408 x 105.570 um each, south row at y 4.05 um (R0), north row at y 162.54 um (MX), columns at x 4.080, 146.448, 288.816 and 431.232 um
+     - 132.408 x 107.190 um each, south row at y 4.05 um (R0), north row at y 164.16 um (MX), columns at x 4.080, 146.448, 288.816 and 431.232 um
      - top layout
    * - band
-     - y 109.62 to 162.54 um, standard-cell rows from y 111.78 to 160.38 um
+     - y 111.24 to 164.16 um, standard-cell rows from y 113.40 to 162.00 um
      - top layout
    * - signal layers
      - M2 to M7 at the top, M1 to M6 in the slices, which the top crosses on M7 only
@@ -59,7 +57,8 @@ M1 to M7 over the whole outline.
 The block's DRC and LVS were run on the block alone. No halo towards a
 neighbour has been set or checked, so the chip's spacing rule for hard
 blocks applies at every edge. Note that the M9 straps stop 4.04 um short of
-the north and south edges.
+the south edge, and 4.04 um (``VDD``) or 3.25 um (``VSS``) short of the north
+edge.
 
 Pins
 ----
@@ -67,7 +66,7 @@ Pins
 Pins are placed by the layout flow inside fixed regions of each edge, so a
 later layout can move a pin within its region. Only ``core_clk`` has a fixed
 place. Exact positions are in the hand-off LEF, and the spans below are of
-pin centres in the top layout ``r25: snoop_filter/final``.
+pin centres in the top layout ``r29: snoop_filter/final``.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +89,7 @@ pin centres in the top layout ``r25: snoop_filter/final``.
    * - ``rc2_*``
      - south
      - M7
-     - x 285.84 to 350.22
+     - x 285.84 to 350.48
      - 132
    * - ``rc3_*``
      - south
@@ -105,22 +104,22 @@ pin centres in the top layout ``r25: snoop_filter/final``.
    * - ``ioc_*``
      - east
      - M4
-     - y 114.73 to 157.64
+     - y 117.71 to 155.63
      - 76
    * - ``scan_in[31:16]``, ``scan_out[31:16]`` (slices 4 to 7)
      - east
      - M4
-     - y 111.66 to 160.52
+     - y 113.29 to 162.16
      - 32
    * - ``core_clk``
      - west
      - M4
-     - y 136.09, fixed at the middle of the band
+     - y 137.72, fixed at the middle of the band
      - 1
    * - ``reg_clk``, ``core_rst_n``, ``reg_rst_n``, ``reg_*``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` of chains 0 to 15 and 32 to 39
      - west
      - M4
-     - y 111.66 to 160.52
+     - y 113.29 to 162.16
      - 125
    * - ``VDD``, ``VSS``
      - top face
@@ -148,8 +147,8 @@ Clocks
      - gated
    * - ``core_clk``
      - 950 MHz (1.052 ns) at SS, 0.63 V, 100 C, or 850 MHz (1.176 ns) in the base grade, on the same layout
-     - ``BUFx16f_ASAP7_75t_L`` (2.26 fF at SS), 5.1 um inside the west edge
-     - yes, 106 clock gates at the top and 67 in each slice
+     - ``BUFx16f_ASAP7_75t_L`` (2.26 fF at SS), 12.6 um inside the west edge
+     - yes, 138 clock gates at the top and 67 in each slice
    * - ``reg_clk``
      - 100 MHz (10 ns)
      - ``BUFx12_ASAP7_75t_R`` (1.12 fF at SS)
@@ -171,55 +170,55 @@ less the least.
      - greatest (ps)
      - skew (ps)
      - run
-   * - ``core_clk``, all 55,106 flops and macros of both levels, flat
+   * - ``core_clk``, all 57,002 flops and macros of both levels, flat
      - SS
-     - 449.3
-     - 467.8
-     - 518.6
-     - 69.3
-     - ``r25: flat_timing``
+     - 444.0
+     - 465.5
+     - 507.6
+     - 63.5
+     - ``r29: flat_timing``
    * - same
      - FF
-     - 288.1
-     - 301.6
-     - 332.5
-     - 44.4
-     - ``r25: flat_timing``
-   * - ``core_clk``, the top's 9,506 flops, slices as views
+     - 277.4
+     - 297.2
+     - 319.6
+     - 42.1
+     - ``r29: flat_timing``
+   * - ``core_clk``, the top's 10,954 flops, slices as views
      - SS
      -
-     - 482.5
+     - 481.2
      -
-     - 58.0
-     - ``r25: signoff/snoop_filter``
-   * - same
-     - FF
-     -
-     - 303.5
-     -
-     -
-     - ``r25: signoff/snoop_filter``
-   * - ``core_clk``, the 5,700 sinks of one slice, flat (ranges over the eight slices)
-     - SS
-     - 443.6 to 448.7
-     - 457.1 to 462.1
-     - 476.5 to 481.6
-     - 32.9
-     - ``r25: snoop_filter/layout``, flat clock report
-   * - ``reg_clk``, the register bridge's port registers
-     - SS
-     -
-     - 124.7
-     -
-     - 1.4
-     - ``r25: signoff/snoop_filter``
+     - 55.9
+     - ``r29: signoff/snoop_filter``
    * - same
      - FF
      -
-     - 64.5
+     - 298.1
      -
-     - 3.0
-     - ``r25: signoff/snoop_filter``
+     -
+     - ``r29: signoff/snoop_filter``
+   * - ``core_clk``, the 5,756 sinks of one slice, flat (ranges over the eight slices)
+     - SS
+     - 436.1 to 441.0
+     - 451.7 to 456.6
+     - 473.7 to 478.6
+     - 37.5 to 37.6
+     - ``r29: snoop_filter/layout``, flat clock report
+   * - ``reg_clk``, the register bridge's 207 flops
+     - SS
+     -
+     - 105.7
+     -
+     - 2.8
+     - ``r29: signoff/snoop_filter``
+   * - same
+     - FF
+     -
+     - 55.3
+     -
+     - 3.2
+     - ``r29: signoff/snoop_filter``
 
 The limits are 600 ps of insertion and 100 ps of skew over both levels.
 The flat run times the routed netlists and sign-off parasitics of both
@@ -227,14 +226,14 @@ levels together, and the sign-off run times the top against the slices'
 timing views, which gives the mean of the top's own flops and the skew of
 all its clock pins. The flat clock report (``make top-clock-flat``) reads
 the top's layout extraction in OpenSTA at SS without derates, and gives
-443.6 to 512.8 ps (69.2 ps of skew) over all 55,106 sinks. ``reg_clk``
+436.1 to 500.4 ps (64.3 ps of skew) over all 57,002 sinks. ``reg_clk``
 reaches no slice and is not part of the flat runs.
 
 Every port delay of the block counts from the clock's arrival at one of the
-top's registers whose insertion is nearest the mean, which is 482.5 ps at
-SS, 368.9 ps at TT and 303.5 ps at FF for ``core_clk`` and 124.7 ps, 85.9
-ps and 64.5 ps for ``reg_clk`` (``r25: signoff/snoop_filter``). The
-2,502 port registers on ``core_clk`` lie within 20.7 ps of that mean at
+top's registers whose insertion is nearest the mean, which is 481.2 ps at
+SS, 364.8 ps at TT and 298.1 ps at FF for ``core_clk`` and 105.7 ps, 73.3
+ps and 55.3 ps for ``reg_clk`` (``r29: signoff/snoop_filter``). The
+2,501 port registers on ``core_clk`` lie within 26.6 ps of that mean at
 every corner, against the sign-off's limit of 52.6 ps. A neighbour should
 therefore clock its port registers at the arrival of the clock at the
 block's pin plus this mean. Any difference is taken from the port budgets
@@ -264,37 +263,37 @@ delays carry a 5% derate (10% on the SRAM macros).
    * - root ports ``rcN_*``
      - ``core_clk``
      - 530 ps
-     - 47.0 (``rc3_req_valid``), 124.0 (``rc0_cpl_valid``)
-     - 20.2 (``rc1_req_data[49]``), 70.1
+     - 5.5 (``rc2_req_valid``), 153.7 (``rc0_cpl_valid``)
+     - 11.7 (``rc0_req_data[26]``), 71.8
    * - fabric ``fab_*``
      - ``core_clk``
      - 420 ps
-     - 85.9 (``fab_in_valid``), 204.3 (``fab_mem_data[7]``)
-     - 30.0, 81.9
+     - 119.8 (``fab_in_valid``), 296.6 (``fab_mem_data[46]``)
+     - 37.5, 77.4
    * - I/O cache ``ioc_*``
      - ``core_clk``
      - 470 ps
-     - 209.6 (``ioc_binv_ready``), 303.4 (``ioc_binv_valid``)
-     - 25.1, 64.5
+     - 160.4 (``ioc_binv_ready``), 314.0 (``ioc_binv_valid``)
+     - 43.2, 58.8
    * - register port ``reg_*``
      - ``reg_clk``
      - 5.0 ns
-     - 4,795.3, 4,697.7
-     - 12.8, 61.6
+     - 4,829.0, 4,729.5
+     - 9.5, 60.9
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - ``reg_clk`` for chain 39, ``core_clk`` for the others
      - 40% of the period (420.8 ps, 4.0 ns on ``reg_clk``)
-     - 115.4 (``scan_in[38]``), 135.7 (``scan_out[35]``)
-     - 5.0 (``scan_in[39]``), 64.2
+     - 116.4 (``scan_in[38]``), 127.3 (``scan_out[38]``)
+     - 9.6 (``scan_in[39]``), 68.7
 
 Slack figures are timed in functional mode on the netlist and sign-off
-extraction of ``r25: signoff/snoop_filter`` with the slices' views, as the
+extraction of ``r29: signoff/snoop_filter`` with the slices' views, as the
 worst path from each group's inputs and to its outputs (OpenROAD's timer,
 the top's functional SDC). The ``rcN_req_ready`` and ``fab_in_ready``
-outputs pass an AND gate after their register, and their worst setup slack
-at SS is 127.2 ps (``rc2_req_ready``) and 303.2 ps, their worst hold slack
-at FF 97.1 ps (``rc0_req_ready``) and 115.5 ps. In scan
-shift every port gets 4.0 ns of the 10 ns period. The resets have no
+outputs pass an AND gate after their register and are left out of the
+table. Their worst setup slack at SS is 138.0 ps (``rc3_req_ready``) and
+302.0 ps, their worst hold slack at FF 107.3 ps (``rc0_req_ready``) and
+122.3 ps. In scan shift every port gets 4.0 ns of the 10 ns period. The resets have no
 port budget. Each is asserted asynchronously and bounded to one core period
 (1.052 ns) from its pin, without a hold check, and both test controls are
 static in functional operation.
@@ -318,31 +317,34 @@ the receiver (specification, section Output arbiters).
      - setup slack at SS (ps)
      - hold slack at FF (ps)
    * - top with slice views, functional mode
-     - ``r25: signoff/snoop_filter``
-     - +18.4
-     - +4.8
-   * - top with slice views, scan shift
-     - ``r25: signoff/snoop_filter``
-     - +165.0
-     - +4.8
-   * - slice alone, functional mode
-     - ``r25: signoff/filter_slice``
-     - +44.1 (e)
+     - ``r29: signoff/snoop_filter``
      - +5.5
+     - +6.2
+   * - top with slice views, scan shift
+     - ``r29: signoff/snoop_filter``
+     - +208.8
+     - +6.2
+   * - slice alone, functional mode
+     - ``r29: signoff/filter_slice``
+     - +34.6
+     - +8.3
    * - both levels flat, functional mode
-     - ``r25: flat_timing``
-     - +17.6
-     - +4.8
+     - ``r29: flat_timing``
+     - +18.2
+     - +6.2
    * - both levels flat, scan shift
-     - ``r25: flat_timing``
-     - +166.4
-     - +4.8
+     - ``r29: flat_timing``
+     - +208.8
+     - +6.2
 
-The worst setup path of the slice alone runs from a presence macro's read
-data into the compare stage (+44.1 ps, e); the worst path that passes no
-macro has +55.2 ps. The top's and the flat run's worst paths pass no SRAM
-macro, and go from a root port's FIFO into a root port's copy of the memory
-channel's credit counter.
+The worst setup path of the slice alone passes no SRAM macro. It runs from
+the pending table's open flags into the compare stage's free-entry count
+(+34.6 ps). The worst path through a macro runs from a presence macro's
+read data into the compare stage (+73.1 ps, e), timed on the netlist and
+extraction of ``r29: signoff/filter_slice`` in the same way as the port
+slacks. The worst setup path of the top and that of the flat run are the
+same path, from ``rc2_req_valid`` into entry 0 of root port 2's FIFO, and
+pass no SRAM macro.
 
 Flow control and the first counted edge
 ---------------------------------------
@@ -471,7 +473,7 @@ Test
 
 Scan is full, with muxed scan flops and no compression. The register
 bridge's synchronizer flops, which have an asynchronous clear, are the only
-ones outside the chains (142 of the top's 9,713 registers, 134 of them on
+ones outside the chains (142 of the top's 11,161 registers, 134 of them on
 ``reg_clk``). The reset synchronizers' stages are on the chains. The block
 contains no memory BIST, so the 40 SRAM macros are reached only through
 functional operation.
@@ -487,13 +489,13 @@ functional operation.
    * - 0 to 31, four a slice (slice S holds chains 4S to 4S+3)
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - ``core_clk``
-     - 1,423 in chain 4S, 1,424 in the other three
-     - slice layout, ``r25: filter_slice/flow``
+     - 1,437 in chain 4S, 1,438 in the other three
+     - slice layout, ``r29: filter_slice/flow``
    * - 32 to 38
      - ``scan_in[38:32]``, ``scan_out[38:32]``
      - ``core_clk``
-     - 1,356 in chain 32, 1,357 in the other six
-     - top layout, ``r25: snoop_filter/layout``
+     - 1,563 in chains 32 and 35, 1,564 in the other five
+     - top layout, ``r29: snoop_filter/layout``
    * - 39
      - ``scan_in[39]``, ``scan_out[39]``
      - ``reg_clk``
@@ -526,18 +528,18 @@ the two reset synchronizers. No chain mixes the two clocks. In functional
 operation ``scan_in`` is ignored and each ``scan_out`` follows the last
 flop of its chain.
 
-A shift simulation of the final netlists of both levels (``r25:
+A shift simulation of the final netlists of both levels (``r29:
 sim_checks``) shifted every chain at its full length with no bit error.
-The first chain of every slice (chains 0, 4 and so on to 28), chains 33 to
-38 and chain 39 invert the shifted data, and the other 25 chains keep it,
-so test patterns must take each chain's polarity from that report.
+The first chain of every slice (chains 0, 4 and so on to 28) and chains 32,
+35 and 39 invert the shifted data, and the other 29 chains keep it, so test
+patterns must take each chain's polarity from that report.
 
 Supply
 ------
 
 The block has one supply pair, ``VDD`` and ``VSS``, without power domains
 or switches. Its pins are the M9 straps of its mesh, 1.6 um wide, from y
-4.04 to 268.12 um.
+4.04 um to 271.36 um (``VDD``) or 272.15 um (``VSS``).
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +557,7 @@ or switches. Its pins are the M9 straps of its mesh, 1.6 um wide, from y
 The static drop was computed with ideal sources at feed points on these
 straps, under a checkerboard of supply bumps. The bumps have 16 um pads on
 a 37.8 um pitch, 15 columns by 7 rows, centred at x 22.95 + 37.8c and y
-22.68 + 37.8r, with ``VDD`` where c + r is even (53 bumps) and ``VSS`` where
+24.30 + 37.8r, with ``VDD`` where c + r is even (53 bumps) and ``VSS`` where
 it is odd (52 bumps). Each pad feeds the straps of its own net that it
 covers, at three points 6 um apart, which gives 222 ``VDD`` and 228 ``VSS``
 feed points. The points are generated from the power grid into
@@ -577,18 +579,18 @@ at TT (0.70 V) on the power of the workload run.
      - run
    * - slice
      - 1.0%
-     - 0.786% (5.50 mV, at the LRU macro) (e)
+     - 0.789% (5.53 mV, at the LRU macro) (e)
      - 0.809% (5.66 mV, at the LRU macro) (e)
-     - ``r25: signoff/filter_slice``
+     - ``r29: signoff/filter_slice``
    * - top
      - 2.0%
-     - 1.664% (11.6 mV, at ``u_slice6``) (e)
-     - 1.257% (8.80 mV, at ``u_slice4``) (e)
-     - ``r25: signoff/snoop_filter``
+     - 1.492% (10.4 mV, at ``u_slice6``) (e)
+     - 1.302% (9.11 mV, at ``u_slice5``) (e)
+     - ``r29: signoff/snoop_filter``
    * - sum of the two worst figures
      - 3.0%
-     - 2.45%
-     - 2.07%
+     - 2.28%
+     - 2.11%
      -
 
 The top's worst points lie on the slices' M6 supply pins, between the top's
@@ -607,26 +609,26 @@ out.
      - power at TT
      - run
    * - one slice
-     - 31.60 mW (e)
-     - ``r25: signoff/filter_slice``
+     - 31.61 mW (e)
+     - ``r29: signoff/filter_slice``
    * - of which its five SRAM macros
      - 26.84 mW (e), 13.84 mW from their Liberty view at the run's activity and 13.0 mW assumed (3 mW for each 256x64 and 1 mW for the 64x28)
-     - ``r25: signoff/filter_slice``
+     - ``r29: signoff/filter_slice``
    * - of which standard cells
-     - 4.76 mW, 1.30 mW of it in the clock tree
-     - ``r25: signoff/filter_slice``
+     - 4.77 mW, 1.27 mW of it in the clock tree
+     - ``r29: signoff/filter_slice``
    * - eight slices
-     - 252.78 mW (e), each counted at its own run's 31.60 mW
-     - ``r25: signoff/snoop_filter``
+     - 252.90 mW (e), each counted at its own run's 31.61 mW
+     - ``r29: signoff/snoop_filter``
    * - top logic
-     - 15.51 mW, 4.01 mW of it in the clock tree
-     - ``r25: signoff/snoop_filter``
+     - 17.36 mW, 4.48 mW of it in the clock tree
+     - ``r29: signoff/snoop_filter``
    * - whole block
-     - 268.3 mW (e), about 383 mA at 0.70 V
-     - ``r25: signoff/snoop_filter``
+     - 270.3 mW (e), about 386 mA at 0.70 V
+     - ``r29: signoff/snoop_filter``
    * - all 40 SRAM macros
      - 214.7 mW (e), eight times the slice's macro power
-     - derived from ``r25: signoff/filter_slice``
+     - derived from ``r29: signoff/filter_slice``
 
 The SRAM macros have only a typical Liberty view (0.7 V, 25 C), used at
 every corner. Every slack through a macro, the macro power, and with it the
@@ -640,7 +642,7 @@ Hand-off
 For the top these are its GDS, LEF abstract, Liberty views at SS, TT and
 FF, final and LVS netlists, SPEF of each corner and the resolved SDC files
 of both modes, and the slice's views stand beside them. ``MANIFEST`` lists
-the files with their sha256, commit and run (39 in ``r25: handoff``).
+the files with their sha256, commit and run (39 in ``r29: handoff``).
 The chip can place the block from its LEF and time it from its Liberty
 views, or time it flat from the netlist and SPEF. The LEF's obstructions
 cover M1 to M9 over the whole outline, and it has no antenna values. The
@@ -651,7 +653,7 @@ its own clock latency.
 Each Liberty view is written from the routed netlist and the sign-off
 extraction of its corner, with each input of a gate timed alone, as the
 sign-off timer does. The top's view reads the slice's hand-off view. The
-figures below are from the hand-off of ``r25`` (``r25: handoff``), which
+figures below are from the hand-off of ``r29`` (``r29: handoff``), which
 passed every check:
 
 .. list-table::
@@ -660,15 +662,15 @@ passed every check:
    * - check
      - result
    * - LEF pins against the DEF
-     - passes, 1,027 pins (1,129 shapes) at the top and 347 pins (384 shapes) in the slice
+     - passes, 1,027 pins (1,129 shapes) at the top and 355 pins (393 shapes) in the slice
    * - LVS netlists against the final netlists
      - same instances, cells and signal nets at both levels, only taps, decaps and fillers added, every supply pin on ``VDD`` or ``VSS``
    * - final netlists against the RTL, ``scan_en`` held at 0
      - equivalent at both levels, the slices compared at their pins at the top
    * - the top's Liberty views against the routed top, SS, TT and FF
-     - passes, setup within 1.1 ps and hold within 0.6 ps at every port
+     - passes, setup within 1.2 ps and hold within 0.7 ps at every port
    * - the slice's Liberty views against the routed slice, SS, TT and FF
-     - passes, setup within 0.4 ps and hold within 0.3 ps at every port
+     - passes, setup within 0.5 ps and hold within 0.5 ps at every port
 
 The Liberty check compares, through every port, the worst setup and hold
 slack of the view with that of the routed netlist and its SPEF, with the
@@ -681,32 +683,37 @@ with the GDS.
 Known weaknesses and open items
 -------------------------------
 
-The items below come from the runs of release 2.0.1, the specification
+The items below come from the runs of release 2.0.2, the specification
 (section Known weaknesses), the Design review document and the runs named.
 
-- Both levels sign off. ``r25: signoff/filter_slice`` and ``r25:
+- Both levels sign off. ``r29: signoff/filter_slice`` and ``r29:
   signoff/snoop_filter`` end PASS, with every check passed or not
   applicable (frozen, rebuilt and faults have nothing listed, the kit has
-  no antenna rules, and the record item wrote its figures without a
-  comparison). The hand-off passes every check of its views (see
-  Hand-off). The top's
-  static drop passes at 1.66% on ``VDD`` and 1.26% on ``VSS`` against its
-  2.0% share. Dynamic drop and current density have not been analysed.
-- Hold at the top has 4.8 ps to spare at FF, alone and flat, on a scan path
-  between two entries of the no-snoop completion queue of root port 0
-  (``g_cpl[0].u_cpl_port.u_ns_queue``).
+  no antenna rules, the slice holds no hardened block for the levels item,
+  and the record item wrote its figures without a comparison). Every own
+  check of ``r29`` passes, and the hand-off passes every check of its views
+  (see Hand-off). The top's static drop passes at 1.49% on ``VDD`` and
+  1.30% on ``VSS`` against its 2.0% share. Dynamic drop and current
+  density have not been analysed.
+- Hold at the top has 6.2 ps to spare at FF, alone and flat, on a scan path
+  between two bits of a credit counter in root port 1's arbiter
+  (``g_root[1].u_root_port.g_copy[5].u_arb.g_credit.u_credit``).
 - The sign-off's DRC deck ran on a sample of windows, 320 of the top's
-  1,596 and 36 of the slice's 154, and does not judge the markers of 17
+  1,596 and 36 of the slice's 154, and does not judge the markers of 16
   rules (11 in the slice) that stock blocks also break. The kit has no
   antenna rules.
 - The workload reaches 4.000 lookups a cycle with each root port on two
-  slices and in the lowest of four windows with every root port walking all
-  eight slices, from one slice or from slices 0, 2, 4 and 6, with every
-  32nd request a miss or misses at random (run ``r25``, bench item). With
-  misses at random a burst of misses at one slice can leave a few read
-  slots idle for completion room (1 to 16 of 32,768 in the windows of seeds
-  1 to 4). The root-port FIFOs still block at their heads, so traffic that
-  keeps one slice's request queue full can leave other slices idle.
+  slices, in a window without fabric snoops, and in the lowest of eight
+  windows with every root port walking all eight slices, from one slice or
+  from slices 0, 2, 4 and 6, with every 32nd request a miss or misses at
+  random, four of them on a random stream (3.9996 before rounding; ``r29:
+  signoff/snoop_filter``, bench item, seed 1). With misses at random a
+  burst of misses at one slice can leave a few read slots idle for
+  completion room. Release 2.0.1's runs counted 1 to 16 of 32,768 in the
+  windows of seeds 1 to 4. The bench counts no idle read slots, so r29
+  gives no such figure for release 2.0.2. The root-port FIFOs still block
+  at their heads, so traffic that keeps one slice's request queue full can
+  leave other slices idle.
 - The single fabric snoop queue at the top blocks in the same way, and a
   snoop-done behind a fabric snoop that waits for it waits too.
 - ``ioc_binv_ready`` is not registered at the boundary (see Port budgets).
@@ -725,58 +732,56 @@ The items below come from the runs of release 2.0.1, the specification
   section Protocol models, case M11).
 - Slack, power and drop figures through the SRAM macros rest on their
   typical-only views, and the parasitics of all three corners come from one
-  set of RC rules (the same 123.0 pF of wire capacitance at SS, TT and FF in
-  ``r25: signoff/snoop_filter``).
+  set of RC rules (the same 140.4 pF of wire capacitance at SS, TT and FF in
+  ``r29: signoff/snoop_filter``).
 - LVS traces the metal to the cells' and SRAM macros' pins and extracts no
   device, because the kit has no LVS deck, and at the top it traces to the
-  slices' pins without checking inside them (``r25: signoff/snoop_filter``).
-- In the top's sign-off run, 6,560 of 42,146 timed endpoints fall under one
+  slices' pins without checking inside them (``r29: signoff/snoop_filter``).
+- In the top's sign-off run, 7,344 of 48,002 timed endpoints fall under one
   of its 20 timing exceptions, counted by the sign-off's own rules, so the
   setup figure covers the rest. The exception report
-  (``r25: exceptions``) finds 374 of the top's 20,927 timed endpoints
-  under a path exception in functional mode and 2,737 of 21,025 in shift
+  (``r29: exceptions``) finds 374 of the top's 23,855 timed endpoints
+  under a path exception in functional mode and 3,129 of 23,985 in shift
   mode, all within the scope written for each exception, and none in the
   slice. It checks the startpoint scope on the worst path to each endpoint
   only, and at SS only.
-- The flat run leaves 0.37% of the drivers without parasitics
-  (``r25: flat_timing``).
+- The flat run leaves 0.34% of the drivers without parasitics
+  (``r29: flat_timing``).
 - No test patterns have been generated, and the shift simulation is the
   only check of the chains.
 
 Runs
 ----
 
-Every run below but the last is a folder of ``r25``, the clean build of
-release 2.0.1, whose layouts were made there from the release commit's RTL,
+Every run below is a folder of ``r29``, the clean build of release 2.0.2
+made by ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clone of
+commit ``9954abc``. Its layouts were made there from that commit's RTL,
 constraints and flow, and the own checks were run on its sign-off runs in
-the same build. The figures were read from the build of run ``r24``, which
-was made from the same commit's sources and whose final DEFs are identical
-to r25's. The last run is a folder of ``record``, the working build of
-release 2.0 at commit e9fd24e.
+the same build. The run ended with exit status 0.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - what it is
-   * - ``r25: signoff/snoop_filter``
+   * - ``r29: signoff/snoop_filter``
      - the top's whole sign-off run with the slice views, PASS
-   * - ``r25: signoff/filter_slice``
+   * - ``r29: signoff/filter_slice``
      - the slice's whole sign-off run, PASS
-   * - ``r25: flat_timing``
+   * - ``r29: flat_timing``
      - ``make flat-timing``, SS and FF in functional and shift modes, with the routed netlists and sign-off parasitics of both levels
-   * - ``r25: snoop_filter/layout``
+   * - ``r29: snoop_filter/layout``
      - the top's layout flow, its scan stitching log and the flat clock report (``make top-clock-flat``)
-   * - ``r25: snoop_filter/final``
+   * - ``r29: snoop_filter/final``
      - the top's final DEF and GDS
-   * - ``r25: filter_slice/flow``
+   * - ``r29: filter_slice/flow``
      - the slice's layout flow, scan stitching log
-   * - ``r25: sim_checks``
+   * - ``r29: sim_checks``
      - scan shift simulation of the final netlists of both levels, and the four-state check
-   * - ``r25: exceptions``
+   * - ``r29: exceptions``
      - ``make exceptions``, the endpoints that each timing exception takes, both levels and modes at SS
-   * - ``r25: handoff``
-     - ``make handoff`` on r25's sign-off runs, the views of both levels and their checks, PASS
+   * - ``r29: handoff``
+     - ``make handoff`` on r29's sign-off runs, the views of both levels and their checks, PASS
 
 Pin positions, the outline and the clock-gate counts are read from the
 top's final DEF and the final netlists of both levels in these runs.
