@@ -1455,14 +1455,16 @@ module sf_tb;
 
   // completion FIFO age order. In each shape the held port's head and the entries of the other three ports
   // fill the four slots, the other ports take theirs in turn, and the held port's next entries refill the
-  // freed slots out of slot order. Shapes 4 to 7 refill the middle slot with the first port's entry, so
-  // that two wait. Over the eight shapes every age bit between two slots decides the next head at some
-  // take in every slice, once set and once clear
+  // freed slots out of slot order, so that three wait behind the head. The six shapes split the twelve
+  // ordered slot pairs between their takes, and every port is held in every shape in every slice, because
+  // each port has its own next-head logic
+  localparam int AGE_SHAPES = 6;
+  localparam int AGE_ROUNDS = 4 * AGE_SHAPES;
   localparam int AGE_WAVE_CYCLES = 32;
-  int age_head[8]   = '{3, 0, 1, 2, 2, 1, 0, 0};
-  int age_first[8]  = '{0, 3, 2, 1, 1, 0, 3, 2};
-  int age_middle[8] = '{1, 2, 0, 3, 3, 3, 2, 1};
-  int age_last[8]   = '{2, 1, 3, 0, 0, 2, 1, 3};
+  int age_head[AGE_SHAPES]   = '{3, 0, 1, 2, 3, 0};
+  int age_first[AGE_SHAPES]  = '{0, 3, 2, 1, 1, 2};
+  int age_middle[AGE_SHAPES] = '{1, 2, 0, 3, 0, 3};
+  int age_last[AGE_SHAPES]   = '{2, 1, 3, 0, 2, 1};
 
   // a line for each port in each slice, since hits of two ports in flight in one set leave the model unsure
   function automatic logic [LINE_W-1:0] age_line(int slice, int port);
@@ -1484,7 +1486,6 @@ module sf_tb;
     int slot_role[SLICES][4];
     int held[SLICES][$];
     int leaving[4][$];
-    int refill[$];
     int role;
     int total;
     int older_key;
@@ -1492,7 +1493,7 @@ module sf_tb;
 
     for (int i = 0; i < 4; i++) port[i] = (round + i) % 4;
     for (int s = 0; s < SLICES; s++) begin
-      shape[s] = (round + s) % 8;
+      shape[s] = (round / 4 + s) % AGE_SHAPES;
       slot_role[s][age_head[shape[s]]] = 0;
       slot_role[s][age_first[shape[s]]] = 1;
       slot_role[s][age_middle[shape[s]]] = 2;
@@ -1513,9 +1514,7 @@ module sf_tb;
     for (role = 1; role < 4; role++) begin
       grant_cpl_credits(port[role], leaving[role].size());
       for (int t = 0; t < leaving[role].size(); t++) wait_done(port[role], leaving[role][t], 200);
-      for (int s = 0; s < SLICES; s++)
-        if (role == 2 && shape[s] >= 4) refill.push_back(issue(port[1], age_line(s, port[1]), 1'b0));
-        else held[s].push_back(issue(port[0], age_line(s, port[0]), 1'b0));
+      for (int s = 0; s < SLICES; s++) held[s].push_back(issue(port[0], age_line(s, port[0]), 1'b0));
       wait_cycles(AGE_WAVE_CYCLES);
     end
 
@@ -1535,8 +1534,6 @@ module sf_tb;
                                 s, shape[s], port[0], held[s][t], completed_at[younger_key], held[s][t - 1],
                                 completed_at[older_key]));
       end
-    grant_cpl_credits(port[1], refill.size());
-    for (int t = 0; t < refill.size(); t++) wait_done(port[1], refill[t], 200);
   endtask
 
   task automatic cpl_age_sweep();
@@ -1553,7 +1550,7 @@ module sf_tb;
     for (int p = 0; p < 4; p++)
       if (cpl_credits[p] != 0) model.error($sformatf("rc%0d still holds %0d completion credits", p, cpl_credits[p]));
 
-    for (int round = 0; round < 8; round++) age_round(round);
+    for (int round = 0; round < AGE_ROUNDS; round++) age_round(round);
     for (int p = 0; p < 4; p++) grant_cpl_credits(p, 0);
     set_cpl_hold(4'h0);
     wait_idle(1000, "completion age order");
