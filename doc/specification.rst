@@ -1342,7 +1342,7 @@ of a run is tracked. The runs are selected by plusarg.
    * - ``+test=table``
      - one slice's table filled with snoop-dones held, a full set, withheld snoop credits
    * - ``+test=order``
-     - stream ordering across ports with a busy slice, relaxed ordering clear and set, and the completion FIFO's age order, with one port's completions waiting behind its head in every slice in slots that other ports' entries freed out of age order (every age bit between two slots decides a next head at both values) and leaving oldest first
+     - stream ordering across ports with a busy slice, relaxed ordering clear and set, and the completion FIFO's age order, with one port's completions waiting behind its head in every slice in slots that other ports' entries freed out of age order (every age bit between two slots decides each port's next head at both values in every slice) and leaving oldest first
    * - ``+test=parity``
      - ERR_INJECT kept through answered fabric snoops until an allocation (``err_inject``), then parity injection, victim choice, result 2, tainted miss entries and their updates, a forward ahead of two requests for its line, ignored WAY_DISABLE writes, error counts and logs in every slice
    * - ``+test=core_reset``

@@ -18,34 +18,47 @@ fault of the synthesized netlist. It left one survivor in this logic::
    rtl/top_cpl_fifo.sv:89: g_side[6].u_side.u_cpl_fifo.older_q[1] stuck at 1 in
    'waiting[j] && older_q[j][i]', in the logic of g_side[6].u_side.u_cpl_fifo.next_slot
 
-``older_q`` is packed as ``[3:0][3:0]``, so bit 1 is ``older_q[0][1]``
-(slot 0 older than slot 1). Read as 1 in ``next_slot``, it hides slot 1
-behind slot 0 whenever both wait for one port. When slot 1 holds the older
-entry, slot 0 is hidden behind slot 1 too, and at the take of the head
+The check mutates one use of the bit, not the register. In the mutated
+netlist of ``r29: signoff/snoop_filter`` (commit ``9954abc``) the fault
+stands at a single place::
+
+   assign _033545_ = _033356_ && _054919_;
+   assign _054919_ = _031654_[1] | _055084_[2];
+
+``_031654_`` is row 0 of slice 6's ``older_q`` (``older_q[0][3:0]``), and
+``_055084_[2]`` is the select of mutant 2. ``_033356_`` is
+``slot_valid_q[0] && slot_key_q[0][3] && !head_slot_q[3][0]``, which is
+``waiting[0]`` for root port 3. The key register it reads is clocked
+through ``g_side[6].u_side.u_cpl_fifo.g_slot[0].u_gate``. The copies of the
+term for ports 0 to 2 (``_032123_``, ``_032622_``, ``_033101_``) and the
+matrix update read ``_031654_[1]`` unchanged. The fault is therefore
+``older_q[0][1]`` (slot 0 older than slot 1) read as 1 in port 3's
+``next_slot`` of slice 6 only. It hides slot 1 behind slot 0 whenever slot
+0 waits for port 3. When slot 1 holds port 3's oldest waiting entry,
+slot 0 is hidden behind slot 1 too, and at the take of the head
 ``next_slot`` is empty while ``next_any`` is set. The FIFO keeps a head
 without a slot and offers it with all-zero data, so the root port sends a
-completion of tag 0, and the two waiting entries never leave.
+completion of tag 0, and the waiting entries never leave.
 
 Cause
 -----
 
-The state needs a root port whose completion credits are spent, with its
-head and two more entries in one FIFO, the older of the two in the higher
-slot. Only another port's entries leaving a lower slot first can put the
-younger one below. The bench withholds completion credits in ``collide``,
-``throughput`` and ``stress``, but in the count below only the stress run
-ever left two entries of one port waiting behind its head, and only in the
-three slices it sends to.
+The state needs port 3's completion credits spent, with its head and at
+least two more entries in slice 6's FIFO, the oldest waiting one in slot 1
+and another in slot 0. Only another port's entries leaving a lower slot
+first can put the younger one below. The bench withholds completion
+credits in ``collide``, ``throughput`` and ``stress``, but in the count
+below only the stress run ever left two entries of one port waiting behind
+its head, and only in the three slices it sends to.
 
-A scratch copy of the FIFO, with a mutant that a plusarg selects in one
-slice, counted at every take the age bits that decide the next head. A bit
-``older_q[j][i]`` decides at value 1 when slot i holds the oldest waiting
-entry and slot j another one, and at value 0 when slot j holds the only
-waiting entry older than the one in slot i. The four bits with i equal to
-j always decide at value 1 when their slot is picked, and at value 0 they
-change nothing. With the mutant in place the old bench passed all twelve
-runs in Verilator. Over those runs, without the mutant, the bits between
-two slots decided as follows:
+A scratch copy of the FIFO counted at every take the age bits that decide
+the next head. A fault that forces ``older_q[j][i]`` to 1 changes the pick
+when slot i holds the oldest waiting entry and slot j another one. A fault
+that forces it to 0 changes the pick when slot j holds the only waiting
+entry older than the one in slot i. The four bits with i equal to j change
+the pick when forced to 1 whenever their slot is picked, and forced to 0
+they change nothing. Over the old bench's twelve runs, without a fault, the
+bits between two slots decided as follows:
 
 .. list-table::
    :header-rows: 1
@@ -70,28 +83,59 @@ two slots decided as follows:
 The stress run sends requests only to slices 0, 3 and 6. In every other
 run each take found at most one entry of its port waiting.
 
+First phase
+-----------
+
+The order run's first phase (commit ``02fdd80``, run in ``r29``) had eight
+rounds. Round r held port r mod 4, and slice s took shape (r + s) mod 8 of
+eight shapes, four with three entries waiting and four with two. Every
+slice met every shape, but each port was held in only two shapes of each
+slice. Each
+port has its own copy of the ``next_slot`` logic, and a fault in one copy
+is seen only in that port's shapes. In slice 6, port 3 was held in shape 1
+(head in slot 0, waiting 3, 2, 1) and shape 5 (head in slot 1, waiting 0,
+2). Neither has slots 0 and 1 both waiting with slot 1 the older. The two
+shapes that have (3 and 4) fell to ports 1 and 2 in slice 6.
+
+The scratch mutants of that phase forced a bit in all four ports' copies at
+once. The stand-in for the survivor therefore failed in shape 3 on port 1
+(``ERROR cycle 3358: rc1 completion for tag 0 that is not outstanding``),
+which a fault in port 3's copy alone cannot do. All 224 single-bit faults
+in the simulator failed too, while the sign-off's mutant survived. The
+sign-off's own mutated bench of ``r29`` confirms it. With
+``+signoff_mutant=2`` its order run passes (10,965 cycles, ``BENCH
+PASS``).
+
+The scratch count (``cplage2-scratch/b_old_fault``, order run, no fault)
+found the same in every slice. For each port the first phase made 4 of the
+12 bits between two slots decide at 1 and 3 of 12 at 0. The survivor's
+state was reached in slice 6 by ports 1 and 2 only. Forcing each bit in one
+port's copy of one slice, the twelve bits between two slots at 0 and at 1
+and the four others at 1, gives 896 faults. On the first phase 552 of them
+passed the order run (``cplage2-scratch/sweep_old``), exactly the faults
+whose bit the count left undecided for that port and slice.
+
 Test
 ----
 
-The order run gains a phase after its relaxed ordering cases. Each port
-first reads its own line in every slice (set 240 plus the port, tag
-1340), so that later reads of those lines hit with result 0 and no fabric
-traffic, and a set never has hits of two ports in flight. Every port then
-withholds its credits and spends the ones it holds on no-snoop reads, and
-the phase fails if any port still holds one. The root-port agent has a new
-knob, ``credit_grant``, which lets an exact number of credits through a
-hold.
+The order run's phase follows its relaxed ordering cases. Each port first
+reads its own line in every slice (set 240 plus the port, tag 1340), so
+that later reads of those lines hit with result 0 and no fabric traffic,
+and a set never has hits of two ports in flight. Every port then withholds
+its credits and spends the ones it holds on no-snoop reads, and the phase
+fails if any port still holds one. The root-port agent's knob
+``credit_grant`` lets an exact number of credits through a hold.
 
-Eight rounds follow. In round r port r mod 4 is the held port, and the
-other three ports follow in order. Slice s takes shape (r + s) mod 8, so
-every slice takes every shape once. In a shape, four waves of hits 32
-cycles apart fill slots 0 to 3 with the held port's head and one entry of
-each other port. The other ports then get one credit for each slice in
-turn, and after each grant the held port reads again in every slice, so its
-entries refill the freed slots in the shape's order. In shapes 4 to 7 the
-middle slot is refilled by the first port instead, so two entries wait.
-Then the held port gets exactly as many credits as it has entries, and in
-every slice its completions must arrive in the order of its requests.
+Twenty-four rounds follow. In round r port r mod 4 is the held port, and
+the other three ports follow in order. Slice s takes shape (floor(r / 4) +
+s) mod 6, so in every slice every port is held in every shape once. In a
+shape, four waves of hits 32 cycles apart fill slots 0 to 3 with the held
+port's head and one entry of each other port. The other ports then get one
+credit for each slice in turn, and after each grant the held port reads
+again in every slice, so its entries refill the freed slots in the shape's
+order and three wait behind the head. Then the held port gets exactly as
+many credits as it has entries, and in every slice its completions must
+arrive in the order of its requests.
 
 .. list-table::
    :header-rows: 1
@@ -112,162 +156,225 @@ every slice its completions must arrive in the order of its requests.
      - 2
      - 1, 3, 0
    * - 4
-     - 2
-     - 1, 0
+     - 3
+     - 1, 0, 2
    * - 5
-     - 1
-     - 0, 2
-   * - 6
      - 0
-     - 3, 1
-   * - 7
-     - 0
-     - 2, 3
+     - 2, 3, 1
 
-The four three-entry shapes make every bit between two slots decide at
-value 1, and the two-entry shapes add the four bits at value 0 that the
-three-entry shapes leave out. The scratch count confirms it in every
-slice, and the survivor's state (slots 0 and 1 waiting, slot 1 the older)
-is reached twice in each slice, in shapes 3 and 4. The phase adds 2,493
-cycles to the order run in Verilator.
+With waiting slots a, b and c, oldest first, the take of the head picks a
+and the next take picks b. ``older_q[a][b]`` and ``older_q[b][c]`` decide
+at 0, and ``older_q[b][a]``, ``older_q[c][a]`` and ``older_q[c][b]`` decide
+at 1. The six shapes split the twelve ordered slot pairs into their (a, b)
+and (b, c) pairs, so every bit between two slots decides at both values,
+and every slot is picked at some take. Six shapes for each port and slice
+is the least that this round can do. A take decides at 0 only the bit from
+the oldest waiting entry to the next, and a round has two takes with more
+than one entry waiting, so the twelve bits need six rounds for each port,
+and one round holds one port in each slice. The 32 rounds of every port
+meeting the eight earlier shapes would add about 2,370 cycles (296 a round
+in the simulator) for no bit that these 24 rounds miss.
+
+The scratch count (``cplage2-scratch/b_new_fault``, order run, no fault)
+confirms it. In every slice, for every port, all 12 bits between two slots
+decide at 1 and at 0, and all four bits with i equal to j decide at 1. Port
+3 reaches the survivor's state in slice 6 in rounds 15 (shape 3) and 19
+(shape 4), and the survivor's first error below falls in round 15 (in the
+simulator round 15 starts at cycle 6029, and a round takes 296 cycles).
 
 Mutants
 -------
 
-Each scratch mutant forces one bit of ``older_q`` inside ``next_slot`` of
-one slice, as the survivor does. All were run in Verilator, built as the
-sign-off builds the bench, on the extended order run. The survivor was run
-on all twelve runs and only ``order`` fails. Every failing run but the
-last ends at the 60,000-cycle watchdog. The last row reads the whole
-matrix transposed in slice 3, so the FIFO picks the youngest waiting
-entry. Every completion still arrives, and all 12 errors of that run come
-from the phase's age check.
+The sign-off's own mutated netlist was built into a bench in the scratch
+folder with the commands of ``r29``'s ``bench0`` (``build.log.cmd`` and
+``compile.log.cmd``), changing only the paths to the scratch folder and the
+new testbench (``cplage2-scratch/b_mut_new``). Its order run was run as the
+mutant check runs it (``+verilator+seed+1 +verilator+rand+reset+1
++test=order +period_ns=1.052``):
 
 .. list-table::
    :header-rows: 1
 
-   * - slice
-     - fault in ``next_slot``
-     - run
+   * - bench
+     - mutant
+     - order run
      - first error
-   * - 6
-     - ``older_q[0][1]`` at 1 (the survivor)
-     - ``order``
-     - ``ERROR cycle 3358: rc1 completion for tag 0 that is not outstanding``
-   * - 0
-     - ``older_q[1][0]`` at 1
-     - ``order``
-     - ``ERROR cycle 1856: rc0 completion for tag 0 that is not outstanding``
-   * - 0
-     - ``older_q[1][0]`` at 0
-     - ``order``
-     - ``ERROR cycle 3060: rc0 completion for tag 125 that is not outstanding``
-   * - 3
-     - ``older_q[2][3]`` at 1
-     - ``order``
-     - ``ERROR cycle 3656: rc2 completion for tag 0 that is not outstanding``
-   * - 3
-     - ``older_q[2][3]`` at 0
-     - ``order``
-     - ``ERROR cycle 3270: rc0 tag 96 did not complete within 200 cycles``
-   * - 3
-     - ``older_q[0][1]`` at 1
-     - ``order``
-     - ``ERROR cycle 1859: rc0 completion for tag 0 that is not outstanding``
-   * - 0
-     - ``older_q[0][1]`` at 1
-     - ``order``
-     - ``ERROR cycle 2758: rc3 completion for tag 0 that is not outstanding``
-   * - 6
-     - ``older_q[1][0]`` at 0
-     - ``order``
-     - ``ERROR cycle 3874: rc2 tag 161 did not complete within 200 cycles``
-   * - 3
-     - whole matrix transposed
-     - ``order``
-     - ``ERROR cycle 1875: slice 3 shape 3: rc0 tag 48 completed at cycle 1867, not after the older tag 40 at cycle 1875``
+   * - ``r29``'s ``bench0`` (first phase)
+     - 2
+     - ``BENCH PASS``, 10,965 cycles
+     - none
+   * - ``cplage2-scratch/b_mut_new``
+     - 2
+     - ``BENCH FAIL`` at the 60,000-cycle watchdog, 41 errors
+     - ``ERROR cycle 6302: rc3 completion for tag 0 that is not outstanding``
+   * - ``cplage2-scratch/b_mut_new``
+     - 150 (none)
+     - ``BENCH PASS``, 15,710 cycles
+     - none
 
-In the simulator, every bit of every slice was forced in turn on the order
-run: the twelve bits between two slots at 0 and at 1 and the four others
-at 1, 224 mutants. All 224 fail, 189 first on a completion for a tag that
-is not outstanding and 35 on a completion that does not arrive. In the
-simulator the phase's credit check also failed on a scratch copy of the
-bench that leaves one credit unspent (``rc0 still holds 1 completion
-credits``).
+A scratch copy of the FIFO with exactly this fault, ``older_q[0][1]`` read
+as 1 in port 3's ``next_slot`` of slice 6, selected by plusargs, fails the
+same way at the same cycle in Verilator (``cplage2-scratch/b_new_fault``)
+and at cycle 6308 in the simulator. On the first phase it passes in both.
+The same copy, built with the first phase's bench and with the new one,
+forced each of the 896 single-bit faults of one port's copy in one slice in
+turn (``cplage2-scratch/sweep_old`` and ``sweep_new``), all in Verilator on
+the order run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - faults
+     - fail
+     - pass
+   * - first, eight rounds (``sweep_old``)
+     - 896
+     - 344
+     - 552 (288 between two slots at 0, 256 at 1, 8 with i equal to j)
+   * - 24 rounds (``sweep_new``)
+     - 896
+     - 896
+     - 0
+
+Of the 896 failing runs on the new phase, 704 fail first on a completion for
+a tag that is not outstanding and 192 on a completion that does not arrive
+within 200 cycles. The sign-off's mutant check itself was not run again, so
+the list of a later sign-off run is still to be read.
 
 Clean runs
 ----------
 
-The clean RTL passes all twelve runs with the extended bench in Verilator,
-built as the sign-off builds it, and also with the completion credit checks
-and with the update guard checks bound in. The extended order run also
-passes in the simulator (11,074 cycles there, against 10,965 in
-Verilator). Times are wall times of one run each, with the old and the
-extended bench run one after the other on the same machine. That machine
-took 59.55 s for the old bench's twelve runs, where ``r27`` took 38.7 s.
+The clean RTL passes all twelve runs with the new bench, as the sign-off
+runs them (``signoff run`` with ``--only bench``, at both levels:
+``cplage2-scratch/bench_top`` and ``cplage2-scratch/bench_slice``). Only the
+order run's cycles changed. The new order run also passes in the simulator
+(15,715 cycles there, against 15,710 in Verilator), also with the
+completion credit checks and with the update guard checks bound in. In the
+simulator the phase takes 7,251 cycles, against 2,547 for the first phase.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - old bench (s)
-     - extended bench (s)
+     - cycles, ``r29``
+     - cycles, new
+     - ``r29`` top (s)
+     - ``bench_top`` (s)
+     - ``r29`` slice (s)
+     - ``bench_slice`` (s)
    * - ``workload``
-     - 21.77
-     - 22.24
+     - 115,276
+     - 115,276
+     - 18.55
+     - 16.62
+     - 16.52
+     - 18.86
    * - ``throughput``
-     - 7.46
-     - 7.09
+     - 37,526
+     - 37,526
+     - 4.91
+     - 5.14
+     - 5.40
+     - 5.85
    * - ``misspath``
-     - 0.69
-     - 0.85
+     - 3,274
+     - 3,274
+     - 0.89
+     - 0.64
+     - 0.75
+     - 1.01
    * - ``latency``
-     - 0.26
-     - 0.33
+     - 1,569
+     - 1,569
+     - 0.18
+     - 0.14
+     - 0.22
+     - 0.20
    * - ``collide``
-     - 3.98
-     - 4.49
+     - 27,191
+     - 27,191
+     - 2.43
+     - 2.71
+     - 2.68
+     - 3.58
    * - ``table``
-     - 0.56
-     - 0.50
+     - 2,862
+     - 2,862
+     - 0.25
+     - 0.28
+     - 0.31
+     - 0.32
    * - ``order``
-     - 1.24
-     - 1.67
+     - 10,965
+     - 15,710
+     - 1.00
+     - 1.66
+     - 1.25
+     - 2.09
    * - ``parity``
-     - 6.42
-     - 6.50
+     - 43,104
+     - 43,104
+     - 4.05
+     - 4.15
+     - 4.13
+     - 5.74
    * - ``core_reset``
-     - 14.36
-     - 16.78
+     - 100,770
+     - 100,770
+     - 9.68
+     - 10.31
+     - 10.30
+     - 12.13
    * - ``reg_reset``
-     - 0.48
-     - 0.59
+     - 3,293
+     - 3,293
+     - 0.42
+     - 0.33
+     - 0.36
+     - 0.62
    * - ``random``
-     - 1.26
-     - 1.21
+     - 6,722
+     - 6,722
+     - 0.77
+     - 0.73
+     - 0.70
+     - 1.08
    * - ``stress``
-     - 1.07
-     - 1.44
+     - 7,312
+     - 7,312
+     - 0.74
+     - 0.76
+     - 0.77
+     - 1.02
    * - all twelve
-     - 59.55
-     - 63.69
+     - n/a
+     - n/a
+     - 43.86
+     - 43.48
+     - 43.38
+     - 52.51
 
-Only the order run changed. The other eleven print the same logs and
-cycle counts as before, so their differences are the machine's noise. Ten alternating runs of the order run alone took 1.133 to 1.414 s
-(median 1.233 s) with the old bench and 1.503 to 1.751 s (median 1.612 s)
-with the extended one. The phase costs about 0.38 s here, which at
-``r27``'s speed is about 0.25 s, for about 39.0 s in all.
+The unchanged runs differ by the machine's noise. The machine was shared
+with other work, and ``bench_slice``'s unchanged runs took 20% longer than
+``r29``'s. Ten alternating runs of the order run alone, with ``r29``'s
+bench and ``bench_top``'s, took 0.975 to 1.118 s (median 1.027 s) on the
+first phase and 1.459 to 2.033 s (median 1.490 s) on the new one.
+The new phase costs about 0.46 s, for about 44.3 s in all at ``r29``'s
+speed, against the 40 s that the sign-off asks for.
 
 Limits
 ------
 
 - The bench cannot see the slots. The placement rests on the 32-cycle gap
-  between waves of hits. With 16 cycles every slice still reached every
-  bit, while with 12 slices 6 and 7 lost some and the run still passed, so
-  a slower hit path would thin the phase without failing it.
-- A shape runs in each slice with one held port, so each port is the held
-  port in two shapes of each slice. A fault that reaches only one port's
-  copy of the ``next_slot`` logic is found only where that port's shapes
-  make the bit decide.
+  between waves of hits. On the first phase, with 16 cycles every slice
+  still reached every bit, while with 12 slices 6 and 7 lost some and the
+  run still passed, so a slower hit path would thin the phase without
+  failing it. The gap was not tried again on 24 rounds.
+- The count and the sweeps cover single bits of ``older_q`` in one port's
+  copy of ``next_slot``. Other faults of the FIFO's age logic, such as the
+  matrix update at a write, are outside them.
 - The phase draws addresses from the bench's generator, so the order run's
-  random phase after it sends other traffic than before.
+  random phase after it sends other traffic than in ``r29``.
+- The bench's runs take about 44 s in all, over the 40 s that the sign-off
+  asks for, which makes its gate-level and mutant checks slower.
