@@ -843,7 +843,7 @@ Each window counts the lookups seen at the outputs over 8,192 cycles, after
 4 less 8 lookups (3.9990). Since lookups in flight at the window's edges
 differ, a window reads a few lookups above or below the read slots used:
 ten streams at seeds 1 to 4 and both periods read 3.9995 to 4.0004 (run
-``cpl_heads``). The results are those of the bench item of run ``r27``. The root FIFO heads still wait
+``cpl_heads``). The results are those of the bench item of run ``r29``. The root FIFO heads still wait
 in every window, because the ports offer four requests a cycle against 3.2
 slots a cycle beside the fabric snoops.
 
@@ -946,7 +946,7 @@ logic channel, turned so that read data leaves at the top of each macro,
 and the LRU macro lies above them. The present slice synthesizes to
 23,593 cells, and its routed layout holds 4,514 um2 of cells (53.9%
 utilization by the sign-off's count and by the floorplan check, run
-``r28: signoff/filter_slice``). A slice at 52% would need either about
+``r29: signoff/filter_slice``). A slice at 52% would need either about
 260 um2 fewer cells or a die of about 14,700 um2, above the outline bound.
 
 The top die is four slices wide with three channels of about 10 um between
@@ -1391,7 +1391,7 @@ Known weaknesses
   run checks the time from a snoop-done to its completion, counted in
   cycles in which every root port holds a completion credit, against the
   figure that follows from it at the ports, 531 cycles. The longest time
-  seen is 215 cycles, in ``misspath`` (run ``r27``; review row MF-7).
+  seen is 215 cycles, in ``misspath`` (run ``r29``; review row MF-7).
 - Under ``hold`` a slice opens no entry for up to 79 write slots with
   completion room, and every lookup that needs an entry looks up again
   after each close.

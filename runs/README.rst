@@ -1423,7 +1423,7 @@ the run's main result instead.
      - n/a
      - n/a
      - n/a
-     - slice 6's ``older_q[1]`` stuck at 1 in ``next_slot`` passes the old bench's twelve runs and fails the order run with the completion FIFO age phase; 224 age-bit faults of ``next_slot`` fail it in the simulator, 9 checked in Verilator; clean RTL passes all twelve runs, order run 8,472 to 10,965 cycles, about 0.38 s more here (about 0.25 s at ``r27``'s speed) (``runs/cpl_age_test.rst``)
+     - slice 6's ``older_q[1]`` stuck at 1 in ``next_slot``, forced in every port's copy, passes the old bench's twelve runs and fails the order run with the completion FIFO age phase (the sign-off's mutant is one port's copy and survived that phase in ``r29``); 224 age-bit faults of ``next_slot`` fail it in the simulator, 9 checked in Verilator; clean RTL passes all twelve runs, order run 8,472 to 10,965 cycles, about 0.38 s more here (about 0.25 s at ``r27``'s speed) (``runs/cpl_age_test.rst``)
      - ``02fdd80``
    * - 15:29
      - ``mutant_proofs`` (``tests/cases/mutants/run_proofs.sh``, output outside the checkout)
@@ -1436,6 +1436,94 @@ the run's main result instead.
      - n/a
      - ``unsent[40]`` held at 1 after reset (``r27``'s slice survivor) proved unable to reach the ports, both its controls not proved; every row as expected, 46 s, exit 0 (``runs/mutants_1_1.rst``)
      - ``d64eed4``
+   * - before 16:25
+     - ``w28`` (copy of ``r27``'s build, slice six rows taller, ``THREADS=8``)
+     - both
+     - sign-off
+     - +34.6, +10.7
+     - 0
+     - +8.3, +4.7
+     - n/a
+     - 0
+     - trial of the taller slice: 52.2% placed, 53.9% routed (30,248 cells); SIGNOFF PASS at both levels; top drop 1.49% (``runs/slice_outline_2_0_2.rst``)
+     - ``2a96386``
+   * - 16:25
+     - ``r28`` (``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, clean clone of ``92fc792``)
+     - both
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - SIGNOFF PASS at both levels, flat +18.2 / +6.2 ps; stopped with the machine during its own checks, and its build and log were lost, so no figure of it is used
+     - none
+   * - 18:01
+     - ``r29`` (``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, clean clone of ``9954abc``)
+     - both
+     - sign-off
+     - +34.6, +5.5
+     - 0
+     - +8.3, +6.2
+     - 251 (top)
+     - 0
+     - SIGNOFF PASS 28 and 29 checks; flat +18.2 / +6.2 ps; every own check and the hand-off pass (39 files), exit status 0, 18:01 to 20:01; slice 53.9% (14,193 um2 die); the top's mutant ``older_q[1]`` of slice 6 survives the order run's age phase (``runs/signoff_2_0_2.rst``, ``runs/cpl_age_test.rst``)
+     - ``e1a09a0``
+   * - 18:31
+     - ``ci29`` (``.ci/run``, fresh clone of ``9954abc``, ``CI_CORES=5``)
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 of 13 steps passed in 1,602 s beside ``r29``
+     - ``9954abc``
+   * - 19:12
+     - ``integ29-scratch/ports``, ``integ29-scratch/slice`` (timing of ``r29``'s sign-off databases and extraction, scratch)
+     - both
+     - timing
+     - +5.5, +34.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - port slack by interface and the slice's worst path through a macro (+73.1, e) for the integration manual; the scripts reproduce the sign-off's figures
+     - ``10a0e06``
+   * - 20:07
+     - ``cplage2-scratch`` (``b_old_fault``, ``b_new_fault``, ``b_mut_new``, ``bench_top``, ``bench_slice``; bench in Verilator and the simulator, scratch)
+     - top bench
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the survivor is one port's copy of ``next_slot`` (port 3, slice 6); the sign-off's mutated netlist with the new bench fails the order run (tag 0 completions) and passes without the mutant; 896 one-port faults of ``next_slot``: 552 pass the old phase, none the new; order run 10,965 to 15,710 cycles, about 0.46 s more (``runs/cpl_age_test.rst``)
+     - ``b86bcbe``
+   * - 21:51
+     - ``f30`` (``signoff run --only lock,design,bench,coverage,mutants,gatesim`` at both levels, clean clone of ``60ae73f`` on a copy of ``r29``'s build; ``make credit-check guard-check``)
+     - both
+     - function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every group passed at both levels (SIGNOFF PARTIAL); top mutants 96.7% and 95.0%, the slice 6 survivor caught by the order run; slice 90.0% and 95.0%; bench 51.0 s and 51.8 s on a loaded machine; credit and guard checks pass, every faulty copy failing as it should (``runs/signoff_2_0_2.rst``)
+     - ``60ae73f``
+   * - 21:52
+     - ``ci30`` (``.ci/run``, fresh clone of ``60ae73f``, ``CI_CORES=5``)
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 of 13 steps passed in 1,648 s beside ``f30``
+     - ``60ae73f``
 
 The records:
 
@@ -1462,8 +1550,9 @@ The records:
 - ``interface_statements.rst``, three statements of the interface document read against the RTL
 - ``cpl_heads.rst``, the completion FIFO's head for each root port, the orders kept for the I/O cache, the workload's random streams and the layouts of release 2.0.2
 - ``misspath_streams.rst``, the miss path over random streams
-- ``signoff_2_0_2.rst``, report excerpts of release 2.0.2's clean run
+- ``signoff_2_0_2.rst``, report excerpts of release 2.0.2's clean run and of the function checks of the later bench change
 - ``cpl_age_test.rst``, the completion FIFO's age order in the bench, the survivor in slice 6 and the scratch mutants
+- ``slice_outline_2_0_2.rst``, the slice six rows taller for release 2.0.2's completion field, and the top's outline
 
 The final run ``release`` is the first in which both levels end SIGNOFF
 PASS. ``runs/signoff.csv`` holds the figures that it wrote with

@@ -93,3 +93,22 @@ root port's FIFO entry (``g_root[1].u_root_port.g_entry[1].entry_q[50]``)
 into a completion port's queue flag (``g_cpl[1].u_cpl_port.u_ns_queue.empty_q``),
 and the top's flow reads +9.2 ps at the end of routing against +19.1 ps in
 ``r27``.
+
+Clean run
+---------
+
+The clean run ``r29`` of the release commit laid out both levels from
+synthesis. Its slice equals ``w28``'s: 53.9% after routing (30,248 cells,
+4,514 um2), setup +34.6 ps, hold +8.3 ps, and the floorplan check passed::
+
+   PASS utilization            53.9% of 13861 um2 (30248 cells, 5 macros), 52 +- 3 wanted
+
+Its top was synthesized from a clean build with the new slice's timing
+views, whereas ``w28`` started from a copy of ``r27``'s build, and the
+top's figures differ from the trial's: 39,563 cells at synthesis, setup +5.5 ps and hold +6.2 ps at
+sign-off, +18.2 ps and +6.2 ps flat over both levels, static drop 1.49%
+and 270.3 mW. The top's worst setup path at sign-off runs from the port
+``rc2_req_valid`` into ``g_root[2].u_root_port.g_entry[0].entry_q[6]``
+against the port's budget, and the same path is worst in the flat run.
+Both levels signed off, and the top kept 5.5 ps of its 25.3 ps margin of
+``r27``.
