@@ -108,9 +108,11 @@ module snoop_filter
 
   // completions
   logic [3:0] cpl_offer [SLICES];
+  logic [3:0] cpl_more [SLICES];
   logic [3:0][SCPL_W-1:0] cpl_slice_data [SLICES];
   logic [SLICES*SCPL_W-1:0] cpl_data [4];
   logic [SLICES-1:0] cpl_port_offer [4];
+  logic [SLICES-1:0] cpl_port_more [4];
   logic [4*SLICES-1:0] cpl_take;
 
   // fabric inbound and I/O cache dones
@@ -301,6 +303,7 @@ module snoop_filter
   for (genvar j = 0; j < SLICES; j++) begin : g_cpl_slice
     for (genvar p = 0; p < 4; p++) begin : g_cpl_port
       assign cpl_port_offer[p][j] = cpl_offer[j][p];
+      assign cpl_port_more[p][j] = cpl_more[j][p];
       assign cpl_data[p][j*SCPL_W +: SCPL_W] = cpl_slice_data[j][p];
     end
   end
@@ -314,6 +317,7 @@ module snoop_filter
       .cpl_data(rc_cpl_data[p]),
       .cpl_credit(rc_cpl_credit[p]),
       .slice_offer(cpl_port_offer[p]),
+      .slice_more(cpl_port_more[p]),
       .take(cpl_take[p*SLICES +: SLICES]),
       .slice_data(cpl_data[p]),
       .ns_push(ns_cpl_push[p]),
@@ -392,6 +396,7 @@ module snoop_filter
       .binv_take(binv_take[j]),
       .port_take(cpl_take),
       .cpl_offer(cpl_offer[j]),
+      .cpl_more(cpl_more[j]),
       .cpl_out_data(cpl_slice_data[j])
     );
   end

@@ -2,11 +2,13 @@ module top_arb #(
   parameter int N = 4,
   parameter int CREDITS = 0,
   parameter int MAX_CREDITS = 15,
-  parameter bit USE_CREDIT = 1'b1
+  parameter bit USE_CREDIT = 1'b1,
+  parameter bit STAY = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [N-1:0] request,
+  input  logic [N-1:0] more,
   input  logic         enable,
   input  logic         credit_return,
   output logic [N-1:0] pick,
@@ -17,11 +19,13 @@ module top_arb #(
   logic granted;
 
   top_rr #(
-    .N(N)
+    .N(N),
+    .STAY(STAY)
   ) u_rr (
     .clk(clk),
     .rst_n(rst_n),
     .request(request),
+    .more(more),
     .advance(granted),
     .pick(pick)
   );

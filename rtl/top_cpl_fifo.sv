@@ -19,6 +19,7 @@ module top_cpl_fifo #(
 
   // one head for each destination: its oldest entry
   output logic [KEYS-1:0]             request,
+  output logic [KEYS-1:0]             more,
   output logic [KEYS-1:0][WIDTH-1:0]  out_data,
   input  logic [KEYS-1:0]             take,
 
@@ -62,6 +63,7 @@ module top_cpl_fifo #(
   logic [KEYS-1:0] next_waits;
   logic new_waits;
   logic [KEYS-1:0] offer_next;
+  logic [KEYS-1:0] more_next;
 
   // entries behind each head, found from registers only, since the takes come late
   logic [KEYS-1:0] next_any;
@@ -172,8 +174,26 @@ module top_cpl_fifo #(
     end
   end
 
+  // a second entry for the destination after this edge
+  always_comb begin
+    for (int k = 0; k < KEYS; k++) begin
+      logic [DEPTH-1:0] mine;
+      int stored;
+      logic arriving;
+
+      for (int i = 0; i < DEPTH; i++) begin
+        mine[i] = slot_valid_q[i] && slot_key_q[i][k];
+      end
+      stored = $countones(mine);
+      arriving = in_valid && in_key[k];
+      if (take[k]) more_next[k] = arriving ? stored >= 2 : stored >= 3;
+      else more_next[k] = arriving ? stored >= 1 : stored >= 2;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      more <= '0;
       slot_valid_q <= '0;
       slot_fence_q <= '0;
       older_q <= '0;
@@ -198,6 +218,7 @@ module top_cpl_fifo #(
       head_slot_q <= head_slot_next;
       head_valid_q <= head_valid_next;
       request <= offer_next;
+      more <= more_next;
       // one credit a cycle for the entries taken
       owed_q <= CREDIT_W'(owed_sum - (CREDIT_W + 1)'(owed_sum != '0));
       credit <= owed_sum != '0;

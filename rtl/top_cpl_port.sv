@@ -12,6 +12,7 @@ module top_cpl_port
 
   // slice completions for this port, the requests registered beside each slice
   input  logic [SLICES-1:0]       slice_offer,
+  input  logic [SLICES-1:0]       slice_more,
   output logic [SLICES-1:0]       take,
   input  logic [SLICES*SCPL_W-1:0] slice_data,
 
@@ -54,13 +55,16 @@ module top_cpl_port
     .credit(unused_credit)
   );
 
+  // a slice with a second completion for this port takes two grants in a row
   top_arb #(
     .N(SLICES + 1),
-    .CREDITS(0)
+    .CREDITS(0),
+    .STAY(1'b1)
   ) u_arb (
     .clk(clk),
     .rst_n(rst_n),
     .request({ns_valid, slice_offer}),
+    .more({1'b0, slice_more}),
     .enable(1'b1),
     .credit_return(credit_q),
     .pick(pick),

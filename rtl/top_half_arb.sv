@@ -25,6 +25,7 @@ module top_half_arb
     .clk(clk),
     .rst_n(rst_n),
     .request(in_valid),
+    .more('0),
     .advance(accept),
     .pick(pick)
   );

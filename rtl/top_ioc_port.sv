@@ -46,6 +46,7 @@ module top_ioc_port
     .clk(clk),
     .rst_n(rst_n),
     .request(binv_valid),
+    .more('0),
     .enable(!spare_valid_q),
     .credit_return(1'b0),
     .pick(pick_half),

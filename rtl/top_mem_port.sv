@@ -27,6 +27,7 @@ module top_mem_port
     .clk(clk),
     .rst_n(rst_n),
     .request(ns_offer),
+    .more('0),
     .enable(1'b1),
     .credit_return(credit_q),
     .pick(choice),

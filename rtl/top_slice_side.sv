@@ -59,6 +59,7 @@ module top_slice_side
   // heads towards the completion ports, one for each root port
   input  logic [4*SLICES-1:0]     port_take,
   output logic [3:0]              cpl_offer,
+  output logic [3:0]              cpl_more,
   output logic [3:0][SCPL_W-1:0]  cpl_out_data
 );
 
@@ -83,6 +84,7 @@ module top_slice_side
     .clk(clk),
     .rst_n(rst_n),
     .request(request),
+    .more('0),
     .enable(1'b1),
     .credit_return(req_credit_q),
     .pick(pick),
@@ -196,6 +198,7 @@ module top_slice_side
     .in_line(slice_cpl_data[SCPL_SET_LSB +: SET_W]),
     .credit(cpl_credit),
     .request(cpl_offer),
+    .more(cpl_more),
     .out_data(cpl_out_data),
     .take(cpl_take),
     .fence(slice_binv_valid),
