@@ -2050,11 +2050,13 @@ module sf_tb;
   bit stream_random = 1'b0;
   int miss_serial = 0;
   int workload_streams = 2;
+  int quiet_streams = 8;
   longint traffic_end;
 
   // hits in slice order from every port, every 32nd request (miss_every) a miss
   // pattern 1 gives each port its own two slices, pattern 0 walks every port over all slices,
-  // pattern 2 holds each port on one slice
+  // pattern 2 holds each port on one slice, pattern 3 walks like 0 over the 48 lines of quiet_lines
+  // with misses in any set
   task automatic workload_port(int port);
     int j;
     bit write;
@@ -2067,7 +2069,7 @@ module sf_tb;
       @(posedge core_clk);
       while (agents_queue(port) < 4) begin
         case (pattern)
-          0: hot = (j + walk_stride * port + 8 * ((j / 8) % 64)) % 512;
+          0, 3: hot = (j + walk_stride * port + 8 * ((j / 8) % 64)) % 512;
           2: hot = (port + 8 * (j % 64)) % 512;
           default: hot = (2 * port + j % 2 + 8 * ((j / 2) % 64)) % 512;
         endcase
@@ -2076,13 +2078,16 @@ module sf_tb;
         if (miss_every > 0 && (miss_random != 0 ? rng.range(0, miss_every - 1) == 0 : j % miss_every == miss_every - 1))
         begin
           if (stream_random) begin
-            void'(issue(port, make_line(slice, int'(rng.range(16, 199)), 100000 + miss_serial), write, 1'b0, 1'b0, port));
+            void'(issue(port, make_line(slice, pattern == 3 ? int'(rng.range(0, 255)) : int'(rng.range(16, 199)),
+                                        100000 + miss_serial), write, 1'b0, 1'b0, port));
             miss_serial++;
           end else begin
             void'(issue(port, make_line(slice, 64 + misses % 64, miss_tag + port * 1000 + misses / 64), write, 1'b0,
                         1'b0, port));
           end
           misses++;
+        end else if (pattern == 3) begin
+          void'(issue(port, make_line(slice, 200 + int'(rng.range(0, 47)), 9), write, 1'b0, 1'b0, port));
         end else begin
           void'(issue(port, make_line(slice, (hot / 8) % 16, 1 + hot / 128), write, 1'b0, 1'b0, port));
         end
@@ -2188,6 +2193,37 @@ module sf_tb;
     if (rate < 4.0 - 8.0 / 8192.0)
       model.error($sformatf("%0.4f lookups a cycle with every root port walking all eight slices without fabric snoops",
                             rate));
+
+    // the same walks over one line in each of 48 sets of every slice, hit at random, with the misses in
+    // any set and writes and delays drawn at random (+quiet_streams=N); a miss's late completion must not
+    // stay queued beside its slice until the slice stops for completion room
+    void'($value$plusargs("quiet_streams=%d", quiet_streams));
+    quiet_lines();
+    pattern = 3;
+    stream_random = 1'b1;
+    u_fab.done_delay_min = 2;
+    u_fab.done_delay_max = 6;
+    u_ioc.done_delay_min = 1;
+    u_ioc.done_delay_max = 4;
+    lowest = 4.0;
+    for (int stream = 0; stream < quiet_streams; stream++) begin
+      max_cycles = cycle + 20000;
+      workload_window(rate, 3000, 8192);
+      $display("workload: random stream %0d over 48 sets without fabric snoops: %0.4f lookups a cycle", stream, rate);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("workload: lowest window without fabric snoops over 48 sets %0.4f lookups a cycle", lowest);
+    if (lowest < 4.0 - 8.0 / 8192.0)
+      model.error($sformatf("%0.4f lookups a cycle in a random stream without fabric snoops over 48 sets", lowest));
+  endtask
+
+  // one line in each of sets 200 to 247 of every slice
+  task automatic quiet_lines();
+    for (int i = 0; i < 8 * 48; i++) begin
+      void'(issue(i % 4, make_line(i % 8, 200 + i / 8, 9), 1'b0));
+      if (i % 64 == 63) wait_cycles(30);
+    end
+    wait_idle(4000, "workload lines in 48 sets");
   endtask
 
   task automatic workload_traffic();
