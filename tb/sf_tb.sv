@@ -1536,6 +1536,47 @@ module sf_tb;
       end
   endtask
 
+  // Three completions of one port wait beside every slice, and the port then takes two from each slice
+  // in turn and the third in a second round, since a slice with a second completion for the port keeps
+  // the first place for one more grant, never for a third.
+  task automatic cpl_pair_round(int port);
+    int tags[$];
+    int slice_of[int];
+    int order[$];
+    int first[$];
+    int second[$];
+    longint done_at[int];
+    bit bad;
+
+    for (int n = 0; n < 3; n++)
+      for (int s = 0; s < SLICES; s++) begin
+        tags.push_back(issue(port, age_line(s, port), 1'b0));
+        slice_of[tags[$]] = s;
+      end
+    wait_cycles(120);
+    grant_cpl_credits(port, tags.size());
+    foreach (tags[i]) wait_done(port, tags[i], 400);
+    foreach (tags[i])
+      if (completed_at.exists(port * 16384 + tags[i])) done_at[tags[i]] = completed_at[port * 16384 + tags[i]];
+    if (done_at.num() != tags.size()) return;
+
+    // completions in the order sent
+    order = tags;
+    order.sort() with (done_at[item]);
+    for (int i = 0; i < 16; i += 2) begin
+      if (slice_of[order[i]] != slice_of[order[i + 1]])
+        model.error($sformatf("rc%0d: completions %0d and %0d of the pair round came from slices %0d and %0d",
+                              port, i, i + 1, slice_of[order[i]], slice_of[order[i + 1]]));
+      first.push_back(slice_of[order[i]]);
+    end
+    for (int i = 16; i < 24; i++) second.push_back(slice_of[order[i]]);
+    first.sort();
+    second.sort();
+    bad = 1'b0;
+    foreach (first[s]) bad = bad || first[s] != s || second[s] != s;
+    if (bad) model.error($sformatf("rc%0d: the pair round took slices %p in pairs and then %p", port, first, second));
+  endtask
+
   task automatic cpl_age_sweep();
     for (int p = 0; p < 4; p++)
       for (int s = 0; s < SLICES; s++) void'(issue(p, age_line(s, p), 1'b0));
@@ -1551,6 +1592,7 @@ module sf_tb;
       if (cpl_credits[p] != 0) model.error($sformatf("rc%0d still holds %0d completion credits", p, cpl_credits[p]));
 
     for (int round = 0; round < AGE_ROUNDS; round++) age_round(round);
+    for (int p = 0; p < 4; p++) cpl_pair_round(p);
     for (int p = 0; p < 4; p++) grant_cpl_credits(p, 0);
     set_cpl_hold(4'h0);
     wait_idle(1000, "completion age order");
