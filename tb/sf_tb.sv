@@ -1431,6 +1431,7 @@ module sf_tb;
     int writes[2];
     int ns;
     longint last;
+    longint start;
     for (int stream = 0; stream < 64; stream++) begin
       u_fab.done_hold_slices = 8'h02;
       for (int i = 0; i < 2; i++)
@@ -1450,6 +1451,15 @@ module sf_tb;
       if (completed_at.exists(2 * 16384 + ns) && completed_at[2 * 16384 + ns] > last + 30)
         model.error($sformatf("no-snoop write of stream %0d completed %0d cycles after the last older snooped write",
                               stream, completed_at[2 * 16384 + ns] - last));
+
+      // Two more on the idle stream, 45 cycles apart, each complete within 40. A stream count with a bit
+      // stuck passes zero only once in 128 cycles or more, so it holds one of them.
+      for (int k = 0; k < 2; k++) begin
+        start = cycle;
+        ns = issue(2, make_line(0, 41 + k, 1), 1'b1, 1'b1, 1'b0, stream);
+        wait_done(2, ns, 40);
+        if (cycle < start + 45) wait_cycles(int'(start + 45 - cycle));
+      end
     end
   endtask
 
