@@ -11,13 +11,13 @@ slice, added for the workload over all slices, was reviewed by reading its
 RTL against the slice's credit and reset behaviour (TP-1 to TP-5). The
 950 MHz grade's changes were worked through from the failing paths of
 release 1.1's layouts timed at 1.052 ns (SG-1 to SG-3). Four faults found
-at the ports of release 2.0 by simulation are PR-1 to PR-4, and PR-5 is a
-fault of release 2.0.1 found the same way. Every row gives the fix as built, or why
+at the ports of release 2.0 by simulation are PR-1 to PR-4, PR-5 is a
+fault of release 2.0.1 and PR-6 one of release 2.0.2, found the same way. Every row gives the fix as built, or why
 none is made, and the runs that cover it. Testbench runs are named by
 their ``+test`` plusarg, model cases by their label in the Protocol models
 document, and layout and synthesis runs by their make target. All twelve testbench runs pass on the
 present RTL. Both model runs end without error. They were not run again
-for PR-1 to PR-5, since the models send a completion as one step at any
+for PR-1 to PR-6, since the models send a completion as one step at any
 time in decision order and hold neither the register bridge nor the
 ready outputs.
 
@@ -523,3 +523,21 @@ ready outputs.
        ``throughput``; the completion FIFO's head, credit and hold checks in
        ``make credit-check`` with cases ``held_before_fill`` and
        ``fence_dropped``.
+   * - PR-6
+     - Each root port took one completion a round from each slice. In walks
+       without fabric snoops every slice offers a head to every port, so a
+       miss's late completion that waited beside a later one of its port
+       stayed queued for good. The FIFO beside the slice that took that
+       port's misses lost its room, the slice stopped for completion room,
+       and the other slices ran dry behind the root FIFO heads: 3.9817 to
+       4.0000 lookups a cycle, 81 of 204 random windows below 3.9990.
+     - high
+     - Fixed. The completion FIFO beside each slice flags a second entry for
+       each root port (``more``), and the port's arbiter keeps such a slice
+       first for one more grant, never for a third (``top_rr`` with
+       ``STAY``). The 531-cycle bound's last term stands (specification,
+       Output arbiters).
+     - ``workload``: eight random windows without fabric snoops over one
+       line in each of 48 sets, misses in any set, each failing 8 lookups
+       below 4; ``order``: the pair round, three completions of each root
+       port beside every slice taken two and then one from each slice.

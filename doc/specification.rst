@@ -679,8 +679,10 @@ outcomes, and enables the head's clock gate. The FIFO holds four entries in
 slots ordered by an age matrix; a taken entry frees its slot at once, and
 the slice's completion credit counter, which resets to four
 (``TOP_CPL_FIFO_DEPTH``), gets one credit a cycle for the entries taken
-(a counter keeps those owed). Every entry is taken no later than it would
-be from a single queue, so the terms of the 531-cycle bound stand.
+(a counter keeps those owed). Beside each request bit the FIFO keeps a
+second flop for each root port, ``more``, set when a second entry for that
+port will be stored after the edge. It is made from registers and pins,
+and the late take only selects between the two outcomes.
 
 The completion FIFO keeps two orders for the I/O cache. A completion with
 result 0 is offered only once every older completion with result 1 of the
@@ -719,6 +721,30 @@ over the eight slices' completion heads and a queue of four no-snoop
 completions. It sends one completion a cycle while it holds a
 ``rcN_cpl_credit`` and tells the ordering tracker when a snooped write has
 completed.
+
+The arbiter is a round robin in which a slice whose ``more`` flop is set
+keeps the first place for one more grant, but never for a third. The
+no-snoop queue never takes two grants in a row. When every slice offers a
+head to every port, as in the walks of the workload run, a slice makes
+completions for a port as fast as one a round, so a completion that waits
+behind a later one of the same port (a miss whose snoop-done came late)
+would otherwise stay queued beside its slice. That FIFO would lose room for
+good, the slice would stop for completion room, and the other slices would
+run dry behind the root FIFO heads. With the rule the slice takes both
+completions at its next turn.
+
+Between two grants of one slice the port grants at most 15 others (two to
+each of seven slices and one to the no-snoop queue), and a slice with two
+completions for the port takes both at its turn. An update's completion
+has at most nine completions ahead of it (five in its slice's FIFO and four
+in the FIFO beside it). If all ten are for one port, they leave in five
+turns of at most 17 cycles, 85 cycles with credits. If they are for
+several ports, every 17 cycles at least two of them leave, one or two at
+each port that holds any, so the ten take no longer, and the four cycles of
+a credit's return to the slice are met within a turn, since the FIFO beside
+the slice holds four. The 531-cycle bound allows 98 cycles for this step
+(nine completions of ten cycles each and eight for the update's own), so it
+stands. This was derived from the RTL, and no run drives the case.
 
 Register bridge and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -834,16 +860,21 @@ or a fabric snoop.
    * - workload run, window without fabric snoops
      - the walks from slices 0, 2, 4 and 6 with every 32nd request a miss and no fabric snoops, so that every root port sends a completion in every cycle
      - 4.000 lookups a cycle
+   * - workload run, random windows without fabric snoops
+     - the same walks over one valid line in each of 48 sets of every slice, hit at random, each 32nd request a miss to a new line in any set, with writes (3 in 10) and done delays at random, eight windows
+     - 4.000 lookups a cycle in the lowest window
    * - miss-path run
      - every request a miss, spread over all slices
      - 1.000 filter snoops a cycle (0.9982 to 1.000 over 40 other random streams, see Known weaknesses)
 
 Each window counts the lookups seen at the outputs over 8,192 cycles, after
-3,000 cycles of settling, and the run fails in any all-slices window below
-4 less 8 lookups (3.9990). Since lookups in flight at the window's edges
-differ, a window reads a few lookups above or below the read slots used:
-ten streams at seeds 1 to 4 and both periods read 3.9995 to 4.0004 (run
-``cpl_heads``). The results are those of the bench item of run ``r29``. The root FIFO heads still wait
+3,000 cycles of settling, and the run fails in any all-slices or random
+window without fabric snoops below 4 less 8 lookups (3.9990). Since
+lookups in flight at the window's edges differ, a window reads a few
+lookups above or below the read slots used: ten streams of the all-slices
+windows at seeds 1 to 4 and both periods read 3.9995 to 4.0004, and 204
+random windows without fabric snoops at seeds 1 to 13 read 3.9995 to
+4.0000 (run ``quiet_streams``). The results are those of the bench item of run ``r33``. The root FIFO heads still wait
 in every window, because the ports offer four requests a cycle against 3.2
 slots a cycle beside the fabric snoops.
 
@@ -946,7 +977,7 @@ logic channel, turned so that read data leaves at the top of each macro,
 and the LRU macro lies above them. The present slice synthesizes to
 23,593 cells, and its routed layout holds 4,514 um2 of cells (53.9%
 utilization by the sign-off's count and by the floorplan check, run
-``r29: signoff/filter_slice``). A slice at 52% would need either about
+``r33: signoff/filter_slice``). A slice at 52% would need either about
 260 um2 fewer cells or a die of about 14,700 um2, above the outline bound.
 
 The top die is four slices wide with three channels of about 10 um between
@@ -1370,10 +1401,14 @@ Known weaknesses
   (run ``misspath_streams``): the root FIFO heads wait for one or two busy
   slices while the other slices have no miss left to send, and a slice
   sends at most one filter snoop every two cycles.
-- A request leaves the last completion slot to a waiting update (Update
-  guard), and that can cost a read slot: in ten streams of the all-slices
-  windows at seeds 1 to 4 and both periods, 2 of about 1.3 million read
-  slots were idle, both for this reason (run ``cpl_heads``).
+- A slice's completion room can still cost a read slot. A request leaves
+  the last completion slot to a waiting update (Update guard), and the FIFO
+  beside the slice frees a slot only when a root port takes the entry. In
+  320 all-slices windows at seeds 1 to 4 and both periods no read slot was
+  idle. In 204 random windows without fabric snoops over 48 sets, 16 of
+  6,684,672 read slots were idle, 7 left to a waiting update and 9 without
+  completion room, two or three in each of 7 windows (run
+  ``quiet_streams``).
 - A completion with result 0 waits for every older completion with result
   1 of the same set in its slice's completion FIFO, at whatever root port
   that one waits, and a back-invalidate waits for every completion stored
@@ -1391,7 +1426,7 @@ Known weaknesses
   run checks the time from a snoop-done to its completion, counted in
   cycles in which every root port holds a completion credit, against the
   figure that follows from it at the ports, 531 cycles. The longest time
-  seen is 215 cycles, in ``misspath`` (run ``r29``; review row MF-7).
+  seen is 215 cycles, in ``misspath`` (run ``r33``; review row MF-7).
 - Under ``hold`` a slice opens no entry for up to 79 write slots with
   completion room, and every lookup that needs an entry looks up again
   after each close.

@@ -5,7 +5,8 @@ The table holds the runs of the snoop filter that decided something, in the
 order in which they were made, on 2026-12-20 and, for the rows after
 midnight, 2026-12-21 (release 1.1's rows from 11:10 on; the last ends just after midnight), on 2026-12-22 from ``release_1_1`` on (release 2.0), and from 23:30 on
 2026-12-22 into 2026-12-23 from ``tp/base`` on (release 2.0.1), and from 04:55 on
-2026-12-23 from ``tp28/old`` on (release 2.0.2). A run is named by its
+2026-12-23 from ``tp28/old`` on (release 2.0.2), and from 23:45 on
+2026-12-23 into 2026-12-24 from ``base`` on (release 2.0.3). A run is named by its
 folder under ``build/``, or by the folder's own name for the synthesis
 sweep and the crossings probes. The commit is the one that took up the
 run's outcome. The records beside this file give the cause, the fix and
@@ -1524,6 +1525,127 @@ the run's main result instead.
      - n/a
      - 13 of 13 steps passed in 1,648 s beside ``f30``
      - ``60ae73f``
+   * - 23:45
+     - ``base`` to ``base5``, ``b5a``, ``b5b``, ``b5s``, ``b5t``, ``probe5`` (bench in Verilator with random windows without fabric snoops, scratch)
+     - top
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 2.0.2's RTL: 960 windows with the misses in sets 16 to 199 read 4.0000; with the misses in any set 55 of 60 read below 4 (lowest 3.9901), and the read slot probe found the misses' slice stopped for completion room while the others had no request (``runs/cpl_pairs.rst``)
+     - none
+   * - 00:26
+     - ``stay1``, ``stay2`` (the same with two grants in a row, scratch)
+     - top
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 144 windows, lowest 3.9995, 12 idle read slots (815 in the 60 windows of ``probe5``); all twelve bench runs pass, latency 10 cycles, longest done miss wait 215 cycles
+     - ``665f3b6``
+   * - 00:50
+     - ``told``, ``tnew`` (the workload run with eight random windows over 48 sets, scratch)
+     - top
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 2.0.2's RTL fails at 1.052 ns (3.9929) and 1.176 ns (3.9949); the fix passes (lowest 3.9999 and 3.9995)
+     - ``8ed0794``
+   * - 00:52
+     - ``r33a`` (``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, clean clone of ``8ed0794`` on a copy of ``r29``'s build)
+     - both
+     - sign-off, stopped
+     - +34.6, +11.8
+     - 0
+     - +8.3, +4.5
+     - 35 (top)
+     - 0
+     - slice SIGNOFF PASS (28 checks), its layout rebuilt to the same final DEF because the copied build's settings stamp named the old folder; the top's sign-off passed every group up to gatesim and was stopped for the bench change ``e0aafb1``
+     - ``e0aafb1``
+   * - 00:58
+     - ``quiet_streams`` (bench with the read slot probe, release 2.0.2 and the fix, seeds 1 to 13 at both periods, scratch)
+     - top
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 204 random windows without fabric snoops: 2.0.2 3.9817 to 4.0000, 2,413 idle read slots, 23 of 26 runs failing; the fix 3.9995 to 4.0000, 16 idle, none failing; 320 all-slices windows 2 idle and 0 idle (``runs/cpl_pairs.rst``)
+     - none
+   * - 01:11
+     - ``ci33`` (``.ci/run``, fresh clone of ``8ed0794``, ``CI_CORES=5``)
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 of 13 steps passed in 1,760 s beside ``r33a``; the top's mutant check left slice 4's second-entry flag for root port 3 stuck at 0 alive (93.3%)
+     - ``e0aafb1``
+   * - 01:55
+     - ``m1``, ``m2`` (the order run with the pair round on two faulty copies, scratch)
+     - top
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the flag of slice 4 for port 3 stuck at 0 and an arbiter that may stay twice in a row both fail the pair round; the fixed RTL passes
+     - ``e0aafb1``
+   * - 02:14
+     - ``r33`` (``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, clean clone of ``e0aafb1`` on ``r33a``'s build)
+     - both
+     - sign-off
+     - +34.6, +11.8
+     - 0
+     - +8.3, +4.5
+     - 35 (top)
+     - 0
+     - SIGNOFF PASS 28 and 29 checks; flat +15.1 / +4.5 ps; every own check and the hand-off pass (39 files), make ended without an error line (exit status not recorded), 02:14 to 04:20; top DEF ``1ded476d``, slice DEF as in ``r29``; -27.2 ps at the top's clock tree stage; the top's mutant check left bit 1 of stream 35's send count stuck at 1 alive (93.3%) (``runs/signoff_2_0_3.rst``)
+     - ``018b738``
+   * - 02:19
+     - ``ci34`` (``.ci/run``, fresh clone of ``e0aafb1``, ``CI_CORES=5``)
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 of 13 steps passed in 1,665 s beside ``r33``; the slice 4 flag is caught by the order run, and bit 1 of stream 35's send count stuck at 1 survives (93.3%)
+     - ``e18502e``
+   * - 02:55
+     - ``m3`` (the order run on a copy with stream 35's send count bit 1 stuck at 1, scratch)
+     - top
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the copy fails the stream sweep with the two added writes, the clean RTL passes; order run 16,298 to 22,076 cycles
+     - ``e18502e``
+   * - 02:56
+     - ``f34`` (``signoff run --only lock,design,bench,coverage,mutants,gatesim`` at both levels, clean clone of ``e18502e`` on ``r33``'s build; ``make credit-check guard-check`` in a build of its own)
+     - both
+     - function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every group passed at both levels (SIGNOFF PARTIAL); top mutants 96.7% and 95.0%, stream 35's count caught by the order run; slice 90.0% and 95.0%; bench 63 s and 64 s on a loaded machine; credit and guard checks pass, all nine faulty copies failing as they should (``runs/signoff_2_0_3.rst``)
+     - ``e18502e``
 
 The records:
 
@@ -1553,6 +1675,8 @@ The records:
 - ``signoff_2_0_2.rst``, report excerpts of release 2.0.2's clean run and of the function checks of the later bench change
 - ``cpl_age_test.rst``, the completion FIFO's age order in the bench, the survivor in slice 6 and the scratch mutants
 - ``slice_outline_2_0_2.rst``, the slice six rows taller for release 2.0.2's completion field, and the top's outline
+- ``cpl_pairs.rst``, two grants in a row at the completion ports, the random windows without fabric snoops, the pair round and the stream sweep's added writes
+- ``signoff_2_0_3.rst``, report excerpts of release 2.0.3's clean run and of the function checks of the later bench change
 
 The final run ``release`` is the first in which both levels end SIGNOFF
 PASS. ``runs/signoff.csv`` holds the figures that it wrote with
