@@ -11,9 +11,9 @@ registers is specified in the Snoop filter interface document. This manual
 gives what the chip needs to place, clock, reset, test and supply the block.
 
 Every figure is given with the run that made it. The figures are those of
-release 2.0.2 (950 MHz, 1.052 ns), from the clean run ``r29`` of commit
-``9954abc`` and the project's own checks in that run's build, and a run is
-named by its folder under that build (for example ``r29:
+release 2.0.3 (950 MHz, 1.052 ns), from the run ``r33`` of commit
+``e0aafb1`` and the project's own checks in that run's build, and a run is
+named by its folder under that build (for example ``r33:
 signoff/snoop_filter``). The runs are listed at the end. A figure marked
 (e) rests on the SRAM macros' typical-only timing or power view and is an
 estimate.
@@ -29,7 +29,7 @@ Outline and layers
      - source
    * - outline
      - 567.732 x 275.400 um (156,353 um2), origin at the lower left corner
-     - top layout, ``r29: snoop_filter/final``
+     - top layout, ``r33: snoop_filter/final``
    * - core
      - 4.05 um inside the outline on every side
      - top layout
@@ -66,7 +66,7 @@ Pins
 Pins are placed by the layout flow inside fixed regions of each edge, so a
 later layout can move a pin within its region. Only ``core_clk`` has a fixed
 place. Exact positions are in the hand-off LEF, and the spans below are of
-pin centres in the top layout ``r29: snoop_filter/final``.
+pin centres in the top layout ``r33: snoop_filter/final``.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +104,7 @@ pin centres in the top layout ``r29: snoop_filter/final``.
    * - ``ioc_*``
      - east
      - M4
-     - y 117.71 to 155.63
+     - y 114.92 to 160.91
      - 76
    * - ``scan_in[31:16]``, ``scan_out[31:16]`` (slices 4 to 7)
      - east
@@ -147,7 +147,7 @@ Clocks
      - gated
    * - ``core_clk``
      - 950 MHz (1.052 ns) at SS, 0.63 V, 100 C, or 850 MHz (1.176 ns) in the base grade, on the same layout
-     - ``BUFx16f_ASAP7_75t_L`` (2.26 fF at SS), 12.6 um inside the west edge
+     - ``BUFx16f_ASAP7_75t_L`` (2.26 fF at SS), 5.1 um inside the west edge
      - yes, 138 clock gates at the top and 67 in each slice
    * - ``reg_clk``
      - 100 MHz (10 ns)
@@ -170,55 +170,55 @@ less the least.
      - greatest (ps)
      - skew (ps)
      - run
-   * - ``core_clk``, all 57,002 flops and macros of both levels, flat
+   * - ``core_clk``, all 57,066 flops and macros of both levels, flat
      - SS
-     - 444.0
-     - 465.5
-     - 507.6
-     - 63.5
-     - ``r29: flat_timing``
+     - 456.7
+     - 477.4
+     - 522.7
+     - 66.0
+     - ``r33: flat_timing``
    * - same
      - FF
-     - 277.4
-     - 297.2
-     - 319.6
-     - 42.1
-     - ``r29: flat_timing``
-   * - ``core_clk``, the top's 10,954 flops, slices as views
+     - 291.9
+     - 307.0
+     - 342.6
+     - 50.7
+     - ``r33: flat_timing``
+   * - ``core_clk``, the top's 11,018 flops, slices as views
      - SS
      -
-     - 481.2
+     - 490.7
      -
-     - 55.9
-     - ``r29: signoff/snoop_filter``
+     - 60.3
+     - ``r33: signoff/snoop_filter``
    * - same
      - FF
      -
-     - 298.1
+     - 308.9
      -
      -
-     - ``r29: signoff/snoop_filter``
+     - ``r33: signoff/snoop_filter``
    * - ``core_clk``, the 5,756 sinks of one slice, flat (ranges over the eight slices)
      - SS
-     - 436.1 to 441.0
-     - 451.7 to 456.6
-     - 473.7 to 478.6
+     - 447.3 to 454.5
+     - 462.9 to 470.1
+     - 484.9 to 492.1
      - 37.5 to 37.6
-     - ``r29: snoop_filter/layout``, flat clock report
+     - ``r33: snoop_filter/layout``, flat clock report
    * - ``reg_clk``, the register bridge's 207 flops
      - SS
      -
-     - 105.7
+     - 103.4
      -
-     - 2.8
-     - ``r29: signoff/snoop_filter``
+     - 1.7
+     - ``r33: signoff/snoop_filter``
    * - same
      - FF
      -
-     - 55.3
+     - 53.8
      -
-     - 3.2
-     - ``r29: signoff/snoop_filter``
+     - 1.4
+     - ``r33: signoff/snoop_filter``
 
 The limits are 600 ps of insertion and 100 ps of skew over both levels.
 The flat run times the routed netlists and sign-off parasitics of both
@@ -226,14 +226,14 @@ levels together, and the sign-off run times the top against the slices'
 timing views, which gives the mean of the top's own flops and the skew of
 all its clock pins. The flat clock report (``make top-clock-flat``) reads
 the top's layout extraction in OpenSTA at SS without derates, and gives
-436.1 to 500.4 ps (64.3 ps of skew) over all 57,002 sinks. ``reg_clk``
+447.3 to 516.7 ps (69.4 ps of skew) over all 57,066 sinks. ``reg_clk``
 reaches no slice and is not part of the flat runs.
 
 Every port delay of the block counts from the clock's arrival at one of the
-top's registers whose insertion is nearest the mean, which is 481.2 ps at
-SS, 364.8 ps at TT and 298.1 ps at FF for ``core_clk`` and 105.7 ps, 73.3
-ps and 55.3 ps for ``reg_clk`` (``r29: signoff/snoop_filter``). The
-2,501 port registers on ``core_clk`` lie within 26.6 ps of that mean at
+top's registers whose insertion is nearest the mean, which is 490.7 ps at
+SS, 375.1 ps at TT and 308.9 ps at FF for ``core_clk`` and 103.4 ps, 71.5
+ps and 53.8 ps for ``reg_clk`` (``r33: signoff/snoop_filter``). The
+2,501 port registers on ``core_clk`` lie within 27.8 ps of that mean at
 every corner, against the sign-off's limit of 52.6 ps. A neighbour should
 therefore clock its port registers at the arrival of the clock at the
 block's pin plus this mean. Any difference is taken from the port budgets
@@ -263,37 +263,37 @@ delays carry a 5% derate (10% on the SRAM macros).
    * - root ports ``rcN_*``
      - ``core_clk``
      - 530 ps
-     - 5.5 (``rc2_req_valid``), 153.7 (``rc0_cpl_valid``)
-     - 11.7 (``rc0_req_data[26]``), 71.8
+     - 11.8 (``rc2_req_data[8]``), 127.5 (``rc0_cpl_valid``)
+     - 10.9 (``rc0_req_data[72]``), 66.7
    * - fabric ``fab_*``
      - ``core_clk``
      - 420 ps
-     - 119.8 (``fab_in_valid``), 296.6 (``fab_mem_data[46]``)
-     - 37.5, 77.4
+     - 82.2 (``fab_in_valid``), 284.0 (``fab_mem_data[7]``)
+     - 29.3, 67.6
    * - I/O cache ``ioc_*``
      - ``core_clk``
      - 470 ps
-     - 160.4 (``ioc_binv_ready``), 314.0 (``ioc_binv_valid``)
-     - 43.2, 58.8
+     - 76.2 (``ioc_binv_ready``), 338.4 (``ioc_binv_valid``)
+     - 46.6, 60.3
    * - register port ``reg_*``
      - ``reg_clk``
      - 5.0 ns
-     - 4,829.0, 4,729.5
-     - 9.5, 60.9
+     - 4,836.1, 4,725.6
+     - 7.8, 62.1
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - ``reg_clk`` for chain 39, ``core_clk`` for the others
      - 40% of the period (420.8 ps, 4.0 ns on ``reg_clk``)
-     - 116.4 (``scan_in[38]``), 127.3 (``scan_out[38]``)
-     - 9.6 (``scan_in[39]``), 68.7
+     - 83.4 (``scan_in[36]``), 115.4 (``scan_out[37]``)
+     - 6.7 (``scan_in[39]``), 62.5
 
 Slack figures are timed in functional mode on the netlist and sign-off
-extraction of ``r29: signoff/snoop_filter`` with the slices' views, as the
+extraction of ``r33: signoff/snoop_filter`` with the slices' views, as the
 worst path from each group's inputs and to its outputs (OpenROAD's timer,
 the top's functional SDC). The ``rcN_req_ready`` and ``fab_in_ready``
 outputs pass an AND gate after their register and are left out of the
-table. Their worst setup slack at SS is 138.0 ps (``rc3_req_ready``) and
-302.0 ps, their worst hold slack at FF 107.3 ps (``rc0_req_ready``) and
-122.3 ps. In scan shift every port gets 4.0 ns of the 10 ns period. The resets have no
+table. Their worst setup slack at SS is 110.4 ps (``rc2_req_ready``) and
+272.1 ps, their worst hold slack at FF 101.0 ps (``rc0_req_ready``) and
+127.6 ps. In scan shift every port gets 4.0 ns of the 10 ns period. The resets have no
 port budget. Each is asserted asynchronously and bounded to one core period
 (1.052 ns) from its pin, without a hold check, and both test controls are
 static in functional operation.
@@ -317,34 +317,36 @@ the receiver (specification, section Output arbiters).
      - setup slack at SS (ps)
      - hold slack at FF (ps)
    * - top with slice views, functional mode
-     - ``r29: signoff/snoop_filter``
-     - +5.5
-     - +6.2
+     - ``r33: signoff/snoop_filter``
+     - +11.8
+     - +4.5
    * - top with slice views, scan shift
-     - ``r29: signoff/snoop_filter``
-     - +208.8
-     - +6.2
+     - ``r33: signoff/snoop_filter``
+     - +165.6
+     - +4.5
    * - slice alone, functional mode
-     - ``r29: signoff/filter_slice``
+     - ``r33: signoff/filter_slice``
      - +34.6
      - +8.3
    * - both levels flat, functional mode
-     - ``r29: flat_timing``
-     - +18.2
-     - +6.2
+     - ``r33: flat_timing``
+     - +15.1
+     - +4.5
    * - both levels flat, scan shift
-     - ``r29: flat_timing``
-     - +208.8
-     - +6.2
+     - ``r33: flat_timing``
+     - +165.9
+     - +4.5
 
 The worst setup path of the slice alone passes no SRAM macro. It runs from
 the pending table's open flags into the compare stage's free-entry count
 (+34.6 ps). The worst path through a macro runs from a presence macro's
 read data into the compare stage (+73.1 ps, e), timed on the netlist and
-extraction of ``r29: signoff/filter_slice`` in the same way as the port
-slacks. The worst setup path of the top and that of the flat run are the
-same path, from ``rc2_req_valid`` into entry 0 of root port 2's FIFO, and
-pass no SRAM macro.
+extraction of ``r33: signoff/filter_slice`` in the same way as the port
+slacks. The worst setup path of the top runs from ``rc2_req_data[8]`` into
+entry 3 of root port 2's FIFO (+11.8 ps). That of the flat run runs from
+root port 2's ``sent_stream_q[0]`` into ``stream_busy[35]`` of the ordering
+tracker (+15.1 ps), and the port path reads +26.1 ps there. Neither passes
+an SRAM macro.
 
 Flow control and the first counted edge
 ---------------------------------------
@@ -473,7 +475,7 @@ Test
 
 Scan is full, with muxed scan flops and no compression. The register
 bridge's synchronizer flops, which have an asynchronous clear, are the only
-ones outside the chains (142 of the top's 11,161 registers, 134 of them on
+ones outside the chains (142 of the top's 11,225 registers, 134 of them on
 ``reg_clk``). The reset synchronizers' stages are on the chains. The block
 contains no memory BIST, so the 40 SRAM macros are reached only through
 functional operation.
@@ -490,12 +492,12 @@ functional operation.
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - ``core_clk``
      - 1,437 in chain 4S, 1,438 in the other three
-     - slice layout, ``r29: filter_slice/flow``
+     - slice layout, ``r33: filter_slice/flow``
    * - 32 to 38
      - ``scan_in[38:32]``, ``scan_out[38:32]``
      - ``core_clk``
-     - 1,563 in chains 32 and 35, 1,564 in the other five
-     - top layout, ``r29: snoop_filter/layout``
+     - 1,572 in chain 32, 1,573 in the other six
+     - top layout, ``r33: snoop_filter/layout``
    * - 39
      - ``scan_in[39]``, ``scan_out[39]``
      - ``reg_clk``
@@ -528,11 +530,11 @@ the two reset synchronizers. No chain mixes the two clocks. In functional
 operation ``scan_in`` is ignored and each ``scan_out`` follows the last
 flop of its chain.
 
-A shift simulation of the final netlists of both levels (``r29:
+A shift simulation of the final netlists of both levels (``r33:
 sim_checks``) shifted every chain at its full length with no bit error.
-The first chain of every slice (chains 0, 4 and so on to 28) and chains 32,
-35 and 39 invert the shifted data, and the other 29 chains keep it, so test
-patterns must take each chain's polarity from that report.
+The first chain of every slice (chains 0, 4 and so on to 28), chains 33 to
+38 and chain 39 invert the shifted data, and the other 25 chains keep it,
+so test patterns must take each chain's polarity from that report.
 
 Supply
 ------
@@ -580,13 +582,13 @@ at TT (0.70 V) on the power of the workload run.
    * - slice
      - 1.0%
      - 0.789% (5.53 mV, at the LRU macro) (e)
-     - 0.809% (5.66 mV, at the LRU macro) (e)
-     - ``r29: signoff/filter_slice``
+     - 0.808% (5.66 mV, at the LRU macro) (e)
+     - ``r33: signoff/filter_slice``
    * - top
      - 2.0%
-     - 1.492% (10.4 mV, at ``u_slice6``) (e)
-     - 1.302% (9.11 mV, at ``u_slice5``) (e)
-     - ``r29: signoff/snoop_filter``
+     - 1.493% (10.4 mV, at ``u_slice6``) (e)
+     - 1.303% (9.12 mV, at ``u_slice5``) (e)
+     - ``r33: signoff/snoop_filter``
    * - sum of the two worst figures
      - 3.0%
      - 2.28%
@@ -609,26 +611,26 @@ out.
      - power at TT
      - run
    * - one slice
-     - 31.61 mW (e)
-     - ``r29: signoff/filter_slice``
+     - 31.64 mW (e)
+     - ``r33: signoff/filter_slice``
    * - of which its five SRAM macros
      - 26.84 mW (e), 13.84 mW from their Liberty view at the run's activity and 13.0 mW assumed (3 mW for each 256x64 and 1 mW for the 64x28)
-     - ``r29: signoff/filter_slice``
+     - ``r33: signoff/filter_slice``
    * - of which standard cells
-     - 4.77 mW, 1.27 mW of it in the clock tree
-     - ``r29: signoff/filter_slice``
+     - 4.80 mW, 1.27 mW of it in the clock tree
+     - ``r33: signoff/filter_slice``
    * - eight slices
-     - 252.90 mW (e), each counted at its own run's 31.61 mW
-     - ``r29: signoff/snoop_filter``
+     - 253.12 mW (e), each counted at its own run's 31.64 mW
+     - ``r33: signoff/snoop_filter``
    * - top logic
-     - 17.36 mW, 4.48 mW of it in the clock tree
-     - ``r29: signoff/snoop_filter``
+     - 17.68 mW, 4.47 mW of it in the clock tree
+     - ``r33: signoff/snoop_filter``
    * - whole block
-     - 270.3 mW (e), about 386 mA at 0.70 V
-     - ``r29: signoff/snoop_filter``
+     - 270.8 mW (e), about 387 mA at 0.70 V
+     - ``r33: signoff/snoop_filter``
    * - all 40 SRAM macros
      - 214.7 mW (e), eight times the slice's macro power
-     - derived from ``r29: signoff/filter_slice``
+     - derived from ``r33: signoff/filter_slice``
 
 The SRAM macros have only a typical Liberty view (0.7 V, 25 C), used at
 every corner. Every slack through a macro, the macro power, and with it the
@@ -642,7 +644,7 @@ Hand-off
 For the top these are its GDS, LEF abstract, Liberty views at SS, TT and
 FF, final and LVS netlists, SPEF of each corner and the resolved SDC files
 of both modes, and the slice's views stand beside them. ``MANIFEST`` lists
-the files with their sha256, commit and run (39 in ``r29: handoff``).
+the files with their sha256, commit and run (39 in ``r33: handoff``).
 The chip can place the block from its LEF and time it from its Liberty
 views, or time it flat from the netlist and SPEF. The LEF's obstructions
 cover M1 to M9 over the whole outline, and it has no antenna values. The
@@ -653,7 +655,7 @@ its own clock latency.
 Each Liberty view is written from the routed netlist and the sign-off
 extraction of its corner, with each input of a gate timed alone, as the
 sign-off timer does. The top's view reads the slice's hand-off view. The
-figures below are from the hand-off of ``r29`` (``r29: handoff``), which
+figures below are from the hand-off of ``r33`` (``r33: handoff``), which
 passed every check:
 
 .. list-table::
@@ -668,7 +670,7 @@ passed every check:
    * - final netlists against the RTL, ``scan_en`` held at 0
      - equivalent at both levels, the slices compared at their pins at the top
    * - the top's Liberty views against the routed top, SS, TT and FF
-     - passes, setup within 1.2 ps and hold within 0.7 ps at every port
+     - passes, setup within 1.3 ps and hold within 0.6 ps at every port
    * - the slice's Liberty views against the routed slice, SS, TT and FF
      - passes, setup within 0.5 ps and hold within 0.5 ps at every port
 
@@ -683,37 +685,41 @@ with the GDS.
 Known weaknesses and open items
 -------------------------------
 
-The items below come from the runs of release 2.0.2, the specification
+The items below come from the runs of release 2.0.3, the specification
 (section Known weaknesses), the Design review document and the runs named.
 
-- Both levels sign off. ``r29: signoff/filter_slice`` and ``r29:
+- Both levels sign off. ``r33: signoff/filter_slice`` and ``r33:
   signoff/snoop_filter`` end PASS, with every check passed or not
   applicable (frozen, rebuilt and faults have nothing listed, the kit has
   no antenna rules, the slice holds no hardened block for the levels item,
   and the record item wrote its figures without a comparison). Every own
-  check of ``r29`` passes, and the hand-off passes every check of its views
+  check of ``r33`` passes, and the hand-off passes every check of its views
   (see Hand-off). The top's static drop passes at 1.49% on ``VDD`` and
   1.30% on ``VSS`` against its 2.0% share. Dynamic drop and current
   density have not been analysed.
-- Hold at the top has 6.2 ps to spare at FF, alone and flat, on a scan path
-  between two bits of a credit counter in root port 1's arbiter
-  (``g_root[1].u_root_port.g_copy[5].u_arb.g_credit.u_credit``).
+- Hold at the top has 4.5 ps to spare at FF, alone and flat, on a scan
+  path from the no-snoop completion queue of root port 3 to that of root
+  port 0 (``g_cpl[3].u_cpl_port.u_ns_queue`` to
+  ``g_cpl[0].u_cpl_port.u_ns_queue``).
 - The sign-off's DRC deck ran on a sample of windows, 320 of the top's
-  1,596 and 36 of the slice's 154, and does not judge the markers of 16
+  1,596 and 36 of the slice's 154, and does not judge the markers of 17
   rules (11 in the slice) that stock blocks also break. The kit has no
   antenna rules.
 - The workload reaches 4.000 lookups a cycle with each root port on two
-  slices, in a window without fabric snoops, and in the lowest of eight
+  slices, in a window without fabric snoops, in the lowest of eight
   windows with every root port walking all eight slices, from one slice or
   from slices 0, 2, 4 and 6, with every 32nd request a miss or misses at
-  random, four of them on a random stream (3.9996 before rounding; ``r29:
-  signoff/snoop_filter``, bench item, seed 1). With misses at random a
-  burst of misses at one slice can leave a few read slots idle for
-  completion room. Release 2.0.1's runs counted 1 to 16 of 32,768 in the
-  windows of seeds 1 to 4. The bench counts no idle read slots, so r29
-  gives no such figure for release 2.0.2. The root-port FIFOs still block
-  at their heads, so traffic that keeps one slice's request queue full can
-  leave other slices idle.
+  random, four of them on a random stream (3.9998 before rounding), and in
+  the lowest of eight random windows without fabric snoops over one line
+  in each of 48 sets (3.9999 before rounding). These are the bench item of
+  ``r33: signoff/snoop_filter`` at seed 1. The bench counts no idle read
+  slots. In 204 random windows without fabric snoops at seeds 1 to 13 and
+  both periods, 16 of 6,684,672 read slots were idle (7 for a waiting
+  update and 9 for completion room), and in 320 all-slices windows at
+  seeds 1 to 4 none was idle (scratch run ``quiet_streams``, run record
+  Two grants in a row at the completion ports). The root-port FIFOs still
+  block at their heads, so traffic that keeps one slice's request queue
+  full can leave other slices idle.
 - The single fabric snoop queue at the top blocks in the same way, and a
   snoop-done behind a fabric snoop that waits for it waits too.
 - ``ioc_binv_ready`` is not registered at the boundary (see Port budgets).
@@ -732,56 +738,60 @@ The items below come from the runs of release 2.0.2, the specification
   section Protocol models, case M11).
 - Slack, power and drop figures through the SRAM macros rest on their
   typical-only views, and the parasitics of all three corners come from one
-  set of RC rules (the same 140.4 pF of wire capacitance at SS, TT and FF in
-  ``r29: signoff/snoop_filter``).
+  set of RC rules (the same 136.7 pF of wire capacitance at SS, TT and FF in
+  ``r33: signoff/snoop_filter``).
 - LVS traces the metal to the cells' and SRAM macros' pins and extracts no
   device, because the kit has no LVS deck, and at the top it traces to the
-  slices' pins without checking inside them (``r29: signoff/snoop_filter``).
-- In the top's sign-off run, 7,344 of 48,002 timed endpoints fall under one
+  slices' pins without checking inside them (``r33: signoff/snoop_filter``).
+- In the top's sign-off run, 7,472 of 48,258 timed endpoints fall under one
   of its 20 timing exceptions, counted by the sign-off's own rules, so the
   setup figure covers the rest. The exception report
-  (``r29: exceptions``) finds 374 of the top's 23,855 timed endpoints
-  under a path exception in functional mode and 3,129 of 23,985 in shift
+  (``r33: exceptions``) finds 374 of the top's 23,983 timed endpoints
+  under a path exception in functional mode and 3,193 of 24,113 in shift
   mode, all within the scope written for each exception, and none in the
   slice. It checks the startpoint scope on the worst path to each endpoint
   only, and at SS only.
-- The flat run leaves 0.34% of the drivers without parasitics
-  (``r29: flat_timing``).
+- The flat run leaves 0.33% of the drivers without parasitics
+  (``r33: flat_timing``).
 - No test patterns have been generated, and the shift simulation is the
   only check of the chains.
 
 Runs
 ----
 
-Every run below is a folder of ``r29``, the clean build of release 2.0.2
-made by ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clone of
-commit ``9954abc``. Its layouts were made there from that commit's RTL,
-constraints and flow, and the own checks were run on its sign-off runs in
-the same build. The run ended with exit status 0.
+Every run below is a folder of ``r33``, the build of release 2.0.3 made by
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clone of commit
+``e0aafb1``. The build began as a copy of r29's build, so the kit and the
+slice's synthesis, whose inputs are unchanged, were taken from there. The
+slice's layout and the top's synthesis were made in this build by an
+earlier start of the same command at commit ``8ed0794``, which differs from
+``e0aafb1`` only in the testbench, and the run at ``e0aafb1`` found them up
+to date. That run made the top's layout, both sign-off runs, the own checks
+and the hand-off, and ended with exit status 0.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - what it is
-   * - ``r29: signoff/snoop_filter``
+   * - ``r33: signoff/snoop_filter``
      - the top's whole sign-off run with the slice views, PASS
-   * - ``r29: signoff/filter_slice``
+   * - ``r33: signoff/filter_slice``
      - the slice's whole sign-off run, PASS
-   * - ``r29: flat_timing``
+   * - ``r33: flat_timing``
      - ``make flat-timing``, SS and FF in functional and shift modes, with the routed netlists and sign-off parasitics of both levels
-   * - ``r29: snoop_filter/layout``
+   * - ``r33: snoop_filter/layout``
      - the top's layout flow, its scan stitching log and the flat clock report (``make top-clock-flat``)
-   * - ``r29: snoop_filter/final``
+   * - ``r33: snoop_filter/final``
      - the top's final DEF and GDS
-   * - ``r29: filter_slice/flow``
+   * - ``r33: filter_slice/flow``
      - the slice's layout flow, scan stitching log
-   * - ``r29: sim_checks``
+   * - ``r33: sim_checks``
      - scan shift simulation of the final netlists of both levels, and the four-state check
-   * - ``r29: exceptions``
+   * - ``r33: exceptions``
      - ``make exceptions``, the endpoints that each timing exception takes, both levels and modes at SS
-   * - ``r29: handoff``
-     - ``make handoff`` on r29's sign-off runs, the views of both levels and their checks, PASS
+   * - ``r33: handoff``
+     - ``make handoff`` on r33's sign-off runs, the views of both levels and their checks, PASS
 
 Pin positions, the outline and the clock-gate counts are read from the
 top's final DEF and the final netlists of both levels in these runs.
