@@ -767,7 +767,8 @@ slice's layout and the top's synthesis were made in this build by an
 earlier start of the same command at commit ``8ed0794``, which differs from
 ``e0aafb1`` only in the testbench, and the run at ``e0aafb1`` found them up
 to date. That run made the top's layout, both sign-off runs, the own checks
-and the hand-off, and ended with exit status 0.
+and the hand-off, and its make ended without an error line (the exit
+status was not recorded).
 
 .. list-table::
    :header-rows: 1
