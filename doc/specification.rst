@@ -734,17 +734,20 @@ run dry behind the root FIFO heads. With the rule the slice takes both
 completions at its next turn.
 
 Between two grants of one slice the port grants at most 15 others (two to
-each of seven slices and one to the no-snoop queue), and a slice with two
-completions for the port takes both at its turn. An update's completion
-has at most nine completions ahead of it (five in its slice's FIFO and four
-in the FIFO beside it). If all ten are for one port, they leave in five
-turns of at most 17 cycles, 85 cycles with credits. If they are for
-several ports, every 17 cycles at least two of them leave, one or two at
-each port that holds any, so the ten take no longer, and the four cycles of
-a credit's return to the slice are met within a turn, since the FIFO beside
-the slice holds four. The 531-cycle bound allows 98 cycles for this step
-(nine completions of ten cycles each and eight for the update's own), so it
-stands. This was derived from the RTL, and no run drives the case.
+each of seven slices and one to the no-snoop queue), and a slice that
+offers two completions for the port takes both at its turn. An update's
+completion has at most nine completions ahead of it (five in its slice's
+FIFO and four in the FIFO beside it). If all ten are for one port, they
+leave in five turns of at most 17 cycles, 85 cycles with credits. If they
+are for several ports, each port that holds any takes one or two of them
+every 17 cycles, so while two or more remain at least two leave in that
+time and the ten take no longer. The argument takes the FIFO beside the
+slice as refilled for each turn, which its four entries and a credit loop
+of about four cycles give while the port serves other slices; it was not
+worked through for every case. The 531-cycle bound allows 98 cycles for
+this step (nine completions of ten cycles each and eight for the update's
+own), so it stands. This was derived from the RTL, and no run drives the
+case.
 
 Register bridge and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
