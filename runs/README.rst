@@ -1646,6 +1646,17 @@ the run's main result instead.
      - n/a
      - every group passed at both levels (SIGNOFF PARTIAL); top mutants 96.7% and 95.0%, stream 35's count caught by the order run; slice 90.0% and 95.0%; bench 63 s and 64 s on a loaded machine; credit and guard checks pass, all nine faulty copies failing as they should (``runs/signoff_2_0_3.rst``)
      - ``e18502e``
+   * - 04:29
+     - ``ci35`` (``.ci/run``, fresh clone of ``4038613``, ``CI_CORES=8``)
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 of 13 steps passed in 1,226 s on an otherwise idle machine; top mutants 96.7% and 95.0%
+     - ``4038613``
 
 The records:
 
